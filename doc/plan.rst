@@ -1,0 +1,327 @@
+Neepawa-STE design plan
+=======================
+
+Neepawa-STE is the session table engine of a stateful router chip. Each of
+the chip's two forwarding pipelines has one engine, and each engine holds
+4,096 IPv4 sessions in a four-way cuckoo hash table. The parser sends
+lookups, inserts, deletes, bulk deletes and configuration packets, and the
+engine answers one request per cycle at 1.125 GHz. Misses go to an off-chip
+table that is not part of this block. Ports, registers and the visible
+behaviour are specified in ``interface.rst``. This page covers how the engine
+is built: units, pipeline, memories, ordering, modes, floorplan and clocking.
+
+The engine is a top level ``ste`` holding the spine logic and the NAT bitmap
+SRAM, and four copies of one hardened partition ``ste_way``, one per cuckoo
+way. Each way holds ``BANKS`` banks, and each bank is a 256 x 128 key SRAM and
+a 256 x 64 result SRAM. ``BANKS`` is a constant in ``ste_pkg`` and is 4, so the
+engine has 8 x 4 + 1 = 33 macros.
+
+Memories
+--------
+
+=====================  ==========  ==================================================
+Memory                 Macro       Word
+=====================  ==========  ==================================================
+Key SRAM, per bank     256 x 128   key[111:0], valid[112], port_owned[113],
+                                   generation[114], bits 127:115 zero
+Result SRAM, per bank  256 x 64    translation[39:0], state[47:40], stamp[63:48]
+NAT bitmap, top        256 x 64    bit b of row r is port index 64r + b, 1 = in use
+=====================  ==========  ==================================================
+
+A bucket is one row across all banks of a way. A key's four candidate rows are
+its Toeplitz hash in each way, so it has 4 x ``BANKS`` candidate slots. The
+fakeram macros have no write mask, so every write is a whole word. Key and
+result words are in separate macros, so a command can write one and leave the
+other.
+
+Every SRAM obeys two rules. Its read data goes straight into a capture flop,
+with no gate and no enable or reset on that flop. Each of its inputs is driven
+by a flop through exactly one 2:1 mux, the BIST mux inside the wrapper
+(``ste_sram_256x128``, ``ste_sram_256x64``), so every decode happens a cycle
+earlier. The memory BIST engines read the same capture flops. SRAM clocks are
+never gated.
+
+Units
+-----
+
+=====  ===================  =================================================================
+Level  Module               Job
+=====  ===================  =================================================================
+top    ``ste_ingress``      Two-entry skid buffer, opcode decode, response credits
+top    ``ste_hash``         Keyed Toeplitz hash, four 8-bit rows, one stage
+top    ``ste_hazard``       Lock table: compares a request's four rows with every locked
+                            row in one cycle
+top    ``ste_issue``        Picks completion commands first, then starting commands, and
+                            drives the spine command registers
+top    ``ste_collect``      Merges the four way returns, decides lookups, inserts and
+                            deletes, generates completion commands
+top    ``ste_displace``     Cuckoo displacement walk
+top    ``ste_scan``         Aging and bulk-delete scanner, init clear, event generation
+top    ``ste_nat``          NAT port allocator over the bitmap SRAM, with a prefetched
+                            free-port queue
+top    ``ste_config``       Configuration registers, epoch counter, counters, occupancy
+top    ``ste_response``     Response FIFO
+top    ``ste_event``        Event FIFO with place reservation
+top    ``ste_mbist_ctrl``   MBIST start and status for the five engines
+way    ``ste_way``          Command register, result-SRAM driver register, return select
+way    ``ste_way_bank``     One bank: SRAM wrappers, capture flops, key compare, aged and
+                            mask compare
+both   ``ste_mbist``        March C- engine for a group of macros, at speed
+both   wrappers             ``ste_sram_256x128``, ``ste_sram_256x64`` (BIST mux and
+                            macro), ``ste_clock_gate`` (ICGx1 with SE on ``test_scan_en``)
+=====  ===================  =================================================================
+
+Lookup pipeline
+---------------
+
+Edges are counted from the request's acceptance. Every request flows through
+the same stages, and a table request answers at E11 unless it needs a
+displacement walk.
+
+=====  =====  ========================================================================
+Edge   Level  Register
+=====  =====  ========================================================================
+E0     top    Request accepted into the ingress register
+E1     top    Hash register: four rows; config writes take effect here
+E2     top    Hazard check and issue: spine command register
+E3     way    Way command register, drives the key SRAMs through the BIST mux
+E4     way    Key SRAMs read
+E5     way    Key capture flops
+E6     way    Compare; result-SRAM driver register
+E7     way    Result SRAM read
+E8     way    Result capture flops
+E9     way    Return register
+E10    top    Collect register
+E11    top    Response register (decision made from the collect register)
+E12           Response transferred with ``rsp_ready`` high
+=====  =====  ========================================================================
+
+Lookup latency is 12 edges from acceptance to the response transfer, one
+under the limit of 13. The spine is crossed once each way, flop to flop
+(E2 to E3 and E9 to E10), and no stage can be added on that round trip
+without breaking the limit. The return comes exactly eight edges after issue,
+for every command.
+
+Requests that do not use the table (config reads and writes, bulk delete,
+reserved opcodes, every table opcode in MBIST mode) still take an issue slot
+at E2 with no way command, so that their responses stay in acceptance order.
+
+Commands between top and way
+----------------------------
+
+The spine command register drives all four ways. Each way has its own
+``cmd_valid`` and ``cmd_row``, and the other fields are shared. One command
+issues per cycle.
+
+=================  ==========================================================================
+Command            Way behaviour
+=================  ==========================================================================
+``PROBE``          Read every bank's key word, compare with ``cmd_key``, read the hit bank's
+                   result word (lowest hit bank). Return hit, bank, valid vector, the key
+                   word flags of the hit, and the result word; on a miss ``ret_result``
+                   echoes ``cmd_result``. ``ret_key`` always echoes ``cmd_key``
+``TOUCH``          As ``PROBE``, but write ``cmd_result`` into the hit bank's result word
+                   instead of reading it. Writes nothing on a miss
+``WRITE``          Write the key word (``cmd_key``, ``cmd_flags``) and the result word
+                   (``cmd_result``) of bank ``cmd_bank``
+``WRITE_KEY``      Write only the key word of bank ``cmd_bank``
+``CLEAR``          Write zero to the key word of every bank in ``cmd_key_we``
+``READ``           Return the key word, flags and result word of bank ``cmd_bank``
+``SCAN``           Return, for every bank, valid, aged, mask-match (old generation only) and
+                   old-generation bits; ``cmd_result`` carries ``NOW``, ``TIMEOUT``, aging
+                   enable, sweep flag and the old generation value
+``LOAD_MASK``      Load ``cmd_key`` as the bulk-delete value (``cmd_bank`` = 0) or mask
+                   (``cmd_bank`` = 1)
+=================  ==========================================================================
+
+The top decodes the key SRAMs' chip enables and write enables per bank
+(``cmd_key_ce``, ``cmd_key_we``), because the way command register drives
+them straight into the SRAMs. The result-SRAM enables are decoded in the way
+at E6, from the hit vector or ``cmd_bank``. Because a ``PROBE`` return echoes
+the probed key and result word, the top keeps no copy of an insert's data
+while its probe is in flight.
+
+Ordering and locking
+--------------------
+
+Every table change holds a lock on the rows it touches, and every lock is a
+set of (way, row) pairs. ``ste_hazard`` keeps 16 entries for requests and scan
+steps and 4 more reserved for the displacement walk. Each entry holds one row
+per way with a held bit per way. A request's four rows are compared with
+every entry in one cycle, and the same comparators answer two questions:
+
+* A write-class request (insert, delete) stalls at E2 if any of its rows is
+  held by any entry, or if the 16 request entries are all in use.
+* A lookup stalls at E2 only if one entry holds the same four rows (held or
+  not), which means the same key is being written or moved. Two keys share all
+  four rows with a chance of 2^-32, and then the lookup only waits.
+
+An insert or delete takes an entry with its four rows when it issues and
+frees it when its last write issues. A scan step takes one (way, row) pair. A
+walk step takes a reserved entry with the victim's four rows, marking as held
+only the rows that no other entry holds.
+
+Commands are of two kinds. Completion commands (an insert's ``WRITE``, a
+delete's ``CLEAR``, a scan step's ``READ``, ``CLEAR`` and ``WRITE_KEY``, the
+walk's ``READ`` and ``WRITE`` commands, and ``TOUCH``) belong to a sequence
+that already holds its locks. They never check locks and issue ahead of every
+starting command, in the order they were generated. ``TOUCH`` takes no lock
+and writes only where the key still matches. Starting commands (new
+requests, scan steps and walk ``PROBE`` commands) check locks. A scan step
+that is blocked waits in the scanner, and a walk step never waits: it treats a
+row held by another entry as unusable. So no command waits for a lock that a
+command queued behind it would free. The way pipeline is in order, so a
+command issued after a write always sees it.
+
+Further stalls at E2, each holding no lock while it waits:
+
+* An insert stalls while four inserts are between issue and their final
+  write (``INSERT_LIMIT``). This bounds the storage for inserts waiting for the
+  walk to three entries plus the one walking.
+* A delete stalls until it can reserve one event FIFO place. The place is
+  released if the delete misses.
+* An insert that asks for a NAT port stalls while the free-port queue is empty
+  and the allocator has not found the range exhausted. It takes its port at
+  issue, and the port travels with it.
+* A secret, ``NAT_BASE`` or ``NAT_RANGE`` write stalls until nothing is in
+  flight: no earlier request between E2 and its response, no walk, no scan
+  step.
+
+Insert
+  The probe's returns give every way's hit and valid vector at the key's row.
+  A hit answers ``EXISTS``. Otherwise, with a free slot, the top picks the way
+  with the lowest occupancy (lowest way on a tie) among those with a free
+  slot, and its lowest free bank, queues a ``WRITE`` and answers ``OK``. With
+  every slot full, the insert goes to the displacement queue, keeping its
+  lock, its NAT port and its response credit.
+
+Delete
+  A hit queues a ``CLEAR`` of the hit bank (``cmd_key_we`` one-hot), answers
+  ``OK`` with the removed word, emits a ``DELETED`` event into its reserved
+  place and returns the session's NAT port if it owned one. If two ways hit
+  (a walk's transient copy cannot be seen here, since the delete holds all four
+  rows), the lower way is taken.
+
+Lookup
+  The lowest hitting way answers. A hit whose stamp differs from ``NOW``
+  queues a ``TOUCH`` with the stamp set to ``NOW``.
+
+Displacement walk
+~~~~~~~~~~~~~~~~~
+
+``ste_displace`` serves the displacement queue one insert at a time. It has
+its own copy of the hash. For the walking insert X it searches a path of at
+most ``WALK_STEPS`` = 4 victims, then executes it.
+
+Search, step k with current item C (X first):
+
+1. Pick a victim slot S\ :sub:`k` in C's rows: a row held by this walk or by X,
+   in a way other than C's own slot for k > 1, and not already on the path.
+   The choice rotates over ways and banks; it is not specified.
+2. Issue ``READ`` of S\ :sub:`k` (a completion command, the row being held) to
+   get victim V\ :sub:`k`.
+3. If a bulk sweep is running and V\ :sub:`k` matches it with the old
+   generation, the walk reserves one event place. With a place, it removes
+   V\ :sub:`k` with a ``BULK`` event (returning its port) and S\ :sub:`k` becomes
+   the path's free slot. Without a place, S\ :sub:`k` is unusable and the walk
+   picks another victim, or answers ``FULL`` if none is left.
+4. Hash V\ :sub:`k`, take reserved entry k with its four rows, and issue a
+   ``PROBE`` of V\ :sub:`k` (a starting command, which never waits).
+5. At the return, a free slot in a usable row of another way ends the search.
+   Otherwise C becomes V\ :sub:`k` and the next step begins, up to four. After
+   four, the insert answers ``FULL``, and every lock and its NAT port are
+   released.
+
+Execution then moves the path from its far end. It issues ``READ`` of
+S\ :sub:`k`, S\ :sub:`k-1` ... S\ :sub:`1` back to back, and as each returns
+issues ``WRITE`` of that session to its destination (the free slot for
+V\ :sub:`k`, S\ :sub:`j+1` for V\ :sub:`j`), and finally ``WRITE`` of X into
+S\ :sub:`1`. These reads come after the last search ``PROBE`` returned, so a
+``TOUCH`` from any lookup issued before the walk locked the victim is already
+ahead of them in the completion queue, and the moved word carries the
+refreshed stamp. Lookups of a victim issued after its lock stall at E2, since
+the walk's entry holds the victim's four rows. While a sweep runs, a moved
+session of the old generation that does not match is written with the new
+generation. Locks are released after X's ``WRITE`` issues, and X answers
+``OK``.
+
+Scanner
+~~~~~~~
+
+``ste_scan`` visits one way-row per step, in the order way 0 row 0, way 1
+row 0, way 2 row 0, way 3 row 0, way 0 row 1 and so on. A step starts every
+``SCAN_INTERVAL`` cycles, or every ``SWEEP_INTERVAL`` cycles while a bulk sweep
+runs. Before a step it reserves ``BANKS`` event places and then takes the lock
+of its (way, row). While either is not available it waits, holding neither,
+so a stalled event consumer only pauses the scan. Then it issues ``SCAN``.
+
+At the return, each bank that is valid and either aged or a sweep match gets
+``READ`` and ``CLEAR`` and one event (``BULK`` if it matches the sweep, else
+``AGED``), and its NAT port is returned. While a sweep runs, each valid bank of
+the old generation that stays gets ``READ`` and ``WRITE_KEY`` with the new
+generation, so that the next bulk delete sees every survivor. The lock is freed
+after the step's last command issues, and unused event places are released.
+
+A bulk delete flips the insert generation when it issues, loads the mask and
+value into every way with ``LOAD_MASK``, and starts a sweep of 1,024 steps from
+the scanner's position. An insert carries the generation of its issue. Any row
+that an insert holds when the sweep starts is scanned after its write, because
+the scan step waits for the lock. After one pass every old-generation entry has
+been removed or rewritten, so the sweep ends and the next bulk delete may flip
+the bit again.
+
+After reset the scanner first clears every row of every key SRAM with
+``CLEAR`` commands (all banks at once, one row per cycle), in 256 cycles, while
+``ste_nat`` clears the bitmap.
+
+Event FIFO
+~~~~~~~~~~
+
+``ste_event`` has 16 places. A place is reserved before the command that
+produces its event issues, and the reservation is consumed when the event
+enters the FIFO. Reservations are made by scan steps (``BANKS`` each), deletes
+(one each, at issue) and the walk (one per bulk victim). Because every
+producer holds a place before it starts, no event is ever dropped and no
+producer waits while holding a lock.
+
+NAT allocator
+~~~~~~~~~~~~~
+
+``ste_nat`` keeps a queue of four free port indices. When the queue has room it
+reads bitmap rows in the configured range, from a rotating pointer, and takes
+the first free bit of the range in each row it reads, setting the bit in the
+same read-modify-write. Ports returned by deletes and removals clear their bit,
+and a returned port that is still queued never exists, since a queued port
+belongs to no session. When a whole pass of the range finds no free bit and the
+queue is empty, the range is exhausted until a port is returned.
+
+Reset and init
+--------------
+
+There is one clock, ``clk``, and one synchronous active-low reset, ``rst_n``,
+so every flop is a plain or scan flop without asynchronous pins. The top
+registers ``rst_n`` and drives each way's ``rst_n`` from a flop of its own.
+Reset must be held for at least 16 cycles, which covers the two register
+stages of the reset, the eight-edge way pipeline and the deepest internal
+pipeline. After release the engine clears the table and the NAT bitmap in
+256 cycles while ``req_ready`` stays low. ``req_ready``, ``rsp_valid`` and
+``evt_valid`` are gated by the registered reset, so a request taken at the
+edge where ``rst_n`` is first sampled low is dropped without an answer.
+
+Modes
+-----
+
+=========  ===========================================  ==========
+Mode       Pins                                         Clock
+=========  ===========================================  ==========
+``func``   ``test_scan_en`` = 0, ``test_mbist_mode``    889 ps
+           = 0; scan flops and clock gates in
+``shift``  ``test_scan_en`` = 1                         10 ns
+``mbist``  ``test_mbist_mode`` = 1, ``test_scan_en``    889 ps
+           = 0; BIST muxes select the engines
+=========  ===========================================  ==========
+
+Clock gates are ``ICGx1`` behind ``ste_clock_gate``, with SE on
+``test_scan_en``. Scan has 40 chains of at most 800 flops: chains 0 to 7 at
+the top, and chains 8 + 8k to 15 + 8k in way k on its own ``test_scan_in`` and
+``test_scan_out`` bits 7 to 0.
