@@ -325,3 +325,103 @@ Clock gates are ``ICGx1`` behind ``ste_clock_gate``, with SE on
 ``test_scan_en``. Scan has 40 chains of at most 800 flops: chains 0 to 7 at
 the top, and chains 8 + 8k to 15 + 8k in way k on its own ``test_scan_in`` and
 ``test_scan_out`` bits 7 to 0.
+
+Throughput
+----------
+
+Every request takes one issue slot, and internal commands take the rest. On
+the workload of 85% lookups, 7.5% inserts and 7.5% deletes with aging running,
+100 requests need these slots:
+
+==============================================================  =======
+Item                                                            Slots
+==============================================================  =======
+85 lookups                                                      85
+7.5 inserts (probe and write)                                   15
+7.5 deletes (probe and clear)                                   15
+Aging scan, one way-row per 32 cycles                           4
+Evictions (read and clear) and displacement                     4
+Touches, 4,096 x 124 / 2^20                                     1
+Write-class stalls (15% of requests x 1.9% x 5 cycles)          2
+Total                                                           126
+==============================================================  =======
+
+So the engine sustains 100 / 126 = 0.79 requests per cycle against the
+required 0.75. The touch line assumes the default epoch of 2^20 cycles. With
+an epoch as short as one scan pass (16,384 cycles) about 3,800 sessions would
+be refreshed per epoch and the rate would fall to 0.64, which is why the epoch
+is long by default. The bench's ``test=workload`` run measures the rate.
+
+Floorplan
+---------
+
+The way is drawn with its spine edge to the east. Each bank is a column, key
+SRAM over result SRAM, 126 um tall, mirrored (MY) so that the macro pins face
+east, with a 16 um strip for that bank's logic on its pin side. The columns
+repeat every 33 um from the west edge, and a 22 um control strip with the port
+registers and the MBIST engine lies along the east edge. Every pin is on the
+east edge, on M4, and on M6 outside the reserved bands. Commands travel west
+over the columns and returns come back east.
+
+A third of the M6 tracks over each way is reserved for chip buses that cross
+the engine. The reservation is a set of horizontal bands 9.6 um high on a
+28.8 um pitch, kept free of routing by the way and by the top.
+
+============================  =========  ===========================================
+Item                          Value      Derivation
+============================  =========  ===========================================
+Macro area per way            8,427 um2  4 x (16.72 x 84 + 16.72 x 42)
+Cells per way (estimate)      21,000     about 2,900 um2 once placed, with scan, taps,
+                                         repair and hold buffers
+Utilization of the way        53%        (2,900 + 8,427) / 21,300
+Way outline                   154 x 138  4 columns of 33 um plus the 22 um strip;
+                                         126 um columns plus 6 um margins
+Top outline                   352 x 310  2 x 154 um ways, 40 um spine, 2 um margins;
+                                         2 x 138 um, 6 um channel, 2 x 12 um I/O
+                                         strips, 2 um margins
+============================  =========  ===========================================
+
+The top places ``u_way0`` (south-west) and ``u_way1`` (north-west) in R0,
+and ``u_way2`` (south-east) and ``u_way3`` (north-east) in MY, so that every
+way's pin edge faces the central spine. Mirrored ways share one abstract, so
+the way's port budgets are derived for both orientations. The north and south
+ways are 6 um apart, and that channel and the die margins hold no rows. A
+12 um strip along the south edge holds the request and response pins and
+registers, and one along the north edge holds the event and test pins and
+``rst_n``. The spine holds ingress and hash at its south end, hazard, issue
+and collect in its middle level with the way pins, and the walk, scanner,
+config, NAT allocator with its SRAM, event FIFO and MBIST control towards the
+north. Top signals use M1 to M7 and the ways M1 to M6.
+
+Clocking
+--------
+
+There is one clock. ``clk`` enters at the south edge at the spine and is
+balanced by the top's tree against each way's own insertion delay, so that
+the way's port registers and the spine registers they talk to see the same
+mean arrival. SRAM clocks are never gated, and the SRAM clock pins hang on the
+register tree rather than on a separate macro tree. Registers with a rare
+enable and a wide word (hash secrets, bulk-delete mask and value, FIFO
+storage) are clocked through ``ste_clock_gate``.
+
+Power grid
+----------
+
+The way's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
+pitch per rail, each bump given as feed points along the M9 straps under its
+pad. The static drop budget is 0.5% inside a way and 2.0% at the top, 2.5% per
+rail in all. The fakeram Liberty gives every macro 2.69 pJ a cycle and
+0.13 mW of leakage, 3.16 mW at 1.125 GHz, which covers the full-load estimates
+of 3.0 mW (256 x 128) and 2.0 mW (256 x 64), so no macro power is added. With
+about 20 mW of logic per way and 25 mW at the top, the engine draws about
+210 mW.
+
+Scan
+----
+
+ASAP7 scan flops (SDFH) have only an inverted output and no reset, so the
+RTL uses synchronous resets only, and chains invert at each flop. The layout
+flow swaps flops for scan flops and stitches the chains by location: 8 chains
+of at most 800 flops at the top and in each way, 40 in all. The flop budgets
+are therefore 6,400 per level.

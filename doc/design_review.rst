@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work
+started, by working concrete cases through it. A second review added the
+cases R1 to R6. Each row gives the failing case as found, its severity, the fix
+now in the specification, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=displace``), ordering models by their file
+under ``model/murphi``, and layout checks by their script.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lookup and a delete of one key back to back: the lookup's ``TOUCH``
+       waited on the delete's lock while the delete's ``CLEAR`` was queued
+       behind it, so the first epoch change stopped the engine.
+     - serious
+     - Completion commands (``WRITE``, ``CLEAR``, ``READ``, walk moves,
+       ``TOUCH``) never check locks and issue first. ``TOUCH`` takes no lock
+       and writes only where the key still matches.
+     - ``ordering_pipeline.m``; bench ``test=epoch``
+   * - 2
+     - A walk moved a victim into a free slot that a concurrent insert, whose
+       rows it did not share, also saw and wrote, so the victim was lost.
+     - serious
+     - The walk locks each victim's rows in reserved entries before probing
+       them, and treats a row held by anyone else as unusable.
+     - ``ordering_pipeline.m``; bench ``test=displace``
+   * - 3
+     - A bulk delete missed a matching session that a walk moved into a row
+       the sweep had already passed.
+     - serious
+     - Generation bit in the key word, flipped at issue of the bulk delete.
+       ``SCAN`` matches only the old generation, and a walk removes a
+       matching old-generation victim with an event.
+     - ``ordering_pipeline.m``; bench ``test=bulk``
+   * - 4
+     - The return latency was given as both nine edges and E2 to E10.
+     - minor
+     - Eight edges, issued at E2 and collected at E10.
+     - ``ordering_pipeline.m``; bench ``test=workload`` (lookup latency)
+   * - 5
+     - A walk step blocked at E2 by another insert's lock held up that
+       insert's ``WRITE`` queued behind it.
+     - serious
+     - Blocked starting commands wait in their own unit. A walk step never
+       waits. An insert waiting for the walk keeps its locks.
+     - ``ordering_pipeline.m``; bench ``test=displace``
+   * - 6
+     - A four-step walk needs 16 lock entries, so with one more waiting
+       insert the table ran out and the engine hung.
+     - serious
+     - 16 entries for requests and scan steps, and 4 reserved for the walk.
+       A full request table stalls only write-class requests.
+     - bench ``test=displace`` and ``test=bulk``
+   * - 7
+     - A hash-secret write took effect after later requests had been hashed,
+       so a session was stored under the old secret and lost.
+     - serious
+     - The write waits at the ingress until nothing is in flight, takes
+       effect at E1, and is refused unless the table is empty.
+     - bench ``test=config``
+   * - 8
+     - With ``evt_ready`` low, a scan step's ``CLEAR`` issued with no place
+       for its event, so a session left silently.
+     - serious
+     - A scan step covers one way-row and reserves ``BANKS`` event places
+       before it issues, holding no lock while it waits.
+     - ``ordering_pipeline.m``; bench ``test=bulk``
+   * - 9
+     - Ports kept handshaking for a cycle after reset was sampled.
+     - minor
+     - ``req_ready``, ``rsp_valid`` and ``evt_valid`` are gated by the
+       registered reset. A request taken at the edge where reset is first
+       sampled is dropped.
+     - bench ``test=reset``
+   * - 10
+     - The static drop budget added macro power on top of the macros' own
+       Liberty power.
+     - serious
+     - No macro power is added. Bumps on a 40 um pitch per rail, each given as
+       feed points under its pad.
+     - ``signoff`` ir at both levels (open, after routing)
+   * - 11
+     - Touches were missing from the throughput budget, and with an epoch of
+       one sweep the rate fell to 0.64 requests per cycle.
+     - serious
+     - Epoch of 2^20 cycles, touches counted, lookups stall only on a lock
+       that holds all four of their rows.
+     - bench ``test=workload`` (``sustained_permille``) and ``test=aging``
+   * - 12
+     - The way's 53% utilization was sized on synthesized area.
+     - minor
+     - Utilization is measured on the placed way, and the outline is
+       recomputed from the first placed run.
+     - ``flow/check_floorplan.py`` on the placed way
+   * - 13
+     - Holding each insert's key and word at the top overfilled its scan
+       chains.
+     - minor
+     - A ``PROBE`` return echoes the probed key and word.
+     - ``flow/check_floorplan.py`` (chain lengths)
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one generation bit, a second bulk delete skipped sessions that
+       survived the first, since survivors kept the old bit.
+     - serious
+     - During a sweep every surviving old-generation entry is rewritten with
+       the new generation (``READ`` and ``WRITE_KEY`` under the row lock), and
+       a walk writes moved survivors with the new generation.
+     - ``ordering_pipeline.m``; bench ``test=bulk`` (second bulk delete)
+   * - R2
+     - A walk took as victim a session that a scan step was removing and
+       wrote it back after its removal event.
+     - serious
+     - Rows held by others are neither destinations nor victim sources. The
+       walk never waits, and answers ``FULL`` when no candidate is left.
+     - ``ordering_pipeline.m``; bench ``test=displace``
+   * - R3
+     - A walk that removes a bulk victim had no event place, so it either
+       lost the event or waited with locks held.
+     - serious
+     - The walk reserves a place before removing a victim, and without one
+       leaves that victim alone.
+     - ``ordering_pipeline.m``; bench ``test=bulk``
+   * - R4
+     - A lookup's refresh was lost when the session was moved, because the
+       walk copied the stamp read before the ``TOUCH``.
+     - minor
+     - The walk reads each moved session again after its last search probe
+       returns, so every earlier ``TOUCH`` is ahead of that read.
+     - ``ordering_pipeline.m``
+   * - R5
+     - A single-key delete left no event, though deleted sessions must leave
+       on the event channel.
+     - serious
+     - A delete reserves an event place at issue and emits a ``DELETED``
+       event on a hit.
+     - bench ``test=basic``
+   * - R6
+     - Inserts waiting for the walk could need more storage than the top's
+       scan chains hold.
+     - minor
+     - At most four inserts between issue and final write; a fifth stalls at
+       E2 before it locks.
+     - ``flow/check_floorplan.py`` (chain lengths); bench ``test=displace``

@@ -1,0 +1,39 @@
+# Sign-off of the top level with its four way partitions
+include = "signoff/ste.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/ste/1_synth.v"
+odb = "build/flow/ste/6_final.odb"
+gds = "build/flow/ste/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "ste_way"
+lef = "build/flow/ste_way/views/ste_way.lef"
+gds = "build/flow/ste_way/6_final.gds"
+lib = { slow = "build/flow/ste_way/views/ste_way_slow.lib", fast = "build/flow/ste_way/views/ste_way_fast.lib", typical = "build/flow/ste_way/views/ste_way_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ste_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ste_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ste_mbist.sdc"]
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
