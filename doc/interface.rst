@@ -121,7 +121,8 @@ Opcode             Status      Data
 =================  ==========  ===================================================
 ``LOOKUP``         OK          Stored result word (as read, before any refresh)
 ``INSERT``         OK          Result word as stored (NAT port and stamp filled)
-``INSERT``         EXISTS      Stored result word of the existing session
+``INSERT``         EXISTS      Stored result word of the existing session, with
+                               its location
 ``DELETE``         OK          Result word of the removed session
 ``CONFIG_READ``    OK          Register value
 ``CONFIG_WRITE``   OK          Register value after the write
@@ -170,8 +171,9 @@ Configuration registers
 
 Registers are 64 bits wide and are read and written by ``CONFIG_READ`` and
 ``CONFIG_WRITE`` packets. Fields not listed read as 0 and ignore writes. An
-address not in the table answers ``ERROR``. Config writes take effect in
-acceptance order: a request accepted after a config write sees its effect,
+address not in the table answers ``ERROR``. A write to a read-only register,
+or to ``MBIST_CONTROL`` outside MBIST mode, answers ``REFUSED`` and writes
+nothing. Config writes take effect in acceptance order: a request accepted after a config write sees its effect,
 and one accepted before does not.
 
 ======  ======================  ====  ================  =====================================
@@ -285,7 +287,8 @@ Normal operation
   the engine had allocated for the session returns to the pool.
 
 ``BULK_DELETE``
-  Removes every session present at acceptance whose key matches the value in
+  Removes every session stored by a request accepted before it, and not
+  removed since, whose key matches the value in
   the masked bits, that is ((key XOR value) AND mask) = 0 with the mask of
   ``MASK_HI``:``MASK_LO``. Answers ``OK`` at once when the sweep starts, or
   ``BUSY`` if a sweep is already running. Each removed session leaves a
@@ -314,7 +317,8 @@ written into translation[15:0]; the port is in use until the session leaves
 the table by any means (delete, aging, bulk delete), when it is returned. An
 insert that takes a port and answers ``EXISTS`` or ``FULL`` returns it at once.
 When every port in the range is in use, such an insert answers ``NO_PORT``
-and the table is unchanged. A port is never given to two sessions at once.
+and the table is unchanged, even if the key is stored, because the port is
+taken before the table is probed. A port is never given to two sessions at once.
 Which free port is given is not specified. A write of ``NAT_BASE`` or
 ``NAT_RANGE`` (allowed only on an empty table) clears the pool; inserts asking
 for a port wait until the allocator has restarted, which takes at most 300
@@ -352,6 +356,13 @@ Lookup refresh racing an aging removal         Not specified which comes first; 
 Insert or delete racing an aging removal of    The request waits at issue while the scan step
 the same session                               holds the way-row; a delete after the removal
                                                answers ``MISS``
+Lookup of a session that a running sweep       ``OK`` or ``MISS``
+must remove
+Delete of a session that a running sweep       ``OK`` with a ``DELETED`` event, or ``MISS``
+must remove                                    after the sweep removed it with a ``BULK``
+                                               event; one event in all
+Insert of the key of a session that a running  ``EXISTS``, or ``OK`` once the sweep has
+sweep must remove                              removed it
 Insert made during a bulk delete               Never removed by that sweep, whether or not it
                                                matches, and whether or not the sweep has passed
                                                its rows

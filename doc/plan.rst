@@ -183,6 +183,11 @@ Further stalls at E2, each holding no lock while it waits:
 * An insert that asks for a NAT port stalls while the free-port queue is empty
   and the allocator has not found the range exhausted. It takes its port at
   issue, and the port travels with it.
+* A bulk delete stalls while a displacement walk is in progress. The walk
+  checks a victim against the sweep when the victim's ``READ`` returns but
+  locks the victim's rows only at the following ``PROBE``, so a sweep started
+  in between could pass the victim's destination row first and let a
+  matching session survive.
 * A secret, ``NAT_BASE`` or ``NAT_RANGE`` write stalls until nothing is in
   flight: no earlier request between E2 and its response, no walk, no scan
   step.
@@ -261,6 +266,11 @@ At the return, each bank that is valid and either aged or a sweep match gets
 the old generation that stays gets ``READ`` and ``WRITE_KEY`` with the new
 generation, so that the next bulk delete sees every survivor. The lock is freed
 after the step's last command issues, and unused event places are released.
+A removal's event place stays reserved until its ``READ`` returns, which can
+be after the step has freed its row and the next step has started. The
+generation written by a survivor's ``WRITE_KEY`` is the insert generation at
+the time its scan step issued. The order among a new request, a walk
+``PROBE`` and a scan step at issue is not specified.
 
 A bulk delete flips the insert generation when it issues, loads the mask and
 value into every way with ``LOAD_MASK``, and starts a sweep of 1,024 steps from
