@@ -25,3 +25,18 @@ test-model:
 include signoff/signoff.mk
 
 .PHONY: help lint test-model
+
+# Everything CI runs, each step counted, with a closing tally
+CI_STEPS := test-model unit signoff-function ci-flow check-floorplan signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci

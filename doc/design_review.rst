@@ -28,14 +28,14 @@ Findings of the first review
      - Completion commands (``WRITE``, ``CLEAR``, ``READ``, walk moves,
        ``TOUCH``) never check locks and issue first. ``TOUCH`` takes no lock
        and writes only where the key still matches.
-     - ``ordering_pipeline.m``; bench ``test=epoch``
+     - ``ste_pipeline.m``; bench ``test=epoch``
    * - 2
      - A walk moved a victim into a free slot that a concurrent insert, whose
        rows it did not share, also saw and wrote, so the victim was lost.
      - serious
      - The walk locks each victim's rows in reserved entries before probing
        them, and treats a row held by anyone else as unusable.
-     - ``ordering_pipeline.m``; bench ``test=displace``
+     - ``ste_pipeline.m``; bench ``test=displace``
    * - 3
      - A bulk delete missed a matching session that a walk moved into a row
        the sweep had already passed.
@@ -43,19 +43,19 @@ Findings of the first review
      - Generation bit in the key word, flipped at issue of the bulk delete.
        ``SCAN`` matches only the old generation, and a walk removes a
        matching old-generation victim with an event.
-     - ``ordering_pipeline.m``; bench ``test=bulk``
+     - ``ste_pipeline.m``; bench ``test=bulk``
    * - 4
      - The return latency was given as both nine edges and E2 to E10.
      - minor
      - Eight edges, issued at E2 and collected at E10.
-     - ``ordering_pipeline.m``; bench ``test=workload`` (lookup latency)
+     - ``ste_pipeline.m``; bench ``test=workload`` (lookup latency)
    * - 5
      - A walk step blocked at E2 by another insert's lock held up that
        insert's ``WRITE`` queued behind it.
      - serious
      - Blocked starting commands wait in their own unit. A walk step never
        waits. An insert waiting for the walk keeps its locks.
-     - ``ordering_pipeline.m``; bench ``test=displace``
+     - ``ste_pipeline.m``; bench ``test=displace``
    * - 6
      - A four-step walk needs 16 lock entries, so with one more waiting
        insert the table ran out and the engine hung.
@@ -76,7 +76,7 @@ Findings of the first review
      - serious
      - A scan step covers one way-row and reserves ``BANKS`` event places
        before it issues, holding no lock while it waits.
-     - ``ordering_pipeline.m``; bench ``test=bulk``
+     - ``ste_pipeline.m``; bench ``test=bulk``
    * - 9
      - Ports kept handshaking for a cycle after reset was sampled.
      - minor
@@ -130,28 +130,28 @@ Cases of the second review
      - During a sweep every surviving old-generation entry is rewritten with
        the new generation (``READ`` and ``WRITE_KEY`` under the row lock), and
        a walk writes moved survivors with the new generation.
-     - ``ordering_pipeline.m``; bench ``test=bulk`` (second bulk delete)
+     - ``ste_pipeline.m``; bench ``test=bulk`` (second bulk delete)
    * - R2
      - A walk took as victim a session that a scan step was removing and
        wrote it back after its removal event.
      - serious
      - Rows held by others are neither destinations nor victim sources. The
        walk never waits, and answers ``FULL`` when no candidate is left.
-     - ``ordering_pipeline.m``; bench ``test=displace``
+     - ``ste_pipeline.m``; bench ``test=displace``
    * - R3
      - A walk that removes a bulk victim had no event place, so it either
        lost the event or waited with locks held.
      - serious
      - The walk reserves a place before removing a victim, and without one
        leaves that victim alone.
-     - ``ordering_pipeline.m``; bench ``test=bulk``
+     - ``ste_pipeline.m``; bench ``test=bulk``
    * - R4
      - A lookup's refresh was lost when the session was moved, because the
        walk copied the stamp read before the ``TOUCH``.
      - minor
      - The walk reads each moved session again after its last search probe
        returns, so every earlier ``TOUCH`` is ahead of that read.
-     - ``ordering_pipeline.m``
+     - ``ste_pipeline.m``
    * - R5
      - A single-key delete left no event, though deleted sessions must leave
        on the event channel.

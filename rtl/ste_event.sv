@@ -1,3 +1,4 @@
+// Event FIFO with place reservation and a registered head
 module ste_event
   import ste_pkg::*;
 (
@@ -23,5 +24,95 @@ module ste_event
 
   input  logic                 test_scan_en
 );
+
+
+  // Bits 124:120 of an event word are always zero and are not stored.
+  localparam int BODY = EVT_FIFO_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(BODY);
+  localparam int STORED_BITS = EVT_BITS - 5;
+
+  logic                     head_valid;
+  logic [STORED_BITS-1:0]   head_data;
+  logic [STORED_BITS-1:0]   body [BODY];
+  logic [STORED_BITS-1:0]   push_word;
+  logic [POINTER_BITS-1:0]  write_pointer;
+  logic [POINTER_BITS-1:0]  read_pointer;
+  logic [POINTER_BITS:0]    body_count;
+  logic                     head_free;
+  logic                     body_empty;
+  logic                     push_to_head;
+  logic                     push_to_body;
+  logic                     body_to_head;
+
+  assign push_word = {push_data[EVT_BITS-1:EVT_BITS-3], push_data[EVT_BITS-9:0]};
+
+  // Handshake, gated by the registered reset
+  assign evt_valid = head_valid & rst_n;
+  assign evt_data = {head_data[STORED_BITS-1:STORED_BITS-3], 5'b0, head_data[STORED_BITS-4:0]};
+  assign evt_done = evt_valid & evt_ready;
+
+  assign head_free = ~head_valid | evt_done;
+  assign body_empty = body_count == '0;
+  assign push_to_head = push_valid & head_free & body_empty;
+  assign push_to_body = push_valid & ~push_to_head;
+  assign body_to_head = head_free & ~body_empty;
+
+  // Free places: a push turns a reservation into a stored event, and a transfer frees a place
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space <= 5'(EVT_FIFO_DEPTH);
+    end else begin
+      space <= space - reserve_count + release_count + 5'(evt_done);
+    end
+  end
+
+  // Occupancy and pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      body_count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (head_free) begin
+        head_valid <= push_valid | ~body_empty;
+      end
+      body_count <= body_count + push_to_body - body_to_head;
+      if (push_to_body) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(BODY - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (body_to_head) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(BODY - 1)) ? '0 : read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // Head register
+  always_ff @(posedge clk) begin
+    if (body_to_head) begin
+      head_data <= body[read_pointer];
+    end else if (push_to_head) begin
+      head_data <= push_word;
+    end
+  end
+
+  // Body entries, each on its own gated clock
+  for (genvar i = 0; i < BODY; i++) begin : g_entry
+    logic                    entry_clock;
+    logic [STORED_BITS-1:0]  entry;
+
+    ste_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (push_to_body & (write_pointer == POINTER_BITS'(i))),
+      .test_scan_en (test_scan_en),
+      .gclk         (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= push_word;
+    end
+
+    assign body[i] = entry;
+  end
 
 endmodule

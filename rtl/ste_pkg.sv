@@ -125,4 +125,46 @@ package ste_pkg;
   localparam int RSP_FIFO_DEPTH = 16;
   localparam int EVT_FIFO_DEPTH = 16;
 
+  // Spine slot kinds, carried from issue to the decision stage
+  localparam logic [3:0] SLOT_NONE = 4'd0;
+  localparam logic [3:0] SLOT_LOOKUP = 4'd1;
+  localparam logic [3:0] SLOT_INSERT = 4'd2;
+  localparam logic [3:0] SLOT_DELETE = 4'd3;
+  localparam logic [3:0] SLOT_ANSWER = 4'd4;
+  localparam logic [3:0] SLOT_CONFIG = 4'd5;
+  localparam logic [3:0] SLOT_SCAN = 4'd6;
+  localparam logic [3:0] SLOT_SCAN_READ = 4'd7;
+  localparam logic [3:0] SLOT_WALK_SCAN = 4'd8;
+  localparam logic [3:0] SLOT_WALK_READ = 4'd9;
+  localparam logic [3:0] SLOT_WALK_PROBE = 4'd10;
+  localparam logic [3:0] SLOT_WALK_MOVE = 4'd11;
+  localparam logic [3:0] SLOT_WALK_DONE = 4'd12;
+  localparam logic [3:0] SLOT_WALK_FULL = 4'd13;
+
+  // Scan read slot: aux[2:0] bank, aux[3] remove, aux[4] bulk match
+  localparam int SCAN_AUX_REMOVE = 3;
+  localparam int SCAN_AUX_BULK = 4;
+
+  // Key word flags on cmd_flags and ret_flags: valid, port_owned, generation
+  localparam int FLAG_VALID = 0;
+  localparam int FLAG_PORT_OWNED = 1;
+  localparam int FLAG_GENERATION = 2;
+
+  // Spine sizes
+  localparam int HASH_SECRET_BITS = KEY_BITS + ROW_BITS - 1;
+  localparam int ALL_ENTRIES = LOCK_ENTRIES + WALK_LOCK_ENTRIES;
+  localparam int ENTRY_BITS = 5;
+  localparam int CREDIT_BITS = 5;
+  localparam int SWEEP_STEPS = WAYS * ROWS;
+  localparam int BANK_INDEX_BITS = $clog2(BANKS);
+
+  // Starting commands wait while fewer NAT free places remain than the
+  // port returns that in-flight work can still make
+  localparam int NAT_FREE_RESERVE = 16;
+
+  // Register values
+  localparam logic [15:0] ID_CODE = 16'h5354;
+  localparam logic [7:0] ID_VERSION = 8'd1;
+  localparam logic [23:0] EPOCH_MIN = 24'd16;
+
 endpackage

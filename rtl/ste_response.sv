@@ -1,3 +1,4 @@
+// Response FIFO with a registered head
 module ste_response
   import ste_pkg::*;
 (
@@ -18,5 +19,82 @@ module ste_response
 
   input  logic                 test_scan_en
 );
+
+
+  // The head is a register of its own, so the body holds one entry less than the FIFO.
+  localparam int BODY = RSP_FIFO_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(BODY);
+
+  logic                     head_valid;
+  logic [RSP_BITS-1:0]      head_data;
+  logic [RSP_BITS-1:0]      body [BODY];
+  logic [POINTER_BITS-1:0]  write_pointer;
+  logic [POINTER_BITS-1:0]  read_pointer;
+  logic [POINTER_BITS:0]    body_count;
+  logic                     head_free;
+  logic                     body_empty;
+  logic                     push_to_head;
+  logic                     push_to_body;
+  logic                     body_to_head;
+
+  // Handshake, gated by the registered reset
+  assign rsp_valid = head_valid & rst_n;
+  assign rsp_data = head_data;
+  assign rsp_done = rsp_valid & rsp_ready;
+
+  assign head_free = ~head_valid | rsp_done;
+  assign body_empty = body_count == '0;
+  assign push_to_head = push_valid & head_free & body_empty;
+  assign push_to_body = push_valid & ~push_to_head;
+  assign body_to_head = head_free & ~body_empty;
+
+  // Occupancy and pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      body_count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (head_free) begin
+        head_valid <= push_valid | ~body_empty;
+      end
+      body_count <= body_count + push_to_body - body_to_head;
+      if (push_to_body) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(BODY - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (body_to_head) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(BODY - 1)) ? '0 : read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // Head register
+  always_ff @(posedge clk) begin
+    if (body_to_head) begin
+      head_data <= body[read_pointer];
+    end else if (push_to_head) begin
+      head_data <= push_data;
+    end
+  end
+
+  // Body entries, each on its own gated clock
+  for (genvar i = 0; i < BODY; i++) begin : g_entry
+    logic                 entry_clock;
+    logic [RSP_BITS-1:0]  entry;
+
+    ste_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (push_to_body & (write_pointer == POINTER_BITS'(i))),
+      .test_scan_en (test_scan_en),
+      .gclk         (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= push_data;
+    end
+
+    assign body[i] = entry;
+  end
 
 endmodule

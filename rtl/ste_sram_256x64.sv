@@ -1,3 +1,4 @@
+// 256x64 SRAM with its BIST port mux
 module ste_sram_256x64
   import ste_pkg::*;
 (
@@ -19,5 +20,24 @@ module ste_sram_256x64
   // Read data, to be captured by a plain flop
   output logic [63:0]   rdata
 );
+
+  logic          macro_ce;
+  logic          macro_we;
+  logic [7:0]    macro_addr;
+  logic [63:0]   macro_wdata;
+
+  assign macro_ce    = test_mbist_mode ? bist_ce    : ce;
+  assign macro_we    = test_mbist_mode ? bist_we    : we;
+  assign macro_addr  = test_mbist_mode ? bist_addr  : addr;
+  assign macro_wdata = test_mbist_mode ? bist_wdata : wdata;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
 
 endmodule
