@@ -1,0 +1,1096 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of ste
+module ste_tb;
+  import ste_pkg::*;
+  import ste_tb_pkg::*;
+
+  localparam longint RUN_LIMIT = 400000;
+  localparam longint ANSWER_LIMIT = 20000;
+
+  real         period_ns = 0.889;
+  string       test_name = "basic";
+  int unsigned seed = 1;
+  bit          trace = 1'b0;
+
+  logic                clk = 1'b0;
+  logic                rst_n = 1'b0;
+  logic                req_valid = 1'b0;
+  logic                req_ready;
+  logic [REQ_BITS-1:0] req_data = '0;
+  logic                rsp_valid;
+  logic                rsp_ready = 1'b0;
+  logic [RSP_BITS-1:0] rsp_data;
+  logic                evt_valid;
+  logic                evt_ready = 1'b0;
+  logic [EVT_BITS-1:0] evt_data;
+  logic                test_scan_en = 1'b0;
+  logic                test_mbist_mode = 1'b0;
+  logic [39:0]         test_scan_in = '0;
+  logic [39:0]         test_scan_out;
+
+  ste dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_data        (req_data),
+    .rsp_valid       (rsp_valid),
+    .rsp_ready       (rsp_ready),
+    .rsp_data        (rsp_data),
+    .evt_valid       (evt_valid),
+    .evt_ready       (evt_ready),
+    .evt_data        (evt_data),
+    .test_scan_en    (test_scan_en),
+    .test_mbist_mode (test_mbist_mode),
+    .test_scan_in    (test_scan_in),
+    .test_scan_out   (test_scan_out)
+  );
+
+  ste_scoreboard sb = new;
+
+  // Clock
+  initial begin
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(period_ns - low_ns) clk = 1'b0;
+    end
+  end
+
+  // Bench state shared by the checkers, the driver and the tests
+  longint   cycle = 0;
+  bit       judging = 1'b0;
+  bit       rst_q = 1'b0;
+  longint   high_edge = 0;
+  bit       awaiting_ready = 1'b0;
+  bit       rsp_held = 1'b0;
+  bit       evt_held = 1'b0;
+  logic [RSP_BITS-1:0] rsp_last = '0;
+  logic [EVT_BITS-1:0] evt_last = '0;
+  bit       drop_queue = 1'b0;
+  bit       random_inputs = 1'b0;
+
+  request_t queue [$];
+  request_t offered;
+  bit       offering = 1'b0;
+  bit       taken = 1'b0;
+  bit [15:0] next_tag = '0;
+  longint   accepted_count = 0;
+  bit [15:0] last_accept_tag = '0;
+
+  // Ready patterns: 0 always high, 1 random, 2 long stretches low
+  int  rsp_mode = 0;
+  int  evt_mode = 0;
+  int  gap_permille = 0;
+  int  rsp_stretch = 0;
+  int  evt_stretch = 0;
+  bit  workload_on = 1'b0;
+
+  // Checks and transfers at each rising edge
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    sb.cycle = cycle;
+
+    if (judging) begin
+      if ($isunknown({req_ready, rsp_valid, evt_valid}))
+        sb.fail($sformatf("control output unknown: req_ready %b rsp_valid %b evt_valid %b", req_ready, rsp_valid, evt_valid));
+      if (!rst_q || cycle - high_edge < 256) begin
+        if (req_ready || rsp_valid || evt_valid)
+          sb.fail($sformatf("req_ready %b rsp_valid %b evt_valid %b in reset or in the clear after it (edge %0d after release)",
+                            req_ready, rsp_valid, evt_valid, cycle - high_edge));
+      end
+      if (awaiting_ready && rst_n && rst_q) begin
+        if (req_ready)
+          awaiting_ready = 1'b0;
+        else if (cycle - high_edge > 260) begin
+          sb.fail("req_ready still low 260 cycles after reset");
+          awaiting_ready = 1'b0;
+        end
+      end
+      if (rsp_held && rst_q && (!rsp_valid || rsp_data !== rsp_last))
+        sb.fail($sformatf("response %h withdrawn or changed before transfer (now valid %b data %h)", rsp_last, rsp_valid, rsp_data));
+      if (evt_held && rst_q && (!evt_valid || evt_data !== evt_last))
+        sb.fail($sformatf("event %h withdrawn or changed before transfer (now valid %b data %h)", evt_last, evt_valid, evt_data));
+      if (rsp_valid && $isunknown(rsp_data))
+        sb.fail($sformatf("response data unknown: %h", rsp_data));
+      if (evt_valid && $isunknown(evt_data))
+        sb.fail($sformatf("event data unknown: %h", evt_data));
+
+      if (trace && rsp_valid && rsp_ready)
+        $display("%0d response %h", cycle, rsp_data);
+      if (trace && evt_valid && evt_ready)
+        $display("%0d event %h", cycle, evt_data);
+      if (trace && req_valid && req_ready)
+        $display("%0d request %h%s", cycle, req_data, rst_n ? "" : " dropped by reset");
+      if (rsp_valid && rsp_ready)
+        sb.on_response(rsp_data);
+      if (evt_valid && evt_ready)
+        sb.on_event(evt_data);
+      if (req_valid && req_ready) begin
+        taken = 1'b1;
+        if (rst_n) begin
+          offered.accepted = cycle;
+          sb.accept(offered);
+          accepted_count++;
+          last_accept_tag = offered.tag;
+        end
+      end
+    end
+    rsp_held = rsp_valid && !rsp_ready;
+    evt_held = evt_valid && !evt_ready;
+    rsp_last = rsp_data;
+    evt_last = evt_data;
+
+    // Reset acts at the first edge that samples rst_n low
+    if (!rst_n && (rst_q || !judging)) begin
+      sb.reset(test_mbist_mode);
+      judging = 1'b1;
+      drop_queue = 1'b1;
+    end
+    if (rst_n && !rst_q && judging) begin
+      high_edge = cycle;
+      awaiting_ready = 1'b1;
+      sb.mbist_mode = test_mbist_mode;
+    end
+    rst_q = rst_n;
+
+    if (sb.errors >= 40)
+      abort("too many errors");
+    if (cycle > RUN_LIMIT)
+      abort("watchdog: run limit reached");
+    if (sb.order.size() > 0)
+      if (cycle - sb.outstanding[sb.order[0]].accepted > ANSWER_LIMIT)
+        abort($sformatf("watchdog: %s not answered", sb.describe(sb.outstanding[sb.order[0]])));
+  end
+
+  // Request driver and ready patterns, on the falling edge
+  always @(negedge clk) begin
+    if (random_inputs) begin
+      req_valid = 1'($urandom);
+      req_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      rsp_ready = 1'($urandom);
+      evt_ready = 1'($urandom);
+    end else begin
+      if (drop_queue) begin
+        queue.delete();
+        offering = 1'b0;
+        drop_queue = 1'b0;
+      end
+      if (taken) begin
+        offering = 1'b0;
+        taken = 1'b0;
+      end
+      if (!offering) begin
+        if (queue.size() == 0 && workload_on)
+          queue.push_back(workload_request());
+        if (queue.size() > 0 && $urandom_range(999) >= gap_permille) begin
+          offered = queue.pop_front();
+          offering = 1'b1;
+        end
+      end
+      req_valid = offering;
+      if (offering)
+        req_data = {offered.opcode, offered.tag, offered.key, offered.operand};
+      else
+        req_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      rsp_ready = next_ready(rsp_mode, rsp_stretch);
+      evt_ready = next_ready(evt_mode, evt_stretch);
+    end
+  end
+
+  function automatic bit next_ready(int mode, ref int stretch);
+    if (mode == 1)
+      return $urandom_range(99) < 70;
+    if (mode == 2) begin
+      if (stretch > 0) begin
+        stretch--;
+        return 1'b0;
+      end
+      if ($urandom_range(299) == 0)
+        stretch = 100 + $urandom_range(400);
+      return 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic abort(string text);
+    $display("ERROR cycle %0d: %s", cycle, text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Requests
+
+  function automatic key_t random_key();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic bit [59:0] junk();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic bit [59:0] insert_operand(bit [39:0] translation, bit [7:0] state, bit nat);
+    return {11'b0, nat, state, translation};
+  endfunction
+
+  function automatic bit [15:0] new_tag();
+    do
+      next_tag++;
+    while (sb.outstanding.exists(next_tag));
+    return next_tag;
+  endfunction
+
+  function automatic request_t make_request(bit [3:0] opcode, key_t key, bit [59:0] operand);
+    request_t req = '{default: '0};
+    req.opcode = opcode;
+    req.tag = new_tag();
+    req.key = key;
+    req.operand = operand;
+    return req;
+  endfunction
+
+  task automatic issue(bit [3:0] opcode, key_t key, bit [59:0] operand);
+    queue.push_back(make_request(opcode, key, operand));
+  endtask
+
+  task automatic lookup(key_t key);
+    issue(OP_LOOKUP, key, junk());
+  endtask
+
+  task automatic insert(key_t key, bit nat = 1'b0);
+    issue(OP_INSERT, key, insert_operand({$urandom, $urandom}, 8'($urandom), nat));
+  endtask
+
+  task automatic delete_key(key_t key);
+    issue(OP_DELETE, key, junk());
+  endtask
+
+  task automatic bulk_delete(key_t value);
+    issue(OP_BULK_DELETE, value, junk());
+  endtask
+
+  task automatic cfg_write(bit [7:0] addr, bit [63:0] value);
+    issue(OP_CONFIG_WRITE, {48'b0, value}, 60'(addr));
+  endtask
+
+  task automatic cfg_read(bit [7:0] addr);
+    issue(OP_CONFIG_READ, random_key(), 60'(addr));
+  endtask
+
+  task automatic cfg_expect(bit [7:0] addr, bit [63:0] value);
+    request_t req = make_request(OP_CONFIG_READ, random_key(), 60'(addr));
+    req.has_expect = 1'b1;
+    req.expect_value = value;
+    queue.push_back(req);
+  endtask
+
+  // Sends a request and waits for its answer
+  task automatic ask(bit [3:0] opcode, key_t key, bit [59:0] operand, output answer_t answer);
+    request_t req = make_request(opcode, key, operand);
+    req.keep = 1'b1;
+    queue.push_back(req);
+    while (!sb.answers.exists(req.tag))
+      @(negedge clk);
+    answer = sb.answers[req.tag];
+    sb.answers.delete(req.tag);
+  endtask
+
+  task automatic cfg_value(bit [7:0] addr, output bit [63:0] value);
+    answer_t answer;
+    ask(OP_CONFIG_READ, random_key(), 60'(addr), answer);
+    value = answer.data;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle();
+    while (queue.size() > 0 || offering || sb.outstanding.size() > 0)
+      @(negedge clk);
+  endtask
+
+  // Waits until every due event has come out and none has followed for a while
+  task automatic settle();
+    longint start = cycle;
+    rsp_mode = 0;
+    evt_mode = 0;
+    wait_idle();
+    while (cycle - start < 4000 && (sb.events_due() > 0 || cycle - sb.last_event_cycle < 64))
+      @(negedge clk);
+  endtask
+
+  task automatic check_state();
+    wait_idle();
+    for (int i = 0; i < 6; i++)
+      cfg_read(CFG_COUNT_BASE + 8'(i));
+    cfg_read(CFG_OCCUPANCY);
+    for (int w = 0; w < WAYS; w++)
+      cfg_read(CFG_WAY_OCCUPANCY_BASE + 8'(w));
+    cfg_read(CFG_NAT_FREE);
+    cfg_read(CFG_STATUS);
+    wait_idle();
+  endtask
+
+  // Looks up every stored session, which also relearns their locations
+  task automatic verify_all();
+    key_t keys [$];
+    wait_idle();
+    foreach (sb.table_[k])
+      keys.push_back(k);
+    foreach (keys[i])
+      lookup(keys[i]);
+    wait_idle();
+  endtask
+
+  task automatic release_reset();
+    rst_n = 1'b1;
+    @(negedge clk);
+    while (awaiting_ready)
+      @(negedge clk);
+  endtask
+
+  task automatic reset_engine(int length = 16, bit mbist = 1'b0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    test_mbist_mode = mbist;
+    cycles(length - 1);
+    release_reset();
+  endtask
+
+  // Reads NOW back to back for a while to place the epoch counter
+  task automatic calibrate(int reads);
+    wait_idle();
+    repeat (reads)
+      cfg_read(CFG_NOW);
+    wait_idle();
+  endtask
+
+  // Keys whose row in way w is set by key byte w, under secrets with one bit at 8w + 7
+  function automatic key_t cluster_key(int rows_used);
+    key_t key = random_key();
+    for (int w = 0; w < WAYS; w++)
+      key[8 * w +: 8] = {<<{8'($urandom_range(rows_used - 1))}};
+    return key;
+  endfunction
+
+  task automatic cluster_secrets();
+    for (int w = 0; w < WAYS; w++) begin
+      cfg_write(CFG_SECRET_BASE + 8'(2 * w), 64'b1 << (8 * w + 7));
+      cfg_write(CFG_SECRET_BASE + 8'(2 * w + 1), 64'b0);
+    end
+    wait_idle();
+  endtask
+
+  function automatic key_t pick(ref key_t keys [$]);
+    return keys[$urandom_range(keys.size() - 1)];
+  endfunction
+
+  function automatic key_t stored_key();
+    key_t keys [$];
+    foreach (sb.table_[k])
+      keys.push_back(k);
+    if (keys.size() == 0)
+      return random_key();
+    return keys[$urandom_range(keys.size() - 1)];
+  endfunction
+
+  // Workload mix: 85% lookups, 7.5% inserts, 7.5% deletes
+  key_t hot [$];
+
+  function automatic request_t workload_request();
+    int draw = $urandom_range(999);
+    int index;
+    key_t key;
+    while (sb.new_sessions.size() > 0)
+      hot.push_back(sb.new_sessions.pop_front());
+    if (draw < 850 || hot.size() == 0) begin
+      key = (hot.size() > 0 && draw % 10 != 0) ? hot[$urandom_range(hot.size() - 1)] : random_key();
+      return make_request(OP_LOOKUP, key, junk());
+    end
+    if (draw < 925)
+      return make_request(OP_INSERT, random_key(), insert_operand({$urandom, $urandom}, 8'($urandom), $urandom_range(3) == 0));
+    index = $urandom_range(hot.size() - 1);
+    key = hot[index];
+    hot[index] = hot[hot.size() - 1];
+    void'(hot.pop_back());
+    return make_request(OP_DELETE, key, junk());
+  endfunction
+
+  // Tests
+
+  task automatic test_basic();
+    key_t keys [$];
+    answer_t answer;
+
+    cfg_read(CFG_ID);
+    cfg_read(CFG_STATUS);
+    lookup(random_key());
+    delete_key(random_key());
+    wait_idle();
+
+    // One at a time, so placement is fully checked
+    repeat (40) begin
+      keys.push_back(random_key());
+      insert(keys[$], $urandom_range(2) == 0);
+      wait_idle();
+    end
+    foreach (keys[i])
+      lookup(keys[i]);
+    insert(keys[0]);
+    insert(keys[1], 1'b1);
+    for (int i = 0; i < 10; i++) begin
+      delete_key(keys[i]);
+      delete_key(keys[i]);
+      lookup(keys[i]);
+    end
+    insert(keys[0]);
+    lookup(keys[0]);
+    settle();
+    check_state();
+
+    ask(OP_LOOKUP, keys[20], junk(), answer);
+    $display("lookup latency %0d", answer.latency);
+    if (answer.status != ST_OK || answer.latency > 13)
+      sb.fail($sformatf("idle lookup answered %s after %0d edges, limit 13", status_name(answer.status), answer.latency));
+
+    // Mixed traffic on a small pool, with repeats of one key back to back
+    repeat (20)
+      keys.push_back(random_key());
+    gap_permille = 300;
+    rsp_mode = 1;
+    evt_mode = 1;
+    repeat (400) begin
+      key_t key = pick(keys);
+      case ($urandom_range(5))
+        0, 1: lookup(key);
+        2: insert(key, $urandom_range(1));
+        3: delete_key(key);
+        4: begin
+          insert(key);
+          lookup(key);
+          delete_key(key);
+          lookup(key);
+        end
+        default: cfg_read(8'($urandom_range(CFG_NOW)));
+      endcase
+      if ($urandom_range(9) == 0)
+        wait_idle();
+    end
+    gap_permille = 0;
+    settle();
+    check_state();
+  endtask
+
+  task automatic test_displace();
+    int fulls;
+
+    cluster_secrets();
+
+    // Rows 0 to 2 of every way: 48 slots shared by every cluster key
+    repeat (16) begin
+      insert(cluster_key(3), $urandom_range(1));
+      wait_idle();
+    end
+    verify_all();
+
+    fulls = 0;
+    for (int burst = 0; burst < 20 && fulls < 6; burst++) begin
+      int full_before = sb.count_full;
+      repeat (5) begin
+        insert(cluster_key(3), $urandom_range(1));
+        if (sb.table_.size() > 0)
+          lookup(stored_key());
+      end
+      cfg_read(CFG_STATUS);
+      wait_idle();
+      fulls += sb.count_full - full_before;
+      if (burst % 3 == 2)
+        verify_all();
+    end
+    verify_all();
+    settle();
+    check_state();
+
+    // A FULL must leave every session where it was
+    repeat (4) begin
+      verify_all();
+      insert(cluster_key(3), 1'b1);
+      wait_idle();
+      verify_all();
+    end
+    check_state();
+
+    // Free some slots and walk through them
+    repeat (6)
+      delete_key(stored_key());
+    repeat (8) begin
+      insert(cluster_key(3));
+      lookup(stored_key());
+    end
+    wait_idle();
+    verify_all();
+    settle();
+    check_state();
+  endtask
+
+  task automatic test_epoch();
+    key_t keys [$];
+
+    cfg_write(CFG_EPOCH, 5);
+    calibrate(48);
+    repeat (32) begin
+      keys.push_back(random_key());
+      insert(keys[$], $urandom_range(1));
+    end
+    wait_idle();
+
+    // Same key back to back while NOW advances every 16 cycles
+    for (int round = 0; round < 120; round++) begin
+      key_t key = pick(keys);
+      lookup(key);
+      lookup(key);
+      delete_key(key);
+      lookup(key);
+      insert(key, $urandom_range(1));
+      lookup(key);
+      lookup(pick(keys));
+      if ($urandom_range(3) == 0)
+        cycles($urandom_range(20));
+      if (round % 12 == 11)
+        wait_idle();
+    end
+    settle();
+    calibrate(4);
+    check_state();
+  endtask
+
+  task automatic test_aging();
+    key_t kept [$];
+    key_t idle [$];
+    longint start;
+
+    cfg_write(CFG_TIMEOUT, 8);
+    cfg_write(CFG_SCAN_INTERVAL, 2);
+    cfg_write(CFG_EPOCH, 64);
+    calibrate(140);
+    repeat (48) begin
+      kept.push_back(random_key());
+      insert(kept[$], $urandom_range(1));
+      idle.push_back(random_key());
+      insert(idle[$], $urandom_range(1));
+    end
+    wait_idle();
+
+    // Lookups every two epochs or so keep the used sessions young
+    start = cycle;
+    evt_mode = 2;
+    while (cycle - start < 4000) begin
+      foreach (kept[i])
+        lookup(kept[i]);
+      if ($urandom_range(3) == 0)
+        cfg_read(CFG_NOW);
+      cycles(80);
+      if (cycle - start > 1500)
+        evt_mode = 0;
+    end
+    settle();
+    foreach (idle[i])
+      if (sb.table_.exists(idle[i]))
+        sb.fail($sformatf("idle session %h still stored, NOW at least %0d", idle[i], sb.now_lo(cycle)));
+    foreach (kept[i])
+      if (!sb.table_.exists(kept[i]))
+        sb.fail($sformatf("session %h aged although it was looked up", kept[i]));
+    verify_all();
+    check_state();
+
+    // Nothing ages while aging is off
+    cfg_write(CFG_CONTROL, 0);
+    wait_idle();
+    cycles(2600);
+    foreach (kept[i])
+      lookup(kept[i]);
+    wait_idle();
+    check_state();
+    cfg_write(CFG_CONTROL, 1);
+    wait_idle();
+    cycles(3400);
+    settle();
+    foreach (sb.table_[k])
+      sb.fail($sformatf("session %h (stamp at least %0d, row %0d %0d %0d %0d) still stored at NOW %0d to %0d with aging on again",
+                        k, sb.age_floor(sb.table_[k], cycle), sb.row_of(k, 0), sb.row_of(k, 1), sb.row_of(k, 2), sb.row_of(k, 3),
+                        sb.now_lo(cycle), sb.now_hi(cycle)));
+    check_state();
+  endtask
+
+  task automatic test_bulk();
+    key_t zone5;
+    key_t late;
+    longint start;
+    bit [63:0] status;
+
+    cluster_secrets();
+    cfg_write(CFG_SWEEP_INTERVAL, 3);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    repeat (160) begin
+      key_t key = random_key();
+      key[111:104] = 8'd5 + 8'($urandom_range(1));
+      insert(key, $urandom_range(2) == 0);
+    end
+    repeat (36) begin
+      key_t key = cluster_key(3);
+      key[111:104] = 8'd5 + 8'($urandom_range(1));
+      insert(key, $urandom_range(2) == 0);
+    end
+    wait_idle();
+    verify_all();
+    check_state();
+
+    // First sweep, with displacing inserts and a stalled event consumer
+    zone5 = random_key();
+    zone5[111:104] = 8'd5;
+    evt_mode = 2;
+    bulk_delete(zone5);
+    bulk_delete(random_key());
+    start = cycle;
+    while (cycle - start < 2500) begin
+      repeat (3) begin
+        key_t key = cluster_key(3);
+        key[111:104] = 8'd5 + 8'($urandom_range(1));
+        insert(key, $urandom_range(1));
+      end
+      lookup(stored_key());
+      lookup(stored_key());
+      delete_key(stored_key());
+      late = random_key();
+      late[111:104] = 8'd5;
+      insert(late);
+      cfg_read(CFG_STATUS);
+      cycles(40);
+    end
+    evt_mode = 0;
+    do begin
+      cfg_value(CFG_STATUS, status);
+      cycles(100);
+    end while (status[1]);
+    settle();
+    verify_all();
+    check_state();
+
+    // Second sweep must also take the zone 5 sessions that arrived during the first
+    cfg_write(CFG_SWEEP_INTERVAL, 1);
+    bulk_delete(zone5);
+    repeat (10) begin
+      late = random_key();
+      late[111:104] = 8'd5;
+      insert(late);
+      cycles(50);
+    end
+    do begin
+      cfg_value(CFG_STATUS, status);
+      cycles(100);
+    end while (status[1]);
+    settle();
+    verify_all();
+    check_state();
+
+    // A zero mask matches every session
+    cfg_write(CFG_MASK_HI, 0);
+    bulk_delete(random_key());
+    do begin
+      cfg_value(CFG_STATUS, status);
+      cycles(100);
+    end while (status[1]);
+    settle();
+    if (sb.table_.size() != 0)
+      sb.fail($sformatf("%0d sessions left after a bulk delete with a zero mask", sb.table_.size()));
+    check_state();
+  endtask
+
+  task automatic test_config();
+    bit [7:0] plain [] = '{CFG_CONTROL, CFG_EPOCH, CFG_TIMEOUT, CFG_SCAN_INTERVAL, CFG_SWEEP_INTERVAL, CFG_MASK_LO, CFG_MASK_HI};
+    key_t a;
+    key_t b;
+
+    // Reset values
+    for (int addr = 0; addr < 8'h48; addr++)
+      if (sb.reg_exists(8'(addr)))
+        cfg_read(8'(addr));
+    cfg_expect(CFG_ID, 64'h0000_0000_0401_5354);
+    cfg_expect(CFG_EPOCH, 64'h10_0000);
+    cfg_expect(CFG_NAT_RANGE, 64'h3FFF_0000);
+    cfg_expect(CFG_NAT_FREE, 16384);
+    wait_idle();
+
+    // Field widths and the EPOCH floor
+    foreach (plain[i]) begin
+      cfg_write(plain[i], '1);
+      cfg_read(plain[i]);
+    end
+    cfg_write(CFG_EPOCH, 3);
+    cfg_read(CFG_EPOCH);
+    cfg_write(CFG_EPOCH, DEFAULT_EPOCH);
+    cfg_write(CFG_CONTROL, 0);
+    cfg_write(CFG_TIMEOUT, DEFAULT_TIMEOUT);
+    cfg_write(CFG_SCAN_INTERVAL, 7);
+    cfg_write(CFG_MASK_LO, {$urandom, $urandom});
+    cfg_write(CFG_ID, '1);
+    cfg_read(CFG_ID);
+    wait_idle();
+
+    // Secret writes back to back with inserts: only those on an empty table are done
+    a = random_key();
+    b = random_key();
+    for (int i = 0; i < 2 * WAYS; i++)
+      cfg_write(CFG_SECRET_BASE + 8'(i), {$urandom, $urandom});
+    insert(a);
+    insert(b, 1'b1);
+    cfg_write(CFG_SECRET_BASE + 8'(4), {$urandom, $urandom});
+    lookup(a);
+    lookup(b);
+    delete_key(a);
+    delete_key(b);
+    cfg_write(CFG_SECRET_BASE + 8'(3), {$urandom, $urandom});
+    cfg_write(CFG_SECRET_BASE + 8'(6), {$urandom, $urandom});
+    insert(a);
+    lookup(a);
+    cfg_write(CFG_NAT_BASE, 16'h4000);
+    cfg_write(CFG_NAT_RANGE, 64'h0040_0010);
+    cfg_write(CFG_SECRET_BASE + 8'(7), {$urandom, $urandom});
+    delete_key(a);
+    cfg_write(CFG_NAT_RANGE, 64'h0010_0040);
+    cfg_write(CFG_NAT_RANGE, 64'h0050_0010);
+    cfg_write(CFG_NAT_BASE, 16'h4000);
+    cfg_read(CFG_NAT_FREE);
+    insert(b, 1'b1);
+    lookup(b);
+    for (int i = 0; i < 2 * WAYS; i++)
+      cfg_read(CFG_SECRET_BASE + 8'(i));
+    wait_idle();
+
+    // Many keys under random secrets, one at a time
+    repeat (40) begin
+      insert(random_key(), $urandom_range(1));
+      wait_idle();
+    end
+    verify_all();
+    settle();
+    check_state();
+  endtask
+
+  task automatic test_nat();
+    key_t keys [$];
+    key_t spare;
+
+    repeat (30) begin
+      keys.push_back(random_key());
+      insert(keys[$], 1'b1);
+    end
+    repeat (5) begin
+      keys.push_back(random_key());
+      insert(keys[$]);
+    end
+    wait_idle();
+    insert(keys[0], 1'b1);
+    insert(keys[31], 1'b1);
+    wait_idle();
+    check_state();
+    foreach (keys[i])
+      delete_key(keys[i]);
+    settle();
+    check_state();
+
+    // Eight ports that wrap past 0xFFFF
+    cfg_write(CFG_NAT_BASE, 16'hFFFA);
+    cfg_write(CFG_NAT_RANGE, 64'h000A_0003);
+    cfg_read(CFG_NAT_FREE);
+    keys.delete();
+    repeat (8) begin
+      keys.push_back(random_key());
+      insert(keys[$], 1'b1);
+    end
+    wait_idle();
+    spare = random_key();
+    insert(spare, 1'b1);
+    lookup(spare);
+    insert(spare);
+    wait_idle();
+    cfg_read(CFG_NAT_FREE);
+    cfg_write(CFG_NAT_RANGE, 64'h000A_0000);
+    delete_key(keys[3]);
+    settle();
+    insert(random_key(), 1'b1);
+    wait_idle();
+    check_state();
+
+    // Churn at the edge of exhaustion
+    rsp_mode = 1;
+    evt_mode = 1;
+    repeat (300) begin
+      if ($urandom_range(1) == 0 && sb.port_owner.size() > 0)
+        delete_key(stored_key());
+      else
+        insert(random_key(), 1'b1);
+      if ($urandom_range(15) == 0)
+        wait_idle();
+    end
+    settle();
+    check_state();
+    foreach (sb.table_[k])
+      delete_key(k);
+    settle();
+    check_state();
+  endtask
+
+  task automatic test_reset();
+    key_t key;
+
+    // Random inputs before the first reset
+    rst_n = 1'b1;
+    random_inputs = 1'b1;
+    cycles(20 + $urandom_range(20));
+    @(negedge clk);
+    rst_n = 1'b0;
+    random_inputs = 1'b0;
+    req_valid = 1'b0;
+    cycles(16);
+    release_reset();
+
+    // Reset alone, with a request offered from the first cycle after it
+    key = random_key();
+    insert(key, 1'b1);
+    cfg_write(CFG_TIMEOUT, 77);
+    wait_idle();
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(15);
+    lookup(key);
+    cfg_read(CFG_TIMEOUT);
+    cycles(1);
+    rst_n = 1'b1;
+    wait_idle();
+    check_state();
+
+    // Reset at every edge of a delete's life, from its acceptance to after its response and event
+    for (int offset = 0; offset < 16; offset++) begin
+      key = random_key();
+      insert(key, 1'b1);
+      cfg_write(CFG_SWEEP_INTERVAL, 9);
+      wait_idle();
+      @(posedge clk);
+      delete_key(key);
+      if (offset == 0) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+      end else begin
+        do
+          @(negedge clk);
+        while (last_accept_tag != next_tag);
+        cycles(offset - 1);
+        rst_n = 1'b0;
+      end
+      cycles(15);
+      lookup(key);
+      cfg_read(CFG_SWEEP_INTERVAL);
+      cycles(1);
+      rst_n = 1'b1;
+      wait_idle();
+      check_state();
+    end
+
+    // Reset in mid-traffic with responses and events held back
+    repeat (4) begin
+      repeat (40) begin
+        key = random_key();
+        insert(key, $urandom_range(1));
+        lookup(key);
+        if ($urandom_range(1))
+          delete_key(key);
+      end
+      rsp_mode = 2;
+      evt_mode = 2;
+      cycles(30 + $urandom_range(60));
+      @(negedge clk);
+      rst_n = 1'b0;
+      cycles(15);
+      rsp_mode = 0;
+      evt_mode = 0;
+      lookup(key);
+      cycles(1);
+      rst_n = 1'b1;
+      wait_idle();
+      cycles(50);
+      check_state();
+    end
+  endtask
+
+  task automatic test_mbist();
+    bit [63:0] value;
+    longint start;
+
+    reset_engine(16, 1'b1);
+    lookup(random_key());
+    insert(random_key(), 1'b1);
+    delete_key(random_key());
+    bulk_delete(random_key());
+    issue(4'd9, random_key(), junk());
+    cfg_read(CFG_STATUS);
+    cfg_write(CFG_EPOCH, 100);
+    cfg_read(CFG_EPOCH);
+    cfg_read(8'h0B);
+    cfg_expect(CFG_MBIST_STATUS, 0);
+    wait_idle();
+
+    cfg_write(CFG_MBIST_CONTROL, 1);
+    wait_idle();
+    start = cycle;
+    cycles(1500);
+    cfg_value(CFG_MBIST_STATUS, value);
+    if (value[4:0] != 0)
+      sb.fail($sformatf("MBIST_STATUS %h only 1500 cycles after start", value));
+    do begin
+      cycles(100);
+      cfg_value(CFG_MBIST_STATUS, value);
+    end while (value[4:0] != 5'h1F && cycle - start < 4000);
+    if (value != 64'h1F)
+      sb.fail($sformatf("MBIST_STATUS %h %0d cycles after start, expected 1f", value, cycle - start));
+    for (int e = 0; e < 5; e++)
+      cfg_expect(CFG_MBIST_RESULT_BASE + 8'(e), 64'h1);
+    cfg_expect(CFG_MBIST_CONTROL, 0);
+    wait_idle();
+
+    // The table works again after a functional reset
+    reset_engine(16, 1'b0);
+    repeat (60)
+      lookup(random_key());
+    repeat (100)
+      insert(random_key(), $urandom_range(1));
+    wait_idle();
+    verify_all();
+    check_state();
+  endtask
+
+  task automatic test_illegal();
+    bit [7:0] unused [] = '{8'h0A, 8'h0F, 8'h18, 8'h1F, 8'h23, 8'h2F, 8'h36, 8'h37, 8'h3D, 8'h3F, 8'h47, 8'h80, 8'hFF};
+    key_t keys [$];
+
+    repeat (20) begin
+      keys.push_back(random_key());
+      insert(keys[$], $urandom_range(1));
+    end
+    wait_idle();
+    check_state();
+    for (int opcode = 6; opcode < 16; opcode++) begin
+      issue(4'(opcode), random_key(), junk());
+      issue(4'(opcode), pick(keys), junk());
+      lookup(pick(keys));
+    end
+    foreach (unused[i]) begin
+      cfg_read(unused[i]);
+      cfg_write(unused[i], {$urandom, $urandom});
+    end
+    wait_idle();
+    for (int addr = 0; addr < 8'h48; addr++)
+      if (sb.reg_exists(8'(addr)))
+        cfg_read(8'(addr));
+    verify_all();
+    check_state();
+  endtask
+
+  task automatic test_workload();
+    answer_t answer;
+    key_t key;
+    longint window_start;
+    longint accepted_start;
+    int events_start;
+    int permille;
+
+    cfg_write(CFG_EPOCH, 8192);
+    cfg_write(CFG_TIMEOUT, 1);
+    wait_idle();
+
+    key = random_key();
+    insert(key);
+    wait_idle();
+    ask(OP_LOOKUP, key, junk(), answer);
+    $display("FIGURE lookup_latency %0d", answer.latency);
+    if (answer.status != ST_OK || answer.latency > 13)
+      sb.fail($sformatf("idle lookup answered %s after %0d edges, limit 13", status_name(answer.status), answer.latency));
+
+    // Sessions that nobody looks up age out while the window runs
+    repeat (800)
+      insert(random_key(), $urandom_range(4) == 0);
+    wait_idle();
+    sb.collect_new = 1'b1;
+    repeat (800)
+      insert(random_key(), $urandom_range(4) == 0);
+    wait_idle();
+
+    workload_on = 1'b1;
+    while (sb.now_lo(cycle) < 1)
+      @(negedge clk);
+    cycles(1500);
+    window_start = cycle;
+    accepted_start = accepted_count;
+    events_start = sb.count_event;
+    cycles(6000);
+    permille = int'((accepted_count - accepted_start) * 1000 / (cycle - window_start));
+    $display("window of %0d cycles from cycle %0d: %0d requests, %0d events", cycle - window_start, window_start,
+             accepted_count - accepted_start, sb.count_event - events_start);
+    $display("FIGURE sustained_permille %0d", permille);
+    if (sb.now_hi(cycle) > 1)
+      $display("note: NOW advanced again inside the window");
+    workload_on = 1'b0;
+
+    cfg_write(CFG_CONTROL, 0);
+    settle();
+    cycles(300);
+    settle();
+    check_state();
+    calibrate(2);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    rsp_mode = 0;
+    evt_mode = 0;
+
+    if (test_name != "reset") begin
+      cycles(24);
+      release_reset();
+    end
+
+    case (test_name)
+      "basic": test_basic();
+      "displace": test_displace();
+      "epoch": test_epoch();
+      "aging": test_aging();
+      "bulk": test_bulk();
+      "config": test_config();
+      "nat": test_nat();
+      "reset": test_reset();
+      "mbist": test_mbist();
+      "illegal": test_illegal();
+      "workload": test_workload();
+      default: abort($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    sb.final_check();
+    $display("%s: %0d cycles, %0d requests, %0d events", test_name, cycle, accepted_count, sb.count_event);
+    if (sb.errors != 0) begin
+      $display("%0d errors", sb.errors);
+      $display("BENCH FAIL");
+    end else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
