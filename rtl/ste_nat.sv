@@ -359,8 +359,9 @@ module ste_nat
     end
   end
 
-  // Free ports in the range, counting queued ports as in use. The count follows the
-  // bitmap one cycle late, to keep the row update and the adder in separate cycles.
+  // Free ports in the range. A queued port belongs to no session, so it counts as
+  // free until an insert takes it. The count lags by one cycle to keep the adder
+  // off the queue and row-update paths.
   logic  port_taken;
   logic  port_returned;
 
@@ -369,7 +370,7 @@ module ste_nat
       port_taken <= 1'b0;
       port_returned <= 1'b0;
     end else begin
-      port_taken <= queue_push;
+      port_taken <= alloc_pop & alloc_valid;
       port_returned <= finish & update_returned;
     end
   end

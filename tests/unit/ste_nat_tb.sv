@@ -106,7 +106,8 @@ module ste_nat_tb;
     end
   end
 
-  // Quiet check: bitmap, queue and free_count agree with the ports held here
+  // Quiet check: bitmap, queue and free_count agree with the ports held here.
+  // Queued ports belong to no session, so free_count counts them as free.
   task automatic quiet_check(string name);
     automatic int queued;
     automatic int set_bits = 0;
@@ -115,7 +116,7 @@ module ste_nat_tb;
     free_percent = 0;
     repeat (1200) @(posedge clk);
     queued = (range_size() - held.num() < 4) ? range_size() - held.num() : 4;
-    expect_free = range_size() - held.num() - queued;
+    expect_free = range_size() - held.num();
     if (break_check) begin
       expect_free++;
     end
