@@ -593,6 +593,7 @@ module ste
   logic                       walk_enqueue_port;
   logic                       walk_enqueue_generation;
   logic [ROW_BITS-1:0]        step_row;
+  logic                       step_generation;
 
   ste_collect u_collect (
     .clk                      (clk),
@@ -621,6 +622,7 @@ module ste
     .way_occupancy            (way_occupancy),
     .generation               (generation),
     .scan_row                 (step_row),
+    .scan_generation          (step_generation),
     .insert_entry             (insert_entry),
     .insert_rows              (insert_rows),
     .walk_move_ways           (move_ways),
@@ -779,6 +781,7 @@ module ste
     .sweep_running    (sweep_running),
     .generation       (generation),
     .step_row         (step_row),
+    .step_generation  (step_generation),
     .release_count    (scan_release),
     .release_valid    (scan_release_valid),
     .release_entry    (scan_release_entry)

@@ -1,0 +1,489 @@
+// Collect and decision stage.
+// Slot details travel beside the way pipeline from E2 and meet the way
+// returns in the collect register at E10, where the lowest hitting way is
+// already picked. The decision made from that register in the next cycle is
+// the only source of responses, events, port returns, occupancy changes and
+// the direct completion command, so each of them happens at most once a cycle.
+module ste_collect
+  import ste_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+
+  // Slot at E2
+  input  logic                                    slot_active,
+  input  logic [3:0]                              slot_kind,
+  input  logic [TAG_BITS-1:0]                     slot_tag,
+  input  logic [2:0]                              slot_status,
+  input  logic [7:0]                              slot_aux,
+  input  logic [ENTRY_BITS-1:0]                   slot_entry,
+  input  logic                                    slot_generation,
+  input  logic [WAYS-1:0]                         slot_ways,
+
+  // Way returns at E9
+  input  logic [WAYS-1:0]                         ret_hit,
+  input  logic [WAYS-1:0][BANK_BITS-1:0]          ret_bank,
+  input  logic [WAYS-1:0][BANKS-1:0]              ret_valid_vec,
+  input  logic [WAYS-1:0][BANKS-1:0]              ret_aged_vec,
+  input  logic [WAYS-1:0][BANKS-1:0]              ret_match_vec,
+  input  logic [WAYS-1:0][BANKS-1:0]              ret_old_vec,
+  input  logic [WAYS-1:0][KEY_BITS-1:0]           ret_key,
+  input  logic [WAYS-1:0][2:0]                    ret_flags,
+  input  logic [WAYS-1:0][RESULT_BITS-1:0]        ret_result,
+
+  // Config read at E9
+  output logic [7:0]                              config_address,
+  input  logic [63:0]                             config_data,
+
+  // Engine state
+  input  logic [15:0]                             now,
+  input  logic [15:0]                             nat_base,
+  input  logic [WAYS-1:0][15:0]                   way_occupancy,
+  input  logic                                    generation,
+  input  logic [ROW_BITS-1:0]                     scan_row,
+  input  logic                                    scan_generation,
+  output logic [ENTRY_BITS-1:0]                   insert_entry,
+  input  logic [WAYS-1:0][ROW_BITS-1:0]           insert_rows,
+
+  // Walk state for its own slots
+  input  logic [WAYS-1:0]                         walk_move_ways,
+  input  logic [ROW_BITS-1:0]                     walk_move_row,
+  input  logic [BANK_BITS-1:0]                    walk_move_bank,
+  input  logic                                    walk_move_new_generation,
+  input  logic [ROW_BITS-1:0]                     walk_slot_row,
+  input  logic                                    walk_victim_bulk,
+  input  logic [RESULT_BITS-1:0]                  walk_word,
+  input  logic                                    walk_word_port,
+  input  logic [1:0]                              walk_way,
+  input  logic [ROW_BITS-1:0]                     walk_row,
+  input  logic [BANK_BITS-1:0]                    walk_bank,
+
+  // Collect register, for the walk and the scanner
+  output logic [3:0]                              col_kind,
+  output logic [7:0]                              col_aux,
+  output logic [WAYS-1:0][BANKS-1:0]              col_valid_vec,
+  output logic [BANKS-1:0]                        col_aged,
+  output logic [BANKS-1:0]                        col_match,
+  output logic [BANKS-1:0]                        col_old,
+  output logic [BANKS-1:0]                        col_target_valid,
+  output logic [KEY_BITS-1:0]                     col_key,
+
+  // Decision outputs
+  output logic                                    rsp_push,
+  output logic [RSP_BITS-1:0]                     rsp_push_data,
+  output logic                                    evt_push,
+  output logic [EVT_BITS-1:0]                     evt_push_data,
+  output logic                                    evt_release,
+  output logic                                    nat_free_valid,
+  output logic [13:0]                             nat_free_index,
+  output logic [WAYS-1:0]                         occupancy_increment,
+  output logic [WAYS-1:0]                         occupancy_decrement,
+  output logic                                    count_lookup,
+  output logic                                    count_hit,
+  output logic                                    count_insert,
+  output logic                                    count_delete,
+  output logic                                    count_full,
+  output logic                                    release_valid,
+  output logic [ENTRY_BITS-1:0]                   release_entry,
+  output logic                                    insert_done,
+
+  // Direct completion command
+  output logic                                    direct_valid,
+  output logic [2:0]                              direct_op,
+  output logic [WAYS-1:0]                         direct_ways,
+  output logic [ROW_BITS-1:0]                     direct_row,
+  output logic [BANK_BITS-1:0]                    direct_bank,
+  output logic [BANKS-1:0]                        direct_key_we,
+  output logic [KEY_BITS-1:0]                     direct_key,
+  output logic [2:0]                              direct_flags,
+  output logic [RESULT_BITS-1:0]                  direct_result,
+
+  // Insert handed to the walk
+  output logic                                    walk_enqueue,
+  output logic [TAG_BITS-1:0]                     walk_enqueue_tag,
+  output logic [ENTRY_BITS-1:0]                   walk_enqueue_entry,
+  output logic [KEY_BITS-1:0]                     walk_enqueue_key,
+  output logic [47:0]                             walk_enqueue_word,
+  output logic                                    walk_enqueue_port,
+  output logic                                    walk_enqueue_generation,
+
+  // Pipeline state
+  output logic                                    config_in_flight,
+  output logic                                    slots_in_flight
+);
+
+  localparam int STAGES = 8;
+  localparam int E9 = STAGES - 2;
+  localparam int E10 = STAGES - 1;
+
+  // Slot pipeline, E3 to E10
+  logic [STAGES-1:0]                  pipe_active;
+  logic [STAGES-1:0][3:0]             pipe_kind;
+  logic [STAGES-1:0][TAG_BITS-1:0]    pipe_tag;
+  logic [STAGES-1:0][2:0]             pipe_status;
+  logic [STAGES-1:0][7:0]             pipe_aux;
+  logic [STAGES-1:0][ENTRY_BITS-1:0]  pipe_entry;
+  logic [STAGES-1:0]                  pipe_generation;
+  logic [STAGES-1:0][WAYS-1:0]        pipe_ways;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_active <= '0;
+      pipe_kind <= '0;
+    end else begin
+      pipe_active <= {pipe_active[STAGES-2:0], slot_active};
+      pipe_kind <= {pipe_kind[STAGES-2:0], slot_kind};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_tag <= {pipe_tag[STAGES-2:0], slot_tag};
+    pipe_status <= {pipe_status[STAGES-2:0], slot_status};
+    pipe_aux <= {pipe_aux[STAGES-2:0], slot_aux};
+    pipe_entry <= {pipe_entry[STAGES-2:0], slot_entry};
+    pipe_generation <= {pipe_generation[STAGES-2:0], slot_generation};
+    pipe_ways <= {pipe_ways[STAGES-2:0], slot_ways};
+  end
+
+  always_comb begin
+    config_in_flight = slot_kind == SLOT_CONFIG;
+    for (int stage = 0; stage < E10; stage++) begin
+      if (pipe_kind[stage] == SLOT_CONFIG) begin
+        config_in_flight = 1'b1;
+      end
+    end
+  end
+
+  assign slots_in_flight = slot_active || (|pipe_active);
+
+  // Return selection at E9
+  logic          probe_e9;
+  logic [1:0]    target_e9;
+  logic [1:0]    hit_e9;
+  logic [1:0]    echo_e9;
+  logic          any_hit_e9;
+
+  assign probe_e9 = pipe_kind[E9] == SLOT_LOOKUP || pipe_kind[E9] == SLOT_INSERT
+                 || pipe_kind[E9] == SLOT_DELETE || pipe_kind[E9] == SLOT_WALK_PROBE;
+
+  always_comb begin
+    target_e9 = '0;
+    hit_e9 = '0;
+    echo_e9 = '0;
+    any_hit_e9 = 1'b0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (pipe_ways[E9][way]) begin
+        target_e9 = 2'(way);
+      end
+      if (ret_hit[way]) begin
+        hit_e9 = 2'(way);
+        any_hit_e9 = 1'b1;
+      end else begin
+        echo_e9 = 2'(way);
+      end
+    end
+    if (!probe_e9 || !any_hit_e9) begin
+      hit_e9 = target_e9;
+    end
+  end
+
+  // Collect register
+  logic [WAYS-1:0]        col_hit;
+  logic [2:0]             col_flags;
+  logic [RESULT_BITS-1:0] col_word;
+  logic [RESULT_BITS-1:0] col_echo;
+  logic [BANK_BITS-1:0]   col_bank;
+  logic [63:0]            col_config;
+
+  always_ff @(posedge clk) begin
+    col_hit <= probe_e9 ? ret_hit : '0;
+    col_valid_vec <= ret_valid_vec;
+    col_aged <= ret_aged_vec[target_e9];
+    col_match <= ret_match_vec[target_e9];
+    col_old <= ret_old_vec[target_e9];
+    col_target_valid <= ret_valid_vec[target_e9];
+    col_key <= ret_key[target_e9];
+    col_flags <= ret_flags[hit_e9];
+    col_bank <= ret_bank[hit_e9];
+    col_word <= ret_result[hit_e9];
+    col_echo <= ret_result[echo_e9];
+    col_config <= config_data;
+  end
+
+  assign config_address = pipe_aux[E9];
+  assign col_kind = pipe_kind[E10];
+  assign col_aux = pipe_aux[E10];
+
+  // Decision inputs
+  logic [TAG_BITS-1:0]            tag;
+  logic [WAYS-1:0]                target;
+  logic [1:0]                     target_way;
+  logic                           any_hit;
+  logic [1:0]                     hit_way;
+  logic [WAYS-1:0][ROW_BITS-1:0]  echo_rows;
+  logic [WAYS-1:0][ROW_BITS-1:0]  key_rows;
+  logic [15:0]                    owned_port;
+  logic [13:0]                    owned_index;
+  logic [13:0]                    echo_index;
+
+  assign tag = pipe_tag[E10];
+  assign target = pipe_ways[E10];
+  assign any_hit = |col_hit;
+  assign echo_rows = col_echo[31:0];
+  assign insert_entry = pipe_entry[E10];
+  assign key_rows = col_kind == SLOT_INSERT ? insert_rows : echo_rows;
+  assign owned_port = col_word[15:0] - nat_base;
+  assign owned_index = owned_port[13:0];
+  assign echo_index = 14'(col_echo[15:0] - nat_base);
+
+  always_comb begin
+    target_way = '0;
+    hit_way = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (target[way]) begin
+        target_way = 2'(way);
+      end
+      if (col_hit[way]) begin
+        hit_way = 2'(way);
+      end
+    end
+  end
+
+  // Insert placement: lowest occupancy among ways with a free slot, then lowest free bank
+  logic [WAYS-1:0] way_has_room;
+  logic            any_room;
+  logic [1:0]      place_way;
+  logic [BANK_BITS-1:0] place_bank;
+
+  always_comb begin
+    any_room = 1'b0;
+    place_way = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      way_has_room[way] = !(&col_valid_vec[way]);
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      if (way_has_room[way] && (!any_room || way_occupancy[way] < way_occupancy[place_way])) begin
+        any_room = 1'b1;
+        place_way = 2'(way);
+      end
+    end
+    place_bank = '0;
+    for (int bank = BANKS - 1; bank >= 0; bank--) begin
+      if (!col_valid_vec[place_way][bank]) begin
+        place_bank = BANK_BITS'(bank);
+      end
+    end
+  end
+
+  // Decision
+  logic [2:0]             rsp_status;
+  logic [1:0]             rsp_way;
+  logic [ROW_BITS-1:0]    rsp_row;
+  logic [BANK_BITS-1:0]   rsp_bank;
+  logic [63:0]            rsp_data;
+  logic [1:0]             evt_reason;
+  logic [RESULT_BITS-1:0] stored_word;
+
+  assign stored_word = {now, col_echo[47:0]};
+
+  always_comb begin
+    rsp_push = 1'b0;
+    rsp_status = ST_OK;
+    rsp_way = '0;
+    rsp_row = '0;
+    rsp_bank = '0;
+    rsp_data = '0;
+    evt_push = 1'b0;
+    evt_reason = EVT_DELETED;
+    evt_release = 1'b0;
+    nat_free_valid = 1'b0;
+    nat_free_index = owned_index;
+    occupancy_increment = '0;
+    occupancy_decrement = '0;
+    count_lookup = 1'b0;
+    count_hit = 1'b0;
+    count_insert = 1'b0;
+    count_delete = 1'b0;
+    count_full = 1'b0;
+    release_valid = 1'b0;
+    insert_done = 1'b0;
+    direct_valid = 1'b0;
+    direct_op = CMD_WRITE;
+    direct_ways = '0;
+    direct_row = key_rows[hit_way];
+    direct_bank = col_bank;
+    direct_key_we = '0;
+    direct_key = col_key;
+    direct_flags = {col_flags[FLAG_GENERATION], col_flags[FLAG_PORT_OWNED], 1'b1};
+    direct_result = col_word;
+    walk_enqueue = 1'b0;
+
+    case (col_kind)
+      SLOT_LOOKUP: begin
+        rsp_push = 1'b1;
+        count_lookup = 1'b1;
+        if (any_hit) begin
+          count_hit = 1'b1;
+          rsp_way = hit_way;
+          rsp_row = key_rows[hit_way];
+          rsp_bank = col_bank;
+          rsp_data = col_word;
+          if (col_word[63:48] != now) begin
+            direct_valid = 1'b1;
+            direct_op = CMD_TOUCH;
+            direct_ways[hit_way] = 1'b1;
+            direct_result = {now, col_word[47:0]};
+          end
+        end else begin
+          rsp_status = ST_MISS;
+        end
+      end
+
+      SLOT_INSERT: begin
+        if (any_hit) begin
+          rsp_push = 1'b1;
+          rsp_status = ST_EXISTS;
+          rsp_way = hit_way;
+          rsp_row = key_rows[hit_way];
+          rsp_bank = col_bank;
+          rsp_data = col_word;
+          release_valid = 1'b1;
+          insert_done = 1'b1;
+          nat_free_valid = col_aux[0];
+          nat_free_index = echo_index;
+        end else if (any_room) begin
+          rsp_push = 1'b1;
+          rsp_way = place_way;
+          rsp_row = key_rows[place_way];
+          rsp_bank = place_bank;
+          rsp_data = stored_word;
+          count_insert = 1'b1;
+          occupancy_increment[place_way] = 1'b1;
+          release_valid = 1'b1;
+          insert_done = 1'b1;
+          direct_valid = 1'b1;
+          direct_op = CMD_WRITE;
+          direct_ways[place_way] = 1'b1;
+          direct_row = key_rows[place_way];
+          direct_bank = place_bank;
+          direct_flags = {pipe_generation[E10], col_aux[0], 1'b1};
+          direct_result = stored_word;
+        end else begin
+          walk_enqueue = 1'b1;
+        end
+      end
+
+      SLOT_DELETE: begin
+        rsp_push = 1'b1;
+        release_valid = 1'b1;
+        if (any_hit) begin
+          rsp_way = hit_way;
+          rsp_row = key_rows[hit_way];
+          rsp_bank = col_bank;
+          rsp_data = col_word;
+          count_delete = 1'b1;
+          evt_push = 1'b1;
+          nat_free_valid = col_flags[FLAG_PORT_OWNED];
+          occupancy_decrement[hit_way] = 1'b1;
+          direct_valid = 1'b1;
+          direct_op = CMD_CLEAR;
+          direct_ways[hit_way] = 1'b1;
+          direct_key_we[col_bank[BANK_INDEX_BITS-1:0]] = 1'b1;
+        end else begin
+          rsp_status = ST_MISS;
+          evt_release = 1'b1;
+        end
+      end
+
+      SLOT_ANSWER: begin
+        rsp_push = 1'b1;
+        rsp_status = pipe_status[E10];
+      end
+
+      SLOT_CONFIG: begin
+        rsp_push = 1'b1;
+        rsp_status = pipe_status[E10];
+        if (pipe_status[E10] == ST_OK) begin
+          rsp_data = col_config;
+        end
+      end
+
+      SLOT_SCAN_READ: begin
+        if (col_aux[SCAN_AUX_REMOVE]) begin
+          evt_push = 1'b1;
+          evt_reason = col_aux[SCAN_AUX_BULK] ? EVT_BULK : EVT_AGED;
+          nat_free_valid = col_flags[FLAG_PORT_OWNED];
+          occupancy_decrement[target_way] = 1'b1;
+        end else begin
+          direct_valid = 1'b1;
+          direct_op = CMD_WRITE_KEY;
+          direct_ways = target;
+          direct_row = scan_row;
+          direct_bank = col_aux[BANK_BITS-1:0];
+          direct_flags = {scan_generation, col_flags[FLAG_PORT_OWNED], 1'b1};
+        end
+      end
+
+      SLOT_WALK_READ: begin
+        if (walk_victim_bulk) begin
+          evt_push = 1'b1;
+          evt_reason = EVT_BULK;
+          nat_free_valid = col_flags[FLAG_PORT_OWNED];
+          occupancy_decrement[target_way] = 1'b1;
+          direct_valid = 1'b1;
+          direct_op = CMD_CLEAR;
+          direct_ways = target;
+          direct_row = walk_slot_row;
+          direct_key_we[col_aux[BANK_INDEX_BITS-1:0]] = 1'b1;
+        end
+      end
+
+      SLOT_WALK_MOVE: begin
+        occupancy_decrement = target;
+        occupancy_increment = walk_move_ways;
+        direct_valid = 1'b1;
+        direct_op = CMD_WRITE;
+        direct_ways = walk_move_ways;
+        direct_row = walk_move_row;
+        direct_bank = walk_move_bank;
+        if (walk_move_new_generation) begin
+          direct_flags[FLAG_GENERATION] = generation;
+        end
+      end
+
+      SLOT_WALK_DONE: begin
+        rsp_push = 1'b1;
+        rsp_way = walk_way;
+        rsp_row = walk_row;
+        rsp_bank = walk_bank;
+        rsp_data = walk_word;
+        count_insert = 1'b1;
+        occupancy_increment[walk_way] = 1'b1;
+      end
+
+      SLOT_WALK_FULL: begin
+        rsp_push = 1'b1;
+        rsp_status = ST_FULL;
+        count_full = 1'b1;
+        nat_free_valid = walk_word_port;
+        nat_free_index = 14'(walk_word[15:0] - nat_base);
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  assign release_entry = pipe_entry[E10];
+
+  assign rsp_push_data = {tag, rsp_status, rsp_way, rsp_row, rsp_bank, rsp_data};
+  assign evt_push_data = {evt_reason, col_flags[FLAG_PORT_OWNED], 5'd0, col_word[RW_STAMP_LSB-1:RW_STATE_LSB], col_key};
+
+  assign walk_enqueue_tag = tag;
+  assign walk_enqueue_entry = pipe_entry[E10];
+  assign walk_enqueue_key = col_key;
+  assign walk_enqueue_word = col_echo[47:0];
+  assign walk_enqueue_port = col_aux[0];
+  assign walk_enqueue_generation = pipe_generation[E10];
+
+endmodule

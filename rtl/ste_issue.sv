@@ -1,0 +1,418 @@
+// Issue stage: picks one command a cycle and drives the spine command register.
+// Completion commands go first (the decision stage's own command, then the
+// walk's, then the scanner's), then starting commands (walk probe, scan step,
+// the request in the hash register). Only starting commands check locks, event
+// places and NAT return room. Every request takes one slot here, with or
+// without a way command, so that answers leave in acceptance order.
+module ste_issue
+  import ste_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // Decision stage command, never refused
+  input  logic                                direct_valid,
+  input  logic [2:0]                          direct_op,
+  input  logic [WAYS-1:0]                     direct_ways,
+  input  logic [ROW_BITS-1:0]                 direct_row,
+  input  logic [BANK_BITS-1:0]                direct_bank,
+  input  logic [BANKS-1:0]                    direct_key_we,
+  input  logic [KEY_BITS-1:0]                 direct_key,
+  input  logic [2:0]                          direct_flags,
+  input  logic [RESULT_BITS-1:0]              direct_result,
+
+  // Walk command
+  input  logic                                walk_valid,
+  input  logic                                walk_start,
+  input  logic [2:0]                          walk_op,
+  input  logic [WAYS-1:0]                     walk_ways,
+  input  logic [WAYS-1:0][ROW_BITS-1:0]       walk_rows,
+  input  logic [BANK_BITS-1:0]                walk_bank,
+  input  logic [KEY_BITS-1:0]                 walk_key,
+  input  logic [2:0]                          walk_flags,
+  input  logic [RESULT_BITS-1:0]              walk_result,
+  input  logic [3:0]                          walk_kind,
+  input  logic [TAG_BITS-1:0]                 walk_tag,
+  input  logic [7:0]                          walk_aux,
+  output logic                                walk_grant,
+
+  // Scanner command
+  input  logic                                scan_valid,
+  input  logic                                scan_start,
+  input  logic [2:0]                          scan_op,
+  input  logic [WAYS-1:0]                     scan_ways,
+  input  logic [ROW_BITS-1:0]                 scan_row,
+  input  logic [BANK_BITS-1:0]                scan_bank,
+  input  logic [BANKS-1:0]                    scan_key_we,
+  input  logic [RESULT_BITS-1:0]              scan_result,
+  input  logic [3:0]                          scan_kind,
+  input  logic [7:0]                          scan_aux,
+  output logic                                scan_grant,
+
+  // Request in the hash register
+  input  logic                                stage_valid,
+  input  logic [3:0]                          stage_opcode,
+  input  logic [TAG_BITS-1:0]                 stage_tag,
+  input  logic [KEY_BITS-1:0]                 stage_key,
+  input  logic [OPERAND_NAT_BIT:0]            stage_operand,
+  input  logic                                stage_answer,
+  input  logic                                stage_config,
+  input  logic [2:0]                          stage_status,
+  input  logic [WAYS-1:0][ROW_BITS-1:0]       stage_rows,
+  output logic                                stage_pop,
+
+  // Lock table
+  input  logic                                write_stall,
+  input  logic                                lookup_stall,
+  input  logic                                entry_free,
+  input  logic [ENTRY_BITS-1:0]               free_entry,
+  input  logic                                scan_held,
+  output logic                                alloc_valid,
+  output logic [WAYS-1:0][ROW_BITS-1:0]       alloc_rows,
+  output logic [WAYS-1:0]                     alloc_held,
+  output logic                                alloc_key,
+  output logic                                walk_alloc_valid,
+
+  // Event places
+  input  logic [4:0]                          event_space,
+  input  logic [4:0]                          decision_reserve,
+  output logic [4:0]                          issue_reserve,
+
+  // NAT ports
+  input  logic                                nat_busy,
+  input  logic                                nat_alloc_valid,
+  input  logic [13:0]                         nat_alloc_index,
+  input  logic                                nat_exhausted,
+  input  logic [5:0]                          nat_free_space,
+  input  logic [15:0]                         nat_base,
+  output logic                                nat_alloc_pop,
+
+  // Engine state
+  input  logic [15:0]                         now,
+  input  logic [KEY_BITS-1:0]                 mask,
+  input  logic                                generation,
+  input  logic                                sweep_running,
+  input  logic                                collect_insert_done,
+  input  logic                                walk_insert_done,
+  output logic                                bulk_start,
+
+  // Spine command register
+  output logic [WAYS-1:0]                     cmd_valid,
+  output logic [2:0]                          cmd_op,
+  output logic [WAYS-1:0][ROW_BITS-1:0]       cmd_row,
+  output logic [WAYS-1:0][BANKS-1:0]          cmd_key_ce,
+  output logic [WAYS-1:0][BANKS-1:0]          cmd_key_we,
+  output logic [BANK_BITS-1:0]                cmd_bank,
+  output logic [KEY_BITS-1:0]                 cmd_key,
+  output logic [2:0]                          cmd_flags,
+  output logic [RESULT_BITS-1:0]              cmd_result,
+
+  // Slot going down the spine with the command
+  output logic                                slot_active,
+  output logic [3:0]                          slot_kind,
+  output logic [TAG_BITS-1:0]                 slot_tag,
+  output logic [2:0]                          slot_status,
+  output logic [7:0]                          slot_aux,
+  output logic [ENTRY_BITS-1:0]               slot_entry,
+  output logic                                slot_generation
+);
+
+  // Request decode
+  logic is_lookup;
+  logic is_insert;
+  logic is_delete;
+  logic is_bulk;
+  logic wants_port;
+  logic nat_low;
+  logic no_port;
+  logic [2:0] insert_count;
+  logic bulk_phase;
+
+  assign is_lookup = !stage_answer && stage_opcode == OP_LOOKUP;
+  assign is_insert = !stage_answer && stage_opcode == OP_INSERT;
+  assign is_delete = !stage_answer && stage_opcode == OP_DELETE;
+  assign is_bulk = !stage_answer && stage_opcode == OP_BULK_DELETE;
+  assign wants_port = stage_operand[OPERAND_NAT_BIT];
+  assign nat_low = nat_free_space < 6'(NAT_FREE_RESERVE);
+  assign no_port = is_insert && wants_port && !nat_busy && !nat_alloc_valid && nat_exhausted;
+
+  // Request readiness
+  logic request_ready;
+
+  always_comb begin
+    request_ready = 1'b0;
+    if (stage_valid) begin
+      if (stage_answer) begin
+        request_ready = 1'b1;
+      end else if (is_lookup) begin
+        request_ready = !lookup_stall;
+      end else if (is_insert) begin
+        request_ready = no_port
+                     || (!write_stall && entry_free && !nat_low
+                         && insert_count != 3'(INSERT_LIMIT)
+                         && (!wants_port || (!nat_busy && nat_alloc_valid)));
+      end else if (is_delete) begin
+        request_ready = !write_stall && entry_free && !nat_low
+                     && event_space >= decision_reserve + 5'd1;
+      end else if (is_bulk) begin
+        request_ready = sweep_running || insert_count == '0;
+      end else begin
+        request_ready = 1'b1;
+      end
+    end
+  end
+
+  // Scan step readiness. A step leaves one event place to a waiting delete,
+  // or steps at a short interval would take every place as it comes free.
+  logic scan_step_ready;
+  logic delete_waiting;
+
+  assign delete_waiting = stage_valid && is_delete;
+  assign scan_step_ready = !scan_held && entry_free && !nat_low
+                        && event_space >= decision_reserve + 5'(BANKS) + 5'(delete_waiting);
+
+  // Arbitration
+  logic take_walk;
+  logic take_scan;
+  logic take_request;
+
+  always_comb begin
+    take_walk = 1'b0;
+    take_scan = 1'b0;
+    take_request = 1'b0;
+    if (!direct_valid) begin
+      if (walk_valid && !walk_start) begin
+        take_walk = 1'b1;
+      end else if (scan_valid && !scan_start) begin
+        take_scan = 1'b1;
+      end else if (walk_valid) begin
+        take_walk = 1'b1;
+      end else if (scan_valid && scan_step_ready) begin
+        take_scan = 1'b1;
+      end else if (request_ready) begin
+        take_request = 1'b1;
+      end
+    end
+  end
+
+  assign walk_grant = take_walk;
+  assign scan_grant = take_scan;
+  assign walk_alloc_valid = take_walk && walk_start;
+
+  // Request effects
+  logic bulk_second;
+
+  assign bulk_second = is_bulk && !sweep_running && bulk_phase;
+  assign stage_pop = take_request && !(is_bulk && !sweep_running && !bulk_phase);
+  assign bulk_start = take_request && bulk_second;
+  assign nat_alloc_pop = take_request && is_insert && wants_port && !no_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bulk_phase <= 1'b0;
+    end else if (take_request && is_bulk && !sweep_running) begin
+      bulk_phase <= !bulk_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_count <= '0;
+    end else begin
+      insert_count <= insert_count + 3'(take_request && is_insert && !no_port)
+                    - 3'(collect_insert_done) - 3'(walk_insert_done);
+    end
+  end
+
+  // Lock entries
+  logic scan_step_grant;
+
+  assign scan_step_grant = take_scan && scan_start;
+  assign alloc_valid = (take_request && (is_delete || (is_insert && !no_port))) || scan_step_grant;
+  assign alloc_key = !scan_step_grant;
+
+  always_comb begin
+    if (scan_step_grant) begin
+      alloc_rows = {WAYS{scan_row}};
+      alloc_held = scan_ways;
+    end else begin
+      alloc_rows = stage_rows;
+      alloc_held = '1;
+    end
+  end
+
+  // Lock, place and limit rules at issue
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take_request && (is_insert || is_delete) && alloc_valid) || !write_stall);
+      assert (!(take_request && is_lookup) || !lookup_stall);
+      assert (!scan_step_grant || !scan_held);
+      assert (issue_reserve + decision_reserve <= event_space);
+      assert (insert_count <= 3'(INSERT_LIMIT));
+    end
+  end
+
+  // Event places
+  always_comb begin
+    issue_reserve = '0;
+    if (take_request && is_delete) begin
+      issue_reserve = 5'd1;
+    end else if (scan_step_grant) begin
+      issue_reserve = 5'(BANKS);
+    end
+  end
+
+  // Selected command
+  logic                            next_active;
+  logic [WAYS-1:0]                 next_ways;
+  logic [2:0]                      next_op;
+  logic [WAYS-1:0][ROW_BITS-1:0]   next_rows;
+  logic [BANK_BITS-1:0]            next_bank;
+  logic [BANKS-1:0]                next_clear;
+  logic [KEY_BITS-1:0]             next_key;
+  logic [2:0]                      next_flags;
+  logic [RESULT_BITS-1:0]          next_result;
+  logic [3:0]                      next_kind;
+  logic [TAG_BITS-1:0]             next_tag;
+  logic [2:0]                      next_status;
+  logic [7:0]                      next_aux;
+  logic [15:0]                     port_number;
+
+  assign port_number = nat_base + 16'(nat_alloc_index);
+
+  always_comb begin
+    next_active = 1'b1;
+    next_ways = '0;
+    next_op = CMD_PROBE;
+    next_rows = stage_rows;
+    next_bank = '0;
+    next_clear = '0;
+    next_key = stage_key;
+    next_flags = '0;
+    next_result = '0;
+    next_kind = SLOT_NONE;
+    next_tag = stage_tag;
+    next_status = ST_OK;
+    next_aux = stage_operand[7:0];
+    if (direct_valid) begin
+      next_ways = direct_ways;
+      next_op = direct_op;
+      next_rows = {WAYS{direct_row}};
+      next_bank = direct_bank;
+      next_clear = direct_key_we;
+      next_key = direct_key;
+      next_flags = direct_flags;
+      next_result = direct_result;
+    end else if (take_walk) begin
+      next_ways = walk_ways;
+      next_op = walk_op;
+      next_rows = walk_rows;
+      next_bank = walk_bank;
+      next_key = walk_key;
+      next_flags = walk_flags;
+      next_result = walk_result;
+      next_kind = walk_kind;
+      next_tag = walk_tag;
+      next_aux = walk_aux;
+    end else if (take_scan) begin
+      next_ways = scan_ways;
+      next_op = scan_op;
+      next_rows = {WAYS{scan_row}};
+      next_bank = scan_bank;
+      next_clear = scan_key_we;
+      next_result = scan_result;
+      next_kind = scan_kind;
+      next_aux = scan_aux;
+    end else if (take_request) begin
+      if (stage_answer || no_port) begin
+        next_kind = stage_config ? SLOT_CONFIG : SLOT_ANSWER;
+        next_status = no_port ? ST_NO_PORT : stage_status;
+      end else if (is_bulk) begin
+        next_kind = (sweep_running || bulk_phase) ? SLOT_ANSWER : SLOT_NONE;
+        next_status = sweep_running ? ST_BUSY : ST_OK;
+        if (!sweep_running) begin
+          next_ways = '1;
+          next_op = CMD_LOAD_MASK;
+          next_bank = BANK_BITS'(bulk_phase);
+          next_key = bulk_phase ? mask : stage_key;
+        end
+      end else if (is_lookup) begin
+        next_ways = '1;
+        next_kind = SLOT_LOOKUP;
+        next_result = {32'd0, stage_rows};
+      end else if (is_delete) begin
+        next_ways = '1;
+        next_kind = SLOT_DELETE;
+        next_result = {32'd0, stage_rows};
+      end else if (is_insert) begin
+        next_ways = '1;
+        next_kind = SLOT_INSERT;
+        next_aux = {7'd0, wants_port};
+        next_result = {now, stage_operand[47:16], wants_port ? port_number : stage_operand[15:0]};
+      end
+    end else begin
+      next_active = 1'b0;
+    end
+  end
+
+  // Key SRAM enables, one bit per bank
+  logic [BANKS-1:0] bank_select;
+  logic [BANKS-1:0] next_key_ce;
+  logic [BANKS-1:0] next_key_we;
+
+  always_comb begin
+    bank_select = '0;
+    bank_select[next_bank[BANK_INDEX_BITS-1:0]] = 1'b1;
+    next_key_ce = '0;
+    next_key_we = '0;
+    case (next_op)
+      CMD_PROBE, CMD_TOUCH, CMD_SCAN: next_key_ce = '1;
+      CMD_WRITE, CMD_WRITE_KEY: begin
+        next_key_ce = bank_select;
+        next_key_we = bank_select;
+      end
+      CMD_CLEAR: begin
+        next_key_ce = next_clear;
+        next_key_we = next_clear;
+      end
+      CMD_READ: next_key_ce = bank_select;
+      default: begin
+      end
+    endcase
+  end
+
+  // Spine command register. Key SRAM enables are registered per way, because the
+  // way's command register passes them to the SRAMs without looking at cmd_valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+      cmd_key_ce <= '0;
+      cmd_key_we <= '0;
+      slot_active <= 1'b0;
+      slot_kind <= SLOT_NONE;
+    end else begin
+      cmd_valid <= next_ways;
+      for (int way = 0; way < WAYS; way++) begin
+        cmd_key_ce[way] <= next_ways[way] ? next_key_ce : '0;
+        cmd_key_we[way] <= next_ways[way] ? next_key_we : '0;
+      end
+      slot_active <= next_active;
+      slot_kind <= next_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_op <= next_op;
+    cmd_row <= next_rows;
+    cmd_bank <= next_bank;
+    cmd_key <= next_key;
+    cmd_flags <= next_flags;
+    cmd_result <= next_result;
+    slot_tag <= next_tag;
+    slot_status <= next_status;
+    slot_aux <= next_aux;
+    slot_entry <= free_entry;
+    slot_generation <= generation;
+  end
+
+endmodule
