@@ -35,7 +35,7 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	grep -h '^FIGURE' $(BENCH_DIR)/$*.log || true; \
-	if [ "$$(tail -n 1 $(BENCH_DIR)/$*.log)" = "BENCH PASS" ]; then \
+	if [ "$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1)" = "BENCH PASS" ]; then \
 	  printf 'PASS %-10s %5.2f s\n' $* $$seconds; \
 	else \
 	  printf 'FAIL %-10s %5.2f s (%s)\n' $* $$seconds $(BENCH_DIR)/$*.log; \
