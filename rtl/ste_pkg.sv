@@ -2,7 +2,7 @@
 package ste_pkg;
 
   // Table size
-  localparam int BANKS = 4;
+  localparam int BANKS = 6;
   localparam int WAYS = 4;
   localparam int ROWS = 256;
   localparam int ROW_BITS = 8;
