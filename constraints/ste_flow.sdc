@@ -1,0 +1,11 @@
+# ste constraints of the layout flow, with the test pins left free
+
+source constraints/ste.sdc
+
+# test_scan_en switches only around a shift, whose clock is 10 ns, so the flow
+# allows it that long; it stays free to keep the chains' hold repair
+set_multicycle_path -setup 11 -from [get_ports test_scan_en]
+set_multicycle_path -hold 10 -from [get_ports test_scan_en]
+
+# test_mbist_mode changes only in reset, and every mode holds it constant
+set_false_path -from [get_ports test_mbist_mode]

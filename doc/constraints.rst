@@ -1,0 +1,114 @@
+Timing constraints
+==================
+
+Both levels have one clock, ``clk``, and three modes. Each level keeps the
+constraints that every mode shares in one file, and each mode file sets its
+clock period and case analysis on the test pins before it reads that file.
+The layout flow reads a fourth file, which leaves the test pins free. All
+files are in ``constraints/``.
+
+===========  ===========================  ==================================================================  ====================
+Level        Shared                       Modes                                                               Flow
+===========  ===========================  ==================================================================  ====================
+``ste``      ``constraints/ste.sdc``      ``ste_func.sdc``, ``ste_shift.sdc``, ``ste_mbist.sdc``              ``ste_flow.sdc``
+``ste_way``  ``constraints/ste_way.sdc``  ``ste_way_func.sdc``, ``ste_way_shift.sdc``, ``ste_way_mbist.sdc``  ``ste_way_flow.sdc``
+===========  ===========================  ==================================================================  ====================
+
+Units are ps and fF, as in the ASAP7 Liberty.
+
+Clock and variation
+-------------------
+
+=====  ======  ================  ===================
+Mode   Period  ``test_scan_en``  ``test_mbist_mode``
+=====  ======  ================  ===================
+func   889 ps  0                 0
+shift  10 ns   1                 0
+mbist  889 ps  0                 1
+flow   889 ps  free              free
+=====  ======  ================  ===================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Cell and
+net delays get 5% derates, early and late. The fakeram macros have only a
+typical Liberty view, which we read into every corner, so their arcs get 10%
+instead.
+
+In the flow, ``test_scan_en`` stays free so that the scan paths get hold
+repair. It only switches around a shift, so the flow allows it eleven cycles
+(about the 10 ns shift period). ``test_mbist_mode`` changes only in reset and
+every mode holds it constant, so the flow does not time it.
+
+Port budgets are counted from the mean clock arrival at the registers, through
+``at_mean_arrival`` of the sign-off package. Before the clock tree is built
+that is the ideal clock. Every minimum delay is 0, so hold at the ports gets no
+help from outside.
+
+Top ports
+---------
+
+The top's budgets are the specification's. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output sees 4 fF.
+
+==========================================  =====  ======  ======
+Ports                                       Edge   Input   Output
+==========================================  =====  ======  ======
+``req_valid``, ``req_data``, ``req_ready``  south  360 ps  360 ps
+``rsp_ready``, ``rsp_valid``, ``rsp_data``  south  445 ps  445 ps
+``evt_ready``, ``evt_valid``, ``evt_data``  north  480 ps  480 ps
+``test_*``                                  north  445 ps  445 ps
+``rst_n``                                   north  445 ps
+==========================================  =====  ======  ======
+
+Way ports
+---------
+
+The way's budgets come from the top's floorplan. A way is only ever wired to
+the spine, and its pins face the spine in both orientations: ``u_way0`` and
+``u_way1`` are R0 with their pins on the east edge, and ``u_way2`` and
+``u_way3`` are MY with the same pins on the west edge. Mirroring keeps every
+pin at its height and the spine is symmetric about its centre line, so a pin
+is as far from the spine registers in MY as in R0, and one set of budgets
+serves all four copies.
+
+=======================================================  ======  ======
+Ports                                                    Input   Output
+=======================================================  ======  ======
+``cmd_*``, ``rst_n``, ``bist_start``                     450 ps
+``ret_*``, ``bist_done``, ``bist_fail*``                         450 ps
+``test_scan_en``, ``test_mbist_mode``, ``test_scan_in``  600 ps
+``test_scan_out``                                                600 ps
+=======================================================  ======  ======
+
+The command and return paths cross the spine flop to flop (E2 to E3 and E9 to
+E10). The spine registers sit at the middle of the spine's height, level with
+the gap between the north and south ways. The farthest way pin is at the far
+end of a way's pin edge, about 141 um along the spine and 20 um across it, so
+the longest spine wire is about 160 um. We count the top's share of a crossing
+at the slow corner like this:
+
+===========================================================  ======
+Item                                                         Delay
+===========================================================  ======
+Clock to output of a spine register (SDFHx1 at about 10 fF)  100 ps
+160 um of spine wire with four repeaters                     200 ps
+Setup of the collect register                                50 ps
+Clock skew between the levels                                100 ps
+===========================================================  ======
+
+A command needs about 400 ps of the top (register, wire and skew) and a return
+about 350 ps (wire, setup and skew). The clock-to-output figure is that of the
+placed way's own scan flops. We give both directions 450 ps, which keeps some
+room for the top. This leaves the way 889 - 27 - 450 = 412 ps to bring a pin to
+its port register in the control strip, which takes about 110 ps with one
+buffer.
+
+The way's test pins are wired through the top from its north edge, where the
+top's own budget is 445 ps. The longest route, to a south way's scan pins, is
+about 300 um on M7, which we count at 150 ps with repeaters. The way's test
+budget is therefore 445 + 150 = 600 ps, and the way keeps 262 ps for a chain's
+last flop to reach ``test_scan_out``.
+
+The timing models of the way are written from ``ste_way.sdc`` with
+``timing_model_view`` set, which leaves out the port drivers, because
+``write_timing_model`` would otherwise add the clock driver's delay to every
+arc of the model.

@@ -1,0 +1,167 @@
+# Physical flow of the way partition and the top, one script and database per stage
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+FLOW_PYTHON := python3
+FLOW_STAMP := $(FLOW_PYTHON) flow/stamp.py
+FLOW_LEVELS := ste_way ste
+
+# Every run uses the same thread count, so that placement repeats exactly
+THREADS := 8
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+# LVT first: it gives the flops, ties and clock buffers
+export VT_TAGS := L R SL
+KIT_SETTINGS := PLATFORM_DIR=$(PLATFORM_DIR) 'VT_TAGS=$(VT_TAGS)' THREADS=$(THREADS)
+
+# Synthesis
+export SYNTH_PERIOD_PS := 889
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DH* DL*
+SYNTH_SETTINGS := SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)'
+FLOW_RTL := rtl/ste_pkg.sv $(filter-out rtl/ste_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Floorplan of the way
+export WAY_UTILIZATION := 0.53
+export WAY_CELL_GROWTH := 1.32
+export WAY_CONTROL_STRIP := 22
+export WAY_MACRO_HALO := 2
+export UTILIZATION_TOLERANCE := 0.03
+# Floorplan of the top
+export TOP_SPINE_WIDTH := 40
+export TOP_IO_STRIP := 12
+export TOP_MARGIN := 2
+export TOP_UTILIZATION := 0.55
+export TOP_CELL_GROWTH := 1.5
+# Gap between the north and south ways; with a way it makes five M6 band pitches
+export WAY_CHANNEL := 5.76
+# Chip bus bands on M6, counted from each way's south edge
+export M6_BAND_PITCH := 28.8
+export M6_BAND_HEIGHT := 9.6
+export M6_BAND_OFFSET := 4.8
+export TAP_DISTANCE := 25
+FLOORPLAN_SETTINGS := WAY_UTILIZATION=$(WAY_UTILIZATION) WAY_CELL_GROWTH=$(WAY_CELL_GROWTH) \
+  WAY_CONTROL_STRIP=$(WAY_CONTROL_STRIP) WAY_MACRO_HALO=$(WAY_MACRO_HALO) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+  TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) TOP_IO_STRIP=$(TOP_IO_STRIP) TOP_MARGIN=$(TOP_MARGIN) TOP_UTILIZATION=$(TOP_UTILIZATION) TOP_CELL_GROWTH=$(TOP_CELL_GROWTH) WAY_CHANNEL=$(WAY_CHANNEL) \
+  M6_BAND_PITCH=$(M6_BAND_PITCH) M6_BAND_HEIGHT=$(M6_BAND_HEIGHT) M6_BAND_OFFSET=$(M6_BAND_OFFSET) \
+  TAP_DISTANCE=$(TAP_DISTANCE)
+
+# Scan
+export SCAN_CHAINS := 8
+export SCAN_MAX_LENGTH := 800
+export SCAN_LANE := 8
+SCAN_SETTINGS := SCAN_CHAINS=$(SCAN_CHAINS) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) SCAN_LANE=$(SCAN_LANE)
+
+# Placement
+export PLACE_DENSITY_ste_way := 0.62
+export PLACE_DENSITY_ste := 0.62
+PLACE_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY_$(1))
+
+# Levels: the top reads the way's views
+BLOCKS_ste_way :=
+BLOCKS_ste := ste_way
+BLACKBOXES_ste_way :=
+BLACKBOXES_ste := ste_way
+VIEWS_ste_way := $(addprefix $(FLOW_BUILD)/ste_way/views/ste_way,.lef _slow.lib _fast.lib _typical.lib)
+VIEW_INPUTS_ste_way :=
+VIEW_INPUTS_ste := $(VIEWS_ste_way)
+
+define run_tool
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "flow: $(1) $(2)"
+	@LEVEL=$(1) STAGE_DIR=$(FLOW_BUILD)/$(1) BLOCKS="$(BLOCKS_$(1))" \
+	  PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(4) \
+	  $(3) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed, log in $(FLOW_BUILD)/$(1)/logs/$(2).log"; exit 1; }
+endef
+
+IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Each stage keys on the content of its inputs and its settings, not on dates
+define level_rules
+$(FLOW_BUILD)/$(1)/keys/synth.key: flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(SYNTH_SETTINGS) 'BLACKBOXES=$(BLACKBOXES_$(1))' \
+	  flow/synth.tcl flow/kit.tcl flow/abc.script $(FLOW_RTL)
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/keys/synth.key
+	$(call run_tool,$(1),1_synth,yosys -c flow/synth.tcl,RTL_FILES="$(FLOW_RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))")
+
+$(FLOW_BUILD)/$(1)/keys/floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v $(VIEW_INPUTS_$(1)) flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) \
+	  flow/floorplan_$(1).tcl flow/scan_swap.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  $(FLOW_BUILD)/$(1)/1_synth.v $(VIEW_INPUTS_$(1))
+
+$(FLOW_BUILD)/$(1)/2_1_floorplan.odb: $(FLOW_BUILD)/$(1)/keys/floorplan.key
+	$(call run_tool,$(1),2_1_floorplan,$(OPENROAD_RUN) flow/floorplan_$(1).tcl)
+
+$(FLOW_BUILD)/$(1)/keys/pdn.key: $(FLOW_BUILD)/$(1)/2_1_floorplan.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) \
+	  flow/pdn_$(1).tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/2_1_floorplan.odb
+
+$(FLOW_BUILD)/$(1)/2_2_pdn.odb: $(FLOW_BUILD)/$(1)/keys/pdn.key
+	$(call run_tool,$(1),2_2_pdn,$(OPENROAD_RUN) flow/pdn_$(1).tcl)
+
+$(FLOW_BUILD)/$(1)/keys/global_place.key: $(FLOW_BUILD)/$(1)/2_2_pdn.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(SCAN_SETTINGS) $(call PLACE_SETTINGS,$(1)) \
+	  flow/global_place.tcl flow/scan_stitch.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  $(FLOW_BUILD)/$(1)/2_2_pdn.odb
+
+$(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(FLOW_BUILD)/$(1)/keys/global_place.key
+	$(call run_tool,$(1),3_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl)
+
+$(FLOW_BUILD)/$(1)/keys/place.key: $(FLOW_BUILD)/$(1)/3_1_global_place.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call PLACE_SETTINGS,$(1)) \
+	  flow/place.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/3_1_global_place.odb
+
+$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/keys/place.key
+	$(call run_tool,$(1),3_place,$(OPENROAD_RUN) flow/place.tcl)
+
+synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(FLOW_BUILD)/$(1)/2_1_floorplan.odb
+pdn-$(1): $(FLOW_BUILD)/$(1)/2_2_pdn.odb
+global-place-$(1): $(FLOW_BUILD)/$(1)/3_1_global_place.odb
+place-$(1): $(FLOW_BUILD)/$(1)/3_place.odb
+
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/3_place.odb
+	$(call run_tool,$(1),check_floorplan,$(OPENROAD_RUN) flow/check_floorplan.tcl,CHECK_DB=$(FLOW_BUILD)/$(1)/3_place.odb)
+	@tail -n 1 $(FLOW_BUILD)/$(1)/logs/check_floorplan.log
+
+image-$(1): $(FLOW_BUILD)/$(1)/3_place.odb
+	@mkdir -p doc/images
+	$(call run_tool,$(1),write_def,$(OPENROAD_RUN) flow/write_def.tcl,DEF_DB=$(FLOW_BUILD)/$(1)/3_place.odb)
+	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/$(1)/3_place.def \
+	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(FLOW_BUILD)/$(block)/views/$(block)))" \
+	  -rd png=doc/images/$(1)_placed.png
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) image-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Views of the way for the top: abstract LEF and one timing model per corner
+$(FLOW_BUILD)/ste_way/keys/views.key: $(FLOW_BUILD)/ste_way/3_place.odb flow-force
+	@$(FLOW_STAMP) $@ $(KIT_SETTINGS) flow/views.tcl flow/load.tcl flow/kit.tcl \
+	  constraints/ste_way.sdc constraints/ste_way_flow.sdc $(FLOW_BUILD)/ste_way/3_place.odb
+
+$(VIEWS_ste_way) &: $(FLOW_BUILD)/ste_way/keys/views.key
+	$(call run_tool,ste_way,views_lef,$(OPENROAD_RUN) flow/views.tcl,VIEW=lef)
+	$(call run_tool,ste_way,views_slow,$(OPENROAD_RUN) flow/views.tcl,VIEW=slow)
+	$(call run_tool,ste_way,views_fast,$(OPENROAD_RUN) flow/views.tcl,VIEW=fast)
+	$(call run_tool,ste_way,views_typical,$(OPENROAD_RUN) flow/views.tcl,VIEW=typical)
+
+views-ste_way: $(VIEWS_ste_way)
+
+# CI: the way through global placement, held to its constraints, macros and supplies
+ci-flow: $(FLOW_BUILD)/ste_way/3_1_global_place.odb
+	$(call run_tool,ste_way,ci_checks,$(OPENROAD_RUN) flow/ci_checks.tcl,CHECK_DB=$(FLOW_BUILD)/ste_way/3_1_global_place.odb)
+	@tail -n 1 $(FLOW_BUILD)/ste_way/logs/ci_checks.log
+
+check-floorplan: check-floorplan-ste_way
+
+flow-force:
+
+.PHONY: views-ste_way ci-flow check-floorplan flow-force

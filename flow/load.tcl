@@ -1,0 +1,38 @@
+# Liberty, corners and parasitics for an OpenROAD stage
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+set stage_dir $::env(STAGE_DIR)
+set sdc_file constraints/${level}_flow.sdc
+set block_names $::env(BLOCKS)
+suppress_message STA 1212
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [kit_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  # hardened blocks by their timing models
+  foreach block $block_names {
+    read_liberty -corner $corner build/flow/$block/views/${block}_$corner.lib
+  }
+}
+
+# The first stage reads LEF, and the later ones the previous database
+proc read_lefs {} {
+  global tech_lef cell_lefs macro_lefs block_names
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach block $block_names {
+    read_lef build/flow/$block/views/$block.lef
+  }
+}
+
+proc load_stage {odb} {
+  global sdc_file platform_dir
+  read_db $odb
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}

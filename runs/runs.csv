@@ -1,0 +1,6 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+way_scan_enable,2026-12-23,ste_way,global_place,-1064.8,,,0.099,,1783,53,test_scan_en timed in one cycle; flow allows it a shift period
+way_supply_pins,2026-12-23,ste_way,global_place,-34.7,,,0.099,,1710,53,ci-flow found 2110 supply pins of placement buffers unconnected; global_connect added
+way_placed,2026-12-23,ste_way,place,20.3,0.0,-9.5,0.099,,1729,53,spine budgets 450 ps; floorplan check passes
+top_spine,2026-12-23,ste,global_place,-669.4,,,0.099,,9264,86,planned 40 um spine: minimum feasible density 0.67; spine now derived from cell area
+top_placed,2026-12-23,ste,place,-375.2,-261322.1,-9.0,0.099,,9376,86,51.4 um spine; worst paths in the RTL (evt_ready to u_config counters; u_hash to hazard and ingress)
