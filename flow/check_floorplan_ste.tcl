@@ -46,7 +46,7 @@ if {[dict size $boxes] == 4} {
   # Bands over every way
   set missing 0
   foreach box [list $way0 $way1 $way2 $way3] {
-    incr missing [band_obstructions [um [$box xMin]] [um [$box yMin]] [um [$box dx]] [um [$box dy]]]
+    incr missing [band_obstructions [um [$box xMin]] [um [$box yMin]] [um [$box getDX]] [um [$box getDY]]]
   }
   check [expr {$missing == 0}] "every M6 band over the ways has its routing blockage ($missing missing)"
 }

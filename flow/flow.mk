@@ -134,7 +134,7 @@ image-$(1): $(FLOW_BUILD)/$(1)/3_place.odb
 	@mkdir -p doc/images
 	$(call run_tool,$(1),write_def,$(OPENROAD_RUN) flow/write_def.tcl,DEF_DB=$(FLOW_BUILD)/$(1)/3_place.odb)
 	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/$(1)/3_place.def \
-	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(FLOW_BUILD)/$(block)/views/$(block)))" \
+	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(CURDIR)/$(FLOW_BUILD)/$(block)/views/$(block)))" \
 	  -rd png=doc/images/$(1)_placed.png
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) image-$(1)

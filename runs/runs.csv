@@ -4,3 +4,6 @@ way_supply_pins,2026-12-23,ste_way,global_place,-34.7,,,0.099,,1710,53,ci-flow f
 way_placed,2026-12-23,ste_way,place,20.3,0.0,-9.5,0.099,,1729,53,spine budgets 450 ps; floorplan check passes
 top_spine,2026-12-23,ste,global_place,-669.4,,,0.099,,9264,86,planned 40 um spine: minimum feasible density 0.67; spine now derived from cell area
 top_placed,2026-12-23,ste,place,-375.2,-261322.1,-9.0,0.099,,9376,86,51.4 um spine; worst paths in the RTL (evt_ready to u_config counters; u_hash to hazard and ingress)
+top_repair,2026-12-23,ste,place,-285.8,-331303.5,-2.0,0.099,,9403,86,repair with Vt swap and cloning and load splitting; evt_ready counter path stays
+way_six_banks,2026-12-23,ste_way,place,1.2,0.0,-9.6,0.099,,2246,53,BANKS = 6 and the BIST engine in the RTL; outline 203.9 x 138.2 um; floorplan check passes
+top_six_bank_ways,2026-12-23,ste,place,-441.5,-756233.2,-2.6,0.099,,9947,89,ways of 6 banks (204 x 138 um) and a 43.2 um spine; same RTL paths on top; chains of 1159 flops
