@@ -147,38 +147,38 @@ Faults
 
 Each fault is switched on by the constant ``FAULT`` in the model.
 
-=====  ===================  ========================================================
-Model  Fault                Failure found
-=====  ===================  ========================================================
-msg 1  ``TOUCH`` waits for  Deadlock
-       locks
-msg 2  Walk takes rows      Two entries hold one row
-       held by others
-pipe 1 ``TOUCH`` waits for  Deadlock. Key 2 at (0, 0) with stamp 0. ``NOW`` becomes
-       locks                1 and a lookup of key 2 issues. The scan step of (0, 0)
-                            takes the row. The lookup's ``TOUCH`` is queued and waits
-                            for the row, and the step's ``READ`` and ``CLEAR`` are
-                            queued behind it, so the row is never freed.
-pipe 2 Walk uses rows held  Command to a row its owner does not hold. Keys 2 and 3
-       by others            fill key 1's rows. The insert of key 1 walks key 2 from
-                            (0, 0) while a scan step holds (1, 1), and writes key 2
-                            into (1, 1).
-pipe 3 No rewrite of sweep  Matching session left after a bulk delete. Key 3 at
-       survivors            (0, 1). A bulk delete of key 1 sweeps all four rows and
-                            leaves key 3 at generation 0. A bulk delete of key 3
-                            flips the insert generation back to 0, so the second
-                            sweep takes key 3 for a new session and keeps it.
-pipe 4 Walk moves the word  Refresh lost. The insert of key 1 picks key 2 at (0, 0)
-       of its search read   and reads it. A lookup of key 2 issues before the walk
-                            locks key 2's rows, ``NOW`` becomes 1 and its ``TOUCH``
-                            refreshes (0, 0). The walk writes the old word to (1, 1)
-                            and key 1 overwrites (0, 0), so key 2 keeps stamp 0.
-pipe 5 Delete emits no      Removed session without an event
-       event
-pipe 6 Walk removes a bulk  Event FIFO overflow. A scan step holds the only event
-       victim without a     place when the walk meets a matching victim.
-       place
-=====  ===================  ========================================================
+======  ===================  ========================================================
+Model   Fault                Failure found
+======  ===================  ========================================================
+msg 1   ``TOUCH`` waits for  Deadlock
+        locks
+msg 2   Walk takes rows      Two entries hold one row
+        held by others
+pipe 1  ``TOUCH`` waits for  Deadlock. Key 2 at (0, 0) with stamp 0. ``NOW`` becomes
+        locks                1 and a lookup of key 2 issues. The scan step of (0, 0)
+                             takes the row. The lookup's ``TOUCH`` is queued and waits
+                             for the row, and the step's ``READ`` and ``CLEAR`` are
+                             queued behind it, so the row is never freed.
+pipe 2  Walk uses rows held  Command to a row its owner does not hold. Keys 2 and 3
+        by others            fill key 1's rows. The insert of key 1 walks key 2 from
+                             (0, 0) while a scan step holds (1, 1), and writes key 2
+                             into (1, 1).
+pipe 3  No rewrite of sweep  Matching session left after a bulk delete. Key 3 at
+        survivors            (0, 1). A bulk delete of key 1 sweeps all four rows and
+                             leaves key 3 at generation 0. A bulk delete of key 3
+                             flips the insert generation back to 0, so the second
+                             sweep takes key 3 for a new session and keeps it.
+pipe 4  Walk moves the word  Refresh lost. The insert of key 1 picks key 2 at (0, 0)
+        of its search read   and reads it. A lookup of key 2 issues before the walk
+                             locks key 2's rows, ``NOW`` becomes 1 and its ``TOUCH``
+                             refreshes (0, 0). The walk writes the old word to (1, 1)
+                             and key 1 overwrites (0, 0), so key 2 keeps stamp 0.
+pipe 5  Delete emits no      Removed session without an event
+        event
+pipe 6  Walk removes a bulk  Event FIFO overflow. A scan step holds the only event
+        victim without a     place when the walk meets a matching victim.
+        place
+======  ===================  ========================================================
 
 Open point
 ----------

@@ -13,8 +13,23 @@ is built: units, pipeline, memories, ordering, modes, floorplan and clocking.
 The engine is a top level ``ste`` holding the spine logic and the NAT bitmap
 SRAM, and four copies of one hardened partition ``ste_way``, one per cuckoo
 way. Each way holds ``BANKS`` banks, and each bank is a 256 x 128 key SRAM and
-a 256 x 64 result SRAM. ``BANKS`` is a constant in ``ste_pkg`` and is 4, so the
-engine has 8 x 4 + 1 = 33 macros.
+a 256 x 64 result SRAM. ``BANKS`` is a constant in ``ste_pkg``. It is 6, so
+the engine holds 6,144 sessions in 8 x 6 + 1 = 49 macros.
+
+Choice of BANKS
+~~~~~~~~~~~~~~~
+
+``BANKS`` was planned at 4 and may be 3 to 6. It is chosen so that the
+engine comes nearest 101,000 cells in all, with cells counted at the first
+synthesis and nothing padded or cut. The first synthesis at ``BANKS`` = 4
+(the project's own flow, 23 December) gave 8,811 cells per way and 52,824 at
+the top, about 88,000 in all. A bank adds about 1,300 cells to a way, so
+``BANKS`` = 6 gives the count nearest 101,000. At ``BANKS`` = 6 the way
+synthesizes to 11,396 cells. The estimates of the plan were 21,000 per way
+and 17,000 at the top, so the way's estimate is corrected to about 11,400 and
+the top's stands at 17,000, which the top's own RTL must still be brought to
+(its first synthesis holds two keyed hashes and deep FIFOs that are over the
+top's flop budget).
 
 Memories
 --------
@@ -367,8 +382,8 @@ Floorplan
 
 The way is drawn with its spine edge to the east. Each bank is a column, key
 SRAM over result SRAM, 126 um tall, mirrored (MY) so that the macro pins face
-east, with a 16 um strip for that bank's logic on its pin side. The columns
-repeat every 33 um from the west edge, and a 22 um control strip with the port
+east, with a strip for that bank's logic on its pin side. The columns repeat
+every 30.3 um from the west edge (a 13.6 um logic strip at six banks), and a 22 um control strip with the port
 registers and the MBIST engine lies along the east edge. Every pin is on the
 east edge, on M4, and on M6 outside the reserved bands. Commands travel west
 over the columns and returns come back east.
@@ -377,19 +392,20 @@ A third of the M6 tracks over each way is reserved for chip buses that cross
 the engine. The reservation is a set of horizontal bands 9.6 um high on a
 28.8 um pitch, kept free of routing by the way and by the top.
 
-============================  =========  ===========================================
-Item                          Value      Derivation
-============================  =========  ===========================================
-Macro area per way            8,427 um2  4 x (16.72 x 84 + 16.72 x 42)
-Cells per way (estimate)      21,000     about 2,900 um2 once placed, with scan, taps,
-                                         repair and hold buffers
-Utilization of the way        53%        (2,900 + 8,427) / 21,300
-Way outline                   154 x 138  4 columns of 33 um plus the 22 um strip;
-                                         126 um columns plus 6 um margins
-Top outline                   352 x 310  2 x 154 um ways, 40 um spine, 2 um margins;
-                                         2 x 138 um, 6 um channel, 2 x 12 um I/O
-                                         strips, 2 um margins
-============================  =========  ===========================================
+=============================  ==============  ============================================
+Item                           Value           Derivation
+=============================  ==============  ============================================
+Macro area per way             12,640 um2      6 x (16.72 x 84 + 16.72 x 42)
+Cells per way                  12,673          placed, with scan, taps and repair buffers
+                                               (cell area 2,246 um2)
+Utilization of the way         53%             (2,246 + 12,640) / 28,180
+Way outline                    203.9 x 138.2   6 columns with their logic strips plus the
+                                               22 um control strip; 126 um columns and
+                                               512 rows of 0.27 um
+Top outline                    455 x 311       2 ways and a spine sized from the placed
+                                               cell area (43.2 um, 40 um at least); 2 ways,
+                                               a 5.76 um channel and 2 x 12 um I/O strips
+=============================  ==============  ============================================
 
 The top places ``u_way0`` (south-west) and ``u_way1`` (north-west) in R0,
 and ``u_way2`` (south-east) and ``u_way3`` (north-east) in MY, so that every
