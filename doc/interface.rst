@@ -218,7 +218,9 @@ Addr    Name                    Acc   Reset value       Fields
                                                         macro, [23:16] first failing address
 ======  ======================  ====  ================  =====================================
 
-Counters wrap at 2^32. Reads of ``MBIST_CONTROL`` return 0.
+Counters wrap at 2^32 and count a response or event one cycle after its
+transfer, so a config read reflects every transfer that ended at least two
+cycles before the read was accepted. Reads of ``MBIST_CONTROL`` return 0.
 
 Writes that are refused
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -63,6 +63,7 @@ Units
 Level  Module               Job
 =====  ===================  =================================================================
 top    ``ste_ingress``      Two-entry skid buffer, opcode decode, response credits
+                            (one per response FIFO place, 12)
 top    ``ste_hash``         Keyed Toeplitz hash, four 8-bit rows, one stage
 top    ``ste_hazard``       Lock table: compares a request's four rows with every locked
                             row in one cycle
@@ -115,7 +116,8 @@ Lookup latency is 12 edges from acceptance to the response transfer, one
 under the limit of 13. The spine is crossed once each way, flop to flop
 (E2 to E3 and E9 to E10), and no stage can be added on that round trip
 without breaking the limit. The return comes exactly eight edges after issue,
-for every command.
+for every command, and a way that gets no command returns ``ret_valid`` low
+eight edges later, so the top reads the issued way from ``ret_valid``.
 
 Requests that do not use the table (config reads and writes, bulk delete,
 reserved opcodes, every table opcode in MBIST mode) still take an issue slot
@@ -191,8 +193,8 @@ command issued after a write always sees it.
 Further stalls at E2, each holding no lock while it waits:
 
 * An insert stalls while four inserts are between issue and their final
-  write (``INSERT_LIMIT``). This bounds the storage for inserts waiting for the
-  walk to three entries plus the one walking.
+  write (``INSERT_LIMIT``). This bounds the inserts that can wait for the walk
+  to three.
 * A delete stalls until it can reserve one event FIFO place. The place is
   released if the delete misses.
 * An insert that asks for a NAT port stalls while the free-port queue is empty
@@ -229,9 +231,14 @@ Lookup
 Displacement walk
 ~~~~~~~~~~~~~~~~~
 
-``ste_displace`` serves the displacement queue one insert at a time. It has
-its own copy of the hash. For the walking insert X it searches a path of at
-most ``WALK_STEPS`` = 4 victims, then executes it.
+``ste_displace`` holds one insert at a time. An insert that needs it while it
+is busy keeps its lock, NAT port and response credit, and probes its own rows
+again every nine cycles until its turn, so the top stores no key for a waiting
+insert. Inserts are served in the order they first found their rows full, and
+a waiting insert's probes take issue slots while a walk runs. The walk hashes
+each victim with its own hash, one way per cycle over four cycles, which takes
+a quarter of the gates of a full hash. For the walking insert X it searches a
+path of at most ``WALK_STEPS`` = 4 victims, then executes it.
 
 Search, step k with current item C (X first):
 
@@ -302,7 +309,8 @@ After reset the scanner first clears every row of every key SRAM with
 Event FIFO
 ~~~~~~~~~~
 
-``ste_event`` has 16 places. A place is reserved before the command that
+``ste_event`` has 12 places, two scan steps' worth at ``BANKS`` = 6. A place
+is reserved before the command that
 produces its event issues, and the reservation is consumed when the event
 enters the FIFO. Reservations are made by scan steps (``BANKS`` each), deletes
 (one each, at issue) and the walk (one per bulk victim). Because every
@@ -317,8 +325,11 @@ reads bitmap rows in the configured range, from a rotating pointer, and takes
 the first free bit of the range in each row it reads, setting the bit in the
 same read-modify-write. Ports returned by deletes and removals clear their bit,
 and a returned port that is still queued never exists, since a queued port
-belongs to no session. When a whole pass of the range finds no free bit and the
-queue is empty, the range is exhausted until a port is returned.
+belongs to no session. Returned ports wait in a 24-place FIFO, and starting
+commands stall while fewer than 16 places are free, which covers every return
+that work already in flight can still make. When a whole pass of the range
+finds no free bit and the queue is empty, the range is exhausted until a port
+is returned.
 
 Reset and init
 --------------

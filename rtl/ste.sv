@@ -69,6 +69,7 @@ module ste
     .rst_n               (reset_n),
     .init_busy           (init_busy),
     .mbist_mode          (test_mbist_mode),
+    .test_scan_en        (test_scan_en),
     .req_valid           (req_valid),
     .req_ready           (ingress_ready),
     .req_data            (req_data),
@@ -100,11 +101,12 @@ module ste
   logic [WAYS-1:0][ROW_BITS-1:0]         stage_rows;
 
   ste_hash u_hash (
-    .clk    (clk),
-    .enable (head_move),
-    .key    (head_key),
-    .secret (secret),
-    .rows   (stage_rows)
+    .clk          (clk),
+    .enable       (head_move),
+    .test_scan_en (test_scan_en),
+    .key          (head_key),
+    .secret       (secret),
+    .rows         (stage_rows)
   );
 
   // Config writes wait at the head while an earlier config access has not read
@@ -125,6 +127,12 @@ module ste
   // The scanner starts no step while such a write waits, or a short scan
   // interval would keep the engine busy for ever
   assign scan_pause = head_valid && head_config_write && config_protected;
+
+  // A config write moves only into an empty E1 register, so its strobe is
+  // written without the issue decision that head_move also carries
+  logic config_write_move;
+
+  assign config_write_move = head_valid && head_config_write && !head_hold && !stage_valid;
 
   // Configuration
   logic                  aging_enable;
@@ -161,7 +169,7 @@ module ste
     .mbist_mode          (test_mbist_mode),
     .head_address        (head_address),
     .head_data           (head_key[63:0]),
-    .write_valid         (head_move && head_config_write),
+    .write_valid         (config_write_move),
     .known               (config_known),
     .protected_write     (config_protected),
     .write_status        (config_write_status),
@@ -221,6 +229,7 @@ module ste
   ste_hazard u_hazard (
     .clk              (clk),
     .rst_n            (reset_n),
+    .test_scan_en     (test_scan_en),
     .request_rows     (stage_rows),
     .write_stall      (write_stall),
     .lookup_stall     (lookup_stall),
@@ -256,7 +265,7 @@ module ste
   logic [13:0]  nat_alloc_index;
   logic         nat_alloc_pop;
   logic         nat_exhausted;
-  logic [5:0]   nat_free_space;
+  logic         nat_free_low;
   logic         nat_free_valid;
   logic [13:0]  nat_free_index;
 
@@ -264,12 +273,20 @@ module ste
   logic                           direct_valid;
   logic [2:0]                     direct_op;
   logic [WAYS-1:0]                direct_ways;
-  logic [ROW_BITS-1:0]            direct_row;
+  logic [WAYS-1:0][ROW_BITS-1:0]  direct_rows;
   logic [BANK_BITS-1:0]           direct_bank;
   logic [BANKS-1:0]               direct_key_we;
   logic [KEY_BITS-1:0]            direct_key;
   logic [2:0]                     direct_flags;
   logic [RESULT_BITS-1:0]         direct_result;
+  logic [3:0]                     direct_kind;
+  logic [TAG_BITS-1:0]            direct_tag;
+  logic [7:0]                     direct_aux;
+  logic [ENTRY_BITS-1:0]          direct_entry;
+  logic                           direct_generation;
+  logic                           walk_ready;
+  logic                           walk_waiting;
+  logic                           walk_sequence_busy;
   logic                           walk_cmd_valid;
   logic                           walk_cmd_start;
   logic [2:0]                     walk_cmd_op;
@@ -322,12 +339,17 @@ module ste
     .direct_valid        (direct_valid),
     .direct_op           (direct_op),
     .direct_ways         (direct_ways),
-    .direct_row          (direct_row),
+    .direct_rows         (direct_rows),
     .direct_bank         (direct_bank),
     .direct_key_we       (direct_key_we),
     .direct_key          (direct_key),
     .direct_flags        (direct_flags),
     .direct_result       (direct_result),
+    .direct_kind         (direct_kind),
+    .direct_tag          (direct_tag),
+    .direct_aux          (direct_aux),
+    .direct_entry        (direct_entry),
+    .direct_generation   (direct_generation),
     .walk_valid          (walk_cmd_valid),
     .walk_start          (walk_cmd_start),
     .walk_op             (walk_cmd_op),
@@ -379,7 +401,7 @@ module ste
     .nat_alloc_valid     (nat_alloc_valid),
     .nat_alloc_index     (nat_alloc_index),
     .nat_exhausted       (nat_exhausted),
-    .nat_free_space      (nat_free_space),
+    .nat_free_low        (nat_free_low),
     .nat_base            (nat_base),
     .nat_alloc_pop       (nat_alloc_pop),
     .now                 (now),
@@ -605,7 +627,7 @@ module ste
     .slot_aux                 (slot_aux),
     .slot_entry               (slot_entry),
     .slot_generation          (slot_generation),
-    .slot_ways                (cmd_valid),
+    .ret_valid                (ret_valid),
     .ret_hit                  (ret_hit),
     .ret_bank                 (ret_bank),
     .ret_valid_vec            (ret_valid_vec),
@@ -664,12 +686,19 @@ module ste
     .direct_valid             (direct_valid),
     .direct_op                (direct_op),
     .direct_ways              (direct_ways),
-    .direct_row               (direct_row),
+    .direct_rows              (direct_rows),
     .direct_bank              (direct_bank),
     .direct_key_we            (direct_key_we),
     .direct_key               (direct_key),
     .direct_flags             (direct_flags),
     .direct_result            (direct_result),
+    .direct_kind              (direct_kind),
+    .direct_tag               (direct_tag),
+    .direct_aux               (direct_aux),
+    .direct_entry             (direct_entry),
+    .direct_generation        (direct_generation),
+    .walk_ready               (walk_ready),
+    .walk_waiting             (walk_waiting),
     .walk_enqueue             (walk_enqueue),
     .walk_enqueue_tag         (walk_enqueue_tag),
     .walk_enqueue_entry       (walk_enqueue_entry),
@@ -740,8 +769,11 @@ module ste
     .first_way           (walk_first_way),
     .first_row           (walk_first_row),
     .first_bank          (walk_first_bank),
-    .busy                (walk_busy)
+    .ready               (walk_ready),
+    .busy                (walk_sequence_busy)
   );
+
+  assign walk_busy = walk_sequence_busy || walk_waiting;
 
   // Scanner and table clear
   logic                   scan_release_valid;
@@ -813,7 +845,8 @@ module ste
     .exhausted       (nat_exhausted),
     .free_valid      (nat_free_valid),
     .free_index      (nat_free_index),
-    .free_space      (nat_free_space),
+    .free_space      (),
+    .free_low        (nat_free_low),
     .bist_start      (bist_start[4]),
     .bist_done       (bist_done[4]),
     .bist_fail       (bist_fail[4]),

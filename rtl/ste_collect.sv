@@ -4,6 +4,9 @@
 // already picked. The decision made from that register in the next cycle is
 // the only source of responses, events, port returns, occupancy changes and
 // the direct completion command, so each of them happens at most once a cycle.
+// An insert that needs the walk while it is busy probes its rows again as a
+// direct command, and the walk takes such inserts in the order they first
+// found their rows full.
 module ste_collect
   import ste_pkg::*;
 (
@@ -18,9 +21,9 @@ module ste_collect
   input  logic [7:0]                              slot_aux,
   input  logic [ENTRY_BITS-1:0]                   slot_entry,
   input  logic                                    slot_generation,
-  input  logic [WAYS-1:0]                         slot_ways,
 
   // Way returns at E9
+  input  logic [WAYS-1:0]                         ret_valid,
   input  logic [WAYS-1:0]                         ret_hit,
   input  logic [WAYS-1:0][BANK_BITS-1:0]          ret_bank,
   input  logic [WAYS-1:0][BANKS-1:0]              ret_valid_vec,
@@ -31,7 +34,7 @@ module ste_collect
   input  logic [WAYS-1:0][2:0]                    ret_flags,
   input  logic [WAYS-1:0][RESULT_BITS-1:0]        ret_result,
 
-  // Config read at E9
+  // Config read at E10
   output logic [7:0]                              config_address,
   input  logic [63:0]                             config_data,
 
@@ -91,14 +94,21 @@ module ste_collect
   output logic                                    direct_valid,
   output logic [2:0]                              direct_op,
   output logic [WAYS-1:0]                         direct_ways,
-  output logic [ROW_BITS-1:0]                     direct_row,
+  output logic [WAYS-1:0][ROW_BITS-1:0]           direct_rows,
   output logic [BANK_BITS-1:0]                    direct_bank,
   output logic [BANKS-1:0]                        direct_key_we,
   output logic [KEY_BITS-1:0]                     direct_key,
   output logic [2:0]                              direct_flags,
   output logic [RESULT_BITS-1:0]                  direct_result,
+  output logic [3:0]                              direct_kind,
+  output logic [TAG_BITS-1:0]                     direct_tag,
+  output logic [7:0]                              direct_aux,
+  output logic [ENTRY_BITS-1:0]                   direct_entry,
+  output logic                                    direct_generation,
 
   // Insert handed to the walk
+  input  logic                                    walk_ready,
+  output logic                                    walk_waiting,
   output logic                                    walk_enqueue,
   output logic [TAG_BITS-1:0]                     walk_enqueue_tag,
   output logic [ENTRY_BITS-1:0]                   walk_enqueue_entry,
@@ -124,7 +134,6 @@ module ste_collect
   logic [STAGES-1:0][7:0]             pipe_aux;
   logic [STAGES-1:0][ENTRY_BITS-1:0]  pipe_entry;
   logic [STAGES-1:0]                  pipe_generation;
-  logic [STAGES-1:0][WAYS-1:0]        pipe_ways;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,7 +151,6 @@ module ste_collect
     pipe_aux <= {pipe_aux[STAGES-2:0], slot_aux};
     pipe_entry <= {pipe_entry[STAGES-2:0], slot_entry};
     pipe_generation <= {pipe_generation[STAGES-2:0], slot_generation};
-    pipe_ways <= {pipe_ways[STAGES-2:0], slot_ways};
   end
 
   always_comb begin
@@ -172,7 +180,7 @@ module ste_collect
     echo_e9 = '0;
     any_hit_e9 = 1'b0;
     for (int way = WAYS - 1; way >= 0; way--) begin
-      if (pipe_ways[E9][way]) begin
+      if (ret_valid[way]) begin
         target_e9 = 2'(way);
       end
       if (ret_hit[way]) begin
@@ -193,10 +201,11 @@ module ste_collect
   logic [RESULT_BITS-1:0] col_word;
   logic [RESULT_BITS-1:0] col_echo;
   logic [BANK_BITS-1:0]   col_bank;
-  logic [63:0]            col_config;
+  logic [WAYS-1:0]        col_ways;
 
   always_ff @(posedge clk) begin
     col_hit <= probe_e9 ? ret_hit : '0;
+    col_ways <= ret_valid;
     col_valid_vec <= ret_valid_vec;
     col_aged <= ret_aged_vec[target_e9];
     col_match <= ret_match_vec[target_e9];
@@ -207,10 +216,10 @@ module ste_collect
     col_bank <= ret_bank[hit_e9];
     col_word <= ret_result[hit_e9];
     col_echo <= ret_result[echo_e9];
-    col_config <= config_data;
   end
 
-  assign config_address = pipe_aux[E9];
+  // Config registers are read straight into the response
+  assign config_address = pipe_aux[E10];
   assign col_kind = pipe_kind[E10];
   assign col_aux = pipe_aux[E10];
 
@@ -227,7 +236,7 @@ module ste_collect
   logic [13:0]                    echo_index;
 
   assign tag = pipe_tag[E10];
-  assign target = pipe_ways[E10];
+  assign target = col_ways;
   assign any_hit = |col_hit;
   assign echo_rows = col_echo[31:0];
   assign insert_entry = pipe_entry[E10];
@@ -286,6 +295,54 @@ module ste_collect
 
   assign stored_word = {now, col_echo[47:0]};
 
+  // Inserts waiting for the walk, in the order they found their rows full
+  localparam int INSERT_AUX_PORT = 0;
+  localparam int INSERT_AUX_WAITING = 1;
+  localparam int INSERT_AUX_TICKET = 2;
+
+  logic [1:0]             ticket_head;
+  logic [1:0]             ticket_tail;
+  logic [2:0]             waiting_count;
+  logic                   first_wait;
+  logic                   served;
+  logic                   recirculate;
+  logic [1:0]             ticket;
+  logic [ROW_BITS-1:0]    direct_row;
+
+  assign ticket = col_aux[INSERT_AUX_TICKET +: 2];
+  assign walk_waiting = waiting_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ticket_head <= '0;
+      ticket_tail <= '0;
+      waiting_count <= '0;
+    end else if (first_wait) begin
+      ticket_tail <= ticket_tail + 2'd1;
+      waiting_count <= waiting_count + 3'd1;
+    end else if (served) begin
+      ticket_head <= ticket_head + 2'd1;
+      waiting_count <= waiting_count - 3'd1;
+    end
+  end
+
+  always_comb begin
+    direct_rows = {WAYS{direct_row}};
+    direct_kind = SLOT_NONE;
+    direct_aux = {4'd0, ticket_tail, 1'b1, col_aux[INSERT_AUX_PORT]};
+    if (recirculate) begin
+      direct_rows = insert_rows;
+      direct_kind = SLOT_INSERT;
+      if (col_aux[INSERT_AUX_WAITING]) begin
+        direct_aux = col_aux;
+      end
+    end
+  end
+
+  assign direct_tag = tag;
+  assign direct_entry = pipe_entry[E10];
+  assign direct_generation = pipe_generation[E10];
+
   always_comb begin
     rsp_push = 1'b0;
     rsp_status = ST_OK;
@@ -317,6 +374,9 @@ module ste_collect
     direct_flags = {col_flags[FLAG_GENERATION], col_flags[FLAG_PORT_OWNED], 1'b1};
     direct_result = col_word;
     walk_enqueue = 1'b0;
+    first_wait = 1'b0;
+    served = 1'b0;
+    recirculate = 1'b0;
 
     case (col_kind)
       SLOT_LOOKUP: begin
@@ -340,7 +400,15 @@ module ste_collect
       end
 
       SLOT_INSERT: begin
-        if (any_hit) begin
+        // A waiting insert's rows are locked, so its probe always finds them full again
+        if (col_aux[INSERT_AUX_WAITING]) begin
+          if (walk_ready && ticket == ticket_head) begin
+            walk_enqueue = 1'b1;
+            served = 1'b1;
+          end else begin
+            recirculate = 1'b1;
+          end
+        end else if (any_hit) begin
           rsp_push = 1'b1;
           rsp_status = ST_EXISTS;
           rsp_way = hit_way;
@@ -368,8 +436,17 @@ module ste_collect
           direct_bank = place_bank;
           direct_flags = {pipe_generation[E10], col_aux[0], 1'b1};
           direct_result = stored_word;
-        end else begin
+        end else if (walk_ready && waiting_count == '0) begin
           walk_enqueue = 1'b1;
+        end else begin
+          first_wait = 1'b1;
+          recirculate = 1'b1;
+        end
+        if (recirculate) begin
+          direct_valid = 1'b1;
+          direct_op = CMD_PROBE;
+          direct_ways = '1;
+          direct_result = {16'd0, col_echo[47:0]};
         end
       end
 
@@ -404,7 +481,7 @@ module ste_collect
         rsp_push = 1'b1;
         rsp_status = pipe_status[E10];
         if (pipe_status[E10] == ST_OK) begin
-          rsp_data = col_config;
+          rsp_data = config_data;
         end
       end
 

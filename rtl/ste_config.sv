@@ -215,11 +215,18 @@ module ste_config
     end
   end
 
-  // Request counters
+  // Request counters. The strobes are registered first, because the event
+  // strobe arrives late from evt_ready and a 32-bit carry chain follows it.
   logic [5:0]       count_strobe;
   logic [5:0][31:0] counter;
 
-  assign count_strobe = {count_full, count_event, count_delete, count_insert, count_hit, count_lookup};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_strobe <= '0;
+    end else begin
+      count_strobe <= {count_full, count_event, count_delete, count_insert, count_hit, count_lookup};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,10 +1,11 @@
 // Cuckoo displacement walk for inserts that found every candidate slot full.
-// Inserts wait in a four-place queue with their key and word, keeping their
-// locks. For the head insert we search up to four victims, each read from a row
-// the walk holds, locked in a reserved entry and probed for a free slot in a row
-// nobody else holds, then move the path from its far end and write the insert
-// into the first victim's slot. A victim that matches a running bulk delete is
-// removed with an event instead of being moved.
+// The walk takes one insert at a time with its key and word, and inserts that
+// find it busy keep probing their own rows from the decision stage until their
+// turn comes. We search up to four victims, each read from a row the walk holds,
+// hashed one way a cycle, locked in a reserved entry and probed for a free slot
+// in a row nobody else holds, then move the path from its far end and write the
+// insert into the first victim's slot. A victim that matches a running bulk
+// delete is removed with an event instead of being moved.
 module ste_displace
   import ste_pkg::*;
 (
@@ -78,11 +79,9 @@ module ste_displace
   output logic [ROW_BITS-1:0]                 first_row,
   output logic [BANK_BITS-1:0]                first_bank,
 
+  output logic                                ready,
   output logic                                busy
 );
-
-  localparam int QUEUE = INSERT_LIMIT;
-  localparam int QUEUE_BITS = $clog2(QUEUE);
 
   typedef enum logic [3:0] {
     WALK_IDLE,
@@ -90,6 +89,7 @@ module ste_displace
     WALK_SCAN_VICTIM,
     WALK_READ_VICTIM,
     WALK_WAIT_READ,
+    WALK_HASH,
     WALK_PROBE_VICTIM,
     WALK_WAIT_PROBE,
     WALK_MOVE,
@@ -99,42 +99,34 @@ module ste_displace
     WALK_WAIT_ANSWER
   } walk_state_t;
 
-  // Insert queue
-  logic [QUEUE-1:0][TAG_BITS-1:0]     queue_tag;
-  logic [QUEUE-1:0][ENTRY_BITS-1:0]   queue_entry;
-  logic [QUEUE-1:0][KEY_BITS-1:0]     queue_key;
-  logic [QUEUE-1:0][47:0]             queue_word;
-  logic [QUEUE-1:0]                   queue_port;
-  logic [QUEUE-1:0]                   queue_generation;
-  logic [QUEUE_BITS-1:0]              queue_head;
-  logic [QUEUE_BITS-1:0]              queue_tail;
-  logic [QUEUE_BITS:0]                queue_count;
-  logic                               queue_pop;
+  // Walking insert
+  logic                     insert_valid;
+  logic [TAG_BITS-1:0]      insert_tag;
+  logic [ENTRY_BITS-1:0]    insert_entry;
+  logic [KEY_BITS-1:0]      insert_key;
+  logic [47:0]              insert_word;
+  logic                     insert_port;
+  logic                     insert_generation;
+  logic                     answered;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-    end else begin
-      if (enqueue) begin
-        queue_tail <= queue_tail + QUEUE_BITS'(1);
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + QUEUE_BITS'(1);
-      end
-      queue_count <= queue_count + (QUEUE_BITS + 1)'(enqueue) - (QUEUE_BITS + 1)'(queue_pop);
+      insert_valid <= 1'b0;
+    end else if (enqueue) begin
+      insert_valid <= 1'b1;
+    end else if (answered) begin
+      insert_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (enqueue) begin
-      queue_tag[queue_tail] <= enqueue_tag;
-      queue_entry[queue_tail] <= enqueue_entry;
-      queue_key[queue_tail] <= enqueue_key;
-      queue_word[queue_tail] <= enqueue_word;
-      queue_port[queue_tail] <= enqueue_port;
-      queue_generation[queue_tail] <= enqueue_generation;
+      insert_tag <= enqueue_tag;
+      insert_entry <= enqueue_entry;
+      insert_key <= enqueue_key;
+      insert_word <= enqueue_word;
+      insert_port <= enqueue_port;
+      insert_generation <= enqueue_generation;
     end
   end
 
@@ -159,22 +151,29 @@ module ste_displace
   logic [1:0]                           rotate_way;
   logic [BANK_BITS-1:0]                 rotate_bank;
 
-  assign owner_entry = queue_entry[queue_head];
-  assign busy = state != WALK_IDLE || queue_count != '0;
+  assign owner_entry = insert_entry;
+  assign ready = state == WALK_IDLE && !insert_valid;
+  assign busy = !ready;
   assign lock_slot = step;
 
-  // Victim hash
-  logic hash_enable;
+  // Victim hash, one way a cycle, since the walk is rare and not latency critical
+  logic [1:0]                   hash_way;
+  logic [HASH_SECRET_BITS-1:0]  hash_secret;
+  logic [ROW_BITS-1:0]          hash_row;
 
-  assign hash_enable = state == WALK_WAIT_READ && col_kind == SLOT_WALK_READ;
+  assign hash_secret = secret[hash_way];
 
-  ste_hash u_hash (
-    .clk    (clk),
-    .enable (hash_enable),
-    .key    (col_key),
-    .secret (secret),
-    .rows   (victim_rows)
-  );
+  always_comb begin
+    for (int bit_index = 0; bit_index < ROW_BITS; bit_index++) begin
+      hash_row[bit_index] = ^(victim_key & hash_secret[bit_index +: KEY_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WALK_HASH) begin
+      victim_rows[hash_way] <= hash_row;
+    end
+  end
 
   // Victim choice: a held row in another way than the current item's own slot,
   // rotating over ways and banks, never a slot already on the path
@@ -264,10 +263,10 @@ module ste_displace
     cmd_rows = {WAYS{path_row[step]}};
     cmd_bank = path_bank[step];
     cmd_key = victim_key;
-    cmd_flags = {queue_generation[queue_head], queue_port[queue_head], 1'b1};
+    cmd_flags = {insert_generation, insert_port, 1'b1};
     cmd_result = scan_operand;
     cmd_kind = SLOT_NONE;
-    cmd_tag = queue_tag[queue_head];
+    cmd_tag = insert_tag;
     cmd_aux = {6'd0, step};
     case (state)
       WALK_SCAN_VICTIM: begin
@@ -306,8 +305,8 @@ module ste_displace
         cmd_ways[path_way[0]] = 1'b1;
         cmd_rows = {WAYS{path_row[0]}};
         cmd_bank = path_bank[0];
-        cmd_key = queue_key[queue_head];
-        cmd_result = {now, queue_word[queue_head]};
+        cmd_key = insert_key;
+        cmd_result = {now, insert_word};
         cmd_kind = SLOT_WALK_DONE;
       end
       WALK_FULL: begin
@@ -333,18 +332,19 @@ module ste_displace
     end
   end
 
-  assign queue_pop = state == WALK_WAIT_ANSWER && (col_kind == SLOT_WALK_DONE || col_kind == SLOT_WALK_FULL);
+  assign answered = state == WALK_WAIT_ANSWER && (col_kind == SLOT_WALK_DONE || col_kind == SLOT_WALK_FULL);
 
   // Sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WALK_IDLE;
+      hash_way <= '0;
       rotate_way <= '0;
       rotate_bank <= '0;
     end else begin
       case (state)
         WALK_IDLE: begin
-          if (queue_count != '0) begin
+          if (insert_valid) begin
             state <= WALK_PICK;
           end
         end
@@ -373,8 +373,14 @@ module ste_displace
             end else if (victim_bulk) begin
               state <= step == '0 ? WALK_FINAL : WALK_MOVE;
             end else begin
-              state <= WALK_PROBE_VICTIM;
+              state <= WALK_HASH;
             end
+          end
+        end
+        WALK_HASH: begin
+          hash_way <= hash_way + 2'd1;
+          if (hash_way == 2'(WAYS - 1)) begin
+            state <= WALK_PROBE_VICTIM;
           end
         end
         WALK_PROBE_VICTIM: begin
@@ -409,7 +415,7 @@ module ste_displace
           end
         end
         WALK_WAIT_ANSWER: begin
-          if (queue_pop) begin
+          if (answered) begin
             state <= WALK_IDLE;
           end
         end
@@ -504,8 +510,8 @@ module ste_displace
 
   assign move_new_generation = path_new_generation[move_index];
   assign slot_row = path_row[step];
-  assign head_word = {head_stamp, queue_word[queue_head]};
-  assign head_port = queue_port[queue_head];
+  assign head_word = {head_stamp, insert_word};
+  assign head_port = insert_port;
   assign first_way = path_way[0];
   assign first_row = path_row[0];
   assign first_bank = path_bank[0];

@@ -27,7 +27,7 @@ module ste_event
 
 
   // Bits 124:120 of an event word are always zero and are not stored.
-  localparam int BODY = EVT_FIFO_DEPTH - 1;
+  localparam int BODY = EVENT_PLACES - 1;
   localparam int POINTER_BITS = $clog2(BODY);
   localparam int STORED_BITS = EVT_BITS - 5;
 
@@ -60,7 +60,7 @@ module ste_event
   // Free places: a push turns a reservation into a stored event, and a transfer frees a place
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      space <= 5'(EVT_FIFO_DEPTH);
+      space <= 5'(EVENT_PLACES);
     end else begin
       space <= space - reserve_count + release_count + 5'(evt_done);
     end

@@ -4,6 +4,7 @@ module ste_hash
 (
   input  logic                                    clk,
   input  logic                                    enable,
+  input  logic                                    test_scan_en,
   input  logic [KEY_BITS-1:0]                     key,
   input  logic [WAYS-1:0][HASH_SECRET_BITS-1:0]   secret,
   output logic [WAYS-1:0][ROW_BITS-1:0]           rows
@@ -19,10 +20,17 @@ module ste_hash
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      rows <= rows_next;
-    end
+  logic rows_clock;
+
+  ste_clock_gate u_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .test_scan_en (test_scan_en),
+    .gclk         (rows_clock)
+  );
+
+  always_ff @(posedge rows_clock) begin
+    rows <= rows_next;
   end
 
 endmodule

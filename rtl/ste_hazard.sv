@@ -9,6 +9,7 @@ module ste_hazard
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_scan_en,
 
   // Request check, rows from the hash register
   input  logic [WAYS-1:0][ROW_BITS-1:0]       request_rows,
@@ -141,13 +142,30 @@ module ste_hazard
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      entry_rows[free_entry] <= alloc_rows;
+  // Rows of each entry on a gated clock, so that the late allocation strobe
+  // drives one clock gate per entry instead of a mux per flop
+  for (genvar entry = 0; entry < ALL_ENTRIES; entry++) begin : g_rows
+    logic take_request;
+    logic take_walk;
+    logic rows_clock;
+
+    assign take_request = alloc_valid && free_entry == ENTRY_BITS'(entry);
+    assign take_walk = walk_alloc_valid && walk_entry == ENTRY_BITS'(entry);
+
+    ste_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (take_request || take_walk),
+      .test_scan_en (test_scan_en),
+      .gclk         (rows_clock)
+    );
+
+    logic [WAYS-1:0][ROW_BITS-1:0] rows;
+
+    always_ff @(posedge rows_clock) begin
+      rows <= take_walk ? walk_rows : alloc_rows;
     end
-    if (walk_alloc_valid) begin
-      entry_rows[walk_entry] <= walk_rows;
-    end
+
+    assign entry_rows[entry] = rows;
   end
 
   // Allocation only into free entries

@@ -12,6 +12,7 @@ module ste_ingress
 
   input  logic                        init_busy,
   input  logic                        mbist_mode,
+  input  logic                        test_scan_en,
 
   // Request channel
   input  logic                        req_valid,
@@ -86,16 +87,36 @@ module ste_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_move) begin
-      head_entry <= skid_valid ? skid_entry : incoming;
-      skid_entry <= incoming;
-    end else if (accept) begin
-      if (!head_valid) begin
-        head_entry <= incoming;
-      end
-      skid_entry <= incoming;
-    end
+  // Buffer words on gated clocks, so that the late head_move drives two
+  // clock gates instead of a mux in front of every flop
+  logic head_load;
+  logic skid_load;
+  logic head_clock;
+  logic skid_clock;
+
+  assign head_load = head_move || (accept && !head_valid);
+  assign skid_load = head_move || accept;
+
+  ste_clock_gate u_head_gate (
+    .clk          (clk),
+    .enable       (head_load),
+    .test_scan_en (test_scan_en),
+    .gclk         (head_clock)
+  );
+
+  ste_clock_gate u_skid_gate (
+    .clk          (clk),
+    .enable       (skid_load),
+    .test_scan_en (test_scan_en),
+    .gclk         (skid_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_entry <= (head_move && skid_valid) ? skid_entry : incoming;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_entry <= incoming;
   end
 
   // Credits and ready
@@ -103,7 +124,7 @@ module ste_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= CREDIT_BITS'(RSP_FIFO_DEPTH);
+      credits <= CREDIT_BITS'(RESPONSE_PLACES);
       ready_q <= 1'b0;
     end else begin
       credits <= credits_next;
@@ -155,16 +176,23 @@ module ste_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_move) begin
-      stage_opcode <= head_opcode;
-      stage_tag <= head_tag;
-      stage_key <= head_key;
-      stage_operand <= head_operand;
-      stage_answer <= head_answer;
-      stage_config <= head_opcode == OP_CONFIG_READ || head_opcode == OP_CONFIG_WRITE;
-      stage_status <= head_status;
-    end
+  logic stage_clock;
+
+  ste_clock_gate u_stage_gate (
+    .clk          (clk),
+    .enable       (head_move),
+    .test_scan_en (test_scan_en),
+    .gclk         (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_opcode <= head_opcode;
+    stage_tag <= head_tag;
+    stage_key <= head_key;
+    stage_operand <= head_operand;
+    stage_answer <= head_answer;
+    stage_config <= head_opcode == OP_CONFIG_READ || head_opcode == OP_CONFIG_WRITE;
+    stage_status <= head_status;
   end
 
 endmodule

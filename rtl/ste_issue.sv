@@ -14,12 +14,17 @@ module ste_issue
   input  logic                                direct_valid,
   input  logic [2:0]                          direct_op,
   input  logic [WAYS-1:0]                     direct_ways,
-  input  logic [ROW_BITS-1:0]                 direct_row,
+  input  logic [WAYS-1:0][ROW_BITS-1:0]       direct_rows,
   input  logic [BANK_BITS-1:0]                direct_bank,
   input  logic [BANKS-1:0]                    direct_key_we,
   input  logic [KEY_BITS-1:0]                 direct_key,
   input  logic [2:0]                          direct_flags,
   input  logic [RESULT_BITS-1:0]              direct_result,
+  input  logic [3:0]                          direct_kind,
+  input  logic [TAG_BITS-1:0]                 direct_tag,
+  input  logic [7:0]                          direct_aux,
+  input  logic [ENTRY_BITS-1:0]               direct_entry,
+  input  logic                                direct_generation,
 
   // Walk command
   input  logic                                walk_valid,
@@ -83,7 +88,7 @@ module ste_issue
   input  logic                                nat_alloc_valid,
   input  logic [13:0]                         nat_alloc_index,
   input  logic                                nat_exhausted,
-  input  logic [5:0]                          nat_free_space,
+  input  logic                                nat_free_low,
   input  logic [15:0]                         nat_base,
   output logic                                nat_alloc_pop,
 
@@ -133,7 +138,7 @@ module ste_issue
   assign is_delete = !stage_answer && stage_opcode == OP_DELETE;
   assign is_bulk = !stage_answer && stage_opcode == OP_BULK_DELETE;
   assign wants_port = stage_operand[OPERAND_NAT_BIT];
-  assign nat_low = nat_free_space < 6'(NAT_FREE_RESERVE);
+  assign nat_low = nat_free_low;
   assign no_port = is_insert && wants_port && !nat_busy && !nat_alloc_valid && nat_exhausted;
 
   // Request readiness
@@ -297,12 +302,15 @@ module ste_issue
     if (direct_valid) begin
       next_ways = direct_ways;
       next_op = direct_op;
-      next_rows = {WAYS{direct_row}};
+      next_rows = direct_rows;
       next_bank = direct_bank;
       next_clear = direct_key_we;
       next_key = direct_key;
       next_flags = direct_flags;
       next_result = direct_result;
+      next_kind = direct_kind;
+      next_tag = direct_tag;
+      next_aux = direct_aux;
     end else if (take_walk) begin
       next_ways = walk_ways;
       next_op = walk_op;
@@ -323,7 +331,7 @@ module ste_issue
       next_result = scan_result;
       next_kind = scan_kind;
       next_aux = scan_aux;
-    end else if (take_request) begin
+    end else begin
       if (stage_answer || no_port) begin
         next_kind = stage_config ? SLOT_CONFIG : SLOT_ANSWER;
         next_status = no_port ? ST_NO_PORT : stage_status;
@@ -350,8 +358,13 @@ module ste_issue
         next_aux = {7'd0, wants_port};
         next_result = {now, stage_operand[47:16], wants_port ? port_number : stage_operand[15:0]};
       end
-    end else begin
-      next_active = 1'b0;
+      // The request's fields are chosen without the lock compare, which then
+      // only gates the few control bits below
+      if (!take_request) begin
+        next_active = 1'b0;
+        next_ways = '0;
+        next_kind = SLOT_NONE;
+      end
     end
   end
 
@@ -411,8 +424,8 @@ module ste_issue
     slot_tag <= next_tag;
     slot_status <= next_status;
     slot_aux <= next_aux;
-    slot_entry <= free_entry;
-    slot_generation <= generation;
+    slot_entry <= direct_valid ? direct_entry : free_entry;
+    slot_generation <= direct_valid ? direct_generation : generation;
   end
 
 endmodule

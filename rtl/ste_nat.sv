@@ -1,7 +1,7 @@
 // NAT port allocator over a 256x64 bitmap SRAM (bit b of row r is index 64r + b, 1 = in use).
 // Every bitmap access is a five-cycle read-modify-write: read, capture, update, then write
 // back the row with the first free bit of the range set (filling the queue of four free
-// indices) or with a returned port's bit cleared. Returned ports wait in a 32-entry FIFO. A restart,
+// indices) or with a returned port's bit cleared. Returned ports wait in a FIFO. A restart,
 // and every reset, clears the whole bitmap in 256 cycles before the first access.
 module ste_nat
   import ste_pkg::*;
@@ -26,6 +26,7 @@ module ste_nat
   input  logic                 free_valid,
   input  logic [13:0]          free_index,
   output logic [5:0]           free_space,
+  output logic                 free_low,
 
   // Memory BIST of the bitmap SRAM
   input  logic                 bist_start,
@@ -40,7 +41,8 @@ module ste_nat
 
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int FIFO_DEPTH = 32;
+  localparam int FIFO_DEPTH = NAT_RETURN_PLACES;
+  localparam int FIFO_BITS = $clog2(FIFO_DEPTH);
 
   // Sequencer state
   logic                 initializing;
@@ -89,14 +91,16 @@ module ste_nat
   assign finish = busy & (step == 2'd3);
 
   // Returned ports
-  logic [4:0]           fifo_write;
-  logic [4:0]           fifo_read;
+  logic [FIFO_BITS-1:0] fifo_write;
+  logic [FIFO_BITS-1:0] fifo_read;
   logic [5:0]           fifo_count;
   logic                 fifo_empty;
   logic [13:0]          fifo_entry [FIFO_DEPTH];
   logic [13:0]          fifo_head;
+  logic [5:0]           free_space_next;
 
   assign fifo_empty = fifo_count == '0;
+  assign free_space_next = free_space - 6'(free_valid) + 6'(start_free);
   assign fifo_head = fifo_entry[fifo_read];
 
   always_ff @(posedge clk) begin
@@ -105,15 +109,17 @@ module ste_nat
       fifo_read <= '0;
       fifo_count <= '0;
       free_space <= 6'(FIFO_DEPTH);
+      free_low <= 1'b0;
     end else begin
       if (free_valid) begin
-        fifo_write <= fifo_write + 1'b1;
+        fifo_write <= fifo_write == FIFO_BITS'(FIFO_DEPTH - 1) ? '0 : fifo_write + 1'b1;
       end
       if (start_free) begin
-        fifo_read <= fifo_read + 1'b1;
+        fifo_read <= fifo_read == FIFO_BITS'(FIFO_DEPTH - 1) ? '0 : fifo_read + 1'b1;
       end
       fifo_count <= fifo_count + free_valid - start_free;
-      free_space <= free_space - free_valid + start_free;
+      free_space <= free_space_next;
+      free_low <= free_space_next < 6'(NAT_FREE_RESERVE);
     end
   end
 
@@ -123,7 +129,7 @@ module ste_nat
 
     ste_clock_gate u_gate (
       .clk          (clk),
-      .enable       (free_valid & (fifo_write == 5'(i))),
+      .enable       (free_valid & (fifo_write == FIFO_BITS'(i))),
       .test_scan_en (test_scan_en),
       .gclk         (entry_clock)
     );
@@ -192,7 +198,7 @@ module ste_nat
   logic                 update_write;
   logic [63:0]          update_word;
   logic                 update_found;
-  logic [63:0]          update_lowest;
+  logic [5:0]           update_bit;
   logic                 update_returned;
 
   always_ff @(posedge clk) begin
@@ -251,15 +257,10 @@ module ste_nat
   logic         was_set;
   logic [63:0]  range_mask;
 
+  // The mask decodes only registers that are stable for the whole access
   assign low_mask = op_first_row ? ({64{1'b1}} << first_index[5:0]) : {64{1'b1}};
   assign high_mask = op_last_row ? ({64{1'b1}} >> (6'd63 - last_index[5:0])) : {64{1'b1}};
-
-  // The mask is registered while the SRAM reads
-  always_ff @(posedge clk) begin
-    if (busy && step == 2'd0) begin
-      range_mask <= low_mask & high_mask;
-    end
-  end
+  assign range_mask = low_mask & high_mask;
 
   assign free_bits = ~bitmap_word & range_mask;
 
@@ -278,6 +279,20 @@ module ste_nat
   assign first_group = group_free & ~(group_free - 8'd1);
   assign found = |group_free;
 
+  // Index of the first free bit
+  logic [5:0] found_bit;
+
+  always_comb begin
+    found_bit = '0;
+    for (int g = 0; g < 8; g++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (first_group[g] && group_lowest[g][b]) begin
+          found_bit = found_bit | 6'(8 * g + b);
+        end
+      end
+    end
+  end
+
   assign return_bit = 64'd1 << op_bit;
   assign was_set = |(bitmap_word & return_bit);
   assign write_back = op_alloc ? found : was_set;
@@ -289,7 +304,7 @@ module ste_nat
       update_write <= write_back;
       update_word <= new_word;
       update_found <= op_alloc & found;
-      update_lowest <= lowest_free;
+      update_bit <= found_bit;
       update_returned <= ~op_alloc & was_set;
     end
   end
@@ -302,17 +317,6 @@ module ste_nat
 
   assign queue_push = finish & update_found;
 
-  // Index of the bit taken, encoded after the update register
-  logic [5:0]  found_bit;
-
-  always_comb begin
-    found_bit = '0;
-    for (int b = 0; b < 64; b++) begin
-      if (update_lowest[b]) begin
-        found_bit = found_bit | 6'(b);
-      end
-    end
-  end
   assign queue_pop = alloc_pop & (queue_count != '0);
   assign queue_slot = queue_count - queue_pop;
   assign alloc_valid = queue_count != '0;
@@ -329,7 +333,7 @@ module ste_nat
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_push && queue_slot == 3'(i)) begin
-        queue[i] <= {op_row, found_bit};
+        queue[i] <= {op_row, update_bit};
       end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
         queue[i] <= queue[i + 1];
       end

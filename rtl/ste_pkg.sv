@@ -167,4 +167,11 @@ package ste_pkg;
   localparam logic [7:0] ID_VERSION = 8'd1;
   localparam logic [23:0] EPOCH_MIN = 24'd16;
 
+  // Storage sized for the sustained rate: response credits for the 13-cycle
+  // credit loop, two scan steps of event places, and port returns
+  localparam int RESPONSE_PLACES = 12;
+  localparam int EVENT_PLACES = 12;
+  localparam int NAT_RETURN_PLACES = 24;
+  localparam int SCAN_STEPS_IN_FLIGHT = 3;
+
 endpackage

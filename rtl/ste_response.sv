@@ -22,7 +22,7 @@ module ste_response
 
 
   // The head is a register of its own, so the body holds one entry less than the FIFO.
-  localparam int BODY = RSP_FIFO_DEPTH - 1;
+  localparam int BODY = RESPONSE_PLACES - 1;
   localparam int POINTER_BITS = $clog2(BODY);
 
   logic                     head_valid;

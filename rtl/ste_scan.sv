@@ -1,9 +1,9 @@
 // Aging and bulk-delete scanner, and the table clear after reset.
 // After reset every key SRAM row of every way is cleared, one row a cycle.
 // Then one way-row is scanned per step: a step waits at issue for its event
-// places and its lock, and SCANs the row. Up to six steps are in flight, so the
-// event places, not the step count, set the fastest rate (four steps every nine
-// cycles). Steps finish in order: the oldest READs each bank
+// places and its lock, and SCANs the row. Two steps hold all the event places,
+// so three places in the step queue are enough for the fastest rate. Steps
+// finish in order: the oldest READs each bank
 // that leaves (then one CLEAR of them all) or that needs the new generation
 // during a sweep (then a WRITE_KEY from the decision stage), and keeps its lock
 // until its last READ has come back.
@@ -58,7 +58,7 @@ module ste_scan
   output logic [ENTRY_BITS-1:0]       release_entry
 );
 
-  localparam int SLOTS = 6;
+  localparam int SLOTS = SCAN_STEPS_IN_FLIGHT;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);

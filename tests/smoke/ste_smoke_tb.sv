@@ -157,7 +157,7 @@ module ste_smoke_tb;
     // Aging scans off, so that nothing competes with the latency check
     config_write(CFG_SCAN_INTERVAL, 64'd0);
     config_read(CFG_ID, data);
-    check($sformatf("ID %h", data), data == 64'h0401_5354);
+    check($sformatf("ID %h", data), data == {32'd0, 8'(BANKS), 8'd1, 16'h5354});
 
     // Insert, lookup, delete
     key_a = make_key(1, 32'h1234_5678);

@@ -104,12 +104,12 @@ module ste_fifo_tb;
       if (rsp_push) begin
         rsp_queue.push_back(rsp_push_data);
       end
-      if (rsp_queue.size() == RSP_FIFO_DEPTH) begin
+      if (rsp_queue.size() == RESPONSE_PLACES) begin
         rsp_full_seen++;
       end
 
       // Event FIFO: space counts stored events and reservations
-      if (space !== 5'(EVT_FIFO_DEPTH - evt_queue.size() - reserved)) begin
+      if (space !== 5'(EVENT_PLACES - evt_queue.size() - reserved)) begin
         error($sformatf("space %0d with %0d stored and %0d reserved", space, evt_queue.size(), reserved));
       end
       if (evt_valid !== (evt_queue.size() > 0)) begin
@@ -130,18 +130,18 @@ module ste_fifo_tb;
         reserved--;
       end
       reserved += reserve_count - release_count;
-      if (evt_queue.size() == EVT_FIFO_DEPTH) begin
+      if (evt_queue.size() == EVENT_PLACES) begin
         evt_full_seen++;
       end
     end
 
     // Next inputs, within the credits and reservations
     rsp_ready <= $urandom_range(0, 99) < ready_percent;
-    rsp_push <= rst_n && rsp_queue.size() < RSP_FIFO_DEPTH && $urandom_range(0, 99) < push_percent;
+    rsp_push <= rst_n && rsp_queue.size() < RESPONSE_PLACES && $urandom_range(0, 99) < push_percent;
     rsp_push_data <= {$urandom, $urandom, $urandom};
     evt_ready <= $urandom_range(0, 99) < ready_percent;
     push_next = (rst_n && reserved > 0 && $urandom_range(0, 99) < push_percent) ? 1 : 0;
-    free_now = EVT_FIFO_DEPTH - evt_queue.size() - reserved;
+    free_now = EVENT_PLACES - evt_queue.size() - reserved;
     evt_push <= push_next != 0;
     evt_push_data <= {$urandom, $urandom, $urandom, $urandom} & ~(128'h1f << 120);
     reserve_count <= rst_n ? 5'($urandom_range(0, free_now < 4 ? free_now : 4)) : '0;

@@ -39,6 +39,7 @@ module ste_nat_tb;
     .free_valid      (free_valid),
     .free_index      (free_index),
     .free_space      (free_space),
+    .free_low        (),
     .bist_start      (bist_start),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
@@ -138,7 +139,7 @@ module ste_nat_tb;
     $display("%s: held %0d, free_count %0d, bitmap %0d set, alloc_valid %b, exhausted %b", name,
              held.num(), free_count, set_bits, alloc_valid, exhausted);
     if (int'(free_count) != expect_free || set_bits != held.num() + queued || alloc_valid !== (queued > 0) ||
-        exhausted !== (queued == 0) || free_space != 6'd32) begin
+        exhausted !== (queued == 0) || free_space != 6'(NAT_RETURN_PLACES)) begin
       error($sformatf("%s: expected free_count %0d, %0d set, %0d queued", name, expect_free, held.num() + queued, queued));
     end
   endtask
