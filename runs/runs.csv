@@ -7,3 +7,4 @@ top_placed,2026-12-23,ste,place,-375.2,-261322.1,-9.0,0.099,,9376,86,51.4 um spi
 top_repair,2026-12-23,ste,place,-285.8,-331303.5,-2.0,0.099,,9403,86,repair with Vt swap and cloning and load splitting; evt_ready counter path stays
 way_six_banks,2026-12-23,ste_way,place,1.2,0.0,-9.6,0.099,,2246,53,BANKS = 6 and the BIST engine in the RTL; outline 203.9 x 138.2 um; floorplan check passes
 top_six_bank_ways,2026-12-23,ste,place,-441.5,-756233.2,-2.6,0.099,,9947,89,ways of 6 banks (204 x 138 um) and a 43.2 um spine; same RTL paths on top; chains of 1159 flops
+top_rtl_cut,2026-12-23,ste,place,-251.7,-564822.3,-4.5,,,,,top RTL cut to 7450 flops and 48629 cells at synthesis; worst path u_scan.head to u_config.mask through the issue decision
