@@ -372,7 +372,7 @@ module ste_way_tb;
     dut.g_bank[0].u_bank.u_result_sram.u_macro.stuck_enable = 1'b1;
     dut.g_bank[2].u_bank.u_result_sram.u_macro.stuck_enable = 1'b0;
     dut.g_bank[3].u_bank.u_key_sram.u_macro.stuck_enable = 1'b0;
-    bist_run(1'b1, 4'd4, 8'h20);
+    bist_run(1'b1, 4'(BANKS), 8'h20);
     dut.g_bank[1].u_bank.u_key_sram.u_macro.stuck_enable = 1'b0;
     dut.g_bank[0].u_bank.u_result_sram.u_macro.stuck_enable = 1'b0;
     bist_run(1'b0, 4'd0, 8'h00);
