@@ -165,3 +165,66 @@ check-floorplan: check-floorplan-ste_way
 flow-force:
 
 .PHONY: views-ste_way ci-flow check-floorplan flow-force
+
+# Clock tree, routing and streaming, after placement
+# Global-route capacity kept back on M2 to M5 for pin access, the platform's
+# own figure. Over the SRAM columns M6 is the only horizontal layer left and
+# reaches no pins, so all of its tracks are offered.
+export ROUTE_ADJUSTMENT := 0.25
+export ROUTE_ADJUSTMENT_M6 := 0.0
+ROUTE_SETTINGS := ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(ROUTE_ADJUSTMENT_M6)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+define route_rules
+$(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
+	  flow/cts.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  $(FLOW_BUILD)/$(1)/3_place.odb
+
+$(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
+	$(call run_tool,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl)
+
+$(FLOW_BUILD)/$(1)/keys/global_route.key: $(FLOW_BUILD)/$(1)/4_cts.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) \
+	  flow/global_route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  $(FLOW_BUILD)/$(1)/4_cts.odb
+
+$(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.key
+	$(call run_tool,$(1),5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
+
+$(FLOW_BUILD)/$(1)/keys/route.key: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
+	  flow/route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb
+
+$(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
+	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl)
+
+$(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
+	  flow/finish.tcl flow/stream.py flow/stage_report.tcl flow/load.tcl flow/kit.tcl \
+	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/5_route.odb $(KLAYOUT_TECH)
+
+$(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds &: $(FLOW_BUILD)/$(1)/keys/final.key
+	$(call run_tool,$(1),6_final,$(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_tool,$(1),6_stream,klayout -zz -r flow/stream.py -rd tech=$(KLAYOUT_TECH) \
+	  -rd layout=$(FLOW_BUILD)/$(1)/6_final.def -rd top=$(1) \
+	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(CURDIR)/$(FLOW_BUILD)/$(block)/views/$(block)))" \
+	  -rd cells="$(STREAM_GDS) $(foreach block,$(BLOCKS_$(1)),$(FLOW_BUILD)/$(block)/6_final.gds)" \
+	  -rd gds=$(FLOW_BUILD)/$(1)/6_final.gds)
+
+cts-$(1): $(FLOW_BUILD)/$(1)/4_cts.odb
+route-$(1): $(FLOW_BUILD)/$(1)/5_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/6_final.gds
+
+routed-image-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
+	@mkdir -p doc/images
+	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/$(1)/6_final.def \
+	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(CURDIR)/$(FLOW_BUILD)/$(block)/views/$(block)))" \
+	  -rd png=doc/images/$(1)_routed.png
+
+.PHONY: cts-$(1) route-$(1) final-$(1) routed-image-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))

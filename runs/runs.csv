@@ -8,3 +8,7 @@ top_repair,2026-12-23,ste,place,-285.8,-331303.5,-2.0,0.099,,9403,86,repair with
 way_six_banks,2026-12-23,ste_way,place,1.2,0.0,-9.6,0.099,,2246,53,BANKS = 6 and the BIST engine in the RTL; outline 203.9 x 138.2 um; floorplan check passes
 top_six_bank_ways,2026-12-23,ste,place,-441.5,-756233.2,-2.6,0.099,,9947,89,ways of 6 banks (204 x 138 um) and a 43.2 um spine; same RTL paths on top; chains of 1159 flops
 top_rtl_cut,2026-12-23,ste,place,-251.7,-564822.3,-4.5,,,,,top RTL cut to 7450 flops and 48629 cells at synthesis; worst path u_scan.head to u_config.mask through the issue decision
+way_clock_tree,2026-12-23,ste_way,cts,6.9,0.0,7.7,,,2266,54,SRAM clocks on register leaves; 1225 hold buffers; port registers 307.7 ps mean and 31.7 ps spread at the slow corner
+way_cts_clusters,2026-12-23,ste_way,cts,-41.9,-41.9,6.3,,,2232,54,leaf clusters of 30 within 60 um: 7 ps less insertion for 1866 hold buffers; the builder's clustering kept
+way_route_reserve,2026-12-23,ste_way,global_route,,,,4823,,,,25% reserve on M6: overflow over banks 3 to 5 after 3 iterations; stopped at iteration 15
+way_route_m6,2026-12-23,ste_way,global_route,-366.9,-23266.9,-59.6,0,,,54,full M6 over the columns: no overflow in 9 iterations; timing far off on routed clock nets and long capture-flop nets; repair stopped

@@ -32,7 +32,7 @@ Late (slow)     291.5   323.2   307.7   31.7
 Early (fast)    143.4   159.3   151.8   16.0
 ==============  ======  ======  ======  ======
 
-Every port register is within 16 ps of the mean at the slow corner.
+Every port register is within 17 ps of the mean at the slow corner.
 
 A second run tried to lower the insertion delay with larger leaf clusters (30
 sinks within 60 um in place of the builder's own choice of 20 within 50). It

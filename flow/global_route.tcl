@@ -1,0 +1,42 @@
+# Global route, then repair on its parasitics
+
+source flow/load.tcl
+source flow/stage_report.tcl
+set ::clock_tree_built 1
+load_stage $stage_dir/4_cts.odb
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Layers
+# Signals take M2 to M6 and the tree M4 to M6. The chip bus bands on M6 are
+# kept free by the floorplan's obstructions, which the router honours.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M6 $::env(ROUTE_ADJUSTMENT_M6)
+
+pin_access
+global_route -congestion_report_file $stage_dir/reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global-route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/reports/global_route_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 \
+  -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone,split"
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use $::env(SYNTH_DONT_USE)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/reports/global_route_repair_timing.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_reports global_route
+write_db $stage_dir/5_1_global_route.odb
