@@ -20,6 +20,10 @@ export SYNTH_PERIOD_PS := 889
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DH* DL*
 SYNTH_SETTINGS := SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)'
 FLOW_RTL := rtl/ste_pkg.sv $(filter-out rtl/ste_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The way reads only its own sources, so that top-level edits leave its stages alone
+RTL_ste_way := rtl/ste_pkg.sv rtl/ste_way.sv rtl/ste_way_bank.sv rtl/ste_sram_256x128.sv \
+  rtl/ste_sram_256x64.sv rtl/ste_mbist.sv rtl/ste_clock_gate.sv
+RTL_ste := $(FLOW_RTL)
 
 # Floorplan of the way
 export WAY_UTILIZATION := 0.53
@@ -85,10 +89,10 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(THREADS)
 define level_rules
 $(FLOW_BUILD)/$(1)/keys/synth.key: flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(SYNTH_SETTINGS) 'BLACKBOXES=$(BLACKBOXES_$(1))' \
-	  flow/synth.tcl flow/kit.tcl flow/abc.script $(FLOW_RTL)
+	  flow/synth.tcl flow/kit.tcl flow/abc.script $(RTL_$(1))
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/keys/synth.key
-	$(call run_tool,$(1),1_synth,yosys -c flow/synth.tcl,RTL_FILES="$(FLOW_RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))")
+	$(call run_tool,$(1),1_synth,yosys -c flow/synth.tcl,RTL_FILES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))")
 
 $(FLOW_BUILD)/$(1)/keys/floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v $(VIEW_INPUTS_$(1)) flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(FLOORPLAN_SETTINGS) \
