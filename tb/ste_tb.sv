@@ -7,6 +7,7 @@ module ste_tb;
 
   localparam longint RUN_LIMIT = 400000;
   localparam longint ANSWER_LIMIT = 20000;
+  localparam int WORKLOAD_EPOCH = 1 << 17;
 
   real         period_ns = 0.889;
   string       test_name = "basic";
@@ -81,7 +82,7 @@ module ste_tb;
   longint   accepted_count = 0;
   bit [15:0] last_accept_tag = '0;
 
-  // Ready patterns: 0 always high, 1 random, 2 long stretches low
+  // Ready patterns: 0 always high, 1 random, 2 long stretches low, 3 held low
   int  rsp_mode = 0;
   int  evt_mode = 0;
   int  gap_permille = 0;
@@ -202,6 +203,8 @@ module ste_tb;
   end
 
   function automatic bit next_ready(int mode, ref int stretch);
+    if (mode == 3)
+      return 1'b0;
     if (mode == 1)
       return $urandom_range(99) < 70;
     if (mode == 2) begin
@@ -371,11 +374,25 @@ module ste_tb;
   endtask
 
   // Keys whose row in way w is set by key byte w, under secrets with one bit at 8w + 7
-  function automatic key_t cluster_key(int rows_used);
+  function automatic key_t cluster_key(int rows_used, int first_row = 0);
     key_t key = random_key();
     for (int w = 0; w < WAYS; w++)
-      key[8 * w +: 8] = {<<{8'($urandom_range(rows_used - 1))}};
+      key[8 * w +: 8] = {<<{8'(first_row + $urandom_range(rows_used - 1))}};
     return key;
+  endfunction
+
+  function automatic bit in_cluster(key_t key, int first_row, int rows_used = 3);
+    for (int w = 0; w < WAYS; w++)
+      if (sb.row_of(key, w) < first_row || sb.row_of(key, w) >= first_row + rows_used)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit rows_apart(key_t a, key_t b);
+    for (int w = 0; w < WAYS; w++)
+      if (sb.row_of(a, w) == sb.row_of(b, w))
+        return 0;
+    return 1;
   endfunction
 
   task automatic cluster_secrets();
@@ -488,11 +505,14 @@ module ste_tb;
 
   task automatic test_displace();
     int fulls;
+    key_t gone [$];
+    key_t history [$];
+    longint start;
 
     cluster_secrets();
 
-    // Rows 0 to 2 of every way: 48 slots shared by every cluster key
-    repeat (16) begin
+    // Rows 0 to 2 of every way hold the 12 x BANKS slots of every cluster key, filled to a third
+    repeat (WAYS * BANKS) begin
       insert(cluster_key(3), $urandom_range(1));
       wait_idle();
     end
@@ -536,6 +556,163 @@ module ste_tb;
     verify_all();
     settle();
     check_state();
+
+    // Deletes right behind walking inserts, which must not bring the sessions back
+    repeat (16) begin
+      key_t victim = stored_key();
+      insert(cluster_key(3), $urandom_range(1));
+      delete_key(victim);
+      lookup(victim);
+      insert(cluster_key(3));
+      lookup(victim);
+      gone.push_back(victim);
+      if ($urandom_range(3) == 0)
+        wait_idle();
+    end
+    settle();
+    foreach (gone[i])
+      lookup(gone[i]);
+    verify_all();
+    check_state();
+
+    // Walks while other writes fill the lock table, some of them in the walk's rows
+    gone.delete();
+    repeat (24) begin
+      key_t victim = stored_key();
+      insert(cluster_key(3), $urandom_range(1));
+      repeat (4)
+        insert(random_key());
+      delete_key(victim);
+      gone.push_back(victim);
+      insert(cluster_key(3));
+      repeat (2)
+        lookup(stored_key());
+      if ($urandom_range(2) == 0)
+        wait_idle();
+    end
+    settle();
+    foreach (gone[i])
+      lookup(gone[i]);
+    verify_all();
+    check_state();
+
+    // Four walking inserts, one per cluster, keep their locks while up to a dozen deletes
+    // take the rest of the lock table. A lookup stalls behind its delete and holds up
+    // everything after it, so only the first lookup can show a lost or moved lock.
+    for (int base = 64; base < 256; base += 64) begin
+      repeat (4 * WAYS * BANKS) begin
+        insert(cluster_key(3, base));
+        if ($urandom_range(7) == 0)
+          wait_idle();
+      end
+    end
+    repeat (16 * WAYS)
+      insert(random_key());
+    wait_idle();
+    verify_all();
+
+    // Scan steps every cycle take lock entries too, with nothing old enough to age
+    cfg_write(CFG_SCAN_INTERVAL, 1);
+    for (int round = 0; round < 36; round++) begin
+      key_t walkers [4];
+      key_t deleted [$];
+      key_t spread [$];
+      key_t near [$];
+      int count = 1 + round % 12;
+      int first_check = count - 1 - $urandom_range(count > 8 ? 7 : count - 1);
+      bit late = round % 3 == 2;
+
+      for (int c = 0; c < 4; c++) begin
+        int tries = 0;
+        do begin
+          walkers[c] = cluster_key(3, 64 * c);
+          tries++;
+        end while (!rows_full(walkers[c]) && tries < 50);
+      end
+      foreach (sb.table_[k]) begin
+        if (in_cluster(k, 0) && rows_apart(k, walkers[0]))
+          near.push_back(k);
+        else if (!in_cluster(k, 0) && !in_cluster(k, 64) && !in_cluster(k, 128) && !in_cluster(k, 192))
+          spread.push_back(k);
+      end
+      if (spread.size() < 24)
+        break;
+
+      // With late set, the deletes start about when the first walk probes its victims,
+      // and the first of them is in that walk's cluster
+      foreach (walkers[c])
+        insert(walkers[c]);
+      if (late)
+        repeat (14)
+          lookup(spread[$urandom_range(spread.size() - 1)]);
+      for (int i = 0; i < count; i++) begin
+        key_t key;
+        if (late && i == 0 && near.size() > 0)
+          key = near[$urandom_range(near.size() - 1)];
+        else begin
+          int index = $urandom_range(spread.size() - 1);
+          key = spread[index];
+          spread.delete(index);
+        end
+        delete_key(key);
+        deleted.push_back(key);
+      end
+      lookup(deleted[first_check]);
+      foreach (deleted[i])
+        lookup(deleted[i]);
+      wait_idle();
+      repeat (count)
+        insert(random_key());
+      wait_idle();
+    end
+    cfg_write(CFG_SCAN_INTERVAL, 32);
+    settle();
+    verify_all();
+    check_state();
+
+    // Refreshes queued just ahead of the walks that move the same sessions
+    cfg_write(CFG_CONTROL, 0);
+    cfg_write(CFG_EPOCH, 64);
+    calibrate(80);
+    repeat (8) begin
+      key_t keys [$];
+      cycles(70);
+      foreach (sb.table_[k])
+        keys.push_back(k);
+      foreach (keys[i]) begin
+        lookup(keys[i]);
+        if (i % 4 == 3)
+          insert(cluster_key(3), $urandom_range(1));
+      end
+      wait_idle();
+      verify_all();
+    end
+    settle();
+    check_state();
+
+    // Walks in rows that the scanner is emptying of aged sessions
+    cfg_write(CFG_TIMEOUT, 2);
+    cfg_write(CFG_EPOCH, 16);
+    cfg_write(CFG_SCAN_INTERVAL, 1);
+    cfg_write(CFG_CONTROL, 1);
+    calibrate(40);
+    foreach (sb.table_[k])
+      history.push_back(k);
+    start = cycle;
+    while (cycle - start < 3000) begin
+      key_t key = cluster_key(3);
+      history.push_back(key);
+      insert(key, $urandom_range(1));
+      lookup(pick(history));
+      cycles($urandom_range(12));
+    end
+    settle();
+    foreach (history[i])
+      if (!sb.table_.exists(history[i]))
+        lookup(history[i]);
+    wait_idle();
+    settle();
+    check_state();
   endtask
 
   task automatic test_epoch();
@@ -569,11 +746,45 @@ module ste_tb;
     check_state();
   endtask
 
+  // With SCAN_INTERVAL 16 or more, events flowing and no writes, a session leaves within
+  // one pass of on-time steps after it is aged. Only misses and register reads run meanwhile.
+  task automatic expect_aged_out(int lookup_permille);
+    longint quiet;
+    longint deadline [key_t];
+    longint last = 0;
+
+    settle();
+    quiet = cycle;
+    foreach (sb.table_[k]) begin
+      deadline[k] = sb.aged_by(sb.table_[k]);
+      if (deadline[k] < quiet)
+        deadline[k] = quiet;
+      deadline[k] += longint'(sb.scan_interval) * SWEEP_STEPS + 128;
+      if (deadline[k] > last)
+        last = deadline[k];
+    end
+    while (cycle <= last) begin
+      if ($urandom_range(999) < lookup_permille)
+        lookup(random_key());
+      if ($urandom_range(63) == 0)
+        cfg_read(CFG_NOW);
+      @(negedge clk);
+      foreach (deadline[k])
+        if (cycle == deadline[k] && sb.table_.exists(k))
+          sb.fail($sformatf("session %h (stamp at most %0d, rows %0d %0d %0d %0d) still stored %0d cycles after it aged at NOW %0d",
+                            k, sb.table_[k].touched != 0 ? sb.now_hi(sb.table_[k].touched) : sb.table_[k].stamp_lo,
+                            sb.row_of(k, 0), sb.row_of(k, 1), sb.row_of(k, 2), sb.row_of(k, 3),
+                            longint'(sb.scan_interval) * SWEEP_STEPS + 128, sb.now_lo(cycle)));
+    end
+    settle();
+  endtask
+
   task automatic test_aging();
     key_t kept [$];
     key_t idle [$];
     longint start;
 
+    // Fast scan with a stalled event consumer, where no time bound holds
     cfg_write(CFG_TIMEOUT, 8);
     cfg_write(CFG_SCAN_INTERVAL, 2);
     cfg_write(CFG_EPOCH, 64);
@@ -585,8 +796,6 @@ module ste_tb;
       insert(idle[$], $urandom_range(1));
     end
     wait_idle();
-
-    // Lookups every two epochs or so keep the used sessions young
     start = cycle;
     evt_mode = 2;
     while (cycle - start < 4000) begin
@@ -594,45 +803,118 @@ module ste_tb;
         lookup(kept[i]);
       if ($urandom_range(3) == 0)
         cfg_read(CFG_NOW);
-      cycles(80);
+      cycles(128);
       if (cycle - start > 1500)
         evt_mode = 0;
     end
     settle();
-    foreach (idle[i])
-      if (sb.table_.exists(idle[i]))
-        sb.fail($sformatf("idle session %h still stored, NOW at least %0d", idle[i], sb.now_lo(cycle)));
     foreach (kept[i])
       if (!sb.table_.exists(kept[i]))
         sb.fail($sformatf("session %h aged although it was looked up", kept[i]));
     verify_all();
     check_state();
 
-    // Nothing ages while aging is off
+    // On-time steps remove everything left within one pass
+    cfg_write(CFG_SCAN_INTERVAL, 16);
+    repeat (32)
+      insert(random_key(), $urandom_range(1));
+    wait_idle();
+    calibrate(8);
+    expect_aged_out(125);
+    if (sb.table_.size() != 0)
+      sb.fail($sformatf("%0d sessions left after the aging pass", sb.table_.size()));
+    check_state();
+
+    // Nothing ages while aging is off. Full rows then make every step remove all banks.
+    cluster_secrets();
     cfg_write(CFG_CONTROL, 0);
+    kept.delete();
+    repeat (2 * WAYS * BANKS - 2) begin
+      kept.push_back(cluster_key(2));
+      insert(kept[$], $urandom_range(1));
+    end
     wait_idle();
     cycles(2600);
     foreach (kept[i])
       lookup(kept[i]);
     wait_idle();
     check_state();
+
     cfg_write(CFG_CONTROL, 1);
     wait_idle();
-    cycles(3400);
-    settle();
-    foreach (sb.table_[k])
-      sb.fail($sformatf("session %h (stamp at least %0d, row %0d %0d %0d %0d) still stored at NOW %0d to %0d with aging on again",
-                        k, sb.age_floor(sb.table_[k], cycle), sb.row_of(k, 0), sb.row_of(k, 1), sb.row_of(k, 2), sb.row_of(k, 3),
-                        sb.now_lo(cycle), sb.now_hi(cycle)));
+    expect_aged_out(500);
     check_state();
+
+    // Steps stalled on a full event FIFO, then an insert into the rows being emptied
+    cluster_secrets();
+    cfg_write(CFG_EPOCH, 16);
+    cfg_write(CFG_TIMEOUT, 1);
+    cfg_write(CFG_SCAN_INTERVAL, 1);
+    for (int round = 0; round < 4; round++) begin
+      key_t first = cluster_key(2);
+      key_t again = random_key();
+      insert(first, 1'b1);
+      repeat (2 * WAYS * BANKS - 5)
+        insert(cluster_key(2), $urandom_range(1));
+      wait_idle();
+      evt_mode = 3;
+      cycles(1200);
+      again[31:0] = first[31:0];
+      insert(again, 1'b1);
+      evt_mode = 0;
+      insert(cluster_key(2));
+      settle();
+    end
+
+    // Lookups every cycle while the scan step reaches an aged session
+    for (int round = 0; round < 3; round++) begin
+      key_t key = random_key();
+      insert(key, 1'b1);
+      wait_idle();
+      cycles(20);
+      repeat (1100) begin
+        lookup(key);
+        @(negedge clk);
+      end
+      settle();
+    end
+    check_state();
+  endtask
+
+  function automatic bit rows_full(key_t key);
+    for (int w = 0; w < WAYS; w++)
+      for (int b = 0; b < BANKS; b++)
+        if (!sb.slot_map.exists(slot_of(w, sb.row_of(key, w), b)))
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic int cluster_count();
+    int count = 0;
+    foreach (sb.table_[k])
+      if (in_cluster(k, 0, 4))
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_sweep();
+    bit [63:0] status;
+    do begin
+      cycles(100);
+      cfg_value(CFG_STATUS, status);
+    end while (status[1]);
   endtask
 
   task automatic test_bulk();
     key_t zone5;
     key_t late;
+    key_t survivors [$];
+    key_t others [$];
     longint start;
-    bit [63:0] status;
 
+    // Aging scans are stopped, so the scanner only moves during sweeps and every sweep
+    // starts where the first one did
+    cfg_write(CFG_SCAN_INTERVAL, 0);
     cluster_secrets();
     cfg_write(CFG_SWEEP_INTERVAL, 3);
     cfg_write(CFG_MASK_HI, 48'hFF << 40);
@@ -641,7 +923,7 @@ module ste_tb;
       key[111:104] = 8'd5 + 8'($urandom_range(1));
       insert(key, $urandom_range(2) == 0);
     end
-    repeat (36) begin
+    repeat (WAYS * BANKS * 3 / 4) begin
       key_t key = cluster_key(3);
       key[111:104] = 8'd5 + 8'($urandom_range(1));
       insert(key, $urandom_range(2) == 0);
@@ -669,14 +951,12 @@ module ste_tb;
       late = random_key();
       late[111:104] = 8'd5;
       insert(late);
+      survivors.push_back(late);
       cfg_read(CFG_STATUS);
       cycles(40);
     end
     evt_mode = 0;
-    do begin
-      cfg_value(CFG_STATUS, status);
-      cycles(100);
-    end while (status[1]);
+    wait_sweep();
     settle();
     verify_all();
     check_state();
@@ -690,24 +970,92 @@ module ste_tb;
       insert(late);
       cycles(50);
     end
-    do begin
-      cfg_value(CFG_STATUS, status);
-      cycles(100);
-    end while (status[1]);
+    wait_sweep();
     settle();
+    foreach (survivors[i])
+      lookup(survivors[i]);
     verify_all();
     check_state();
 
     // A zero mask matches every session
     cfg_write(CFG_MASK_HI, 0);
     bulk_delete(random_key());
-    do begin
-      cfg_value(CFG_STATUS, status);
-      cycles(100);
-    end while (status[1]);
+    wait_sweep();
     settle();
     if (sb.table_.size() != 0)
       sb.fail($sformatf("%0d sessions left after a bulk delete with a zero mask", sb.table_.size()));
+    check_state();
+
+    // Bulk deletes accepted a few cycles after an insert that must walk, with refreshes
+    // queued ahead of the walk's commands
+    cfg_write(CFG_CONTROL, 0);
+    cfg_write(CFG_EPOCH, 16);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    repeat (48) begin
+      others.push_back(random_key());
+      others[$][111:104] = 8'd1;
+      insert(others[$]);
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      key_t walker;
+      int tries = 0;
+      // Rows 0 to 3 nearly full, refilled in zone 5 after each sweep to keep victims to match
+      while (cluster_count() < 4 * WAYS * BANKS - 4 && tries < 8 * WAYS * BANKS) begin
+        key_t key = cluster_key(4);
+        key[111:104] = offset > 0 || $urandom_range(2) == 0 ? 8'd5 : 8'd1;
+        insert(key);
+        wait_idle();
+        tries++;
+      end
+      verify_all();
+      tries = 0;
+      do begin
+        walker = cluster_key(4);
+        tries++;
+      end while (!rows_full(walker) && tries < 100);
+      walker[111:104] = 8'd1;
+      insert(walker);
+      repeat (offset)
+        lookup(stored_key());
+      bulk_delete(zone5);
+      repeat (24)
+        lookup(stored_key());
+
+      // Only the cluster rows hold matching sessions, so events are held from the sweep's
+      // first removal there. The sweep then stops in rows 0 and 1 (entered from row 0), and
+      // deletes take the last event places. Walks from rows 2 and 3 meet matching victims
+      // that they can neither remove nor move, since a victim moved to a swept row would
+      // survive the sweep.
+      if (offset % 2 == 1) begin
+        int events_before = sb.count_event;
+        longint wait_start = cycle;
+        while (sb.count_event == events_before && cycle - wait_start < 8000)
+          @(negedge clk);
+        evt_mode = 3;
+        wait_idle();
+        repeat (4) begin
+          key_t key;
+          int tries = 0;
+          do begin
+            key = cluster_key(2, 2);
+            tries++;
+          end while (!rows_full(key) && tries < 50);
+          key[111:104] = 8'd1;
+          insert(key);
+        end
+        repeat (8) begin
+          if (others.size() > 0) begin
+            delete_key(others[0]);
+            void'(others.pop_front());
+          end
+        end
+        cycles(500);
+        evt_mode = 0;
+      end
+      wait_sweep();
+      settle();
+    end
+    verify_all();
     check_state();
   endtask
 
@@ -720,7 +1068,7 @@ module ste_tb;
     for (int addr = 0; addr < 8'h48; addr++)
       if (sb.reg_exists(8'(addr)))
         cfg_read(8'(addr));
-    cfg_expect(CFG_ID, 64'h0000_0000_0401_5354);
+    cfg_expect(CFG_ID, {32'b0, 8'(BANKS), 24'h01_5354});
     cfg_expect(CFG_EPOCH, 64'h10_0000);
     cfg_expect(CFG_NAT_RANGE, 64'h3FFF_0000);
     cfg_expect(CFG_NAT_FREE, 16384);
@@ -844,6 +1192,49 @@ module ste_tb;
       delete_key(k);
     settle();
     check_state();
+
+    // Pools of 64 ports across two bitmap rows: every index must be given out before NO_PORT
+    for (int round = 0; round < 2; round++) begin
+      int first = $urandom_range(RANGE_PORTS - 64);
+      cfg_write(CFG_NAT_RANGE, 64'(first + 63) << 16 | 64'(first));
+      cfg_read(CFG_NAT_FREE);
+      wait_idle();
+      keys.delete();
+      repeat (56) begin
+        keys.push_back(random_key());
+        insert(keys[$], 1'b1);
+      end
+      wait_idle();
+      repeat (10) begin
+        keys.push_back(random_key());
+        insert(keys[$], 1'b1);
+        wait_idle();
+      end
+      check_state();
+
+      // Each port in turn is the only free one and must be given out again
+      if (round == 0) begin
+        int count = keys.size();
+        for (int i = 0; i < count; i++) begin
+          if (!sb.table_.exists(keys[i]))
+            continue;
+          delete_key(keys[i]);
+          settle();
+          keys.push_back(random_key());
+          insert(keys[$], 1'b1);
+          wait_idle();
+          if (i % 8 == 0) begin
+            insert(random_key(), 1'b1);
+            wait_idle();
+          end
+        end
+        check_state();
+      end
+      foreach (keys[i])
+        delete_key(keys[i]);
+      settle();
+      check_state();
+    end
   endtask
 
   task automatic test_reset();
@@ -1009,7 +1400,7 @@ module ste_tb;
     int events_start;
     int permille;
 
-    cfg_write(CFG_EPOCH, 8192);
+    cfg_write(CFG_EPOCH, WORKLOAD_EPOCH);
     cfg_write(CFG_TIMEOUT, 1);
     wait_idle();
 
@@ -1021,29 +1412,32 @@ module ste_tb;
     if (answer.status != ST_OK || answer.latency > 13)
       sb.fail($sformatf("idle lookup answered %s after %0d edges, limit 13", status_name(answer.status), answer.latency));
 
-    // Sessions that nobody looks up age out while the window runs
-    repeat (800)
+    // An eighth of the table is looked up and refreshed once an epoch, as the whole table
+    // would be in an epoch eight times longer. The rest is never looked up and ages out.
+    repeat (128 * BANKS)
       insert(random_key(), $urandom_range(4) == 0);
     wait_idle();
     sb.collect_new = 1'b1;
-    repeat (800)
+    repeat (128 * BANKS)
       insert(random_key(), $urandom_range(4) == 0);
     wait_idle();
 
     workload_on = 1'b1;
-    while (sb.now_lo(cycle) < 1)
-      @(negedge clk);
-    cycles(1500);
+    cycles(2000);
     window_start = cycle;
     accepted_start = accepted_count;
     events_start = sb.count_event;
-    cycles(6000);
+    cycles(WORKLOAD_EPOCH);
     permille = int'((accepted_count - accepted_start) * 1000 / (cycle - window_start));
-    $display("window of %0d cycles from cycle %0d: %0d requests, %0d events", cycle - window_start, window_start,
-             accepted_count - accepted_start, sb.count_event - events_start);
+    $display("# window: one whole epoch of %0d cycles from cycle %0d, NOW %0d to %0d, so it holds one epoch change with",
+             WORKLOAD_EPOCH, window_start, sb.now_lo(window_start), sb.now_hi(cycle));
+    $display("# its burst of refreshes and aging removals; %0d looked-up sessions in an epoch of 2^17 cycles are the",
+             128 * BANKS);
+    $display("# refresh load of a full table of %0d sessions in the default epoch of 2^20 cycles", 1024 * BANKS);
+    $display("# %0d requests and %0d events in the window", accepted_count - accepted_start, sb.count_event - events_start);
     $display("FIGURE sustained_permille %0d", permille);
-    if (sb.now_hi(cycle) > 1)
-      $display("note: NOW advanced again inside the window");
+    if (sb.now_lo(cycle) != sb.now_hi(window_start) + 1)
+      sb.fail($sformatf("measured window does not hold exactly one epoch change (NOW %0d to %0d)", sb.now_hi(window_start), sb.now_lo(cycle)));
     workload_on = 1'b0;
 
     cfg_write(CFG_CONTROL, 0);

@@ -85,6 +85,7 @@ package ste_tb_pkg;
     int        stamp_lo;
     int        refresh_value;
     longint    refresh_from;
+    longint    touched;
   endclass
 
   class ste_scoreboard;
@@ -116,8 +117,11 @@ package ste_tb_pkg;
     key_t     slot_map [int];
     key_t     port_owner [int];
     longint   port_released [$];
+    longint   left_at [$];
     int       unknown;
     int       doomed_count;
+    longint   freed_at [int];
+    longint   unknown_freed_at;
     int       way_count [WAYS];
     longint   last_walk_end;
 
@@ -195,8 +199,11 @@ package ste_tb_pkg;
       slot_map.delete();
       port_owner.delete();
       port_released.delete();
+      left_at.delete();
       unknown = 0;
       doomed_count = 0;
+      freed_at.delete();
+      unknown_freed_at = 0;
       last_walk_end = 0;
       buried.delete();
       buried_reasons.delete();
@@ -290,6 +297,14 @@ package ste_tb_pkg;
       return s.doomed || agable(s, t);
     endfunction
 
+    // First cycle from which the session is aged wherever the epoch counter stands
+    function longint aged_by(session_c s);
+      int stamp = s.touched != 0 ? now_hi(s.touched) : s.stamp_lo;
+      if (stamp + timeout <= now_base)
+        return 0;
+      return t1_max + longint'(stamp + timeout - now_base - 1) * epoch;
+    endfunction
+
     function bit aging_possible(longint t);
       if (!aging_on(t))
         return 0;
@@ -358,9 +373,17 @@ package ste_tb_pkg;
         doomed_count++;
     endfunction
 
-    function void remove(session_c s);
+    // The engine may have emptied the slot at any time before cycle when
+    function void remove(session_c s, longint when);
+      if (s.known)
+        freed_at[s.slot] = when;
+      else if (when > unknown_freed_at)
+        unknown_freed_at = when;
       drop_location(s);
       unknown--;
+      left_at.push_back(cycle);
+      if (left_at.size() > 64)
+        void'(left_at.pop_front());
       if (s.port_owned && owner_of(s.result[15:0]) == s) begin
         port_owner.delete(s.result[15:0]);
         port_released.push_back(cycle);
@@ -372,6 +395,14 @@ package ste_tb_pkg;
         doomed_count--;
     endfunction
 
+    function int count_since(longint times [$], longint t);
+      int count = 0;
+      foreach (times[i])
+        if (times[i] >= t)
+          count++;
+      return count;
+    endfunction
+
     // The session is gone already and its event is still to come
     function void bury(session_c s);
       bit [3:0] reasons = '0;
@@ -379,7 +410,7 @@ package ste_tb_pkg;
         reasons |= MAY_BULK;
       if (agable(s, cycle))
         reasons |= MAY_AGE;
-      remove(s);
+      remove(s, cycle);
       if (buried.exists(s.key))
         reasons |= buried_reasons[s.key];
       buried[s.key] = s;
@@ -538,6 +569,7 @@ package ste_tb_pkg;
 
     function void note_lookup(request_t req, session_c s, int stamp);
       int value = now_lo(req.accepted);
+      s.touched = cycle;
       if (stamp > s.stamp_lo)
         s.stamp_lo = stamp;
       if (value > s.stamp_lo && (s.refresh_from == 0 || value >= s.refresh_value)) begin
@@ -586,7 +618,7 @@ package ste_tb_pkg;
           count_delete++;
           check_word(req, s, data);
           check_location(req, s, slot, older_insert);
-          remove(s);
+          remove(s, req.accepted);
           deleted.push_back(s);
           return 1;
         end
@@ -617,10 +649,7 @@ package ste_tb_pkg;
 
     // A port freed after the insert was accepted may not have reached the allocator at its issue
     function bit pool_may_be_empty(request_t req);
-      int in_use = port_owner.size();
-      foreach (port_released[i])
-        if (port_released[i] >= req.accepted)
-          in_use++;
+      int in_use = port_owner.size() + count_since(port_released, req.accepted);
       foreach (buried[k])
         if (buried[k].port_owned)
           in_use++;
@@ -632,8 +661,9 @@ package ste_tb_pkg;
 
     function bit do_insert(request_t req, bit [2:0] status, int slot, bit [63:0] data, bit older_insert);
       bit nat = req.operand[OPERAND_NAT_BIT];
-      bit strict = !older_insert && req.accepted > last_walk_end;
+      bit strict = !older_insert && req.accepted > last_walk_end && req.accepted > unknown_freed_at;
       int free_slots [$];
+      int sure_slots [$];
       session_c s;
 
       if (table_.exists(req.key)) begin
@@ -652,20 +682,29 @@ package ste_tb_pkg;
         bury(s);
       end
 
+      // A slot emptied after acceptance may still have been full at the probe, for
+      // example when the insert's own walk removed a bulk-delete victim there
       for (int w = 0; w < WAYS; w++)
-        for (int b = 0; b < BANKS; b++)
-          if (!slot_map.exists(slot_of(w, row_of(req.key, w), b)))
-            free_slots.push_back(slot_of(w, row_of(req.key, w), b));
+        for (int b = 0; b < BANKS; b++) begin
+          int candidate_slot = slot_of(w, row_of(req.key, w), b);
+          if (!slot_map.exists(candidate_slot)) begin
+            free_slots.push_back(candidate_slot);
+            if (!freed_at.exists(candidate_slot))
+              sure_slots.push_back(candidate_slot);
+            else if (freed_at[candidate_slot] < req.accepted)
+              sure_slots.push_back(candidate_slot);
+          end
+        end
 
       case (status)
         ST_OK: begin
-          insert_stored(req, slot, data, strict, free_slots);
+          insert_stored(req, slot, data, strict, free_slots, sure_slots);
           return 1;
         end
         ST_FULL: begin
           count_full++;
-          if (strict && unknown == 0 && free_slots.size() > 0)
-            fail($sformatf("%s: FULL although %s is free", describe(req), slot_text(free_slots[0])));
+          if (strict && unknown == 0 && sure_slots.size() > 0)
+            fail($sformatf("%s: FULL although %s is free", describe(req), slot_text(sure_slots[0])));
         end
         ST_NO_PORT: begin
           if (!nat)
@@ -679,7 +718,7 @@ package ste_tb_pkg;
       return 0;
     endfunction
 
-    function void insert_stored(request_t req, int slot, bit [63:0] data, bit strict, int free_slots [$]);
+    function void insert_stored(request_t req, int slot, bit [63:0] data, bit strict, int free_slots [$], int sure_slots [$]);
       bit nat = req.operand[OPERAND_NAT_BIT];
       int way = slot / SLOTS_PER_WAY;
       int row = (slot / 8) % ROWS;
@@ -716,8 +755,8 @@ package ste_tb_pkg;
       end
 
       // Placement in a free slot, with no walk
-      if (strict && unknown == 0 && free_slots.size() > 0) begin
-        bit exact = 1;
+      if (strict && unknown == 0 && sure_slots.size() > 0) begin
+        bit exact = free_slots.size() == sure_slots.size();
         if (overtaken.exists(req.tag))
           fail($sformatf("%s: had free slots but answered after later requests", describe(req)));
         for (int w = 0; w < WAYS; w++)
@@ -962,17 +1001,24 @@ package ste_tb_pkg;
           else
             observe_now(data[15:0], req.accepted, cycle);
         end
+        // Sessions that left while the read was in flight may still be counted
         CFG_NAT_FREE: begin
           int size = nat_last - nat_first + 1;
-          if (req.alone && (data < size - port_owner.size() || data > size - certain_ports))
-            fail($sformatf("%s: NAT_FREE %0d, expected %0d to %0d", describe(req), data, size - port_owner.size(), size - certain_ports));
+          int held = port_owner.size() + count_since(port_released, req.accepted);
+          foreach (buried[k])
+            if (buried[k].port_owned)
+              held++;
+          if (req.alone && (data < size - held || data > size - certain_ports))
+            fail($sformatf("%s: NAT_FREE %0d, expected %0d to %0d", describe(req), data, size - held, size - certain_ports));
         end
         CFG_OCCUPANCY: begin
-          if (req.alone && (data < certain || data > table_.size()))
-            fail($sformatf("%s: OCCUPANCY %0d, expected %0d to %0d", describe(req), data, certain, table_.size()));
+          int most = table_.size() + count_since(left_at, req.accepted);
+          if (req.alone && (data < certain || data > most))
+            fail($sformatf("%s: OCCUPANCY %0d, expected %0d to %0d", describe(req), data, certain, most));
         end
         CFG_WAY_OCCUPANCY_BASE, CFG_WAY_OCCUPANCY_BASE + 1, CFG_WAY_OCCUPANCY_BASE + 2, CFG_WAY_OCCUPANCY_BASE + 3: begin
-          if (req.alone && unknown == 0 && certain == table_.size() && data != way_count[addr - CFG_WAY_OCCUPANCY_BASE])
+          if (req.alone && unknown == 0 && certain == table_.size() && count_since(left_at, req.accepted) == 0
+              && data != way_count[addr - CFG_WAY_OCCUPANCY_BASE])
             fail($sformatf("%s: WAY_OCCUPANCY%0d %0d, expected %0d", describe(req), addr - CFG_WAY_OCCUPANCY_BASE, data,
                            way_count[addr - CFG_WAY_OCCUPANCY_BASE]));
         end
@@ -1062,7 +1108,7 @@ package ste_tb_pkg;
             s = table_[key];
             if (reason == EVT_BULK ? s.doomed : agable(s, at)) begin
               check_event(s, reason, owned, state);
-              remove(s);
+              remove(s, at);
               removed[key] = s;
               removed_at[key] = at;
               return 1;

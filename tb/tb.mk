@@ -34,7 +34,7 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BIN)
 	@start=$$(date +%s.%N); \
 	$(BENCH_BIN) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	grep -h '^FIGURE' $(BENCH_DIR)/$*.log || true; \
+	grep -h -e '^FIGURE' -e '^# ' $(BENCH_DIR)/$*.log || true; \
 	if [ "$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1)" = "BENCH PASS" ]; then \
 	  printf 'PASS %-10s %5.2f s\n' $* $$seconds; \
 	else \
