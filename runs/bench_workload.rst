@@ -25,7 +25,7 @@ Requests accepted per 1,000 cycles             750          811
 
 An earlier form of the run measured 6,000 cycles placed after an epoch change
 and left out the refresh burst. With the response FIFO and its credits at 16
-it read 765, and 826 to 830 after the walk rework; with 12 credits it reads
-810 to 815 over seeds 1 to 5. The 12 credits cover the 12-edge round trip at
+it read 765, and 826 to 830 after the walk rework. The whole-epoch window
+with 12 credits reads 811, 815, 813, 810 and 812 on seeds 1 to 5. The 12 credits cover the 12-edge round trip at
 the sustained rate, so the rate is set by issue slots, as the plan's budget
 of 126 slots per 100 requests (0.79) predicts.
