@@ -103,13 +103,13 @@ Findings of the first review
      - minor
      - Utilization is measured on the placed way, and the outline is
        recomputed from the first placed run.
-     - ``flow/check_floorplan.py`` on the placed way
+     - ``flow/check_floorplan.tcl`` on the placed way
    * - 13
      - Holding each insert's key and word at the top overfilled its scan
        chains.
      - minor
      - A ``PROBE`` return echoes the probed key and word.
-     - ``flow/check_floorplan.py`` (chain lengths)
+     - ``flow/check_floorplan.tcl`` (chain lengths)
 
 Cases of the second review
 --------------------------
@@ -143,7 +143,7 @@ Cases of the second review
        lost the event or waited with locks held.
      - serious
      - The walk reserves a place before removing a victim, and without one
-       leaves that victim alone.
+       answers ``FULL`` with the table unchanged.
      - ``ste_pipeline.m``; bench ``test=bulk``
    * - R4
      - A lookup's refresh was lost when the session was moved, because the
@@ -164,5 +164,7 @@ Cases of the second review
        scan chains hold.
      - minor
      - At most four inserts between issue and final write; a fifth stalls at
-       E2 before it locks.
-     - ``flow/check_floorplan.py`` (chain lengths); bench ``test=displace``
+       E2 before it locks. The walk holds one insert, and waiting inserts
+       probe their own locked rows again instead of being stored.
+     - ``flow/check_floorplan.tcl`` (chain lengths, still over at the top for
+       other storage); bench ``test=displace``
