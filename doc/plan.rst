@@ -200,7 +200,8 @@ Further stalls at E2, each holding no lock while it waits:
 * An insert that asks for a NAT port stalls while the free-port queue is empty
   and the allocator has not found the range exhausted. It takes its port at
   issue, and the port travels with it.
-* A bulk delete stalls while a displacement walk is in progress. The walk
+* A bulk delete stalls while any insert is between issue and its final
+  write, which covers every displacement walk. The walk
   checks a victim against the sweep when the victim's ``READ`` returns but
   locks the victim's rows only at the following ``PROBE``, so a sweep started
   in between could pass the victim's destination row first and let a
@@ -248,10 +249,11 @@ Search, step k with current item C (X first):
 2. Issue ``READ`` of S\ :sub:`k` (a completion command, the row being held) to
    get victim V\ :sub:`k`.
 3. If a bulk sweep is running and V\ :sub:`k` matches it with the old
-   generation, the walk reserves one event place. With a place, it removes
-   V\ :sub:`k` with a ``BULK`` event (returning its port) and S\ :sub:`k` becomes
-   the path's free slot. Without a place, S\ :sub:`k` is unusable and the walk
-   picks another victim, or answers ``FULL`` if none is left.
+   generation (the walk learns this from a ``SCAN`` of the victim's row just
+   before its ``READ``, so the top keeps no copy of the mask), the walk
+   reserves one event place. With a place, it removes V\ :sub:`k` with a
+   ``BULK`` event (returning its port) and S\ :sub:`k` becomes the path's free
+   slot. Without a place the insert answers ``FULL`` with the table unchanged.
 4. Hash V\ :sub:`k`, take reserved entry k with its four rows, and issue a
    ``PROBE`` of V\ :sub:`k` (a starting command, which never waits).
 5. At the return, a free slot in a usable row of another way ends the search.
