@@ -977,6 +977,26 @@ module ste_tb;
     verify_all();
     check_state();
 
+    // Random masks over the whole key, with half the sessions made to match
+    repeat (2) begin
+      key_t mask = random_key();
+      key_t value = random_key();
+      cfg_write(CFG_MASK_LO, mask[63:0]);
+      cfg_write(CFG_MASK_HI, 64'(mask[111:64]));
+      repeat (60) begin
+        key_t key = random_key();
+        if ($urandom_range(1))
+          key = (key & ~mask) | (value & mask);
+        insert(key, $urandom_range(1));
+      end
+      wait_idle();
+      bulk_delete(value);
+      wait_sweep();
+      settle();
+      verify_all();
+    end
+    cfg_write(CFG_MASK_LO, 0);
+
     // A zero mask matches every session
     cfg_write(CFG_MASK_HI, 0);
     bulk_delete(random_key());
@@ -1020,6 +1040,18 @@ module ste_tb;
       bulk_delete(zone5);
       repeat (24)
         lookup(stored_key());
+
+      // Matching sessions inserted after the bulk delete must stay, even when a walk reads them
+      repeat (4) begin
+        key_t key = cluster_key(4);
+        key[111:104] = 8'd5;
+        insert(key);
+      end
+      repeat (4) begin
+        key_t key = cluster_key(4);
+        key[111:104] = 8'd1;
+        insert(key);
+      end
 
       // Only the cluster rows hold matching sessions, so events are held from the sweep's
       // first removal there. The sweep then stops in rows 0 and 1 (entered from row 0), and
