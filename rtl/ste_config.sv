@@ -122,7 +122,7 @@ module ste_config
 
     always_ff @(posedge secret_clock) begin
       if (!rst_n) begin
-        value <= DEFAULT_SECRET[way];
+        value <= default_secret(way);
       end else if (write_low) begin
         value[63:0] <= head_data;
       end else if (write_high) begin

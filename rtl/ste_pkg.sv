@@ -109,12 +109,14 @@ package ste_pkg;
   localparam logic [15:0] DEFAULT_SCAN_INTERVAL = 16'd32;
   localparam logic [15:0] DEFAULT_SWEEP_INTERVAL = 16'd4;
   localparam logic [15:0] DEFAULT_NAT_BASE = 16'hC000;
-  localparam logic [118:0] DEFAULT_SECRET [WAYS] = '{
-    119'h3a_6f1c_9b2e_d457_08c3_f1a9_62d5_7e14,
-    119'h51_c8e3_27f0_9ad6_4b1e_85c7_3f20_d96a,
-    119'h2d_94b7_e06a_3c15_f8d2_7a49_b1e6_053c,
-    119'h6c_0e5a_d3b8_4f71_29c6_e0b4_5d83_a71f
-  };
+  function automatic logic [118:0] default_secret(input int way);
+    case (way)
+      0: return 119'h3a_6f1c_9b2e_d457_08c3_f1a9_62d5_7e14;
+      1: return 119'h51_c8e3_27f0_9ad6_4b1e_85c7_3f20_d96a;
+      2: return 119'h2d_94b7_e06a_3c15_f8d2_7a49_b1e6_053c;
+      default: return 119'h6c_0e5a_d3b8_4f71_29c6_e0b4_5d83_a71f;
+    endcase
+  endfunction
 
   // Engine limits
   localparam int LOCK_ENTRIES = 16;
@@ -122,8 +124,6 @@ package ste_pkg;
   localparam int WALK_STEPS = 4;
   localparam int INSERT_LIMIT = 4;
   localparam int RESET_CYCLES = 16;
-  localparam int RSP_FIFO_DEPTH = 16;
-  localparam int EVT_FIFO_DEPTH = 16;
 
   // Spine slot kinds, carried from issue to the decision stage
   localparam logic [3:0] SLOT_NONE = 4'd0;

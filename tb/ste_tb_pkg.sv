@@ -177,7 +177,7 @@ package ste_tb_pkg;
 
     function void reset(bit mbist);
       for (int w = 0; w < WAYS; w++) begin
-        secret[w] = DEFAULT_SECRET[w];
+        secret[w] = default_secret(w);
         way_count[w] = 0;
       end
       aging_enable = 1'b1;

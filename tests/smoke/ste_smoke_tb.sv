@@ -143,7 +143,7 @@ module ste_smoke_tb;
   initial begin
     wrong = $test$plusargs("wrong");
     for (int way = 0; way < WAYS; way++) begin
-      secret[way] = DEFAULT_SECRET[way];
+      secret[way] = default_secret(way);
     end
 
     // Reset and table clear
