@@ -22,6 +22,7 @@ test-model:
 -include model/model.mk
 -include tests/unit/unit.mk
 -include flow/flow.mk
+-include $(sort $(wildcard checks/*.mk))
 include signoff/signoff.mk
 
 .PHONY: help lint test-model

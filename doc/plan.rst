@@ -29,7 +29,8 @@ synthesizes to 11,396 cells. The estimates of the plan were 21,000 per way
 and 17,000 at the top, so the way's estimate is corrected to about 11,400 and
 the top's stands at 17,000, which the top's own RTL must still be brought to
 (its first synthesis holds two keyed hashes and deep FIFOs that are over the
-top's flop budget).
+top's flop budget). The probe key copies of each bank (see Pipeline) later
+raised the way to 13,597 cells at synthesis.
 
 Memories
 --------
@@ -102,7 +103,7 @@ E1     top    Hash register: four rows; config writes take effect here
 E2     top    Hazard check and issue: spine command register
 E3     way    Way command register, drives the key SRAMs through the BIST mux
 E4     way    Key SRAMs read
-E5     way    Key capture flops
+E5     way    Key capture flops; each bank's copy of the probe key
 E6     way    Compare; result-SRAM driver register
 E7     way    Result SRAM read
 E8     way    Result capture flops
@@ -111,6 +112,12 @@ E10    top    Collect register
 E11    top    Response register (decision made from the collect register)
 E12           Response transferred with ``rsp_ready`` high
 =====  =====  ========================================================================
+
+Each bank compares its captured key word with a probe key register of its
+own, loaded at E5 only when that bank's key SRAM was read. A single register
+driving the key across all six columns used most of the compare stage in
+wire (``runs/way_global_route.rst``), so the copies cost 560 flops per way
+and give the broadcast the whole E4 to E5 cycle.
 
 Lookup latency is 12 edges from acceptance to the response transfer, one
 under the limit of 13. The spine is crossed once each way, flop to flop

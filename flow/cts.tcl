@@ -10,6 +10,25 @@ set block [ord::get_db_block]
 # M5 at about 19
 set_wire_rc -clock -layer M5
 
+# Clock input buffer at the port. Without it the port drives a long wire to
+# the tree's root in the middle of the block, which was 105 ps on routed wire.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set clock_input [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_input_buffer]
+set clock_net [odb::dbNet_create $block clk_input]
+$clock_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clock_net
+}
+[$clock_input findITerm A] connect $port_net
+[$clock_input findITerm Y] connect $clock_net
+set input_width [[$clock_input getMaster] getWidth]
+$clock_input setLocation [expr {[$pin_box xMin] - $input_width - 2000}] [$pin_box yMin]
+$clock_input setPlacementStatus PLACED
+detailed_placement
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well apart from the flops. We take their clock pins off the net here and
 # hang them on the register tree once it is built.

@@ -18,6 +18,17 @@ check_placement -verbose
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
 
+# Netlist for the own checks, without physical-only cells
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $stage_dir/6_final.v
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/6_final.spef

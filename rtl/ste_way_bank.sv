@@ -29,7 +29,8 @@ module ste_way_bank
   output logic [RESULT_BITS-1:0]    result_word,
 
   // Compares on the captured words
-  input  logic [KEY_BITS-1:0]       probe_key,
+  input  logic                      probe_load,
+  input  logic [KEY_BITS-1:0]       probe_key_next,
   input  logic [KEY_BITS-1:0]       match_value,
   input  logic [KEY_BITS-1:0]       match_mask,
   input  logic                      old_generation,
@@ -101,6 +102,18 @@ module ste_way_bank
 
   always_ff @(posedge clk) begin
     result_word <= result_rdata;
+  end
+
+  // Each bank keeps its own copy of the probe key next to its capture flops,
+  // because one register broadcasting 112 bits across all the columns missed
+  // the compare stage by its wire delay alone. The copy loads only when its
+  // key SRAM is read, which also keeps synthesis from merging the copies.
+  logic [KEY_BITS-1:0]  probe_key;
+
+  always_ff @(posedge clk) begin
+    if (probe_load) begin
+      probe_key <= probe_key_next;
+    end
   end
 
   // Key compares
