@@ -111,4 +111,9 @@ last flop to reach ``test_scan_out``.
 The timing models of the way are written from ``ste_way.sdc`` with
 ``timing_model_view`` set, which leaves out the port drivers, because
 ``write_timing_model`` would otherwise add the clock driver's delay to every
-arc of the model.
+arc of the model. They are written from the routed way, one corner a session,
+on its extracted parasitics and with the clock tree propagated.
+
+Every input and output of both levels gets a buffer at placement
+(``buffer_ports``), and timing repair in later stages runs without its
+unbuffer step, so that no port meets logic directly.

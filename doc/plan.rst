@@ -401,12 +401,15 @@ Floorplan
 ---------
 
 The way is drawn with its spine edge to the east. Each bank is a column, key
-SRAM over result SRAM, 126 um tall, mirrored (MY) so that the macro pins face
+SRAM over result SRAM with 1.08 um between them, 127.1 um tall, mirrored (MY)
+so that the macro pins face
 east, with a strip for that bank's logic on its pin side. The columns repeat
 every 30.3 um from the west edge (a 13.6 um logic strip at six banks), and a 22 um control strip with the port
 registers and the MBIST engine lies along the east edge. Every pin is on the
 east edge, on M4, and on M6 outside the reserved bands. Commands travel west
-over the columns and returns come back east.
+over the columns and returns come back east. The gap between the two SRAMs
+keeps the key SRAM's lowest read-data pin, 48 nm above its foot, clear of the
+result SRAM's obstruction (``runs/way_first_route.rst``).
 
 A third of the M6 tracks over each way is reserved for chip buses that cross
 the engine. The reservation is a set of horizontal bands 9.6 um high on a
@@ -448,13 +451,16 @@ the way's port registers and the spine registers they talk to see the same
 mean arrival. SRAM clocks are never gated, and the SRAM clock pins hang on the
 register tree rather than on a separate macro tree. Registers with a rare
 enable and a wide word (hash secrets, bulk-delete mask and value, FIFO
-storage) are clocked through ``ste_clock_gate``.
+storage) are clocked through ``ste_clock_gate``. Each level's clock port
+drives one BUFx16f placed at the pin, which then drives the root of the tree,
+so that no long wire hangs on the port's own driver.
 
 Power grid
 ----------
 
-The way's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
-on M6. The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
+The way's grid has M1 and M2 rails and M5 and M6 straps. Its supply pins are
+the whole M6 straps, so that the top's M7 straps join them at every crossing
+and the way's own drop is judged with the straps fed along their length. The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
 pitch per rail, each bump given as feed points along the M9 straps under its
 pad. The static drop budget is 0.5% inside a way and 2.0% at the top, 2.5% per
 rail in all. The fakeram Liberty gives every macro 2.69 pJ a cycle and

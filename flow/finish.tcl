@@ -3,7 +3,7 @@
 source flow/load.tcl
 source flow/stage_report.tcl
 set ::clock_tree_built 1
-load_stage $stage_dir/5_route.odb
+load_stage $stage_dir/5_2_eco.odb
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires already there

@@ -41,8 +41,11 @@ set result_master [$db findMaster fakeram_256x64]
 set macro_width [um [$key_master getWidth]]
 set key_height [um [$key_master getHeight]]
 set result_height [um [$result_master getHeight]]
-set column_height [expr {$key_height + $result_height}]
-set macro_area [expr {$banks * $macro_width * $column_height}]
+# The key SRAM's lowest pin lies 48 nm above its foot, so it stands a little
+# above the result SRAM, or its wire breaks M4 spacing to the macro below
+set macro_gap 1.08
+set column_height [expr {$key_height + $macro_gap + $result_height}]
+set macro_area [expr {$banks * $macro_width * ($key_height + $result_height)}]
 
 # Outline
 # The way and the channel above it span a whole number of M6 band pitches, so
@@ -75,7 +78,7 @@ dict for {bank key_inst} $key_macros {
   place_macro -macro_name [[dict get $result_macros $bank] getName] \
     -location [list $x $column_base] -orientation MY
   place_macro -macro_name [$key_inst getName] \
-    -location [list $x [expr {$column_base + $result_height}]] -orientation MY
+    -location [list $x [expr {$column_base + $result_height + $macro_gap}]] -orientation MY
 }
 foreach inst [concat [dict values $key_macros] [dict values $result_macros]] {
   $inst setPlacementStatus FIRM

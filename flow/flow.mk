@@ -146,10 +146,12 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views of the way for the top: abstract LEF and one timing model per corner
-$(FLOW_BUILD)/ste_way/keys/views.key: $(FLOW_BUILD)/ste_way/3_place.odb flow-force
+# Views of the routed way for the top: abstract LEF and one timing model per
+# corner on its extracted parasitics
+$(FLOW_BUILD)/ste_way/keys/views.key: $(FLOW_BUILD)/ste_way/6_final.odb flow-force
 	@$(FLOW_STAMP) $@ $(KIT_SETTINGS) flow/views.tcl flow/load.tcl flow/kit.tcl \
-	  constraints/ste_way.sdc constraints/ste_way_flow.sdc $(FLOW_BUILD)/ste_way/3_place.odb
+	  constraints/ste_way.sdc constraints/ste_way_flow.sdc $(FLOW_BUILD)/ste_way/6_final.odb \
+	  $(FLOW_BUILD)/ste_way/6_final.spef
 
 $(VIEWS_ste_way) &: $(FLOW_BUILD)/ste_way/keys/views.key
 	$(call run_tool,ste_way,views_lef,$(OPENROAD_RUN) flow/views.tcl,VIEW=lef)
@@ -205,10 +207,18 @@ $(FLOW_BUILD)/$(1)/keys/route.key: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow-
 $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl)
 
-$(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
+$(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
+	  flow/eco.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef
+
+$(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
+	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl)
+
+$(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_2_eco.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
 	  flow/finish.tcl flow/stream.py flow/stage_report.tcl flow/load.tcl flow/kit.tcl \
-	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/5_route.odb $(KLAYOUT_TECH)
+	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/5_2_eco.odb $(KLAYOUT_TECH)
 
 $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds &: $(FLOW_BUILD)/$(1)/keys/final.key
 	$(call run_tool,$(1),6_final,$(OPENROAD_RUN) flow/finish.tcl)
@@ -220,6 +230,7 @@ $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds &: $(FLOW_BUILD)/$
 
 cts-$(1): $(FLOW_BUILD)/$(1)/4_cts.odb
 route-$(1): $(FLOW_BUILD)/$(1)/5_route.odb
+eco-$(1): $(FLOW_BUILD)/$(1)/5_2_eco.odb
 final-$(1): $(FLOW_BUILD)/$(1)/6_final.gds
 
 routed-image-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
@@ -228,7 +239,7 @@ routed-image-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
 	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(CURDIR)/$(FLOW_BUILD)/$(block)/views/$(block)))" \
 	  -rd png=doc/images/$(1)_routed.png
 
-.PHONY: cts-$(1) route-$(1) final-$(1) routed-image-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) routed-image-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))

@@ -25,9 +25,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/global_route_repair_design.rpt
 
+# Extracted wires came out 30 ps slower than the global-route estimate on the
+# compare stage, so setup is repaired here with 20 ps to spare
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 \
-  -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone,split"
+repair_timing -setup -setup_margin 20 -repair_tns 100 \
+  -sequence "vt_swap,sizeup,swap,buffer,clone,split"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use $::env(SYNTH_DONT_USE)

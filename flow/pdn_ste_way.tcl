@@ -35,16 +35,25 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# pdngen also makes pins of the rails' ends at the die edge; the way's supply
-# pins are its M6 straps alone
-foreach net {VDD VSS} {
-  foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "M6"} {
-        odb::dbBox_destroy $box
+# pdngen makes pins only where the straps meet the die edge. The way's supply
+# pins are its whole M6 straps instead, so that the top can join them from M7
+# anywhere along their length.
+foreach name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $name]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
       }
+      odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
   }
+  $bpin setPlacementStatus FIRM
 }
 
 check_power_grid -net VDD

@@ -5,12 +5,16 @@ load_stage $stage_dir/3_1_global_place.odb
 set_dont_use $::env(SYNTH_DONT_USE)
 estimate_parasitics -placement
 
+# Port buffers. Timing repair runs without its unbuffer step from here on, so
+# that no port meets logic directly and the port budgets keep their driver.
+buffer_ports -inputs -outputs
+
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 \
-  -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone,split"
+  -sequence "vt_swap,sizeup,swap,buffer,clone,split"
 detailed_placement
 optimize_mirroring
 global_connect

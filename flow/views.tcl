@@ -8,7 +8,7 @@ set views_dir $stage_dir/views
 file mkdir $views_dir
 
 if {$view eq "lef"} {
-  read_db $stage_dir/3_place.odb
+  read_db $stage_dir/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   exit
 }
@@ -19,9 +19,9 @@ define_corners $view
 foreach lib [kit_libs $view] {
   read_liberty -corner $view $lib
 }
-read_db $stage_dir/3_place.odb
+read_db $stage_dir/6_final.odb
 set timing_model_view 1
+set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $stage_dir/6_final.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib

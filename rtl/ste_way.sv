@@ -155,6 +155,7 @@ module ste_way
   logic [ROW_BITS-1:0]     e5_row;
   logic [BANKS-1:0]        e5_key_read;
   logic [BANK_BITS-1:0]    e5_bank;
+  logic [BANKS-1:0]        e5_read_select;
   logic [KEY_BITS-1:0]     e5_key;
   logic [RESULT_BITS-1:0]  e5_result;
 
@@ -172,6 +173,9 @@ module ste_way
     e5_op <= e4_op;
     e5_row <= e4_row;
     e5_bank <= e4_bank;
+    for (int b = 0; b < BANKS; b++) begin
+      e5_read_select[b] <= e4_valid & (e4_op == CMD_READ) & (e4_bank == BANK_BITS'(b));
+    end
     e5_key <= e4_key;
     e5_result <= e4_result;
   end
@@ -288,7 +292,7 @@ module ste_way
       if (word_used && word_bank == BANK_BITS'(b)) begin
         word_flags = bank_flags[b];
       end
-      if (read && bank_select[b]) begin
+      if (e5_read_select[b]) begin
         return_key = bank_key[b];
       end
     end

@@ -14,3 +14,5 @@ way_route_reserve,2026-12-23,ste_way,global_route,,,,4823,,,,25% reserve on M6: 
 way_route_m6,2026-12-23,ste_way,global_route,-366.9,-23266.9,-59.6,0,,,54,full M6 over the columns: no overflow in 9 iterations; timing far off on routed clock nets and long capture-flop nets; repair stopped
 way_route_m6_repaired,2026-12-23,ste_way,global_route,-141.9,-648.7,-4.9,0,,,54,repair finished: setup -27.7 before hold repair and -141.9 after; e5_key broadcast to six columns and 108 ps clock port net
 way_global_route,2026-12-23,ste_way,global_route,-0.6,-0.6,5.8,0,,,54,per-bank probe key copies and a clock input buffer at the port; 7 hold buffers at global route
+way_first_route,2026-12-24,ste_way,final,-30.6,-182.6,-0.4,0,6,2796,54,first detailed route and GDS; 6 M4 spacing faults at the key SRAM's rd_out[0] over the result SRAM; e5_bank read decode into the key return mux
+way_eco_route,2026-12-24,ste_way,eco,-108.3,-236.9,-8.3,0,0,2772,54,route -37.4 ps with 3 shorts at bank 4 key SRAM pins; ECO repair and reroute of 644 nets cleared the shorts but lost 71 ps on the mask broadcast
