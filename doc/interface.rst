@@ -308,8 +308,9 @@ way 0 row 0, way 1 row 0, way 2 row 0, way 3 row 0, way 0 row 1 and so on, and
 removes every aged session it finds, with an ``AGED`` event. A step starts
 ``SCAN_INTERVAL`` cycles after the previous one, or later while the event
 places it needs are taken or its way-row is locked. With ``SCAN_INTERVAL`` of
-16 or more, ``evt_ready`` high and no write traffic on its rows, every step
-starts on time. A session is therefore removed between ``TIMEOUT`` epochs
+32 or more (the reset value), ``evt_ready`` high and no write traffic on its
+rows, every step starts on time. A shorter interval is allowed, and steps then
+start on time while they find few sessions to remove. A session is therefore removed between ``TIMEOUT`` epochs
 after its last refresh and one full scan pass (1,024 steps) later.
 
 NAT ports

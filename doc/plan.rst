@@ -62,13 +62,13 @@ Units
 =====  ===================  =================================================================
 Level  Module               Job
 =====  ===================  =================================================================
-top    ``ste_ingress``      Two-entry skid buffer, opcode decode, response credits
-                            (one per response FIFO place, 12)
-top    ``ste_hash``         Keyed Toeplitz hash, four 8-bit rows, one stage
+top    ``ste_ingress``      Two-entry skid buffer, opcode decode
+top    ``ste_hash``         Keyed Toeplitz hash, four 8-bit rows, one stage; also hashes
+                            the walk's victims
 top    ``ste_hazard``       Lock table: compares a request's four rows with every locked
                             row in one cycle
 top    ``ste_issue``        Picks completion commands first, then starting commands, and
-                            drives the spine command registers
+                            drives the spine command registers; counts response places
 top    ``ste_collect``      Merges the four way returns, decides lookups, inserts and
                             deletes, generates completion commands
 top    ``ste_displace``     Cuckoo displacement walk
@@ -158,6 +158,31 @@ at E6, from the hit vector or ``cmd_bank``. Because a ``PROBE`` return echoes
 the probed key and result word, the top keeps no copy of an insert's data
 while its probe is in flight.
 
+We use the same echo for the slot details. Every way registers ``cmd_result``
+at each stage whether or not it got a command, and returns it unchanged on
+``ret_result`` unless it returns a stored word (the hit bank of a ``PROBE``, or
+the bank of a ``READ``). So the result word of a command carries the details
+that the decision stage needs and that the command does not use itself, and
+the collect register takes its echo from the lowest way that returns no
+stored word. A ``PROBE`` hits in at most two ways and a ``READ`` addresses one,
+so such a way always exists.
+
+==========  ===============================================================
+Bits        Echoed detail
+==========  ===============================================================
+63:48       Tag of a request (every request slot and a waiting insert's
+            probe). An insert's own word fills bits 47:0.
+47:40       Config address of a config access, or the aux field of a scan
+            or walk command (bank, remove and bulk flags, path step)
+34:32       Answer status of a request answered without the table
+31:0        Rows of a lookup or delete
+==========  ===============================================================
+
+Only the slot kind, the lock entry, the insert generation and four insert
+flags (NAT port, waiting, ticket) travel beside the way pipeline in the top,
+since an insert's result word has no spare bits. The walk keeps its insert's
+tag itself, because its final ``WRITE`` stores the whole word.
+
 Ordering and locking
 --------------------
 
@@ -192,6 +217,9 @@ command issued after a write always sees it.
 
 Further stalls at E2, each holding no lock while it waits:
 
+* Every request stalls while all ``RESPONSE_PLACES`` response places are
+  taken. A request takes its place when it leaves E1, and the place comes back
+  when its response is transferred (see Response places below).
 * An insert stalls while four inserts are between issue and their final
   write (``INSERT_LIMIT``). This bounds the inserts that can wait for the walk
   to three.
@@ -206,9 +234,11 @@ Further stalls at E2, each holding no lock while it waits:
   locks the victim's rows only at the following ``PROBE``, so a sweep started
   in between could pass the victim's destination row first and let a
   matching session survive.
-* A secret, ``NAT_BASE`` or ``NAT_RANGE`` write stalls until nothing is in
-  flight: no earlier request between E2 and its response, no walk, no scan
-  step.
+* A secret, ``NAT_BASE`` or ``NAT_RANGE`` write stalls until nothing has been
+  in flight for two cycles: no earlier request between E2 and its response, no
+  walk, no scan step. The second cycle is there because the empty-table check
+  reads a registered copy of the occupancy, which lags the last decision by a
+  cycle.
 
 Insert
   The probe's returns give every way's hit and valid vector at the key's row.
@@ -216,7 +246,7 @@ Insert
   with the lowest occupancy (lowest way on a tie) among those with a free
   slot, and its lowest free bank, queues a ``WRITE`` and answers ``OK``. With
   every slot full, the insert goes to the displacement queue, keeping its
-  lock, its NAT port and its response credit.
+  lock, its NAT port and its response place.
 
 Delete
   A hit queues a ``CLEAR`` of the hit bank (``cmd_key_we`` one-hot), answers
@@ -233,13 +263,17 @@ Displacement walk
 ~~~~~~~~~~~~~~~~~
 
 ``ste_displace`` holds one insert at a time. An insert that needs it while it
-is busy keeps its lock, NAT port and response credit, and probes its own rows
+is busy keeps its lock, NAT port and response place, and probes its own rows
 again every nine cycles until its turn, so the top stores no key for a waiting
 insert. Inserts are served in the order they first found their rows full, and
-a waiting insert's probes take issue slots while a walk runs. The walk hashes
-each victim with its own hash, one way per cycle over four cycles, which takes
-a quarter of the gates of a full hash. For the walking insert X it searches a
-path of at most ``WALK_STEPS`` = 4 victims, then executes it.
+a waiting insert's probes take issue slots while a walk runs. The walk has no
+hash of its own. In the cycle a victim's ``READ`` comes back, ``ste_hash``
+hashes the victim's key from the collect register instead of the ingress head,
+whose move to E1 waits that one cycle, and the rows go straight into the walk's
+free lock entry for that step. The walk then reads the current item's rows and
+the victim's rows back from the lock table, so it keeps no key and no rows of
+its own. For the walking insert X it searches a path of at most
+``WALK_STEPS`` = 4 victims, then executes it.
 
 Search, step k with current item C (X first):
 
@@ -254,8 +288,10 @@ Search, step k with current item C (X first):
    reserves one event place. With a place, it removes V\ :sub:`k` with a
    ``BULK`` event (returning its port) and S\ :sub:`k` becomes the path's free
    slot. Without a place the insert answers ``FULL`` with the table unchanged.
-4. Hash V\ :sub:`k`, take reserved entry k with its four rows, and issue a
-   ``PROBE`` of V\ :sub:`k` (a starting command, which never waits).
+4. Hash V\ :sub:`k` into reserved entry k, take the entry, and issue a
+   ``PROBE`` of V\ :sub:`k`'s rows (a starting command, which never waits).
+   The walk uses only the valid vectors of that probe, so the probe carries
+   X's key, which no row holds, and the walk keeps no copy of V\ :sub:`k`'s key.
 5. At the return, a free slot in a usable row of another way ends the search.
    Otherwise C becomes V\ :sub:`k` and the next step begins, up to four. After
    four, the insert answers ``FULL``, and every lock and its NAT port are
@@ -311,13 +347,56 @@ After reset the scanner first clears every row of every key SRAM with
 Event FIFO
 ~~~~~~~~~~
 
-``ste_event`` has 12 places, two scan steps' worth at ``BANKS`` = 6. A place
-is reserved before the command that
-produces its event issues, and the reservation is consumed when the event
+``ste_event`` has 7 places (``EVENT_PLACES``), one scan step's worth at
+``BANKS`` = 6 and one more for a delete. A place is reserved before the command
+that produces its event issues, and the reservation is consumed when the event
 enters the FIFO. Reservations are made by scan steps (``BANKS`` each), deletes
 (one each, at issue) and the walk (one per bulk victim). Because every
 producer holds a place before it starts, no event is ever dropped and no
 producer waits while holding a lock.
+
+The size follows from the slowest step, one that removes all six banks. Say
+its ``SCAN`` is in the spine command register at edge T. The return is in the
+collect register at T+8, the scanner loads its read vector at T+10, and the
+six ``READ`` commands issue at T+11 to T+16, followed by the ``CLEAR``. The
+``READ`` of bank i is collected at T+18+i, its event enters the FIFO at
+T+19+i and, with ``evt_ready`` high, leaves at T+20+i. The free count takes a
+transfer a cycle late, since ``evt_ready`` arrives late in the cycle, so the
+step's places come back from T+22 to T+27. The next step needs ``BANKS`` free
+places in the cycle before it issues. With 7 places, five of the six must be
+back, which is the case from T+26, so steps start on time for any
+``SCAN_INTERVAL`` of 27 or more. The interface promises it from 32, the reset
+value, which leaves five cycles for completion commands (a lookup's ``TOUCH``, say) that issue ahead of
+the step's reads. A step that removes nothing gives its places back at T+9.
+While a delete waits at E2, a step also leaves it one place, so it needs all 7.
+
+Twelve places would keep steps on time down to an interval of 16 for any
+number of removals, but they cost 615 flops, a tenth of the top's scan budget,
+for a rate that only an interval shorter than the reset value needs. The
+workload run, with deletes competing for the seventh place, loses about one
+percent of its rate against eight places (790 against 800 per 1,000 cycles
+on seed 1).
+
+Response places
+~~~~~~~~~~~~~~~
+
+The response FIFO has 10 places (``RESPONSE_PLACES``), and the issue stage
+counts them. A request takes a place in the cycle it leaves E1 and gives it
+back when its response is transferred, so every response pushed at E11 finds
+room and the decision stage never waits. Requests that wait at the ingress
+hold no place.
+
+A place is used again 11 edges after it was taken. A request that leaves E1
+at edge t is pushed at t+9 (E11) and transferred at t+10 with ``rsp_ready``
+high. The count is updated at t+10, and the next request can leave E1 at
+t+11. The stall decision reads the count and a registered copy of the last
+pop, so the late pop never reaches the counter. Ten places therefore carry
+10 requests in 11 cycles (0.91 a cycle), above the 0.79 of the throughput
+budget, while bursts of one request per cycle run for ten cycles. Counting
+places at acceptance instead would make the loop 13 edges, since the request
+also sits in the ingress register and E1, and would need 12 places for the
+same rate. With ``rsp_ready`` low the engine accepts up to 13 requests: 10
+with places, one in E1 and two in the skid buffer.
 
 NAT allocator
 ~~~~~~~~~~~~~
@@ -327,9 +406,16 @@ reads bitmap rows in the configured range, from a rotating pointer, and takes
 the first free bit of the range in each row it reads, setting the bit in the
 same read-modify-write. Ports returned by deletes and removals clear their bit,
 and a returned port that is still queued never exists, since a queued port
-belongs to no session. Returned ports wait in a 24-place FIFO, and starting
-commands stall while fewer than 16 places are free, which covers every return
-that work already in flight can still make. When a whole pass of the range
+belongs to no session. Returned ports wait in a 15-place FIFO
+(``NAT_RETURN_PLACES``), and starting commands stall while fewer than 11 places
+are free (``NAT_FREE_RESERVE``). The reserve covers every return that work
+already in flight can still make: one for each of the 7 event places (a delete
+or removal returns at most one port and holds an event place until then) and
+one for each of the 4 inserts between issue and their final write (an
+``EXISTS`` or ``FULL`` answer returns the insert's own port). The other 4
+places buffer returns while the allocator drains them, one per five-cycle
+read-modify-write. The workload returns about 0.03 ports a cycle, against a
+drain rate of 0.2. When a whole pass of the range
 finds no free bit and the queue is empty, the range is exhausted until a port
 is returned.
 

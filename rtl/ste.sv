@@ -73,7 +73,6 @@ module ste
     .req_valid           (req_valid),
     .req_ready           (ingress_ready),
     .req_data            (req_data),
-    .rsp_done            (rsp_done),
     .head_valid          (head_valid),
     .head_key            (head_key),
     .head_address        (head_address),
@@ -96,9 +95,12 @@ module ste
   // The registered reset also closes the port in the cycle after rst_n is first seen low
   assign req_ready = ingress_ready & reset_n;
 
-  // Hash of the request key into the E1 rows
+  // Hash of the request key into the E1 rows, and of a walk victim's key
   logic [WAYS-1:0][HASH_SECRET_BITS-1:0] secret;
   logic [WAYS-1:0][ROW_BITS-1:0]         stage_rows;
+  logic                                  victim_hash;
+  logic [KEY_BITS-1:0]                   col_key;
+  logic [WAYS-1:0][ROW_BITS-1:0]         hash_walk_rows;
 
   ste_hash u_hash (
     .clk          (clk),
@@ -106,7 +108,10 @@ module ste
     .test_scan_en (test_scan_en),
     .key          (head_key),
     .secret       (secret),
-    .rows         (stage_rows)
+    .rows         (stage_rows),
+    .walk_select  (victim_hash),
+    .walk_key     (col_key),
+    .walk_rows    (hash_walk_rows)
   );
 
   // Config writes wait at the head while an earlier config access has not read
@@ -119,10 +124,21 @@ module ste
 
   logic scan_pause;
 
+  // A protected write waits for two idle cycles, because the empty table check
+  // reads a registered copy of the occupancy. The head also waits in a cycle
+  // when the walk hashes a victim.
+  logic engine_idle_q;
+
   assign engine_idle = !stage_valid && !slots_in_flight && !walk_busy && !scan_step_busy;
-  assign head_hold = head_config_write
-                  && ((stage_valid && stage_config) || config_in_flight
-                      || (config_protected && !engine_idle));
+
+  always_ff @(posedge clk) begin
+    engine_idle_q <= engine_idle;
+  end
+
+  assign head_hold = victim_hash
+                  || (head_config_write
+                      && ((stage_valid && stage_config) || config_in_flight
+                          || (config_protected && !(engine_idle && engine_idle_q))));
 
   // The scanner starts no step while such a write waits, or a short scan
   // interval would keep the engine busy for ever
@@ -211,20 +227,22 @@ module ste
   logic [ENTRY_BITS-1:0]          free_entry;
   logic [1:0]                     scan_way;
   logic [ROW_BITS-1:0]            scan_row;
+  logic [1:0]                     scan_start_way;
+  logic [ROW_BITS-1:0]            scan_start_row;
   logic                           scan_held;
   logic [WAYS-1:0][ROW_BITS-1:0]  victim_rows;
   logic [ENTRY_BITS-1:0]          owner_entry;
+  logic [ENTRY_BITS-1:0]          current_entry;
   logic [WAYS-1:0]                walk_held_other;
   logic                           alloc_valid;
   logic [WAYS-1:0][ROW_BITS-1:0]  alloc_rows;
   logic [WAYS-1:0]                alloc_held;
-  logic                           alloc_key;
   logic                           walk_alloc_valid;
   logic [1:0]                     lock_slot;
   logic [ALL_ENTRIES-1:0]         release_mask;
   logic [ENTRY_BITS-1:0]          insert_entry;
   logic [WAYS-1:0][ROW_BITS-1:0]  insert_rows;
-  logic [WAYS-1:0][ROW_BITS-1:0]  owner_rows;
+  logic [WAYS-1:0][ROW_BITS-1:0]  current_rows;
 
   ste_hazard u_hazard (
     .clk              (clk),
@@ -235,23 +253,24 @@ module ste
     .lookup_stall     (lookup_stall),
     .entry_free       (entry_free),
     .free_entry       (free_entry),
-    .scan_way         (scan_way),
-    .scan_row         (scan_row),
+    .scan_way         (scan_start_way),
+    .scan_row         (scan_start_row),
     .scan_held        (scan_held),
-    .walk_rows        (victim_rows),
     .walk_owner       (owner_entry),
     .walk_held_other  (walk_held_other),
+    .walk_victim_rows (victim_rows),
+    .walk_load        (victim_hash),
+    .walk_rows        (hash_walk_rows),
     .alloc_valid      (alloc_valid),
     .alloc_rows       (alloc_rows),
     .alloc_held       (alloc_held),
-    .alloc_key        (alloc_key),
     .walk_alloc_valid (walk_alloc_valid),
     .walk_alloc_slot  (lock_slot),
     .release_mask     (release_mask),
     .read_entry_a     (insert_entry),
     .read_rows_a      (insert_rows),
-    .read_entry_b     (owner_entry),
-    .read_rows_b      (owner_rows)
+    .read_entry_b     (current_entry),
+    .read_rows_b      (current_rows)
   );
 
   // Event and NAT state seen by the issue stage
@@ -280,8 +299,7 @@ module ste
   logic [2:0]                     direct_flags;
   logic [RESULT_BITS-1:0]         direct_result;
   logic [3:0]                     direct_kind;
-  logic [TAG_BITS-1:0]            direct_tag;
-  logic [7:0]                     direct_aux;
+  logic [INSERT_AUX_BITS-1:0]     direct_aux;
   logic [ENTRY_BITS-1:0]          direct_entry;
   logic                           direct_generation;
   logic                           walk_ready;
@@ -297,8 +315,6 @@ module ste
   logic [2:0]                     walk_cmd_flags;
   logic [RESULT_BITS-1:0]         walk_cmd_result;
   logic [3:0]                     walk_cmd_kind;
-  logic [TAG_BITS-1:0]            walk_cmd_tag;
-  logic [7:0]                     walk_cmd_aux;
   logic                           walk_grant;
   logic                           scan_cmd_valid;
   logic                           scan_cmd_start;
@@ -308,7 +324,6 @@ module ste
   logic [BANKS-1:0]               scan_cmd_key_we;
   logic [RESULT_BITS-1:0]         scan_cmd_result;
   logic [3:0]                     scan_cmd_kind;
-  logic [7:0]                     scan_cmd_aux;
   logic                           scan_grant;
   logic                           generation;
   logic                           collect_insert_done;
@@ -327,9 +342,7 @@ module ste
   logic [RESULT_BITS-1:0]         cmd_result;
   logic                           slot_active;
   logic [3:0]                     slot_kind;
-  logic [TAG_BITS-1:0]            slot_tag;
-  logic [2:0]                     slot_status;
-  logic [7:0]                     slot_aux;
+  logic [INSERT_AUX_BITS-1:0]     slot_aux;
   logic [ENTRY_BITS-1:0]          slot_entry;
   logic                           slot_generation;
 
@@ -346,7 +359,6 @@ module ste
     .direct_flags        (direct_flags),
     .direct_result       (direct_result),
     .direct_kind         (direct_kind),
-    .direct_tag          (direct_tag),
     .direct_aux          (direct_aux),
     .direct_entry        (direct_entry),
     .direct_generation   (direct_generation),
@@ -360,19 +372,18 @@ module ste
     .walk_flags          (walk_cmd_flags),
     .walk_result         (walk_cmd_result),
     .walk_kind           (walk_cmd_kind),
-    .walk_tag            (walk_cmd_tag),
-    .walk_aux            (walk_cmd_aux),
     .walk_grant          (walk_grant),
     .scan_valid          (scan_cmd_valid),
     .scan_start          (scan_cmd_start),
     .scan_op             (scan_cmd_op),
     .scan_ways           (scan_cmd_ways),
     .scan_row            (scan_row),
+    .scan_start_way      (scan_start_way),
+    .scan_start_row      (scan_start_row),
     .scan_bank           (scan_cmd_bank),
     .scan_key_we         (scan_cmd_key_we),
     .scan_result         (scan_cmd_result),
     .scan_kind           (scan_cmd_kind),
-    .scan_aux            (scan_cmd_aux),
     .scan_grant          (scan_grant),
     .stage_valid         (stage_valid),
     .stage_opcode        (stage_opcode),
@@ -392,7 +403,6 @@ module ste
     .alloc_valid         (alloc_valid),
     .alloc_rows          (alloc_rows),
     .alloc_held          (alloc_held),
-    .alloc_key           (alloc_key),
     .walk_alloc_valid    (walk_alloc_valid),
     .event_space         (event_space),
     .decision_reserve    (walk_reserve),
@@ -404,7 +414,7 @@ module ste
     .nat_free_low        (nat_free_low),
     .nat_base            (nat_base),
     .nat_alloc_pop       (nat_alloc_pop),
-    .now                 (now),
+    .rsp_done            (rsp_done),
     .mask                (mask),
     .generation          (generation),
     .sweep_running       (sweep_running),
@@ -422,8 +432,6 @@ module ste
     .cmd_result          (cmd_result),
     .slot_active         (slot_active),
     .slot_kind           (slot_kind),
-    .slot_tag            (slot_tag),
-    .slot_status         (slot_status),
     .slot_aux            (slot_aux),
     .slot_entry          (slot_entry),
     .slot_generation     (slot_generation)
@@ -583,13 +591,13 @@ module ste
 
   // Collect and decide
   logic [3:0]                 col_kind;
+  logic                       walk_read_return;
   logic [7:0]                 col_aux;
   logic [WAYS-1:0][BANKS-1:0] col_valid_vec;
   logic [BANKS-1:0]           col_aged;
   logic [BANKS-1:0]           col_match;
   logic [BANKS-1:0]           col_old;
   logic [BANKS-1:0]           col_target_valid;
-  logic [KEY_BITS-1:0]        col_key;
   logic                       rsp_push;
   logic [RSP_BITS-1:0]        rsp_push_data;
   logic                       evt_push;
@@ -602,8 +610,9 @@ module ste
   logic                       move_new_generation;
   logic [ROW_BITS-1:0]        walk_slot_row;
   logic                       victim_bulk;
-  logic [RESULT_BITS-1:0]     walk_head_word;
+  logic [47:0]                walk_head_word;
   logic                       walk_head_port;
+  logic [TAG_BITS-1:0]        walk_head_tag;
   logic [1:0]                 walk_first_way;
   logic [ROW_BITS-1:0]        walk_first_row;
   logic [BANK_BITS-1:0]       walk_first_bank;
@@ -622,8 +631,6 @@ module ste
     .rst_n                    (reset_n),
     .slot_active              (slot_active),
     .slot_kind                (slot_kind),
-    .slot_tag                 (slot_tag),
-    .slot_status              (slot_status),
     .slot_aux                 (slot_aux),
     .slot_entry               (slot_entry),
     .slot_generation          (slot_generation),
@@ -655,10 +662,12 @@ module ste
     .walk_victim_bulk         (victim_bulk),
     .walk_word                (walk_head_word),
     .walk_word_port           (walk_head_port),
+    .walk_tag                 (walk_head_tag),
     .walk_way                 (walk_first_way),
     .walk_row                 (walk_first_row),
     .walk_bank                (walk_first_bank),
     .col_kind                 (col_kind),
+    .walk_read_return         (walk_read_return),
     .col_aux                  (col_aux),
     .col_valid_vec            (col_valid_vec),
     .col_aged                 (col_aged),
@@ -693,7 +702,6 @@ module ste
     .direct_flags             (direct_flags),
     .direct_result            (direct_result),
     .direct_kind              (direct_kind),
-    .direct_tag               (direct_tag),
     .direct_aux               (direct_aux),
     .direct_entry             (direct_entry),
     .direct_generation        (direct_generation),
@@ -721,7 +729,6 @@ module ste
     .aging_enable        (aging_enable),
     .sweep_running       (sweep_running),
     .generation          (generation),
-    .secret              (secret),
     .enqueue             (walk_enqueue),
     .enqueue_tag         (walk_enqueue_tag),
     .enqueue_entry       (walk_enqueue_entry),
@@ -739,12 +746,12 @@ module ste
     .cmd_flags           (walk_cmd_flags),
     .cmd_result          (walk_cmd_result),
     .cmd_kind            (walk_cmd_kind),
-    .cmd_tag             (walk_cmd_tag),
-    .cmd_aux             (walk_cmd_aux),
     .grant               (walk_grant),
     .owner_entry         (owner_entry),
-    .owner_rows          (owner_rows),
+    .current_entry       (current_entry),
+    .current_rows        (current_rows),
     .victim_rows         (victim_rows),
+    .victim_hash         (victim_hash),
     .lock_slot           (lock_slot),
     .held_other          (walk_held_other),
     .release_mask        (walk_release_mask),
@@ -752,12 +759,12 @@ module ste
     .event_space         (event_space),
     .event_reserve       (walk_reserve),
     .col_kind            (col_kind),
+    .walk_read_return    (walk_read_return),
     .col_aux             (col_aux),
     .col_valid_vec       (col_valid_vec),
     .col_target_valid    (col_target_valid),
     .col_match           (col_match),
     .col_old             (col_old),
-    .col_key             (col_key),
     .move_ways           (move_ways),
     .move_row            (move_row),
     .move_bank           (move_bank),
@@ -766,6 +773,7 @@ module ste
     .victim_bulk         (victim_bulk),
     .head_word           (walk_head_word),
     .head_port           (walk_head_port),
+    .head_tag            (walk_head_tag),
     .first_way           (walk_first_way),
     .first_row           (walk_first_row),
     .first_bank          (walk_first_bank),
@@ -799,7 +807,8 @@ module ste
     .cmd_key_we       (scan_cmd_key_we),
     .cmd_result       (scan_cmd_result),
     .cmd_kind         (scan_cmd_kind),
-    .cmd_aux          (scan_cmd_aux),
+    .start_way        (scan_start_way),
+    .start_row        (scan_start_row),
     .grant            (scan_grant),
     .free_entry       (free_entry),
     .col_kind         (col_kind),

@@ -1,7 +1,9 @@
 // Collect and decision stage.
-// Slot details travel beside the way pipeline from E2 and meet the way
-// returns in the collect register at E10, where the lowest hitting way is
-// already picked. The decision made from that register in the next cycle is
+// A few slot details travel beside the way pipeline from E2, and the rest
+// (tag, status, config address, aux of internal commands) ride on the
+// command's result word, which every way that returns no stored word hands
+// back unchanged. Both meet in the collect register at E10, where the lowest
+// hitting way and a way with the echoed word are already picked. The decision made from that register in the next cycle is
 // the only source of responses, events, port returns, occupancy changes and
 // the direct completion command, so each of them happens at most once a cycle.
 // An insert that needs the walk while it is busy probes its rows again as a
@@ -16,9 +18,7 @@ module ste_collect
   // Slot at E2
   input  logic                                    slot_active,
   input  logic [3:0]                              slot_kind,
-  input  logic [TAG_BITS-1:0]                     slot_tag,
-  input  logic [2:0]                              slot_status,
-  input  logic [7:0]                              slot_aux,
+  input  logic [INSERT_AUX_BITS-1:0]              slot_aux,
   input  logic [ENTRY_BITS-1:0]                   slot_entry,
   input  logic                                    slot_generation,
 
@@ -55,14 +55,16 @@ module ste_collect
   input  logic                                    walk_move_new_generation,
   input  logic [ROW_BITS-1:0]                     walk_slot_row,
   input  logic                                    walk_victim_bulk,
-  input  logic [RESULT_BITS-1:0]                  walk_word,
+  input  logic [47:0]                             walk_word,
   input  logic                                    walk_word_port,
+  input  logic [TAG_BITS-1:0]                     walk_tag,
   input  logic [1:0]                              walk_way,
   input  logic [ROW_BITS-1:0]                     walk_row,
   input  logic [BANK_BITS-1:0]                    walk_bank,
 
   // Collect register, for the walk and the scanner
   output logic [3:0]                              col_kind,
+  output logic                                    walk_read_return,
   output logic [7:0]                              col_aux,
   output logic [WAYS-1:0][BANKS-1:0]              col_valid_vec,
   output logic [BANKS-1:0]                        col_aged,
@@ -101,8 +103,7 @@ module ste_collect
   output logic [2:0]                              direct_flags,
   output logic [RESULT_BITS-1:0]                  direct_result,
   output logic [3:0]                              direct_kind,
-  output logic [TAG_BITS-1:0]                     direct_tag,
-  output logic [7:0]                              direct_aux,
+  output logic [INSERT_AUX_BITS-1:0]              direct_aux,
   output logic [ENTRY_BITS-1:0]                   direct_entry,
   output logic                                    direct_generation,
 
@@ -127,13 +128,11 @@ module ste_collect
   localparam int E10 = STAGES - 1;
 
   // Slot pipeline, E3 to E10
-  logic [STAGES-1:0]                  pipe_active;
-  logic [STAGES-1:0][3:0]             pipe_kind;
-  logic [STAGES-1:0][TAG_BITS-1:0]    pipe_tag;
-  logic [STAGES-1:0][2:0]             pipe_status;
-  logic [STAGES-1:0][7:0]             pipe_aux;
-  logic [STAGES-1:0][ENTRY_BITS-1:0]  pipe_entry;
-  logic [STAGES-1:0]                  pipe_generation;
+  logic [STAGES-1:0]                        pipe_active;
+  logic [STAGES-1:0][3:0]                   pipe_kind;
+  logic [STAGES-1:0][INSERT_AUX_BITS-1:0]   pipe_aux;
+  logic [STAGES-1:0][ENTRY_BITS-1:0]        pipe_entry;
+  logic [STAGES-1:0]                        pipe_generation;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,8 +145,6 @@ module ste_collect
   end
 
   always_ff @(posedge clk) begin
-    pipe_tag <= {pipe_tag[STAGES-2:0], slot_tag};
-    pipe_status <= {pipe_status[STAGES-2:0], slot_status};
     pipe_aux <= {pipe_aux[STAGES-2:0], slot_aux};
     pipe_entry <= {pipe_entry[STAGES-2:0], slot_entry};
     pipe_generation <= {pipe_generation[STAGES-2:0], slot_generation};
@@ -164,8 +161,10 @@ module ste_collect
 
   assign slots_in_flight = slot_active || (|pipe_active);
 
-  // Return selection at E9
+  // Return selection at E9. A READ's own way returns the stored word, so the
+  // echo is taken from another way.
   logic          probe_e9;
+  logic          read_e9;
   logic [1:0]    target_e9;
   logic [1:0]    hit_e9;
   logic [1:0]    echo_e9;
@@ -173,6 +172,8 @@ module ste_collect
 
   assign probe_e9 = pipe_kind[E9] == SLOT_LOOKUP || pipe_kind[E9] == SLOT_INSERT
                  || pipe_kind[E9] == SLOT_DELETE || pipe_kind[E9] == SLOT_WALK_PROBE;
+  assign read_e9 = pipe_kind[E9] == SLOT_SCAN_READ || pipe_kind[E9] == SLOT_WALK_READ
+                || pipe_kind[E9] == SLOT_WALK_MOVE;
 
   always_comb begin
     target_e9 = '0;
@@ -186,7 +187,7 @@ module ste_collect
       if (ret_hit[way]) begin
         hit_e9 = 2'(way);
         any_hit_e9 = 1'b1;
-      end else begin
+      end else if (!(read_e9 && ret_valid[way])) begin
         echo_e9 = 2'(way);
       end
     end
@@ -195,7 +196,8 @@ module ste_collect
     end
   end
 
-  // Collect register
+  // Collect register. A walk READ coming back is flagged from E9, since the
+  // flag steers the request hash's input mux in the next cycle.
   logic [WAYS-1:0]        col_hit;
   logic [2:0]             col_flags;
   logic [RESULT_BITS-1:0] col_word;
@@ -218,10 +220,23 @@ module ste_collect
     col_echo <= ret_result[echo_e9];
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_read_return <= 1'b0;
+    end else begin
+      walk_read_return <= pipe_kind[E9] == SLOT_WALK_READ;
+    end
+  end
+
   // Config registers are read straight into the response
-  assign config_address = pipe_aux[E10];
+  logic [INSERT_AUX_BITS-1:0] insert_aux;
+  logic                       walk_answer;
+
+  assign config_address = col_echo[ECHO_AUX_LSB +: 8];
   assign col_kind = pipe_kind[E10];
-  assign col_aux = pipe_aux[E10];
+  assign insert_aux = pipe_aux[E10];
+  assign col_aux = col_kind == SLOT_INSERT ? 8'(insert_aux) : col_echo[ECHO_AUX_LSB +: 8];
+  assign walk_answer = col_kind == SLOT_WALK_DONE || col_kind == SLOT_WALK_FULL;
 
   // Decision inputs
   logic [TAG_BITS-1:0]            tag;
@@ -235,7 +250,7 @@ module ste_collect
   logic [13:0]                    owned_index;
   logic [13:0]                    echo_index;
 
-  assign tag = pipe_tag[E10];
+  assign tag = walk_answer ? walk_tag : col_echo[ECHO_TAG_LSB +: TAG_BITS];
   assign target = col_ways;
   assign any_hit = |col_hit;
   assign echo_rows = col_echo[31:0];
@@ -258,21 +273,37 @@ module ste_collect
     end
   end
 
-  // Insert placement: lowest occupancy among ways with a free slot, then lowest free bank
-  logic [WAYS-1:0] way_has_room;
-  logic            any_room;
-  logic [1:0]      place_way;
-  logic [BANK_BITS-1:0] place_bank;
+  // Insert placement: lowest occupancy among ways with a free slot, then lowest
+  // free bank. The occupancies are compared pairwise in parallel, since a chain
+  // of compares through the chosen way is too slow ahead of the response.
+  logic [WAYS-1:0]             way_has_room;
+  logic                        any_room;
+  logic [WAYS-1:0][WAYS-1:0]   way_first;
+  logic [WAYS-1:0]             place_select;
+  logic [1:0]                  place_way;
+  logic [BANK_BITS-1:0]        place_bank;
 
   always_comb begin
-    any_room = 1'b0;
-    place_way = '0;
     for (int way = 0; way < WAYS; way++) begin
       way_has_room[way] = !(&col_valid_vec[way]);
+      for (int other = 0; other < WAYS; other++) begin
+        if (way < other) begin
+          way_first[way][other] = way_occupancy[way] <= way_occupancy[other];
+        end else begin
+          way_first[way][other] = way_occupancy[way] < way_occupancy[other];
+        end
+      end
     end
+    any_room = |way_has_room;
+    place_way = '0;
     for (int way = 0; way < WAYS; way++) begin
-      if (way_has_room[way] && (!any_room || way_occupancy[way] < way_occupancy[place_way])) begin
-        any_room = 1'b1;
+      place_select[way] = way_has_room[way];
+      for (int other = 0; other < WAYS; other++) begin
+        if (other != way && way_has_room[other] && !way_first[way][other]) begin
+          place_select[way] = 1'b0;
+        end
+      end
+      if (place_select[way]) begin
         place_way = 2'(way);
       end
     end
@@ -309,7 +340,7 @@ module ste_collect
   logic [1:0]             ticket;
   logic [ROW_BITS-1:0]    direct_row;
 
-  assign ticket = col_aux[INSERT_AUX_TICKET +: 2];
+  assign ticket = insert_aux[INSERT_AUX_TICKET +: 2];
   assign walk_waiting = waiting_count != '0;
 
   always_ff @(posedge clk) begin
@@ -329,17 +360,15 @@ module ste_collect
   always_comb begin
     direct_rows = {WAYS{direct_row}};
     direct_kind = SLOT_NONE;
-    direct_aux = {4'd0, ticket_tail, 1'b1, col_aux[INSERT_AUX_PORT]};
+    direct_aux = {ticket_tail, 1'b1, insert_aux[INSERT_AUX_PORT]};
     if (recirculate) begin
       direct_rows = insert_rows;
       direct_kind = SLOT_INSERT;
-      if (col_aux[INSERT_AUX_WAITING]) begin
-        direct_aux = col_aux;
+      if (insert_aux[INSERT_AUX_WAITING]) begin
+        direct_aux = insert_aux;
       end
     end
   end
-
-  assign direct_tag = tag;
   assign direct_entry = pipe_entry[E10];
   assign direct_generation = pipe_generation[E10];
 
@@ -401,7 +430,7 @@ module ste_collect
 
       SLOT_INSERT: begin
         // A waiting insert's rows are locked, so its probe always finds them full again
-        if (col_aux[INSERT_AUX_WAITING]) begin
+        if (insert_aux[INSERT_AUX_WAITING]) begin
           if (walk_ready && ticket == ticket_head) begin
             walk_enqueue = 1'b1;
             served = 1'b1;
@@ -417,7 +446,7 @@ module ste_collect
           rsp_data = col_word;
           release_valid = 1'b1;
           insert_done = 1'b1;
-          nat_free_valid = col_aux[0];
+          nat_free_valid = insert_aux[INSERT_AUX_PORT];
           nat_free_index = echo_index;
         end else if (any_room) begin
           rsp_push = 1'b1;
@@ -434,7 +463,7 @@ module ste_collect
           direct_ways[place_way] = 1'b1;
           direct_row = key_rows[place_way];
           direct_bank = place_bank;
-          direct_flags = {pipe_generation[E10], col_aux[0], 1'b1};
+          direct_flags = {pipe_generation[E10], insert_aux[INSERT_AUX_PORT], 1'b1};
           direct_result = stored_word;
         end else if (walk_ready && waiting_count == '0) begin
           walk_enqueue = 1'b1;
@@ -446,7 +475,7 @@ module ste_collect
           direct_valid = 1'b1;
           direct_op = CMD_PROBE;
           direct_ways = '1;
-          direct_result = {16'd0, col_echo[47:0]};
+          direct_result = col_echo;
         end
       end
 
@@ -474,13 +503,13 @@ module ste_collect
 
       SLOT_ANSWER: begin
         rsp_push = 1'b1;
-        rsp_status = pipe_status[E10];
+        rsp_status = col_echo[ECHO_STATUS_LSB +: 3];
       end
 
       SLOT_CONFIG: begin
         rsp_push = 1'b1;
-        rsp_status = pipe_status[E10];
-        if (pipe_status[E10] == ST_OK) begin
+        rsp_status = col_echo[ECHO_STATUS_LSB +: 3];
+        if (col_echo[ECHO_STATUS_LSB +: 3] == ST_OK) begin
           rsp_data = config_data;
         end
       end
@@ -533,7 +562,7 @@ module ste_collect
         rsp_way = walk_way;
         rsp_row = walk_row;
         rsp_bank = walk_bank;
-        rsp_data = walk_word;
+        rsp_data = col_echo;
         count_insert = 1'b1;
         occupancy_increment[walk_way] = 1'b1;
       end
@@ -560,7 +589,7 @@ module ste_collect
   assign walk_enqueue_entry = pipe_entry[E10];
   assign walk_enqueue_key = col_key;
   assign walk_enqueue_word = col_echo[47:0];
-  assign walk_enqueue_port = col_aux[0];
+  assign walk_enqueue_port = insert_aux[INSERT_AUX_PORT];
   assign walk_enqueue_generation = pipe_generation[E10];
 
 endmodule

@@ -1,7 +1,9 @@
 // Configuration registers, epoch counter, request counters and occupancy.
 // Writes arrive from the ingress head at the edge where the write moves to E1,
-// and their answer status is worked out here in the same cycle. Reads are
-// combinational on an address and are sampled by the decision stage.
+// and their answer status is worked out here in the same cycle, with the empty
+// table check taken from a register because such a write waits for an idle
+// engine first. Reads are combinational on an address and are sampled by the
+// decision stage.
 module ste_config
   import ste_pkg::*;
 (
@@ -58,9 +60,10 @@ module ste_config
   input  logic [4:0][63:0]                        mbist_result_word
 );
 
-  localparam int OCCUPANCY_BITS = $clog2(ROWS * BANKS) + 1;
+  localparam int OCCUPANCY_BITS = $clog2(ROWS * BANKS + 1);
 
   logic [15:0] occupancy;
+  logic        table_empty;
 
   // Address decode
   function automatic logic address_known(input logic [7:0] address);
@@ -91,7 +94,7 @@ module ste_config
       write_status = head_address == CFG_MBIST_CONTROL ? ST_OK : ST_REFUSED;
     end else if (!writable) begin
       write_status = ST_REFUSED;
-    end else if (protected_write && (occupancy != '0 || range_refused)) begin
+    end else if (protected_write && (!table_empty || range_refused)) begin
       write_status = ST_REFUSED;
     end else begin
       write_status = ST_OK;
@@ -102,61 +105,77 @@ module ste_config
 
   assign write_ok = write_valid && write_status == ST_OK;
 
-  // Hash secrets, one clock gate per way
+  // Hash secrets and the bulk-delete mask, one clock gate per half word, so that
+  // the late write strobe reaches only the gates
   for (genvar way = 0; way < WAYS; way++) begin : g_secret
-    logic write_low;
-    logic write_high;
-    logic secret_clock;
+    logic                         write_low;
+    logic                         write_high;
+    logic                         low_clock;
+    logic                         high_clock;
+    logic [63:0]                  low;
+    logic [HASH_SECRET_BITS-65:0] high;
 
     assign write_low = write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way);
     assign write_high = write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way + 1);
 
-    ste_clock_gate u_gate (
+    ste_clock_gate u_low_gate (
       .clk          (clk),
-      .enable       (write_low || write_high || !rst_n),
+      .enable       (write_low || !rst_n),
       .test_scan_en (test_scan_en),
-      .gclk         (secret_clock)
+      .gclk         (low_clock)
     );
 
-    logic [HASH_SECRET_BITS-1:0] value;
+    ste_clock_gate u_high_gate (
+      .clk          (clk),
+      .enable       (write_high || !rst_n),
+      .test_scan_en (test_scan_en),
+      .gclk         (high_clock)
+    );
 
-    always_ff @(posedge secret_clock) begin
-      if (!rst_n) begin
-        value <= default_secret(way);
-      end else if (write_low) begin
-        value[63:0] <= head_data;
-      end else if (write_high) begin
-        value[HASH_SECRET_BITS-1:64] <= head_data[HASH_SECRET_BITS-65:0];
-      end
+    always_ff @(posedge low_clock) begin
+      low <= rst_n ? head_data : default_secret(way)[63:0];
     end
 
-    assign secret[way] = value;
+    always_ff @(posedge high_clock) begin
+      high <= rst_n ? head_data[HASH_SECRET_BITS-65:0] : default_secret(way)[HASH_SECRET_BITS-1:64];
+    end
+
+    assign secret[way] = {high, low};
   end
 
-  // Bulk-delete mask
-  logic write_mask_low;
-  logic write_mask_high;
-  logic mask_clock;
+  logic                 write_mask_low;
+  logic                 write_mask_high;
+  logic                 mask_low_clock;
+  logic                 mask_high_clock;
+  logic [63:0]          mask_low;
+  logic [KEY_BITS-65:0] mask_high;
 
   assign write_mask_low = write_ok && head_address == CFG_MASK_LO;
   assign write_mask_high = write_ok && head_address == CFG_MASK_HI;
 
-  ste_clock_gate u_mask_gate (
+  ste_clock_gate u_mask_low_gate (
     .clk          (clk),
-    .enable       (write_mask_low || write_mask_high || !rst_n),
+    .enable       (write_mask_low || !rst_n),
     .test_scan_en (test_scan_en),
-    .gclk         (mask_clock)
+    .gclk         (mask_low_clock)
   );
 
-  always_ff @(posedge mask_clock) begin
-    if (!rst_n) begin
-      mask <= '0;
-    end else if (write_mask_low) begin
-      mask[63:0] <= head_data;
-    end else if (write_mask_high) begin
-      mask[KEY_BITS-1:64] <= head_data[KEY_BITS-65:0];
-    end
+  ste_clock_gate u_mask_high_gate (
+    .clk          (clk),
+    .enable       (write_mask_high || !rst_n),
+    .test_scan_en (test_scan_en),
+    .gclk         (mask_high_clock)
+  );
+
+  always_ff @(posedge mask_low_clock) begin
+    mask_low <= rst_n ? head_data : '0;
   end
+
+  always_ff @(posedge mask_high_clock) begin
+    mask_high <= rst_n ? head_data[KEY_BITS-65:0] : '0;
+  end
+
+  assign mask = {mask_high, mask_low};
 
   // Small registers
   logic [23:0] epoch_length;
@@ -262,6 +281,15 @@ module ste_config
     for (int way = 0; way < WAYS; way++) begin
       way_occupancy[way] = 16'(way_count[way]);
       occupancy = occupancy + way_occupancy[way];
+    end
+  end
+
+  // One cycle late, which a protected write allows for by waiting two idle cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_empty <= 1'b1;
+    end else begin
+      table_empty <= way_count == '0;
     end
   end
 

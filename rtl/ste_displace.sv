@@ -2,10 +2,10 @@
 // The walk takes one insert at a time with its key and word, and inserts that
 // find it busy keep probing their own rows from the decision stage until their
 // turn comes. We search up to four victims, each read from a row the walk holds,
-// hashed one way a cycle, locked in a reserved entry and probed for a free slot
-// in a row nobody else holds, then move the path from its far end and write the
-// insert into the first victim's slot. A victim that matches a running bulk
-// delete is removed with an event instead of being moved.
+// hashed by the request hash as its READ comes back, locked in a reserved entry
+// and probed for a free slot in a row nobody else holds, then move the path from
+// its far end and write the insert into the first victim's slot. A victim that
+// matches a running bulk delete is removed with an event instead of being moved.
 module ste_displace
   import ste_pkg::*;
 (
@@ -18,7 +18,6 @@ module ste_displace
   input  logic                                aging_enable,
   input  logic                                sweep_running,
   input  logic                                generation,
-  input  logic [WAYS-1:0][HASH_SECRET_BITS-1:0] secret,
 
   // Inserts from the decision stage
   input  logic                                enqueue,
@@ -40,14 +39,15 @@ module ste_displace
   output logic [2:0]                          cmd_flags,
   output logic [RESULT_BITS-1:0]              cmd_result,
   output logic [3:0]                          cmd_kind,
-  output logic [TAG_BITS-1:0]                 cmd_tag,
-  output logic [7:0]                          cmd_aux,
   input  logic                                grant,
 
-  // Lock table
+  // Lock table: the current item's rows are those of the insert's own entry,
+  // then those of the last victim's entry
   output logic [ENTRY_BITS-1:0]               owner_entry,
-  input  logic [WAYS-1:0][ROW_BITS-1:0]       owner_rows,
-  output logic [WAYS-1:0][ROW_BITS-1:0]       victim_rows,
+  output logic [ENTRY_BITS-1:0]               current_entry,
+  input  logic [WAYS-1:0][ROW_BITS-1:0]       current_rows,
+  input  logic [WAYS-1:0][ROW_BITS-1:0]       victim_rows,
+  output logic                                victim_hash,
   output logic [1:0]                          lock_slot,
   input  logic [WAYS-1:0]                     held_other,
   output logic [ALL_ENTRIES-1:0]              release_mask,
@@ -59,12 +59,12 @@ module ste_displace
 
   // Returns
   input  logic [3:0]                          col_kind,
+  input  logic                                walk_read_return,
   input  logic [7:0]                          col_aux,
   input  logic [WAYS-1:0][BANKS-1:0]          col_valid_vec,
   input  logic [BANKS-1:0]                    col_target_valid,
   input  logic [BANKS-1:0]                    col_match,
   input  logic [BANKS-1:0]                    col_old,
-  input  logic [KEY_BITS-1:0]                 col_key,
 
   // State for the decision stage
   output logic [WAYS-1:0]                     move_ways,
@@ -73,7 +73,8 @@ module ste_displace
   output logic                                move_new_generation,
   output logic [ROW_BITS-1:0]                 slot_row,
   output logic                                victim_bulk,
-  output logic [RESULT_BITS-1:0]              head_word,
+  output logic [47:0]                         head_word,
+  output logic [TAG_BITS-1:0]                 head_tag,
   output logic                                head_port,
   output logic [1:0]                          first_way,
   output logic [ROW_BITS-1:0]                 first_row,
@@ -86,10 +87,10 @@ module ste_displace
   typedef enum logic [3:0] {
     WALK_IDLE,
     WALK_PICK,
+    WALK_PICK_BANK,
     WALK_SCAN_VICTIM,
     WALK_READ_VICTIM,
     WALK_WAIT_READ,
-    WALK_HASH,
     WALK_PROBE_VICTIM,
     WALK_WAIT_PROBE,
     WALK_MOVE,
@@ -142,41 +143,25 @@ module ste_displace
   logic [1:0]                           free_way;
   logic [ROW_BITS-1:0]                  free_row;
   logic [BANK_BITS-1:0]                 free_bank;
-  logic [WAYS-1:0][ROW_BITS-1:0]        current_rows;
   logic [WAYS-1:0]                      current_usable;
   logic [WAYS-1:0]                      victim_usable;
   logic                                 victim_blocked;
-  logic [KEY_BITS-1:0]                  victim_key;
-  logic [15:0]                          head_stamp;
   logic [1:0]                           rotate_way;
   logic [BANK_BITS-1:0]                 rotate_bank;
 
   assign owner_entry = insert_entry;
+  assign current_entry = step == '0 ? insert_entry : ENTRY_BITS'(LOCK_ENTRIES) + ENTRY_BITS'(step - 2'd1);
   assign ready = state == WALK_IDLE && !insert_valid;
   assign busy = !ready;
   assign lock_slot = step;
 
-  // Victim hash, one way a cycle, since the walk is rare and not latency critical
-  logic [1:0]                   hash_way;
-  logic [HASH_SECRET_BITS-1:0]  hash_secret;
-  logic [ROW_BITS-1:0]          hash_row;
-
-  assign hash_secret = secret[hash_way];
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < ROW_BITS; bit_index++) begin
-      hash_row[bit_index] = ^(victim_key & hash_secret[bit_index +: KEY_BITS]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == WALK_HASH) begin
-      victim_rows[hash_way] <= hash_row;
-    end
-  end
+  // The victim's key is hashed in the cycle its READ comes back. Only the walk
+  // issues such a READ, and it waits for the return in WALK_WAIT_READ.
+  assign victim_hash = walk_read_return;
 
   // Victim choice: a held row in another way than the current item's own slot,
-  // rotating over ways and banks, never a slot already on the path
+  // rotating over ways and banks, never a slot already on the path. The way and
+  // row are picked in one cycle and the bank in the next.
   logic [WAYS-1:0]       pick_ways;
   logic                  pick_found;
   logic [1:0]            pick_way;
@@ -198,7 +183,7 @@ module ste_displace
     end
     on_path = '0;
     for (int index = 0; index < WALK_STEPS; index++) begin
-      if (2'(index) < step && path_way[index] == pick_way && path_row[index] == current_rows[pick_way]) begin
+      if (2'(index) < step && path_way[index] == path_way[step] && path_row[index] == path_row[step]) begin
         on_path[path_bank[index][BANK_INDEX_BITS-1:0]] = 1'b1;
       end
     end
@@ -255,6 +240,10 @@ module ste_displace
     scan_operand[SCAN_OLD_GEN_BIT] = !generation;
   end
 
+  // Slot details for the decision stage ride on the result word, which the
+  // ways return unchanged for every command but the final WRITE
+  logic [7:0] cmd_aux;
+
   always_comb begin
     cmd_valid = 1'b0;
     cmd_start = 1'b0;
@@ -262,11 +251,10 @@ module ste_displace
     cmd_ways = '0;
     cmd_rows = {WAYS{path_row[step]}};
     cmd_bank = path_bank[step];
-    cmd_key = victim_key;
+    cmd_key = insert_key;
     cmd_flags = {insert_generation, insert_port, 1'b1};
     cmd_result = scan_operand;
     cmd_kind = SLOT_NONE;
-    cmd_tag = insert_tag;
     cmd_aux = {6'd0, step};
     case (state)
       WALK_SCAN_VICTIM: begin
@@ -282,6 +270,8 @@ module ste_displace
         cmd_kind = SLOT_WALK_READ;
         cmd_aux = {5'd0, path_bank[step]};
       end
+      // The probe reads only the valid bits of the victim's rows, so it carries
+      // the insert's key, which no row holds
       WALK_PROBE_VICTIM: begin
         cmd_valid = 1'b1;
         cmd_start = 1'b1;
@@ -316,6 +306,9 @@ module ste_displace
       default: begin
       end
     endcase
+    if (state != WALK_FINAL) begin
+      cmd_result[ECHO_AUX_LSB +: 8] = cmd_aux;
+    end
   end
 
   // Locks are given back once the insert's own WRITE, or its FULL answer, has issued
@@ -338,7 +331,6 @@ module ste_displace
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WALK_IDLE;
-      hash_way <= '0;
       rotate_way <= '0;
       rotate_bank <= '0;
     end else begin
@@ -350,11 +342,14 @@ module ste_displace
         end
         WALK_PICK: begin
           rotate_way <= rotate_way + 2'd1;
+          state <= pick_found ? WALK_PICK_BANK : WALK_FULL;
+        end
+        WALK_PICK_BANK: begin
           rotate_bank <= rotate_bank + BANK_BITS'(1);
           if (rotate_bank == BANK_BITS'(BANKS - 1)) begin
             rotate_bank <= '0;
           end
-          state <= pick_found ? WALK_SCAN_VICTIM : WALK_FULL;
+          state <= WALK_SCAN_VICTIM;
         end
         WALK_SCAN_VICTIM: begin
           if (grant) begin
@@ -373,14 +368,8 @@ module ste_displace
             end else if (victim_bulk) begin
               state <= step == '0 ? WALK_FINAL : WALK_MOVE;
             end else begin
-              state <= WALK_HASH;
+              state <= WALK_PROBE_VICTIM;
             end
-          end
-        end
-        WALK_HASH: begin
-          hash_way <= hash_way + 2'd1;
-          if (hash_way == 2'(WAYS - 1)) begin
-            state <= WALK_PROBE_VICTIM;
           end
         end
         WALK_PROBE_VICTIM: begin
@@ -430,7 +419,6 @@ module ste_displace
     case (state)
       WALK_IDLE: begin
         step <= '0;
-        current_rows <= owner_rows;
         current_usable <= '1;
         victim_bulk <= 1'b0;
         victim_blocked <= 1'b0;
@@ -438,8 +426,10 @@ module ste_displace
       WALK_PICK: begin
         path_way[step] <= pick_way;
         path_row[step] <= current_rows[pick_way];
-        path_bank[step] <= pick_bank;
         path_new_generation[step] <= 1'b0;
+      end
+      WALK_PICK_BANK: begin
+        path_bank[step] <= pick_bank;
       end
       WALK_WAIT_READ: begin
         if (scan_return) begin
@@ -448,7 +438,6 @@ module ste_displace
           path_new_generation[step] <= sweep_running && col_old[victim_bank] && !col_match[victim_bank];
         end
         if (col_kind == SLOT_WALK_READ) begin
-          victim_key <= col_key;
           if (victim_bulk) begin
             free_way <= path_way[step];
             free_row <= path_row[step];
@@ -470,7 +459,6 @@ module ste_displace
           free_bank <= probe_bank;
           last_step <= step;
           move_step <= step;
-          current_rows <= victim_rows;
           current_usable <= victim_usable;
           if (!probe_found) begin
             step <= step + 2'd1;
@@ -481,9 +469,6 @@ module ste_displace
         if (grant) begin
           move_step <= move_step - 2'd1;
         end
-      end
-      WALK_FINAL: begin
-        head_stamp <= now;
       end
       default: begin
       end
@@ -510,7 +495,8 @@ module ste_displace
 
   assign move_new_generation = path_new_generation[move_index];
   assign slot_row = path_row[step];
-  assign head_word = {head_stamp, insert_word};
+  assign head_word = insert_word;
+  assign head_tag = insert_tag;
   assign head_port = insert_port;
   assign first_way = path_way[0];
   assign first_row = path_row[0];

@@ -57,14 +57,25 @@ module ste_event
   assign push_to_body = push_valid & ~push_to_head;
   assign body_to_head = head_free & ~body_empty;
 
-  // Free places: a push turns a reservation into a stored event, and a transfer frees a place
+  // Free places: a push turns a reservation into a stored event, and a transfer
+  // frees a place. The transfer is counted a cycle late, because evt_ready
+  // arrives late in the cycle and the count only errs on the safe side.
+  localparam int SPACE_BITS = $clog2(EVENT_PLACES + 1);
+
+  logic                   done_q;
+  logic [SPACE_BITS-1:0]  free_places;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      space <= 5'(EVENT_PLACES);
+      free_places <= SPACE_BITS'(EVENT_PLACES);
+      done_q <= 1'b0;
     end else begin
-      space <= space - reserve_count + release_count + 5'(evt_done);
+      free_places <= free_places - SPACE_BITS'(reserve_count) + SPACE_BITS'(release_count) + SPACE_BITS'(done_q);
+      done_q <= evt_done;
     end
   end
+
+  assign space = 5'(free_places);
 
   // Occupancy and pointers
   always_ff @(posedge clk) begin

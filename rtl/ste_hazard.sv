@@ -23,16 +23,20 @@ module ste_hazard
   input  logic [ROW_BITS-1:0]                 scan_row,
   output logic                                scan_held,
 
-  // Walk check: rows of the victim and the walking insert's own entry
-  input  logic [WAYS-1:0][ROW_BITS-1:0]       walk_rows,
+  // Walk check of the victim in the walk's current entry, against all but the
+  // walking insert's own entry
   input  logic [ENTRY_BITS-1:0]               walk_owner,
   output logic [WAYS-1:0]                     walk_held_other,
+  output logic [WAYS-1:0][ROW_BITS-1:0]       walk_victim_rows,
+
+  // Victim rows from the hash, written before the entry is taken
+  input  logic                                walk_load,
+  input  logic [WAYS-1:0][ROW_BITS-1:0]       walk_rows,
 
   // Request entry allocation, at free_entry
   input  logic                                alloc_valid,
   input  logic [WAYS-1:0][ROW_BITS-1:0]       alloc_rows,
   input  logic [WAYS-1:0]                     alloc_held,
-  input  logic                                alloc_key,
 
   // Walk entry allocation with walk_rows
   input  logic                                walk_alloc_valid,
@@ -51,6 +55,22 @@ module ste_hazard
   logic [ALL_ENTRIES-1:0]                           entry_key;
   logic [ALL_ENTRIES-1:0][WAYS-1:0]                 entry_held;
   logic [ALL_ENTRIES-1:0][WAYS-1:0][ROW_BITS-1:0]   entry_rows;
+  logic [WALK_LOCK_ENTRIES-1:0]                     walk_valid;
+
+  // A request entry holds all four rows of a key or one row of a scan step, so
+  // its held bits tell whether it is in use and whether it locks a key. A walk
+  // entry may hold no row at all, so it keeps a valid bit.
+  always_comb begin
+    for (int entry = 0; entry < ALL_ENTRIES; entry++) begin
+      if (entry < LOCK_ENTRIES) begin
+        entry_valid[entry] = |entry_held[entry];
+        entry_key[entry] = &entry_held[entry];
+      end else begin
+        entry_valid[entry] = walk_valid[entry - LOCK_ENTRIES];
+        entry_key[entry] = walk_valid[entry - LOCK_ENTRIES];
+      end
+    end
+  end
 
   // Request compare
   logic [ALL_ENTRIES-1:0][WAYS-1:0] request_equal;
@@ -91,17 +111,34 @@ module ste_hazard
     end
   end
 
-  assign scan_held = |scan_blocked;
+  // The scan step's check is registered, since it starts the issue decision.
+  // It covers the entries of this cycle, whatever is allocated at this edge, and
+  // any walk allocation, so it can only be too careful, and for one cycle.
+  logic scan_alloc_match;
+
+  assign scan_alloc_match = alloc_valid && alloc_held[scan_way] && alloc_rows[scan_way] == scan_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_held <= 1'b0;
+    end else begin
+      scan_held <= (|scan_blocked) || scan_alloc_match || walk_alloc_valid;
+    end
+  end
 
   // Walk compare
-  logic [WAYS-1:0] walk_held_any;
+  logic [ENTRY_BITS-1:0] walk_entry;
+  logic [WAYS-1:0]       walk_held_any;
+
+  assign walk_entry = ENTRY_BITS'(LOCK_ENTRIES) + ENTRY_BITS'(walk_alloc_slot);
+  assign walk_victim_rows = entry_rows[walk_entry];
 
   always_comb begin
     walk_held_any = '0;
     walk_held_other = '0;
     for (int entry = 0; entry < ALL_ENTRIES; entry++) begin
       for (int way = 0; way < WAYS; way++) begin
-        if (entry_held[entry][way] && entry_rows[entry][way] == walk_rows[way]) begin
+        if (entry_held[entry][way] && entry_rows[entry][way] == walk_victim_rows[way]) begin
           walk_held_any[way] = 1'b1;
           if (entry < LOCK_ENTRIES && ENTRY_BITS'(entry) != walk_owner) begin
             walk_held_other[way] = 1'b1;
@@ -112,45 +149,42 @@ module ste_hazard
   end
 
   // Table update
-  logic [ENTRY_BITS-1:0] walk_entry;
-
-  assign walk_entry = ENTRY_BITS'(LOCK_ENTRIES) + ENTRY_BITS'(walk_alloc_slot);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      entry_key <= '0;
+      walk_valid <= '0;
       entry_held <= '0;
     end else begin
       for (int entry = 0; entry < ALL_ENTRIES; entry++) begin
         if (release_mask[entry]) begin
-          entry_valid[entry] <= 1'b0;
-          entry_key[entry] <= 1'b0;
           entry_held[entry] <= '0;
         end
       end
+      for (int slot = 0; slot < WALK_LOCK_ENTRIES; slot++) begin
+        if (release_mask[LOCK_ENTRIES + slot]) begin
+          walk_valid[slot] <= 1'b0;
+        end
+      end
       if (alloc_valid) begin
-        entry_valid[free_entry] <= 1'b1;
-        entry_key[free_entry] <= alloc_key;
         entry_held[free_entry] <= alloc_held;
       end
       if (walk_alloc_valid) begin
-        entry_valid[walk_entry] <= 1'b1;
-        entry_key[walk_entry] <= 1'b1;
+        walk_valid[walk_alloc_slot] <= 1'b1;
         entry_held[walk_entry] <= ~walk_held_any;
       end
     end
   end
 
   // Rows of each entry on a gated clock, so that the late allocation strobe
-  // drives one clock gate per entry instead of a mux per flop
+  // drives one clock gate per entry instead of a mux per flop. A walk entry
+  // gets its rows from the hash while it is still free, since a free entry
+  // holds nothing.
   for (genvar entry = 0; entry < ALL_ENTRIES; entry++) begin : g_rows
     logic take_request;
     logic take_walk;
     logic rows_clock;
 
     assign take_request = alloc_valid && free_entry == ENTRY_BITS'(entry);
-    assign take_walk = walk_alloc_valid && walk_entry == ENTRY_BITS'(entry);
+    assign take_walk = walk_load && walk_entry == ENTRY_BITS'(entry);
 
     ste_clock_gate u_gate (
       .clk          (clk),
@@ -172,7 +206,9 @@ module ste_hazard
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!alloc_valid || entry_free);
+      assert (!alloc_valid || alloc_held != '0);
       assert (!walk_alloc_valid || !entry_valid[walk_entry]);
+      assert (!walk_load || !entry_valid[walk_entry]);
     end
   end
 

@@ -1,7 +1,7 @@
-// Request skid buffer, response credits and the E1 request register.
+// Request skid buffer and the E1 request register.
 // The port sees a registered ready backed by two buffer places, so the parser
-// can stream one request a cycle. Ready also needs a response credit, one per
-// response FIFO place, so every accepted request has a place for its answer.
+// can stream one request a cycle. Response places are counted at issue, not
+// here, because a request waiting in this buffer can still be held back.
 // Requests that use no table slot get their answer status when they move to
 // E1, which is where config writes take effect.
 module ste_ingress
@@ -18,9 +18,6 @@ module ste_ingress
   input  logic                        req_valid,
   output logic                        req_ready,
   input  logic [REQ_BITS-1:0]         req_data,
-
-  // Credit return
-  input  logic                        rsp_done,
 
   // Head of the buffer, seen by the config registers
   output logic                        head_valid,
@@ -51,8 +48,6 @@ module ste_ingress
   logic [ENTRY_WIDTH-1:0] skid_entry;
   logic                   skid_valid;
   logic                   ready_q;
-  logic [CREDIT_BITS-1:0] credits;
-  logic [CREDIT_BITS-1:0] credits_next;
   logic                   accept;
   logic [3:0]             head_opcode;
   logic                   head_valid_next;
@@ -88,7 +83,9 @@ module ste_ingress
   end
 
   // Buffer words on gated clocks, so that the late head_move drives two
-  // clock gates instead of a mux in front of every flop
+  // clock gates instead of a mux in front of every flop. The head loads from
+  // an empty port side only when the skid is empty, so its source follows
+  // skid_valid alone.
   logic head_load;
   logic skid_load;
   logic head_clock;
@@ -112,23 +109,19 @@ module ste_ingress
   );
 
   always_ff @(posedge head_clock) begin
-    head_entry <= (head_move && skid_valid) ? skid_entry : incoming;
+    head_entry <= skid_valid ? skid_entry : incoming;
   end
 
   always_ff @(posedge skid_clock) begin
     skid_entry <= incoming;
   end
 
-  // Credits and ready
-  assign credits_next = credits - CREDIT_BITS'(accept) + CREDIT_BITS'(rsp_done);
-
+  // Ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= CREDIT_BITS'(RESPONSE_PLACES);
       ready_q <= 1'b0;
     end else begin
-      credits <= credits_next;
-      ready_q <= !skid_valid_next && credits_next != '0 && !init_busy;
+      ready_q <= !skid_valid_next && !init_busy;
     end
   end
 

@@ -2,8 +2,9 @@
 // Completion commands go first (the decision stage's own command, then the
 // walk's, then the scanner's), then starting commands (walk probe, scan step,
 // the request in the hash register). Only starting commands check locks, event
-// places and NAT return room. Every request takes one slot here, with or
-// without a way command, so that answers leave in acceptance order.
+// places and NAT return room, and a request also needs a free response place.
+// Every request takes one slot here, with or without a way command, so that
+// answers leave in acceptance order.
 module ste_issue
   import ste_pkg::*;
 (
@@ -21,8 +22,7 @@ module ste_issue
   input  logic [2:0]                          direct_flags,
   input  logic [RESULT_BITS-1:0]              direct_result,
   input  logic [3:0]                          direct_kind,
-  input  logic [TAG_BITS-1:0]                 direct_tag,
-  input  logic [7:0]                          direct_aux,
+  input  logic [INSERT_AUX_BITS-1:0]          direct_aux,
   input  logic [ENTRY_BITS-1:0]               direct_entry,
   input  logic                                direct_generation,
 
@@ -37,8 +37,6 @@ module ste_issue
   input  logic [2:0]                          walk_flags,
   input  logic [RESULT_BITS-1:0]              walk_result,
   input  logic [3:0]                          walk_kind,
-  input  logic [TAG_BITS-1:0]                 walk_tag,
-  input  logic [7:0]                          walk_aux,
   output logic                                walk_grant,
 
   // Scanner command
@@ -47,11 +45,12 @@ module ste_issue
   input  logic [2:0]                          scan_op,
   input  logic [WAYS-1:0]                     scan_ways,
   input  logic [ROW_BITS-1:0]                 scan_row,
+  input  logic [1:0]                          scan_start_way,
+  input  logic [ROW_BITS-1:0]                 scan_start_row,
   input  logic [BANK_BITS-1:0]                scan_bank,
   input  logic [BANKS-1:0]                    scan_key_we,
   input  logic [RESULT_BITS-1:0]              scan_result,
   input  logic [3:0]                          scan_kind,
-  input  logic [7:0]                          scan_aux,
   output logic                                scan_grant,
 
   // Request in the hash register
@@ -75,7 +74,6 @@ module ste_issue
   output logic                                alloc_valid,
   output logic [WAYS-1:0][ROW_BITS-1:0]       alloc_rows,
   output logic [WAYS-1:0]                     alloc_held,
-  output logic                                alloc_key,
   output logic                                walk_alloc_valid,
 
   // Event places
@@ -92,8 +90,10 @@ module ste_issue
   input  logic [15:0]                         nat_base,
   output logic                                nat_alloc_pop,
 
+  // Response places, freed by transfers
+  input  logic                                rsp_done,
+
   // Engine state
-  input  logic [15:0]                         now,
   input  logic [KEY_BITS-1:0]                 mask,
   input  logic                                generation,
   input  logic                                sweep_running,
@@ -115,14 +115,13 @@ module ste_issue
   // Slot going down the spine with the command
   output logic                                slot_active,
   output logic [3:0]                          slot_kind,
-  output logic [TAG_BITS-1:0]                 slot_tag,
-  output logic [2:0]                          slot_status,
-  output logic [7:0]                          slot_aux,
+  output logic [INSERT_AUX_BITS-1:0]          slot_aux,
   output logic [ENTRY_BITS-1:0]               slot_entry,
   output logic                                slot_generation
 );
 
   // Request decode
+  logic [2:0] next_status;
   logic is_lookup;
   logic is_insert;
   logic is_delete;
@@ -141,12 +140,44 @@ module ste_issue
   assign nat_low = nat_free_low;
   assign no_port = is_insert && wants_port && !nat_busy && !nat_alloc_valid && nat_exhausted;
 
+  // Status of a request answered without the table
+  always_comb begin
+    if (no_port) begin
+      next_status = ST_NO_PORT;
+    end else if (stage_answer) begin
+      next_status = stage_status;
+    end else if (is_bulk && sweep_running) begin
+      next_status = ST_BUSY;
+    end else begin
+      next_status = ST_OK;
+    end
+  end
+
+  // Response places. A request takes its place when it leaves the hash
+  // register. The count is updated from a registered pop, so that the late
+  // issue decision does not reach the counter.
+  logic [CREDIT_BITS-1:0] response_places;
+  logic                   pop_q;
+  logic                   response_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_places <= CREDIT_BITS'(RESPONSE_PLACES);
+      pop_q <= 1'b0;
+    end else begin
+      response_places <= response_places - CREDIT_BITS'(pop_q) + CREDIT_BITS'(rsp_done);
+      pop_q <= stage_pop;
+    end
+  end
+
+  assign response_free = response_places > CREDIT_BITS'(pop_q);
+
   // Request readiness
   logic request_ready;
 
   always_comb begin
     request_ready = 1'b0;
-    if (stage_valid) begin
+    if (stage_valid && response_free) begin
       if (stage_answer) begin
         request_ready = 1'b1;
       end else if (is_lookup) begin
@@ -234,15 +265,21 @@ module ste_issue
 
   assign scan_step_grant = take_scan && scan_start;
   assign alloc_valid = (take_request && (is_delete || (is_insert && !no_port))) || scan_step_grant;
-  assign alloc_key = !scan_step_grant;
+
+  // The entry's rows are picked by whether a scan step could start, not by the
+  // late arbitration, since only the winner allocates
+  logic scan_step_offered;
+
+  assign scan_step_offered = scan_valid && scan_start && scan_step_ready;
 
   always_comb begin
-    if (scan_step_grant) begin
-      alloc_rows = {WAYS{scan_row}};
-      alloc_held = scan_ways;
+    alloc_held = '1;
+    if (scan_step_offered) begin
+      alloc_rows = {WAYS{scan_start_row}};
+      alloc_held = '0;
+      alloc_held[scan_start_way] = 1'b1;
     end else begin
       alloc_rows = stage_rows;
-      alloc_held = '1;
     end
   end
 
@@ -254,6 +291,7 @@ module ste_issue
       assert (!scan_step_grant || !scan_held);
       assert (issue_reserve + decision_reserve <= event_space);
       assert (insert_count <= 3'(INSERT_LIMIT));
+      assert (response_places <= CREDIT_BITS'(RESPONSE_PLACES));
     end
   end
 
@@ -278,12 +316,26 @@ module ste_issue
   logic [2:0]                      next_flags;
   logic [RESULT_BITS-1:0]          next_result;
   logic [3:0]                      next_kind;
-  logic [TAG_BITS-1:0]             next_tag;
-  logic [2:0]                      next_status;
-  logic [7:0]                      next_aux;
+  logic [INSERT_AUX_BITS-1:0]      next_aux;
   logic [15:0]                     port_number;
+  logic [RESULT_BITS-1:0]          request_result;
 
   assign port_number = nat_base + 16'(nat_alloc_index);
+
+  // A request's result word carries its tag back to the decision stage, with
+  // the insert's word, or the rows of a lookup or delete, or the status and
+  // config address of a request answered without the table
+  always_comb begin
+    request_result = '0;
+    request_result[ECHO_TAG_LSB +: TAG_BITS] = stage_tag;
+    if (is_insert && !no_port) begin
+      request_result[47:0] = {stage_operand[47:16], wants_port ? port_number : stage_operand[15:0]};
+    end else begin
+      request_result[ECHO_AUX_LSB +: 8] = stage_operand[7:0];
+      request_result[ECHO_STATUS_LSB +: 3] = next_status;
+      request_result[31:0] = stage_rows;
+    end
+  end
 
   always_comb begin
     next_active = 1'b1;
@@ -294,11 +346,9 @@ module ste_issue
     next_clear = '0;
     next_key = stage_key;
     next_flags = '0;
-    next_result = '0;
+    next_result = request_result;
     next_kind = SLOT_NONE;
-    next_tag = stage_tag;
-    next_status = ST_OK;
-    next_aux = stage_operand[7:0];
+    next_aux = '0;
     if (direct_valid) begin
       next_ways = direct_ways;
       next_op = direct_op;
@@ -309,7 +359,6 @@ module ste_issue
       next_flags = direct_flags;
       next_result = direct_result;
       next_kind = direct_kind;
-      next_tag = direct_tag;
       next_aux = direct_aux;
     end else if (take_walk) begin
       next_ways = walk_ways;
@@ -320,8 +369,6 @@ module ste_issue
       next_flags = walk_flags;
       next_result = walk_result;
       next_kind = walk_kind;
-      next_tag = walk_tag;
-      next_aux = walk_aux;
     end else if (take_scan) begin
       next_ways = scan_ways;
       next_op = scan_op;
@@ -330,14 +377,11 @@ module ste_issue
       next_clear = scan_key_we;
       next_result = scan_result;
       next_kind = scan_kind;
-      next_aux = scan_aux;
     end else begin
       if (stage_answer || no_port) begin
         next_kind = stage_config ? SLOT_CONFIG : SLOT_ANSWER;
-        next_status = no_port ? ST_NO_PORT : stage_status;
       end else if (is_bulk) begin
         next_kind = (sweep_running || bulk_phase) ? SLOT_ANSWER : SLOT_NONE;
-        next_status = sweep_running ? ST_BUSY : ST_OK;
         if (!sweep_running) begin
           next_ways = '1;
           next_op = CMD_LOAD_MASK;
@@ -347,16 +391,13 @@ module ste_issue
       end else if (is_lookup) begin
         next_ways = '1;
         next_kind = SLOT_LOOKUP;
-        next_result = {32'd0, stage_rows};
       end else if (is_delete) begin
         next_ways = '1;
         next_kind = SLOT_DELETE;
-        next_result = {32'd0, stage_rows};
       end else if (is_insert) begin
         next_ways = '1;
         next_kind = SLOT_INSERT;
-        next_aux = {7'd0, wants_port};
-        next_result = {now, stage_operand[47:16], wants_port ? port_number : stage_operand[15:0]};
+        next_aux = INSERT_AUX_BITS'(wants_port);
       end
       // The request's fields are chosen without the lock compare, which then
       // only gates the few control bits below
@@ -421,8 +462,6 @@ module ste_issue
     cmd_key <= next_key;
     cmd_flags <= next_flags;
     cmd_result <= next_result;
-    slot_tag <= next_tag;
-    slot_status <= next_status;
     slot_aux <= next_aux;
     slot_entry <= direct_valid ? direct_entry : free_entry;
     slot_generation <= direct_valid ? direct_generation : generation;

@@ -65,7 +65,9 @@ module ste_nat
   logic                 start_free;
   logic                 can_alloc;
 
-  // Range, copied while the bitmap is cleared so that no range arithmetic is on a timed path
+  // Range. The configuration changes it only together with a restart, so the
+  // range is read directly, and its differences are worked out while the bitmap
+  // is cleared to keep the arithmetic off timed paths.
   logic [13:0]          first_index;
   logic [13:0]          last_index;
   logic [ROW_BITS-1:0]  first_row;
@@ -73,13 +75,13 @@ module ste_nat
   logic [ROW_BITS-1:0]  last_miss;
   logic [14:0]          range_size;
 
+  assign first_index = range_first;
+  assign last_index = range_last;
   assign first_row = first_index[13:6];
   assign last_row = last_index[13:6];
 
   always_ff @(posedge clk) begin
     if (initializing) begin
-      first_index <= range_first;
-      last_index <= range_last;
       last_miss <= range_last[13:6] - range_first[13:6];
       range_size <= {1'b0, range_last} - {1'b0, range_first} + 1'b1;
     end
@@ -93,22 +95,22 @@ module ste_nat
   // Returned ports
   logic [FIFO_BITS-1:0] fifo_write;
   logic [FIFO_BITS-1:0] fifo_read;
-  logic [5:0]           fifo_count;
+  logic [FIFO_BITS:0]   fifo_count;
   logic                 fifo_empty;
   logic [13:0]          fifo_entry [FIFO_DEPTH];
   logic [13:0]          fifo_head;
-  logic [5:0]           free_space_next;
+  logic [FIFO_BITS:0]   fifo_count_next;
 
   assign fifo_empty = fifo_count == '0;
-  assign free_space_next = free_space - 6'(free_valid) + 6'(start_free);
+  assign fifo_count_next = fifo_count + (FIFO_BITS + 1)'(free_valid) - (FIFO_BITS + 1)'(start_free);
   assign fifo_head = fifo_entry[fifo_read];
+  assign free_space = 6'(FIFO_DEPTH) - 6'(fifo_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_count <= '0;
-      free_space <= 6'(FIFO_DEPTH);
       free_low <= 1'b0;
     end else begin
       if (free_valid) begin
@@ -117,9 +119,8 @@ module ste_nat
       if (start_free) begin
         fifo_read <= fifo_read == FIFO_BITS'(FIFO_DEPTH - 1) ? '0 : fifo_read + 1'b1;
       end
-      fifo_count <= fifo_count + free_valid - start_free;
-      free_space <= free_space_next;
-      free_low <= free_space_next < 6'(NAT_FREE_RESERVE);
+      fifo_count <= fifo_count_next;
+      free_low <= fifo_count_next > (FIFO_BITS + 1)'(FIFO_DEPTH - NAT_FREE_RESERVE);
     end
   end
 
@@ -190,7 +191,6 @@ module ste_nat
   logic                 sram_ce;
   logic                 sram_we;
   logic [ROW_BITS-1:0]  sram_addr;
-  logic [63:0]          sram_wdata;
   logic [63:0]          bitmap_rdata;
   logic [63:0]          bitmap_word;
   logic                 write_back;
@@ -221,7 +221,6 @@ module ste_nat
     end else begin
       sram_addr <= op_row;
     end
-    sram_wdata <= initializing ? '0 : update_word;
   end
 
   logic                 mbist_ce;
@@ -235,7 +234,7 @@ module ste_nat
     .ce              (sram_ce),
     .we              (sram_we),
     .addr            (sram_addr),
-    .wdata           (sram_wdata),
+    .wdata           (update_word),
     .bist_ce         (mbist_ce),
     .bist_we         (mbist_we),
     .bist_addr       (mbist_addr),
@@ -298,45 +297,58 @@ module ste_nat
   assign write_back = op_alloc ? found : was_set;
   assign new_word = op_alloc ? (bitmap_word | lowest_free) : (bitmap_word & ~return_bit);
 
-  // Update register, one cycle after the capture
+  // Update register, one cycle after the capture. Its word drives the SRAM
+  // write data directly, and it holds zero while the bitmap is cleared.
+  always_ff @(posedge clk) begin
+    if (initializing) begin
+      update_word <= '0;
+    end else if (evaluate) begin
+      update_word <= new_word;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (evaluate) begin
       update_write <= write_back;
-      update_word <= new_word;
       update_found <= op_alloc & found;
       update_bit <= found_bit;
       update_returned <= ~op_alloc & was_set;
     end
   end
 
-  // Queue of free indices, head in entry 0
+  // Queue of free indices, a ring read at queue_head. The late pop from the
+  // issue stage is only registered, and the count and head take it in the next
+  // cycle, with the head and the valid flag corrected for it meanwhile.
   logic [QUEUE_DEPTH-1:0][13:0]  queue;
   logic                          queue_push;
   logic                          queue_pop;
-  logic [2:0]                    queue_slot;
+  logic                          pop_q;
+  logic [1:0]                    queue_head;
+  logic [1:0]                    queue_tail;
 
   assign queue_push = finish & update_found;
 
-  assign queue_pop = alloc_pop & (queue_count != '0);
-  assign queue_slot = queue_count - queue_pop;
-  assign alloc_valid = queue_count != '0;
-  assign alloc_index = queue[0];
+  assign queue_pop = alloc_pop & alloc_valid;
+  assign alloc_valid = queue_count > 3'(pop_q);
+  assign alloc_index = queue[queue_head + 2'(pop_q)];
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart || initializing) begin
       queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      pop_q <= 1'b0;
     end else begin
-      queue_count <= queue_count + queue_push - queue_pop;
+      queue_count <= queue_count + queue_push - pop_q;
+      queue_head <= queue_head + 2'(pop_q);
+      queue_tail <= queue_tail + 2'(queue_push);
+      pop_q <= queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_push && queue_slot == 3'(i)) begin
-        queue[i] <= {op_row, update_bit};
-      end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
-        queue[i] <= queue[i + 1];
-      end
+    if (queue_push) begin
+      queue[queue_tail] <= {op_row, update_bit};
     end
   end
 

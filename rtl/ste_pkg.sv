@@ -141,6 +141,16 @@ package ste_pkg;
   localparam logic [3:0] SLOT_WALK_DONE = 4'd12;
   localparam logic [3:0] SLOT_WALK_FULL = 4'd13;
 
+  // Slot details on the command's result word, returned unchanged by every way
+  // that does not return a stored word: tag of a request, aux of an internal
+  // command or the config address, and the answer status
+  localparam int ECHO_TAG_LSB = 48;
+  localparam int ECHO_AUX_LSB = 40;
+  localparam int ECHO_STATUS_LSB = 32;
+
+  // Insert details beside the way pipeline: NAT port, waiting for the walk, ticket
+  localparam int INSERT_AUX_BITS = 4;
+
   // Scan read slot: aux[2:0] bank, aux[3] remove, aux[4] bulk match
   localparam int SCAN_AUX_REMOVE = 3;
   localparam int SCAN_AUX_BULK = 4;
@@ -154,24 +164,26 @@ package ste_pkg;
   localparam int HASH_SECRET_BITS = KEY_BITS + ROW_BITS - 1;
   localparam int ALL_ENTRIES = LOCK_ENTRIES + WALK_LOCK_ENTRIES;
   localparam int ENTRY_BITS = 5;
-  localparam int CREDIT_BITS = 5;
+  localparam int CREDIT_BITS = 4;
   localparam int SWEEP_STEPS = WAYS * ROWS;
   localparam int BANK_INDEX_BITS = $clog2(BANKS);
 
   // Starting commands wait while fewer NAT free places remain than the
-  // port returns that in-flight work can still make
-  localparam int NAT_FREE_RESERVE = 16;
+  // port returns that in-flight work can still make: one per event place
+  // and one per insert between issue and its final write
+  localparam int NAT_FREE_RESERVE = 11;
 
   // Register values
   localparam logic [15:0] ID_CODE = 16'h5354;
   localparam logic [7:0] ID_VERSION = 8'd1;
   localparam logic [23:0] EPOCH_MIN = 24'd16;
 
-  // Storage sized for the sustained rate: response credits for the 13-cycle
-  // credit loop, two scan steps of event places, and port returns
-  localparam int RESPONSE_PLACES = 12;
-  localparam int EVENT_PLACES = 12;
-  localparam int NAT_RETURN_PLACES = 24;
+  // Storage sized in the plan: response places for the 11-cycle loop from
+  // issue to transfer, one scan step and a delete of event places, and port
+  // returns
+  localparam int RESPONSE_PLACES = 10;
+  localparam int EVENT_PLACES = 7;
+  localparam int NAT_RETURN_PLACES = 15;
   localparam int SCAN_STEPS_IN_FLIGHT = 3;
 
 endpackage

@@ -14,7 +14,7 @@ module ste_response
   input  logic                 rsp_ready,
   output logic [RSP_BITS-1:0]  rsp_data,
 
-  // Transfer strobe for the ingress credits
+  // Transfer strobe, which frees a response place at issue
   output logic                 rsp_done,
 
   input  logic                 test_scan_en

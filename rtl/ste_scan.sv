@@ -1,12 +1,12 @@
 // Aging and bulk-delete scanner, and the table clear after reset.
 // After reset every key SRAM row of every way is cleared, one row a cycle.
 // Then one way-row is scanned per step: a step waits at issue for its event
-// places and its lock, and SCANs the row. Two steps hold all the event places,
-// so three places in the step queue are enough for the fastest rate. Steps
-// finish in order: the oldest READs each bank
-// that leaves (then one CLEAR of them all) or that needs the new generation
-// during a sweep (then a WRITE_KEY from the decision stage), and keeps its lock
-// until its last READ has come back.
+// places and its lock, and SCANs the row. Only one step at a time can hold a
+// full reservation of event places, and older steps that are still reading
+// their removals fill the rest of the three-place step queue. Steps finish in
+// order: the oldest READs each bank that leaves (then one CLEAR of them all)
+// or that needs the new generation during a sweep (then a WRITE_KEY from the
+// decision stage), and keeps its lock until its last READ has come back.
 module ste_scan
   import ste_pkg::*;
 (
@@ -33,7 +33,8 @@ module ste_scan
   output logic [BANKS-1:0]            cmd_key_we,
   output logic [RESULT_BITS-1:0]      cmd_result,
   output logic [3:0]                  cmd_kind,
-  output logic [7:0]                  cmd_aux,
+  output logic [1:0]                  start_way,
+  output logic [ROW_BITS-1:0]         start_row,
   input  logic                        grant,
   input  logic [ENTRY_BITS-1:0]       free_entry,
 
@@ -91,7 +92,7 @@ module ste_scan
   logic [1:0]            position_way;
   logic [ROW_BITS-1:0]   position_row;
   logic [15:0]           countdown;
-  logic [$clog2(SWEEP_STEPS):0] sweep_steps;
+  logic [$clog2(SWEEP_STEPS)-1:0] sweep_steps;
   logic [BANKS-1:0]      read_banks;
   logic [BANKS-1:0]      clear_banks;
   logic [BANK_BITS:0]    reads_pending;
@@ -138,8 +139,14 @@ module ste_scan
 
   assign next_index = next_bank[BANK_INDEX_BITS-1:0];
 
-  // Command: table clear, then the oldest step's commands, then a new step
-  logic head_commands;
+  // The way-row of the next step, for its lock check and lock entry
+  assign start_way = position_way;
+  assign start_row = position_row;
+
+  // Command: table clear, then the oldest step's commands, then a new step.
+  // A READ's details ride on its result word back to the decision stage.
+  logic       head_commands;
+  logic [7:0] cmd_aux;
 
   assign head_commands = state == HEAD_COMMANDS && (read_banks | clear_banks) != '0;
 
@@ -159,6 +166,7 @@ module ste_scan
     cmd_result[SCAN_AGING_BIT] = aging_enable;
     cmd_result[SCAN_SWEEP_BIT] = sweep_running;
     cmd_result[SCAN_OLD_GEN_BIT] = !generation;
+    cmd_result[ECHO_AUX_LSB +: 8] = cmd_aux;
     if (init_busy) begin
       cmd_valid = 1'b1;
       cmd_op = CMD_CLEAR;
@@ -243,17 +251,12 @@ module ste_scan
       state <= HEAD_WAIT;
       position_way <= '0;
       position_row <= '0;
-      countdown <= '0;
       reads_pending <= '0;
     end else begin
-      if (countdown != '0) begin
-        countdown <= countdown - 16'd1;
-      end
       if (step_granted) begin
         tail <= next_slot(tail);
         slot_returned[tail] <= 1'b0;
         {position_row, position_way} <= {position_row, position_way} + (ROW_BITS + 2)'(1);
-        countdown <= (sweep_running ? sweep_interval : scan_interval) - 16'd1;
       end
       if (scan_return) begin
         returning <= next_slot(returning);
@@ -284,9 +287,6 @@ module ste_scan
           state <= HEAD_WAIT;
         end
       endcase
-      if (bulk_start) begin
-        countdown <= '0;
-      end
     end
   end
 
@@ -313,6 +313,24 @@ module ste_scan
     end
   end
 
+  // Step interval. The reload and the count-down are worked out ahead of the
+  // late grant, which then only picks between them.
+  logic [15:0] countdown_reload;
+  logic [15:0] countdown_next;
+
+  assign countdown_reload = (sweep_running ? sweep_interval : scan_interval) - 16'd1;
+  assign countdown_next = countdown == '0 ? '0 : countdown - 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bulk_start) begin
+      countdown <= '0;
+    end else if (step_granted) begin
+      countdown <= countdown_reload;
+    end else begin
+      countdown <= countdown_next;
+    end
+  end
+
   // Sweep and generation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,7 +343,7 @@ module ste_scan
       generation <= !generation;
     end else if (step_end && slot_sweep[head] && sweep_running) begin
       sweep_steps <= sweep_steps + 1'b1;
-      if (sweep_steps == ($clog2(SWEEP_STEPS) + 1)'(SWEEP_STEPS - 1)) begin
+      if (sweep_steps == $clog2(SWEEP_STEPS)'(SWEEP_STEPS - 1)) begin
         sweep_running <= 1'b0;
       end
     end

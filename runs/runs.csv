@@ -12,3 +12,4 @@ way_clock_tree,2026-12-23,ste_way,cts,6.9,0.0,7.7,,,2266,54,SRAM clocks on regis
 way_cts_clusters,2026-12-23,ste_way,cts,-41.9,-41.9,6.3,,,2232,54,leaf clusters of 30 within 60 um: 7 ps less insertion for 1866 hold buffers; the builder's clustering kept
 way_route_reserve,2026-12-23,ste_way,global_route,,,,4823,,,,25% reserve on M6: overflow over banks 3 to 5 after 3 iterations; stopped at iteration 15
 way_route_m6,2026-12-23,ste_way,global_route,-366.9,-23266.9,-59.6,0,,,54,full M6 over the columns: no overflow in 9 iterations; timing far off on routed clock nets and long capture-flop nets; repair stopped
+top_rtl_timing,2026-12-24,ste,place,-7.6,-15.3,-8.3,,,,87,5994 flops and 40142 cells at synthesis; slot details on the echoed result word; walk uses the request hash; 10 response and 7 event places; scan lock check registered

@@ -56,6 +56,7 @@ module ste_fifo_tb;
   logic [RSP_BITS-1:0]  rsp_queue [$];
   logic [EVT_BITS-1:0]  evt_queue [$];
   int                   reserved = 0;
+  int                   late_free = 0;
   int                   errors = 0;
   int                   rsp_count = 0;
   int                   evt_count = 0;
@@ -83,6 +84,7 @@ module ste_fifo_tb;
       rsp_queue.delete();
       evt_queue.delete();
       reserved = 0;
+      late_free = 0;
     end else begin
       // Response FIFO: head shows the oldest entry from the cycle after its push
       if (rsp_valid !== (rsp_queue.size() > 0)) begin
@@ -108,10 +110,13 @@ module ste_fifo_tb;
         rsp_full_seen++;
       end
 
-      // Event FIFO: space counts stored events and reservations
-      if (space !== 5'(EVENT_PLACES - evt_queue.size() - reserved)) begin
-        error($sformatf("space %0d with %0d stored and %0d reserved", space, evt_queue.size(), reserved));
+      // Event FIFO: space counts stored events and reservations, and a
+      // transfer frees its place one edge later
+      if (space !== 5'(EVENT_PLACES - evt_queue.size() - reserved - late_free)) begin
+        error($sformatf("space %0d with %0d stored, %0d reserved and %0d just sent",
+                        space, evt_queue.size(), reserved, late_free));
       end
+      late_free = 0;
       if (evt_valid !== (evt_queue.size() > 0)) begin
         error($sformatf("evt_valid %b with %0d stored", evt_valid, evt_queue.size()));
       end
@@ -124,6 +129,7 @@ module ste_fifo_tb;
           error($sformatf("evt_data %h, expected %h", evt_data, evt_word));
         end
         evt_count++;
+        late_free = 1;
       end
       if (evt_push) begin
         evt_queue.push_back(evt_push_data);
@@ -141,7 +147,7 @@ module ste_fifo_tb;
     rsp_push_data <= {$urandom, $urandom, $urandom};
     evt_ready <= $urandom_range(0, 99) < ready_percent;
     push_next = (rst_n && reserved > 0 && $urandom_range(0, 99) < push_percent) ? 1 : 0;
-    free_now = EVENT_PLACES - evt_queue.size() - reserved;
+    free_now = EVENT_PLACES - evt_queue.size() - reserved - late_free;
     evt_push <= push_next != 0;
     evt_push_data <= {$urandom, $urandom, $urandom, $urandom} & ~(128'h1f << 120);
     reserve_count <= rst_n ? 5'($urandom_range(0, free_now < 4 ? free_now : 4)) : '0;
