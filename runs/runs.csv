@@ -14,3 +14,4 @@ way_route_reserve,2026-12-23,ste_way,global_route,,,,4823,,,,25% reserve on M6: 
 way_route_m6,2026-12-23,ste_way,global_route,-366.9,-23266.9,-59.6,0,,,54,full M6 over the columns: no overflow in 9 iterations; timing far off on routed clock nets and long capture-flop nets; repair stopped
 way_route_m6_repaired,2026-12-23,ste_way,global_route,-141.9,-648.7,-4.9,0,,,54,repair finished: setup -27.7 before hold repair and -141.9 after; e5_key broadcast to six columns and 108 ps clock port net
 way_global_route,2026-12-23,ste_way,global_route,-0.6,-0.6,5.8,0,,,54,per-bank probe key copies and a clock input buffer at the port; 7 hold buffers at global route
+top_rtl_timing,2026-12-24,ste,place,-7.6,-15.3,-8.3,,,,87,5994 flops and 40142 cells at synthesis; slot details on the echoed result word; walk uses the request hash; 10 response and 7 event places; scan lock check registered
