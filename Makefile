@@ -12,7 +12,7 @@ help:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
 	  $(RTL_FILES) --top-module ste -y $(FLOW_HOME)/platforms/asap7/verilog \
-	  tests/models/*.v
+	  tb/models/*.v
 
 # Reference model tests
 test-model:

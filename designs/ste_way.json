@@ -56,6 +56,7 @@
       "+test=nat",
       "+test=reset",
       "+test=mbist",
+      "+test=mbist_fault +sram_fault_way0_key4=36:5:1:3 +sram_couple_way0_result5=240:219:63:1 +sram_fault_way1_result0=90:17:1:3 +sram_couple_way1_result3=229:165:40:0 +sram_fault_way2_key1=153:100:1:3 +sram_couple_way2_result4=110:102:0:1 +sram_fault_way3_result1=60:17:1:3 +sram_fault_way3_result2=195:2:1 +sram_fault_nat=231:40:0:2 +sram_couple_nat=156:24:3:0",
       "+test=illegal",
       "+test=workload"
     ]

@@ -423,7 +423,12 @@ March C- on all five memory BIST engines (one per way, covering its 2 x
 fail, the first failing macro and its first failing address. Macros of a way
 are numbered key SRAM of bank b as b, result SRAM of bank b as ``BANKS`` + b;
 the NAT engine's only macro is 0. A run takes 10 x 256 cycles plus a few, and
-all engines run at once. A reset must follow before table use, since the test
+all engines run at once. Engine e is way e for e = 0 to 3, and engine 4 is the
+NAT SRAM. An engine reports the first read of its March C- sequence that
+returns a wrong word, and the lowest macro number when several macros fail on
+that read. A start clears done, fail, macro and address, and a passing
+engine's macro and address read 0. A write of 1 to ``MBIST_CONTROL`` while
+an engine is running is ignored by that engine. A reset must follow before table use, since the test
 overwrites every word.
 
 Reset

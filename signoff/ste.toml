@@ -10,9 +10,13 @@ gds = "build/flow/ste/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+# The bench's own model, which can plant memory faults for the MBIST runs
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+# The bench's own model, which can plant memory faults for the MBIST runs
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "ste_way"

@@ -381,6 +381,39 @@ module ste_tb;
     return key;
   endfunction
 
+  // Key with the given row in each way and zone, under the cluster secrets
+  function automatic key_t key_at(int row0, int row1, int row2, int row3, bit [7:0] zone);
+    int rows [WAYS] = '{row0, row1, row2, row3};
+    key_t key = random_key();
+    for (int w = 0; w < WAYS; w++)
+      key[8 * w +: 8] = {<<{8'(rows[w])}};
+    key[111:104] = zone;
+    return key;
+  endfunction
+
+  function automatic key_t key_in_way(int way, int row, int other_row, bit [7:0] zone);
+    int rows [WAYS];
+    foreach (rows[w])
+      rows[w] = w == way ? row : other_row;
+    return key_at(rows[0], rows[1], rows[2], rows[3], zone);
+  endfunction
+
+  function automatic int slots_used(int way, int row);
+    int count = 0;
+    for (int b = 0; b < BANKS; b++)
+      if (sb.slot_map.exists(slot_of(way, row, b)))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int emptiest_way();
+    int best = 0;
+    for (int w = 1; w < WAYS; w++)
+      if (sb.way_count[w] < sb.way_count[best])
+        best = w;
+    return best;
+  endfunction
+
   function automatic bit in_cluster(key_t key, int first_row, int rows_used = 3);
     for (int w = 0; w < WAYS; w++)
       if (sb.row_of(key, w) < first_row || sb.row_of(key, w) >= first_row + rows_used)
@@ -510,6 +543,40 @@ module ste_tb;
     longint start;
 
     cluster_secrets();
+
+    // Row 250 + round of every way is filled with sessions whose other rows have free
+    // slots. An insert into the full row must then find a free slot at its walk's first
+    // victim, whichever it picks, and answer OK. Inserts land in the emptiest way, so each
+    // insert is a key with the target row in that way, or a filler to even the ways out.
+    for (int round = 0; round < 3; round++) begin
+      int target = 250 + round;
+      int tries = 0;
+      bit full = 0;
+      answer_t answer;
+      while (!full && tries < 40 * WAYS * BANKS) begin
+        int way = emptiest_way();
+        full = 1;
+        for (int w = 0; w < WAYS; w++)
+          if (slots_used(w, target) < BANKS)
+            full = 0;
+        if (full)
+          break;
+        if (slots_used(way, target) < BANKS)
+          insert(key_in_way(way, target, $urandom_range(200, 249), 8'd1), $urandom_range(1));
+        else
+          insert(key_at($urandom_range(200, 249), $urandom_range(200, 249), $urandom_range(200, 249), $urandom_range(200, 249), 8'd2));
+        wait_idle();
+        tries++;
+      end
+      if (!full)
+        sb.fail($sformatf("rows %0d still have free slots after %0d inserts", target, tries));
+      ask(OP_INSERT, key_at(target, target, target, target, 8'd3), insert_operand({$urandom, $urandom}, 8'($urandom), 1'b0), answer);
+      if (answer.status != ST_OK)
+        sb.fail($sformatf("insert into full rows %0d answered %s, though every session there has a free slot in another way",
+                          target, status_name(answer.status)));
+      verify_all();
+    end
+    check_state();
 
     // Rows 0 to 2 of every way hold the 12 x BANKS slots of every cluster key, filled to a third
     repeat (WAYS * BANKS) begin
@@ -665,7 +732,72 @@ module ste_tb;
         insert(random_key());
       wait_idle();
     end
+
+    // The same with no aging scan steps, so that deletes fill the entries above the four
+    // walkers, and the last delete of each burst (the deepest entry) is checked at once: by
+    // a lookup, which must miss, or by a second delete, which must miss with no event. The
+    // response credits bound the deletes in flight beside the walkers, so bursts are short.
+    // A sweep that matches nothing runs in the odd rounds, so that scan steps slowed by
+    // rewriting every session of the full cluster rows take entries as well.
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    cfg_write(CFG_SWEEP_INTERVAL, 1);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    for (int round = 0; round < 24; round++) begin
+      key_t walkers [4];
+      key_t deleted [$];
+      key_t spread [$];
+      int count = 5 + round % 4;
+
+      verify_all();
+      if (round % 2 == 1) begin
+        key_t value = random_key();
+        value[111:104] = 8'hEE;
+        bulk_delete(value);
+      end
+      for (int c = 0; c < 4; c++) begin
+        int tries = 0;
+        do begin
+          walkers[c] = cluster_key(3, 64 * c);
+          tries++;
+        end while (!rows_full(walkers[c]) && tries < 50);
+      end
+      foreach (sb.table_[k])
+        if (!in_cluster(k, 0) && !in_cluster(k, 64) && !in_cluster(k, 128) && !in_cluster(k, 192))
+          spread.push_back(k);
+      if (spread.size() < 24)
+        break;
+
+      foreach (walkers[c])
+        insert(walkers[c]);
+      for (int i = 0; i < count; i++) begin
+        int index = $urandom_range(spread.size() - 1);
+        deleted.push_back(spread[index]);
+        spread.delete(index);
+        delete_key(deleted[$]);
+      end
+      if (round / 4 % 2 == 0)
+        lookup(deleted[$]);
+      else
+        delete_key(deleted[$]);
+      foreach (deleted[i])
+        lookup(deleted[i]);
+      wait_idle();
+      repeat (count)
+        insert(random_key());
+      wait_idle();
+    end
     cfg_write(CFG_SCAN_INTERVAL, 32);
+    settle();
+    verify_all();
+    check_state();
+
+    // Half the sessions (key bit 111 set) leave by one sweep, wherever the walks above have
+    // moved them, since each keeps the generation of its insert
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'h8000_0000_0000);
+    bulk_delete({1'b1, 111'b0});
+    wait_sweep();
     settle();
     verify_all();
     check_state();
@@ -712,6 +844,18 @@ module ste_tb;
         lookup(history[i]);
     wait_idle();
     settle();
+    check_state();
+
+    // A zero mask takes every session, wherever a walk has moved it, since each keeps the
+    // generation of its insert
+    cfg_write(CFG_CONTROL, 0);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 0);
+    bulk_delete(random_key());
+    wait_sweep();
+    settle();
+    if (sb.table_.size() != 0)
+      sb.fail($sformatf("%0d sessions left after a bulk delete with a zero mask", sb.table_.size()));
     check_state();
   endtask
 
@@ -995,6 +1139,28 @@ module ste_tb;
       settle();
       verify_all();
     end
+
+    // Masks over the upper 80 and the lower 32 key bits, with matching sessions in every
+    // bank of every way: rows 0 to 7 densely filled, then the four rows of one value
+    for (int round = 0; round < 2; round++) begin
+      key_t mask = round == 0 ? {80'hFFFF_FFFF_FFFF_FFFF_FFFF, 32'h0} : {80'h0, 32'hFFFF_FFFF};
+      key_t value = cluster_key(8);
+      cfg_write(CFG_SWEEP_INTERVAL, 1);
+      cfg_write(CFG_MASK_LO, mask[63:0]);
+      cfg_write(CFG_MASK_HI, 64'(mask[111:64]));
+      repeat (round == 0 ? 5 * WAYS * BANKS : 2 * WAYS * BANKS) begin
+        key_t key = cluster_key(8);
+        if ($urandom_range(1))
+          key = (key & ~mask) | (value & mask);
+        insert(key, $urandom_range(3) == 0);
+      end
+      wait_idle();
+      verify_all();
+      bulk_delete(value);
+      wait_sweep();
+      settle();
+      verify_all();
+    end
     cfg_write(CFG_MASK_LO, 0);
 
     // A zero mask matches every session
@@ -1089,6 +1255,95 @@ module ste_tb;
     end
     verify_all();
     check_state();
+
+    // Dense rows of old-generation sessions keep every scan step busy rewriting survivors,
+    // so the step queue fills while a quarter of the sessions are removed
+    foreach (sb.table_[k])
+      delete_key(k);
+    settle();
+    cfg_write(CFG_SWEEP_INTERVAL, 1);
+    repeat (13 * WAYS * BANKS) begin
+      key_t key = cluster_key(16);
+      key[111:104] = $urandom_range(3) == 0 ? 8'd5 : 8'd6;
+      insert(key, $urandom_range(3) == 0);
+    end
+    wait_idle();
+
+    // Writes elsewhere queue their own completion commands between the steps' reads, so
+    // that later steps return while the oldest one is still at work
+    bulk_delete(zone5);
+    repeat (300) begin
+      key_t key = random_key();
+      key[111:104] = 8'd7;
+      insert(key, $urandom_range(3) == 0);
+      delete_key(stored_key());
+      lookup(stored_key());
+      if ($urandom_range(3) == 0)
+        cycles($urandom_range(4));
+    end
+    wait_sweep();
+    settle();
+    verify_all();
+    check_state();
+    walk_behind_sweep(zone5);
+  endtask
+
+  // A walk whose victims match a running sweep but find no event place must answer FULL,
+  // since the only free slots lie in rows that the sweep has passed. Row 100 is full of
+  // fillers but for one slot per way, and rows 101 of ways 0 to 2 of matching stoppers,
+  // whose removal takes every event place while events are held. Row 150 is full of
+  // matching sessions whose other rows are 100.
+  task automatic walk_behind_sweep(key_t zone5);
+    key_t fillers [$];
+    bit   freed [WAYS];
+
+    foreach (sb.table_[k])
+      delete_key(k);
+    settle();
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    repeat (WAYS * BANKS) begin
+      fillers.push_back(key_at(100, 100, 100, 100, 8'd1));
+      insert(fillers[$]);
+    end
+    for (int w = 0; w < WAYS; w++)
+      repeat (BANKS)
+        insert(key_in_way(w, 150, 100, 8'd5));
+    for (int w = 0; w < 3; w++)
+      repeat (BANKS)
+        insert(key_in_way(w, 101, 100, 8'd5));
+    wait_idle();
+    verify_all();
+    foreach (fillers[i])
+      if (sb.table_.exists(fillers[i]) && sb.table_[fillers[i]].known) begin
+        int way = sb.table_[fillers[i]].slot / SLOTS_PER_WAY;
+        if (!freed[way]) begin
+          delete_key(fillers[i]);
+          freed[way] = 1;
+        end
+      end
+    settle();
+    check_state();
+
+    // Lookups of stale fillers queue refreshes, which go ahead of the walk's commands, so
+    // that the walk's READ of a victim comes some cycles after its SCAN
+    evt_mode = 3;
+    bulk_delete(zone5);
+    cycles(4000);
+    repeat (6) begin
+      insert(key_at(150, 150, 150, 150, 8'd1));
+      repeat (40) begin
+        lookup(fillers[$urandom_range(fillers.size() - 1)]);
+        cycles($urandom_range(2));
+      end
+      wait_idle();
+    end
+    cycles(200);
+    evt_mode = 0;
+    wait_sweep();
+    settle();
+    verify_all();
+    check_state();
   endtask
 
   task automatic test_config();
@@ -1117,6 +1372,8 @@ module ste_tb;
     cfg_write(CFG_CONTROL, 0);
     cfg_write(CFG_TIMEOUT, DEFAULT_TIMEOUT);
     cfg_write(CFG_SCAN_INTERVAL, 7);
+    cfg_write(CFG_SWEEP_INTERVAL, 0);
+    cfg_read(CFG_SWEEP_INTERVAL);
     cfg_write(CFG_MASK_LO, {$urandom, $urandom});
     cfg_write(CFG_ID, '1);
     cfg_read(CFG_ID);
@@ -1351,9 +1608,40 @@ module ste_tb;
     end
   endtask
 
-  task automatic test_mbist();
+  // Starts March C- and checks MBIST_STATUS and every MBIST_RESULT once all five engines are done
+  task automatic run_mbist(bit [63:0] results [5], bit [63:0] fixed [5]);
     bit [63:0] value;
+    bit [63:0] status;
     longint start;
+
+    status = 64'h1F;
+    for (int e = 0; e < 5; e++)
+      status[8 + e] = results[e][1];
+    cfg_write(CFG_MBIST_CONTROL, 1);
+    wait_idle();
+    start = cycle;
+    cycles(1500);
+    cfg_value(CFG_MBIST_STATUS, value);
+    if (value[4:0] != 0)
+      sb.fail($sformatf("MBIST_STATUS %h only 1500 cycles after start", value));
+    do begin
+      cycles(100);
+      cfg_value(CFG_MBIST_STATUS, value);
+    end while (value[4:0] != 5'h1F && cycle - start < 4000);
+    if (value != status)
+      sb.fail($sformatf("MBIST_STATUS %h %0d cycles after start, expected %h", value, cycle - start, status));
+    for (int e = 0; e < 5; e++) begin
+      cfg_value(CFG_MBIST_RESULT_BASE + 8'(e), value);
+      if ((value & fixed[e]) != results[e])
+        sb.fail($sformatf("MBIST_RESULT%0d %h, expected %h in the bits %h", e, value, results[e], fixed[e]));
+    end
+    cfg_expect(CFG_MBIST_CONTROL, 0);
+    wait_idle();
+  endtask
+
+  task automatic test_mbist();
+    bit [63:0] results [5];
+    bit [63:0] fixed [5];
 
     reset_engine(16, 1'b1);
     lookup(random_key());
@@ -1368,23 +1656,11 @@ module ste_tb;
     cfg_expect(CFG_MBIST_STATUS, 0);
     wait_idle();
 
-    cfg_write(CFG_MBIST_CONTROL, 1);
-    wait_idle();
-    start = cycle;
-    cycles(1500);
-    cfg_value(CFG_MBIST_STATUS, value);
-    if (value[4:0] != 0)
-      sb.fail($sformatf("MBIST_STATUS %h only 1500 cycles after start", value));
-    do begin
-      cycles(100);
-      cfg_value(CFG_MBIST_STATUS, value);
-    end while (value[4:0] != 5'h1F && cycle - start < 4000);
-    if (value != 64'h1F)
-      sb.fail($sformatf("MBIST_STATUS %h %0d cycles after start, expected 1f", value, cycle - start));
-    for (int e = 0; e < 5; e++)
-      cfg_expect(CFG_MBIST_RESULT_BASE + 8'(e), 64'h1);
-    cfg_expect(CFG_MBIST_CONTROL, 0);
-    wait_idle();
+    foreach (results[e]) begin
+      results[e] = 64'h1;
+      fixed[e] = '1;
+    end
+    run_mbist(results, fixed);
 
     // The table works again after a functional reset
     reset_engine(16, 1'b0);
@@ -1395,6 +1671,115 @@ module ste_tb;
     wait_idle();
     verify_all();
     check_state();
+  endtask
+
+  // The SRAM models plant stuck-at bits named by +sram_fault_way1_key4=ADDR:BIT:VALUE[:READS],
+  // +sram_fault_way1_result4=... and +sram_fault_nat=... (engine 4), and coupling faults
+  // named by +sram_couple_way1_key4=AGGRESSOR:VICTIM:BIT:VALUE and so on. March C- runs
+  // w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0, and the first failure in time is
+  // the one reported. A stuck-at-1 fails at the first r0 (element 1), a stuck-at-0 at the
+  // first r1 (element 2). A coupling fault fails at its victim, in the first element that
+  // writes VALUE to the aggressor before reading the victim: 1 or 2 for a victim above the
+  // aggressor, 3 or 4 below it. An intermittent stuck-at shows in READS reads, which is one
+  // run at 3 reads for a stuck-at-1 (elements 1, 3 and 5) or 2 for a stuck-at-0.
+  typedef struct {
+    int engine;
+    int macro;
+    int addr;
+    int value;
+    int reads;
+    int order;
+  } sram_fault_t;
+
+  sram_fault_t sram_faults [$];
+
+  task automatic read_sram_faults();
+    for (int e = 0; e <= WAYS; e++)
+      for (int macro = 0; macro < (e < WAYS ? 2 * BANKS : 1); macro++)
+        for (int coupling = 0; coupling < 2; coupling++) begin
+          string name;
+          string spec;
+          int bit_index;
+          int aggressor;
+          int element;
+          sram_fault_t fault;
+          if (e == WAYS)
+            name = "nat";
+          else if (macro < BANKS)
+            name = $sformatf("way%0d_key%0d", e, macro);
+          else
+            name = $sformatf("way%0d_result%0d", e, macro - BANKS);
+          name = {coupling ? "sram_couple_" : "sram_fault_", name, "=%s"};
+          if (!$value$plusargs(name, spec))
+            continue;
+          fault.engine = e;
+          fault.macro = macro;
+          fault.reads = 0;
+          if (coupling) begin
+            if ($sscanf(spec, "%d:%d:%d:%d", aggressor, fault.addr, bit_index, fault.value) != 4)
+              abort($sformatf("plusarg %s: %s is not AGGRESSOR:VICTIM:BIT:VALUE", name, spec));
+            element = (fault.value != 0 ? 1 : 2) + (fault.addr < aggressor ? 2 : 0);
+          end else begin
+            if ($sscanf(spec, "%d:%d:%d:%d", fault.addr, bit_index, fault.value, fault.reads) != 4
+                && $sscanf(spec, "%d:%d:%d", fault.addr, bit_index, fault.value) != 3)
+              abort($sformatf("plusarg %s: %s is not ADDR:BIT:VALUE[:READS]", name, spec));
+            element = fault.value != 0 ? 1 : 2;
+          end
+          fault.order = element * ROWS + (element >= 3 ? ROWS - 1 - fault.addr : fault.addr);
+          sram_faults.push_back(fault);
+        end
+  endtask
+
+  // MBIST_RESULT of every engine in run number run (from 1), and the bits that are fixed.
+  // A passing engine keeps the reset value of its failing macro and address only in a
+  // first run after reset.
+  task automatic expected_results(int run, bit fresh, output bit [63:0] results [5], output bit [63:0] fixed [5]);
+    int first [5];
+    foreach (results[e]) begin
+      results[e] = 64'h1;
+      fixed[e] = fresh ? '1 : 64'h3;
+      first[e] = -1;
+    end
+    foreach (sram_faults[i]) begin
+      sram_fault_t fault = sram_faults[i];
+      if (fault.reads != 0 && fault.reads <= (run - 1) * (fault.value != 0 ? 3 : 2))
+        continue;
+      if (fault.order == first[fault.engine])
+        abort($sformatf("two faults of engine %0d fail at the same read, whose report is not specified", fault.engine));
+      if (first[fault.engine] < 0 || fault.order < first[fault.engine]) begin
+        first[fault.engine] = fault.order;
+        results[fault.engine] = 64'(fault.addr) << 16 | 64'(fault.macro) << 8 | 64'h3;
+        fixed[fault.engine] = '1;
+      end
+    end
+  endtask
+
+  task automatic test_mbist_fault();
+    bit [63:0] results [5];
+    bit [63:0] fixed [5];
+
+    read_sram_faults();
+    if (sram_faults.size() == 0)
+      abort("test mbist_fault needs at least one +sram_fault_* plusarg");
+
+    reset_engine(16, 1'b1);
+    cfg_expect(CFG_MBIST_STATUS, 0);
+    wait_idle();
+    expected_results(1, 1'b1, results, fixed);
+    run_mbist(results, fixed);
+
+    // A second run reports afresh, once the intermittent faults are gone
+    expected_results(2, 1'b0, results, fixed);
+    run_mbist(results, fixed);
+
+    // Reset clears the report, and the next run finds the lasting faults again
+    reset_engine(16, 1'b1);
+    cfg_expect(CFG_MBIST_STATUS, 0);
+    for (int e = 0; e < 5; e++)
+      cfg_expect(CFG_MBIST_RESULT_BASE + 8'(e), 0);
+    wait_idle();
+    expected_results(3, 1'b1, results, fixed);
+    run_mbist(results, fixed);
   endtask
 
   task automatic test_illegal();
@@ -1503,6 +1888,7 @@ module ste_tb;
       "nat": test_nat();
       "reset": test_reset();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "illegal": test_illegal();
       "workload": test_workload();
       default: abort($sformatf("unknown test %s", test_name));

@@ -7,7 +7,7 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   reg enable_latched;
 
-  always @(*)
+  always_latch
     if (!CLK)
       enable_latched = ENA | SE;
 

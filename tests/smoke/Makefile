@@ -2,7 +2,7 @@
 
 BUILD ?= build/smoke
 RTL ?= rtl/ste_pkg.sv $(filter-out rtl/ste_pkg.sv,$(wildcard rtl/*.sv))
-MODELS := $(wildcard tests/smoke/models/*.v)
+MODELS := $(sort $(wildcard tb/models/*.v))
 TB := tests/smoke/ste_smoke_tb.sv
 
 .PHONY: smoke smoke-wrong

@@ -2,7 +2,7 @@
 # Use from the repository root: make -f tests/unit/unit.mk unit (or unit-lint, or UNIT_PLUSARGS=+break).
 
 UNIT_DIR      := build/unit
-UNIT_MODELS   := $(wildcard tests/unit/models/*.sv)
+UNIT_MODELS   := $(sort $(wildcard tb/models/*.v))
 UNIT_VFLAGS   := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style tests/unit/lint.vlt
 UNIT_PLUSARGS ?=
 
