@@ -5,8 +5,8 @@ SIGNOFF_LEVELS := ste_way ste
 
 # Function checks on the sources alone, as CI runs them
 signoff-function:
-	signoff run signoff/ste.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ste.function
-	signoff run signoff/ste_way.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ste_way.function
+	signoff run signoff/ste.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ste.function
+	signoff run signoff/ste_way.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ste_way.function
 
 # Constraints and taps before routing
 signoff-early: early-ste_way early-ste
@@ -17,9 +17,19 @@ early-ste_way: place-ste_way
 early-ste: synth-ste
 	signoff run signoff/ste.toml -j $(SIGNOFF_CORES) --early build/flow/ste/1_synth.v
 
-# Whole sign-off, partition first
-signoff: $(addprefix final-,$(SIGNOFF_LEVELS))
-	signoff run signoff/ste_way.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/ste.toml -j $(SIGNOFF_CORES)
+# Whole sign-off, partition first, then the project's own checks on the
+# final netlists. Every step runs, and the tally fails if any of them failed.
+OWN_CHECKS := check-memory-paths-ste_way check-memory-paths-ste check-sim check-mbist check-mbist-fault \
+  check-mbist-macros check-floorplan-ste_way check-floorplan-ste
+
+signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views-ste_way
+	@failed=0; \
+	signoff run signoff/ste_way.toml -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
+	signoff run signoff/ste.toml -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "$$check FAILED"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
 
 .PHONY: signoff-function signoff-early early-ste_way early-ste signoff
