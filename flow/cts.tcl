@@ -29,6 +29,84 @@ $clock_input setLocation [expr {[$pin_box xMin] - $input_width - 2000}] [$pin_bo
 $clock_input setPlacementStatus PLACED
 detailed_placement
 
+# Clock gates with many registers are split into copies of at most
+# CTS_GATE_FANOUT registers each, placed among their registers. One gate
+# for a whole FIFO word needs a deep subtree of its own, and the tree then
+# clocks the gate several hundred ps before the registers that launch its
+# enable.
+set gate_fanout $::env(CTS_GATE_FANOUT)
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_count 0
+foreach gate $gates {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set count [llength $sinks]
+  if {$gate_fanout == 0 || $count <= $gate_fanout} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set parts [expr {($count + $gate_fanout - 1) / $gate_fanout}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set gated [odb::dbNet_create $block "[$gate getName]_part${part}_gclk"]
+    [$copy findITerm GCLK] connect $gated
+    set x 0
+    set y 0
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $gated
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr gate_count
+  }
+
+  # the original gate keeps the first group, and moves among it
+  set group [lrange $sinks 0 [expr {$count / $parts - 1}]]
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+}
+puts "cts: $gate_count clock gate copies"
+detailed_placement
+
+# Hardened blocks come off the net too. The tree builder would balance the
+# registers against each block's own insertion delay by making the whole
+# register tree that much slower, so each block's clock pin is hung on the
+# trunk later, at the latency that lines its registers up with ours.
+set block_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $macro_names [$master getName]] < 0} {
+    set iterm [$inst findITerm clk]
+    lappend block_clocks $iterm
+    $iterm disconnect
+  }
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well apart from the flops. We take their clock pins off the net here and
 # hang them on the register tree once it is built.
@@ -107,6 +185,72 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $sdc_file
+
+# Block clock pins on the trunk (not leaf) buffer whose slow-corner arrival is nearest
+# the registers' mean arrival less the block's own insertion delay, taken
+# midway between the shortest and longest clock paths of its slow model
+if {[llength $block_clocks] > 0} {
+  set arrivals {}
+  foreach leaf $leaves {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+      }
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_leaf* [$inst getName]]
+        && [string match BUF* [[$inst getMaster] getName]] && [ungated_leaf $inst $clock_root]} {
+      lappend trunk $inst
+    }
+  }
+  set block_report [open $stage_dir/reports/cts_block_clocks.txt w]
+  puts $block_report [format "registers' mean arrival %.1f ps" $register_mean]
+  set used {}
+  foreach iterm $block_clocks {
+    set name [[[$iterm getInst] getMaster] getName]
+    set model [open build/flow/$name/views/${name}_slow.lib]
+    set text [read $model]
+    close $model
+    if {![regexp {min_clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text -> earliest]
+        || ![regexp {max_clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text -> latest]} {
+      error "cts: no clock tree path in the timing model of $name"
+    }
+    set insertion [expr {($earliest + $latest) / 2}]
+    set target [expr {$register_mean - $insertion}]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    # Unused buffer that is nearest the target once its wire to the pin is
+    # counted at 0.5 ps/um
+    set best ""
+    set best_cost inf
+    foreach buffer $trunk {
+      if {[lsearch -exact $used $buffer] >= 0} {
+        continue
+      }
+      set error [expr {abs([get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - $target)}]
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set cost [expr {abs([get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+        + 0.5 * $distance / [$block getDefUnits] - $target)}]
+      if {$cost < $best_cost} {
+        set best $buffer
+        set best_cost $cost
+        set best_error $error
+      }
+    }
+    lappend used $best
+    $iterm connect [[$best findITerm Y] getNet]
+    puts $block_report [format "%s on %s: insertion %.1f ps, target %.1f ps, off by %.1f ps" \
+      [[$iterm getInst] getName] [$best getName] $insertion $target $best_error]
+  }
+  close $block_report
+  estimate_parasitics -placement
+}
 report_clock_skew
 
 # Setup first, then hold at both corners. The HB delay cells are freed for

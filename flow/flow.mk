@@ -182,14 +182,19 @@ ROUTE_SETTINGS := ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(ROU
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+# Clock gates at the top drive whole FIFO words across the spine, and are split
+# into copies of at most this many registers before the tree is built
+CTS_GATE_FANOUT_ste_way := 0
+CTS_GATE_FANOUT_ste := 24
+
 define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
-	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) \
 	  flow/cts.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/3_place.odb
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
-	$(call run_tool,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl)
+	$(call run_tool,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl,CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/global_route.key: $(FLOW_BUILD)/$(1)/4_cts.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) \
