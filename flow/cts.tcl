@@ -256,7 +256,7 @@ report_clock_skew
 # Setup first, then hold at both corners. The HB delay cells are freed for
 # hold alone, because fakeram inputs need 50 ps of hold and plain buffers
 # would take several for each pin.
-repair_timing -setup -setup_margin 0 -repair_tns 100 \
+repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) \
   -sequence "vt_swap,sizeup,swap,buffer,clone,split"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40

@@ -186,23 +186,29 @@ STREAM_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)
 # into copies of at most this many registers before the tree is built
 CTS_GATE_FANOUT_ste_way := 0
 CTS_GATE_FANOUT_ste := 24
+# Share of the failing endpoints that setup repair works on after placement.
+# The top's clock-gate enables miss by far more than repair can recover, and
+# at 100% its repair ran for over half an hour without gain.
+REPAIR_TNS_ste_way := 100
+REPAIR_TNS_ste := 5
+STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1))
 
 define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
-	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) \
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/cts.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/3_place.odb
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
-	$(call run_tool,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl,CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)))
+	$(call run_tool,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl,$(call STAGE_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/global_route.key: $(FLOW_BUILD)/$(1)/4_cts.odb flow-force
-	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) \
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/global_route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/4_cts.odb
 
 $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.key
-	$(call run_tool,$(1),5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
+	$(call run_tool,$(1),5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl,$(call STAGE_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/route.key: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
@@ -213,12 +219,12 @@ $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl)
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
-	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/eco.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
-	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call STAGE_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_2_eco.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \

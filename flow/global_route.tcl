@@ -19,8 +19,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+# Repair on global-route parasitics. Detailed routes came out longer than
+# their estimate on some nets, so slew is repaired with a wide margin.
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/global_route_repair_design.rpt
@@ -28,7 +29,7 @@ global_route -end_incremental -congestion_report_file $stage_dir/reports/global_
 # Extracted wires came out 30 ps slower than the global-route estimate on the
 # compare stage, so setup is repaired here with 20 ps to spare
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 100 \
+repair_timing -setup -setup_margin 20 -repair_tns $::env(REPAIR_TNS) \
   -sequence "vt_swap,sizeup,swap,buffer,clone,split"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40

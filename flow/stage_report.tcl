@@ -1,16 +1,26 @@
 # Reports shared by the stages after placement
 
-# Registers behind the ports, found from the paths that reach them
+# Registers behind the functional ports, found from the paths that reach them
 proc port_registers {} {
   set registers {}
-  set inputs [get_ports {cmd_* rst_n bist_start}]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![string match {clk} [get_name $port]] && ![string match {test_*} [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
   foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     if {[$path_end is_check]} {
       dict set registers [get_full_name [[[$path_end vertex] pin] instance]] 1
     }
   }
-  set outputs [get_ports {ret_* bist_done bist_fail bist_fail_macro* bist_fail_addr*}]
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match {test_*} [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
   foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1] {
     set start [lindex [[$path_end path] pins] 0]
