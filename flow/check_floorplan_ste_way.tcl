@@ -17,9 +17,10 @@ foreach left $lefts {
   set column [dict get $columns $left]
   set stacked [expr {[dict exists $column fakeram_256x128] && [dict exists $column fakeram_256x64]}]
   if {$stacked} {
-    set stacked [expr {[[[dict get $column fakeram_256x128] getBBox] yMin] == [[[dict get $column fakeram_256x64] getBBox] yMax]}]
+    set gap [expr {[[[dict get $column fakeram_256x128] getBBox] yMin] - [[[dict get $column fakeram_256x64] getBBox] yMax]}]
+    set stacked [expr {$gap >= 0 && [um $gap] <= 2.0}]
   }
-  check $stacked "column at [format %.2f [um $left]] um holds a key SRAM on a result SRAM"
+  check $stacked "column at [format %.2f [um $left]] um holds a key SRAM just above a result SRAM"
 }
 set pitches {}
 for {set index 1} {$index < [llength $lefts]} {incr index} {

@@ -22,9 +22,10 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 \
-  -sequence "vt_swap,sizeup,swap,buffer"
+
+# Setup by Vt swap and sizing alone: a rebuffered net is estimated, not
+# routed, and the last run lost more on the rerouted nets than repair won
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use $::env(SYNTH_DONT_USE)
@@ -46,6 +47,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the router left with a fault are routed again too
+set drc_report [open $stage_dir/reports/route_drc.rpt]
+foreach line [split [read $drc_report] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+close $drc_report
 puts "eco: [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -233,9 +233,11 @@ route-$(1): $(FLOW_BUILD)/$(1)/5_route.odb
 eco-$(1): $(FLOW_BUILD)/$(1)/5_2_eco.odb
 final-$(1): $(FLOW_BUILD)/$(1)/6_final.gds
 
-routed-image-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
+# The picture is drawn before fill, whose cells only slow the drawing down
+routed-image-$(1): $(FLOW_BUILD)/$(1)/5_2_eco.odb
 	@mkdir -p doc/images
-	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/$(1)/6_final.def \
+	$(call run_tool,$(1),write_def,$(OPENROAD_RUN) flow/write_def.tcl,DEF_DB=$(FLOW_BUILD)/$(1)/5_2_eco.odb)
+	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/$(1)/5_2_eco.def \
 	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(CURDIR)/$(FLOW_BUILD)/$(block)/views/$(block)))" \
 	  -rd png=doc/images/$(1)_routed.png
 

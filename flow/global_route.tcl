@@ -19,8 +19,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+# Repair on global-route parasitics. Detailed routes came out longer than
+# their estimate on some nets, so slew is repaired with a wide margin.
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/global_route_repair_design.rpt

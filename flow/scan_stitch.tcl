@@ -83,7 +83,7 @@ proc drive_port {name net} {
 }
 
 # Chains take equal slices of the flops from south to north, and each runs
-# along lanes of alternate direction, starting at the scan-in port's side
+# along lanes of alternate direction
 set flops [lsort -integer -index 2 $flops]
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -93,14 +93,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set group [lrange $flops $first $last]
 
-  set in_pin [lindex [[$block findBTerm "test_scan_in\[$chain\]"] getBPins] 0]
-  set from_east [expr {[[$in_pin getBBox] xMin] > $middle}]
+  # The last lane runs towards the scan-out port, because the output budget
+  # leaves less room for wire than the input budget
+  set out_pin [lindex [[$block findBTerm "test_scan_out\[$chain\]"] getBPins] 0]
+  set to_east [expr {[[$out_pin getBBox] xMin] > $middle}]
   set lanes [dict create]
   foreach flop $group {
     dict lappend lanes [expr {[lindex $flop 2] / $lane}] $flop
   }
   set order {}
-  set westward $from_east
+  set westward [expr {[dict size $lanes] % 2 ? !$to_east : $to_east}]
   foreach key [lsort -integer [dict keys $lanes]] {
     set sorted [lsort -integer -index 1 [dict get $lanes $key]]
     if {$westward} {

@@ -155,7 +155,7 @@ module ste_way
   logic [ROW_BITS-1:0]     e5_row;
   logic [BANKS-1:0]        e5_key_read;
   logic [BANK_BITS-1:0]    e5_bank;
-  logic [BANKS-1:0]        e5_read_select;
+  logic                    e5_read_bank;
   logic [KEY_BITS-1:0]     e5_key;
   logic [RESULT_BITS-1:0]  e5_result;
 
@@ -173,9 +173,7 @@ module ste_way
     e5_op <= e4_op;
     e5_row <= e4_row;
     e5_bank <= e4_bank;
-    for (int b = 0; b < BANKS; b++) begin
-      e5_read_select[b] <= e4_valid & (e4_op == CMD_READ) & (e4_bank == BANK_BITS'(b));
-    end
+    e5_read_bank <= e4_valid & (e4_op == CMD_READ) & (e4_bank < BANK_BITS'(BANKS));
     e5_key <= e4_key;
     e5_result <= e4_result;
   end
@@ -187,6 +185,7 @@ module ste_way
   logic [BANKS-1:0]                     result_we;
   logic [BANKS-1:0]                     key_hit;
   logic [BANKS-1:0]                     key_match;
+  logic [BANKS-1:0][KEY_BITS-1:0]       read_key;
   logic [BANKS-1:0]                     key_old;
   logic [BANKS-1:0]                     stamp_aged;
   logic                                 bist_ce;
@@ -223,6 +222,8 @@ module ste_way
       .now             (scan_now),
       .timeout         (scan_timeout),
       .key_hit         (key_hit[b]),
+      .read_load       (e4_valid & (e4_op == CMD_READ) & (e4_bank == BANK_BITS'(b))),
+      .read_key        (read_key[b]),
       .key_match       (key_match[b]),
       .key_old         (key_old[b]),
       .stamp_aged      (stamp_aged[b])
@@ -276,27 +277,27 @@ module ste_way
   assign word_used = read | (|hit_vector);
 
   logic [BANKS-1:0][2:0]           bank_flags;
-  logic [BANKS-1:0][KEY_BITS-1:0]  bank_key;
   logic [BANKS-1:0]                stored_valid;
+  logic [KEY_BITS-1:0]             read_word;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_word
     assign bank_flags[b] = key_word[b][KW_GENERATION:KW_VALID];
-    assign bank_key[b] = key_word[b][KEY_BITS-1:0];
     assign stored_valid[b] = e5_key_read[b] & key_word[b][KW_VALID];
   end
 
+  // Each bank drives zeros unless it holds the word of a READ
   always_comb begin
     word_flags = '0;
-    return_key = e5_key;
+    read_word = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (word_used && word_bank == BANK_BITS'(b)) begin
         word_flags = bank_flags[b];
       end
-      if (e5_read_select[b]) begin
-        return_key = bank_key[b];
-      end
+      read_word = read_word | read_key[b];
     end
   end
+
+  assign return_key = e5_read_bank ? read_word : e5_key;
 
   logic                    e6_valid;
   logic                    e6_hit;
@@ -304,6 +305,7 @@ module ste_way
   logic                    e6_from_memory;
   logic [BANK_BITS-1:0]    e6_bank;
   logic [BANKS-1:0]        e6_valid_vec;
+  logic [BANKS-1:0]        e6_match_gate;
   logic [BANKS-1:0]        e6_match_vec;
   logic [BANKS-1:0]        e6_old_vec;
   logic [2:0]              e6_flags;
@@ -324,12 +326,15 @@ module ste_way
     e6_from_memory <= read | ((|hit_vector) & ~touch);
     e6_bank <= word_bank;
     e6_valid_vec <= stored_valid;
-    e6_match_vec <= {BANKS{scan & e5_result[SCAN_SWEEP_BIT]}} & e5_key_read & key_match;
+    e6_match_gate <= {BANKS{scan & e5_result[SCAN_SWEEP_BIT]}} & e5_key_read;
     e6_old_vec <= {BANKS{scan}} & e5_key_read & key_old;
     e6_flags <= word_flags;
     e6_key <= return_key;
     e6_result <= e5_result;
   end
+
+  // The mask compare is registered inside each bank at this edge
+  assign e6_match_vec = e6_match_gate & key_match;
 
   // Result SRAM read (E7)
   logic                    e7_valid;

@@ -31,11 +31,13 @@ module ste_way_bank
   // Compares on the captured words
   input  logic                      probe_load,
   input  logic [KEY_BITS-1:0]       probe_key_next,
+  input  logic                      read_load,
   input  logic [KEY_BITS-1:0]       match_value,
   input  logic [KEY_BITS-1:0]       match_mask,
   input  logic                      old_generation,
   input  logic [15:0]               now,
   input  logic [15:0]               timeout,
+  output logic [KEY_BITS-1:0]       read_key,
   output logic                      key_hit,
   output logic                      key_match,
   output logic                      key_old,
@@ -124,7 +126,21 @@ module ste_way_bank
   assign stored_old = stored_valid & (key_word[KW_GENERATION] == old_generation);
   assign key_hit = stored_valid & (key_word[KEY_BITS-1:0] == probe_key);
   assign key_old = stored_old;
-  assign key_match = stored_old & (((key_word[KEY_BITS-1:0] ^ match_value) & match_mask) == '0);
+
+  // Mask compare, registered here so that only one bit per bank crosses the
+  // columns to the way's control strip
+  always_ff @(posedge clk) begin
+    key_match <= stored_old & (((key_word[KEY_BITS-1:0] ^ match_value) & match_mask) == '0);
+  end
+
+  // Key word of a READ, zero from every other bank
+  logic  read_select;
+
+  always_ff @(posedge clk) begin
+    read_select <= read_load;
+  end
+
+  assign read_key = key_word[KEY_BITS-1:0] & {KEY_BITS{read_select}};
 
   // Age of the stored stamp, modulo 2^16
   logic [15:0]  age;
