@@ -541,6 +541,17 @@ storage) are clocked through ``ste_clock_gate``. Each level's clock port
 drives one BUFx16f placed at the pin, which then drives the root of the tree,
 so that no long wire hangs on the port's own driver.
 
+At the top, the tree builder would balance the registers against the ways'
+own insertion delay and the clock gates' subtrees by slowing the whole
+register tree, which put the top's registers at 682 ps and the clock gates up
+to 370 ps ahead of the registers that launch their enables. The flow
+therefore splits every top clock gate into copies of at most 24 registers
+placed among their registers, builds the tree without the ways' clock pins,
+and then hangs each way's clock pin on the trunk buffer whose arrival comes
+nearest the registers' mean arrival less the way's own insertion delay (the
+mean of the shortest and longest clock paths of its slow timing model,
+``cts_block_clocks.txt``).
+
 Power grid
 ----------
 

@@ -202,15 +202,27 @@ module ste_hazard
     assign entry_rows[entry] = rows;
   end
 
+  // Simulation checks start once a reset has been seen, because before
+  // that the state is whatever the simulator or the silicon powered up with
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Allocation only into free entries
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!alloc_valid || entry_free);
       assert (!alloc_valid || alloc_held != '0);
       assert (!walk_alloc_valid || !entry_valid[walk_entry]);
       assert (!walk_load || !entry_valid[walk_entry]);
     end
   end
+`endif
 
   assign read_rows_a = entry_rows[read_entry_a];
   assign read_rows_b = entry_rows[read_entry_b];

@@ -283,9 +283,20 @@ module ste_issue
     end
   end
 
+  // Simulation checks start once a reset has been seen, because before
+  // that the state is whatever the simulator or the silicon powered up with
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Lock, place and limit rules at issue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(take_request && (is_insert || is_delete) && alloc_valid) || !write_stall);
       assert (!(take_request && is_lookup) || !lookup_stall);
       assert (!scan_step_grant || !scan_held);
@@ -294,6 +305,7 @@ module ste_issue
       assert (response_places <= CREDIT_BITS'(RESPONSE_PLACES));
     end
   end
+`endif
 
   // Event places
   always_comb begin

@@ -17,3 +17,6 @@ way_global_route,2026-12-23,ste_way,global_route,-0.6,-0.6,5.8,0,,,54,per-bank p
 way_first_route,2026-12-24,ste_way,final,-30.6,-182.6,-0.4,0,6,2796,54,first detailed route and GDS; 6 M4 spacing faults at the key SRAM's rd_out[0] over the result SRAM; e5_bank read decode into the key return mux
 way_eco_route,2026-12-24,ste_way,eco,-108.3,-236.9,-8.3,0,0,2772,54,route -37.4 ps with 3 shorts at bank 4 key SRAM pins; ECO repair and reroute of 644 nets cleared the shorts but lost 71 ps on the mask broadcast
 top_rtl_timing,2026-12-24,ste,place,-7.6,-15.3,-8.3,,,,87,5994 flops and 40142 cells at synthesis; slot details on the echoed result word; walk uses the request hash; 10 response and 7 event places; scan lock check registered
+way_scan_side,2026-12-24,ste_way,global_route,-48.1,,4.5,0,,,54,chain 2 ended in bank 0 after the RTL change; chains now end on their scan-out side
+way_r4_route,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,1,2925,54,bank-local mask compare and read select; ECO by Vt swap and sizing; 1 M4 spacing fault left
+way_r4_signoff,2026-12-24,ste_way,signoff,6.0,0.0,5.9,0,1,2925,54,whole sign-off: 22 passed; failed gatesim (assertions before reset) routing (1) ir (0.93%) clocks (TT slew) electrical (70 slew pins)

@@ -9,7 +9,11 @@ copies of one hardened partition `ste_way`, one per cuckoo way, each with six
 banks of a 256 x 128 key SRAM and a 256 x 64 result SRAM. The engine has 49
 SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
-![ste_way placed](doc/images/ste_way_placed.png)
+![ste_way routed](doc/images/ste_way_routed.png)
+
+The picture is the routed way (`ste_way`, 210.8 x 138.2 um, six bank columns
+with the pins on the east edge), drawn before fill. The tan bands are its M6
+routing; the gaps between them are the chip-bus bands kept free.
 
 The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
 ordering, floorplan, clocking) and its ports and registers in
@@ -20,28 +24,34 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 
 ## Status
 
-This is a trial netlist: the specification, ordering models, reference model,
-RTL and testbench, with both levels placed on their floorplans and the way
-taken through its clock tree. Nothing is routed yet, and **the design is not
-signed off**. The figures below come from the runs named in `runs/runs.csv`
-at the commit that lands with this README; misses are also listed in
-`signoff/pending`.
+The way has been taken from its RTL to GDS and through a whole sign-off run,
+in which setup and hold pass in every mode at both corners. The top has been
+placed and given its clock tree, but it is not routed. **The design is not
+signed off**, and **the RTL is not frozen**: the top's clock-gate enables need
+an RTL change first. The figures below come from the runs named in
+`runs/runs.csv` at the commit that lands with this README; every miss is also
+listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | see `runs/bench_workload.rst` | bench `test=workload` | see record |
-| Setup, way, placed, slow corner | 0 ps | +1.2 ps | `way_six_banks` | yes, before routing |
-| Setup, way, clock tree built | 0 ps | +6.9 ps, hold +7.7 ps | `way_clock_tree` | yes, before routing |
-| Setup, way, global route | 0 ps | -366.9 ps | `way_route_m6` | no |
-| Setup, top, placed, slow corner | -45 ps goal at placement | -251.7 ps | `top_rtl_cut` | no |
-| Scan flops per level | 8 chains of at most 800 | way 8 chains pass; top 7,450 flops | `check_floorplan` | way yes, top no |
-| Way utilization, placed | 53% | 53% | `way_six_banks` | yes |
-| Channels between ways | at most 10 um | 5.76 um | `top_six_bank_ways` | yes |
-| SLVT share | at most 25% of cells | way 9.3%, top 10.8% | `way_six_banks`, `top_rtl_cut` | yes, at placement |
-| Cells, all levels | about 101,000 | 103,855 placed (4 x 12,673 + 53,163) | `way_six_banks`, `top_rtl_cut` | near |
-| Cells, top (synthesis) | planned 17,000, ceiling 34,000 | 48,629 | `top_rtl_cut` | no |
-| IR drop, DRC, LVS, routing | see limits | not run | | open |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 to 792 (seeds 1 to 5) | bench `test=workload`, `top_rtl_timing` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 26/30 and 16/20, way 27/30 and 20/20 | `signoff-function` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.3%, way 100% | `signoff-function` | yes |
+| Setup and hold, way, routed | 0 ps in every mode at both corners | +6.0 ps and +5.9 ps (54 of 54 items) | `way_r4_signoff` | yes |
+| Setup, top, placed | -45 ps goal at placement | -7.6 ps | `top_rtl_timing` | yes |
+| Setup, top, clock tree built | 0 ps | -228.8 ps, clock-gate enables | `top_clock_tree` | no |
+| Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; top chains not flushed |
+| Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
+| Channels between ways | at most 10 um | 5.76 um | `top_clock_tree` | yes |
+| SLVT share | at most 25% of cells | way 6.3%, top 9.7% placed | `way_r4_route`, `top_clock_tree` | yes |
+| Static IR drop, way | 0.5% (its share of 2.5%) | 0.93% VDD, 0.90% VSS | `way_r4_signoff` | no |
+| Slew, way, slow corner | 0.32 ns | 0.382 ns on 70 pins | `way_r4_signoff` | no |
+| Router faults, way | none | 1 M4 spacing | `way_r4_signoff` | no |
+| DRC and LVS, way | kit deck | pass | `way_r4_signoff` | yes |
+| Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
+| MBIST in netlist simulation | every macro, failing macro and address by config read | see `runs/way_signoff.rst` | `check-mbist-macros` | on the routed way and synthesized top |
+| Top routing, DRC, LVS, IR, flat timing | see limits | not run | | open |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
 planned 101,000 cells (doc/plan.rst, Choice of BANKS). The engine therefore
@@ -50,20 +60,18 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The top holds 7,450 flops against 6,400 for its 8 scan chains, and its
-  placed setup misses by 251.7 ps. Both need further RTL work on the lock
-  table, the scan step check and the decision stage (runs/top_rtl_cut.rst).
-- The way misses by 366.9 ps once its wires are routed globally, mostly on the
-  clock root and on unbuffered capture-flop nets (runs/way_route_m6.rst).
-  Detailed routing, fill and GDS scripts exist but have not run.
-- The smoke test under `tests/smoke` still assumes four banks and fails on
-  the walk's choice of victims; it is not part of CI. The bench in `tb/` is the
-  testbench of record.
-- Mutant figures and coverage are in the sign-off reports of CI; see
-  `signoff/pending` for what is still short.
-- The peak rate of one request per cycle is not measured by the bench, and
-  with 12 response credits against a 12-edge round trip it may fall one cycle
-  short in 13.
+- The top's ingress stage and head clock gates take enables decided from the
+  lock compare in the same cycle (840 ps of logic). A clock gate is clocked
+  ahead of its registers, so these enables must be registered a cycle
+  earlier or become data enables. This is the RTL change before the freeze
+  (runs/top_clock_tree.rst).
+- The top then needs global routing on M2 to M7 (the first try on M2 to M6
+  did not clear its overflow), detailed routing, GDS, its whole sign-off run,
+  flat timing and the scan flush of the whole engine.
+- The way's static drop is 0.93% against its 0.5% share, mostly in the M2
+  rails between M5 straps; its slow-corner slew, typical-corner clock slew and
+  one router fault are also open (runs/way_signoff.rst).
+- The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
 
@@ -73,17 +81,26 @@ Verilator, KLayout, Python 3 with pytest, and `rumur` for the ordering models.
 Sign-off is the `signoff` command, configured in `signoff/` for each level;
 only its verdict `SIGNOFF PASS` counts as signed off.
 
+The project's own checks cover what sign-off does not measure, on the final
+netlists and layouts (`checks/`, `flow/check_floorplan*.tcl`): the
+memory-path rules, MBIST at speed on every macro with injected faults read
+back by config packet, a four-state Icarus run in which no control output is
+unknown after reset, a scan flush through every chain, and the floorplan and
+scan targets. `make signoff` runs them after both sign-off runs.
+
 ## Use
 
     make ci                 # what CI runs (the test command)
     make bench              # the testbench on the RTL, every run
     make model              # the Murphi ordering models (not in CI)
     make place-ste_way      # the way partition to placement
-    make place-ste          # the top, on the way's abstract
-    make signoff-function   # signoff on the sources: lock, design, bench, mutants
+    make final-ste_way      # the way to GDS, then views-ste_way for its views
+    make final-ste          # the top to GDS, on the way's views
+    make signoff-function   # signoff on the sources: lock, design, bench, mutants, coverage
+    make signoff            # every level to GDS, both sign-off runs and the own checks
 
 `make ci` runs the reference-model tests, the unit tests, signoff's function
-checks at both levels, the way's flow through global placement with its
+checks at both levels (with mutants and coverage), the way's flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check on the placed
 way, and `signoff run --early` at both levels. It ends with a line
 `N passed, N failed`.
