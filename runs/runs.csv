@@ -20,3 +20,4 @@ top_rtl_timing,2026-12-24,ste,place,-7.6,-15.3,-8.3,,,,87,5994 flops and 40142 c
 way_scan_side,2026-12-24,ste_way,global_route,-48.1,,4.5,0,,,54,chain 2 ended in bank 0 after the RTL change; chains now end on their scan-out side
 way_r4_route,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,1,2925,54,bank-local mask compare and read select; ECO by Vt swap and sizing; 1 M4 spacing fault left
 way_r4_signoff,2026-12-24,ste_way,signoff,6.0,0.0,5.9,0,1,2925,54,whole sign-off: 22 passed; failed gatesim (assertions before reset) routing (1) ir (0.93%) clocks (TT slew) electrical (70 slew pins)
+way_gatesim,2026-12-24,ste_way,signoff,,,,,,,,gatesim alone after the assertion fix: 24 of 24 items pass on the synthesized and routed netlists from random starts and all ones

@@ -45,8 +45,8 @@ Causes, as far as they were read:
 * gatesim: the lock table's and the issue stage's simulation assertions were
   enabled by ``rst_n`` alone, so from a random start they fired at time 0,
   before the bench had driven reset. They now wait for a reset to have been
-  seen. The rerun of this check alone is recorded in ``runs/runs.csv``
-  (``way_gatesim``).
+  seen. The check alone was run again on the same layout and passed, 24 of
+  24 items (``way_gatesim``).
 * ir: the drop is at clock buffers between the M5 straps. With the supply
   pins now along the whole M6 straps (``way_eco_route``), the drop moved from
   1.01% to 0.93% only, so most of it lies in the 0.018 um M2 rails between
@@ -60,3 +60,10 @@ Causes, as far as they were read:
   routing did not clear.
 
 The sign-off figures went into ``runs/signoff.csv``.
+
+The own checks on the routed way netlist passed: memory-path rules (0
+violations), scan flush (8 chains of 447 to 448 flops), the four-state reset
+run, the floorplan check, and MBIST with the top's synthesized netlist
+(``check-mbist``, ``check-mbist-fault``, and ``check-mbist-macros``: 49 of 49
+macros, each with an injected fault, reported at its macro number and
+address).

@@ -50,7 +50,7 @@ listed in `signoff/pending`.
 | Router faults, way | none | 1 M4 spacing | `way_r4_signoff` | no |
 | DRC and LVS, way | kit deck | pass | `way_r4_signoff` | yes |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
-| MBIST in netlist simulation | every macro, failing macro and address by config read | see `runs/way_signoff.rst` | `check-mbist-macros` | on the routed way and synthesized top |
+| MBIST in netlist simulation | every macro, failing macro and address by config read | 49 of 49 macros, each with an injected fault, found at its macro number and address | `check-mbist-macros` | yes, on the routed way and the synthesized top |
 | Top routing, DRC, LVS, IR, flat timing | see limits | not run | | open |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
