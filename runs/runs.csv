@@ -21,3 +21,6 @@ way_scan_side,2026-12-24,ste_way,global_route,-48.1,,4.5,0,,,54,chain 2 ended in
 way_r4_route,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,1,2925,54,bank-local mask compare and read select; ECO by Vt swap and sizing; 1 M4 spacing fault left
 way_r4_signoff,2026-12-24,ste_way,signoff,6.0,0.0,5.9,0,1,2925,54,whole sign-off: 22 passed; failed gatesim (assertions before reset) routing (1) ir (0.93%) clocks (TT slew) electrical (70 slew pins)
 way_gatesim,2026-12-24,ste_way,signoff,,,,,,,,gatesim alone after the assertion fix: 24 of 24 items pass on the synthesized and routed netlists from random starts and all ones
+top_cts_builder,2026-12-24,ste,cts,-407.7,,,,,,,tree builder alone: registers at 682 ps behind delay chains; clock gates up to 370 ps ahead of their registers
+top_cts_split,2026-12-24,ste,cts,-228.8,-63599.7,7.9,,,,,gates split to 24 registers and ways hung on the trunk; -470.5 before repair of the worst 5%; ingress gate enables from the lock compare
+top_route_m6,2026-12-24,ste,global_route,,,,not cleared,,,,M2 to M6 only: overflow not cleared after 23 extra iterations; stopped

@@ -49,3 +49,15 @@ that is decided from the lock compare in the same cycle cannot also gate a
 clock. The flow now repairs only the worst 5% of the top's failing endpoints
 after placement, so that the top reaches its layout in bounded time, and the
 miss is listed.
+
+With repair of the worst 5%, the tree stage ended at -228.8 ps setup and
++7.9 ps hold (3,199 hold endpoints repaired). The port registers' arrivals
+(``cts_port_insertion.txt``) spread over 277.7 ps at the slow corner, and the
+ways' clock pins landed 48 to 106 ps off their targets
+(``cts_block_clocks.txt``), so the top's spine registers and the ways' port
+registers are not yet balanced to within the 100 ps the budgets allow for.
+
+Global route then ran on M2 to M6, the layers the flow gave every level. It
+had not cleared its overflow after 23 of its 50 extra iterations (about 40
+minutes) and was stopped. The top may route on M7 as well, which the flow
+now allows for the top alone; that run was started but is not recorded here.
