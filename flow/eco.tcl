@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
 global_route -start_incremental
 
 # Setup by Vt swap and sizing alone: a rebuffered net is estimated, not

@@ -191,7 +191,10 @@ CTS_GATE_FANOUT_ste := 24
 # at 100% its repair ran for over half an hour without gain.
 REPAIR_TNS_ste_way := 100
 REPAIR_TNS_ste := 5
-STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1))
+# Highest signal layer: the ways stop at M6, the top may use M7
+ROUTE_TOP_LAYER_ste_way := M6
+ROUTE_TOP_LAYER_ste := M7
+STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1))
 
 define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
@@ -211,12 +214,12 @@ $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.ke
 	$(call run_tool,$(1),5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl,$(call STAGE_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/route.key: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow-force
-	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb
 
 $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
-	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl)
+	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl,$(call STAGE_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \

@@ -7,9 +7,9 @@ load_stage $stage_dir/4_cts.odb
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # Layers
-# Signals take M2 to M6 and the tree M4 to M6. The chip bus bands on M6 are
+# Signals take M2 to the level's top layer and the tree M4 to M6. The chip bus bands on M6 are
 # kept free by the floorplan's obstructions, which the router honours.
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
 set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M6 $::env(ROUTE_ADJUSTMENT_M6)
 

@@ -5,7 +5,7 @@ source flow/stage_report.tcl
 set ::clock_tree_built 1
 load_stage $stage_dir/5_1_global_route.odb
 
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
 detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
   -droute_end_iter 20 -verbose 1
 check_antennas -report_file $stage_dir/reports/route_antennas.txt
