@@ -24,3 +24,4 @@ way_gatesim,2026-12-24,ste_way,signoff,,,,,,,,gatesim alone after the assertion 
 top_cts_builder,2026-12-24,ste,cts,-407.7,,,,,,,tree builder alone: registers at 682 ps behind delay chains; clock gates up to 370 ps ahead of their registers
 top_cts_split,2026-12-24,ste,cts,-228.8,-63599.7,7.9,,,,,gates split to 24 registers and ways hung on the trunk; -470.5 before repair of the worst 5%; ingress gate enables from the lock compare
 top_route_m6,2026-12-24,ste,global_route,,,,not cleared,,,,M2 to M6 only: overflow not cleared after 23 extra iterations; stopped
+top_route_m7,2026-12-24,ste,global_route,,,,not cleared,,,,M2 to M7 on a tree at -229.4 ps: overflow not cleared after 21 extra iterations; stopped

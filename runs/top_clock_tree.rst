@@ -60,4 +60,10 @@ registers are not yet balanced to within the 100 ps the budgets allow for.
 Global route then ran on M2 to M6, the layers the flow gave every level. It
 had not cleared its overflow after 23 of its 50 extra iterations (about 40
 minutes) and was stopped. The top may route on M7 as well, which the flow
-now allows for the top alone; that run was started but is not recorded here.
+now allows for the top alone. That run, on the same placement and tree
+rebuilt with the chains ending on their scan-out side (-229.4 ps, +7.9 ps
+after the tree), had not cleared its overflow either after 21 extra
+iterations (about 11 minutes) and was stopped unfinished. The overflow
+figures of neither run were printed before they were stopped, so the
+congestion map was not read; the next step is to read it at a short run with
+congestion allowed, as was done for the way (``runs/way_route_m6.rst``).

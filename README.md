@@ -65,9 +65,9 @@ Open items, in the order we expect to work them:
   ahead of its registers, so these enables must be registered a cycle
   earlier or become data enables. This is the RTL change before the freeze
   (runs/top_clock_tree.rst).
-- The top then needs global routing on M2 to M7 (the first try on M2 to M6
-  did not clear its overflow), detailed routing, GDS, its whole sign-off run,
-  flat timing and the scan flush of the whole engine.
+- The top then needs a global route without overflow (runs on M2 to M6 and
+  on M2 to M7 were stopped with overflow left), detailed routing, GDS, its
+  whole sign-off run, flat timing and the scan flush of the whole engine.
 - The way's static drop is 0.93% against its 0.5% share, mostly in the M2
   rails between M5 straps; its slow-corner slew, typical-corner clock slew and
   one router fault are also open (runs/way_signoff.rst).
