@@ -1,0 +1,133 @@
+# Flat timing of the whole engine: the top's netlist with each ste_way
+# instance linked to the way's own routed netlist, the top's SPEF and the
+# way's SPEF read onto each instance. One corner and one mode a session.
+#
+# Sign-off times each level alone, the top against the way's timing models.
+# This run times both levels at once, so that paths across a way's edge see
+# the way's real clock tree and wires under the top's tree.
+#
+# Environment: CORNER (slow, fast), MODE (func, shift, mbist), TOP_NETLIST,
+# WAY_NETLIST, TOP_SPEF, WAY_SPEF, TOP_DEF (for each way's orientation), OUT.
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat timing: $name is not set"
+  }
+  return $::env($name)
+}
+proc need_file {name} {
+  set path [need $name]
+  if {![file exists $path]} {
+    error "flat timing: $name names $path, which does not exist"
+  }
+  return $path
+}
+
+set corner [need CORNER]
+set mode [need MODE]
+set top_netlist [need_file TOP_NETLIST]
+set way_netlist [need_file WAY_NETLIST]
+set top_spef [need_file TOP_SPEF]
+set way_spef [need_file WAY_SPEF]
+set top_def [need_file TOP_DEF]
+set out [need OUT]
+
+source flow/kit.tcl
+define_corners $corner
+foreach lib [kit_libs $corner] {
+  read_liberty -corner $corner $lib
+}
+read_verilog $way_netlist
+read_verilog $top_netlist
+link_design ste
+
+# Way instances and their orientation, from the top's DEF
+set ways {}
+set def [open $top_def]
+while {[gets $def line] >= 0} {
+  if {[regexp {^\s*-\s+(\S+)\s+ste_way\s.*\(\s*-?\d+\s+-?\d+\s*\)\s+(\S+)} $line -> name orient]} {
+    dict set ways [string map {\\ {}} $name] $orient
+  }
+}
+close $def
+if {[dict size $ways] != 4} {
+  error "flat timing: found [dict size $ways] ste_way instances in $top_def, not 4"
+}
+
+read_spef $top_spef
+dict for {name orient} $ways {
+  read_spef -path $name $way_spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/ste_$mode.sdc
+set_propagated_clock [all_clocks]
+
+set result [open $out w]
+proc say {text} {
+  puts $::result $text
+  puts $text
+}
+
+# Every net with a load must carry parasitics
+report_parasitic_annotation > $out.annotation
+set file [open $out.annotation]
+set text [read $file]
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  error "flat timing: no count of unannotated drivers in the annotation report"
+}
+if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  error "flat timing: no count of partially annotated drivers in the annotation report"
+}
+
+set failed 0
+if {$unannotated > 0 || $partial > 0} {
+  say "FAIL annotation: $unannotated drivers without parasitics, $partial partly annotated"
+  set failed 1
+} else {
+  say "PASS annotation: every driver has parasitics"
+}
+
+proc worst {side args} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return [list "" "" ""]
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  return [list $slack $start $end]
+}
+
+# One verdict line: the worst path of a side, or a failure when none was timed
+proc judge {label side args} {
+  lassign [worst $side {*}$args] slack start end
+  if {$slack eq ""} {
+    say "FAIL $label: no path was timed"
+    set ::failed 1
+    return
+  }
+  if {$slack < 0} {
+    set ::failed 1
+  }
+  say [format "%s %s: %.1f ps, %s to %s" [expr {$slack >= 0 ? "PASS" : "FAIL"}] $label $slack $start $end]
+}
+
+foreach side {max min} check {setup hold} {
+  judge $check/$mode/$corner $side
+}
+
+# Paths that cross each way's edge, one line per instance and orientation
+dict for {name orient} $ways {
+  foreach side {max min} check {setup hold} {
+    judge "$check/$mode/$corner/$name ($orient) across the edge" $side -through [get_pins $name/*]
+  }
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out.setup
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out.hold
+say [expr {$failed ? "FLAT FAIL" : "FLAT PASS"}]
+close $result
+exit $failed

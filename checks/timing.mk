@@ -1,0 +1,33 @@
+# Flat timing across both levels: the top's routed netlist and each way
+# instance's routed netlist, with extracted parasitics on every copy, in
+# every mode at the slow and fast corners. Each run writes its verdict lines
+# and the five worst paths of each side to build/checks/flat_timing.
+
+FLAT_DIR := build/checks/flat_timing
+FLAT_TOP_NETLIST ?= build/flow/ste/6_final.v
+FLAT_WAY_NETLIST ?= build/flow/ste_way/6_final.v
+FLAT_TOP_SPEF ?= build/flow/ste/6_final.spef
+FLAT_WAY_SPEF ?= build/flow/ste_way/6_final.spef
+FLAT_TOP_DEF ?= build/flow/ste/6_final.def
+FLAT_MODES := func shift mbist
+FLAT_CORNERS := slow fast
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+
+$(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
+	@mkdir -p $(FLAT_DIR)
+	@run=$*; mode=$${run%-*}; corner=$${run#*-}; \
+	MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) WAY_NETLIST=$(FLAT_WAY_NETLIST) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF) WAY_SPEF=$(FLAT_WAY_SPEF) TOP_DEF=$(FLAT_TOP_DEF) \
+	  OUT=$(FLAT_DIR)/$*.txt timeout 1800 sta -no_init -no_splash -exit checks/flat_timing.tcl \
+	  > $(FLAT_DIR)/$*.log 2>&1; \
+	code=$$?; \
+	grep -e '^PASS' -e '^FAIL' $(FLAT_DIR)/$*.log; \
+	if [ $$code -ne 0 ] || ! grep -q '^FLAT PASS' $(FLAT_DIR)/$*.log; then \
+	  tail -n 5 $(FLAT_DIR)/$*.log; echo "FAIL check-flat-timing-$* (exit $$code), log in $(FLAT_DIR)/$*.log"; exit 1; \
+	fi
+
+# All six runs; make -j6 runs them side by side
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+	@echo "PASS check-flat-timing: $(words $(FLAT_RUNS)) runs"
+
+.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))

@@ -1,0 +1,49 @@
+Own checks
+==========
+
+The project's own checks cover what the ``signoff`` command does not
+measure. Each reads the final netlists, layouts or a sign-off run's output,
+ends with a PASS or FAIL line, and fails when a file, a section or a figure
+it needs is missing. ``make signoff`` runs them after both sign-off runs.
+Each was seen to fail once on a bad input, listed below with the line it
+printed. The bad inputs were made by hand from the routed way of run
+``way_r4_route`` and are not kept in the repository.
+
+==========================  ==========================================  ===========================================
+Target                      What it checks                              Bad input and the line it printed
+==========================  ==========================================  ===========================================
+check-memory-paths-LEVEL    every load of an SRAM's read data is a      a BUFx2 planted between bank 0's result
+                            flop's D pin; at most one 2:1 mux level     SRAM ``rd_out[5]`` and its capture flop:
+                            ahead of every SRAM input; SRAM clocks      ``rd_out 1 VIOLATION 1151 ok ... FAIL``
+                            through buffers only
+check-fourstate-LEVEL       four-state Icarus run of the netlist: no    the buffer of the way's ``ret_valid``
+                            control output unknown after reset, and     output reading an undriven wire:
+                            the returns as expected                     ``control output unknown: ret_valid=z``,
+                                                                        ``FAIL check-fourstate-ste_way: 105 errors``
+check-scan-LEVEL            flush through every chain of the netlist,   one flop's scan input tied to 0:
+                            chain count and length against the limit    ``chain 0: 189 flops ... 423 of 811 bits
+                                                                        wrong``, ``FAIL check-scan-ste_way: 1 of 8
+                                                                        chains wrong``
+check-mbist-fault,          MBIST at speed on every macro in netlist    not yet seen failing on a bad input; the
+check-mbist-macros          simulation, failing macro and address read  planted faults of these runs are inputs
+                            back by configuration packet                the design must report, not faults of
+                                                                        the check
+check-floorplan-LEVEL       utilization, channels, pin edges, macro     seen failing on a broken layout when it
+                            orientation, routing layers, the reserved   was written (commit of the six-bank way's
+                            M6 bands, chain count and length, SLVT      placement)
+                            share
+check-macro-power-LEVEL     each SRAM macro's power in the level's      bank 2's key SRAM set to 2.5 mW in a copy
+                            sign-off run at least its full-load         of the run's ``ir/VDD.tcl``:
+                            estimate (3.0 mW for 256 x 128, 2.0 mW      ``FAIL check-macro-power-ste_way:
+                            for 256 x 64)                               g_bank[2].u_bank.u_key_sram.u_macro draws
+                                                                        2.500 mW, under its 3.0 mW``
+check-flat-timing           both levels' routed netlists with each      not yet run (the top is not routed)
+                            way's SPEF on its instance, every mode at
+                            both corners, every instance and its
+                            orientation
+==========================  ==========================================  ===========================================
+
+The static drop limits of each level (0.5% in the way, 2.0% at the top) are
+judged by the sign-off runs themselves; ``check-macro-power-LEVEL`` only
+confirms that the power those runs fed to the drop analysis is not below the
+plan's estimate for each macro.
