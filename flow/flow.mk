@@ -184,7 +184,7 @@ STREAM_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)
 
 # Clock gates at the top drive whole FIFO words across the spine, and are split
 # into copies of at most this many registers before the tree is built
-CTS_GATE_FANOUT_ste_way := 0
+CTS_GATE_FANOUT_ste_way := 24
 CTS_GATE_FANOUT_ste := 24
 # Share of the failing endpoints that setup repair works on after placement.
 # The top's clock-gate enables miss by far more than repair can recover, and
