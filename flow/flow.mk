@@ -32,7 +32,10 @@ export WAY_CONTROL_STRIP := 22
 export WAY_MACRO_HALO := 2
 export UTILIZATION_TOLERANCE := 0.03
 # Floorplan of the top
-export TOP_SPINE_WIDTH := 40
+# Spine width: 40 um was planned; at 40 the global route stayed one or two
+# vertical tracks over capacity across the middle of the spine, where hazard,
+# issue and collect meet the ways' pins (runs/top_route_congestion.rst)
+export TOP_SPINE_WIDTH := 48
 export TOP_IO_STRIP := 12
 export TOP_MARGIN := 2
 export TOP_UTILIZATION := 0.55
@@ -187,10 +190,11 @@ STREAM_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)
 CTS_GATE_FANOUT_ste_way := 0
 CTS_GATE_FANOUT_ste := 24
 # Share of the failing endpoints that setup repair works on after placement.
-# The top's clock-gate enables miss by far more than repair can recover, and
-# at 100% its repair ran for over half an hour without gain.
+# The top ran at 5% while its clock-gate enables missed by far more than
+# repair can recover; with those enables moved off the late issue decision
+# it repairs every endpoint again.
 REPAIR_TNS_ste_way := 100
-REPAIR_TNS_ste := 5
+REPAIR_TNS_ste := 100
 # Highest signal layer: the ways stop at M6, the top may use M7
 ROUTE_TOP_LAYER_ste_way := M6
 ROUTE_TOP_LAYER_ste := M7

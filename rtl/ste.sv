@@ -105,7 +105,6 @@ module ste
   ste_hash u_hash (
     .clk          (clk),
     .enable       (head_move),
-    .test_scan_en (test_scan_en),
     .key          (head_key),
     .secret       (secret),
     .rows         (stage_rows),
@@ -247,7 +246,6 @@ module ste
   ste_hazard u_hazard (
     .clk              (clk),
     .rst_n            (reset_n),
-    .test_scan_en     (test_scan_en),
     .request_rows     (stage_rows),
     .write_stall      (write_stall),
     .lookup_stall     (lookup_stall),

@@ -6,7 +6,6 @@ module ste_hash
 (
   input  logic                                    clk,
   input  logic                                    enable,
-  input  logic                                    test_scan_en,
   input  logic [KEY_BITS-1:0]                     key,
   input  logic [WAYS-1:0][HASH_SECRET_BITS-1:0]   secret,
   output logic [WAYS-1:0][ROW_BITS-1:0]           rows,
@@ -33,17 +32,12 @@ module ste_hash
   // The walk's rows are written straight into its lock entry
   assign walk_rows = rows_next;
 
-  logic rows_clock;
-
-  ste_clock_gate u_gate (
-    .clk          (clk),
-    .enable       (enable),
-    .test_scan_en (test_scan_en),
-    .gclk         (rows_clock)
-  );
-
-  always_ff @(posedge rows_clock) begin
-    rows <= rows_next;
+  // The rows load on a data enable: the enable is the late head_move, which
+  // would have to settle before a clock gate's own, earlier clock edge
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      rows <= rows_next;
+    end
   end
 
 endmodule

@@ -9,7 +9,6 @@ module ste_hazard
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                test_scan_en,
 
   // Request check, rows from the hash register
   input  logic [WAYS-1:0][ROW_BITS-1:0]       request_rows,
@@ -174,29 +173,24 @@ module ste_hazard
     end
   end
 
-  // Rows of each entry on a gated clock, so that the late allocation strobe
-  // drives one clock gate per entry instead of a mux per flop. A walk entry
-  // gets its rows from the hash while it is still free, since a free entry
-  // holds nothing.
+  // Rows of each entry load on a data enable. The allocation strobe carries
+  // the late issue decision, and a clock gate's enable must settle before the
+  // gate's own clock edge, well ahead of its registers' (runs/top_clock_tree.rst).
+  // A walk entry gets its rows from the hash while it is still free, since a
+  // free entry holds nothing.
   for (genvar entry = 0; entry < ALL_ENTRIES; entry++) begin : g_rows
     logic take_request;
     logic take_walk;
-    logic rows_clock;
 
     assign take_request = alloc_valid && free_entry == ENTRY_BITS'(entry);
     assign take_walk = walk_load && walk_entry == ENTRY_BITS'(entry);
 
-    ste_clock_gate u_gate (
-      .clk          (clk),
-      .enable       (take_request || take_walk),
-      .test_scan_en (test_scan_en),
-      .gclk         (rows_clock)
-    );
-
     logic [WAYS-1:0][ROW_BITS-1:0] rows;
 
-    always_ff @(posedge rows_clock) begin
-      rows <= take_walk ? walk_rows : alloc_rows;
+    always_ff @(posedge clk) begin
+      if (take_request || take_walk) begin
+        rows <= take_walk ? walk_rows : alloc_rows;
+      end
     end
 
     assign entry_rows[entry] = rows;

@@ -82,34 +82,31 @@ module ste_ingress
     end
   end
 
-  // Buffer words on gated clocks, so that the late head_move drives two
-  // clock gates instead of a mux in front of every flop. The head loads from
-  // an empty port side only when the skid is empty, so its source follows
-  // skid_valid alone.
+  // The skid word loads on every accepted request. A request is accepted only
+  // while the skid is empty (ready is registered from !skid_valid_next), so the
+  // write never covers a word in use, and its clock gate sees only the early
+  // accept. The head word and the E1 register load on head_move, which carries
+  // the late issue decision: they use data enables, not clock gates. A gate's
+  // enable must settle before the gate's own clock edge, which the tree puts
+  // 190 ps ahead of the registers, and on the top's first tree that path missed
+  // by 229 ps (runs/top_clock_tree.rst).
   logic head_load;
-  logic skid_load;
-  logic head_clock;
   logic skid_clock;
 
-  assign head_load = head_move || (accept && !head_valid);
-  assign skid_load = head_move || accept;
-
-  ste_clock_gate u_head_gate (
-    .clk          (clk),
-    .enable       (head_load),
-    .test_scan_en (test_scan_en),
-    .gclk         (head_clock)
-  );
+  // An empty head may load at any time; the skid is empty then too
+  assign head_load = head_move || !head_valid;
 
   ste_clock_gate u_skid_gate (
     .clk          (clk),
-    .enable       (skid_load),
+    .enable       (accept),
     .test_scan_en (test_scan_en),
     .gclk         (skid_clock)
   );
 
-  always_ff @(posedge head_clock) begin
-    head_entry <= skid_valid ? skid_entry : incoming;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_entry <= skid_valid ? skid_entry : incoming;
+    end
   end
 
   always_ff @(posedge skid_clock) begin
@@ -169,23 +166,16 @@ module ste_ingress
     end
   end
 
-  logic stage_clock;
-
-  ste_clock_gate u_stage_gate (
-    .clk          (clk),
-    .enable       (head_move),
-    .test_scan_en (test_scan_en),
-    .gclk         (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
-    stage_opcode <= head_opcode;
-    stage_tag <= head_tag;
-    stage_key <= head_key;
-    stage_operand <= head_operand;
-    stage_answer <= head_answer;
-    stage_config <= head_opcode == OP_CONFIG_READ || head_opcode == OP_CONFIG_WRITE;
-    stage_status <= head_status;
+  always_ff @(posedge clk) begin
+    if (head_move) begin
+      stage_opcode <= head_opcode;
+      stage_tag <= head_tag;
+      stage_key <= head_key;
+      stage_operand <= head_operand;
+      stage_answer <= head_answer;
+      stage_config <= head_opcode == OP_CONFIG_READ || head_opcode == OP_CONFIG_WRITE;
+      stage_status <= head_status;
+    end
   end
 
 endmodule

@@ -78,6 +78,14 @@ module ste_response
     end
   end
 
+  // The entry at the write pointer is written on every push, also when the
+  // push goes straight to the head. That entry is free then, since the head
+  // takes a push only while the body is empty, and places are counted so that
+  // a push finds every entry held only in a cycle in which the oldest moves to
+  // the head, and that is the entry at the write pointer. The gate's enable thus leaves
+  // out rsp_ready, which arrives late in the cycle and would have to settle
+  // before the gate's own clock edge, well ahead of its registers'
+  // (runs/top_clock_tree.rst).
   // Body entries, each on its own gated clock
   for (genvar i = 0; i < BODY; i++) begin : g_entry
     logic                 entry_clock;
@@ -85,7 +93,7 @@ module ste_response
 
     ste_clock_gate u_gate (
       .clk          (clk),
-      .enable       (push_to_body & (write_pointer == POINTER_BITS'(i))),
+      .enable       (push_valid & (write_pointer == POINTER_BITS'(i))),
       .test_scan_en (test_scan_en),
       .gclk         (entry_clock)
     );
