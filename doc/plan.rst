@@ -505,15 +505,18 @@ the engine. The reservation is a set of horizontal bands 9.6 um high on a
 Item                           Value           Derivation
 =============================  ==============  ============================================
 Macro area per way             12,640 um2      6 x (16.72 x 84 + 16.72 x 42)
-Cells per way                  12,673          placed, with scan, taps and repair buffers
-                                               (cell area 2,246 um2)
-Utilization of the way         53%             (2,246 + 12,640) / 28,180
-Way outline                    203.9 x 138.2   6 columns with their logic strips plus the
-                                               22 um control strip; 126 um columns and
-                                               512 rows of 0.27 um
-Top outline                    455 x 311       2 ways and a spine sized from the placed
-                                               cell area (43.2 um, 40 um at least); 2 ways,
-                                               a 5.76 um channel and 2 x 12 um I/O strips
+Way cell area                  1,993 um2       synthesized; 2,631 um2 expected once placed
+                                               (x 1.32 for scan, taps and repair)
+Way core                       28,791 um2      (12,640 + 2,631) / 0.53
+Way outline                    209.1 x 138.2   five M6 band pitches less the channel in
+                                               height (127.1 um columns and their halos);
+                                               the core area over that height, on the
+                                               1.728 um grid, in width
+Top outline                    470.7 x 310.7   2 ways and a 48.4 um spine across (40 um
+                                               planned, widened for routing,
+                                               ``runs/top_route_congestion.rst``); 2 ways,
+                                               a 5.76 um channel, 2 x 12 um I/O strips and
+                                               2 um margins up
 =============================  ==============  ============================================
 
 The top places ``u_way0`` (south-west) and ``u_way1`` (north-west) in R0,
@@ -537,7 +540,11 @@ the way's port registers and the spine registers they talk to see the same
 mean arrival. SRAM clocks are never gated, and the SRAM clock pins hang on the
 register tree rather than on a separate macro tree. Registers with a rare
 enable and a wide word (hash secrets, bulk-delete mask and value, FIFO
-storage) are clocked through ``ste_clock_gate``. Each level's clock port
+storage) are clocked through ``ste_clock_gate``, as long as the enable is
+known early in the cycle. A gate is clocked ahead of its registers, so an
+enable that carries the issue decision (the ingress head and E1 registers,
+the hash rows and the lock-table rows) uses a data enable instead, and the
+FIFO gates leave out the late ready inputs (``runs/top_gate_enables.rst``). Each level's clock port
 drives one BUFx16f placed at the pin, which then drives the root of the tree,
 so that no long wire hangs on the port's own driver.
 
@@ -545,17 +552,19 @@ At the top, the tree builder would balance the registers against the ways'
 own insertion delay and the clock gates' subtrees by slowing the whole
 register tree, which put the top's registers at 682 ps and the clock gates up
 to 370 ps ahead of the registers that launch their enables. The flow
-therefore splits every top clock gate into copies of at most 24 registers
-placed among their registers, builds the tree without the ways' clock pins,
-and then hangs each way's clock pin on the trunk buffer whose arrival comes
+therefore splits every clock gate into copies of at most 24 registers
+placed among their registers (in the way too), builds the tree without the
+ways' clock pins, and then hangs each way's clock pin on the clock input
+buffer or the trunk buffer whose arrival, with 0.5 ps/um for the wire, comes
 nearest the registers' mean arrival less the way's own insertion delay (the
 mean of the shortest and longest clock paths of its slow timing model,
-``cts_block_clocks.txt``).
+``cts_block_clocks.txt``). Ways may share a buffer.
 
 Power grid
 ----------
 
-The way's grid has M1 and M2 rails and M5 and M6 straps. Its supply pins are
+The way's grid has M1 and M2 rails, M5 straps every 2.7 um (every 5.4 um
+left 0.93% of drop in the M2 rails between them) and M6 straps. Its supply pins are
 the whole M6 straps, so that the top's M7 straps join them at every crossing
 and the way's own drop is judged with the straps fed along their length. The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
 pitch per rail, each bump given as feed points along the M9 straps under its
@@ -574,3 +583,30 @@ RTL uses synchronous resets only, and chains invert at each flop. The layout
 flow swaps flops for scan flops and stitches the chains by location: 8 chains
 of at most 800 flops at the top and in each way, 40 in all. The flop budgets
 are therefore 6,400 per level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f50b8c8``, the clock-gate enable change that
+the top's first clock tree called for (``runs/top_gate_enables.rst``). Every
+later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with that reason beside it.
+
+The placed outlines at the freeze, for the limits:
+
+=========  ======================  ==========  ==================================================
+Level      Outline                 Die area    How it follows
+=========  ======================  ==========  ==================================================
+ste_way    209.088 x 138.240 um    28,904 um2  core of 28,791 um2 = (12,640 um2 of SRAM + 1,993 um2
+                                               of synthesized cells x 1.32) / 0.53, over the
+                                               height of five M6 band pitches less the channel
+ste        470.664 x 310.656 um    146,214 um2 two ways and a 48.384 um spine across, plus 2 um
+                                               margins; two ways, the 5.76 um channel and two
+                                               12 um I/O strips up. The spine and strips hold the
+                                               top's 5,332 um2 of synthesized cells
+=========  ======================  ==========  ==================================================
+
+The way is placed at 53% utilization of its core by construction (macros and
+the expected placed cell area over the core). At the top, the ways fill the
+outline and the utilization that counts is that of the spine and strip rows.
+

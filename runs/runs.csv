@@ -25,3 +25,6 @@ top_cts_builder,2026-12-24,ste,cts,-407.7,,,,,,,tree builder alone: registers at
 top_cts_split,2026-12-24,ste,cts,-228.8,-63599.7,7.9,,,,,gates split to 24 registers and ways hung on the trunk; -470.5 before repair of the worst 5%; ingress gate enables from the lock compare
 top_route_m6,2026-12-24,ste,global_route,,,,not cleared,,,,M2 to M6 only: overflow not cleared after 23 extra iterations; stopped
 top_route_m7,2026-12-24,ste,global_route,,,,not cleared,,,,M2 to M7 on a tree at -229.4 ps: overflow not cleared after 21 extra iterations; stopped
+top_gate_enables_step1,2026-12-24,ste,cts,-131.5,-18883.8,8.9,,,7006,,head E1 hash and lock rows on data enables; response FIFO gates still held rsp_ready; 40 um spine
+top_gate_enables_step2,2026-12-24,ste,cts,-38.9,-149.2,4.4,,,6793,,FIFO gate enables without the ready terms; spine 48 um; placement +1.9 ps; south-east way's clock hung 97 ps late
+top_route_spine48,2026-12-24,ste,global_route,-16.8,-493.8,6.8,0,,6882,,48 um spine: overflow cleared after 3 extra iterations; worst path the south-east way's scan output (clock hung late)
