@@ -199,9 +199,7 @@ if {[llength $block_clocks] > 0} {
     }
   }
   set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  # The clock input buffer is a candidate too: the ways' own insertion delay
-  # is close to the registers', so the targets lie near the root
-  set trunk [list $clock_input]
+  set trunk {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_leaf* [$inst getName]]
         && [string match BUF* [[$inst getMaster] getName]] && [ungated_leaf $inst $clock_root]} {
@@ -210,6 +208,7 @@ if {[llength $block_clocks] > 0} {
   }
   set block_report [open $stage_dir/reports/cts_block_clocks.txt w]
   puts $block_report [format "registers' mean arrival %.1f ps" $register_mean]
+  set used {}
   foreach iterm $block_clocks {
     set name [[[$iterm getInst] getMaster] getName]
     set model [open build/flow/$name/views/${name}_slow.lib]
@@ -225,13 +224,14 @@ if {[llength $block_clocks] > 0} {
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 
-    # Buffer that is nearest the target once its wire to the pin is counted
-    # at 0.5 ps/um. Blocks may share a buffer: each adds one clock pin to its
-    # net. (With one block a buffer, the south-east way was left with a trunk
-    # buffer 97 ps late, runs/top_clock_tree.rst.)
+    # Unused buffer that is nearest the target once its wire to the pin is
+    # counted at 0.5 ps/um
     set best ""
     set best_cost inf
     foreach buffer $trunk {
+      if {[lsearch -exact $used $buffer] >= 0} {
+        continue
+      }
       set error [expr {abs([get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - $target)}]
       lassign [$buffer getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -243,6 +243,7 @@ if {[llength $block_clocks] > 0} {
         set best_error $error
       }
     }
+    lappend used $best
     $iterm connect [[$best findITerm Y] getNet]
     puts $block_report [format "%s on %s: insertion %.1f ps, target %.1f ps, off by %.1f ps" \
       [[$iterm getInst] getName] [$best getName] $insertion $target $best_error]
