@@ -554,11 +554,15 @@ register tree, which put the top's registers at 682 ps and the clock gates up
 to 370 ps ahead of the registers that launch their enables. The flow
 therefore splits every clock gate into copies of at most 24 registers
 placed among their registers (in the way too), builds the tree without the
-ways' clock pins, and then hangs each way's clock pin on the clock input
-buffer or the trunk buffer whose arrival, with 0.5 ps/um for the wire, comes
-nearest the registers' mean arrival less the way's own insertion delay (the
-mean of the shortest and longest clock paths of its slow timing model,
-``cts_block_clocks.txt``). Ways may share a buffer.
+ways' clock pins, and then hangs each way's clock pin on the trunk buffer
+whose arrival, with 0.5 ps/um for the wire, comes nearest the registers'
+mean arrival less the way's own insertion delay (the mean of the shortest and
+longest clock paths of its slow timing model, ``cts_block_clocks.txt``), one
+way a buffer. The trunk buffers all come later than that target for some
+ways (the south-east way was hung 97 ps late); hanging them on the clock
+input buffer instead loaded the root with three long wires and doubled the
+hold misses after the tree, so a dedicated buffer for each way is the open
+fix.
 
 Power grid
 ----------
