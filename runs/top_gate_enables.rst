@@ -56,8 +56,20 @@ a trunk buffer 97 ps later than its target, so its registers launch late
   u_way2 on clkbuf_1_0_0_clk_input: insertion 307.4 ps, target 100.6 ps, off by 97.4 ps
 
 Each trunk buffer served one way only, and the one nearest the target was
-taken by the first way. The tree script now lets the ways share a buffer and
-offers the clock input buffer too.
+taken by the first way. A run with the ways allowed to share a buffer and the
+clock input buffer offered too (``top_cts_hang_root``, same placement) hung
+three ways on the clock input buffer (58 ps early before the wire) and the
+fourth on ``clkbuf_0_clk_input``. Its setup after repair was -54.8 ps, and
+before hold repair it had 5,450 hold endpoints down to -190.1 ps, against
+2,624 down to -75.0 ps here::
+
+  [INFO RSZ-0046] Found 5450 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -190.133 | -217029.141 | u_event.g_entry[4].entry[52]_reg/SI
+
+Three long wires on the root net of the whole tree are the likely cause; the
+run was stopped during hold repair and not read further. The change was
+taken back, and the route continues from this run's global route. A
+dedicated buffer for each way, driven from the trunk, is the fix left open.
 
 The global route of this run cleared its overflow after three extra
 iterations (0 on every layer), against the stopped runs on the 40 um spine.
