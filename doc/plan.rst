@@ -571,8 +571,9 @@ The way's grid has M1 and M2 rails, M5 straps every 2.7 um (every 5.4 um
 left 0.93% of drop in the M2 rails between them) and M6 straps. Its supply pins are
 the whole M6 straps, so that the top's M7 straps join them at every crossing
 and the way's own drop is judged with the straps fed along their length. The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
-pitch per rail, each bump given as feed points along the M9 straps under its
-pad. The static drop budget is 0.5% inside a way and 2.0% at the top, 2.5% per
+pitch per rail, each bump given as three feed points 6 um apart along the M9
+strap under its pad (``flow/bumps.tcl``, the ``[power]`` section of
+``signoff/ste.toml``). The static drop budget is 0.5% inside a way and 2.0% at the top, 2.5% per
 rail in all. The fakeram Liberty gives every macro 2.69 pJ a cycle and
 0.13 mW of leakage, 3.16 mW at 1.125 GHz, which covers the full-load estimates
 of 3.0 mW (256 x 128) and 2.0 mW (256 x 64), so no macro power is added. With

@@ -33,3 +33,11 @@ signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views-ste_way
 	test $$failed -eq 0
 
 .PHONY: signoff-function signoff-early early-ste_way early-ste signoff
+
+# Feed points of the top's [power] section in signoff/ste.toml, from its grid
+bumps-ste: $(FLOW_BUILD)/ste/2_2_pdn.odb
+	@BUMP_DB=$< openroad -no_init -no_splash -exit flow/bumps.tcl 2>&1 | grep '^sources\.' > $(FLOW_BUILD)/ste/bumps.txt \
+	  || { echo "bumps-ste: no sources written"; exit 1; }
+	@echo "bumps-ste: sources in $(FLOW_BUILD)/ste/bumps.txt, for the [power] section of signoff/ste.toml"
+
+.PHONY: bumps-ste
