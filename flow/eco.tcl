@@ -23,20 +23,12 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
 global_route -start_incremental
 
-# Slew first. Scan flops come in as SDFHx1, which drove up to 28 fF of
-# routed wire at 0.38 ns in the last run; the stronger SDFH sizes are allowed
-# here so that repair can size them up as well as buffer.
-unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
-repair_design -slew_margin 10 -cap_margin 10
-report_check_types -max_slew -max_capacitance -violators
-
 # Setup by Vt swap and sizing alone: a rebuffered net is estimated, not
 # routed, and the last run lost more on the rerouted nets than repair won
 repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap,sizeup"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use $::env(SYNTH_DONT_USE)
-unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
 detailed_placement
 global_connect
 
@@ -79,40 +71,6 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
 
 detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
-
-# Nets that still carry a fault lose their wires and are routed again, up to
-# twice more. The last run ended with one M4 spacing fault at an SRAM pin.
-proc fault_nets {report} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ {}} $name]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set faulty [fault_nets $stage_dir/reports/eco_drc.rpt]
-  if {[dict size $faulty] == 0} {
-    break
-  }
-  puts "eco: pass $pass routes [dict size $faulty] nets with faults again"
-  global_route -start_incremental
-  dict for {name net} $faulty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
-}
 check_antennas -report_file $stage_dir/reports/eco_antennas.txt
 if {![design_is_routed]} {
   error "eco: nets left unrouted"

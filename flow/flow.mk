@@ -185,11 +185,11 @@ ROUTE_SETTINGS := ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M6=$(ROU
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-# Clock gates are split into copies of at most this many registers before the
-# tree is built. At the top they drive whole FIFO words across the spine; in
-# the way, a whole probe-key copy on one gate broke the typical-corner clock
-# slew limit (194 ps on 59 pins, runs/way_signoff.rst)
-CTS_GATE_FANOUT_ste_way := 24
+# Clock gates at the top drive whole FIFO words across the spine, and are split
+# into copies of at most this many registers before the tree is built. The way
+# keeps its gates whole; splitting them there was tried in run way_r5, which
+# did not finish (runs/way_r5.rst).
+CTS_GATE_FANOUT_ste_way := 0
 CTS_GATE_FANOUT_ste := 24
 # Share of the failing endpoints that setup repair works on after placement.
 # The top ran at 5% while its clock-gate enables missed by far more than
