@@ -126,6 +126,64 @@ dict for {name orient} $ways {
   }
 }
 
+# Clock balance across the levels, in the functional mode: the mean clock
+# arrival at each way's port registers against that at the spine registers
+# they talk to. Sign-off sees one level's registers at a time, so only this
+# run measures it.
+proc clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    set inst [get_cells -of_objects $pin]
+    foreach name {CLK clk} {
+      set clock [get_pins -quiet [get_full_name $inst]/$name]
+      if {[llength $clock] == 1} {
+        dict set found [get_full_name $clock] $clock
+        break
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {$mode eq "func"} {
+  dict for {name orient} $ways {
+    set groups [dict create \
+      "way command registers" [clock_pins [all_fanout -from [get_pins $name/cmd_*] -endpoints_only -flat]] \
+      "way return registers" [clock_pins [all_fanin -to [get_pins $name/ret_*] -startpoints_only -flat]] \
+      "spine command registers" [clock_pins [all_fanin -to [get_pins $name/cmd_*] -startpoints_only -flat]] \
+      "spine collect registers" [clock_pins [all_fanout -from [get_pins $name/ret_*] -endpoints_only -flat]]]
+    set means [dict create]
+    set line "$corner $name ($orient):"
+    dict for {group pins} $groups {
+      if {[llength $pins] == 0} {
+        say "FAIL balance: no $group found for $name"
+        set failed 1
+        continue
+      }
+      dict set means $group [mean_arrival $pins]
+      append line [format " %s %d at %.1f ps;" $group [llength $pins] [dict get $means $group]]
+    }
+    if {[dict size $means] == 4} {
+      set way_mean [expr {([dict get $means "way command registers"] + [dict get $means "way return registers"]) / 2}]
+      set spine_mean [expr {([dict get $means "spine command registers"] + [dict get $means "spine collect registers"]) / 2}]
+      set offset [expr {$way_mean - $spine_mean}]
+      # The port budgets count 100 ps of clock skew between the levels
+      # (doc/constraints.rst)
+      set verdict [expr {abs($offset) <= 100 ? "PASS" : "FAIL"}]
+      if {$verdict eq "FAIL"} {
+        set failed 1
+      }
+      say [format "%s balance %s way less spine %.1f ps (at most 100)" $verdict $line $offset]
+    }
+  }
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out.setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out.hold
 say [expr {$failed ? "FLAT FAIL" : "FLAT PASS"}]

@@ -7,7 +7,8 @@ ends with a PASS or FAIL line, and fails when a file, a section or a figure
 it needs is missing. ``make signoff`` runs them after both sign-off runs.
 Each was seen to fail once on a bad input, listed below with the line it
 printed. The bad inputs were made by hand from the routed way of run
-``way_r4_route`` and are not kept in the repository.
+``way_r4_route`` (and, for MBIST, the top's netlist at global route) and are
+not kept in the repository.
 
 ==========================  ==========================================  ===========================================
 Target                      What it checks                              Bad input and the line it printed
@@ -24,10 +25,11 @@ check-scan-LEVEL            flush through every chain of the netlist,   one flop
                             chain count and length against the limit    ``chain 0: 189 flops ... 423 of 811 bits
                                                                         wrong``, ``FAIL check-scan-ste_way: 1 of 8
                                                                         chains wrong``
-check-mbist-fault,          MBIST at speed on every macro in netlist    not yet seen failing on a bad input; the
-check-mbist-macros          simulation, failing macro and address read  planted faults of these runs are inputs
-                            back by configuration packet                the design must report, not faults of
-                                                                        the check
+check-mbist-fault,          MBIST at speed on every macro in netlist    the fault run with the expected address
+check-mbist-macros          simulation, failing macro and address read  of way 2's planted fault changed to 7
+                            back by configuration packet                (``MBIST_EXPECT_WAY_ADDR=7``): ``ERROR at
+                                                                        cycle 2896: engine 2 expected fail at
+                                                                        macro 9 address 7``, ``FAIL``
 check-floorplan-LEVEL       utilization, channels, pin edges, macro     seen failing on a broken layout when it
                             orientation, routing layers, the reserved   was written (commit of the six-bank way's
                             M6 bands, chain count and length, SLVT      placement)
@@ -37,7 +39,8 @@ check-macro-power-LEVEL     each SRAM macro's power in the level's      bank 2's
                             estimate (3.0 mW for 256 x 128, 2.0 mW      ``FAIL check-macro-power-ste_way:
                             for 256 x 64)                               g_bank[2].u_bank.u_key_sram.u_macro draws
                                                                         2.500 mW, under its 3.0 mW``
-check-flat-timing           both levels' routed netlists with each      not yet run (the top is not routed)
+check-flat-timing           both levels' routed netlists with each      not yet run (the top's detailed route has
+                                                                        not finished)
                             way's SPEF on its instance, every mode at
                             both corners, every instance and its
                             orientation

@@ -20,7 +20,8 @@ early-ste: synth-ste
 # Whole sign-off, partition first, then the project's own checks on the
 # final netlists. Every step runs, and the tally fails if any of them failed.
 OWN_CHECKS := check-memory-paths-ste_way check-memory-paths-ste check-sim check-mbist check-mbist-fault \
-  check-mbist-macros check-floorplan-ste_way check-floorplan-ste
+  check-mbist-macros check-floorplan-ste_way check-floorplan-ste \
+  check-macro-power-ste_way check-macro-power-ste check-flat-timing
 
 signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views-ste_way
 	@failed=0; \

@@ -24,34 +24,36 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 
 ## Status
 
-The way has been taken from its RTL to GDS and through a whole sign-off run,
-in which setup and hold pass in every mode at both corners. The top has been
-placed and given its clock tree, but it is not routed. **The design is not
-signed off**, and **the RTL is not frozen**: the top's clock-gate enables need
-an RTL change first. The figures below come from the runs named in
-`runs/runs.csv` at the commit that lands with this README; every miss is also
-listed in `signoff/pending`.
+The way has been taken from its RTL to GDS and through a whole sign-off run
+(`way_r4_signoff`), in which setup and hold pass in every mode at both
+corners. The top's clock-gate enables were moved off the late issue decision
+and **the RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze). The
+top now places, builds its tree and routes globally without overflow on a
+48 um spine (TOP_STATUS). **The design is not signed off.** The figures below
+come from the runs named in `runs/runs.csv`; every miss is also listed in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 to 792 (seeds 1 to 5) | bench `test=workload`, `top_rtl_timing` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 26/30 and 16/20, way 27/30 and 20/20 | `signoff-function` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.3%, way 100% | `signoff-function` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 to 792 (seeds 1 to 5) | bench `test=workload` on the frozen RTL | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20 (frozen RTL), way 27/30 and 20/20 | `signoff-function` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4% (frozen RTL), way 100% | `signoff-function` | yes |
 | Setup and hold, way, routed | 0 ps in every mode at both corners | +6.0 ps and +5.9 ps (54 of 54 items) | `way_r4_signoff` | yes |
-| Setup, top, placed | -45 ps goal at placement | -7.6 ps | `top_rtl_timing` | yes |
-| Setup, top, clock tree built | 0 ps | -228.8 ps, clock-gate enables | `top_clock_tree` | no |
-| Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; top chains not flushed |
+| Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
+| Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
+| Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
+TOP_ROWS| Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
-| Channels between ways | at most 10 um | 5.76 um | `top_clock_tree` | yes |
-| SLVT share | at most 25% of cells | way 6.3%, top 9.7% placed | `way_r4_route`, `top_clock_tree` | yes |
+| Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
+| SLVT share | at most 25% of cells | way 6.3%, top 14.0% at global route | `way_r4_route`, `top_route_spine48` | yes |
 | Static IR drop, way | 0.5% (its share of 2.5%) | 0.93% VDD, 0.90% VSS | `way_r4_signoff` | no |
 | Slew, way, slow corner | 0.32 ns | 0.382 ns on 70 pins | `way_r4_signoff` | no |
+| Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `way_r4_signoff` | no |
 | Router faults, way | none | 1 M4 spacing | `way_r4_signoff` | no |
 | DRC and LVS, way | kit deck | pass | `way_r4_signoff` | yes |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
-| MBIST in netlist simulation | every macro, failing macro and address by config read | 49 of 49 macros, each with an injected fault, found at its macro number and address | `check-mbist-macros` | yes, on the routed way and the synthesized top |
-| Top routing, DRC, LVS, IR, flat timing | see limits | not run | | open |
+| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times | `check-macro-power-ste_way` on `way_r4_signoff` | yes |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
 planned 101,000 cells (doc/plan.rst, Choice of BANKS). The engine therefore
@@ -60,17 +62,14 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The top's ingress stage and head clock gates take enables decided from the
-  lock compare in the same cycle (840 ps of logic). A clock gate is clocked
-  ahead of its registers, so these enables must be registered a cycle
-  earlier or become data enables. This is the RTL change before the freeze
-  (runs/top_clock_tree.rst).
-- The top then needs a global route without overflow (runs on M2 to M6 and
-  on M2 to M7 were stopped with overflow left), detailed routing, GDS, its
-  whole sign-off run, flat timing and the scan flush of the whole engine.
-- The way's static drop is 0.93% against its 0.5% share, mostly in the M2
-  rails between M5 straps; its slow-corner slew, typical-corner clock slew and
-  one router fault are also open (runs/way_signoff.rst).
+TOP_OPEN- The ways' clock pins hang on the top's trunk buffers, and the south-east
+  way's lands 97 ps later than its target. Hanging them on the clock input
+  buffer loaded the tree's root and doubled the hold misses
+  (runs/top_gate_enables.rst); a dedicated buffer for each way is the fix.
+- The way's static drop (0.93% against its 0.5% share), its slow-corner slew,
+  typical-corner clock slew and one router fault are open. M5 straps every
+  2.7 um brought the drop to 0.51% by probe, but that run's ECO route did not
+  converge (runs/way_r5.rst); the next try feeds the M2 rails another way.
 - The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
@@ -82,11 +81,15 @@ Sign-off is the `signoff` command, configured in `signoff/` for each level;
 only its verdict `SIGNOFF PASS` counts as signed off.
 
 The project's own checks cover what sign-off does not measure, on the final
-netlists and layouts (`checks/`, `flow/check_floorplan*.tcl`): the
-memory-path rules, MBIST at speed on every macro with injected faults read
-back by config packet, a four-state Icarus run in which no control output is
-unknown after reset, a scan flush through every chain, and the floorplan and
-scan targets. `make signoff` runs them after both sign-off runs.
+netlists and layouts (`checks/`, `flow/check_floorplan*.tcl`, listed in
+[doc/checks.rst](doc/checks.rst) with the bad input each was seen to fail
+on): the memory-path rules, MBIST at speed on every macro with injected
+faults read back by config packet, a four-state Icarus run in which no
+control output is unknown after reset, a scan flush through every chain,
+the floorplan and scan targets, each SRAM's power in the sign-off run against
+its full-load estimate, and flat timing across both levels with the clock
+balance between them (`make -j6 check-flat-timing`, with OpenSTA's `sta`).
+`make signoff` runs them after both sign-off runs.
 
 ## Use
 
