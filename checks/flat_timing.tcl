@@ -46,7 +46,8 @@ set ways {}
 set def [open $top_def]
 while {[gets $def line] >= 0} {
   if {[regexp {^\s*-\s+(\S+)\s+ste_way\s.*\(\s*-?\d+\s+-?\d+\s*\)\s+(\S+)} $line -> name orient]} {
-    dict set ways [string map {\\ {}} $name] $orient
+    # DEF names R0 and MY as N and FN
+    dict set ways [string map {\\ {}} $name] [string map {FN MY FS MX S R180 N R0} $orient]
   }
 }
 close $def
@@ -70,7 +71,7 @@ proc say {text} {
 }
 
 # Every net with a load must carry parasitics
-report_parasitic_annotation > $out.annotation
+report_parasitic_annotation -report_unannotated > $out.annotation
 set file [open $out.annotation]
 set text [read $file]
 close $file
@@ -81,9 +82,36 @@ if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   error "flat timing: no count of partially annotated drivers in the annotation report"
 }
 
+# A driver whose net reaches nothing (an unused input port, a clock tree's
+# dummy load cell) needs no parasitics; every other one does
+set dangling 0
+set missing {}
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  if {[llength [get_ports -quiet $name]]} {
+    # a port's net carries its name, and an unused port has none
+    set net [get_nets -quiet $name]
+  } elseif {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    error "flat timing: unannotated driver $name is neither a port nor a pin"
+  }
+  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 : 0}]
+  if {$loads > 0} {
+    lappend missing $name
+  } else {
+    incr dangling
+  }
+}
+set unannotated [llength $missing]
+
 set failed 0
+say "note annotation: $dangling unannotated drivers reach no load and are left out"
 if {$unannotated > 0 || $partial > 0} {
-  say "FAIL annotation: $unannotated drivers without parasitics, $partial partly annotated"
+  say "FAIL annotation: $unannotated drivers with loads have no parasitics ([lrange $missing 0 4]), $partial partly annotated"
   set failed 1
 } else {
   say "PASS annotation: every driver has parasitics"
@@ -151,13 +179,23 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+# Registers at both ends of the paths through a set of pins
+proc path_ends {pins} {
+  set starts {}
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -through $pins -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend starts [get_property $path startpoint]
+    lappend ends [get_property $path endpoint]
+  }
+  return [list [clock_pins $starts] [clock_pins $ends]]
+}
 if {$mode eq "func"} {
   dict for {name orient} $ways {
-    set groups [dict create \
-      "way command registers" [clock_pins [all_fanout -from [get_pins $name/cmd_*] -endpoints_only -flat]] \
-      "way return registers" [clock_pins [all_fanin -to [get_pins $name/ret_*] -startpoints_only -flat]] \
-      "spine command registers" [clock_pins [all_fanin -to [get_pins $name/cmd_*] -startpoints_only -flat]] \
-      "spine collect registers" [clock_pins [all_fanout -from [get_pins $name/ret_*] -endpoints_only -flat]]]
+    lassign [path_ends [get_pins $name/cmd_*]] spine_command way_command
+    lassign [path_ends [get_pins $name/ret_*]] way_return spine_collect
+    set groups [dict create "way command registers" $way_command "way return registers" $way_return \
+      "spine command registers" $spine_command "spine collect registers" $spine_collect]
     set means [dict create]
     set line "$corner $name ($orient):"
     dict for {group pins} $groups {
