@@ -31,3 +31,4 @@ top_route_spine48,2026-12-24,ste,global_route,-16.8,-493.8,6.8,0,,6882,,48 um sp
 top_cts_hang_root,2026-12-24,ste,cts,-54.8,-9002.5,-190.1,,,,,ways on the clock input buffer: 5450 hold endpoints before repair (2624 with one trunk buffer a way); stopped during hold repair; change taken back
 way_r5,2026-12-24,ste_way,eco,-36.2,-166.9,1.9,0,11,2916,53,M5 straps every 2.7 um; gates split to 24; ECO slew repair; drop 0.51% by probe (0.87% for r4); ECO route stuck at 11 to 14 faults after 15 passes; stopped
 top_route,2026-12-24,ste,route,-46.9,-17062.3,1.6,0,2,6882,,detailed route 1 h 27 min at 8 threads; faults by pass 15889 2647 1721 80 16 ... 2; two M6 shorts at u_way0's cmd_key[71] pin
+flat_timing_route,2026-12-24,engine,route,-89.6,,-6.7,,,,,flat timing on the top's route stage with the routed way in four instances; ways 20 to 99 ps later than the spine (slow)
