@@ -11,8 +11,12 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 ![ste_way routed](doc/images/ste_way_routed.png)
 
-The picture is the routed way (`ste_way`, 210.8 x 138.2 um, six bank columns
-with the pins on the east edge), drawn before fill. The tan bands are its M6
+![ste routed](doc/images/ste_routed.png)
+
+The first picture is the routed way (`ste_way`, 209.1 x 138.2 um, six bank
+columns with the pins on the east edge), drawn before fill; the second is the
+top after its detailed route (run `top_route`, 470.7 x 310.7 um, the four ways
+as abstracts around the 48 um spine). The tan bands are its M6
 routing; the gaps between them are the chip-bus bands kept free.
 
 The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
@@ -29,7 +33,9 @@ The way has been taken from its RTL to GDS and through a whole sign-off run
 corners. The top's clock-gate enables were moved off the late issue decision
 and **the RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze). The
 top now places, builds its tree and routes globally without overflow on a
-48 um spine (TOP_STATUS). **The design is not signed off.** The figures below
+48 um spine and has been routed in detail (two router faults left); its ECO
+stage, GDS and whole sign-off run had not finished when this landed, so the
+top has **no whole sign-off run yet**. **The design is not signed off.** The figures below
 come from the runs named in `runs/runs.csv`; every miss is also listed in
 `signoff/pending`.
 
@@ -43,7 +49,13 @@ come from the runs named in `runs/runs.csv`; every miss is also listed in
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
-TOP_ROWS| Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
+| Top detailed route | no router faults | 2 M6 shorts at a way pin; -46.9 ps setup, +1.6 ps hold on extracted wires | `top_route` | no |
+| Flat timing, both levels, every mode and corner | 0 ps | setup -89.6 ps (scan input into a way), hold -6.7 ps (command strobes into the ways), on the top's route stage | `flat_timing_route` | no |
+| Clock balance, ways against spine | within 100 ps | ways 20 to 99 ps later (slow corner) | `flat_timing_route` | yes, barely |
+| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the top's global-route netlist | yes; not on final netlists |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the top's global-route netlist | yes |
+| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address | `check-mbist-macros` on the top's global-route netlist and the routed way | yes; not on the top's final netlist |
+| Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
 | SLVT share | at most 25% of cells | way 6.3%, top 14.0% at global route | `way_r4_route`, `top_route_spine48` | yes |
@@ -62,7 +74,11 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-TOP_OPEN- The ways' clock pins hang on the top's trunk buffers, and the south-east
+- The top's ECO stage (setup -44.7 ps after its Vt swap and sizing, 2,814
+  nets routed again) was still in its detailed route when this landed; then
+  come fill, GDS, the views check, the whole `signoff run signoff/ste.toml`,
+  flat timing and the own checks on the final netlists (runs/top_route.rst).
+- The ways' clock pins hang on the top's trunk buffers, and the south-east
   way's lands 97 ps later than its target. Hanging them on the clock input
   buffer loaded the tree's root and doubled the hold misses
   (runs/top_gate_enables.rst); a dedicated buffer for each way is the fix.
