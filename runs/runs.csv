@@ -32,3 +32,4 @@ top_cts_hang_root,2026-12-24,ste,cts,-54.8,-9002.5,-190.1,,,,,ways on the clock 
 way_r5,2026-12-24,ste_way,eco,-36.2,-166.9,1.9,0,11,2916,53,M5 straps every 2.7 um; gates split to 24; ECO slew repair; drop 0.51% by probe (0.87% for r4); ECO route stuck at 11 to 14 faults after 15 passes; stopped
 top_route,2026-12-24,ste,route,-46.9,-17062.3,1.6,0,2,6882,,detailed route 1 h 27 min at 8 threads; faults by pass 15889 2647 1721 80 16 ... 2; two M6 shorts at u_way0's cmd_key[71] pin
 flat_timing_route,2026-12-24,engine,route,-89.6,,-6.7,,,,,flat timing on the top's route stage with the routed way in four instances; ways 20 to 99 ps later than the spine (slow)
+top_eco,2026-12-24,ste,eco,-44.7,-837.7,,0,952,,,ECO rerouted 2814 nets; faults by pass 10390 952; stopped by DRT-1231 (no access point on u_config.mask_low[11]_reg/SI) in pass 3

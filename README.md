@@ -34,8 +34,8 @@ corners. The top's clock-gate enables were moved off the late issue decision
 and **the RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze). The
 top now places, builds its tree and routes globally without overflow on a
 48 um spine and has been routed in detail (two router faults left); its ECO
-stage, GDS and whole sign-off run had not finished when this landed, so the
-top has **no whole sign-off run yet**. **The design is not signed off.** The figures below
+stage stopped with a router error, so the top has no GDS and **no whole
+sign-off run yet**. **The design is not signed off.** The figures below
 come from the runs named in `runs/runs.csv`; every miss is also listed in
 `signoff/pending`.
 
@@ -75,9 +75,11 @@ of the planned four banks.
 Open items, in the order we expect to work them:
 
 - The top's ECO stage (setup -44.7 ps after its Vt swap and sizing, 2,814
-  nets routed again) was still in its detailed route when this landed; then
-  come fill, GDS, the views check, the whole `signoff run signoff/ste.toml`,
-  flat timing and the own checks on the final netlists (runs/top_route.rst).
+  nets routed again) stopped in its detailed route with DRT-1231, a pin
+  without an access point on an untouched net (runs/top_route.rst). The ECO
+  script must destroy that net's wires and route again; then come fill, GDS,
+  the whole `signoff run signoff/ste.toml`, flat timing and the own checks
+  on the final netlists.
 - The ways' clock pins hang on the top's trunk buffers, and the south-east
   way's lands 97 ps later than its target. Hanging them on the clock input
   buffer loaded the tree's root and doubled the hold misses
