@@ -37,8 +37,10 @@ signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views-ste_way
 
 # Feed points of the top's [power] section in signoff/ste.toml, from its grid
 bumps-ste: $(FLOW_BUILD)/ste/2_2_pdn.odb
-	@BUMP_DB=$< openroad -no_init -no_splash -exit flow/bumps.tcl 2>&1 | grep '^sources\.' > $(FLOW_BUILD)/ste/bumps.txt \
-	  || { echo "bumps-ste: no sources written"; exit 1; }
+	@rm -f $(FLOW_BUILD)/ste/bumps.txt
+	@BUMP_DB=$< BUMP_OUT=$(FLOW_BUILD)/ste/bumps.txt openroad -no_init -no_splash -exit flow/bumps.tcl > $(FLOW_BUILD)/ste/logs/bumps.log 2>&1 \
+	  || { tail $(FLOW_BUILD)/ste/logs/bumps.log; echo "bumps-ste: no sources written"; exit 1; }
+	@test $$(grep -c '^sources\.' $(FLOW_BUILD)/ste/bumps.txt) -eq 2 || { echo "bumps-ste: sources.VDD and sources.VSS expected"; exit 1; }
 	@echo "bumps-ste: sources in $(FLOW_BUILD)/ste/bumps.txt, for the [power] section of signoff/ste.toml"
 
 .PHONY: bumps-ste
