@@ -22,9 +22,18 @@ proc footprint {master} {
 }
 
 # Cells as routed
+# Each cell's footprint, place, orientation and the net on each of its pins
+proc cell_record {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_record $inst]
 }
 
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
@@ -33,15 +42,31 @@ global_route -start_incremental
 # Setup by Vt swap alone. Sizing and buffering change footprints: the first
 # ECO run resized 453 cells, its detailed placement moved their neighbours,
 # and routing 2,814 nets again did not finish (runs/top_route.rst).
-repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap"
+# Pin swaps are left out too: they change a cell's nets in place, and the run
+# that allowed them swapped 31 cells.
+# With ECO_REROUTE = 0 the stage changes nothing that needs a wire: Vt swaps
+# alone, in place, and no hold buffer unless hold is missed outright.
+set reroute $::env(ECO_REROUTE)
+if {$reroute} {
+  repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap" -skip_pin_swap
+  set hold_margin 5
+} else {
+  repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap" -skip_pin_swap \
+    -skip_last_gasp -match_cell_footprint
+  set hold_margin 0
+}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# Only new cells move: every cell that was routed keeps its place
+# Only new and resized cells move: every other cell that was routed keeps its
+# place. The run that held the resized cells too left five overlaps, which
+# stopped the fill.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -66,14 +91,27 @@ proc touch_instance {inst} {
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_record $inst]} {
     continue
   }
   incr changed
   touch_instance $inst
 }
-puts "eco: $changed cells new or moved"
+puts "eco: $changed cells new, moved or connected anew"
+if {!$reroute} {
+  if {$changed > 0} {
+    error "eco: $changed cells changed footprint, place or nets, with ECO_REROUTE = 0"
+  }
+  puts "eco: no net routed again; the route stage's faults stay"
+  write_db $stage_dir/5_2_eco.odb
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/5_route.spef
+  }
+  file copy -force $stage_dir/5_route.spef $stage_dir/5_2_eco.spef
+  stage_reports eco
+  exit
+}
+
 # Nets that the router left with a fault are routed again too
 set drc_report [open $stage_dir/reports/route_drc.rpt]
 foreach line [split [read $drc_report] "\n"] {
@@ -102,6 +140,21 @@ puts "eco: [dict size $touched] nets to route again"
 destroy_touched_wires
 global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
 
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # The router can stop with DRT-1231 on a pin of a net that was not touched
 # (signoff help closing, ECOs): the wires of every net on that pin's cell are
 # destroyed as well, and the route runs again, at most four times
@@ -110,7 +163,19 @@ while {1} {
   incr attempt
   set route_log $stage_dir/logs/eco_route_$attempt.log
   if {![catch {tee -file $route_log [list detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]} message]} {
-    break
+    # A net can come out of the router with no wire and no fault (the second
+    # run of this stage left test_scan_out[29] so): it is routed again
+    set left [unrouted_nets]
+    if {[llength $left] == 0 || $attempt > 4} {
+      break
+    }
+    puts "eco: [llength $left] nets without a wire after attempt $attempt: [lmap net $left {$net getName}]"
+    global_route -start_incremental
+    foreach net $left {
+      dict set touched [$net getName] $net
+    }
+    global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
+    continue
   }
   # The error's own text names only its code: the pin is read from the log
   set handle [open $route_log]

@@ -200,7 +200,15 @@ REPAIR_TNS_ste := 100
 # Highest signal layer: the ways stop at M6, the top may use M7
 ROUTE_TOP_LAYER_ste_way := M6
 ROUTE_TOP_LAYER_ste := M7
+# The ECO stage routes changed nets again (1), or changes only what needs no
+# wire (0: Vt swaps in place). Each detailed route of the whole top takes about
+# an hour, and the top's ECO with new wires has not yet come through clean
+# (runs/top_eco.rst), so the top keeps its routed wires for now, with the
+# route stage's two faults.
+ECO_REROUTE_ste_way := 1
+ECO_REROUTE_ste := 0
 STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1))
+ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1))
 
 define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
@@ -228,12 +236,12 @@ $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl,$(call STAGE_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
-	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
 	  flow/eco.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
-	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call STAGE_ENV,$(1)))
+	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call ECO_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_2_eco.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \

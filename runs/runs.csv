@@ -33,3 +33,6 @@ way_r5,2026-12-24,ste_way,eco,-36.2,-166.9,1.9,0,11,2916,53,M5 straps every 2.7 
 top_route,2026-12-24,ste,route,-46.9,-17062.3,1.6,0,2,6882,,detailed route 1 h 27 min at 8 threads; faults by pass 15889 2647 1721 80 16 ... 2; two M6 shorts at u_way0's cmd_key[71] pin
 flat_timing_route,2026-12-24,engine,route,-89.6,,-6.7,,,,,flat timing on the top's route stage with the routed way in four instances; ways 20 to 99 ps later than the spine (slow)
 top_eco,2026-12-24,ste,eco,-44.7,-837.7,,0,952,,,ECO rerouted 2814 nets; faults by pass 10390 952; stopped by DRT-1231 (no access point on u_config.mask_low[11]_reg/SI) in pass 3
+top_cts_way_chains,2026-12-24,ste,cts,-2.4,-12.5,8.2,,,6793,,way clock pins on chains of BUFx12f from the clock input buffer: 36 to 117 ps after their target against 16 to 97 on the trunk; not routed; cts.tcl unchanged
+top_eco_held,2026-12-24,ste,eco,-44.7,-573.7,,0,0,,,Vt swap 825 + 19 sized up + 31 pin swaps + 12 hold buffers with routed cells held; 68 nets rerouted clean in 9 passes (50 min); test_scan_out[29] left without a wire; fill then failed on 5 overlaps of held resized cells
+top_eco_vt,2026-12-24,ste,final,-44.8,-1604.6,-11.3,0,2,6882,,ECO_REROUTE=0: 793 Vt swaps only and no new wire; fill re-extraction reads -11.3 ps hold (scan SI path); route stage's 2 M6 shorts stay; first top GDS

@@ -46,3 +46,5 @@ and route again. The ECO script does not yet do that, so the top has no
 catch DRT-1231 in ``flow/eco.tcl``, destroy the wires of every net on the
 named pin's instance, and run the detailed route again; or route the ECO
 with fewer nets, since 2,814 nets is a tenth of the design.
+
+The next ECO runs are in runs/top_eco.rst.
