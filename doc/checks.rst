@@ -39,10 +39,15 @@ check-macro-power-LEVEL     each SRAM macro's power in the level's      bank 2's
                             estimate (3.0 mW for 256 x 128, 2.0 mW      ``FAIL check-macro-power-ste_way:
                             for 256 x 64)                               g_bank[2].u_bank.u_key_sram.u_macro draws
                                                                         2.500 mW, under its 3.0 mW``
-check-flat-timing           both levels' routed netlists with each      not yet run (the top's detailed route has
-                                                                        not finished)
-                            way's SPEF on its instance, every mode at
-                            both corners, every instance and its
+check-m6-bands-ste          none of the top's signal wires, patches     an M6 wire from (100.000, 20.000) to
+                            or vias to M6 inside the reserved M6        (110.000, 20.000) um added to a copy of the
+                            bands over the ways (the DEF's M6 routing   top's ``6_final.def`` (run ``top_eco_vt``):
+                            blockages)                                  ``_00280_: M6 wire (100000 20000) to
+                                                                        (110000 20000)``, ``check-m6-bands-ste:
+                                                                        FAIL, 1 shapes ...``
+check-flat-timing           both levels' routed netlists with each      the routed top itself: ``flat_timing_route``
+                            way's SPEF on its instance, every mode at   failed on setup and hold
+                            both corners, every instance and its        (runs/flat_timing_route.rst)
                             orientation
 ==========================  ==========================================  ===========================================
 

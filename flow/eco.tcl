@@ -32,10 +32,19 @@ proc cell_record {inst} {
   return [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient] $nets]
 }
 set before [dict create]
+set before_masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_record $inst]
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+set reroute $::env(ECO_REROUTE)
+# In incremental global routing every net on a swapped cell loses its wires
+# (run top_eco_vt lost them on 2,066 nets), and without it repair's first Vt
+# swap crashed the tool in the global router's callback (runs/top_eco.rst).
+# So with ECO_REROUTE = 0 this session only chooses the swaps, and
+# flow/eco_swaps.tcl makes them on the routed database in a session of its
+# own, where a swap keeps the wires.
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
 global_route -start_incremental
 
@@ -46,7 +55,6 @@ global_route -start_incremental
 # that allowed them swapped 31 cells.
 # With ECO_REROUTE = 0 the stage changes nothing that needs a wire: Vt swaps
 # alone, in place, and no hold buffer unless hold is missed outright.
-set reroute $::env(ECO_REROUTE)
 if {$reroute} {
   repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap" -skip_pin_swap
   set hold_margin 5
@@ -98,17 +106,36 @@ foreach inst [$block getInsts] {
   touch_instance $inst
 }
 puts "eco: $changed cells new, moved or connected anew"
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 if {!$reroute} {
   if {$changed > 0} {
     error "eco: $changed cells changed footprint, place or nets, with ECO_REROUTE = 0"
   }
-  puts "eco: no net routed again; the route stage's faults stay"
-  write_db $stage_dir/5_2_eco.odb
-  foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/5_route.spef
+  set swaps [open $stage_dir/eco_swaps.txt w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $before_masters [$inst getName]] ne $master} {
+      puts $swaps "[$inst getName] $master"
+      incr count
+    }
   }
-  file copy -force $stage_dir/5_route.spef $stage_dir/5_2_eco.spef
-  stage_reports eco
+  close $swaps
+  puts "eco: $count Vt swaps written to $stage_dir/eco_swaps.txt; no net routed again"
   exit
 }
 
@@ -139,21 +166,6 @@ proc destroy_touched_wires {} {
 puts "eco: [dict size $touched] nets to route again"
 destroy_touched_wires
 global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
-
-# Signal nets with two or more pins and no wire
-proc unrouted_nets {} {
-  global block
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
 
 # The router can stop with DRT-1231 on a pin of a net that was not touched
 # (signoff help closing, ECOs): the wires of every net on that pin's cell are

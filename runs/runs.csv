@@ -35,4 +35,5 @@ flat_timing_route,2026-12-24,engine,route,-89.6,,-6.7,,,,,flat timing on the top
 top_eco,2026-12-24,ste,eco,-44.7,-837.7,,0,952,,,ECO rerouted 2814 nets; faults by pass 10390 952; stopped by DRT-1231 (no access point on u_config.mask_low[11]_reg/SI) in pass 3
 top_cts_way_chains,2026-12-24,ste,cts,-2.4,-12.5,8.2,,,6793,,way clock pins on chains of BUFx12f from the clock input buffer: 36 to 117 ps after their target against 16 to 97 on the trunk; not routed; cts.tcl unchanged
 top_eco_held,2026-12-24,ste,eco,-44.7,-573.7,,0,0,,,Vt swap 825 + 19 sized up + 31 pin swaps + 12 hold buffers with routed cells held; 68 nets rerouted clean in 9 passes (50 min); test_scan_out[29] left without a wire; fill then failed on 5 overlaps of held resized cells
-top_eco_vt,2026-12-24,ste,final,-44.8,-1604.6,-11.3,0,2,6882,,ECO_REROUTE=0: 793 Vt swaps only and no new wire; fill re-extraction reads -11.3 ps hold (scan SI path); route stage's 2 M6 shorts stay; first top GDS
+top_eco_vt,2026-12-24,ste,final,-44.8,-1604.6,-11.3,0,2,6882,,ECO_REROUTE=0: 793 Vt swaps under an incremental global route; 2066 nets lost their wires (found by flat timing's annotation check); its sign-off run stopped
+top_eco_swaps,2026-12-24,ste,final,-44.7,-6278.0,1.0,0,2,6882,,793 Vt swaps chosen in one session and made in another without the global router; no wire lost; route stage's 2 M6 shorts stay; the top's first GDS

@@ -44,35 +44,60 @@ route, nets with two or more pins and no wire are routed again. This version
 has not run with new wires yet (a run was started and stopped to free the
 cores for the top's sign-off run).
 
-Run ``top_eco_vt`` (ECO_REROUTE = 0), the top's first GDS
------------------------------------------------------------
+Run ``top_eco_vt`` (ECO_REROUTE = 0): wires lost
+-------------------------------------------------
 
 A detailed route of the whole top takes 50 minutes or more, even for a few
 nets, since its first passes sweep the whole die. To get a GDS and a whole
-sign-off run of the top in this pass, the stage has a setting,
+sign-off run of the top in this pass, the stage got a setting,
 ``ECO_REROUTE`` (flow/flow.mk), which is 0 at the top for now: setup repair
 by Vt swap only, with ``-skip_last_gasp -match_cell_footprint``, hold repair
 with no margin, and the stage fails if any cell changes footprint, place or
 nets. The route stage's wires, and its two M6 shorts at ``u_way0``'s
-``cmd_key[71]`` pin, stay. From the stage's log::
+``cmd_key[71]`` pin, are meant to stay. From the stage's log::
 
   worst slack max -46.93
   worst slack min 1.59
   [INFO RSZ-0051] Resized 793 instances: 0 up, 0 up match, 0 down, 793 VT
-  [WARNING RSZ-0062] Unable to repair all setup violations.
   eco: 0 cells new, moved or connected anew
-  eco: no net routed again; the route stage's faults stay
   worst slack max -44.69
   worst slack min 1.02
 
-The fill stage re-extracts the wires and reports -44.8 ps setup (TNS
--1,604.6 ps) and -11.3 ps hold at the fast corner, 51,871 cells, SLVT 15.5%
-(``final_metrics.txt``). The hold miss is a scan path,
-``u_ingress.stage_key[69]_reg`` to ``u_config.mask_low[59]_reg/SI``, whose
-capture clock passes the gate tree; the flow's own SDC leaves the scan
-enable free, so it times shift paths in every mode. The route stage's own
-extraction had read +1.6 ps on the same wires; the difference was not read
-further.
+The fill stage then read -11.3 ps of hold, and flat timing on its netlist
+failed its annotation check::
+
+  FAIL annotation: 2066 drivers with loads have no parasitics (_40864_/Y _40866_/Y _40879_/Y _40880_/Y _40881_/Y), 1 partly annotated
+
+The final SPEF held 50,558 nets against the route stage's 52,624, and a probe
+of ``6_final.odb`` found 2,066 signal nets without a wire: the stage had
+started an incremental global route before repair, and every net on a
+swapped cell lost its wires. (So in ``top_eco_held`` too the router had
+routed about 2,000 nets, not 68; that is why its first pass took 16 minutes.)
+The sign-off run started on that layout was stopped. Without the incremental
+route, the first Vt swap of repair crashed the tool::
+
+  2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+  3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+  4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+A probe that read the routed database and swapped a cell's master by odb,
+with no repair and no global router, kept every wire.
+
+Run ``top_eco_swaps``: the top's first GDS
+------------------------------------------
+
+With ``ECO_REROUTE`` = 0, ``flow/eco.tcl`` now only chooses the swaps and
+writes them to ``eco_swaps.txt``; ``flow/eco_swaps.tcl`` reads the routed
+database in a session of its own, makes the swaps, and fails if any net
+loses its wire::
+
+  eco: 0 cells new, moved or connected anew
+  eco: 793 Vt swaps written to build/flow/ste/eco_swaps.txt; no net routed again
+  eco_swaps: 793 cells swapped, 0 nets without a wire before and after
+
+The fill stage re-extracts 52,624 nets and reports -44.7 ps setup (TNS
+-6,278 ps) and +1.0 ps hold, 51,871 cells, SLVT 15.5% (``final_metrics.txt``).
+This is the database of the top's GDS and of its sign-off run.
 
 Next: the top's ECO with new wires (``ECO_REROUTE`` = 1) with the fixes
 above, which would also clear the two M6 shorts, as ``top_eco_held`` did.

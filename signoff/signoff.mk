@@ -21,7 +21,7 @@ early-ste: synth-ste
 # final netlists. Every step runs, and the tally fails if any of them failed.
 OWN_CHECKS := check-memory-paths-ste_way check-memory-paths-ste check-sim check-mbist check-mbist-fault \
   check-mbist-macros check-floorplan-ste_way check-floorplan-ste \
-  check-macro-power-ste_way check-macro-power-ste check-flat-timing
+  check-macro-power-ste_way check-macro-power-ste check-m6-bands-ste check-flat-timing
 
 signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views-ste_way
 	@failed=0; \
