@@ -90,7 +90,9 @@ Findings of the first review
      - serious
      - No macro power is added. Bumps on a 40 um pitch per rail, each given as
        feed points under its pad.
-     - ``signoff`` ir at both levels (open, after routing)
+     - ``signoff`` ir at both levels: the way 0.93% against its 0.5% share
+       (run ``way_r4_signoff``), the top 2.01% against 2.0% (run
+       ``top_signoff``); both still open
    * - 11
      - Touches were missing from the throughput budget, and with an epoch of
        one sweep the rate fell to 0.64 requests per cycle.

@@ -37,3 +37,4 @@ top_cts_way_chains,2026-12-24,ste,cts,-2.4,-12.5,8.2,,,6793,,way clock pins on c
 top_eco_held,2026-12-24,ste,eco,-44.7,-573.7,,0,0,,,Vt swap 825 + 19 sized up + 31 pin swaps + 12 hold buffers with routed cells held; 68 nets rerouted clean in 9 passes (50 min); test_scan_out[29] left without a wire; fill then failed on 5 overlaps of held resized cells
 top_eco_vt,2026-12-24,ste,final,-44.8,-1604.6,-11.3,0,2,6882,,ECO_REROUTE=0: 793 Vt swaps under an incremental global route; 2066 nets lost their wires (found by flat timing's annotation check); its sign-off run stopped
 top_eco_swaps,2026-12-24,ste,final,-44.7,-6278.0,1.0,0,2,6882,,793 Vt swaps chosen in one session and made in another without the global router; no wire lost; route stage's 2 M6 shorts stay; the top's first GDS
+top_checks_final,2026-12-24,engine,final,-89.6,,-6.7,,,,,own checks on the final netlists pass (scan 40 chains, four-state, memory paths, MBIST 49/49, M6 bands, floorplan); flat timing fails as on the route stage; ways 20.3 to 98.8 ps after the spine (slow)
