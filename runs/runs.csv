@@ -38,3 +38,6 @@ top_eco_held,2026-12-24,ste,eco,-44.7,-573.7,,0,0,,,Vt swap 825 + 19 sized up + 
 top_eco_vt,2026-12-24,ste,final,-44.8,-1604.6,-11.3,0,2,6882,,ECO_REROUTE=0: 793 Vt swaps under an incremental global route; 2066 nets lost their wires (found by flat timing's annotation check); its sign-off run stopped
 top_eco_swaps,2026-12-24,ste,final,-44.7,-6278.0,1.0,0,2,6882,,793 Vt swaps chosen in one session and made in another without the global router; no wire lost; route stage's 2 M6 shorts stay; the top's first GDS
 top_checks_final,2026-12-24,engine,final,-89.6,,-6.7,,,,,own checks on the final netlists pass (scan 40 chains, four-state, memory paths, MBIST 49/49, M6 bands, floorplan); flat timing fails as on the route stage; ways 20.3 to 98.8 ps after the spine (slow)
+way_r6,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,2,2925,53,way rebuilt from its tree stage by make at the scripts of 7bfff14 (keys had changed); route 36 min ending at 4 faults; ECO 3 Vt swaps + 4 hold buffers; M4 spacing and a new M3 short to VDD left
+top_signoff,2026-12-24,ste,signoff,-36.4,-6425,,0,2,6882,,whole sign-off run of the top on top_eco_swaps: FAIL on slack (hash to hazard compare; way scan out to port), routing and lvs (1 M6 short), ir 2.0149%, slew, levels; drc passes; 40 min
+way_r6_signoff,2026-12-24,ste_way,signoff,6.0,,5.9,0,2,2925,53,whole sign-off run of the rebuilt way: FAIL on lvs (M3 short to VDD); open: routing, ir 0.93%, clock slew, slew

@@ -1,15 +1,29 @@
 name,figure,value
+ste,bench_lookup_latency,12
+ste,bench_sustained_permille,790
+ste,cell_area_um2,6882.4
+ste,core_area_um2,142851
+ste,die_area_um2,146215
+ste,excepted_endpoints,0
+ste,exceptions,6
+ste,hold_slack_ns,0.001021
+ste,period_ns,0.889
+ste,power_mw,29.8781
+ste,setup_slack_ns,-0.0364
+ste,synth_cells,41780
+ste,timed_endpoints,39934
+ste,wire_length_um,543456
 ste_way,bench_lookup_latency,12
 ste_way,bench_sustained_permille,790
-ste_way,cell_area_um2,2924.98
+ste_way,cell_area_um2,2924.91
 ste_way,core_area_um2,28791.4
 ste_way,die_area_um2,28904.3
 ste_way,excepted_endpoints,0
 ste_way,exceptions,6
 ste_way,hold_slack_ns,0.005895
 ste_way,period_ns,0.889
-ste_way,power_mw,60.3909
-ste_way,setup_slack_ns,0.006047
+ste_way,power_mw,60.3904
+ste_way,setup_slack_ns,0.006015
 ste_way,synth_cells,13171
 ste_way,timed_endpoints,25848
-ste_way,wire_length_um,337081
+ste_way,wire_length_um,337066

@@ -2,8 +2,8 @@ Own checks and flat timing on the final netlists
 ================================================
 
 Run ``top_checks_final`` read the top's final database of run
-``top_eco_swaps`` (``build/flow/ste/6_final.*``) with the routed way of run
-``way_r4_route`` (``build/flow/ste_way/6_final.*``) in all four instances.
+``top_eco_swaps`` (``build/flow/ste/6_final.*``) with the way of run
+``way_r6`` (``build/flow/ste_way/6_final.*``, runs/way_r6.rst) in all four instances.
 Each line below is the check's own last line.
 
 Simulation and netlist checks, all passing::

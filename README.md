@@ -15,8 +15,9 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 The first picture is the routed way (`ste_way`, 209.1 x 138.2 um, six bank
 columns with the pins on the east edge), drawn before fill; the second is the
-top after its detailed route (run `top_route`, 470.7 x 310.7 um, the four ways
-as abstracts around the 48 um spine). The tan bands are its M6
+top after its detailed route (run `top_route`, whose wires the GDS of run
+`top_eco_swaps` keeps unchanged; 470.7 x 310.7 um, the four ways as
+abstracts around the 48 um spine). The tan bands are its M6
 routing; the gaps between them are the chip-bus bands kept free.
 
 The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
@@ -29,15 +30,24 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 ## Status
 
 The way has been taken from its RTL to GDS and through a whole sign-off run
-(`way_r4_signoff`), in which setup and hold pass in every mode at both
-corners. The top's clock-gate enables were moved off the late issue decision
+(`way_r4_signoff`, and `way_r6_signoff` on its rebuild), in which setup and
+hold pass in every mode at both corners. The top's clock-gate enables were moved off the late issue decision
 and **the RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze). The
-top now places, builds its tree and routes globally without overflow on a
-48 um spine and has been routed in detail (two router faults left); its ECO
-stage stopped with a router error, so the top has no GDS and **no whole
-sign-off run yet**. **The design is not signed off.** The figures below
-come from the runs named in `runs/runs.csv`; every miss is also listed in
-`signoff/pending`.
+top places, builds its tree, routes without overflow on a 48 um spine, and
+has reached GDS (run `top_eco_swaps`, an ECO of Vt swaps alone on its
+detailed route) and a whole sign-off run (`top_signoff`), which fails on
+setup (-36.4 ps), a drop of 2.01% against 2.0%, slew on a few pins, the
+one short that its detailed route left, and the way's own verdict (levels).
+DRC passes at the top. **The design is not signed off.**
+The figures below come from the runs named in `runs/runs.csv`; every miss is
+also listed in `signoff/pending`.
+
+The way in the top's results is not the one of `way_r4_signoff`: make
+rebuilt it from its tree stage with the scripts of commit `7bfff14`
+(run `way_r6`, runs/way_r6.rst), with the same setup and hold and one more
+router fault, and its own sign-off run is `way_r6_signoff`. `flow/eco.tcl`
+has changed since, so a clean `make` runs the way's ECO stage once more,
+with a script that has not yet run on the way.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -45,27 +55,33 @@ come from the runs named in `runs/runs.csv`; every miss is also listed in
 | Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 to 792 (seeds 1 to 5) | bench `test=workload` on the frozen RTL | yes |
 | Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20 (frozen RTL), way 27/30 and 20/20 | `signoff-function` | yes |
 | Coverage, lines and branches | 90% | top 99.6% and 99.4% (frozen RTL), way 100% | `signoff-function` | yes |
-| Setup and hold, way, routed | 0 ps in every mode at both corners | +6.0 ps and +5.9 ps (54 of 54 items) | `way_r4_signoff` | yes |
+| Setup and hold, way, routed | 0 ps in every mode at both corners | +6.0 ps and +5.9 ps (54 of 54 items) | `way_r4_signoff`, `way_r6_signoff` | yes |
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
 | Top detailed route | no router faults | 2 M6 shorts at a way pin; -46.9 ps setup, +1.6 ps hold on extracted wires | `top_route` | no |
-| Flat timing, both levels, every mode and corner | 0 ps | setup -89.6 ps (scan input into a way), hold -6.7 ps (command strobes into the ways), on the top's route stage | `flat_timing_route` | no |
-| Clock balance, ways against spine | within 100 ps | ways 20 to 99 ps later (slow corner) | `flat_timing_route` | yes, barely |
-| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the top's global-route netlist | yes; not on final netlists |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the top's global-route netlist | yes |
-| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address | `check-mbist-macros` on the top's global-route netlist and the routed way | yes; not on the top's final netlist |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -36.4 ps (hash rows into the hazard compare) and -33.0 ps (a way's scan output to its port) at the slow corner in func and mbist; hold passes everywhere (50 of 54 items) | `top_signoff` | no |
+| Top layout, sign-off | no fault beyond a stock block's | LVS: 1 short (`cmd_key[71]` to `net624`, the route stage's M6 fault); DRC: pass (the deck's sample of 308 of 1,536 windows) | `top_signoff` | no |
+| Static IR drop, top | 2.0% | 2.01% VDD at a clock buffer of the spine | `top_signoff` | no |
+| Slew, top | 0.32 ns | 0.3315 ns on 3 pins (slow), 0.341 ns on 16 pins (fast) | `top_signoff` | no |
+| Flat timing, both levels, every mode and corner | 0 ps | setup -89.6 ps (scan input into a way, func and mbist), hold -6.7 ps (command strobes into the ways, fast corner), on the final netlists | `top_checks_final` | no |
+| Clock balance, ways against spine | within 100 ps | ways 20.3 to 98.8 ps later (slow corner), 28.7 to 75.2 ps (fast) | `top_checks_final` | yes, barely |
+| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the final netlists (`top_checks_final`) | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the final netlists (`top_checks_final`) | yes |
+| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address | `check-mbist-macros` on the final netlists (`top_checks_final`) | yes |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
-| SLVT share | at most 25% of cells | way 6.3%, top 14.0% at global route | `way_r4_route`, `top_route_spine48` | yes |
-| Static IR drop, way | 0.5% (its share of 2.5%) | 0.93% VDD, 0.90% VSS | `way_r4_signoff` | no |
-| Slew, way, slow corner | 0.32 ns | 0.382 ns on 70 pins | `way_r4_signoff` | no |
-| Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `way_r4_signoff` | no |
-| Router faults, way | none | 1 M4 spacing | `way_r4_signoff` | no |
-| DRC and LVS, way | kit deck | pass | `way_r4_signoff` | yes |
+| SLVT share | at most 25% of cells | way 6.3%, top 15.5% | `way_r4_route`, `top_eco_swaps` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` (`top_checks_final`) | yes |
+| Static IR drop, way | 0.5% (its share of 2.5%) | 0.93% VDD, 0.90% VSS | `way_r6_signoff` | no |
+| Slew, way, slow corner | 0.32 ns | 0.382 ns on 70 pins | `way_r6_signoff` | no |
+| Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `way_r6_signoff` | no |
+| Router faults, way | none | 1 M4 spacing, 1 M3 short to VDD | `way_r6_signoff` | no |
+| DRC and LVS, way | kit deck | DRC passes; LVS finds the M3 short | `way_r6_signoff` | no |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
-| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times | `check-macro-power-ste_way` on `way_r4_signoff` | yes |
+| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` (`top_checks_final`) | yes |
+| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` on `way_r6_signoff`, `check-macro-power-ste` on `top_signoff` | yes |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
 planned 101,000 cells (doc/plan.rst, Choice of BANKS). The engine therefore
@@ -74,18 +90,27 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The top's ECO stage (setup -44.7 ps after its Vt swap and sizing, 2,814
-  nets routed again) stopped in its detailed route with DRT-1231, a pin
-  without an access point on an untouched net (runs/top_route.rst). The ECO
-  script must destroy that net's wires and route again; then come fill, GDS,
-  the whole `signoff run signoff/ste.toml`, flat timing and the own checks
-  on the final netlists.
-- The ways' clock pins hang on the top's trunk buffers, and the south-east
-  way's lands 97 ps later than its target. Hanging them on the clock input
-  buffer loaded the tree's root and doubled the hold misses
-  (runs/top_gate_enables.rst); a dedicated buffer for each way is the fix.
+- The top's ECO with new wires (`ECO_REROUTE` = 1 in `flow/flow.mk`). One
+  such run routed its changed nets and the route stage's two M6 shorts clean
+  but left one net without a wire under a resized cell that was held in
+  place; the script has been fixed for that and not yet run again
+  (runs/top_eco.rst). Each detailed route of the top takes about an hour.
+- Top setup at the slow corner: -36.4 ps from the hash rows into the hazard
+  tracker's row compare (565 endpoints) and -33.0 ps from the south-east
+  way's scan output to `test_scan_out[24]` (runs/top_signoff.rst).
+- Flat timing fails: -89.6 ps setup from `test_scan_in[9]` into the
+  south-west way in the functional and BIST modes, and -6.7 ps hold at the
+  fast corner on the command strobes into the ways, which are clocked 20 to
+  99 ps after the spine (runs/top_checks_final.rst). Chains of buffers from
+  the clock input to each way were tried and came later still
+  (runs/top_way_clock_chains.rst): the way's own tree (307 ps) is three
+  quarters of the top's, and a shorter way tree or a later top tree is the
+  next thing to try.
+- The top's static drop (2.01% against 2.0%, at a clock buffer in the
+  north of the spine) and slew on 3 to 16 pins.
 - The way's static drop (0.93% against its 0.5% share), its slow-corner slew,
-  typical-corner clock slew and one router fault are open. M5 straps every
+  typical-corner clock slew and two router faults (one an M3 short to VDD,
+which LVS finds) are open. M5 straps every
   2.7 um brought the drop to 0.51% by probe, but that run's ECO route did not
   converge (runs/way_r5.rst); the next try feeds the M2 rails another way.
 - The peak rate of one request per cycle is not measured by the bench.
@@ -104,7 +129,8 @@ netlists and layouts (`checks/`, `flow/check_floorplan*.tcl`, listed in
 on): the memory-path rules, MBIST at speed on every macro with injected
 faults read back by config packet, a four-state Icarus run in which no
 control output is unknown after reset, a scan flush through every chain,
-the floorplan and scan targets, each SRAM's power in the sign-off run against
+the floorplan and scan targets, the reserved M6 bands over the ways on the
+top's routed DEF, each SRAM's power in the sign-off run against
 its full-load estimate, and flat timing across both levels with the clock
 balance between them (`make -j6 check-flat-timing`, with OpenSTA's `sta`).
 `make signoff` runs them after both sign-off runs.
