@@ -31,8 +31,8 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 
 The way has been taken from its RTL to GDS and through a whole sign-off run
 (`way_r4_signoff`, and `way_r6_signoff` on its rebuild), in which setup and
-hold pass in every mode at both corners. The top's clock-gate enables were moved off the late issue decision
-and **the RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze). The
+hold pass in every mode at both corners. The top's clock-gate enables were
+moved off the late issue decision and **the RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze). The
 top places, builds its tree, routes without overflow on a 48 um spine, and
 has reached GDS (run `top_eco_swaps`, an ECO of Vt swaps alone on its
 detailed route) and a whole sign-off run (`top_signoff`), which fails on
@@ -45,7 +45,9 @@ also listed in `signoff/pending`.
 The way in the top's results is not the one of `way_r4_signoff`: make
 rebuilt it from its tree stage with the scripts of commit `7bfff14`
 (run `way_r6`, runs/way_r6.rst), with the same setup and hold and one more
-router fault, and its own sign-off run is `way_r6_signoff`. `flow/eco.tcl`
+router fault, and its own sign-off run is `way_r6_signoff`. The top's
+stages up to its detailed route were built on the views of r4's way, and its
+ECO, fill, sign-off run and own checks read r6's. `flow/eco.tcl`
 has changed since, so a clean `make` runs the way's ECO stage once more,
 with a script that has not yet run on the way.
 
