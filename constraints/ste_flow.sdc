@@ -9,3 +9,8 @@ set_multicycle_path -hold 10 -from [get_ports test_scan_en]
 
 # test_mbist_mode changes only in reset, and every mode holds it constant
 set_false_path -from [get_ports test_mbist_mode]
+
+# Hold across a way's edge reads 17 to 18 ps worse in flat timing than here
+# against the way's fast timing model, at every way (runs/top_checks_final.rst),
+# so the flow repairs the paths into the ways with 20 ps more hold margin
+set_clock_uncertainty -hold 28 [get_pins u_way*/clk]

@@ -615,3 +615,17 @@ The way is placed at 53% utilization of its core by construction (macros and
 the expected placed cell area over the core). At the top, the ways fill the
 outline and the utilization that counts is that of the spine and strip rows.
 
+
+Changes after the freeze:
+
+==========================  ===========================================================
+Change                      Reason
+==========================  ===========================================================
+``ste_hazard``: the lowest  The top's sign-off run ``top_signoff`` missed setup by
+free request entry loads    36.4 ps at the slow corner on 427 of the 640 lock-table row
+the offered rows in every   registers, through the compare of the hash rows against
+cycle; the allocation       every entry, the issue decision and the allocation strobe
+strobe sets only the held   in the rows' load enable (``runs/top_signoff.rst``). A free
+bits                        entry's rows are never compared or read, since every
+                            compare is qualified by the held bits.
+==========================  ===========================================================

@@ -173,16 +173,18 @@ module ste_hazard
     end
   end
 
-  // Rows of each entry load on a data enable. The allocation strobe carries
-  // the late issue decision, and a clock gate's enable must settle before the
-  // gate's own clock edge, well ahead of its registers' (runs/top_clock_tree.rst).
-  // A walk entry gets its rows from the hash while it is still free, since a
-  // free entry holds nothing.
+  // Rows of each entry load on a data enable. A free entry holds nothing, so
+  // the lowest free request entry takes the offered rows in every cycle, and
+  // the allocation strobe, which carries the late issue decision, only sets
+  // the held bits. With the strobe in the enable, the compare of the hash rows
+  // against every entry reached all 640 row registers and missed setup by
+  // 36 ps at the slow corner (runs/top_signoff.rst). A walk entry likewise
+  // gets its rows from the hash while it is still free.
   for (genvar entry = 0; entry < ALL_ENTRIES; entry++) begin : g_rows
     logic take_request;
     logic take_walk;
 
-    assign take_request = alloc_valid && free_entry == ENTRY_BITS'(entry);
+    assign take_request = entry_free && free_entry == ENTRY_BITS'(entry);
     assign take_walk = walk_load && walk_entry == ENTRY_BITS'(entry);
 
     logic [WAYS-1:0][ROW_BITS-1:0] rows;

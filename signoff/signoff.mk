@@ -18,22 +18,39 @@ early-ste: synth-ste
 	signoff run signoff/ste.toml -j $(SIGNOFF_CORES) --early build/flow/ste/1_synth.v
 
 # Whole sign-off, partition first, then the project's own checks on the
-# final netlists. Every step runs, and the tally fails if any of them failed.
+# final netlists. The way's run starts as soon as its GDS is written, beside
+# the top's layout (make -j2), with fewer cores so that the two together stay
+# within the machine. Each run's exit status is kept, so that every step runs
+# and the tally fails if any of them failed.
+SIGNOFF_CORES_ste_way ?= 6
+SIGNOFF_CORES_ste ?= $(SIGNOFF_CORES)
+SIGNOFF_STATUS := build/signoff/status
 OWN_CHECKS := check-memory-paths-ste_way check-memory-paths-ste check-sim check-mbist check-mbist-fault \
   check-mbist-macros check-floorplan-ste_way check-floorplan-ste \
   check-macro-power-ste_way check-macro-power-ste check-m6-bands-ste check-flat-timing
 
-signoff: $(addprefix final-,$(SIGNOFF_LEVELS)) views-ste_way
+signoff-run-ste_way: final-ste_way
+signoff-run-ste: final-ste views-ste_way signoff-run-ste_way
+
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$*
+	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/$*
+
+signoff: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 	@failed=0; \
-	signoff run signoff/ste_way.toml -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
-	signoff run signoff/ste.toml -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
+	for level in $(SIGNOFF_LEVELS); do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	  if [ "$$status" != 0 ]; then failed=$$((failed + 1)); echo "signoff run of $$level FAILED (status $$status)"; fi; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "$$check FAILED"; }; \
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff-function signoff-early early-ste_way early-ste signoff
+.PHONY: signoff-function signoff-early early-ste_way early-ste signoff $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 # Feed points of the top's [power] section in signoff/ste.toml, from its grid
 bumps-ste: $(FLOW_BUILD)/ste/2_2_pdn.odb
