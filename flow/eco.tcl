@@ -54,18 +54,18 @@ global_route -start_incremental
 # Pin swaps are left out too: they change a cell's nets in place, and the run
 # that allowed them swapped 31 cells.
 # With ECO_REROUTE = 0 the stage changes nothing that needs a wire: Vt swaps
-# alone, in place, and no hold buffer unless hold is missed outright.
+# alone, in place, and no hold repair, whose misses are left to the stage's
+# report and to sign-off.
 if {$reroute} {
   repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap" -skip_pin_swap
-  set hold_margin 5
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  set_dont_use $::env(SYNTH_DONT_USE)
 } else {
   repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap" -skip_pin_swap \
     -skip_last_gasp -match_cell_footprint
-  set hold_margin 0
+  report_worst_slack -min
 }
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-set_dont_use $::env(SYNTH_DONT_USE)
 
 # Only new and resized cells move: every other cell that was routed keeps its
 # place. The run that held the resized cells too left five overlaps, which
@@ -170,43 +170,110 @@ global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_con
 # The router can stop with DRT-1231 on a pin of a net that was not touched
 # (signoff help closing, ECOs): the wires of every net on that pin's cell are
 # destroyed as well, and the route runs again, at most four times
-set attempt 0
-while {1} {
-  incr attempt
-  set route_log $stage_dir/logs/eco_route_$attempt.log
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]} message]} {
-    # A net can come out of the router with no wire and no fault (the second
-    # run of this stage left test_scan_out[29] so): it is routed again
-    set left [unrouted_nets]
-    if {[llength $left] == 0 || $attempt > 4} {
-      break
+set route_runs 0
+proc route_touched {} {
+  global block stage_dir touched route_runs
+  set attempt 0
+  while {1} {
+    incr attempt
+    incr route_runs
+    set route_log $stage_dir/logs/eco_route_$route_runs.log
+    file delete $stage_dir/reports/eco_drc.rpt
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]} message]} {
+      # A net can come out of the router with no wire and no fault (the second
+      # run of this stage left test_scan_out[29] so): it is routed again
+      set left [unrouted_nets]
+      if {[llength $left] == 0 || $attempt > 4} {
+        return
+      }
+      puts "eco: [llength $left] nets without a wire after attempt $attempt: [lmap net $left {$net getName}]"
+      global_route -start_incremental
+      foreach net $left {
+        dict set touched [$net getName] $net
+      }
+      global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
+      continue
     }
-    puts "eco: [llength $left] nets without a wire after attempt $attempt: [lmap net $left {$net getName}]"
+    # The error's own text names only its code: the pin is read from the log
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    if {$attempt > 4 || $message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
+      error "eco: detailed route failed: $message"
+    }
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: detailed route failed on unknown pin $pin: $message"
+    }
+    puts "eco: DRT-1231 on $pin, attempt $attempt: routing the nets of [[$iterm getInst] getName] again"
     global_route -start_incremental
-    foreach net $left {
-      dict set touched [$net getName] $net
-    }
+    touch_instance [$iterm getInst]
+    destroy_touched_wires
     global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
-    continue
   }
-  # The error's own text names only its code: the pin is read from the log
-  set handle [open $route_log]
-  set text [read $handle]
+}
+route_touched
+
+# Faults that the router leaves are routed again with more room: every net of
+# the cells within 3 um of a fault loses its wires too and gets a new global
+# route, at most twice. In runs way_r6 and way_eco_script the router kept two
+# faults by bank 3's key SRAM for 20 passes on its first guides.
+proc read_faults {path} {
+  set faults {}
+  if {![file exists $path]} {
+    return $faults
+  }
+  set handle [open $path]
+  set nets {}
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      set nets {}
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend nets [string map {\\ {}} $name]
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line - x0 y0 x1 y1]} {
+      lappend faults [list $nets [list $x0 $y0 $x1 $y1]]
+    }
+  }
   close $handle
-  if {$attempt > 4 || $message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
-    error "eco: detailed route failed: $message"
+  return $faults
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set faults [read_faults $stage_dir/reports/eco_drc.rpt]
+  if {[llength $faults] == 0} {
+    break
   }
-  set pin [string map {\\ {}} $pin]
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: detailed route failed on unknown pin $pin: $message"
-  }
-  puts "eco: DRT-1231 on $pin, attempt $attempt: routing the nets of [[$iterm getInst] getName] again"
+  set dbu [$block getDefUnits]
+  set touched [dict create]
   global_route -start_incremental
-  touch_instance [$iterm getInst]
+  foreach fault $faults {
+    lassign $fault names box
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set reach [expr {3 * $dbu}]
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] >= $x0 - $reach && [$bbox xMin] <= $x1 + $reach
+          && [$bbox yMax] >= $y0 - $reach && [$bbox yMin] <= $y1 + $reach
+          && ![[$inst getMaster] isBlock]} {
+        touch_instance $inst
+      }
+    }
+  }
+  puts "eco: [llength $faults] faults left, round $round: routing [dict size $touched] nets near them again"
   destroy_touched_wires
   global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
+  route_touched
 }
+puts "eco: [llength [read_faults $stage_dir/reports/eco_drc.rpt]] faults left after the router"
+
 check_antennas -report_file $stage_dir/reports/eco_antennas.txt
 # The database is kept either way, so that a net left unrouted can be read;
 # the stage still fails on it. The first run of this script stopped here after
