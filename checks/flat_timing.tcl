@@ -7,7 +7,8 @@
 # the way's real clock tree and wires under the top's tree.
 #
 # Environment: CORNER (slow, fast), MODE (func, shift, mbist), TOP_NETLIST,
-# WAY_NETLIST, TOP_SPEF, WAY_SPEF, TOP_DEF (for each way's orientation), OUT.
+# WAY_NETLIST, TOP_SPEF, WAY_SPEF, TOP_DEF (for each way's orientation),
+# PORT_REFERENCE (the top's reference register clock pin), OUT.
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -60,6 +61,12 @@ dict for {name orient} $ways {
   read_spef -path $name $way_spef
 }
 
+# Port budgets count from the top's own reference register
+# (checks/port_reference.tcl), as in the top's sign-off
+set ::port_reference [need PORT_REFERENCE]
+if {[llength [get_pins -quiet $::port_reference]] != 1} {
+  error "flat timing: PORT_REFERENCE names $::port_reference, which is not one pin"
+}
 set ::clock_tree_built 1
 read_sdc constraints/ste_$mode.sdc
 set_propagated_clock [all_clocks]

@@ -9,6 +9,7 @@ FLAT_WAY_NETLIST ?= build/flow/ste_way/6_final.v
 FLAT_TOP_SPEF ?= build/flow/ste/6_final.spef
 FLAT_WAY_SPEF ?= build/flow/ste_way/6_final.spef
 FLAT_TOP_DEF ?= build/flow/ste/6_final.def
+FLAT_WAY_VIEW_DIR ?= build/flow/ste_way/views
 FLAT_MODES := func shift mbist
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
@@ -16,7 +17,14 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
 	@run=$*; mode=$${run%-*}; corner=$${run#*-}; \
-	MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) WAY_NETLIST=$(FLAT_WAY_NETLIST) \
+	MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  WAY_VIEW=$(FLAT_WAY_VIEW_DIR)/ste_way_$$corner.lib timeout 900 sta -no_init -no_splash -exit checks/port_reference.tcl \
+	  > $(FLAT_DIR)/$*.reference.log 2>&1; \
+	reference=$$(sed -n 's/^PORT_REFERENCE //p' $(FLAT_DIR)/$*.reference.log); \
+	if [ -z "$$reference" ]; then \
+	  tail -n 5 $(FLAT_DIR)/$*.reference.log; echo "FAIL check-flat-timing-$*: no port reference register"; exit 1; \
+	fi; \
+	PORT_REFERENCE="$$reference" MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) WAY_NETLIST=$(FLAT_WAY_NETLIST) \
 	  TOP_SPEF=$(FLAT_TOP_SPEF) WAY_SPEF=$(FLAT_WAY_SPEF) TOP_DEF=$(FLAT_TOP_DEF) \
 	  OUT=$(FLAT_DIR)/$*.txt timeout 1800 sta -no_init -no_splash -exit checks/flat_timing.tcl \
 	  > $(FLAT_DIR)/$*.log 2>&1; \

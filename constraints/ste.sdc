@@ -22,7 +22,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing across the levels names the register that the top alone
+# counts from, since the ways' registers would move the mean
+if {[info exists ::port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Request channel from the parser
 set_input_delay {*}$outside -max 360 [get_ports {req_valid req_data*}]

@@ -47,8 +47,10 @@ check-m6-bands-ste          none of the top's signal wires, patches     an M6 wi
                                                                         FAIL, 1 shapes ...``
 check-flat-timing           both levels' routed netlists with each      the routed top itself: ``flat_timing_route``
                             way's SPEF on its instance, every mode at   failed on setup and hold
-                            both corners, every instance and its        (runs/flat_timing_route.rst)
-                            orientation
+                            both corners, every instance and its        (runs/flat_timing_route.rst); no way
+                            orientation; port budgets from the top's    view: ``WAY_VIEW is not set``; a
+                            own reference register, found by            reference that is no pin: ``PORT_REFERENCE
+                            ``checks/port_reference.tcl``               names u_nothing/CLK, which is not one pin``
 ==========================  ==========================================  ===========================================
 
 The static drop limits of each level (0.5% in the way, 2.0% at the top) are

@@ -38,6 +38,13 @@ repair. It only switches around a shift, so the flow allows it eleven cycles
 (about the 10 ns shift period). ``test_mbist_mode`` changes only in reset and
 every mode holds it constant, so the flow does not time it.
 
+The top's flow also gives hold 28 ps of uncertainty, 20 ps more than sign-off,
+at the clock pins of the four ways. Flat timing read hold across a way's edge
+17 to 18 ps worse than the top does against the way's fast timing model, at
+every way (run ``top_checks_final``), so the top's hold repair keeps that
+much more margin on the paths into the ways. Sign-off's modes do not read
+this file.
+
 Port budgets are counted from the mean clock arrival at the registers, through
 ``at_mean_arrival`` of the sign-off package. Before the clock tree is built
 that is the ideal clock. Every minimum delay is 0, so hold at the ports gets no

@@ -41,3 +41,6 @@ top_checks_final,2026-12-24,engine,final,-89.6,,-6.7,,,,,own checks on the final
 way_r6,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,2,2925,53,way rebuilt from its tree stage by make at the scripts of 7bfff14 (keys had changed); route 36 min ending at 4 faults; ECO 3 Vt swaps + 4 hold buffers; M4 spacing and a new M3 short to VDD left
 top_signoff,2026-12-24,ste,signoff,-36.4,-6425,,0,2,6882,,whole sign-off run of the top on top_eco_swaps: FAIL on slack (hash to hazard compare; way scan out to port), routing and lvs (1 M6 short), ir 2.0149%, slew, levels; drc passes; 40 min
 way_r6_signoff,2026-12-24,ste_way,signoff,6.0,,5.9,0,2,2925,53,whole sign-off run of the rebuilt way: FAIL on lvs (M3 short to VDD); open: routing, ir 0.93%, clock slew, slew
+way_eco_script,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,2,2925,53,ECO stage at b2ebb73 on r6's routed way: same as r6's ECO (3 Vt swaps + 4 hold buffers; 2 faults by bank 3's key SRAM)
+way_eco_fault_round,2026-12-24,ste_way,eco,,,,0,0,,,fault round alone on way_eco_script's database at 4 threads: 254 nets near the 2 faults routed again; clean after 13 passes (46 min); timing not read
+flat_timing_reference,2026-12-24,engine,final,-47.0,,-6.7,,,,,flat timing in func mode with port budgets from the top's own reference register (checks/port_reference.tcl); test_scan_in[9] into u_way0 -89.6 -> -41.7 ps
