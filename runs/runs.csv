@@ -44,3 +44,4 @@ way_r6_signoff,2026-12-24,ste_way,signoff,6.0,,5.9,0,2,2925,53,whole sign-off ru
 way_eco_script,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,2,2925,53,ECO stage at b2ebb73 on r6's routed way: same as r6's ECO (3 Vt swaps + 4 hold buffers; 2 faults by bank 3's key SRAM)
 way_eco_fault_round,2026-12-24,ste_way,eco,,,,0,0,,,fault round alone on way_eco_script's database at 4 threads: 254 nets near the 2 faults routed again; clean after 13 passes (46 min); timing not read
 flat_timing_reference,2026-12-24,engine,final,-47.0,,-6.7,,,,,flat timing in func mode with port budgets from the top's own reference register (checks/port_reference.tcl); test_scan_in[9] into u_way0 -89.6 -> -41.7 ps
+way_ir_grid,2026-12-24,ste_way,signoff,,,,,,,,grid variants by analyze_power_grid on copies of way_r6_signoff's layout (reproduces 0.932/0.902%); wider M5 and a pair at each halo edge 0.439/0.383%; not routed
