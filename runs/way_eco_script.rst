@@ -49,3 +49,23 @@ way_r6 ECO                    2       +6.0 ps    +5.9 ps
 way_eco_script (b2ebb73)      2       +6.0 ps    +5.9 ps
 fault round test (4 threads)  0       not read   not read
 ============================  ======  =========  ======
+
+In the clean build
+------------------
+
+Run ``clean_signoff`` (``make -j2 signoff`` in a fresh checkout with an
+empty build folder, commit ``151692b`` for the way's stages) ran the stage
+with the rounds at 8 threads. Its first route repeated ``way_eco_script``
+pass for pass (61, 21, 20, 6, 6, 1 ... 2), but the rounds did not repeat the
+4-thread test::
+
+  eco: 2 faults left, round 1: routing 254 nets near them again
+  eco: 2 faults left, round 2: routing 254 nets near them again
+  eco: 3 faults left after the router
+
+The router's report lists two M4 spacing markers between ``net4182`` and the
+key SRAM of bank 3, at y = 62.160 and 64.512 um, and the M3 short of
+``net7467`` to VDD. The way's own sign-off run on that layout finds one of
+them, the M4 spacing at (110.483, 64.524) um, and its LVS passes: the M3
+short that ``way_r6_signoff`` found is gone from the layout, although the
+router still reports it. Setup is +8.2 ps and hold +5.9 ps.
