@@ -20,8 +20,9 @@ early-ste: synth-ste
 # Whole sign-off, partition first, then the project's own checks on the
 # final netlists. The way's run starts as soon as its GDS is written, beside
 # the top's layout (make -j2), with fewer cores so that the two together stay
-# within the machine. Each run's exit status is kept, so that every step runs
-# and the tally fails if any of them failed.
+# within the machine. Each run's outcome is kept, so that every step runs and
+# the tally fails on any run whose verdict is not SIGNOFF PASS (an OPEN run
+# exits with 0).
 SIGNOFF_CORES_ste_way ?= 6
 SIGNOFF_CORES_ste ?= $(SIGNOFF_CORES)
 SIGNOFF_STATUS := build/signoff/status
@@ -35,8 +36,12 @@ signoff-run-ste: final-ste views-ste_way signoff-run-ste_way
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$*
-	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) || status=$$?; \
-	echo $$status > $(SIGNOFF_STATUS)/$*
+	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) 2>&1 | tee $(SIGNOFF_STATUS)/$*.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && ! grep -q '^SIGNOFF PASS' $(SIGNOFF_STATUS)/$*.log; then \
+	  status="$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_STATUS)/$*.log || echo 'no verdict')"; \
+	fi; \
+	echo "$$status" > $(SIGNOFF_STATUS)/$*
 
 signoff: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 	@failed=0; \
