@@ -45,3 +45,6 @@ way_eco_script,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,2,2925,53,ECO stage at b2ebb
 way_eco_fault_round,2026-12-24,ste_way,eco,,,,0,0,,,fault round alone on way_eco_script's database at 4 threads: 254 nets near the 2 faults routed again; clean after 13 passes (46 min); timing not read
 flat_timing_reference,2026-12-24,engine,final,-47.0,,-6.7,,,,,flat timing in func mode with port budgets from the top's own reference register (checks/port_reference.tcl); test_scan_in[9] into u_way0 -89.6 -> -41.7 ps
 way_ir_grid,2026-12-24,ste_way,signoff,,,,,,,,grid variants by analyze_power_grid on copies of way_r6_signoff's layout (reproduces 0.932/0.902%); wider M5 and a pair at each halo edge 0.439/0.383%; not routed
+clean_way_eco,2026-12-24,ste_way,eco,8.2,0.0,5.9,0,3,2925,53,clean-checkout make signoff: ECO with two fault rounds at 8 threads left 3 router markers (2 M4 spacing at bank 3's key SRAM and the M3 marker to VDD)
+clean_way_signoff,2026-12-24,ste_way,signoff,8.2,,5.9,0,1,2925,53,SIGNOFF OPEN: routing (1 M4 spacing), ir 0.932/0.900%, clock slew 194 ps, slew 0.381 ns; LVS and DRC pass; setup and hold 54/54
+clean_top_global_route,2026-12-24,ste,global_route,-23.6,-1260.6,10.0,0,,7052,,clean-checkout make signoff at the lock-table change: no overflow; worst are config secret clock-gate enables from the ingress head

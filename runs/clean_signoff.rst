@@ -1,0 +1,63 @@
+Clean-checkout make signoff
+===========================
+
+Run ``clean_signoff`` is ``make -j2 signoff`` in a fresh clone of the
+repository with an empty build folder of its own, at 8 threads. It started at
+commit ``b2ebb73`` and was stopped once, between the way's route and ECO
+stages, to take in the lock-table change (``82c0966``) and the ECO stage's
+rounds for faults (``151692b``); no stage was running then. The checkout was
+brought to later commits twice more before the top's floorplan (the flat
+check's port reference, ``4568c06``) and after the way's sign-off run (the
+pending rows, ``4255b0c``, and the tally, ``c85eb12``). Every stage keys on
+the content of its inputs, and no input of a stage that had already run
+changed afterwards, so each stage's result is the one that a clean build of
+the last commit gives. The ways' stages key on the way's files alone.
+
+Stage times (end of each stage, elapsed):
+
+==========  ==========================  ======================================
+Level       Stage                       Time
+==========  ==========================  ======================================
+ste_way     synthesis to global route   16:51 to 17:14 (23 min)
+ste_way     detailed route              52 min, 4 faults as in ``way_r6``
+ste_way     ECO                         72 min: first route, two rounds
+ste_way     fill, GDS, four views       3 min
+ste_way     sign-off run                26 min at 3 cores (first run at 6: 16 min)
+ste         synthesis                   2 min
+ste         floorplan to placement      13 min
+ste         clock tree                  21 min
+ste         global route                17 min, no overflow, -23.6 ps setup
+ste         detailed route              started 20:32
+==========  ==========================  ======================================
+
+The way
+-------
+
+The way's ECO stage and its faults are in runs/way_eco_script.rst. Its
+sign-off run (``runs/excerpts/clean_way_signoff.txt``)::
+
+  SIGNOFF OPEN ste_way (not signed off): 24 passed; open: routing, ir, clocks, electrical
+
+Setup is +8.2 ps and hold +5.9 ps in every mode at both corners (54 of 54
+items), and LVS and DRC pass. The open items are the one M4 spacing fault
+at bank 3's key SRAM, the static drop (0.932% VDD, 0.900% VSS), the clock
+slew at the typical corner (194 ps on 59 pins) and the slew at the slow
+corner (0.381 ns on 70 pins), each under its row in signoff/pending. Its
+first run in the build failed on LVS only because signoff/pending still
+held the LVS row of ``way_r6``, whose short this layout no longer has; the
+row was taken out and the run repeated by ``make signoff-run-ste_way``.
+
+An OPEN run exits with 0, so the tally of ``make signoff`` now reads each
+run's verdict line and counts only SIGNOFF PASS as passed. The make that
+was already running keeps the old recipe for the top's run.
+
+The top
+-------
+
+The top's global route ends with no overflow, setup -23.6 ps (TNS -1.26
+ns) and hold +10.0 ps in the flow's own timing. The hazard tracker's row
+registers, which missed by 36.4 ps in ``top_signoff``, no longer appear among
+the worst paths: the worst are the clock-gate enables of the configuration's
+secret registers from the ingress head (-23.6 to -19.5 ps) and a held bit of
+the lock table (-18.6 ps). The detailed route, ECO, GDS, the top's sign-off
+run and the own checks had not run when this record was written.
