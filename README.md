@@ -13,8 +13,9 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 ![ste routed](doc/images/ste_routed.png)
 
-The first picture is the routed way (`ste_way`, 209.1 x 138.2 um, six bank
-columns with the pins on the east edge), drawn before fill; the second is the
+The first picture is the routed way of the clean build (`clean_signoff`,
+`ste_way`, 209.1 x 138.2 um, six bank columns with the pins on the east
+edge), drawn before fill by `make routed-image-ste_way`; the second is the
 top after its detailed route (run `top_route`, whose wires the GDS of run
 `top_eco_swaps` keeps unchanged; 470.7 x 310.7 um, the four ways as
 abstracts around the 48 um spine). The tan bands are its M6
@@ -29,35 +30,38 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 
 ## Status
 
-The way has been taken from its RTL to GDS and through a whole sign-off run
-(`way_r4_signoff`, and `way_r6_signoff` on its rebuild), in which setup and
-hold pass in every mode at both corners. The top's clock-gate enables were
-moved off the late issue decision and **the RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze). The
-top places, builds its tree, routes without overflow on a 48 um spine, and
-has reached GDS (run `top_eco_swaps`, an ECO of Vt swaps alone on its
-detailed route) and a whole sign-off run (`top_signoff`), which fails on
-setup (-36.4 ps), a drop of 2.01% against 2.0%, slew on a few pins, the
-one short that its detailed route left, and the way's own verdict (levels).
-DRC passes at the top. **The design is not signed off.**
-The figures below come from the runs named in `runs/runs.csv`; every miss is
-also listed in `signoff/pending`.
+**The design is not signed off.** `make signoff` is running from a clean
+checkout (run `clean_signoff`, runs/clean_signoff.rst). In it the way has
+gone from its RTL to GDS and through a whole sign-off run, whose verdict is
+OPEN: setup and hold pass in every mode at both corners, LVS and DRC pass,
+and the static drop, the slew and clock slew and one router fault are open.
+The top had reached its detailed route when this was written; its GDS, its
+sign-off run and the own checks on the final netlists of that build had not
+run.
 
-The way in the top's results is not the one of `way_r4_signoff`: make
-rebuilt it from its tree stage with the scripts of commit `7bfff14`
-(run `way_r6`, runs/way_r6.rst), with the same setup and hold and one more
-router fault, and its own sign-off run is `way_r6_signoff`. The top's
-stages up to its detailed route were built on the views of r4's way, and its
-ECO, fill, sign-off run and own checks read r6's. `flow/eco.tcl`
-has changed since, so a clean `make` runs the way's ECO stage once more,
-with a script that has not yet run on the way.
+**The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
+one change since, recorded there with its reason: the lock table's rows load
+off the late allocation strobe, which took the hazard compare out of the
+top's worst paths (-36.4 ps in `top_signoff`; the clean build's global route
+shows the configuration's clock-gate enables as its worst, -23.6 ps).
+
+The top's figures in the table below come from the previous pass
+(`top_eco_swaps`, `top_signoff`, `top_checks_final`), on the RTL before that
+change and the way of run `way_r6`. That top reached GDS by an ECO of Vt
+swaps alone on its detailed route, and its sign-off run fails on setup, a
+drop of 2.01% against 2.0%, slew on a few pins, the one short that its
+detailed route left, and the levels check; DRC passes. The way's figures
+come from the clean build (`clean_way_signoff`). Every miss is also listed
+in `signoff/pending`; its rows for the top are those of `top_signoff` until
+the clean build's top has its own run.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 to 792 (seeds 1 to 5) | bench `test=workload` on the frozen RTL | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20 (frozen RTL), way 27/30 and 20/20 | `signoff-function` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4% (frozen RTL), way 100% | `signoff-function` | yes |
-| Setup and hold, way, routed | 0 ps in every mode at both corners | +6.0 ps and +5.9 ps (54 of 54 items) | `way_r4_signoff`, `way_r6_signoff` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 (seed 1) on the RTL of `82c0966`; 790 to 792 (seeds 1 to 5) on the frozen RTL | bench `test=workload` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20 (RTL of `82c0966`), way 27/30 and 20/20 | `signoff-function` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4% (RTL of `82c0966`), way 100% | `signoff-function` | yes |
+| Setup and hold, way, routed | 0 ps in every mode at both corners | +8.2 ps and +5.9 ps (54 of 54 items) | `clean_way_signoff` | yes |
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
@@ -66,7 +70,7 @@ with a script that has not yet run on the way.
 | Top layout, sign-off | no fault beyond a stock block's | LVS: 1 short (`cmd_key[71]` to `net624`, the route stage's M6 fault); DRC: pass (the deck's sample of 308 of 1,536 windows) | `top_signoff` | no |
 | Static IR drop, top | 2.0% | 2.01% VDD at a clock buffer of the spine | `top_signoff` | no |
 | Slew, top | 0.32 ns | 0.3315 ns on 3 pins (slow), 0.341 ns on 16 pins (fast) | `top_signoff` | no |
-| Flat timing, both levels, every mode and corner | 0 ps | setup -89.6 ps (scan input into a way, func and mbist), hold -6.7 ps (command strobes into the ways, fast corner), on the final netlists | `top_checks_final` | no |
+| Flat timing, both levels, every mode and corner | 0 ps | setup -47.0 ps (a way's scan output to its port) and -41.7 ps (a scan input into a way), func, slow; hold -6.7 ps (command strobes into the ways, fast corner), on the final netlists | `top_checks_final`, `flat_timing_reference` | no |
 | Clock balance, ways against spine | within 100 ps | ways 20.3 to 98.8 ps later (slow corner), 28.7 to 75.2 ps (fast) | `top_checks_final` | yes, barely |
 | Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the final netlists (`top_checks_final`) | yes |
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the final netlists (`top_checks_final`) | yes |
@@ -76,11 +80,11 @@ with a script that has not yet run on the way.
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
 | SLVT share | at most 25% of cells | way 6.3%, top 15.5% | `way_r4_route`, `top_eco_swaps` | yes |
 | Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` (`top_checks_final`) | yes |
-| Static IR drop, way | 0.5% (its share of 2.5%) | 0.93% VDD, 0.90% VSS | `way_r6_signoff` | no |
-| Slew, way, slow corner | 0.32 ns | 0.382 ns on 70 pins | `way_r6_signoff` | no |
-| Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `way_r6_signoff` | no |
-| Router faults, way | none | 1 M4 spacing, 1 M3 short to VDD | `way_r6_signoff` | no |
-| DRC and LVS, way | kit deck | DRC passes; LVS finds the M3 short | `way_r6_signoff` | no |
+| Static IR drop, way | 0.5% (its share of 2.5%) | 0.932% VDD, 0.900% VSS; 0.439% and 0.383% by analysis of a grid variant, not yet built | `clean_way_signoff`, `way_ir_grid` | no |
+| Slew, way, slow corner | 0.32 ns | 0.381 ns on 70 pins | `clean_way_signoff` | no |
+| Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `clean_way_signoff` | no |
+| Router faults, way | none | 1 M4 spacing at bank 3's key SRAM (the router's own report lists 3) | `clean_way_signoff` | no |
+| DRC and LVS, way | kit deck | both pass | `clean_way_signoff` | yes |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
 | Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` (`top_checks_final`) | yes |
 | SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` on `way_r6_signoff`, `check-macro-power-ste` on `top_signoff` | yes |
@@ -92,29 +96,33 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The top's ECO with new wires (`ECO_REROUTE` = 1 in `flow/flow.mk`). One
-  such run routed its changed nets and the route stage's two M6 shorts clean
-  but left one net without a wire under a resized cell that was held in
-  place; the script has been fixed for that and not yet run again
-  (runs/top_eco.rst). Each detailed route of the top takes about an hour.
-- Top setup at the slow corner: -36.4 ps from the hash rows into the hazard
-  tracker's row compare (565 endpoints) and -33.0 ps from the south-east
-  way's scan output to `test_scan_out[24]` (runs/top_signoff.rst).
-- Flat timing fails: -89.6 ps setup from `test_scan_in[9]` into the
-  south-west way in the functional and BIST modes, and -6.7 ps hold at the
-  fast corner on the command strobes into the ways, which are clocked 20 to
-  99 ps after the spine (runs/top_checks_final.rst). Chains of buffers from
-  the clock input to each way were tried and came later still
-  (runs/top_way_clock_chains.rst): the way's own tree (307 ps) is three
-  quarters of the top's, and a shorter way tree or a later top tree is the
-  next thing to try.
-- The top's static drop (2.01% against 2.0%, at a clock buffer in the
-  north of the spine) and slew on 3 to 16 pins.
-- The way's static drop (0.93% against its 0.5% share), its slow-corner slew,
-  typical-corner clock slew and two router faults (one an M3 short to VDD,
-which LVS finds) are open. M5 straps every
-  2.7 um brought the drop to 0.51% by probe, but that run's ECO route did not
-  converge (runs/way_r5.rst); the next try feeds the M2 rails another way.
+- The rest of `clean_signoff`: the top's detailed route, ECO, GDS, its
+  sign-off run and the own checks, after which signoff/pending's rows for
+  the top are brought to that run.
+- The way's static drop (0.932% against its 0.5% share). The M2 rails run
+  unfed for up to 4.9 um at the SRAM halo edges, where the nearest M5 strap
+  falls inside the halo; wider M5 straps with one pair at each such edge
+  read 0.439% by analysis on a copy of the layout (runs/way_ir_grid_study.rst)
+  and have not yet been built and routed.
+- The way's slow-corner slew (70 pins), typical-corner clock slew (59 pins)
+  and the M4 spacing fault at bank 3's key SRAM, which the ECO stage's rounds
+  for faults cleared in a 4-thread test but not at 8 threads
+  (runs/way_eco_script.rst).
+- The top's ECO with new wires (`ECO_REROUTE` = 1 in `flow/flow.mk`), which
+  also repairs hold and slew; at present the top's ECO swaps Vt only and
+  reports hold. Its Vt swaps must then be made outside the incremental
+  global route, which takes the wires off every net of a swapped cell
+  (runs/top_eco.rst).
+- The scan output of the south-east way to its port on the north edge
+  (-33.0 ps in `top_signoff`, -47.0 ps flat): the way's clock-to-output is
+  422 ps and the route across the top about 210 ps, against a 445 ps budget.
+- Flat timing's hold across the ways' edges (-6.7 ps), which the top's flow
+  now repairs with 20 ps more margin (doc/constraints.rst), and the clock
+  balance, with the ways clocked 20 to 99 ps after the spine; a shorter way
+  tree is the next thing to try (runs/top_way_clock_chains.rst).
+- The top's static drop (2.01% against 2.0% at a clock buffer in the north
+  of the spine) and slew on 3 to 16 pins, both to be read again on the clean
+  build's top.
 - The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
