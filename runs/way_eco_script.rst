@@ -69,3 +69,10 @@ key SRAM of bank 3, at y = 62.160 and 64.512 um, and the M3 short of
 them, the M4 spacing at (110.483, 64.524) um, and its LVS passes: the M3
 short that ``way_r6_signoff`` found is gone from the layout, although the
 router still reports it. Setup is +8.2 ps and hold +5.9 ps.
+
+Every fault of these routes, and the 11 of the grid trial
+(runs/way_grid_halo.rst), lies at the east pin edge of an SRAM between y =
+62.1 and 69.5 um, that is in or at the reserved M6 band at y = 62.4 to 72 um.
+Over a macro the way has M5 and M6 above the macro's own layers, and in a
+band M6 is closed, so a net that crosses the column there has no
+horizontal layer left over the macro and comes down to M4 beside its pins.
