@@ -27,7 +27,10 @@ ste         synthesis                   2 min
 ste         floorplan to placement      13 min
 ste         clock tree                  21 min
 ste         global route                17 min, no overflow, -23.6 ps setup
-ste         detailed route              started 20:32
+ste         detailed route              64 min, 7 passes, no fault left
+ste         ECO (531 Vt swaps)          4 min
+ste         fill and GDS                6 min, GDS at 21:42
+ste         sign-off run                started 21:43
 ==========  ==========================  ======================================
 
 The way
@@ -55,9 +58,25 @@ The top
 -------
 
 The top's global route ends with no overflow, setup -23.6 ps (TNS -1.26
-ns) and hold +10.0 ps in the flow's own timing. The hazard tracker's row
-registers, which missed by 36.4 ps in ``top_signoff``, no longer appear among
-the worst paths: the worst are the clock-gate enables of the configuration's
-secret registers from the ingress head (-23.6 to -19.5 ps) and a held bit of
-the lock table (-18.6 ps). The detailed route, ECO, GDS, the top's sign-off
-run and the own checks had not run when this record was written.
+ns) and hold +10.0 ps in the flow's own timing. The detailed route ended
+clean after 7 passes (faults by pass: 12,119, 2,300, 1,703, 38, 1, 1, 0),
+where the previous top's kept two M6 shorts. The ECO swapped the Vt of 531
+cells and nothing else, in place:
+
+==============  ===========  ============  ==========  =====
+Stage           Setup (ps)   TNS (ns)      Hold (ps)   SLVT
+==============  ===========  ============  ==========  =====
+global route    -23.6        -1.26         +10.0       15.7%
+detailed route  -56.7        -5.76         +3.3        15.7%
+ECO, final      -52.5        -1.11         +3.3        16.7%
+==============  ===========  ============  ==========  =====
+
+The hazard tracker's row registers, which missed by 36.4 ps in
+``top_signoff``, no longer appear among the worst paths. The worst are the
+clock-gate enables of the configuration's secret registers, from the ingress
+head through the config write decode (``u_ingress.head_entry[69]_reg`` to
+``u_config.g_secret[0].u_low_gate.u_icg_part1``, -52.5 ps). An enable must
+settle before the gate's own clock edge, which comes ahead of its registers'.
+The detailed route lost 33 ps on them against the global route. The top's
+sign-off run, and the own checks on the final netlists, had not finished
+when this record was written.

@@ -48,3 +48,5 @@ way_ir_grid,2026-12-24,ste_way,signoff,,,,,,,,grid variants by analyze_power_gri
 clean_way_eco,2026-12-24,ste_way,eco,8.2,0.0,5.9,0,3,2925,53,clean-checkout make signoff: ECO with two fault rounds at 8 threads left 3 router markers (2 M4 spacing at bank 3's key SRAM and the M3 marker to VDD)
 clean_way_signoff,2026-12-24,ste_way,signoff,8.2,,5.9,0,1,2925,53,SIGNOFF OPEN: routing (1 M4 spacing), ir 0.932/0.900%, clock slew 194 ps, slew 0.381 ns; LVS and DRC pass; setup and hold 54/54
 clean_top_global_route,2026-12-24,ste,global_route,-23.6,-1260.6,10.0,0,,7052,,clean-checkout make signoff at the lock-table change: no overflow; worst are config secret clock-gate enables from the ingress head
+clean_top_route,2026-12-24,ste,route,-56.7,-5761.9,3.3,0,0,7052,,clean-checkout make signoff: detailed route clean after 7 passes (64 min); worst are config secret clock-gate enables
+clean_top_final,2026-12-24,ste,final,-52.5,-1112.2,3.3,0,0,7052,,531 Vt swaps in place; GDS; SLVT 16.7%

@@ -16,10 +16,9 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 The first picture is the routed way of the clean build (`clean_signoff`,
 `ste_way`, 209.1 x 138.2 um, six bank columns with the pins on the east
 edge), drawn before fill by `make routed-image-ste_way`; the second is the
-top after its detailed route (run `top_route`, whose wires the GDS of run
-`top_eco_swaps` keeps unchanged; 470.7 x 310.7 um, the four ways as
-abstracts around the 48 um spine). The tan bands are its M6
-routing; the gaps between them are the chip-bus bands kept free.
+top of the same build after its detailed route (470.7 x 310.7 um), with the
+four ways drawn as their abstracts (red) around the 48 um spine and the
+top's routing in tan, by `make routed-image-ste`.
 
 The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
 ordering, floorplan, clocking) and its ports and registers in
@@ -35,9 +34,10 @@ checkout (run `clean_signoff`, runs/clean_signoff.rst). In it the way has
 gone from its RTL to GDS and through a whole sign-off run, whose verdict is
 OPEN: setup and hold pass in every mode at both corners, LVS and DRC pass,
 and the static drop, the slew and clock slew and one router fault are open.
-The top had reached its detailed route when this was written; its GDS, its
-sign-off run and the own checks on the final netlists of that build had not
-run.
+The top routed without a fault and reached GDS (-52.5 ps setup and +3.3 ps
+hold in the flow's own timing, the worst on the configuration's clock-gate
+enables); its sign-off run and the own checks on the final netlists of that
+build had not finished when this was written.
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
 one change since, recorded there with its reason: the lock table's rows load
@@ -96,9 +96,11 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The rest of `clean_signoff`: the top's detailed route, ECO, GDS, its
-  sign-off run and the own checks, after which signoff/pending's rows for
-  the top are brought to that run.
+- The rest of `clean_signoff`: the top's sign-off run and the own checks,
+  after which signoff/pending's rows for the top are brought to that run.
+- The top's setup on the configuration's clock-gate enables (-52.5 ps in
+  the flow after the ECO), which the detailed route made 33 ps worse than
+  the global route.
 - The way's static drop (0.932% against its 0.5% share). The M2 rails run
   unfed for up to 4.9 um at the SRAM halo edges, where the nearest M5 strap
   falls inside the halo; wider M5 straps with one pair at each such edge
