@@ -31,3 +31,11 @@ the clean build's faults::
 
   violation type: Short
     bbox = (110.2930, 68.0640) - (110.4640, 68.0880) on Layer M4
+
+Its ECO stage routed 29 nets again and stood at 7 faults after 14 passes at
+4 threads when it was stopped to free the cores for the clean build's own
+checks. The grid was not adopted: the drop it reads by analysis would have to
+be bought with the route's faults and 47 ps of setup. The halo-edge pairs
+alone on 0.12 um straps read 0.599%, which is not enough, so the next try
+must feed those rails another way (from M3 beside the halos, for one) and be
+judged at detailed route, where this one failed.
