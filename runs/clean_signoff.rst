@@ -80,3 +80,43 @@ settle before the gate's own clock edge, which comes ahead of its registers'.
 The detailed route lost 33 ps on them against the global route. The top's
 sign-off run, and the own checks on the final netlists, had not finished
 when this record was written.
+
+Own checks on the clean build
+-----------------------------
+
+Beside the top's sign-off run, the own checks that need only the final
+netlists and layouts ran by hand in the clean checkout, one after another
+(``make -j3 CHECK``; ``runs/excerpts/flat_timing_clean/``):
+
+==========================  =====================================================
+Check                       Result
+==========================  =====================================================
+check-memory-paths-ste_way  pass
+check-memory-paths-ste      pass
+check-m6-bands-ste          pass
+check-floorplan-ste_way     pass
+check-floorplan-ste         pass
+check-sim                   pass: four-state at both levels, scan flush of 40
+                            chains of 447 to 750 flops
+check-flat-timing           fail (below); the mbist run at the fast corner did
+                            not run, since make stopped at the first failure
+==========================  =====================================================
+
+Flat timing now passes hold in every run, with 14.2 to 28.4 ps across the
+ways' edges at the fast corner, where the previous top missed by 6.7 ps; the
+top's flow repaired those paths with 20 ps more margin. Setup fails at the
+slow corner in func and mbist:
+
+=================================================  ========  ======================
+Path                                               Slack     Also in
+=================================================  ========  ======================
+``u_ingress.head_entry[69]_reg`` to the config     -53.3 ps  the flow (-52.5 ps)
+secret clock gate's enable (func)
+``test_scan_in[11]`` into ``u_way0``               -48.0 ps
+``u_way2``'s scan output to ``test_scan_out[24]``  -41.9 ps
+``u_way1/ret_valid_reg`` to ``u_collect``          -7.3 ps
+=================================================  ========  ======================
+
+The clock balance fails at one way: the registers of ``u_way1`` are clocked
+102.8 ps after the spine's at the slow corner (at most 100), and those of
+the other ways 21.9 to 86.8 ps after. Shift passes at both corners.
