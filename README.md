@@ -65,28 +65,28 @@ the clean build's top has its own run.
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
-| Top detailed route | no router faults | 2 M6 shorts at a way pin; -46.9 ps setup, +1.6 ps hold on extracted wires | `top_route` | no |
+| Top detailed route | no router faults | none after 7 passes; -56.7 ps setup, +3.3 ps hold on extracted wires | `clean_top_route` | yes |
 | Setup and hold, top, routed | 0 ps in every mode at both corners | setup -36.4 ps (hash rows into the hazard compare) and -33.0 ps (a way's scan output to its port) at the slow corner in func and mbist; hold passes everywhere (50 of 54 items) | `top_signoff` | no |
 | Top layout, sign-off | no fault beyond a stock block's | LVS: 1 short (`cmd_key[71]` to `net624`, the route stage's M6 fault); DRC: pass (the deck's sample of 308 of 1,536 windows) | `top_signoff` | no |
 | Static IR drop, top | 2.0% | 2.01% VDD at a clock buffer of the spine | `top_signoff` | no |
 | Slew, top | 0.32 ns | 0.3315 ns on 3 pins (slow), 0.341 ns on 16 pins (fast) | `top_signoff` | no |
-| Flat timing, both levels, every mode and corner | 0 ps | setup -47.0 ps (a way's scan output to its port) and -41.7 ps (a scan input into a way), func, slow; hold -6.7 ps (command strobes into the ways, fast corner), on the final netlists | `top_checks_final`, `flat_timing_reference` | no |
-| Clock balance, ways against spine | within 100 ps | ways 20.3 to 98.8 ps later (slow corner), 28.7 to 75.2 ps (fast) | `top_checks_final` | yes, barely |
-| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the final netlists (`top_checks_final`) | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the final netlists (`top_checks_final`) | yes |
+| Flat timing, both levels, every mode and corner | 0 ps | hold passes in every run (14.2 to 28.4 ps across the ways' edges); setup -53.3 ps (config clock-gate enables), -48.0 ps (a scan input into a way), -41.9 ps (a way's scan output to its port), slow corner, func and mbist; mbist at the fast corner not run | `clean_signoff` | no |
+| Clock balance, ways against spine | within 100 ps | ways 21.9 to 102.8 ps later (slow corner) | `clean_signoff` | no |
+| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the clean build's final netlists | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the clean build's final netlists | yes |
 | MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address | `check-mbist-macros` on the final netlists (`top_checks_final`) | yes |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
-| SLVT share | at most 25% of cells | way 6.3%, top 15.5% | `way_r4_route`, `top_eco_swaps` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` (`top_checks_final`) | yes |
+| SLVT share | at most 25% of cells | way 6.3%, top 16.7% | `clean_way_eco`, `clean_top_final` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on the clean build | yes |
 | Static IR drop, way | 0.5% (its share of 2.5%) | 0.932% VDD, 0.900% VSS; 0.439% and 0.383% by analysis of a grid variant, not yet built | `clean_way_signoff`, `way_ir_grid` | no |
 | Slew, way, slow corner | 0.32 ns | 0.381 ns on 70 pins | `clean_way_signoff` | no |
 | Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `clean_way_signoff` | no |
 | Router faults, way | none | 1 M4 spacing at bank 3's key SRAM (the router's own report lists 3) | `clean_way_signoff` | no |
 | DRC and LVS, way | kit deck | both pass | `clean_way_signoff` | yes |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
-| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` (`top_checks_final`) | yes |
+| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on the clean build | yes |
 | SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` on `way_r6_signoff`, `check-macro-power-ste` on `top_signoff` | yes |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
