@@ -120,3 +120,37 @@ secret clock gate's enable (func)
 The clock balance fails at one way: the registers of ``u_way1`` are clocked
 102.8 ps after the spine's at the slow corner (at most 100), and those of
 the other ways 21.9 to 86.8 ps after. Shift passes at both corners.
+
+The top's sign-off run
+----------------------
+
+The top's run was still in its DRC when this record was written, so its
+verdict, DRC and levels are not in it. The lines it had printed are in
+``runs/excerpts/clean_top_signoff_partial.txt``. What they show:
+
+* routing and LVS fail only on signoff/pending: "nothing fails under the
+  pending row ste:routing" and "ste:lvs". The clean route has no fault and
+  LVS finds no short, so those rows were taken out.
+* slack: setup -52.5 ps in func on the configuration's clock-gate enables
+  (80 endpoints), -30.3 ps in mbist from the hash rows into the ingress head
+  (57 endpoints), and -34.2 ps from the south-east way's scan output to its
+  port. Hold passes.
+* ir: 5.91% on VDD and 5.57% on VSS, worst at ``u_way1`` and ``u_way3``. This
+  run counts 272 mW in all, the ways' power included, where ``top_signoff``
+  counted the top's own 29.9 mW. The top's grid carries the ways' current to
+  their M6 pins with much more drop than its 2.0% share allows, and that is
+  now the largest miss of the top.
+* gatesim: the mbist_fault test fails on the synthesized netlists from the
+  random start state seed1 alone. Way 0's first fault reads as result SRAM 5
+  at address 219 (``0xdb0b03``), the planted coupling fault, where key SRAM 4
+  at address 36 (``0x240403``), the planted intermittent stuck-at, is
+  expected. The other start states, the final netlists and the RTL pass. The
+  cause was not found in this pass.
+* electrical: one pin over the slew limit at the slow corner (0.3301 ns).
+* Every other check that had finished passed: lock, size, structure,
+  design, crossings, equiv, bench, grid, placement, coverage, macros,
+  parasitics, corners, power, exceptions, constrained, clocks, sdc and rtl.
+
+The MBIST checks on the final netlists (``check-mbist``, ``check-mbist-fault``,
+``check-mbist-macros``) passed by hand in the clean checkout.
+``check-macro-power-*`` reads the runs' power reports and had not run.
