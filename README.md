@@ -36,8 +36,11 @@ OPEN: setup and hold pass in every mode at both corners, LVS and DRC pass,
 and the static drop, the slew and clock slew and one router fault are open.
 The top routed without a fault and reached GDS (-52.5 ps setup and +3.3 ps
 hold in the flow's own timing, the worst on the configuration's clock-gate
-enables); its sign-off run and the own checks on the final netlists of that
-build had not finished when this was written.
+enables). Its sign-off run was in its DRC when this was written: routing
+and LVS pass, and setup, the static drop (5.9%, now with the ways' power
+counted), one slew and the gate-level MBIST fault test from one start state
+fail. The own checks on that build pass except flat timing's setup and the
+clock balance of one way (runs/clean_signoff.rst).
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
 one change since, recorded there with its reason: the lock table's rows load
@@ -45,15 +48,10 @@ off the late allocation strobe, which took the hazard compare out of the
 top's worst paths (-36.4 ps in `top_signoff`; the clean build's global route
 shows the configuration's clock-gate enables as its worst, -23.6 ps).
 
-The top's figures in the table below come from the previous pass
-(`top_eco_swaps`, `top_signoff`, `top_checks_final`), on the RTL before that
-change and the way of run `way_r6`. That top reached GDS by an ECO of Vt
-swaps alone on its detailed route, and its sign-off run fails on setup, a
-drop of 2.01% against 2.0%, slew on a few pins, the one short that its
-detailed route left, and the levels check; DRC passes. The way's figures
-come from the clean build (`clean_way_signoff`). Every miss is also listed
-in `signoff/pending`; its rows for the top are those of `top_signoff` until
-the clean build's top has its own run.
+The figures in the table below come from the clean build where it has
+them, and otherwise from the previous pass (`top_eco_swaps`, `top_signoff`,
+`top_checks_final`, on the RTL before that change). Every miss is also
+listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -66,15 +64,15 @@ the clean build's top has its own run.
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
 | Top detailed route | no router faults | none after 7 passes; -56.7 ps setup, +3.3 ps hold on extracted wires | `clean_top_route` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -36.4 ps (hash rows into the hazard compare) and -33.0 ps (a way's scan output to its port) at the slow corner in func and mbist; hold passes everywhere (50 of 54 items) | `top_signoff` | no |
-| Top layout, sign-off | no fault beyond a stock block's | LVS: 1 short (`cmd_key[71]` to `net624`, the route stage's M6 fault); DRC: pass (the deck's sample of 308 of 1,536 windows) | `top_signoff` | no |
-| Static IR drop, top | 2.0% | 2.01% VDD at a clock buffer of the spine | `top_signoff` | no |
-| Slew, top | 0.32 ns | 0.3315 ns on 3 pins (slow), 0.341 ns on 16 pins (fast) | `top_signoff` | no |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -52.5 ps (config clock-gate enables, func), -30.3 ps (hash rows into the ingress head, mbist) and -34.2 ps (a way's scan output to its port) at the slow corner; hold passes everywhere | `clean_signoff` (top's run, unfinished) | no |
+| Top layout, sign-off | no fault beyond a stock block's | routing and LVS pass; DRC had not finished | `clean_signoff` (top's run, unfinished) | not yet judged |
+| Static IR drop, top | 2.0% | 5.91% VDD, 5.57% VSS at the north ways, with the ways' power counted (2.01% in `top_signoff`, which counted the top's cells alone) | `clean_signoff` (top's run, unfinished) | no |
+| Slew, top | 0.32 ns | 0.3301 ns on 1 pin (slow) | `clean_signoff` (top's run, unfinished) | no |
 | Flat timing, both levels, every mode and corner | 0 ps | hold passes in every run (14.2 to 28.4 ps across the ways' edges); setup -53.3 ps (config clock-gate enables), -48.0 ps (a scan input into a way), -41.9 ps (a way's scan output to its port), slow corner, func and mbist; mbist at the fast corner not run | `clean_signoff` | no |
 | Clock balance, ways against spine | within 100 ps | ways 21.9 to 102.8 ps later (slow corner) | `clean_signoff` | no |
 | Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the clean build's final netlists | yes |
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the clean build's final netlists | yes |
-| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address | `check-mbist-macros` on the final netlists (`top_checks_final`) | yes |
+| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists; sign-off's gate-level run of the fault test fails on the synthesized netlists from one random start state | `check-mbist-macros` on the clean build, `clean_signoff` gatesim | no |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
@@ -96,8 +94,12 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The rest of `clean_signoff`: the top's sign-off run and the own checks,
-  after which signoff/pending's rows for the top are brought to that run.
+- The rest of `clean_signoff`: the end of the top's sign-off run (DRC,
+  levels) and `check-macro-power-*`, and the mbist run of flat timing at the
+  fast corner.
+- The top's grid with the ways' power counted (5.9% against 2.0%).
+- The gate-level MBIST fault test on the synthesized netlists from start
+  state seed1, which reads way 0's faults in the other order.
 - The top's setup on the configuration's clock-gate enables (-52.5 ps in
   the flow after the ECO), which the detailed route made 33 ps worse than
   the global route.
@@ -116,15 +118,15 @@ Open items, in the order we expect to work them:
   global route, which takes the wires off every net of a swapped cell
   (runs/top_eco.rst).
 - The scan output of the south-east way to its port on the north edge
-  (-33.0 ps in `top_signoff`, -47.0 ps flat): the way's clock-to-output is
-  422 ps and the route across the top about 210 ps, against a 445 ps budget.
-- Flat timing's hold across the ways' edges (-6.7 ps), which the top's flow
-  now repairs with 20 ps more margin (doc/constraints.rst), and the clock
-  balance, with the ways clocked 20 to 99 ps after the spine; a shorter way
-  tree is the next thing to try (runs/top_way_clock_chains.rst).
-- The top's static drop (2.01% against 2.0% at a clock buffer in the north
-  of the spine) and slew on 3 to 16 pins, both to be read again on the clean
-  build's top.
+  (-34.2 ps in the clean build's run, -41.9 ps flat) and a scan input into
+  the south-west way (-48.0 ps flat): the way's clock-to-output is about
+  420 ps and the route across the top about 210 ps, against a 445 ps budget.
+- The clock balance, with `u_way1` clocked 102.8 ps after the spine (at
+  most 100); a shorter way tree is the next thing to try
+  (runs/top_way_clock_chains.rst). Flat timing's hold now passes, with the
+  20 ps more margin that the top's flow keeps into the ways
+  (doc/constraints.rst).
+- Slew on one pin of the top (0.3301 ns).
 - The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
