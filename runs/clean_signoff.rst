@@ -124,13 +124,17 @@ the other ways 21.9 to 86.8 ps after. Shift passes at both corners.
 The top's sign-off run
 ----------------------
 
-The top's run was still in its DRC when this record was written, so its
-verdict, DRC and levels are not in it. The lines it had printed are in
-``runs/excerpts/clean_top_signoff_partial.txt``. What they show:
+The top's run ended at 22:32 (``runs/excerpts/clean_top_signoff.txt``)::
+
+  SIGNOFF FAIL ste (not signed off): 22 passed; failed: gatesim, routing, lvs, record; open: ir, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+DRC passes. The record check fails because runs/signoff.csv still holds the
+previous top's figures (cell area, power, wire length); the run was not made
+with ``--record``. levels is open on the way's OPEN verdict. The rest:
 
 * routing and LVS fail only on signoff/pending: "nothing fails under the
   pending row ste:routing" and "ste:lvs". The clean route has no fault and
-  LVS finds no short, so those rows were taken out.
+  LVS finds no short, so those rows were taken out after the run.
 * slack: setup -52.5 ps in func on the configuration's clock-gate enables
   (80 endpoints), -30.3 ps in mbist from the hash rows into the ingress head
   (57 endpoints), and -34.2 ps from the south-east way's scan output to its

@@ -36,10 +36,11 @@ OPEN: setup and hold pass in every mode at both corners, LVS and DRC pass,
 and the static drop, the slew and clock slew and one router fault are open.
 The top routed without a fault and reached GDS (-52.5 ps setup and +3.3 ps
 hold in the flow's own timing, the worst on the configuration's clock-gate
-enables). Its sign-off run was in its DRC when this was written: routing
-and LVS pass, and setup, the static drop (5.9%, now with the ways' power
-counted), one slew and the gate-level MBIST fault test from one start state
-fail. The own checks on that build pass except flat timing's setup and the
+enables). Its sign-off run is FAIL: DRC, routing and LVS pass (the last
+two failed only on stale rows of signoff/pending, since removed), and setup,
+the static drop (5.9%, now with the ways' power counted), one slew, the
+gate-level MBIST fault test from one start state, the levels check on the
+way's OPEN verdict and the record of figures fail. The own checks on that build pass except flat timing's setup and the
 clock balance of one way (runs/clean_signoff.rst).
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
@@ -64,10 +65,10 @@ listed in `signoff/pending`.
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
 | Top detailed route | no router faults | none after 7 passes; -56.7 ps setup, +3.3 ps hold on extracted wires | `clean_top_route` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -52.5 ps (config clock-gate enables, func), -30.3 ps (hash rows into the ingress head, mbist) and -34.2 ps (a way's scan output to its port) at the slow corner; hold passes everywhere | `clean_signoff` (top's run, unfinished) | no |
-| Top layout, sign-off | no fault beyond a stock block's | routing and LVS pass; DRC had not finished | `clean_signoff` (top's run, unfinished) | not yet judged |
-| Static IR drop, top | 2.0% | 5.91% VDD, 5.57% VSS at the north ways, with the ways' power counted (2.01% in `top_signoff`, which counted the top's cells alone) | `clean_signoff` (top's run, unfinished) | no |
-| Slew, top | 0.32 ns | 0.3301 ns on 1 pin (slow) | `clean_signoff` (top's run, unfinished) | no |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -52.5 ps (config clock-gate enables, func), -30.3 ps (hash rows into the ingress head, mbist) and -34.2 ps (a way's scan output to its port) at the slow corner; hold passes everywhere | `clean_signoff` (top's run) | no |
+| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `clean_signoff` (top's run) | yes |
+| Static IR drop, top | 2.0% | 5.91% VDD, 5.57% VSS at the north ways, with the ways' power counted (2.01% in `top_signoff`, which counted the top's cells alone) | `clean_signoff` (top's run) | no |
+| Slew, top | 0.32 ns | 0.3301 ns on 1 pin (slow) | `clean_signoff` (top's run) | no |
 | Flat timing, both levels, every mode and corner | 0 ps | hold passes in every run (14.2 to 28.4 ps across the ways' edges); setup -53.3 ps (config clock-gate enables), -48.0 ps (a scan input into a way), -41.9 ps (a way's scan output to its port), slow corner, func and mbist; mbist at the fast corner not run | `clean_signoff` | no |
 | Clock balance, ways against spine | within 100 ps | ways 21.9 to 102.8 ps later (slow corner) | `clean_signoff` | no |
 | Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the clean build's final netlists | yes |
@@ -94,9 +95,9 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The rest of `clean_signoff`: the end of the top's sign-off run (DRC,
-  levels) and `check-macro-power-*`, and the mbist run of flat timing at the
-  fast corner.
+- The rest of `clean_signoff`: `check-macro-power-*` and the mbist run of
+  flat timing at the fast corner, and the top's run again with `--record`
+  and the pending rows brought up to date.
 - The top's grid with the ways' power counted (5.9% against 2.0%).
 - The gate-level MBIST fault test on the synthesized netlists from start
   state seed1, which reads way 0's faults in the other order.
