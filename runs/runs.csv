@@ -50,3 +50,4 @@ clean_way_signoff,2026-12-24,ste_way,signoff,8.2,,5.9,0,1,2925,53,SIGNOFF OPEN: 
 clean_top_global_route,2026-12-24,ste,global_route,-23.6,-1260.6,10.0,0,,7052,,clean-checkout make signoff at the lock-table change: no overflow; worst are config secret clock-gate enables from the ingress head
 clean_top_route,2026-12-24,ste,route,-56.7,-5761.9,3.3,0,0,7052,,clean-checkout make signoff: detailed route clean after 7 passes (64 min); worst are config secret clock-gate enables
 clean_top_final,2026-12-24,ste,final,-52.5,-1112.2,3.3,0,0,7052,,531 Vt swaps in place; GDS; SLVT 16.7%
+clean_top_signoff,2026-12-24,ste,signoff,-52.5,-1112.2,3.3,0,0,7052,,SIGNOFF FAIL: gatesim (mbist_fault seed1 on synth netlists), record (stale figures), routing and lvs (stale pending rows only); open ir 5.91% with the ways' power, slack, electrical 1 pin, levels; DRC passes
