@@ -157,4 +157,8 @@ with ``--record``. levels is open on the way's OPEN verdict. The rest:
 
 The MBIST checks on the final netlists (``check-mbist``, ``check-mbist-fault``,
 ``check-mbist-macros``) passed by hand in the clean checkout.
-``check-macro-power-*`` reads the runs' power reports and had not run.
+Within ``make signoff`` itself, after both runs, every own check passed again
+up to ``check-m6-bands-ste``, including ``check-macro-power-ste_way`` (lowest
+macro at 1.06 times its full-load estimate) and ``check-macro-power-ste``
+(1.59 times). The make was stopped in its flat-timing step at the end of the
+session, so its own tally line was not printed.

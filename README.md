@@ -95,9 +95,9 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The rest of `clean_signoff`: `check-macro-power-*` and the mbist run of
-  flat timing at the fast corner, and the top's run again with `--record`
-  and the pending rows brought up to date.
+- The rest of `clean_signoff`: the mbist run of flat timing at the fast
+  corner (make was stopped in its flat-timing step at this landing), and the
+  top's run again with `--record` and the pending rows brought up to date.
 - The top's grid with the ways' power counted (5.9% against 2.0%).
 - The gate-level MBIST fault test on the synthesized netlists from start
   state seed1, which reads way 0's faults in the other order.
