@@ -14,3 +14,12 @@ set_false_path -from [get_ports test_mbist_mode]
 # against the way's fast timing model, at every way (runs/top_checks_final.rst),
 # so the flow repairs the paths into the ways with 20 ps more hold margin
 set_clock_uncertainty -hold 28 [get_pins u_way*/clk]
+
+# The flow's mean clock arrival, which the port budgets count from, read
+# 37 ps later at global route and 13 ps later on the final parasitics than
+# sign-off's (runs/top_port_reference.rst), so every output looked that much
+# easier. The flow repairs the outputs against 40 ps less budget.
+set_output_delay {*}$outside -max 400 [get_ports req_ready]
+set_output_delay {*}$outside -max 485 [get_ports {rsp_valid rsp_data*}]
+set_output_delay {*}$outside -max 520 [get_ports {evt_valid evt_data*}]
+set_output_delay {*}$outside -max 485 [get_ports test_scan_out*]

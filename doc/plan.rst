@@ -628,4 +628,11 @@ cycle; the allocation       every entry, the issue decision and the allocation s
 strobe sets only the held   in the rows' load enable (``runs/top_signoff.rst``). A free
 bits                        entry's rows are never compared or read, since every
                             compare is qualified by the held bits.
+``ste_config``: the clock   The clean build's top sign-off run missed setup by 52.5 ps
+gates of the hash secrets   at the slow corner on these gates' enables, through the NAT
+and the key mask take the   range compare on the write data and the write status
+write status reduced for    (``runs/clean_signoff.rst``). At these addresses the range
+their addresses             compare never refuses, so the reduced enables equal the
+                            old ones, which a sequential equivalence proof of the two
+                            modules confirms (``runs/config_gate_enables.rst``).
 ==========================  ===========================================================

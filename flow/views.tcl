@@ -9,6 +9,29 @@ file mkdir $views_dir
 
 if {$view eq "lef"} {
   read_db $stage_dir/6_final.odb
+
+  # Supply pins as 10.8 um pieces of each M6 strap. The top's drop analysis
+  # draws a block's current at the middle of each pin shape, so whole straps
+  # would feed a way's 60 mW through one column of the top's grid.
+  set piece [expr {round(10.8 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach name {VDD VSS} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      for {set x $x0} {$x < $x1} {incr x $piece} {
+        odb::dbBox_create $bpin $layer $x $y0 [expr {min($x + $piece, $x1)}] $y1
+      }
+    }
+    $bpin setPlacementStatus FIRM
+  }
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   exit
 }

@@ -106,7 +106,15 @@ module ste_config
   assign write_ok = write_valid && write_status == ST_OK;
 
   // Hash secrets and the bulk-delete mask, one clock gate per half word, so that
-  // the late write strobe reaches only the gates
+  // the late write strobe reaches only the gates. Their enables are the write
+  // status reduced for these addresses: the NAT range compare on the write
+  // data can't refuse them, and left in, it was the gates' slowest input.
+  logic secret_write_ok;
+  logic mask_write_ok;
+
+  assign secret_write_ok = write_valid && !mbist_mode && table_empty;
+  assign mask_write_ok = write_valid && !mbist_mode;
+
   for (genvar way = 0; way < WAYS; way++) begin : g_secret
     logic                         write_low;
     logic                         write_high;
@@ -115,8 +123,8 @@ module ste_config
     logic [63:0]                  low;
     logic [HASH_SECRET_BITS-65:0] high;
 
-    assign write_low = write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way);
-    assign write_high = write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way + 1);
+    assign write_low = secret_write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way);
+    assign write_high = secret_write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way + 1);
 
     ste_clock_gate u_low_gate (
       .clk          (clk),
@@ -150,8 +158,8 @@ module ste_config
   logic [63:0]          mask_low;
   logic [KEY_BITS-65:0] mask_high;
 
-  assign write_mask_low = write_ok && head_address == CFG_MASK_LO;
-  assign write_mask_high = write_ok && head_address == CFG_MASK_HI;
+  assign write_mask_low = mask_write_ok && head_address == CFG_MASK_LO;
+  assign write_mask_high = mask_write_ok && head_address == CFG_MASK_HI;
 
   ste_clock_gate u_mask_low_gate (
     .clk          (clk),

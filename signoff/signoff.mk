@@ -22,7 +22,8 @@ early-ste: synth-ste
 # the top's layout (make -j2), with fewer cores so that the two together stay
 # within the machine. Each run's outcome is kept, so that every step runs and
 # the tally fails on any run whose verdict is not SIGNOFF PASS (an OPEN run
-# exits with 0).
+# exits with 0). Each run writes its figures to runs/signoff.csv, which the
+# record check compares with the next run.
 SIGNOFF_CORES_ste_way ?= 6
 SIGNOFF_CORES_ste ?= $(SIGNOFF_CORES)
 SIGNOFF_STATUS := build/signoff/status
@@ -36,7 +37,7 @@ signoff-run-ste: final-ste views-ste_way signoff-run-ste_way
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$*
-	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) 2>&1 | tee $(SIGNOFF_STATUS)/$*.log; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) --record 2>&1 | tee $(SIGNOFF_STATUS)/$*.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ] && ! grep -q '^SIGNOFF PASS' $(SIGNOFF_STATUS)/$*.log; then \
 	  status="$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_STATUS)/$*.log || echo 'no verdict')"; \
