@@ -446,6 +446,12 @@ every register to its reset value, empties the table, frees every NAT port and
 sets ``NOW`` to 0. There is one reset, so no part of the engine is ever reset
 alone.
 
+The reset reaches the ways through two register stages, so in the first
+three edges after power-up the SRAMs can see reads and writes at random
+addresses from registers that start in any state, even with ``rst_n`` low.
+No SRAM content is relied on across a reset: the clear rewrites every key row
+and the NAT bitmap, and MBIST writes its background first.
+
 Test pins
 ---------
 

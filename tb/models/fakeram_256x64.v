@@ -95,9 +95,11 @@ module fakeram_256x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
     end
   endfunction
 
-  // An intermittent fault counts down on every read that it changes
+  // An intermittent fault counts down on every read that it changes. A write also
+  // puts the old word on rd_out, but nothing checks it, so writes do not count.
   always @(posedge clk)
-    if (ce_in && stuck_enable && stuck_reads > 0 && addr_in == stuck_addr && mem[addr_in][stuck_bit] != stuck_value) begin
+    if (ce_in && !we_in && stuck_enable && stuck_reads > 0 && addr_in == stuck_addr
+        && mem[addr_in][stuck_bit] != stuck_value) begin
       stuck_reads <= stuck_reads - 1;
       if (stuck_reads == 1)
         stuck_enable <= 1'b0;
