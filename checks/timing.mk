@@ -34,8 +34,13 @@ $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
 	  tail -n 5 $(FLAT_DIR)/$*.log; echo "FAIL check-flat-timing-$* (exit $$code), log in $(FLAT_DIR)/$*.log"; exit 1; \
 	fi
 
-# All six runs; make -j6 runs them side by side
-check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
-	@echo "PASS check-flat-timing: $(words $(FLAT_RUNS)) runs"
+# All six runs, side by side under make -j6. A failing run must not stop the
+# others, so they run under -k and the tally comes after.
+check-flat-timing:
+	@if $(MAKE) --no-print-directory -k $(addprefix check-flat-timing-,$(FLAT_RUNS)); then \
+	  echo "PASS check-flat-timing: $(words $(FLAT_RUNS)) runs"; \
+	else \
+	  echo "FAIL check-flat-timing: not every one of the $(words $(FLAT_RUNS)) runs passed"; exit 1; \
+	fi
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))

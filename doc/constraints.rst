@@ -45,6 +45,13 @@ every way (run ``top_checks_final``), so the top's hold repair keeps that
 much more margin on the paths into the ways. Sign-off's modes do not read
 this file.
 
+The top's flow sets every output's maximum delay 40 ps above its budget. The
+flow loads both corners in one session and estimates the tree's wires until
+they are routed, and the register it counts the budgets from came out 37 ps
+later than sign-off's at global route and 13 ps later on the final wires
+(runs/top_port_reference.rst), which made each output look that much easier. The
+inputs read harder in the flow for the same reason and keep their budgets.
+
 Port budgets are counted from the mean clock arrival at the registers, through
 ``at_mean_arrival`` of the sign-off package. Before the clock tree is built
 that is the ideal clock. Every minimum delay is 0, so hold at the ports gets no

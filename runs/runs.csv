@@ -51,3 +51,12 @@ clean_top_global_route,2026-12-24,ste,global_route,-23.6,-1260.6,10.0,0,,7052,,c
 clean_top_route,2026-12-24,ste,route,-56.7,-5761.9,3.3,0,0,7052,,clean-checkout make signoff: detailed route clean after 7 passes (64 min); worst are config secret clock-gate enables
 clean_top_final,2026-12-24,ste,final,-52.5,-1112.2,3.3,0,0,7052,,531 Vt swaps in place; GDS; SLVT 16.7%
 clean_top_signoff,2026-12-24,ste,signoff,-52.5,-1112.2,3.3,0,0,7052,,SIGNOFF FAIL: gatesim (mbist_fault seed1 on synth netlists), record (stale figures), routing and lvs (stale pending rows only); open ir 5.91% with the ways' power, slack, electrical 1 pin, levels; DRC passes
+top_ir_grid,2026-12-25,ste,analysis,,,,,,,,drop study on the clean build's layout: way pins split 5.91% -> 2.67% VDD; chosen grid (M5 0.216 um; M8 2.0 um every 10 um; M9 2.0 um) 1.67% VDD 1.33% VSS
+config_gate_enables,2026-12-25,ste,rtl,,,,,,,,secret and mask gate enables reduced per address; sequential equivalence proven with Yosys; bench and unit pass
+top_grid_ways_place,2026-12-25,ste,place,0.3,0.0,-2.6,,,,,top from synthesis on the clean build's way with split pins
+top_grid_ways_cts,2026-12-25,ste,cts,-87.0,-1130.6,8.4,,,6932,,outputs carry 40 ps of flow margin; u_way2 clock hung 88.5 ps late; worst its scan outputs
+top_grid_ways_global_route,2026-12-25,ste,global_route,-45.1,-3360.8,10.0,0,,6995,,head entry to hash and lock rows; 77 ps of launch/capture spread with derate
+top_grid_ways_route,2026-12-25,ste,route,-66.1,-10084.3,4.3,0,0,6995,,detailed route clean in 7 passes (95 min)
+top_grid_ways_final,2026-12-25,ste,final,-66.1,-850.8,4.3,0,0,6995,,1101 Vt swaps; SLVT 15.3%; worst u_way2 scan outputs with the 40 ps output margin
+clean_way_signoff2,2026-12-25,ste_way,signoff,8.2,,5.9,0,1,,,SIGNOFF OPEN on the unchanged way: routing ir clocks electrical
+top_grid_ways_signoff,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,SIGNOFF FAIL: ir passes at 1.56%/1.57% but its stale pending row fails; clocks (port skew 52.3 ps and clock slew 64.3 ps on secret registers); open slack -33.6 ps, electrical 3 pins, levels; gatesim 24/24; DRC and LVS pass

@@ -1,18 +1,18 @@
 name,figure,value
 ste,bench_lookup_latency,12
 ste,bench_sustained_permille,790
-ste,cell_area_um2,6882.4
+ste,cell_area_um2,6995.13
 ste,core_area_um2,142851
 ste,die_area_um2,146215
 ste,excepted_endpoints,0
 ste,exceptions,6
-ste,hold_slack_ns,0.001021
+ste,hold_slack_ns,0.00191
 ste,period_ns,0.889
-ste,power_mw,29.8781
-ste,setup_slack_ns,-0.0364
-ste,synth_cells,41780
+ste,power_mw,271.549
+ste,setup_slack_ns,-0.033593
+ste,synth_cells,41989
 ste,timed_endpoints,39934
-ste,wire_length_um,543456
+ste,wire_length_um,539936
 ste_way,bench_lookup_latency,12
 ste_way,bench_sustained_permille,790
 ste_way,cell_area_um2,2924.91
@@ -22,8 +22,8 @@ ste_way,excepted_endpoints,0
 ste_way,exceptions,6
 ste_way,hold_slack_ns,0.005895
 ste_way,period_ns,0.889
-ste_way,power_mw,60.3904
-ste_way,setup_slack_ns,0.006015
+ste_way,power_mw,60.3891
+ste_way,setup_slack_ns,0.00822
 ste_way,synth_cells,13171
 ste_way,timed_endpoints,25848
-ste_way,wire_length_um,337066
+ste_way,wire_length_um,337095

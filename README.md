@@ -16,9 +16,9 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 The first picture is the routed way of the clean build (`clean_signoff`,
 `ste_way`, 209.1 x 138.2 um, six bank columns with the pins on the east
 edge), drawn before fill by `make routed-image-ste_way`; the second is the
-top of the same build after its detailed route (470.7 x 310.7 um), with the
-four ways drawn as their abstracts (red) around the 48 um spine and the
-top's routing in tan, by `make routed-image-ste`.
+top of run `top_grid_ways` after its ECO (470.7 x 310.7 um), with the four
+ways drawn as their abstracts (red, the supply pins in 10.8 um pieces) around
+the 48 um spine and the top's routing in tan, by `make routed-image-ste`.
 
 The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
 ordering, floorplan, clocking) and its ports and registers in
@@ -29,63 +29,66 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 
 ## Status
 
-**The design is not signed off.** `make signoff` is running from a clean
-checkout (run `clean_signoff`, runs/clean_signoff.rst). In it the way has
-gone from its RTL to GDS and through a whole sign-off run, whose verdict is
-OPEN: setup and hold pass in every mode at both corners, LVS and DRC pass,
-and the static drop, the slew and clock slew and one router fault are open.
-The top routed without a fault and reached GDS (-52.5 ps setup and +3.3 ps
-hold in the flow's own timing, the worst on the configuration's clock-gate
-enables). Its sign-off run is FAIL: DRC, routing and LVS pass (the last
-two failed only on stale rows of signoff/pending, since removed), and setup,
-the static drop (5.9%, now with the ways' power counted), one slew, the
-gate-level MBIST fault test from one start state, the levels check on the
-way's OPEN verdict and the record of figures fail. The own checks on that build pass except flat timing's setup and the
-clock balance of one way (runs/clean_signoff.rst).
+**The design is not signed off.** The last full pass is run `top_grid_ways`
+(runs/top_grid_ways.rst): the top rebuilt from synthesis on the clean
+build's way, then `make -j2 signoff` from that checkout.
+
+- The way's sign-off run is OPEN: setup +8.2 ps and hold +5.9 ps in every
+  mode, LVS and DRC pass, and the static drop, slew, clock slew and one
+  router fault are open.
+- The top routed without a fault and reached GDS. Its sign-off run is FAIL.
+  The static drop now passes (1.56% VDD, 1.57% VSS against 2.0%, the ways'
+  240 mW counted), and so do gatesim, DRC, LVS and routing. ir failed only on
+  its stale pending row, since removed. clocks fails on two secret registers'
+  port skew and three clock pins' slew, now in signoff/pending. Setup misses
+  by 33.6 ps, three pins miss the slew limit, and the levels check is open
+  on the way's verdict. The run was not repeated with the corrected rows.
+- The own checks pass except flat timing's setup at the slow corner and the
+  clock balance of three ways.
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
-one change since, recorded there with its reason: the lock table's rows load
-off the late allocation strobe, which took the hazard compare out of the
-top's worst paths (-36.4 ps in `top_signoff`; the clean build's global route
-shows the configuration's clock-gate enables as its worst, -23.6 ps).
+two changes since, each recorded there with its reason: the lock table's rows
+load off the late allocation strobe, and the config clock gates take the
+write status reduced for their addresses (proven equivalent,
+runs/config_gate_enables.rst).
 
-The figures in the table below come from the clean build where it has
-them, and otherwise from the previous pass (`top_eco_swaps`, `top_signoff`,
-`top_checks_final`, on the RTL before that change). Every miss is also
-listed in `signoff/pending`.
+The figures in the table below come from `top_grid_ways` and the clean
+build's way (`clean_signoff`) where they have them, and otherwise from the
+runs named. Every miss is also listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
 | Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 (seed 1) on the RTL of `82c0966`; 790 to 792 (seeds 1 to 5) on the frozen RTL | bench `test=workload` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20 (RTL of `82c0966`), way 27/30 and 20/20 | `signoff-function` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4% (RTL of `82c0966`), way 100% | `signoff-function` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, way 27/30 and 20/20 | `top_grid_ways_signoff`, `clean_way_signoff2` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `top_grid_ways_signoff`, `clean_way_signoff2` | yes |
 | Setup and hold, way, routed | 0 ps in every mode at both corners | +8.2 ps and +5.9 ps (54 of 54 items) | `clean_way_signoff` | yes |
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
-| Top detailed route | no router faults | none after 7 passes; -56.7 ps setup, +3.3 ps hold on extracted wires | `clean_top_route` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -52.5 ps (config clock-gate enables, func), -30.3 ps (hash rows into the ingress head, mbist) and -34.2 ps (a way's scan output to its port) at the slow corner; hold passes everywhere | `clean_signoff` (top's run) | no |
-| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `clean_signoff` (top's run) | yes |
-| Static IR drop, top | 2.0% | 5.91% VDD, 5.57% VSS at the north ways, with the ways' power counted (2.01% in `top_signoff`, which counted the top's cells alone) | `clean_signoff` (top's run) | no |
-| Slew, top | 0.32 ns | 0.3301 ns on 1 pin (slow) | `clean_signoff` (top's run) | no |
-| Flat timing, both levels, every mode and corner | 0 ps | hold passes in every run (14.2 to 28.4 ps across the ways' edges); setup -53.3 ps (config clock-gate enables), -48.0 ps (a scan input into a way), -41.9 ps (a way's scan output to its port), slow corner, func and mbist; mbist at the fast corner not run | `clean_signoff` | no |
-| Clock balance, ways against spine | within 100 ps | ways 21.9 to 102.8 ps later (slow corner) | `clean_signoff` | no |
-| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on the clean build's final netlists | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on the clean build's final netlists | yes |
+| Top detailed route | no router faults | none after 7 passes (95 min); -66.1 ps and +4.3 ps in the flow, outputs with 40 ps of flow margin | `top_grid_ways` | yes |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -33.6 ps (config registers' load enables, func), -22.6 ps (`u_way2`'s scan output to its port) and -20.1 ps (hash rows into the ingress head, mbist) at the slow corner; hold +1.9 ps | `top_grid_ways_signoff` | no |
+| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `top_grid_ways_signoff` | yes |
+| Static IR drop, top | 2.0% | 1.56% VDD, 1.57% VSS, with the ways' power counted (5.91% in `clean_signoff`) | `top_grid_ways_signoff` | yes |
+| Slew, top | 0.32 ns | 0.344 ns on 3 pins (slow) | `top_grid_ways_signoff` | no |
+| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | 52.3 ps on 2 secret registers; 64.3 ps on 3 secret register clock pins (typical) | `top_grid_ways_signoff` | no |
+| Flat timing, both levels, every mode and corner | 0 ps | hold passes in all six runs (1.8 ps the least); setup -51.1 ps (a scan input into `u_way0`), -32.2 ps (`u_way2` to its scan port), -12.6 ps (`ret_valid` into the collect stage), slow corner, func and mbist | `top_grid_ways` | no |
+| Clock balance, ways against spine | within 100 ps | `u_way1` to `u_way3` 105.3 to 113.3 ps later (slow corner) | `top_grid_ways` | no |
+| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on `top_grid_ways` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on `top_grid_ways` | yes |
 | MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists; sign-off's gate-level run of the fault test fails on the synthesized netlists from one random start state | `check-mbist-macros` on the clean build, `clean_signoff` gatesim | no |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
-| SLVT share | at most 25% of cells | way 6.3%, top 16.7% | `clean_way_eco`, `clean_top_final` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on the clean build | yes |
+| SLVT share | at most 25% of cells | way 6.3%, top 15.3% | `clean_way_eco`, `top_grid_ways` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on `top_grid_ways` | yes |
 | Static IR drop, way | 0.5% (its share of 2.5%) | 0.932% VDD, 0.900% VSS; 0.439% and 0.383% by analysis of a grid variant, not yet built | `clean_way_signoff`, `way_ir_grid` | no |
 | Slew, way, slow corner | 0.32 ns | 0.381 ns on 70 pins | `clean_way_signoff` | no |
 | Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `clean_way_signoff` | no |
 | Router faults, way | none | 1 M4 spacing at bank 3's key SRAM (the router's own report lists 3) | `clean_way_signoff` | no |
 | DRC and LVS, way | kit deck | both pass | `clean_way_signoff` | yes |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
-| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on the clean build | yes |
+| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on `top_grid_ways` | yes |
 | SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` on `way_r6_signoff`, `check-macro-power-ste` on `top_signoff` | yes |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
@@ -95,39 +98,32 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The rest of `clean_signoff`: the mbist run of flat timing at the fast
-  corner (make was stopped in its flat-timing step at this landing), and the
-  top's run again with `--record` and the pending rows brought up to date.
-- The top's grid with the ways' power counted (5.9% against 2.0%).
-- The gate-level MBIST fault test on the synthesized netlists from start
-  state seed1, which reads way 0's faults in the other order.
-- The top's setup on the configuration's clock-gate enables (-52.5 ps in
-  the flow after the ECO), which the detailed route made 33 ps worse than
-  the global route.
-- The way's static drop (0.932% against its 0.5% share). The M2 rails run
-  unfed for up to 4.9 um at the SRAM halo edges, where the nearest M5 strap
-  falls inside the halo; wider M5 straps with one pair at each such edge
-  read 0.439% by analysis on a copy of the layout (runs/way_ir_grid_study.rst)
-  and have not yet been built and routed.
-- The way's slow-corner slew (70 pins), typical-corner clock slew (59 pins)
-  and the M4 spacing fault at bank 3's key SRAM, which the ECO stage's rounds
-  for faults cleared in a 4-thread test but not at 8 threads
-  (runs/way_eco_script.rst).
+- The way's next run. Its grid lays the M5 straps per column, 0.216 um wide
+  over the logic strips from halo edge to halo edge, which reads about 0.44%
+  by analysis (runs/way_pin_edge_study.rst), and its router faults need an
+  M4 obstruction over each SRAM that stops short of the pin edge. The same
+  run should repair slew once more after hold repair, give each SRAM clock
+  pin a leaf of its own, and tighten the way's test-port budgets from 600 to
+  about 700 ps outside, so that the way's scan paths leave the top the
+  230 ps that its route from the north edge takes.
+- The config registers' load enables, reduced per address as the clock
+  gates' were (-33.6 ps in `top_grid_ways`).
+- The clock balance and the scan ports: the tree hangs each way's clock on
+  the trunk buffer nearest its target, and none is early enough
+  (runs/top_way_clock_chains.rst). A later register tree at the top, with
+  the ways hung ahead of it, is the next thing to try. The scan outputs
+  (-22.6 ps) and the flat scan input into `u_way0` (-51.1 ps) follow from it
+  and from the way's budgets above.
+- The secret registers' port skew (52.3 ps) and clock slew (64.3 ps), all
+  behind their clock gates.
+- Synthesis merges the four per-way reset registers into one, where
+  doc/plan.rst gives each way a register of its own
+  (runs/gatesim_intermittent_fault.rst). A keep attribute on those cells in
+  `flow/synth.tcl` separates them.
+- The top's run again with the corrected pending rows, so that its record
+  check compares against `runs/signoff.csv`.
 - The top's ECO with new wires (`ECO_REROUTE` = 1 in `flow/flow.mk`), which
-  also repairs hold and slew; at present the top's ECO swaps Vt only and
-  reports hold. Its Vt swaps must then be made outside the incremental
-  global route, which takes the wires off every net of a swapped cell
-  (runs/top_eco.rst).
-- The scan output of the south-east way to its port on the north edge
-  (-34.2 ps in the clean build's run, -41.9 ps flat) and a scan input into
-  the south-west way (-48.0 ps flat): the way's clock-to-output is about
-  420 ps and the route across the top about 210 ps, against a 445 ps budget.
-- The clock balance, with `u_way1` clocked 102.8 ps after the spine (at
-  most 100); a shorter way tree is the next thing to try
-  (runs/top_way_clock_chains.rst). Flat timing's hold now passes, with the
-  20 ps more margin that the top's flow keeps into the ways
-  (doc/constraints.rst).
-- Slew on one pin of the top (0.3301 ns).
+  also repairs hold and slew (3 pins over the limit now).
 - The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
