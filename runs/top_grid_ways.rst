@@ -80,6 +80,18 @@ repeated with the corrected pending rows.
 Own checks
 ----------
 
+``make -j2 signoff`` ended with ``signoff: 3 steps failed``: the way's run
+(OPEN), the top's run (FAIL) and flat timing. Every other own check passed
+on the final netlists and layouts: the memory paths at both levels, the
+four-state runs, the scan flush through all 40 chains, MBIST at speed with
+all 49 macros found at their planted fault's address, both floorplan checks,
+each SRAM's power against its full-load estimate (1.06 times the least) and
+the reserved M6 bands. Flat timing stopped at its first failing run, as it
+had in the clean build; ``checks/timing.mk`` now runs all six under ``-k``
+and fails after them, and a rerun so ended with ``FAIL check-flat-timing:
+not every one of the 6 runs passed``, the mbist run at the fast corner
+included (+119.5 ps setup, +1.8 ps hold).
+
 Flat timing fails setup at the slow corner in func and mbist: -51.1 ps from
 ``test_scan_in[8]`` into ``u_way0`` (the way's scan input carries about
 130 ps of its own hold buffers), -32.2 ps from ``u_way2`` to

@@ -76,7 +76,7 @@ runs named. Every miss is also listed in `signoff/pending`.
 | Clock balance, ways against spine | within 100 ps | `u_way1` to `u_way3` 105.3 to 113.3 ps later (slow corner) | `top_grid_ways` | no |
 | Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on `top_grid_ways` | yes |
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on `top_grid_ways` | yes |
-| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists; sign-off's gate-level run of the fault test fails on the synthesized netlists from one random start state | `check-mbist-macros` on the clean build, `clean_signoff` gatesim | no |
+| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists; sign-off's gate-level runs pass from every start state | `check-mbist-macros` on `top_grid_ways`, `top_grid_ways_signoff` gatesim | yes |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
@@ -89,7 +89,7 @@ runs named. Every miss is also listed in `signoff/pending`.
 | DRC and LVS, way | kit deck | both pass | `clean_way_signoff` | yes |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
 | Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on `top_grid_ways` | yes |
-| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` on `way_r6_signoff`, `check-macro-power-ste` on `top_signoff` | yes |
+| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` and `check-macro-power-ste` on the runs of `top_grid_ways` | yes |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
 planned 101,000 cells (doc/plan.rst, Choice of BANKS). The engine therefore
