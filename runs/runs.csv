@@ -60,3 +60,4 @@ top_grid_ways_route,2026-12-25,ste,route,-66.1,-10084.3,4.3,0,0,6995,,detailed r
 top_grid_ways_final,2026-12-25,ste,final,-66.1,-850.8,4.3,0,0,6995,,1101 Vt swaps; SLVT 15.3%; worst u_way2 scan outputs with the 40 ps output margin
 clean_way_signoff2,2026-12-25,ste_way,signoff,8.2,,5.9,0,1,,,SIGNOFF OPEN on the unchanged way: routing ir clocks electrical
 top_grid_ways_signoff,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,SIGNOFF FAIL: ir passes at 1.56%/1.57% but its stale pending row fails; clocks (port skew 52.3 ps and clock slew 64.3 ps on secret registers); open slack -33.6 ps, electrical 3 pins, levels; gatesim 24/24; DRC and LVS pass
+top_grid_ways_signoff2,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,SIGNOFF OPEN with the corrected pending rows: 25 passed; open slack clocks electrical levels; ir 1.57% passes; record N/A (figures written by --record)

@@ -73,9 +73,16 @@ own load enables (``u_config.sweep_interval[11]``), which still take
 ``write_ok`` through the range compare. Reducing those enables per address,
 as was done for the gates, is the next RTL step.
 
-The run wrote its 14 figures to runs/signoff.csv (``--record``), so the next
-run's record check has them to compare against. The top's run was not
-repeated with the corrected pending rows.
+The top's run was then repeated on the same layout with the corrected
+pending rows (``top_grid_ways_signoff2``, ``-j 14``)::
+
+  SIGNOFF OPEN ste (not signed off): 25 passed; open: slack, clocks,
+    electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that fails is now on the pending list, with the figures above.
+Both runs wrote their 14 figures to runs/signoff.csv (``--record``). A run
+with ``--record`` writes the figures instead of comparing them, so its
+record check reads N/A. A run without it compares against that file.
 
 Own checks
 ----------

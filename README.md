@@ -36,13 +36,14 @@ build's way, then `make -j2 signoff` from that checkout.
 - The way's sign-off run is OPEN: setup +8.2 ps and hold +5.9 ps in every
   mode, LVS and DRC pass, and the static drop, slew, clock slew and one
   router fault are open.
-- The top routed without a fault and reached GDS. Its sign-off run is FAIL.
-  The static drop now passes (1.56% VDD, 1.57% VSS against 2.0%, the ways'
-  240 mW counted), and so do gatesim, DRC, LVS and routing. ir failed only on
-  its stale pending row, since removed. clocks fails on two secret registers'
-  port skew and three clock pins' slew, now in signoff/pending. Setup misses
-  by 33.6 ps, three pins miss the slew limit, and the levels check is open
-  on the way's verdict. The run was not repeated with the corrected rows.
+- The top routed without a fault and reached GDS. Its sign-off run, repeated
+  with the pending rows brought up to date (`top_grid_ways_signoff2`), is
+  OPEN with 25 checks passing. The static drop now passes (1.56% VDD, 1.57%
+  VSS against 2.0%, the ways' 240 mW counted), and so do gatesim, DRC, LVS
+  and routing. Open are setup (-33.6 ps), the secret registers' port skew
+  and clock slew, slew on three pins, and the levels check on the way's
+  verdict. The first run in `make signoff` was FAIL, on a stale pending row
+  for ir and on the clock misses, which were not yet listed.
 - The own checks pass except flat timing's setup at the slow corner and the
   clock balance of three ways.
 
@@ -60,23 +61,23 @@ runs named. Every miss is also listed in `signoff/pending`.
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
 | Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 (seed 1) on the RTL of `82c0966`; 790 to 792 (seeds 1 to 5) on the frozen RTL | bench `test=workload` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, way 27/30 and 20/20 | `top_grid_ways_signoff`, `clean_way_signoff2` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `top_grid_ways_signoff`, `clean_way_signoff2` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, way 27/30 and 20/20 | `top_grid_ways_signoff2`, `clean_way_signoff2` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `top_grid_ways_signoff2`, `clean_way_signoff2` | yes |
 | Setup and hold, way, routed | 0 ps in every mode at both corners | +8.2 ps and +5.9 ps (54 of 54 items) | `clean_way_signoff` | yes |
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
 | Top detailed route | no router faults | none after 7 passes (95 min); -66.1 ps and +4.3 ps in the flow, outputs with 40 ps of flow margin | `top_grid_ways` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -33.6 ps (config registers' load enables, func), -22.6 ps (`u_way2`'s scan output to its port) and -20.1 ps (hash rows into the ingress head, mbist) at the slow corner; hold +1.9 ps | `top_grid_ways_signoff` | no |
-| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `top_grid_ways_signoff` | yes |
-| Static IR drop, top | 2.0% | 1.56% VDD, 1.57% VSS, with the ways' power counted (5.91% in `clean_signoff`) | `top_grid_ways_signoff` | yes |
-| Slew, top | 0.32 ns | 0.344 ns on 3 pins (slow) | `top_grid_ways_signoff` | no |
-| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | 52.3 ps on 2 secret registers; 64.3 ps on 3 secret register clock pins (typical) | `top_grid_ways_signoff` | no |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -33.6 ps (config registers' load enables, func), -22.6 ps (`u_way2`'s scan output to its port) and -20.1 ps (hash rows into the ingress head, mbist) at the slow corner; hold +1.9 ps | `top_grid_ways_signoff2` | no |
+| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `top_grid_ways_signoff2` | yes |
+| Static IR drop, top | 2.0% | 1.56% VDD, 1.57% VSS, with the ways' power counted (5.91% in `clean_signoff`) | `top_grid_ways_signoff2` | yes |
+| Slew, top | 0.32 ns | 0.344 ns on 3 pins (slow) | `top_grid_ways_signoff2` | no |
+| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | 52.3 ps on 2 secret registers; 64.3 ps on 3 secret register clock pins (typical) | `top_grid_ways_signoff2` | no |
 | Flat timing, both levels, every mode and corner | 0 ps | hold passes in all six runs (1.8 ps the least); setup -51.1 ps (a scan input into `u_way0`), -32.2 ps (`u_way2` to its scan port), -12.6 ps (`ret_valid` into the collect stage), slow corner, func and mbist | `top_grid_ways` | no |
 | Clock balance, ways against spine | within 100 ps | `u_way1` to `u_way3` 105.3 to 113.3 ps later (slow corner) | `top_grid_ways` | no |
 | Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on `top_grid_ways` | yes |
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on `top_grid_ways` | yes |
-| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists; sign-off's gate-level runs pass from every start state | `check-mbist-macros` on `top_grid_ways`, `top_grid_ways_signoff` gatesim | yes |
+| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists; sign-off's gate-level runs pass from every start state | `check-mbist-macros` on `top_grid_ways`, `top_grid_ways_signoff2` gatesim | yes |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
@@ -120,8 +121,9 @@ Open items, in the order we expect to work them:
   doc/plan.rst gives each way a register of its own
   (runs/gatesim_intermittent_fault.rst). A keep attribute on those cells in
   `flow/synth.tcl` separates them.
-- The top's run again with the corrected pending rows, so that its record
-  check compares against `runs/signoff.csv`.
+- `make signoff` runs sign-off with `--record`, under which the record check
+  reads N/A. A plain run of each level is needed to compare the figures
+  against `runs/signoff.csv`.
 - The top's ECO with new wires (`ECO_REROUTE` = 1 in `flow/flow.mk`), which
   also repairs hold and slew (3 pins over the limit now).
 - The peak rate of one request per cycle is not measured by the bench.
