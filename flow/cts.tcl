@@ -124,8 +124,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# SRAMs on the leaf with the nearest flop, among those that the clock port
-# reaches through buffers alone
+# Each SRAM is clocked beside the leaf with its nearest flop, among those that
+# the clock port reaches through buffers alone
 proc ungated_leaf {inst root} {
   set driver $inst
   while {1} {
@@ -159,6 +159,7 @@ if {[llength $leaves] == 0} {
   error "cts: no register leaf for the SRAM clocks"
 }
 set sram_report [open $stage_dir/reports/cts_sram_clocks.txt w]
+set sram_count 0
 foreach pair $sram_clocks {
   set iterm [lindex $pair 0]
   set pin [$iterm getBBox]
@@ -174,8 +175,30 @@ foreach pair $sram_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts $sram_report "[[$iterm getInst] getName] on [$best getName],\
+  # A buffer of its own beside the pin, fed from the net that feeds that
+  # leaf. Hung on the leaf itself, one key SRAM's clock wire spanned a column
+  # and two SRAMs shared a leaf, whose registers then read 194 ps of clock
+  # slew (runs/way_pin_edge_study.rst).
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  incr sram_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] sramclk_buf_$sram_count]
+  set net [odb::dbNet_create $block sramclk_net_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # just outside the halo on the pin's side; detailed placement legalizes it
+  set macro_box [[$iterm getInst] getBBox]
+  set step [expr {round(2.5 * [$block getDefUnits])}]
+  if {abs($pin_x - [$macro_box xMax]) < abs($pin_x - [$macro_box xMin])} {
+    $buffer setLocation [expr {[$macro_box xMax] + $step}] $pin_y
+  } else {
+    $buffer setLocation [expr {[$macro_box xMin] - $step - [[$buffer getMaster] getWidth]}] $pin_y
+  }
+  $buffer setPlacementStatus PLACED
+  puts $sram_report "[[$iterm getInst] getName] on [$buffer getName] fed from [$feed getName]\
+    (leaf [$best getName]),\
     [format %.1f [expr {$best_distance / double([$block getDefUnits])}]] um from its nearest flop"
 }
 close $sram_report

@@ -13,6 +13,44 @@ set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
 set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M6 $::env(ROUTE_ADJUSTMENT_M6)
 
+# Keep-outs at each SRAM's pin edge (runs/way_pin_edge_study.rst). The
+# fakeram pins are 0.024 um squares on M4 at the macro's edge, and one pin in
+# four lies on the track of a supply row that starts 0.024 um further in. The
+# router ran such a pin's wire into the macro and shorted the row, so M4 over
+# the macro is closed up to 0.048 um from the pin edge. M3 and M5 are closed
+# in a 0.24 um strip outside the edge, so that no via stack comes down beside
+# the pins, where its M4 stub broke the 0.072 um spacing to the macro. All
+# three count as wires of minimum width, so that the pins' own wires keep the
+# normal spacing to them.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set keepout_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_names [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set clock_pin [[$inst findITerm clk] getBBox]
+  set east [expr {abs([$clock_pin xMax] - [$box xMax]) < abs([$clock_pin xMin] - [$box xMin])}]
+  set inset [expr {round(0.048 * $dbu)}]
+  set strip [expr {round(0.24 * $dbu)}]
+  if {$east} {
+    set m4 [list [$box xMin] [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]]
+    set outside [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+  } else {
+    set m4 [list [expr {[$box xMin] + $inset}] [$box yMin] [$box xMax] [$box yMax]]
+    set outside [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  foreach {name area} [list M4 $m4 M3 $outside M5 $outside] {
+    set layer [$tech findLayer $name]
+    set obstruction [odb::dbObstruction_create $block $layer {*}$area]
+    $obstruction setEffectiveWidth [$layer getWidth]
+    incr keepout_count
+  }
+}
+puts "global_route: $keepout_count keep-outs at the SRAM pin edges"
+
 pin_access
 global_route -congestion_report_file $stage_dir/reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -34,6 +72,11 @@ repair_timing -setup -setup_margin 20 -repair_tns $::env(REPAIR_TNS) \
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use $::env(SYNTH_DONT_USE)
+# Slew again: the hold buffers load nets that scan flops drive straight from
+# QN (SDFHx1, which repair may not size), and the way's worst slews already
+# read 349 ps at this stage's end with only the first repair
+# (runs/way_pin_edge_study.rst)
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/global_route_repair_timing.rpt
