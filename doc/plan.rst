@@ -635,4 +635,10 @@ write status reduced for    (``runs/clean_signoff.rst``). At these addresses the
 their addresses             compare never refuses, so the reduced enables equal the
                             old ones, which a sequential equivalence proof of the two
                             modules confirms (``runs/config_gate_enables.rst``).
+``ste_config``: the small   Run ``top_grid_ways`` missed setup by 33.6 ps at the slow
+registers' load enables     corner on these registers' load enables, through the same
+take the write status       range compare (``runs/top_grid_ways.rst``). Only the NAT
+reduced for each address    range register keeps the compare; a sequential
+                            equivalence proof shows the module unchanged
+                            (``runs/config_load_enables.rst``).
 ==========================  ===========================================================

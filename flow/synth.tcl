@@ -38,6 +38,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# Each way has a reset register of its own, placed by the way it drives
+# (doc/plan.rst). Equal registers would merge into one flop for the whole die.
+yosys proc
+setattr -set keep 1 w:way_reset_n %ci1 {t:$dff} %i
+
 # Blackboxed instances come out of read_slang with the loop variables of the
 # module's generate blocks as parameters, which the block's views do not have
 foreach module $::env(SYNTH_BLACKBOXES) {

@@ -47,4 +47,33 @@ set timing_model_view 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 read_spef $stage_dir/6_final.spef
-write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
+
+# The model's check and delay arcs are scalars with no input-slew index, so
+# each holds at one slew at the pin only. Written at an ideal edge, they
+# hid the top's slow edges at the way's pins (up to 490 ps on routed spine
+# wires, runs/way_input_slew.rst). So they are written at the slew that the
+# top must deliver, and the model gives each data input that slew as its
+# max_transition, which the top's repair and sign-off then hold.
+set pin_slew_ps 80
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
+set_input_transition -max $pin_slew_ps [get_ports $data_inputs]
+set_input_transition -min 0 [get_ports $data_inputs]
+write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib.tmp
+
+set handle [open $views_dir/${level}_$view.lib.tmp]
+set lines [split [read $handle] "\n"]
+close $handle
+set handle [open $views_dir/${level}_$view.lib w]
+set group ""
+set limits 0
+foreach line $lines {
+  regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> group
+  puts $handle $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $group ne "clk"} {
+    puts $handle "${indent}max_transition : $pin_slew_ps;"
+    incr limits
+  }
+}
+close $handle
+file delete $views_dir/${level}_$view.lib.tmp
+puts "views: max_transition $pin_slew_ps on $limits input pins and buses"

@@ -101,19 +101,17 @@ module ste_config
     end
   end
 
-  logic write_ok;
-
-  assign write_ok = write_valid && write_status == ST_OK;
-
   // Hash secrets and the bulk-delete mask, one clock gate per half word, so that
   // the late write strobe reaches only the gates. Their enables are the write
   // status reduced for these addresses: the NAT range compare on the write
   // data can't refuse them, and left in, it was the gates' slowest input.
-  logic secret_write_ok;
-  logic mask_write_ok;
+  // The small registers below use the same terms: protected_write_ok at the
+  // NAT base and range, open_write_ok at the unprotected addresses.
+  logic protected_write_ok;
+  logic open_write_ok;
 
-  assign secret_write_ok = write_valid && !mbist_mode && table_empty;
-  assign mask_write_ok = write_valid && !mbist_mode;
+  assign protected_write_ok = write_valid && !mbist_mode && table_empty;
+  assign open_write_ok = write_valid && !mbist_mode;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_secret
     logic                         write_low;
@@ -123,8 +121,8 @@ module ste_config
     logic [63:0]                  low;
     logic [HASH_SECRET_BITS-65:0] high;
 
-    assign write_low = secret_write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way);
-    assign write_high = secret_write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way + 1);
+    assign write_low = protected_write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way);
+    assign write_high = protected_write_ok && head_address == CFG_SECRET_BASE + 8'(2 * way + 1);
 
     ste_clock_gate u_low_gate (
       .clk          (clk),
@@ -158,8 +156,8 @@ module ste_config
   logic [63:0]          mask_low;
   logic [KEY_BITS-65:0] mask_high;
 
-  assign write_mask_low = mask_write_ok && head_address == CFG_MASK_LO;
-  assign write_mask_high = mask_write_ok && head_address == CFG_MASK_HI;
+  assign write_mask_low = open_write_ok && head_address == CFG_MASK_LO;
+  assign write_mask_high = open_write_ok && head_address == CFG_MASK_HI;
 
   ste_clock_gate u_mask_low_gate (
     .clk          (clk),
@@ -203,27 +201,27 @@ module ste_config
     end else begin
       nat_restart <= 1'b0;
       mbist_start <= 1'b0;
-      if (write_ok) begin
-        case (head_address)
-          CFG_CONTROL: aging_enable <= head_data[0];
-          CFG_EPOCH: epoch_length <= head_data[23:0] < EPOCH_MIN ? EPOCH_MIN : head_data[23:0];
-          CFG_TIMEOUT: timeout <= head_data[15:0];
-          CFG_SCAN_INTERVAL: scan_interval <= head_data[15:0];
-          CFG_SWEEP_INTERVAL: sweep_interval <= head_data[15:0] == '0 ? 16'd1 : head_data[15:0];
-          CFG_NAT_BASE: begin
-            nat_base <= head_data[15:0];
-            nat_restart <= 1'b1;
-          end
-          CFG_NAT_RANGE: begin
-            nat_first <= head_data[13:0];
-            nat_last <= head_data[29:16];
-            nat_restart <= 1'b1;
-          end
-          CFG_MBIST_CONTROL: mbist_start <= head_data[0];
-          default: begin
-          end
-        endcase
-      end
+      // Each load enable is the write status reduced for its address, as for
+      // the clock gates: only the NAT range register keeps the range compare
+      case (head_address)
+        CFG_CONTROL: if (open_write_ok) aging_enable <= head_data[0];
+        CFG_EPOCH: if (open_write_ok) epoch_length <= head_data[23:0] < EPOCH_MIN ? EPOCH_MIN : head_data[23:0];
+        CFG_TIMEOUT: if (open_write_ok) timeout <= head_data[15:0];
+        CFG_SCAN_INTERVAL: if (open_write_ok) scan_interval <= head_data[15:0];
+        CFG_SWEEP_INTERVAL: if (open_write_ok) sweep_interval <= head_data[15:0] == '0 ? 16'd1 : head_data[15:0];
+        CFG_NAT_BASE: if (protected_write_ok) begin
+          nat_base <= head_data[15:0];
+          nat_restart <= 1'b1;
+        end
+        CFG_NAT_RANGE: if (protected_write_ok && !range_refused) begin
+          nat_first <= head_data[13:0];
+          nat_last <= head_data[29:16];
+          nat_restart <= 1'b1;
+        end
+        CFG_MBIST_CONTROL: if (write_valid && mbist_mode) mbist_start <= head_data[0];
+        default: begin
+        end
+      endcase
     end
   end
 
