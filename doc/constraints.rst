@@ -126,7 +126,12 @@ The timing models of the way are written from ``ste_way.sdc`` with
 ``timing_model_view`` set, which leaves out the port drivers, because
 ``write_timing_model`` would otherwise add the clock driver's delay to every
 arc of the model. They are written from the routed way, one corner a session,
-on its extracted parasitics and with the clock tree propagated.
+on its extracted parasitics and with the clock tree propagated. The model's
+arcs are scalars with no input-slew index, so its setup and delay arcs are
+written for an 80 ps edge on every data input and its hold arcs for an ideal
+edge, and each data input of the model carries ``max_transition : 80``: the
+top must bring an edge of 80 ps or less to each way pin, which its repair and
+sign-off hold (runs/way_input_slew.rst).
 
 Every input and output of both levels gets a buffer at placement
 (``buffer_ports``), and timing repair in later stages runs without its
