@@ -88,7 +88,9 @@ IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# Each stage keys on the content of its inputs and its settings, not on dates
+# Each stage keys on the content of its inputs and its settings, not on dates.
+# A top's stages from global placement on also key on the blocks' views,
+# whose timing they read: a block's new timing leaves the floorplan alone.
 define level_rules
 $(FLOW_BUILD)/$(1)/keys/synth.key: flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(SYNTH_SETTINGS) 'BLACKBOXES=$(BLACKBOXES_$(1))' \
@@ -115,14 +117,15 @@ $(FLOW_BUILD)/$(1)/2_2_pdn.odb: $(FLOW_BUILD)/$(1)/keys/pdn.key
 $(FLOW_BUILD)/$(1)/keys/global_place.key: $(FLOW_BUILD)/$(1)/2_2_pdn.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(SCAN_SETTINGS) $(call PLACE_SETTINGS,$(1)) \
 	  flow/global_place.tcl flow/scan_stitch.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/2_2_pdn.odb
+	  $(FLOW_BUILD)/$(1)/2_2_pdn.odb $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(FLOW_BUILD)/$(1)/keys/global_place.key
 	$(call run_tool,$(1),3_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl)
 
 $(FLOW_BUILD)/$(1)/keys/place.key: $(FLOW_BUILD)/$(1)/3_1_global_place.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call PLACE_SETTINGS,$(1)) \
-	  flow/place.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/3_1_global_place.odb
+	  flow/place.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/3_1_global_place.odb \
+	  $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/keys/place.key
 	$(call run_tool,$(1),3_place,$(OPENROAD_RUN) flow/place.tcl)
@@ -214,7 +217,7 @@ define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/cts.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/3_place.odb
+	  $(FLOW_BUILD)/$(1)/3_place.odb $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
 	$(call run_tool,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl,$(call STAGE_ENV,$(1)))
@@ -222,7 +225,7 @@ $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
 $(FLOW_BUILD)/$(1)/keys/global_route.key: $(FLOW_BUILD)/$(1)/4_cts.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/global_route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/4_cts.odb
+	  $(FLOW_BUILD)/$(1)/4_cts.odb $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.key
 	$(call run_tool,$(1),5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl,$(call STAGE_ENV,$(1)))
@@ -230,7 +233,7 @@ $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.ke
 $(FLOW_BUILD)/$(1)/keys/route.key: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb
+	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl,$(call STAGE_ENV,$(1)))
@@ -238,7 +241,7 @@ $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
 	  flow/eco.tcl flow/eco_swaps.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef
+	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
 	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call ECO_ENV,$(1)))
@@ -247,7 +250,8 @@ $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
 $(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_2_eco.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
 	  flow/finish.tcl flow/stream.py flow/stage_report.tcl flow/load.tcl flow/kit.tcl \
-	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/5_2_eco.odb $(KLAYOUT_TECH)
+	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/5_2_eco.odb $(KLAYOUT_TECH) \
+	  $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds &: $(FLOW_BUILD)/$(1)/keys/final.key
 	$(call run_tool,$(1),6_final,$(OPENROAD_RUN) flow/finish.tcl)
