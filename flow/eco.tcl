@@ -61,9 +61,6 @@ if {$reroute} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   set_dont_use $::env(SYNTH_DONT_USE)
-  # Slew on the extracted wires, which came out longer than their global
-  # routes: the way's routed slews grew from 349 to 383 ps
-  repair_design -slew_margin 10 -cap_margin 5
 } else {
   repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap" -skip_pin_swap \
     -skip_last_gasp -match_cell_footprint
