@@ -17,9 +17,12 @@ set_global_routing_layer_adjustment M6 $::env(ROUTE_ADJUSTMENT_M6)
 # fakeram pins are 0.024 um squares on M4 at the macro's edge, and one pin in
 # four lies on the track of a supply row that starts 0.024 um further in. The
 # router ran such a pin's wire into the macro and shorted the row, so M4 over
-# the macro is closed up to 0.048 um from the pin edge. M3 and M5 are closed
-# in a 0.24 um strip outside the edge, so that no via stack comes down beside
-# the pins, where its M4 stub broke the 0.072 um spacing to the macro. All
+# the macro is closed up to 0.048 um from the pin edge. M3 is closed in a
+# 0.24 um strip outside the edge, and M5 from 0.3 um inside it to 0.24 um
+# outside, so that no via stack comes down beside the pins, where its M4
+# stub broke the 0.072 um spacing to the macro, and none onto a pin from
+# above, whose M4 enclosure reached into the macro's supply row
+# (runs/way_r7.rst). All
 # three count as wires of minimum width, so that the pins' own wires keep the
 # normal spacing to them.
 set block [ord::get_db_block]
@@ -35,14 +38,17 @@ foreach inst [$block getInsts] {
   set east [expr {abs([$clock_pin xMax] - [$box xMax]) < abs([$clock_pin xMin] - [$box xMin])}]
   set inset [expr {round(0.048 * $dbu)}]
   set strip [expr {round(0.24 * $dbu)}]
+  set inner [expr {round(0.3 * $dbu)}]
   if {$east} {
     set m4 [list [$box xMin] [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]]
     set outside [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+    set across [list [expr {[$box xMax] - $inner}] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
   } else {
     set m4 [list [expr {[$box xMin] + $inset}] [$box yMin] [$box xMax] [$box yMax]]
     set outside [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+    set across [list [expr {[$box xMin] - $strip}] [$box yMin] [expr {[$box xMin] + $inner}] [$box yMax]]
   }
-  foreach {name area} [list M4 $m4 M3 $outside M5 $outside] {
+  foreach {name area} [list M4 $m4 M3 $outside M5 $across] {
     set layer [$tech findLayer $name]
     set obstruction [odb::dbObstruction_create $block $layer {*}$area]
     $obstruction setEffectiveWidth [$layer getWidth]
@@ -69,14 +75,14 @@ global_route -end_incremental -congestion_report_file $stage_dir/reports/global_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns $::env(REPAIR_TNS) \
   -sequence "vt_swap,sizeup,swap,buffer,clone,split"
+# Slew again after setup repair: the way's worst slews read 349 ps at this
+# stage's end with only the first repair (runs/way_pin_edge_study.rst). Hold
+# comes last: after the hold repair, this second repair_design left scan
+# paths 12 to 26 ps short of hold at both levels (runs/way_r7.rst).
+repair_design -slew_margin 30 -cap_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use $::env(SYNTH_DONT_USE)
-# Slew again: the hold buffers load nets that scan flops drive straight from
-# QN (SDFHx1, which repair may not size), and the way's worst slews already
-# read 349 ps at this stage's end with only the first repair
-# (runs/way_pin_edge_study.rst)
-repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/global_route_repair_timing.rpt

@@ -61,3 +61,7 @@ top_grid_ways_final,2026-12-25,ste,final,-66.1,-850.8,4.3,0,0,6995,,1101 Vt swap
 clean_way_signoff2,2026-12-25,ste_way,signoff,8.2,,5.9,0,1,,,SIGNOFF OPEN on the unchanged way: routing ir clocks electrical
 top_grid_ways_signoff,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,SIGNOFF FAIL: ir passes at 1.56%/1.57% but its stale pending row fails; clocks (port skew 52.3 ps and clock slew 64.3 ps on secret registers); open slack -33.6 ps, electrical 3 pins, levels; gatesim 24/24; DRC and LVS pass
 top_grid_ways_signoff2,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,SIGNOFF OPEN with the corrected pending rows: 25 passed; open slack clocks electrical levels; ir 1.57% passes; record N/A (figures written by --record)
+config_load_enables,2026-12-25,ste,rtl,,,,,,,,config load enables reduced per address; sequential equivalence proven with Yosys; bench and unit pass
+way_input_slew,2026-12-25,ste,analysis,,,,,,,,way model arcs scalar at an ideal edge: 33.7 ps kinder than flat on a scan input; 628 of 884 way pins over 80 ps (490 ps worst) in top_grid_ways
+top_pin_slew_cts,2026-12-25,ste,cts,-66.8,-480.6,7.1,,,7018,,study at 6 threads on the clean way with slew-limited views; config registers +14.3 ps; worst u_way0 scan outputs
+top_pin_slew_global_route,2026-12-25,ste,global_route,-15.1,-66.6,-12.2,0,,7061,,study: way pins within 80 ps; config +15.6 ps; hold -12.2 ps on secret scan paths after the second repair_design
