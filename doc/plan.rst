@@ -641,4 +641,10 @@ take the write status       range compare (``runs/top_grid_ways.rst``). Only the
 reduced for each address    range register keeps the compare; a sequential
                             equivalence proof shows the module unchanged
                             (``runs/config_load_enables.rst``).
+``ste_displace``: the walk  A bench test written for a surviving mutant found that a
+takes its victim's SCAN     victim's SCAN can come back before its READ is granted,
+return while its READ is    when refresh writes hold the READ back. The walk then
+still waiting for a grant   missed the sweep check and moved a matching session into a
+                            row the sweep had passed, so it stayed in the table with no
+                            BULK event (``runs/walk_scan_race.rst``).
 ==========================  ===========================================================

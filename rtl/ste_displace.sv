@@ -221,7 +221,9 @@ module ste_displace
   logic victim_bank_match;
   logic scan_return;
 
-  assign scan_return = state == WALK_WAIT_READ && col_kind == SLOT_WALK_SCAN;
+  // The SCAN can come back before the victim's READ is granted, when refresh
+  // writes hold the READ back, so both states take it.
+  assign scan_return = (state == WALK_READ_VICTIM || state == WALK_WAIT_READ) && col_kind == SLOT_WALK_SCAN;
   logic [BANK_INDEX_BITS-1:0] victim_bank;
 
   assign victim_bank = path_bank[step][BANK_INDEX_BITS-1:0];
@@ -430,6 +432,13 @@ module ste_displace
       end
       WALK_PICK_BANK: begin
         path_bank[step] <= pick_bank;
+      end
+      WALK_READ_VICTIM: begin
+        if (scan_return) begin
+          victim_bulk <= victim_bank_match && event_space != '0;
+          victim_blocked <= victim_bank_match && event_space == '0;
+          path_new_generation[step] <= sweep_running && col_old[victim_bank] && !col_match[victim_bank];
+        end
       end
       WALK_WAIT_READ: begin
         if (scan_return) begin

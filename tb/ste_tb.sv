@@ -365,6 +365,13 @@ module ste_tb;
     release_reset();
   endtask
 
+  // The scoreboard forgets at reset whatever is still due, so it is checked first
+  task automatic restart_engine();
+    settle();
+    sb.final_check();
+    reset_engine();
+  endtask
+
   // Reads NOW back to back for a while to place the epoch counter
   task automatic calibrate(int reads);
     wait_idle();
@@ -534,6 +541,83 @@ module ste_tb;
     gap_permille = 0;
     settle();
     check_state();
+
+    // Deletes back to back hold the low lock entries, so the inserts behind them take upper
+    // ones while lookups of other keys pass the hash stage. Keys of a burst share no row, so
+    // that no write waits for another.
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    for (int round = 0; round < 24; round++) begin
+      key_t burst [$];
+      key_t fresh [$];
+      int count = 4 + round % 8;
+      settle();
+      foreach (sb.table_[k])
+        if (burst.size() < count / 2 && key_apart(k, burst))
+          burst.push_back(k);
+      while (burst.size() < count)
+        burst.push_back(fresh_key_apart(burst));
+      repeat (2) begin
+        fresh.push_back(fresh_key_apart(burst));
+        burst.push_back(fresh[$]);
+      end
+      for (int i = 0; i < count; i++)
+        delete_key(burst[i]);
+      foreach (fresh[i])
+        insert(fresh[i], $urandom_range(1));
+      repeat (4)
+        lookup(random_key());
+      wait_idle();
+      foreach (fresh[i])
+        lookup(fresh[i]);
+    end
+    cfg_write(CFG_SCAN_INTERVAL, DEFAULT_SCAN_INTERVAL);
+    settle();
+    check_state();
+  endtask
+
+  function automatic bit key_apart(key_t key, ref key_t others [$]);
+    foreach (others[i])
+      if (!rows_apart(key, others[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic key_t fresh_key_apart(ref key_t others [$]);
+    key_t key;
+    do
+      key = random_key();
+    while (!key_apart(key, others));
+    return key;
+  endfunction
+
+  // Full target rows whose sessions have free slots in their other rows, from low to high,
+  // then an insert into them
+  task automatic walk_one_move(int target, int low = 200, int high = 249);
+    int tries = 0;
+    bit full = 0;
+    answer_t answer;
+    while (!full && tries < 40 * WAYS * BANKS) begin
+      int way = emptiest_way();
+      full = 1;
+      for (int w = 0; w < WAYS; w++)
+        if (slots_used(w, target) < BANKS)
+          full = 0;
+      if (full)
+        break;
+      if (slots_used(way, target) < BANKS)
+        insert(key_in_way(way, target, $urandom_range(low, high), 8'd1), $urandom_range(1));
+      else
+        insert(key_at($urandom_range(low, high), $urandom_range(low, high), $urandom_range(low, high), $urandom_range(low, high), 8'd2));
+      wait_idle();
+      tries++;
+    end
+    if (!full)
+      sb.fail($sformatf("rows %0d still have free slots after %0d inserts", target, tries));
+    ask(OP_INSERT, key_at(target, target, target, target, 8'd3), insert_operand({$urandom, $urandom}, 8'($urandom), 1'b0), answer);
+    if (answer.status != ST_OK)
+      sb.fail($sformatf("insert into full rows %0d answered %s, though every session there has a free slot in another way",
+                        target, status_name(answer.status)));
+    verify_all();
   endtask
 
   task automatic test_displace();
@@ -548,34 +632,8 @@ module ste_tb;
     // slots. An insert into the full row must then find a free slot at its walk's first
     // victim, whichever it picks, and answer OK. Inserts land in the emptiest way, so each
     // insert is a key with the target row in that way, or a filler to even the ways out.
-    for (int round = 0; round < 3; round++) begin
-      int target = 250 + round;
-      int tries = 0;
-      bit full = 0;
-      answer_t answer;
-      while (!full && tries < 40 * WAYS * BANKS) begin
-        int way = emptiest_way();
-        full = 1;
-        for (int w = 0; w < WAYS; w++)
-          if (slots_used(w, target) < BANKS)
-            full = 0;
-        if (full)
-          break;
-        if (slots_used(way, target) < BANKS)
-          insert(key_in_way(way, target, $urandom_range(200, 249), 8'd1), $urandom_range(1));
-        else
-          insert(key_at($urandom_range(200, 249), $urandom_range(200, 249), $urandom_range(200, 249), $urandom_range(200, 249), 8'd2));
-        wait_idle();
-        tries++;
-      end
-      if (!full)
-        sb.fail($sformatf("rows %0d still have free slots after %0d inserts", target, tries));
-      ask(OP_INSERT, key_at(target, target, target, target, 8'd3), insert_operand({$urandom, $urandom}, 8'($urandom), 1'b0), answer);
-      if (answer.status != ST_OK)
-        sb.fail($sformatf("insert into full rows %0d answered %s, though every session there has a free slot in another way",
-                          target, status_name(answer.status)));
-      verify_all();
-    end
+    for (int round = 0; round < 3; round++)
+      walk_one_move(250 + round);
     check_state();
 
     // Rows 0 to 2 of every way hold the 12 x BANKS slots of every cluster key, filled to a third
@@ -857,6 +915,72 @@ module ste_tb;
     if (sb.table_.size() != 0)
       sb.fail($sformatf("%0d sessions left after a bulk delete with a zero mask", sb.table_.size()));
     check_state();
+    first_generation_walks();
+    walk_beside_insert();
+  endtask
+
+  // Walks right after reset move sessions that no sweep has rewritten yet, and the first
+  // sweep must still take every one of them wherever it was moved
+  task automatic first_generation_walks();
+    restart_engine();
+    cluster_secrets();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    for (int round = 0; round < 12; round++)
+      walk_one_move(244 + round, 100, 243);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 0);
+    bulk_delete(random_key());
+    wait_sweep();
+    settle();
+    if (sb.table_.size() != 0)
+      sb.fail($sformatf("%0d sessions left after the first bulk delete with a zero mask", sb.table_.size()));
+    check_state();
+  endtask
+
+  // An insert that writes a row of way 0 while a walk looks for a free slot there. Row 20
+  // is full in every way and way 0 is kept the fullest, so that each round's keys land
+  // where they are meant to. In round i the walker's rows are 60 + i in every way, the
+  // sessions there in ways 1 to 3 have their free row 100 + i in way 0, and the insert
+  // behind the walker can only go to that row. While the insert holds the row, the walk
+  // must not move a victim into it. The lookups in between vary in number, so that the
+  // insert meets the walk's first probe at every offset.
+  task automatic walk_beside_insert();
+    restart_engine();
+    cluster_secrets();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    repeat (WAYS * BANKS)
+      insert(key_at(20, 20, 20, 20, 8'd1));
+    for (int i = 0; i < 40; i++)
+      insert(key_at(21 + i % 10, 20, 20, 20, 8'd2));
+    wait_idle();
+    for (int round = 0; round < 36; round++) begin
+      int walk_row = 60 + round;
+      int free_row = 100 + round;
+      key_t keys [$];
+      repeat (3 * BANKS) begin
+        keys.push_back(key_at(free_row, walk_row, walk_row, walk_row, 8'd3));
+        insert(keys[$]);
+      end
+      repeat (BANKS) begin
+        keys.push_back(key_at(walk_row, 20, 20, 20, 8'd4));
+        insert(keys[$]);
+      end
+      wait_idle();
+      foreach (keys[i])
+        lookup(keys[i]);
+      keys.push_back(key_at(walk_row, walk_row, walk_row, walk_row, 8'd5));
+      insert(keys[$]);
+      repeat (6 + round % 18)
+        lookup(random_key());
+      keys.push_back(key_at(free_row, 20, 20, 20, 8'd6));
+      insert(keys[$]);
+      wait_idle();
+      foreach (keys[i])
+        lookup(keys[i]);
+      wait_idle();
+    end
+    verify_all();
+    check_state();
   endtask
 
   task automatic test_epoch();
@@ -1041,11 +1165,17 @@ module ste_tb;
     return count;
   endfunction
 
-  task automatic wait_sweep();
+  // With a limit, a sweep still running after that many cycles is an error
+  task automatic wait_sweep(longint limit = 0);
     bit [63:0] status;
+    longint start = cycle;
     do begin
       cycles(100);
       cfg_value(CFG_STATUS, status);
+      if (limit > 0 && status[1] && cycle - start > limit) begin
+        sb.fail($sformatf("sweep accepted at cycle %0d still running %0d cycles later", sb.bulk_accepted, cycle - start));
+        return;
+      end
     end while (status[1]);
   endtask
 
@@ -1286,6 +1416,170 @@ module ste_tb;
     verify_all();
     check_state();
     walk_behind_sweep(zone5);
+
+    // A step that removes nothing gives its event places back at once, so a sweep over
+    // rows that match nothing is paced by SWEEP_INTERVAL alone
+    cfg_write(CFG_SWEEP_INTERVAL, 24);
+    begin
+      key_t value = random_key();
+      value[111:104] = 8'hEE;
+      bulk_delete(value);
+    end
+    wait_sweep();
+    settle();
+    verify_all();
+    check_state();
+    walks_behind_refreshes();
+    walks_into_swept_rows();
+  endtask
+
+  // Next session of the pool, last looked up long enough ago to need a refresh
+  function automatic key_t next_stale(ref key_t pool [$], ref int index);
+    index = (index + 1) % pool.size();
+    return pool[index];
+  endfunction
+
+  // Walks into rows of sessions that match a running sweep, with the refreshes of eight
+  // lookups queued ahead of each walk's commands. Each round leaves a different gap between
+  // the walking insert and its lookups, so that the refreshes meet the walk's SCAN and READ
+  // of a victim at every offset. Every event place must be free again at the end.
+  //
+  // The sweep is kept behind the walks here. Right after reset the scanner stands at row 0,
+  // so at this interval it reaches rows 200 to 207 only after the walks are done.
+  task automatic walks_behind_refreshes();
+    key_t pool [$];
+    key_t zone5 = random_key();
+    key_t held [$];
+    int index = 0;
+    longint start;
+
+    restart_engine();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    cluster_secrets();
+    cfg_write(CFG_CONTROL, 0);
+    cfg_write(CFG_EPOCH, 16);
+    cfg_write(CFG_SWEEP_INTERVAL, 16);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+
+    // Sessions to look up, and rows 200 to 207 nearly full of matching ones
+    repeat (200) begin
+      pool.push_back(cluster_key(40, 100));
+      insert(pool[$]);
+    end
+    repeat (8 * WAYS * BANKS - 8) begin
+      key_t key = cluster_key(8, 200);
+      key[111:104] = 8'd5;
+      insert(key);
+    end
+    wait_idle();
+    verify_all();
+    zone5[111:104] = 8'd5;
+    bulk_delete(zone5);
+
+    // Walks
+    for (int round = 0; round < 120; round++) begin
+      key_t walker;
+      int tries = 0;
+      do begin
+        walker = cluster_key(8, 200);
+        tries++;
+      end while (!rows_full(walker) && tries < 50);
+      walker[111:104] = 8'd1;
+      insert(walker);
+      while (queue.size() > 0 || offering)
+        @(negedge clk);
+      cycles(round % 12);
+      repeat (8)
+        lookup(next_stale(pool, index));
+      wait_idle();
+      cycles(16);
+    end
+    wait_sweep(3 * SWEEP_STEPS * 16);
+    settle();
+    verify_all();
+    check_state();
+
+    // One delete per event place, with every event held
+    evt_mode = 3;
+    foreach (sb.table_[k])
+      if (held.size() < EVENT_PLACES)
+        held.push_back(k);
+    foreach (held[i])
+      delete_key(held[i]);
+    start = cycle;
+    while ((queue.size() > 0 || offering || sb.outstanding.size() > 0) && cycle - start < 400)
+      @(negedge clk);
+    if (sb.outstanding.size() > 0)
+      sb.fail($sformatf("%0d of %0d deletes unanswered with every event held, though the event FIFO has %0d places",
+                        sb.outstanding.size(), held.size(), EVENT_PLACES));
+    evt_mode = 0;
+    settle();
+    check_state();
+  endtask
+
+  // Walks while the sweep runs through their rows, with refreshes queued ahead of each
+  // walk's commands. A victim's SCAN can then come back before its READ is granted, and
+  // the victim must still leave with a BULK event rather than move into a swept row.
+  task automatic walks_into_swept_rows();
+    key_t pool [$];
+    key_t zone5 = random_key();
+    int index = 0;
+
+    restart_engine();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    cluster_secrets();
+    cfg_write(CFG_CONTROL, 0);
+    cfg_write(CFG_EPOCH, 16);
+    cfg_write(CFG_SWEEP_INTERVAL, 16);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+
+    // Sessions to look up, and rows 200 to 239 full of matching ones
+    repeat (200) begin
+      pool.push_back(cluster_key(40, 100));
+      insert(pool[$]);
+    end
+    wait_idle();
+    for (int t = 200; t < 240; t++) begin
+      int tries = 0;
+      bit full = 0;
+      while (!full && tries < 400) begin
+        int way = emptiest_way();
+        full = 1;
+        for (int w = 0; w < WAYS; w++)
+          if (slots_used(w, t) < BANKS)
+            full = 0;
+        if (full) break;
+        if (slots_used(way, t) < BANKS)
+          insert(key_in_way(way, t, $urandom_range(0, 15), 8'd5));
+        else
+          insert(key_at($urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), 8'd2));
+        wait_idle();
+        tries++;
+      end
+    end
+    verify_all();
+    zone5[111:104] = 8'd5;
+    bulk_delete(zone5);
+    cycles(1500);
+
+    // Walks
+    for (int round = 0; round < 120; round++) begin
+      int t = 200 + round % 40;
+      insert(key_at(t, t, t, t, 8'd1));
+      while (queue.size() > 0 || offering)
+        @(negedge clk);
+      cycles(round % 12);
+      repeat (8)
+        lookup(next_stale(pool, index));
+      wait_idle();
+      cycles(16);
+    end
+    wait_sweep();
+    settle();
+    verify_all();
+    check_state();
   endtask
 
   // A walk whose victims match a running sweep but find no event place must answer FULL,
