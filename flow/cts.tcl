@@ -33,8 +33,13 @@ detailed_placement
 # CTS_GATE_FANOUT registers each, placed among their registers. One gate
 # for a whole FIFO word needs a deep subtree of its own, and the tree then
 # clocks the gate several hundred ps before the registers that launch its
-# enable.
+# enable. A gate is also split wherever its registers, in order along their
+# wider spread, leave a gap of more than CTS_GATE_GAP um. The way's mask and
+# value registers sit in every bank's strip, and one tree for each gate ran
+# its leaves across the SRAM columns, with up to 172 ps of clock slew at the
+# typical corner (runs/way_r7.rst).
 set gate_fanout $::env(CTS_GATE_FANOUT)
+set gate_gap [expr {round($::env(CTS_GATE_GAP) * [$block getDefUnits])}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -51,44 +56,65 @@ foreach gate $gates {
     }
   }
   set count [llength $sinks]
-  if {$gate_fanout == 0 || $count <= $gate_fanout} {
+  if {$count < 2} {
     continue
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
-  set parts [expr {($count + $gate_fanout - 1) / $gate_fanout}]
-  for {set part 1} {$part < $parts} {incr part} {
-    set group [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
-    foreach pin {CLK ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  set axis [expr {$wide ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+
+  # Runs without a gap, then runs of at most the fanout
+  set runs {}
+  set run {}
+  foreach sink $sinks {
+    if {[llength $run] > 0 && $gate_gap > 0 && [lindex $sink $axis] - [lindex $run end $axis] > $gate_gap} {
+      lappend runs $run
+      set run {}
     }
-    set gated [odb::dbNet_create $block "[$gate getName]_part${part}_gclk"]
-    [$copy findITerm GCLK] connect $gated
+    lappend run $sink
+  }
+  lappend runs $run
+  set groups {}
+  foreach run $runs {
+    set size [llength $run]
+    set parts [expr {$gate_fanout == 0 ? 1 : ($size + $gate_fanout - 1) / $gate_fanout}]
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend groups [lrange $run [expr {$part * $size / $parts}] [expr {($part + 1) * $size / $parts - 1}]]
+    }
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+
+  # The original gate keeps the first group, and each other group gets a copy
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block "[$gate getName]_part${index}_gclk"]
+      [$copy findITerm GCLK] connect $gated
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $gated
+      }
+      incr gate_count
+    }
     set x 0
     set y 0
     foreach sink $group {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $gated
       incr x [lindex $sink 1]
       incr y [lindex $sink 2]
     }
     $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $copy setPlacementStatus PLACED
-    incr gate_count
   }
-
-  # the original gate keeps the first group, and moves among it
-  set group [lrange $sinks 0 [expr {$count / $parts - 1}]]
-  set x 0
-  set y 0
-  foreach sink $group {
-    incr x [lindex $sink 1]
-    incr y [lindex $sink 2]
-  }
-  $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
 }
 puts "cts: $gate_count clock gate copies"
 detailed_placement

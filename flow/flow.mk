@@ -190,10 +190,14 @@ STREAM_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)
 
 # Clock gates at the top drive whole FIFO words across the spine, and are split
 # into copies of at most this many registers before the tree is built. The way
-# keeps its gates whole; splitting them there was tried in run way_r5, which
-# did not finish (runs/way_r5.rst).
+# keeps its gates whole but for the gaps below; splitting them to 24 there was
+# tried in run way_r5, which did not finish (runs/way_r5.rst).
 CTS_GATE_FANOUT_ste_way := 0
 CTS_GATE_FANOUT_ste := 24
+# A gate is split where its registers leave a gap wider than this (um). In
+# the way the gap between two bank strips is an SRAM column of 20.7 um.
+CTS_GATE_GAP_ste_way := 8
+CTS_GATE_GAP_ste := 0
 # Share of the failing endpoints that setup repair works on after placement.
 # The top ran at 5% while its clock-gate enables missed by far more than
 # repair can recover; with those enables moved off the late issue decision
@@ -210,7 +214,7 @@ ROUTE_TOP_LAYER_ste := M7
 # route stage's two faults.
 ECO_REROUTE_ste_way := 1
 ECO_REROUTE_ste := 0
-STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1))
+STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1))
 ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1))
 
 define route_rules

@@ -1,0 +1,91 @@
+Way runs r7 and r8: grid per column, SRAM edge keep-outs, SRAM clock buffers
+===========================================================================
+
+Both runs rebuilt the way at 8 threads on the clean build's synthesis,
+floorplan and placement (unchanged inputs), with the M5 grid laid per column
+and the other changes of runs/way_pin_edge_study.rst.
+
+Run ``way_r7`` (commit ``4bdb144``)
+----------------------------------
+
+The tree stage gave each SRAM clock pin a ``BUFx8`` of its own, fed from the
+net that feeds the leaf of its nearest flop (``cts_sram_clocks.txt``). The
+global-route stage put 36 keep-outs at the SRAM pin edges (M4 over the
+macro to 0.048 um from the pin edge, M3 and M5 in a 0.24 um strip outside
+it) and ran ``repair_design`` a second time, after the hold repair.
+
+=============  =================  ==========================================
+Stage          Setup / hold (ps)  Note
+=============  =================  ==========================================
+tree           +4.1 / +8.1        16,857 cells
+global route   +15.1 / -25.8      no overflow; 6 slew pins over 0.32 ns
+detailed route -23.6 / -22.5      20 passes, 30 min; 6 shorts; 24 slew pins
+=============  =================  ==========================================
+
+Two things went wrong. The hold misses were scan paths (``QN`` straight to
+the next flop's ``SI``) that the hold repair had mended: the second
+``repair_design`` undid them. And the route's 6 shorts were at bank 3's
+result SRAM, where a net came down from M6 and M5 inside the macro, 0.1 um
+from its pin edge, and ran on M4 into the pin, through the supply row::
+
+  M4 ( 110.364 37.980 ) ( 110.452 37.980 )   VIA45, VIA56 at x = 110.364
+  violation type: Short
+    srcs: net:g_bank\[0\].u_bank.u_result_sram.macro_wdata\[43\] net:VSS
+    bbox = (110.3410, 37.9680) - (110.4160, 37.9920) on Layer M4
+
+The ECO stage first stopped with RSZ-0074 in a ``repair_design`` that had
+been added after its hold repair; that call was taken out again. The ECO's
+two rounds for faults took the shorts from 6 to 19, and the run was stopped.
+
+Run ``way_r8`` (commit ``497e534``)
+-----------------------------------
+
+The global-route stage now repairs slew before hold, and closes M5 from
+0.3 um inside each SRAM's pin edge to 0.24 um outside it, so that no via
+lands on a pin from above. It started from r7's tree.
+
+=============  =================  ==========================================
+Stage          Setup / hold (ps)  Note
+=============  =================  ==========================================
+global route   -12.5 / +9.2       no overflow; no slew pin over 0.32 ns
+detailed route -17.2 / +1.7       21 passes, 31 min; 2 faults, none at a pin
+                                  edge; no slew pin over
+ECO            -2.5 / +5.3        14 cells resized, 3 hold buffers, 27 nets
+                                  routed again; 2 M2 spacing markers left at
+                                  bank 4's result SRAM after two rounds
+=============  =================  ==========================================
+
+Run ``way_r8_signoff``
+----------------------
+
+``make signoff-run-ste_way`` on r8's layout (``--record``, 6 cores, about
+ten minutes). The verdict (``runs/excerpts/way_r8_signoff.txt``)::
+
+  SIGNOFF FAIL ste_way (not signed off): 22 passed; failed: routing, ir,
+    slack, electrical; open: clocks
+
+Routing, ir and electrical failed only on their pending rows ("nothing fails
+under the pending row"); their items all pass
+(``runs/excerpts/way_r8_signoff_items.txt``):
+
+==============================  ===================  ====================
+Check                           ``clean_way_signoff`` ``way_r8_signoff``
+==============================  ===================  ====================
+static drop, VDD / VSS          0.932% / 0.900%      0.438% / 0.409%
+                                                     (at most 0.5)
+slew, slow corner               70 pins, 0.381 ns    0 pins, 0.311 ns worst
+router faults seen by sign-off  1 M4 spacing         none
+clock slew, typical corner      59 pins, 194 ps      60 pins, 172 ps
+setup, slow corner              +8.2 ps              -2.5 ps (2 endpoints)
+hold                            +5.9 ps              +5.3 ps
+mutants, all and control        27/30, 20/20         28/30, 20/20
+==============================  ===================  ====================
+
+The grid per column reads 0.438%, as the study's 0.44% estimate said. The
+two router markers on M2 that the ECO left are not faults in sign-off's
+routing check. The setup miss is one path, ``g_bank[3].u_bank.key_word[49]``
+to ``e6_flags[0]``. The clock slew misses are all on four leaves of the
+gated mask and value trees (``clknet_3_2__leaf_u_value_gate.gclk`` has 21
+sinks from x = 86.3 to 112.6 um), whose clusters span an SRAM column, so the
+SRAM clock buffers did not touch them. The tree stage now limits a leaf
+cluster to 18 um; that is run ``way_r9``.
