@@ -266,6 +266,32 @@ for {set round 1} {$round <= 2} {incr round} {
         touch_instance $inst
       }
     }
+
+    # A fault inside an SRAM by its pin edge is a net that came down on M5
+    # over the macro and ran into its pin on M4 through a supply row (runs
+    # way_r7 to way_r9). M5 is closed there, 2 um into the macro and 2 um
+    # above and below the fault, so that the net reaches the pin from
+    # outside.
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $macro_names [[$inst getMaster] getName]] < 0} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      if {$x1 < [$bbox xMin] || $x0 > [$bbox xMax] || $y1 < [$bbox yMin] || $y0 > [$bbox yMax]} {
+        continue
+      }
+      set clock_pin [[$inst findITerm clk] getBBox]
+      set span [expr {2 * $dbu}]
+      if {abs([$clock_pin xMax] - [$bbox xMax]) < abs([$clock_pin xMin] - [$bbox xMin])} {
+        set area [list [expr {[$bbox xMax] - $span}] [expr {$y0 - $span}] [$bbox xMax] [expr {$y1 + $span}]]
+      } else {
+        set area [list [$bbox xMin] [expr {$y0 - $span}] [expr {[$bbox xMin] + $span}] [expr {$y1 + $span}]]
+      }
+      set m5 [[[ord::get_db] getTech] findLayer M5]
+      set obstruction [odb::dbObstruction_create $block $m5 {*}$area]
+      $obstruction setEffectiveWidth [$m5 getWidth]
+      puts "eco: M5 closed over [$inst getName] at its pin edge by the fault at ($x0, $y0)"
+    }
   }
   puts "eco: [llength $faults] faults left, round $round: routing [dict size $touched] nets near them again"
   destroy_touched_wires

@@ -65,3 +65,11 @@ config_load_enables,2026-12-25,ste,rtl,,,,,,,,config load enables reduced per ad
 way_input_slew,2026-12-25,ste,analysis,,,,,,,,way model arcs scalar at an ideal edge: 33.7 ps kinder than flat on a scan input; 628 of 884 way pins over 80 ps (490 ps worst) in top_grid_ways
 top_pin_slew_cts,2026-12-25,ste,cts,-66.8,-480.6,7.1,,,7018,,study at 6 threads on the clean way with slew-limited views; config registers +14.3 ps; worst u_way0 scan outputs
 top_pin_slew_global_route,2026-12-25,ste,global_route,-15.1,-66.6,-12.2,0,,7061,,study: way pins within 80 ps; config +15.6 ps; hold -12.2 ps on secret scan paths after the second repair_design
+way_r7_global_route,2026-12-25,ste_way,global_route,15.1,0.0,-25.8,0,,2910,,grid per column; SRAM pin-edge keep-outs; second repair_design after hold repair undid scan-path hold buffers
+way_r7_route,2026-12-25,ste_way,route,-23.6,-82.8,-22.5,0,6,2910,,20 passes 30 min; 6 shorts where a net came down from M6 and M5 inside bank 3's result SRAM; 24 slew pins; ECO stopped (RSZ-0074 then 19 faults)
+way_r8_global_route,2026-12-25,ste_way,global_route,-12.5,-28.1,9.2,0,,2908,,slew before hold; M5 closed 0.3 um inside the pin edge too; no slew pin over
+way_r8_route,2026-12-25,ste_way,route,-17.2,-38.1,1.7,0,2,2908,,21 passes 31 min; 2 faults none at a pin edge; no slew pin over
+way_r8_eco,2026-12-25,ste_way,eco,-2.5,-3.6,5.3,0,2,2908,,14 resized 3 hold buffers; 2 M2 spacing markers left after two rounds
+way_r8_signoff,2026-12-25,ste_way,signoff,-2.5,,5.3,0,0,2908,,SIGNOFF FAIL on stale pending rows (routing ir electrical pass: drop 0.438%/0.409% slew 0.311 ns); setup -2.5 ps on 2 endpoints; clock slew 172 ps on 60 pins of the mask and value gates
+way_r9_global_route,2026-12-25,ste_way,global_route,20.7,0.0,2.1,0,,,,gates split at the gaps between bank strips (5 copies)
+way_r9_route,2026-12-25,ste_way,route,-2.4,-3.6,-1.8,0,4,,,18 passes; one pin-edge short at bank 3's result SRAM (M4 0.39 um inside) and one M6 short at a band edge

@@ -1,5 +1,5 @@
-Way runs r7 and r8: grid per column, SRAM edge keep-outs, SRAM clock buffers
-===========================================================================
+Way runs r7 to r10: grid per column, SRAM edge keep-outs, split clock gates
+==========================================================================
 
 Both runs rebuilt the way at 8 threads on the clean build's synthesis,
 floorplan and placement (unchanged inputs), with the M5 grid laid per column
@@ -89,3 +89,49 @@ gated mask and value trees (``clknet_3_2__leaf_u_value_gate.gclk`` has 21
 sinks from x = 86.3 to 112.6 um), whose clusters span an SRAM column, so the
 SRAM clock buffers did not touch them. The tree stage now limits a leaf
 cluster to 18 um; that is run ``way_r9``.
+
+Run ``way_r9`` (commit ``5b8979f``)
+-----------------------------------
+
+A first try limited the tree's leaf clusters to 18 um
+(``-sink_clustering_max_diameter``). The tree builder then stopped searching
+its cluster sizes and made clusters of up to 20 sinks (129 leaf buffers
+against 392), and the gated mask and value trees, which it builds without
+sink clustering, kept the same leaves. It was stopped in its global route.
+
+The tree stage now splits a clock gate wherever its registers, in order along
+their wider spread, leave a gap of more than ``CTS_GATE_GAP`` (8 um in the
+way, off at the top). The mask gate became four copies (49, 57, 10 and 1
+registers) and the value gate three (62, 51 and 5), each within one bank
+strip. The run started from r8's placement.
+
+=============  =================  ==========================================
+Stage          Setup / hold (ps)  Note
+=============  =================  ==========================================
+tree           +8.4 / +7.4        16,274 cells
+global route   +20.7 / +2.1       no overflow
+detailed route -2.4 / -1.8        18 passes; 4 faults
+ECO            +5.9 / +5.3        6 faults left after two rounds, all at
+                                  bank 3's result SRAM pins
+=============  =================  ==========================================
+
+Run ``way_r9_signoff`` (``runs/excerpts/way_r9_signoff.txt`` and
+``_items.txt``)::
+
+  SIGNOFF FAIL ste_way (not signed off): 24 passed; failed: routing, lvs,
+    clocks
+
+Setup (+5.9 ps), hold (+5.3 ps), slew, the drop and gatesim pass, and so do
+the clocks: the worst clock slew at the typical corner is now 22.9 ps
+(172 ps in r8), and the clocks check failed only on its pending row. What
+is left is one net, ``g_bank[0].u_bank.u_result_sram.macro_wdata[45]``,
+which reaches bank 3's result SRAM pin from a via on M5 0.41 um inside the
+macro, past the 0.3 um keep-out, and shorts the VDD row::
+
+  fail rules/Short/M4: VDD and ...macro_wdata[45] at 110.234 37.596 um
+  fail shorts: VDD to ...macro_wdata[45] on V4 at 110.076 37.596 um
+
+The pin lies in an M6 band (33.6 to 43.2 um), where the strip beside the
+column has only M4 for horizontal wires. The ECO stage now closes M5 over
+the macro, 2 um in from the pin edge and 2 um around a fault there, before
+it routes the nets near that fault again (run ``way_r10``).
