@@ -553,7 +553,9 @@ own insertion delay and the clock gates' subtrees by slowing the whole
 register tree, which put the top's registers at 682 ps and the clock gates up
 to 370 ps ahead of the registers that launch their enables. The flow
 therefore splits every clock gate into copies of at most 24 registers
-placed among their registers (in the way too), builds the tree without the
+placed among their registers. In the way a gate is split only where its
+registers leave a gap of more than 8 um, which puts one copy in each bank
+strip that the gate clocks. The flow builds the tree without the
 ways' clock pins, and then hangs each way's clock pin on the trunk buffer
 whose arrival, with 0.5 ps/um for the wire, comes nearest the registers'
 mean arrival less the way's own insertion delay (the mean of the shortest and

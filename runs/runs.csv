@@ -73,3 +73,6 @@ way_r8_eco,2026-12-25,ste_way,eco,-2.5,-3.6,5.3,0,2,2908,,14 resized 3 hold buff
 way_r8_signoff,2026-12-25,ste_way,signoff,-2.5,,5.3,0,0,2908,,SIGNOFF FAIL on stale pending rows (routing ir electrical pass: drop 0.438%/0.409% slew 0.311 ns); setup -2.5 ps on 2 endpoints; clock slew 172 ps on 60 pins of the mask and value gates
 way_r9_global_route,2026-12-25,ste_way,global_route,20.7,0.0,2.1,0,,,,gates split at the gaps between bank strips (5 copies)
 way_r9_route,2026-12-25,ste_way,route,-2.4,-3.6,-1.8,0,4,,,18 passes; one pin-edge short at bank 3's result SRAM (M4 0.39 um inside) and one M6 short at a band edge
+way_r9_eco,2026-12-25,ste_way,eco,5.9,0.0,5.3,0,6,2973,,two rounds for faults: 3 then 6 left, all at bank 3's result SRAM pins
+way_r9_signoff,2026-12-25,ste_way,signoff,5.9,,5.3,0,1,2973,,SIGNOFF FAIL: one M4 short to bank 3's result SRAM VDD row (routing and lvs) and the stale clocks row; clock slew 22.9 ps; drop 0.437%/0.411%; 24 passed
+way_r10_eco,2026-12-25,ste_way,eco,,,,,3,,,ECO again with M5 closed around the pin-edge fault: round 1 left 3 faults at the same place; stopped in round 2

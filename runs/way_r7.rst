@@ -135,3 +135,15 @@ The pin lies in an M6 band (33.6 to 43.2 um), where the strip beside the
 column has only M4 for horizontal wires. The ECO stage now closes M5 over
 the macro, 2 um in from the pin edge and 2 um around a fault there, before
 it routes the nets near that fault again (run ``way_r10``).
+
+Run ``way_r10`` (commit ``9b31711``, stopped)
+---------------------------------------------
+
+Only the ECO stage ran again, on r9's route. Its first round for faults
+closed M5 over bank 3's result SRAM from the pin edge to 2 um inside it and
+2 um around the fault, and routed the 73 nets near it again. The router still
+ended that round with 3 faults at the same place (``(110.053, 39.120)``),
+so the net found its way in from inside once more. The second round was
+stopped after a few minutes, to land the session, so r10 wrote no database
+and has no sign-off run. The build keeps r9's layout; its ECO key now belongs
+to the script of ``9b31711``, so the next ``make`` runs the ECO stage again.

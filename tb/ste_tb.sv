@@ -1439,6 +1439,22 @@ module ste_tb;
     return pool[index];
   endfunction
 
+  // Fresh engine for the sweep and walk tests, with 200 sessions to look up
+  task automatic sweep_walk_setup(ref key_t pool [$]);
+    restart_engine();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    cluster_secrets();
+    cfg_write(CFG_CONTROL, 0);
+    cfg_write(CFG_EPOCH, 16);
+    cfg_write(CFG_SWEEP_INTERVAL, 16);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    repeat (200) begin
+      pool.push_back(cluster_key(40, 100));
+      insert(pool[$]);
+    end
+  endtask
+
   // Walks into rows of sessions that match a running sweep, with the refreshes of eight
   // lookups queued ahead of each walk's commands. Each round leaves a different gap between
   // the walking insert and its lookups, so that the refreshes meet the walk's SCAN and READ
@@ -1453,20 +1469,9 @@ module ste_tb;
     int index = 0;
     longint start;
 
-    restart_engine();
-    cfg_write(CFG_SCAN_INTERVAL, 0);
-    cluster_secrets();
-    cfg_write(CFG_CONTROL, 0);
-    cfg_write(CFG_EPOCH, 16);
-    cfg_write(CFG_SWEEP_INTERVAL, 16);
-    cfg_write(CFG_MASK_LO, 0);
-    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    sweep_walk_setup(pool);
 
-    // Sessions to look up, and rows 200 to 207 nearly full of matching ones
-    repeat (200) begin
-      pool.push_back(cluster_key(40, 100));
-      insert(pool[$]);
-    end
+    // Rows 200 to 207 nearly full of matching sessions
     repeat (8 * WAYS * BANKS - 8) begin
       key_t key = cluster_key(8, 200);
       key[111:104] = 8'd5;
@@ -1526,20 +1531,9 @@ module ste_tb;
     key_t zone5 = random_key();
     int index = 0;
 
-    restart_engine();
-    cfg_write(CFG_SCAN_INTERVAL, 0);
-    cluster_secrets();
-    cfg_write(CFG_CONTROL, 0);
-    cfg_write(CFG_EPOCH, 16);
-    cfg_write(CFG_SWEEP_INTERVAL, 16);
-    cfg_write(CFG_MASK_LO, 0);
-    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    sweep_walk_setup(pool);
 
-    // Sessions to look up, and rows 200 to 239 full of matching ones
-    repeat (200) begin
-      pool.push_back(cluster_key(40, 100));
-      insert(pool[$]);
-    end
+    // Rows 200 to 239 full of matching sessions
     wait_idle();
     for (int t = 200; t < 240; t++) begin
       int tries = 0;

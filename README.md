@@ -13,9 +13,10 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 ![ste routed](doc/images/ste_routed.png)
 
-The first picture is the routed way of the clean build (`clean_signoff`,
-`ste_way`, 209.1 x 138.2 um, six bank columns with the pins on the east
-edge), drawn before fill by `make routed-image-ste_way`; the second is the
+The first picture is the routed way of run `way_r9` (`ste_way`, 209.1 x
+138.2 um, six bank columns with the pins on the east edge, M6 in tan between
+the chip bus bands), drawn before fill by the commands of
+`make routed-image-ste_way`; the second is the
 top of run `top_grid_ways` after its ECO (470.7 x 310.7 um), with the four
 ways drawn as their abstracts (red, the supply pins in 10.8 um pieces) around
 the 48 um spine and the top's routing in tan, by `make routed-image-ste`.
@@ -29,41 +30,59 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 
 ## Status
 
-**The design is not signed off.** The last full pass is run `top_grid_ways`
-(runs/top_grid_ways.rst): the top rebuilt from synthesis on the clean
-build's way, then `make -j2 signoff` from that checkout.
+**The design is not signed off.** This pass rebuilt the way, and the top
+waits for its rebuild on that way.
 
-- The way's sign-off run is OPEN: setup +8.2 ps and hold +5.9 ps in every
-  mode, LVS and DRC pass, and the static drop, slew, clock slew and one
-  router fault are open.
-- The top routed without a fault and reached GDS. Its sign-off run, repeated
-  with the pending rows brought up to date (`top_grid_ways_signoff2`), is
-  OPEN with 25 checks passing. The static drop now passes (1.56% VDD, 1.57%
-  VSS against 2.0%, the ways' 240 mW counted), and so do gatesim, DRC, LVS
-  and routing. Open are setup (-33.6 ps), the secret registers' port skew
-  and clock slew, slew on three pins, and the levels check on the way's
-  verdict. The first run in `make signoff` was FAIL, on a stale pending row
-  for ir and on the clock misses, which were not yet listed.
-- The own checks pass except flat timing's setup at the slow corner and the
-  clock balance of three ways.
+- Way (runs/way_r7.rst). The M5 grid is laid per column, the SRAM pin edges
+  have routing keep-outs, each SRAM clock pin has a buffer of its own, slew
+  is repaired before hold at global route, and clock gates are split at the
+  gaps between bank strips. Run `way_r8`'s sign-off run passed routing, the
+  static drop (0.438% VDD, 0.409% VSS against 0.5%) and slew (0.311 ns
+  worst), where the clean build's run had failed them. It missed setup by
+  2.5 ps on 2 endpoints and clock slew on 60 pins of the mask and value
+  gates' leaves. Run `way_r9`, with those gates split at the gaps between
+  bank strips, passed setup (+5.9 ps), hold (+5.3 ps), slew (0.273 ns
+  worst), the drop (0.437% VDD, 0.411% VSS), the clocks (22.9 ps worst
+  clock slew), gatesim and DRC, 24 checks in all. Its sign-off run is FAIL on one net that shorts bank 3's
+  result SRAM supply row from a via inside the macro (routing and LVS), and
+  on the stale pending row of the clocks, which now pass. A last run,
+  `way_r10`, repeated only the ECO stage with M5 closed around that fault;
+  its first round left the fault in place, and it was stopped unfinished.
+  The build keeps `way_r9`'s layout.
+- Top. Its last layout is still run `top_grid_ways` on the clean build's way
+  (runs/top_grid_ways.rst), whose sign-off run was OPEN with 25 checks
+  passing (open: slack, clocks, electrical, levels). The top's RTL and flow
+  have changed since: the config registers' load enables
+  (runs/config_load_enables.rst), a walk bug fixed (runs/walk_scan_race.rst),
+  one reset register per way, and way views that state the 80 ps edge their
+  arcs assume (runs/way_input_slew.rst). Study `top_pin_slew`, judged at
+  global route on the clean build's way, had the config registers at
+  +15.6 ps and every way pin within 80 ps (runs/top_pin_slew.rst).
+- The own checks were last run on `top_grid_ways`: they pass except flat
+  timing's setup at the slow corner and the clock balance of three ways.
+- `make ci` passes locally on commit `8558366` (6 passed, 0 failed).
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
-two changes since, each recorded there with its reason: the lock table's rows
-load off the late allocation strobe, and the config clock gates take the
-write status reduced for their addresses (proven equivalent,
-runs/config_gate_enables.rst).
+four changes since, each recorded there with its reason: the lock table's
+rows load off the late allocation strobe, the config clock gates and the
+config registers take the write status reduced for their addresses (both
+proven equivalent, runs/config_gate_enables.rst and
+runs/config_load_enables.rst), and a displacement walk takes its victim's
+SCAN return while the victim's READ still waits for a grant
+(runs/walk_scan_race.rst), which fixes a session that could survive a bulk
+delete.
 
-The figures in the table below come from `top_grid_ways` and the clean
-build's way (`clean_signoff`) where they have them, and otherwise from the
-runs named. Every miss is also listed in `signoff/pending`.
+The figures in the table below come from `top_grid_ways` for the top and
+from the way's runs of this pass for the way, and otherwise from the runs
+named. Every miss is also listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
 | Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 (seed 1) on the RTL of `82c0966`; 790 to 792 (seeds 1 to 5) on the frozen RTL | bench `test=workload` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, way 27/30 and 20/20 | `top_grid_ways_signoff2`, `clean_way_signoff2` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 28/30 and 17/20, way 28/30 and 20/20; the five survivors are listed with reasons in doc/checks.rst | top's sign-off on the sources at `5eeac36`, `way_r8_signoff` | yes |
 | Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `top_grid_ways_signoff2`, `clean_way_signoff2` | yes |
-| Setup and hold, way, routed | 0 ps in every mode at both corners | +8.2 ps and +5.9 ps (54 of 54 items) | `clean_way_signoff` | yes |
+| Setup and hold, way, routed | 0 ps in every mode at both corners | +5.9 ps and +5.3 ps (54 of 54 items) | `way_r9_signoff` | yes |
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
 | Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
 | Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
@@ -83,11 +102,11 @@ runs named. Every miss is also listed in `signoff/pending`.
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
 | SLVT share | at most 25% of cells | way 6.3%, top 15.3% | `clean_way_eco`, `top_grid_ways` | yes |
 | Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on `top_grid_ways` | yes |
-| Static IR drop, way | 0.5% (its share of 2.5%) | 0.932% VDD, 0.900% VSS; 0.439% and 0.383% by analysis of a grid variant, not yet built | `clean_way_signoff`, `way_ir_grid` | no |
-| Slew, way, slow corner | 0.32 ns | 0.381 ns on 70 pins | `clean_way_signoff` | no |
-| Clock slew, way, typical corner | 60 ps | 194 ps on 59 pins | `clean_way_signoff` | no |
-| Router faults, way | none | 1 M4 spacing at bank 3's key SRAM (the router's own report lists 3) | `clean_way_signoff` | no |
-| DRC and LVS, way | kit deck | both pass | `clean_way_signoff` | yes |
+| Static IR drop, way | 0.5% (its share of 2.5%) | 0.438% VDD, 0.409% VSS (0.932% and 0.900% in `clean_way_signoff`); passes in `way_r9_signoff` too | `way_r8_signoff` | yes |
+| Slew, way, slow corner | 0.32 ns | 0 pins over, 0.311 ns worst (70 pins over in `clean_way_signoff`) | `way_r8_signoff` | yes |
+| Clock slew, way, typical corner | 60 ps | 22.9 ps worst (172 ps on 60 pins in `way_r8_signoff`) | `way_r9_signoff` | yes |
+| Router faults, way | none | one M4 short to bank 3's result SRAM supply row (sign-off's routing and LVS checks); `way_r8` had none in sign-off | `way_r9_signoff` | no |
+| DRC and LVS, way | kit deck | DRC passes; LVS fails on that short (both passed in `way_r8_signoff`) | `way_r9_signoff` | no |
 | Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
 | Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on `top_grid_ways` | yes |
 | SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` and `check-macro-power-ste` on the runs of `top_grid_ways` | yes |
@@ -99,28 +118,31 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The way's next run. Its grid lays the M5 straps per column, 0.216 um wide
-  over the logic strips from halo edge to halo edge, which reads about 0.44%
-  by analysis (runs/way_pin_edge_study.rst), and its router faults need an
-  M4 obstruction over each SRAM that stops short of the pin edge. The same
-  run should repair slew once more after hold repair, give each SRAM clock
-  pin a leaf of its own, and tighten the way's test-port budgets from 600 to
-  about 700 ps outside, so that the way's scan paths leave the top the
-  230 ps that its route from the north edge takes.
-- The config registers' load enables, reduced per address as the clock
-  gates' were (-33.6 ps in `top_grid_ways`).
+- The top's rebuild on the new way, with `make signoff`. It carries every
+  top change since `top_grid_ways` (Status above), and the flat timing and
+  clock balance follow from it.
+- The way's last fault: the broadcast result write data reaches bank 3's
+  result SRAM pins in an M6 band from a via on M5 inside the macro. Neither
+  the 0.3 um keep-out at global route nor the ECO's closure of M5 around the
+  fault moved it (runs/way_r7.rst). The pin's access from the strip side, on
+  M4 in a band where the strip has no other horizontal layer, is the next
+  thing to read.
 - The clock balance and the scan ports: the tree hangs each way's clock on
   the trunk buffer nearest its target, and none is early enough
-  (runs/top_way_clock_chains.rst). A later register tree at the top, with
-  the ways hung ahead of it, is the next thing to try. The scan outputs
-  (-22.6 ps) and the flat scan input into `u_way0` (-51.1 ps) follow from it
-  and from the way's budgets above.
+  (runs/top_way_clock_chains.rst). From a clock port on the south edge, no
+  buffer chain on M4 to M6 reaches the north ways' pins near the 93 ps that
+  they need. A later register tree at the top, a clock trunk on M7, or the
+  way's clock pin moved to the south end of its pin edge are the candidates.
+  Any change to `flow/cts.tcl` also rebuilds the way from its tree stage.
 - The secret registers' port skew (52.3 ps) and clock slew (64.3 ps), all
   behind their clock gates.
-- Synthesis merges the four per-way reset registers into one, where
-  doc/plan.rst gives each way a register of its own
-  (runs/gatesim_intermittent_fault.rst). A keep attribute on those cells in
-  `flow/synth.tcl` separates them.
+- The way's test-port budgets: the top brings scan inputs to the two west
+  ways up to 64 ps after the way's 600 ps, and to the ways as early as
+  28 ps before the way's reference at the fast corner
+  (runs/way_input_slew.rst). Only flat timing covers both, and its hold runs
+  pass.
+- The ECO stage has no slew repair: `repair_design` stopped there with
+  RSZ-0074 (runs/way_r7.rst), so slew is repaired at global route only.
 - `make signoff` runs sign-off with `--record`, under which the record check
   reads N/A. A plain run of each level is needed to compare the figures
   against `runs/signoff.csv`.
