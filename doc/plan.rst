@@ -556,15 +556,17 @@ therefore splits every clock gate into copies of at most 24 registers
 placed among their registers. In the way a gate is split only where its
 registers leave a gap of more than 8 um, which puts one copy in each bank
 strip that the gate clocks. The flow builds the tree without the
-ways' clock pins, and then hangs each way's clock pin on the trunk buffer
-whose arrival, with 0.5 ps/um for the wire, comes nearest the registers'
-mean arrival less the way's own insertion delay (the mean of the shortest and
-longest clock paths of its slow timing model, ``cts_block_clocks.txt``), one
-way a buffer. The trunk buffers all come later than that target for some
-ways (the south-east way was hung 97 ps late); hanging them on the clock
-input buffer instead loaded the root with three long wires and doubled the
-hold misses after the tree, so a dedicated buffer for each way is the open
-fix.
+ways' clock pins. Each way's clock pin then gets a chain of its own from the
+clock input buffer: BUFx12f stages up the spine and across to the pin, one
+every 80 um at most. The register tree's root moves behind a BUFx16f at the
+input buffer, and BUFx2 delay buffers go ahead of that until the registers'
+mean arrival matches the latest way's registers (its pin arrival plus its own
+insertion delay, the mean of the shortest and longest clock paths of its
+slow timing model); the earlier ways' chains get delay buffers at their head
+(``cts_block_clocks.txt``, ``runs/top_clock_delay.rst``). Hanging the pins
+on the register tree's trunk instead had left every way 28 to 120 ps late,
+since no trunk buffer arrives early enough from a clock port on the south
+edge (``runs/top_way_clock_chains.rst``).
 
 Power grid
 ----------

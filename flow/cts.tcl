@@ -235,70 +235,237 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $sdc_file
 
-# Block clock pins on the trunk (not leaf) buffer whose slow-corner arrival is nearest
-# the registers' mean arrival less the block's own insertion delay, taken
-# midway between the shortest and longest clock paths of its slow model
-if {[llength $block_clocks] > 0} {
+# Each block's clock pin gets a buffer chain of its own from the clock input
+# buffer, and the register tree's root is delayed behind that buffer until
+# the registers' mean arrival matches the latest block's registers: the
+# block's pin arrival plus its own insertion delay, taken midway between the
+# shortest and longest clock paths of its slow timing model. The chains of
+# the other blocks then get delay buffers at their head. Hanging the pins on
+# the register tree's trunk left the ways 28 to 92 ps later than their
+# target, since no trunk buffer arrives early enough
+# (runs/top_way_clock_chains.rst, runs/top_clock_delay.rst).
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc register_mean {} {
+  global leaves
   set arrivals {}
   foreach leaf $leaves {
     foreach iterm [[lindex $leaf 0] getITerms] {
       if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+        lappend arrivals [clock_arrival [[$iterm getInst] getName]/CLK]
       }
     }
   }
-  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set trunk {}
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_leaf* [$inst getName]]
-        && [string match BUF* [[$inst getMaster] getName]] && [ungated_leaf $inst $clock_root]} {
-      lappend trunk $inst
-    }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+# A buffer ahead of one input pin, placed at (x, y)
+proc buffer_ahead {iterm master name x y} {
+  global block
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $iterm connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+# Delay buffers ahead of pins, in rounds. The first round gives each pin one
+# buffer; after each round the cells are legalized and the parasitics
+# estimated again, and each pin whose probe still arrives early by more than
+# half a buffer gets as many more as its measured delay per buffer asks for,
+# or loses one if it came out late by more than half a buffer. Each item is
+# {name pin probe early}; the result is each name's buffer count.
+proc delay_ahead {items x y} {
+  global delay_master
+  set counts [dict create]
+  set heads [dict create]
+  set starts [dict create]
+  foreach item $items {
+    lassign $item name iterm probe early
+    dict set counts $name 0
+    dict set heads $name $iterm
+    dict set starts $name [clock_arrival $probe]
   }
-  set block_report [open $stage_dir/reports/cts_block_clocks.txt w]
-  puts $block_report [format "registers' mean arrival %.1f ps" $register_mean]
-  set used {}
-  foreach iterm $block_clocks {
-    set name [[[$iterm getInst] getMaster] getName]
-    set model [open build/flow/$name/views/${name}_slow.lib]
-    set text [read $model]
-    close $model
-    if {![regexp {min_clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text -> earliest]
-        || ![regexp {max_clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text -> latest]} {
-      error "cts: no clock tree path in the timing model of $name"
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    foreach item $items {
+      lassign $item name iterm probe early
+      set shift [expr {[clock_arrival $probe] - [dict get $starts $name]}]
+      set count [dict get $counts $name]
+      set left [expr {$early - $shift}]
+      if {$count == 0} {
+        set more [expr {$left > 6.0 ? 1 : 0}]
+      } else {
+        set each [expr {max(2.0, $shift / $count)}]
+        if {$left < -$each / 2} {
+          # one too many: the head buffer goes
+          set head [dict get $heads $name]
+          set buffer [$head getInst]
+          set in [$head getNet]
+          foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set next $load
+            }
+          }
+          set out [$next getNet]
+          $next disconnect
+          $head disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $out
+          $next connect $in
+          dict set heads $name $next
+          dict set counts $name [incr count -1]
+          incr changed
+          continue
+        }
+        set more [expr {$left > $each / 2 ? max(1, round($left / $each)) : 0}]
+      }
+      for {set index 0} {$index < $more} {incr index} {
+        set head [dict get $heads $name]
+        set buffer [buffer_ahead $head $delay_master ${name}_$count $x $y]
+        dict set heads $name [$buffer findITerm A]
+        incr count
+      }
+      dict set counts $name $count
+      incr changed $more
     }
-    set insertion [expr {($earliest + $latest) / 2}]
-    set target [expr {$register_mean - $insertion}]
+    if {$changed == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $counts
+}
+
+if {[llength $block_clocks] > 0} {
+  set dbu [$block getDefUnits]
+  set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set step [expr {round(80 * $dbu)}]
+  lassign [$clock_input getLocation] input_x input_y
+  set input_y [expr {$input_y + [[$clock_input getMaster] getHeight]}]
+
+  # The chains: up from the clock input buffer, then across to the pin, with
+  # a BUFx12f every 80 um at most
+  set heads {}
+  foreach iterm $block_clocks {
+    set name [[$iterm getInst] getName]
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-
-    # Unused buffer that is nearest the target once its wire to the pin is
-    # counted at 0.5 ps/um
-    set best ""
-    set best_cost inf
-    foreach buffer $trunk {
-      if {[lsearch -exact $used $buffer] >= 0} {
-        continue
+    set rise [expr {abs($pin_y - $input_y)}]
+    set length [expr {$rise + abs($pin_x - $input_x)}]
+    set stages [expr {max(1, ($length + $step - 1) / $step)}]
+    set sink $iterm
+    set stage_count($name) $stages
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+      set along [expr {$stage * $length / $stages}]
+      if {$along <= $rise} {
+        set x $input_x
+        set y [expr {$input_y + ($pin_y > $input_y ? $along : -$along)}]
+      } else {
+        set x [expr {$input_x + ($pin_x > $input_x ? 1 : -1) * ($along - $rise)}]
+        set y $pin_y
       }
-      set error [expr {abs([get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - $target)}]
-      lassign [$buffer getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      set cost [expr {abs([get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
-        + 0.5 * $distance / [$block getDefUnits] - $target)}]
-      if {$cost < $best_cost} {
-        set best $buffer
-        set best_cost $cost
-        set best_error $error
+      if {$stage == [expr {$stages - 1}]} {
+        $iterm connect $clock_net
       }
+      set buffer [buffer_ahead $sink $chain_master ${name}_clkchain_$stage $x $y]
+      set sink [$buffer findITerm A]
     }
-    lappend used $best
-    $iterm connect [[$best findITerm Y] getNet]
-    puts $block_report [format "%s on %s: insertion %.1f ps, target %.1f ps, off by %.1f ps" \
-      [[$iterm getInst] getName] [$best getName] $insertion $target $best_error]
+    lappend heads $sink
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # The latest block sets the registers' mean arrival
+  set mean [register_mean]
+  set latest -inf
+  foreach iterm $block_clocks {
+    set name [[$iterm getInst] getName]
+    set master_name [[[$iterm getInst] getMaster] getName]
+    set model [open build/flow/$master_name/views/${master_name}_slow.lib]
+    set text [read $model]
+    close $model
+    if {![regexp {min_clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text -> earliest]
+        || ![regexp {max_clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text -> latest_path]} {
+      error "cts: no clock tree path in the timing model of $master_name"
+    }
+    set insertion($name) [expr {($earliest + $latest_path) / 2}]
+    set arrival($name) [clock_arrival $name/clk]
+    set latest [expr {max($latest, $arrival($name) + $insertion($name))}]
+  }
+  set block_report [open $stage_dir/reports/cts_block_clocks.txt w]
+  puts $block_report [format "registers' mean arrival %.1f ps before the delay, latest block's registers %.1f ps" \
+    $mean $latest]
+
+  # Delay ahead of the register tree: every load of the input buffer's net
+  # but the chains moves onto a net of its own, driven by a BUFx16f at the
+  # input buffer, which drives the long wire to the tree's root, and the
+  # delay buffers go ahead of that driver
+  set register_loads {}
+  foreach load [$clock_net getITerms] {
+    if {[$load isInputSignal] && [lsearch -exact $heads $load] < 0} {
+      lappend register_loads $load
+    }
+  }
+  set probe [[lindex $register_loads 0] getInst]
+  set probe [$probe getName]/[[[lindex $register_loads 0] getMTerm] getName]
+  set registers_delay 0
+  if {$latest > $mean} {
+    set before [clock_arrival $probe]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_registers_driver]
+    set root [odb::dbNet_create $block clock_registers_root]
+    $root setSigType CLOCK
+    foreach load $register_loads {
+      $load disconnect
+      $load connect $root
+    }
+    [$driver findITerm A] connect $clock_net
+    [$driver findITerm Y] connect $root
+    $driver setLocation $input_x $input_y
+    $driver setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set early [expr {$latest - $mean - ([clock_arrival $probe] - $before)}]
+    set registers_delay [dict get [delay_ahead [list [list clock_registers_delay [$driver findITerm A] $probe $early]] \
+      $input_x $input_y] clock_registers_delay]
+  }
+  set mean [register_mean]
+  puts $block_report [format "register tree behind a BUFx16f and %d delay buffers: mean arrival %.1f ps" $registers_delay $mean]
+
+  # Delay at the head of each earlier block's chain
+  set items {}
+  foreach iterm $block_clocks head $heads {
+    set name [[$iterm getInst] getName]
+    lappend items [list ${name}_clkdelay $head $name/clk [expr {$mean - $arrival($name) - $insertion($name)}]]
+  }
+  set counts [delay_ahead $items $input_x $input_y]
+  foreach iterm $block_clocks {
+    set name [[$iterm getInst] getName]
+    set arrival($name) [clock_arrival $name/clk]
+    puts $block_report [format "%s: chain of %d buffers and %d delay buffers, pin at %.1f ps, insertion %.1f ps, registers at %.1f ps, off by %+.1f ps" \
+      $name $stage_count($name) [dict get $counts ${name}_clkdelay] \
+      $arrival($name) $insertion($name) [expr {$arrival($name) + $insertion($name)}] \
+      [expr {$arrival($name) + $insertion($name) - $mean}]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  # Budgets count from the new mean arrival
+  read_sdc $sdc_file
+  set mean [register_mean]
+  puts $block_report [format "after placement: registers' mean arrival %.1f ps" $mean]
+  foreach iterm $block_clocks {
+    set name [[$iterm getInst] getName]
+    set at [expr {[clock_arrival $name/clk] + $insertion($name)}]
+    puts $block_report [format "%s: registers at %.1f ps, off by %+.1f ps" $name $at [expr {$at - $mean}]]
   }
   close $block_report
-  estimate_parasitics -placement
 }
 report_clock_skew
 

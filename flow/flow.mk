@@ -72,6 +72,8 @@ BLACKBOXES_ste := ste_way
 VIEWS_ste_way := $(addprefix $(FLOW_BUILD)/ste_way/views/ste_way,.lef _slow.lib _fast.lib _typical.lib)
 VIEW_INPUTS_ste_way :=
 VIEW_INPUTS_ste := $(VIEWS_ste_way)
+BLOCK_GDS_ste_way :=
+BLOCK_GDS_ste := $(FLOW_BUILD)/ste_way/6_final.gds
 
 define run_tool
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
@@ -251,11 +253,12 @@ $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
 	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call ECO_ENV,$(1)))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_swaps,$(OPENROAD_RUN) flow/eco_swaps.tcl))
 
-$(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_2_eco.odb flow-force
+# The stream merges the blocks' GDS, so a block's new layout streams the level again
+$(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_2_eco.odb $(BLOCK_GDS_$(1)) flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
 	  flow/finish.tcl flow/stream.py flow/stage_report.tcl flow/load.tcl flow/kit.tcl \
 	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/5_2_eco.odb $(KLAYOUT_TECH) \
-	  $(VIEW_INPUTS_$(1))
+	  $(VIEW_INPUTS_$(1)) $(BLOCK_GDS_$(1))
 
 $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds &: $(FLOW_BUILD)/$(1)/keys/final.key
 	$(call run_tool,$(1),6_final,$(OPENROAD_RUN) flow/finish.tcl)
