@@ -216,8 +216,8 @@ proc route_touched {} {
 route_touched
 
 # Faults that the router leaves are routed again with more room: every net of
-# the cells within 3 um of a fault loses its wires too and gets a new global
-# route, at most twice. In runs way_r6 and way_eco_script the router kept two
+# the cells within 3 um of a fault, and every net with wires within 4 um of
+# it, loses its wires too and gets a new global route, at most twice. In runs way_r6 and way_eco_script the router kept two
 # faults by bank 3's key SRAM for 20 passes on its first guides.
 proc read_faults {path} {
   set faults {}
@@ -267,30 +267,30 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
 
-    # A fault inside an SRAM by its pin edge is a net that came down on M5
-    # over the macro and ran into its pin on M4 through a supply row (runs
-    # way_r7 to way_r9). M5 is closed there, 2 um into the macro and 2 um
-    # above and below the fault, so that the net reaches the pin from
-    # outside.
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $macro_names [[$inst getMaster] getName]] < 0} {
+
+    # Every signal net whose pins span a box that comes within 4 um of the
+    # fault is routed again as well. At an SRAM's pin edge in an M6 band the
+    # router kept a fault through a supply row for two rounds when only the
+    # nets of nearby cells were free to move: the write data nets that pass
+    # there on M5 on their way out of the band held every track beside the
+    # pins (runs way_r9 and way_r10, runs/way_r11.rst).
+    set window [expr {4 * $dbu}]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
         continue
       }
-      set bbox [$inst getBBox]
-      if {$x1 < [$bbox xMin] || $x0 > [$bbox xMax] || $y1 < [$bbox yMin] || $y0 > [$bbox yMax]} {
+      set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+      if {[llength $boxes] < 2} {
         continue
       }
-      set clock_pin [[$inst findITerm clk] getBBox]
-      set span [expr {2 * $dbu}]
-      if {abs([$clock_pin xMax] - [$bbox xMax]) < abs([$clock_pin xMin] - [$bbox xMin])} {
-        set area [list [expr {[$bbox xMax] - $span}] [expr {$y0 - $span}] [$bbox xMax] [expr {$y1 + $span}]]
-      } else {
-        set area [list [$bbox xMin] [expr {$y0 - $span}] [expr {[$bbox xMin] + $span}] [expr {$y1 + $span}]]
+      set low_x [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+      set high_x [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+      set low_y [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+      set high_y [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+      if {$high_x >= $x0 - $window && $low_x <= $x1 + $window
+          && $high_y >= $y0 - $window && $low_y <= $y1 + $window} {
+        dict set touched [$net getName] $net
       }
-      set m5 [[[ord::get_db] getTech] findLayer M5]
-      set obstruction [odb::dbObstruction_create $block $m5 {*}$area]
-      $obstruction setEffectiveWidth [$m5 getWidth]
-      puts "eco: M5 closed over [$inst getName] at its pin edge by the fault at ($x0, $y0)"
     }
   }
   puts "eco: [llength $faults] faults left, round $round: routing [dict size $touched] nets near them again"

@@ -76,3 +76,8 @@ way_r9_route,2026-12-25,ste_way,route,-2.4,-3.6,-1.8,0,4,,,18 passes; one pin-ed
 way_r9_eco,2026-12-25,ste_way,eco,5.9,0.0,5.3,0,6,2973,,two rounds for faults: 3 then 6 left, all at bank 3's result SRAM pins
 way_r9_signoff,2026-12-25,ste_way,signoff,5.9,,5.3,0,1,2973,,SIGNOFF FAIL: one M4 short to bank 3's result SRAM VDD row (routing and lvs) and the stale clocks row; clock slew 22.9 ps; drop 0.437%/0.411%; 24 passed
 way_r10_eco,2026-12-25,ste_way,eco,,,,,3,,,ECO again with M5 closed around the pin-edge fault: round 1 left 3 faults at the same place; stopped in round 2
+way_v4_keepout_route,2026-12-25,ste_way,route,-38.5,-191.2,5.2,0,6,,,study from way_r9's tree: V4 closed over each SRAM and its strip in place of the M5 strip; 21 passes; 6 faults at the same pin edges (4 V4 cut shorts against the keep-out); not taken
+way_band_adjust,2026-12-25,ste_way,global_route,,,,,,,,study: less global-route capacity on M3 to M5 beside the SRAM pin edges in the M6 bands; stopped in its global route once way_r11 came out clean; no result
+way_r11_eco,2026-12-25,ste_way,eco,5.7,0.0,5.3,0,6,,,ECO only on way_r9's route: fault rounds free every net spanning a fault (265 nets); the router's report lists one short six times but the written database has no wire inside any SRAM
+way_r11_signoff,2026-12-25,ste_way,signoff,5.7,,5.3,0,0,2973,,SIGNOFF FAIL only on the stale pending rows ste_way:routing and ste_way:lvs (both checks find no fault); 26 passed
+top_clock_delay_cts,2026-12-25,ste,cts,-28.0,,7.1,,,,,study on top_pin_slew's placement: a clock chain for each way and the register tree delayed; ways -7.2 to +4.3 ps against the registers
