@@ -81,3 +81,4 @@ way_band_adjust,2026-12-25,ste_way,global_route,,,,,,,,study: less global-route 
 way_r11_eco,2026-12-25,ste_way,eco,5.7,0.0,5.3,0,6,,,ECO only on way_r9's route: fault rounds free every net spanning a fault (265 nets); the router's report lists one short six times but the written database has no wire inside any SRAM
 way_r11_signoff,2026-12-25,ste_way,signoff,5.7,,5.3,0,0,2973,,SIGNOFF FAIL only on the stale pending rows ste_way:routing and ste_way:lvs (both checks find no fault); 26 passed
 top_clock_delay_cts,2026-12-25,ste,cts,-28.0,,7.1,,,,,study on top_pin_slew's placement: a clock chain for each way and the register tree delayed; ways -7.2 to +4.3 ps against the registers
+way_r11_signoff2,2026-12-25,ste_way,signoff,5.7,,5.3,0,0,2973,,SIGNOFF PASS: 28 passed (the way's first pass); drc lvs routing ir clocks gatesim mutants pass

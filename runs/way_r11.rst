@@ -48,14 +48,22 @@ Run ``way_r11_signoff`` (``signoff run signoff/ste_way.toml -j 6`` on this
 layout, with the pending rows of the time, ``runs/excerpts/way_r11_signoff.txt``):
 routing and LVS find no fault; each failed only on its stale pending row
 ("nothing fails under the pending row ste_way:routing: remove the row", the
-same for ``ste_way:lvs``). Those rows are removed, and run
-``way_r11_signoff2`` repeats the sign-off with the pending file of this
-commit (``runs/excerpts/way_r11_signoff2.txt``).
+same for ``ste_way:lvs``). With those rows removed, run ``way_r11_signoff2``
+on the same layout (``runs/excerpts/way_r11_signoff2.txt``)::
+
+  SIGNOFF PASS ste_way: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults
+
+with setup +5.7 ps, hold +5.3 ps, 54 of 54 timing items, DRC, LVS,
+routing, the static drop, clocks, gatesim and mutants all passing. It is
+the way's first sign-off pass.
 
 The views of ``way_r11`` differ from ``way_r9``'s by about 0.003 ps in the
 arcs that carry the clock path (the extracted coupling of the clock nets
-beside the rerouted nets): the abstract LEF is the same file. The top run
-``top_r11`` of this session was built on ``way_r9``'s views and GDS, so the
-way of this commit's scripts (``way_r11``) and the way under ``top_r11``
-differ in those nets and in those views; ``make`` rebuilds the top on
-``way_r11``.
+beside the rerouted nets); the abstract LEF is the same file. The top run
+``top_r11`` of this session was placed and routed on ``way_r9``'s views; the
+way's ECO, final and view stages of ``way_r11`` were then put into the
+build (the same files, their stage keys written by ``flow/stamp.py`` as make
+writes them), so that the top's ECO and final stages read ``way_r11``'s
+views and its stream merges ``way_r11``'s GDS. ``make`` therefore rebuilds
+the top from its global placement on, on ``way_r11``.
