@@ -82,3 +82,9 @@ way_r11_eco,2026-12-25,ste_way,eco,5.7,0.0,5.3,0,6,,,ECO only on way_r9's route:
 way_r11_signoff,2026-12-25,ste_way,signoff,5.7,,5.3,0,0,2973,,SIGNOFF FAIL only on the stale pending rows ste_way:routing and ste_way:lvs (both checks find no fault); 26 passed
 top_clock_delay_cts,2026-12-25,ste,cts,-28.0,,7.1,,,,,study on top_pin_slew's placement: a clock chain for each way and the register tree delayed; ways -7.2 to +4.3 ps against the registers
 way_r11_signoff2,2026-12-25,ste_way,signoff,5.7,,5.3,0,0,2973,,SIGNOFF PASS: 28 passed (the way's first pass); drc lvs routing ir clocks gatesim mutants pass
+top_r11_cts,2026-12-25,ste,cts,-13.4,-68.1,5.1,,,,,way clocks on chains of their own and the register tree behind a BUFx16f and one delay buffer; ways -4.4 to -16.1 ps against the registers' mean
+top_r11_global_route,2026-12-25,ste,global_route,-33.2,,9.5,0,,,,test_scan_in[9] into u_way0 worst
+top_r11_route,2026-12-25,ste,route,-53.9,-3876.7,-3.3,0,0,,,clean after 8 passes in 70 min
+top_r11_final,2026-12-25,ste,final,-25.0,-360.4,-3.3,0,0,7046,,599 Vt swaps in the ECO; ECO and final read way_r11's views and the stream merged way_r11's GDS; SLVT 14.8%
+top_r11_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,SIGNOFF FAIL: ir 2.38%/2.22% at four register-tree buffers; slack open (scan inputs of u_way0 and hash rows into the ingress head); clocks electrical levels pass but for stale pending rows; 25 passed
+top_r11_flat,2026-12-25,ste,flat_timing,-21.9,,-1.9,,,,,clock balance passes (ways 6.5 to 22.3 ps after the spine); shift passes; func and mbist miss on test-pin paths into the ways' scan inputs

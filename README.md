@@ -13,13 +13,14 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 ![ste routed](doc/images/ste_routed.png)
 
-The first picture is the routed way of run `way_r9` (`ste_way`, 209.1 x
+The first picture is the routed way of run `way_r11` (`ste_way`, 209.1 x
 138.2 um, six bank columns with the pins on the east edge, M6 in tan between
 the chip bus bands), drawn before fill by the commands of
 `make routed-image-ste_way`; the second is the
-top of run `top_grid_ways` after its ECO (470.7 x 310.7 um), with the four
+top of run `top_r11` after its ECO (470.7 x 310.7 um), with the four
 ways drawn as their abstracts (red, the supply pins in 10.8 um pieces) around
-the 48 um spine and the top's routing in tan, by `make routed-image-ste`.
+the 48 um spine and the top's routing in tan, by the commands of
+`make routed-image-ste`.
 
 The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
 ordering, floorplan, clocking) and its ports and registers in
@@ -30,37 +31,35 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
 
 ## Status
 
-**The design is not signed off.** This pass rebuilt the way, and the top
-waits for its rebuild on that way.
+**The way is signed off; the top is not.**
 
-- Way (runs/way_r7.rst). The M5 grid is laid per column, the SRAM pin edges
-  have routing keep-outs, each SRAM clock pin has a buffer of its own, slew
-  is repaired before hold at global route, and clock gates are split at the
-  gaps between bank strips. Run `way_r8`'s sign-off run passed routing, the
-  static drop (0.438% VDD, 0.409% VSS against 0.5%) and slew (0.311 ns
-  worst), where the clean build's run had failed them. It missed setup by
-  2.5 ps on 2 endpoints and clock slew on 60 pins of the mask and value
-  gates' leaves. Run `way_r9`, with those gates split at the gaps between
-  bank strips, passed setup (+5.9 ps), hold (+5.3 ps), slew (0.273 ns
-  worst), the drop (0.437% VDD, 0.411% VSS), the clocks (22.9 ps worst
-  clock slew), gatesim and DRC, 24 checks in all. Its sign-off run is FAIL on one net that shorts bank 3's
-  result SRAM supply row from a via inside the macro (routing and LVS), and
-  on the stale pending row of the clocks, which now pass. A last run,
-  `way_r10`, repeated only the ECO stage with M5 closed around that fault;
-  its first round left the fault in place, and it was stopped unfinished.
-  The build keeps `way_r9`'s layout.
-- Top. Its last layout is still run `top_grid_ways` on the clean build's way
-  (runs/top_grid_ways.rst), whose sign-off run was OPEN with 25 checks
-  passing (open: slack, clocks, electrical, levels). The top's RTL and flow
-  have changed since: the config registers' load enables
-  (runs/config_load_enables.rst), a walk bug fixed (runs/walk_scan_race.rst),
-  one reset register per way, and way views that state the 80 ps edge their
-  arcs assume (runs/way_input_slew.rst). Study `top_pin_slew`, judged at
-  global route on the clean build's way, had the config registers at
-  +15.6 ps and every way pin within 80 ps (runs/top_pin_slew.rst).
-- The own checks were last run on `top_grid_ways`: they pass except flat
-  timing's setup at the slow corner and the clock balance of three ways.
-- `make ci` passes locally on commit `8558366` (6 passed, 0 failed).
+- Way: run `way_r11` is SIGNOFF PASS with 28 checks (`way_r11_signoff2`,
+  runs/way_r11.rst): setup +5.7 ps, hold +5.3 ps, DRC, LVS, routing, the
+  static drop (0.437% VDD, 0.411% VSS against 0.5%), clock slew, gatesim
+  and mutants. It is `way_r9` with the ECO stage run again: each of its
+  fault rounds now frees every signal net whose pins span a fault, which
+  cleared the short at bank 3's result SRAM that `way_r9` kept
+  (runs/way_r7.rst for r7 to r10). The ECO stage's own count of router
+  faults still reads one short that the written database does not hold
+  (signoff/pending, `way_eco_script`).
+- Top: run `top_r11` (runs/top_r11.rst) is the first top with each way's
+  clock on a chain of its own and the register tree delayed to the ways'
+  registers (runs/top_clock_delay.rst). It was placed and routed on
+  `way_r9`'s views and streamed with `way_r11`'s GDS and views, which
+  differ from `way_r9`'s by about 0.003 ps on the clock arcs; `make`
+  rebuilds the top on `way_r11`. Its sign-off run is FAIL with 25 checks
+  passing. The clocks (port skew and clock slew), slew and the levels
+  check now pass, and failed only on their pending rows of the last run.
+  What is left: the static drop at 2.38% VDD and 2.22% VSS against 2.0%,
+  at a cluster of the register tree's buffers in one spine row, and setup
+  on the scan inputs of the south-west way (-34.5 ps) and on the hash rows
+  into the ingress head (-19.8 ps), in func and mbist. Flat timing passes
+  the clock balance (ways 6.5 to 22.3 ps after the spine registers, from
+  105 to 113 ps) and shift mode, and misses setup by 21.9 ps and hold by
+  1.9 ps on test-pin paths into the ways' scan inputs. Every other own
+  check passes on its final netlists.
+- `make ci` passes locally on commit `8558366` (6 passed, 0 failed); CI
+  last passed on an earlier commit.
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
 four changes since, each recorded there with its reason: the lock table's
@@ -72,44 +71,43 @@ SCAN return while the victim's READ still waits for a grant
 (runs/walk_scan_race.rst), which fixes a session that could survive a bulk
 delete.
 
-The figures in the table below come from `top_grid_ways` for the top and
-from the way's runs of this pass for the way, and otherwise from the runs
-named. Every miss is also listed in `signoff/pending`.
+The figures in the table below come from `top_r11` for the top and
+`way_r11` for the way, and otherwise from the runs named. Every miss is also listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
 | Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 (seed 1) on the RTL of `82c0966`; 790 to 792 (seeds 1 to 5) on the frozen RTL | bench `test=workload` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 28/30 and 17/20, way 28/30 and 20/20; the five survivors are listed with reasons in doc/checks.rst | top's sign-off on the sources at `5eeac36`, `way_r8_signoff` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `top_grid_ways_signoff2`, `clean_way_signoff2` | yes |
-| Setup and hold, way, routed | 0 ps in every mode at both corners | +5.9 ps and +5.3 ps (54 of 54 items) | `way_r9_signoff` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% of all and 85% of control (17 of 20), way 93.3% (28 of 30) and 100% of control; the five survivors are listed with reasons in doc/checks.rst | `top_r11_signoff`, `way_r11_signoff2` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `top_r11_signoff`, `way_r11_signoff2` | yes |
+| Setup and hold, way, routed | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps (54 of 54 items) | `way_r11_signoff2` | yes |
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
-| Setup, top, clock tree built | 0 ps | -38.9 ps (south-east way's scan outputs; its clock is hung 97 ps late) | `top_gate_enables_step2` | no |
-| Top global route | no overflow | 0 after 3 extra iterations, -16.8 ps | `top_route_spine48` | yes |
-| Top detailed route | no router faults | none after 7 passes (95 min); -66.1 ps and +4.3 ps in the flow, outputs with 40 ps of flow margin | `top_grid_ways` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -33.6 ps (config registers' load enables, func), -22.6 ps (`u_way2`'s scan output to its port) and -20.1 ps (hash rows into the ingress head, mbist) at the slow corner; hold +1.9 ps | `top_grid_ways_signoff2` | no |
-| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `top_grid_ways_signoff2` | yes |
-| Static IR drop, top | 2.0% | 1.56% VDD, 1.57% VSS, with the ways' power counted (5.91% in `clean_signoff`) | `top_grid_ways_signoff2` | yes |
-| Slew, top | 0.32 ns | 0.344 ns on 3 pins (slow) | `top_grid_ways_signoff2` | no |
-| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | 52.3 ps on 2 secret registers; 64.3 ps on 3 secret register clock pins (typical) | `top_grid_ways_signoff2` | no |
-| Flat timing, both levels, every mode and corner | 0 ps | hold passes in all six runs (1.8 ps the least); setup -51.1 ps (a scan input into `u_way0`), -32.2 ps (`u_way2` to its scan port), -12.6 ps (`ret_valid` into the collect stage), slow corner, func and mbist | `top_grid_ways` | no |
-| Clock balance, ways against spine | within 100 ps | `u_way1` to `u_way3` 105.3 to 113.3 ps later (slow corner) | `top_grid_ways` | no |
-| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on `top_grid_ways` | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on `top_grid_ways` | yes |
-| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists; sign-off's gate-level runs pass from every start state | `check-mbist-macros` on `top_grid_ways`, `top_grid_ways_signoff2` gatesim | yes |
+| Setup, top, clock tree built | 0 ps | -13.4 ps (flow, placement parasitics), the ways within 16.1 ps of the registers' mean | `top_r11` | no |
+| Top global route | no overflow | 0 overflow, -33.2 ps and +9.5 ps | `top_r11` | yes |
+| Top detailed route | no router faults | none after 8 passes (70 min); -25.0 ps and -3.3 ps in the flow after 599 Vt swaps, outputs with 40 ps of flow margin | `top_r11` | yes |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -34.5 ps (`test_scan_in[9]` into `u_way0`'s scan input) and -19.8 ps (hash rows into the ingress head) at the slow corner in func and mbist, 13 endpoints; hold +1.2 ps | `top_r11_signoff` | no |
+| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `top_r11_signoff` | yes |
+| Static IR drop, top | 2.0% | 2.38% VDD, 2.22% VSS, at four register-tree buffers in one spine row (1.56% and 1.57% in `top_grid_ways_signoff2`) | `top_r11_signoff` | no |
+| Slew, top | 0.32 ns, and 80 ps at the way pins | 0 pins over; the worst way pin 68.8 ps (slow) | `top_r11_signoff` | yes |
+| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | port skew 39.7 ps, clock slew 37.3 ps (52.3 ps and 64.3 ps in `top_grid_ways_signoff2`) | `top_r11_signoff` | yes |
+| Flat timing, both levels, every mode and corner | 0 ps | shift passes at both corners; func and mbist miss setup by 21.9 ps (`test_scan_in[9]` into `u_way0`) at the slow corner and hold by 1.9 ps (`test_scan_in[37]` into `u_way3`) at the fast corner; every path through the ways' function ports passes | `top_r11` | no |
+| Clock balance, ways against spine | within 100 ps | 6.5 to 22.3 ps later (105.3 to 113.3 ps in `top_grid_ways`) | `top_r11` | yes |
+| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on `top_r11` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on `top_r11` | yes |
+| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists, and an injected fault in each of two engines reported at its macro and address; sign-off's gate-level runs pass | `check-mbist-macros` and `check-mbist-fault` on `top_r11`, `top_r11_signoff` gatesim | yes |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
-| SLVT share | at most 25% of cells | way 6.3%, top 15.3% | `clean_way_eco`, `top_grid_ways` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on `top_grid_ways` | yes |
-| Static IR drop, way | 0.5% (its share of 2.5%) | 0.438% VDD, 0.409% VSS (0.932% and 0.900% in `clean_way_signoff`); passes in `way_r9_signoff` too | `way_r8_signoff` | yes |
-| Slew, way, slow corner | 0.32 ns | 0 pins over, 0.311 ns worst (70 pins over in `clean_way_signoff`) | `way_r8_signoff` | yes |
-| Clock slew, way, typical corner | 60 ps | 22.9 ps worst (172 ps on 60 pins in `way_r8_signoff`) | `way_r9_signoff` | yes |
-| Router faults, way | none | one M4 short to bank 3's result SRAM supply row (sign-off's routing and LVS checks); `way_r8` had none in sign-off | `way_r9_signoff` | no |
-| DRC and LVS, way | kit deck | DRC passes; LVS fails on that short (both passed in `way_r8_signoff`) | `way_r9_signoff` | no |
-| Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` | yes |
-| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on `top_grid_ways` | yes |
-| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` and `check-macro-power-ste` on the runs of `top_grid_ways` | yes |
+| SLVT share | at most 25% of cells | way 6.3%, top 14.8% | `clean_way_eco`, `top_r11` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on `top_r11` | yes |
+| Static IR drop, way | 0.5% (its share of 2.5%) | 0.437% VDD, 0.411% VSS (0.932% and 0.900% in `clean_way_signoff`) | `way_r11_signoff2` | yes |
+| Slew, way, slow corner | 0.32 ns | 0 pins over, 0.273 ns worst (70 pins over in `clean_way_signoff`) | `way_r11_signoff2` | yes |
+| Clock slew, way, typical corner | 60 ps | 22.9 ps worst (172 ps on 60 pins in `way_r8_signoff`) | `way_r11_signoff2` | yes |
+| Router faults, way | none | none in sign-off's routing check (`way_r9` had one M4 short to bank 3's result SRAM supply row) | `way_r11_signoff2` | yes |
+| DRC and LVS, way | kit deck | both pass | `way_r11_signoff2` | yes |
+| Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` on `way_r11` | yes |
+| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on `top_r11` | yes |
+| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` and `check-macro-power-ste` on `way_r11` and `top_r11` | yes |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
 planned 101,000 cells (doc/plan.rst, Choice of BANKS). The engine therefore
@@ -118,36 +116,31 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The top's rebuild on the new way, with `make signoff`. It carries every
-  top change since `top_grid_ways` (Status above), and the flat timing and
-  clock balance follow from it.
-- The way's last fault: the broadcast result write data reaches bank 3's
-  result SRAM pins in an M6 band from a via on M5 inside the macro. Neither
-  the 0.3 um keep-out at global route nor the ECO's closure of M5 around the
-  fault moved it (runs/way_r7.rst). The pin's access from the strip side, on
-  M4 in a band where the strip has no other horizontal layer, is the next
-  thing to read.
-- The clock balance and the scan ports: the tree hangs each way's clock on
-  the trunk buffer nearest its target, and none is early enough
-  (runs/top_way_clock_chains.rst). From a clock port on the south edge, no
-  buffer chain on M4 to M6 reaches the north ways' pins near the 93 ps that
-  they need. A later register tree at the top, a clock trunk on M7, or the
-  way's clock pin moved to the south end of its pin edge are the candidates.
-  Any change to `flow/cts.tcl` also rebuilds the way from its tree stage.
-- The secret registers' port skew (52.3 ps) and clock slew (64.3 ps), all
-  behind their clock gates.
-- The way's test-port budgets: the top brings scan inputs to the two west
-  ways up to 64 ps after the way's 600 ps, and to the ways as early as
-  28 ps before the way's reference at the fast corner
-  (runs/way_input_slew.rst). Only flat timing covers both, and its hold runs
-  pass.
+- The top's rebuild on `way_r11` and a whole `make signoff` from a clean
+  checkout. `top_r11` was routed on `way_r9`'s views; a rebuild at this
+  commit (`top_r12`) was started in a build of its own and had not finished
+  when this pass ended.
+- The test pins' paths into the ways' scan inputs, in func and mbist, where
+  the test pins are held to 445 ps at 0.889 ns: the pins on the north edge
+  reach the south-west way over about 250 um of spine (setup -34.5 ps in
+  sign-off, -21.9 ps flat), and the north-east way so early that flat timing
+  misses hold by 1.9 ps. The way's model asks 58.8 ps of setup at its scan
+  input. Routing those nets on M7 and a hold repair in the top's ECO
+  (`ECO_REROUTE` = 1, which has not yet come through clean,
+  runs/top_eco.rst) are the candidates.
+- The top's static drop (2.38% VDD, 2.22% VSS against 2.0%) at four buffers
+  of the register tree in one spine row (runs/top_r11.rst): padding around
+  the large clock buffers at the tree stage, or more M2 rail connections
+  there. Any change to `flow/cts.tcl` also reruns the way's tree stage.
+- Setup from the hash rows into the ingress head (-19.8 ps, func and mbist).
+- The ECO stage's fault rounds count a router marker that the written
+  database does not hold (signoff/pending, `way_eco_script`); sign-off's
+  routing and LVS checks are the measure.
 - The ECO stage has no slew repair: `repair_design` stopped there with
   RSZ-0074 (runs/way_r7.rst), so slew is repaired at global route only.
 - `make signoff` runs sign-off with `--record`, under which the record check
-  reads N/A. A plain run of each level is needed to compare the figures
-  against `runs/signoff.csv`.
-- The top's ECO with new wires (`ECO_REROUTE` = 1 in `flow/flow.mk`), which
-  also repairs hold and slew (3 pins over the limit now).
+  reads N/A. The runs of this pass were plain runs, and their record checks
+  passed against `runs/signoff.csv`.
 - The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
