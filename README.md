@@ -125,9 +125,11 @@ Open items, in the order we expect to work them:
   reach the south-west way over about 250 um of spine (setup -34.5 ps in
   sign-off, -21.9 ps flat), and the north-east way so early that flat timing
   misses hold by 1.9 ps. The way's model asks 58.8 ps of setup at its scan
-  input. Routing those nets on M7 and a hold repair in the top's ECO
-  (`ECO_REROUTE` = 1, which has not yet come through clean,
-  runs/top_eco.rst) are the candidates.
+  input. The global router's timing-driven layer assignment made the worst
+  path worse at global route (-67.4 ps, runs/top_gr_critical_nets.rst).
+  Buffers of our own along the spine on M7, and a hold repair in the top's
+  ECO (`ECO_REROUTE` = 1, which has not yet come through clean,
+  runs/top_eco.rst), are the candidates left.
 - The top's static drop (2.38% VDD, 2.22% VSS against 2.0%) at four buffers
   of the register tree in one spine row (runs/top_r11.rst): padding around
   the large clock buffers at the tree stage, or more M2 rail connections
