@@ -116,10 +116,11 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The top's rebuild on `way_r11` and a whole `make signoff` from a clean
-  checkout. `top_r11` was routed on `way_r9`'s views; a rebuild at this
-  commit (`top_r12`) was started in a build of its own and had not finished
-  when this pass ended.
+- The top's sign-off on `way_r11` and a whole `make signoff` from a clean
+  checkout. `top_r11` was routed on `way_r9`'s views; its rebuild on
+  `way_r11`'s views (`top_r12`, runs/top_r11.rst) gave the same flow figures
+  and is the build's top now, but its sign-off run and own checks have not
+  run.
 - The test pins' paths into the ways' scan inputs, in func and mbist, where
   the test pins are held to 445 ps at 0.889 ns: the pins on the north edge
   reach the south-west way over about 250 um of spine (setup -34.5 ps in
