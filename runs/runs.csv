@@ -90,3 +90,4 @@ top_r11_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,SIGNOFF FAIL: 
 top_r11_flat,2026-12-25,ste,flat_timing,-21.9,,-1.9,,,,,clock balance passes (ways 6.5 to 22.3 ps after the spine); shift passes; func and mbist miss on test-pin paths into the ways' scan inputs
 top_gr_critical_nets,2026-12-25,ste,global_route,-67.4,,9.8,0,,,,study on top_r11's tree: global_route -critical_nets_percentage 5; worst path test_scan_in[9] to u_way0 worse (-67.4 from -33.2); not taken
 top_r12_final,2026-12-25,ste,final,-25.0,-360.4,-3.3,0,0,7046,,top_r11's inputs on way_r11's views at every stage; floorplan to placement byte-identical; flow figures equal top_r11's; sign-off not run
+top_r12_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,SIGNOFF OPEN: 28 passed; open ir (2.38%/2.22%) and slack (u_way0 scan inputs; hash rows into the ingress head), both in signoff/pending

@@ -118,5 +118,15 @@ and the same way offsets (-4.4 to -16.1 ps), global route -33.2 / +9.5 ps
 with no overflow, the detailed route clean after the same 8 passes (65 min),
 599 Vt swaps, and final -25.0 / -3.3 ps (TNS -360.4 ps), 52,385 cells, SLVT
 14.8%. Its stages were then put into the build, where ``make final-ste`` finds
-nothing to do at the commit that records it. Its sign-off run and own checks
-were not run; the figures above are those of ``top_r11``.
+nothing to do at the commit that records it.
+
+Its sign-off run (``signoff run signoff/ste.toml -j 14``, plain, with the
+pending rows of ``top_r11``; ``runs/excerpts/top_r12_signoff.txt``)::
+
+  SIGNOFF OPEN ste (not signed off): 28 passed; open: ir, slack
+
+with the same figures as ``top_r11``'s: the drop 2.3756% VDD and 2.2206% VSS
+at the same cells, setup -34.5 ps on ``test_scan_in[9]`` to ``u_way0`` (13
+endpoints, 175.7 ps in all), hold +1.2 ps, total power 273.7 mW. DRC, LVS,
+routing, clocks, electrical and levels pass. The own checks were not run
+on ``top_r12``; those above are ``top_r11``'s.

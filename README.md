@@ -47,8 +47,10 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
   registers (runs/top_clock_delay.rst). It was placed and routed on
   `way_r9`'s views and streamed with `way_r11`'s GDS and views, which
   differ from `way_r9`'s by about 0.003 ps on the clock arcs; `make`
-  rebuilds the top on `way_r11`. Its sign-off run is FAIL with 25 checks
-  passing. The clocks (port skew and clock slew), slew and the levels
+  rebuilds the top on `way_r11`; that rebuild, `top_r12`, gave the same
+  figures, and its sign-off run is SIGNOFF OPEN with 28 checks passing
+  (open: ir, slack, both listed in signoff/pending). `top_r11`'s run was
+  FAIL with 25 checks passing. The clocks (port skew and clock slew), slew and the levels
   check now pass, and failed only on their pending rows of the last run.
   What is left: the static drop at 2.38% VDD and 2.22% VSS against 2.0%,
   at a cluster of the register tree's buffers in one spine row, and setup
@@ -116,11 +118,11 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- The top's sign-off on `way_r11` and a whole `make signoff` from a clean
-  checkout. `top_r11` was routed on `way_r9`'s views; its rebuild on
-  `way_r11`'s views (`top_r12`, runs/top_r11.rst) gave the same flow figures
-  and is the build's top now, but its sign-off run and own checks have not
-  run.
+- A whole `make signoff` from a clean checkout at this commit. `top_r11`
+  was routed on `way_r9`'s views; its rebuild on `way_r11`'s views
+  (`top_r12`, runs/top_r11.rst) gave the same flow figures and the same
+  sign-off result (SIGNOFF OPEN, 28 passed; open: ir, slack), but its own
+  checks have not run.
 - The test pins' paths into the ways' scan inputs, in func and mbist, where
   the test pins are held to 445 ps at 0.889 ns: the pins on the north edge
   reach the south-west way over about 250 um of spine (setup -34.5 ps in
