@@ -154,6 +154,17 @@ foreach side {max min} check {setup hold} {
   judge $check/$mode/$corner $side
 }
 
+# The func and mbist SDCs set a false path from every scan input; its proof
+# on these netlists is checks/scan_input_proof.tcl
+if {$mode in {func mbist}} {
+  source checks/scan_input_proof.tcl
+  set verdict [scan_input_proof]
+  say $verdict
+  if {![string match PASS* $verdict]} {
+    set failed 1
+  }
+}
+
 # Paths that cross each way's edge, one line per instance and orientation
 dict for {name orient} $ways {
   foreach side {max min} check {setup hold} {

@@ -50,7 +50,11 @@ check-flat-timing           both levels' routed netlists with each      the rout
                             both corners, every instance and its        (runs/flat_timing_route.rst); no way
                             orientation; port budgets from the top's    view: ``WAY_VIEW is not set``; a
                             own reference register, found by            reference that is no pin: ``PORT_REFERENCE
-                            ``checks/port_reference.tcl``               names u_nothing/CLK, which is not one pin``
+                            ``checks/port_reference.tcl``; in func      names u_nothing/CLK, which is not one pin``;
+                            and mbist, the proof of the scan inputs'    ``test_scan_en`` held at 1 in a copy of
+                            false path: every pin they reach is an SI   ``ste_func.sdc`` (run ``top_r12``): ``FAIL
+                            pin with SE held at 0                       scan-input false path: ... 40 of 40 pins
+                            (``checks/scan_input_proof.tcl``)           reached are not an SI pin with SE at 0``
 ==========================  ==========================================  ===========================================
 
 The static drop limits of each level (0.5% in the way, 2.0% at the top) are

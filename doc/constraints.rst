@@ -52,6 +52,17 @@ later than sign-off's at global route and 13 ps later on the final wires
 (runs/top_port_reference.rst), which made each output look that much easier. The
 inputs read harder in the flow for the same reason and keep their budgets.
 
+In func and mbist, ``test_scan_en`` is held at 0, so every scan flop takes
+its D input and the scan inputs carry nothing into the state. The top's func
+and mbist files therefore set a false path from ``test_scan_in*``, and the
+scan inputs are timed in shift mode alone, at its 10 ns period. The proof is
+part of flat timing (``checks/flat_timing.tcl``) in those two modes: on the
+final netlists of both levels, each of the 40 scan inputs reaches at least one
+timing endpoint, and every endpoint they reach is the SI pin of a scan flop
+whose SE pin the mode's case analysis holds at 0. The way's files keep their
+scan inputs timed in every mode, against the way's 600 ps budget below, which
+its sign-off meets.
+
 Port budgets are counted from the mean clock arrival at the registers, through
 ``at_mean_arrival`` of the sign-off package. Before the clock tree is built
 that is the ideal clock. Every minimum delay is 0, so hold at the ports gets no

@@ -91,3 +91,5 @@ top_r11_flat,2026-12-25,ste,flat_timing,-21.9,,-1.9,,,,,clock balance passes (wa
 top_gr_critical_nets,2026-12-25,ste,global_route,-67.4,,9.8,0,,,,study on top_r11's tree: global_route -critical_nets_percentage 5; worst path test_scan_in[9] to u_way0 worse (-67.4 from -33.2); not taken
 top_r12_final,2026-12-25,ste,final,-25.0,-360.4,-3.3,0,0,7046,,top_r11's inputs on way_r11's views at every stage; floorplan to placement byte-identical; flow figures equal top_r11's; sign-off not run
 top_r12_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,SIGNOFF OPEN: 28 passed; open ir (2.38%/2.22%) and slack (u_way0 scan inputs; hash rows into the ingress head), both in signoff/pending
+top_r12_scan_false_path,2026-12-25,ste,signoff_timing,-19.8,-114.2,1.2,,,,,scan inputs false in func and mbist with a proof in flat timing; only the hash rows into the ingress head miss (11 endpoints); exceptions pass
+top_r12_flat,2026-12-25,ste,flat_timing,-19.8,,1.2,,,,,hold passes everywhere; shift passes; scan-input proof passes; func and mbist miss setup on the hash rows into the ingress head; clock balance 6.5 to 22.3 ps

@@ -54,12 +54,15 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
   check now pass, and failed only on their pending rows of the last run.
   What is left: the static drop at 2.38% VDD and 2.22% VSS against 2.0%,
   at a cluster of the register tree's buffers in one spine row, and setup
-  on the scan inputs of the south-west way (-34.5 ps) and on the hash rows
-  into the ingress head (-19.8 ps), in func and mbist. Flat timing passes
-  the clock balance (ways 6.5 to 22.3 ps after the spine registers, from
-  105 to 113 ps) and shift mode, and misses setup by 21.9 ps and hold by
-  1.9 ps on test-pin paths into the ways' scan inputs. Every other own
-  check passes on its final netlists.
+  on the hash rows into the ingress head (-19.8 ps, 11 endpoints), in func
+  and mbist. The scan inputs are false paths in func and mbist, where
+  `test_scan_en` is held at 0, with a proof in flat timing
+  (runs/top_scan_false_path.rst); they had missed setup by 34.5 ps there.
+  Flat timing on `top_r12` passes the clock balance (ways 6.5 to 22.3 ps
+  after the spine registers, from 105 to 113 ps), hold everywhere, shift
+  mode and the scan-input proof, and misses setup by the same 19.8 ps on
+  the hash rows. Every other own check passes on `top_r11`'s final
+  netlists.
 - `make ci` passes locally on commit `8558366` (6 passed, 0 failed); CI
   last passed on an earlier commit.
 
@@ -87,12 +90,12 @@ The figures in the table below come from `top_r11` for the top and
 | Setup, top, clock tree built | 0 ps | -13.4 ps (flow, placement parasitics), the ways within 16.1 ps of the registers' mean | `top_r11` | no |
 | Top global route | no overflow | 0 overflow, -33.2 ps and +9.5 ps | `top_r11` | yes |
 | Top detailed route | no router faults | none after 8 passes (70 min); -25.0 ps and -3.3 ps in the flow after 599 Vt swaps, outputs with 40 ps of flow margin | `top_r11` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -34.5 ps (`test_scan_in[9]` into `u_way0`'s scan input) and -19.8 ps (hash rows into the ingress head) at the slow corner in func and mbist, 13 endpoints; hold +1.2 ps | `top_r11_signoff` | no |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -19.8 ps (hash rows into the ingress head) at the slow corner in func and mbist, 11 endpoints, 114.2 ps in all; hold +1.2 ps | `top_r12_scan_false_path` | no |
 | Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `top_r11_signoff` | yes |
 | Static IR drop, top | 2.0% | 2.38% VDD, 2.22% VSS, at four register-tree buffers in one spine row (1.56% and 1.57% in `top_grid_ways_signoff2`) | `top_r11_signoff` | no |
 | Slew, top | 0.32 ns, and 80 ps at the way pins | 0 pins over; the worst way pin 68.8 ps (slow) | `top_r11_signoff` | yes |
 | Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | port skew 39.7 ps, clock slew 37.3 ps (52.3 ps and 64.3 ps in `top_grid_ways_signoff2`) | `top_r11_signoff` | yes |
-| Flat timing, both levels, every mode and corner | 0 ps | shift passes at both corners; func and mbist miss setup by 21.9 ps (`test_scan_in[9]` into `u_way0`) at the slow corner and hold by 1.9 ps (`test_scan_in[37]` into `u_way3`) at the fast corner; every path through the ways' function ports passes | `top_r11` | no |
+| Flat timing, both levels, every mode and corner | 0 ps | hold passes everywhere (+1.2 ps); shift passes; func and mbist miss setup by 19.8 ps at the slow corner on the hash rows into the ingress head; every path through the ways' edges passes; the scan-input false path's proof passes | `top_r12` | no |
 | Clock balance, ways against spine | within 100 ps | 6.5 to 22.3 ps later (105.3 to 113.3 ps in `top_grid_ways`) | `top_r11` | yes |
 | Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on `top_r11` | yes |
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on `top_r11` | yes |
@@ -123,21 +126,14 @@ Open items, in the order we expect to work them:
   (`top_r12`, runs/top_r11.rst) gave the same flow figures and the same
   sign-off result (SIGNOFF OPEN, 28 passed; open: ir, slack), but its own
   checks have not run.
-- The test pins' paths into the ways' scan inputs, in func and mbist, where
-  the test pins are held to 445 ps at 0.889 ns: the pins on the north edge
-  reach the south-west way over about 250 um of spine (setup -34.5 ps in
-  sign-off, -21.9 ps flat), and the north-east way so early that flat timing
-  misses hold by 1.9 ps. The way's model asks 58.8 ps of setup at its scan
-  input. The global router's timing-driven layer assignment made the worst
-  path worse at global route (-67.4 ps, runs/top_gr_critical_nets.rst).
-  Buffers of our own along the spine on M7, and a hold repair in the top's
-  ECO (`ECO_REROUTE` = 1, which has not yet come through clean,
-  runs/top_eco.rst), are the candidates left.
 - The top's static drop (2.38% VDD, 2.22% VSS against 2.0%) at four buffers
   of the register tree in one spine row (runs/top_r11.rst): padding around
   the large clock buffers at the tree stage, or more M2 rail connections
   there. Any change to `flow/cts.tcl` also reruns the way's tree stage.
-- Setup from the hash rows into the ingress head (-19.8 ps, func and mbist).
+- Setup from the hash rows into the ingress head (-19.8 ps, func and mbist,
+  11 endpoints), through the row compare and the ingress stall decision,
+  with the launch register clocked 73 ps after the capture register
+  (runs/top_scan_false_path.rst).
 - The ECO stage's fault rounds count a router marker that the written
   database does not hold (signoff/pending, `way_eco_script`); sign-off's
   routing and LVS checks are the measure.
