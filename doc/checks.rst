@@ -71,24 +71,24 @@ the sources at commit ``5eeac36``). Reading the RTL, we found no behaviour at
 the engine's ports that any of them changes, so none has a test. Mutants 92,
 102, 17 and 21, applied by hand, passed every bench test; 90 was not run.
 
-======  =====  =================================================  ==================================================
-Level   Draw   Mutant                                             Why the ports cannot see it
-======  =====  =================================================  ==================================================
-ste     90     ``u_displace.rotate_bank[0]`` inverted             It only changes which bank a walk picks its victim
-                                                                  in. The interface leaves that choice free, and the
-                                                                  held-row and path rules still apply.
-ste     92     ``rotate_way + 1`` becomes ``rotate_way``          The walk then always tries the same way first, which
-                                                                  is again a free choice.
-ste     102    ``u_scan.slot_remove`` loads on every cycle        Each scan step reserves six of the seven event
-                                                                  places, so a third step can never come back while
-                                                                  the oldest one still has reads to issue, which is
-                                                                  the only time the overwritten slot is live.
-ste_way 17     bank 1's key SRAM enable stuck on at E3            It adds SRAM reads whose data no command uses,
-                                                                  which costs power only.
-ste_way 21     BIST start accepted while the engine drains        Config writes are at least 10 cycles apart and the
-                                                                  drain lasts 4, so done comes at most 3 cycles
-                                                                  later, within the interface's allowance.
-======  =====  =================================================  ==================================================
+=======  =====  =================================================  ==================================================
+Level    Draw   Mutant                                             Why the ports cannot see it
+=======  =====  =================================================  ==================================================
+ste      90     ``u_displace.rotate_bank[0]`` inverted             It only changes which bank a walk picks its victim
+                                                                   in. The interface leaves that choice free, and the
+                                                                   held-row and path rules still apply.
+ste      92     ``rotate_way + 1`` becomes ``rotate_way``          The walk then always tries the same way first, which
+                                                                   is again a free choice.
+ste      102    ``u_scan.slot_remove`` loads on every cycle        Each scan step reserves six of the seven event
+                                                                   places, so a third step can never come back while
+                                                                   the oldest one still has reads to issue, which is
+                                                                   the only time the overwritten slot is live.
+ste_way  17     bank 1's key SRAM enable stuck on at E3            It adds SRAM reads whose data no command uses,
+                                                                   which costs power only.
+ste_way  21     BIST start accepted while the engine drains        Config writes are at least 10 cycles apart and the
+                                                                   drain lasts 4, so done comes at most 3 cycles
+                                                                   later, within the interface's allowance.
+=======  =====  =================================================  ==================================================
 
 The bench tests added for the earlier survivors catch mutants 13, 23, 30 and
 31 of the top's previous draw and 12 of the way's. One of them found the walk

@@ -603,17 +603,17 @@ and is recorded with that reason beside it.
 
 The placed outlines at the freeze, for the limits:
 
-=========  ======================  ==========  ==================================================
-Level      Outline                 Die area    How it follows
-=========  ======================  ==========  ==================================================
-ste_way    209.088 x 138.240 um    28,904 um2  core of 28,791 um2 = (12,640 um2 of SRAM + 1,993 um2
-                                               of synthesized cells x 1.32) / 0.53, over the
-                                               height of five M6 band pitches less the channel
-ste        470.664 x 310.656 um    146,214 um2 two ways and a 48.384 um spine across, plus 2 um
-                                               margins; two ways, the 5.76 um channel and two
-                                               12 um I/O strips up. The spine and strips hold the
-                                               top's 5,332 um2 of synthesized cells
-=========  ======================  ==========  ==================================================
+=========  ======================  ===========  ==================================================
+Level      Outline                 Die area     How it follows
+=========  ======================  ===========  ==================================================
+ste_way    209.088 x 138.240 um    28,904 um2   core of 28,791 um2 = (12,640 um2 of SRAM + 1,993 um2
+                                                of synthesized cells x 1.32) / 0.53, over the
+                                                height of five M6 band pitches less the channel
+ste        470.664 x 310.656 um    146,214 um2  two ways and a 48.384 um spine across, plus 2 um
+                                                margins; two ways, the 5.76 um channel and two
+                                                12 um I/O strips up. The spine and strips hold the
+                                                top's 5,332 um2 of synthesized cells
+=========  ======================  ===========  ==================================================
 
 The way is placed at 53% utilization of its core by construction (macros and
 the expected placed cell area over the core). At the top, the ways fill the

@@ -22,20 +22,20 @@ SDC, global-route parasitics and the clock wires on M5: worst setup slack by
 endpoint group at the slow corner, and the slew at the slow corner on the
 ways' 876 input pins.
 
-==============================  ===================  ===================
-Global-route stage              ``top_grid_ways``    ``top_pin_slew``
-==============================  ===================  ===================
-setup / hold (flow)             -45.1 / +10.0 ps     -15.1 / -12.2 ps
-overflow                        0                    0
-cells                           52,274               52,189
-config registers (``D``)        -18.3 ps             +15.6 ps
-lock-table rows (``u_hazard``)  -45.0 ps             -5.7 ps
-ingress registers               -16.9 ps             -0.5 ps
-collect registers               +19.5 ps             -3.3 ps
-scan outputs                    -22.8 ps             -15.1 ps
-way input pins over 80 ps       682 (436.6 ps worst) 1 (the clock pin,
-                                                     97.4 ps, not limited)
-==============================  ===================  ===================
+==============================  ====================  ===================
+Global-route stage              ``top_grid_ways``     ``top_pin_slew``
+==============================  ====================  ===================
+setup / hold (flow)             -45.1 / +10.0 ps      -15.1 / -12.2 ps
+overflow                        0                     0
+cells                           52,274                52,189
+config registers (``D``)        -18.3 ps              +15.6 ps
+lock-table rows (``u_hazard``)  -45.0 ps              -5.7 ps
+ingress registers               -16.9 ps              -0.5 ps
+collect registers               +19.5 ps              -3.3 ps
+scan outputs                    -22.8 ps              -15.1 ps
+way input pins over 80 ps       682 (436.6 ps worst)  1 (the clock pin,
+                                                      97.4 ps, not limited)
+==============================  ====================  ===================
 
 At the tree stage the study read -66.8 ps (flow) with the config registers
 at +14.3 ps and two way pins over 80 ps; ``top_grid_ways`` read -87.0 ps.

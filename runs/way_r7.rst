@@ -14,13 +14,13 @@ global-route stage put 36 keep-outs at the SRAM pin edges (M4 over the
 macro to 0.048 um from the pin edge, M3 and M5 in a 0.24 um strip outside
 it) and ran ``repair_design`` a second time, after the hold repair.
 
-=============  =================  ==========================================
-Stage          Setup / hold (ps)  Note
-=============  =================  ==========================================
-tree           +4.1 / +8.1        16,857 cells
-global route   +15.1 / -25.8      no overflow; 6 slew pins over 0.32 ns
-detailed route -23.6 / -22.5      20 passes, 30 min; 6 shorts; 24 slew pins
-=============  =================  ==========================================
+==============  =================  ==========================================
+Stage           Setup / hold (ps)  Note
+==============  =================  ==========================================
+tree            +4.1 / +8.1        16,857 cells
+global route    +15.1 / -25.8      no overflow; 6 slew pins over 0.32 ns
+detailed route  -23.6 / -22.5      20 passes, 30 min; 6 shorts; 24 slew pins
+==============  =================  ==========================================
 
 Two things went wrong. The hold misses were scan paths (``QN`` straight to
 the next flop's ``SI``) that the hold repair had mended: the second
@@ -44,16 +44,16 @@ The global-route stage now repairs slew before hold, and closes M5 from
 0.3 um inside each SRAM's pin edge to 0.24 um outside it, so that no via
 lands on a pin from above. It started from r7's tree.
 
-=============  =================  ==========================================
-Stage          Setup / hold (ps)  Note
-=============  =================  ==========================================
-global route   -12.5 / +9.2       no overflow; no slew pin over 0.32 ns
-detailed route -17.2 / +1.7       21 passes, 31 min; 2 faults, none at a pin
-                                  edge; no slew pin over
-ECO            -2.5 / +5.3        14 cells resized, 3 hold buffers, 27 nets
-                                  routed again; 2 M2 spacing markers left at
-                                  bank 4's result SRAM after two rounds
-=============  =================  ==========================================
+==============  =================  ==========================================
+Stage           Setup / hold (ps)  Note
+==============  =================  ==========================================
+global route    -12.5 / +9.2       no overflow; no slew pin over 0.32 ns
+detailed route  -17.2 / +1.7       21 passes, 31 min; 2 faults, none at a pin
+                                   edge; no slew pin over
+ECO             -2.5 / +5.3        14 cells resized, 3 hold buffers, 27 nets
+                                   routed again; 2 M2 spacing markers left at
+                                   bank 4's result SRAM after two rounds
+==============  =================  ==========================================
 
 Run ``way_r8_signoff``
 ----------------------
@@ -68,18 +68,18 @@ Routing, ir and electrical failed only on their pending rows ("nothing fails
 under the pending row"); their items all pass
 (``runs/excerpts/way_r8_signoff_items.txt``):
 
-==============================  ===================  ====================
-Check                           ``clean_way_signoff`` ``way_r8_signoff``
-==============================  ===================  ====================
-static drop, VDD / VSS          0.932% / 0.900%      0.438% / 0.409%
-                                                     (at most 0.5)
-slew, slow corner               70 pins, 0.381 ns    0 pins, 0.311 ns worst
-router faults seen by sign-off  1 M4 spacing         none
-clock slew, typical corner      59 pins, 194 ps      60 pins, 172 ps
-setup, slow corner              +8.2 ps              -2.5 ps (2 endpoints)
-hold                            +5.9 ps              +5.3 ps
-mutants, all and control        27/30, 20/20         28/30, 20/20
-==============================  ===================  ====================
+==============================  =====================  =====================
+Check                           ``clean_way_signoff``   ``way_r8_signoff``
+==============================  =====================  =====================
+static drop, VDD / VSS          0.932% / 0.900%        0.438% / 0.409%
+                                                       (at most 0.5)
+slew, slow corner               70 pins, 0.381 ns      0 pins, 0.311 ns worst 
+router faults seen by sign-off  1 M4 spacing           none
+clock slew, typical corner      59 pins, 194 ps        60 pins, 172 ps
+setup, slow corner              +8.2 ps                -2.5 ps (2 endpoints) 
+hold                            +5.9 ps                +5.3 ps
+mutants, all and control        27/30, 20/20           28/30, 20/20
+==============================  =====================  =====================
 
 The grid per column reads 0.438%, as the study's 0.44% estimate said. The
 two router markers on M2 that the ECO left are not faults in sign-off's
@@ -105,15 +105,15 @@ way, off at the top). The mask gate became four copies (49, 57, 10 and 1
 registers) and the value gate three (62, 51 and 5), each within one bank
 strip. The run started from r8's placement.
 
-=============  =================  ==========================================
-Stage          Setup / hold (ps)  Note
-=============  =================  ==========================================
-tree           +8.4 / +7.4        16,274 cells
-global route   +20.7 / +2.1       no overflow
-detailed route -2.4 / -1.8        18 passes; 4 faults
-ECO            +5.9 / +5.3        6 faults left after two rounds, all at
-                                  bank 3's result SRAM pins
-=============  =================  ==========================================
+==============  =================  ==========================================
+Stage           Setup / hold (ps)  Note
+==============  =================  ==========================================
+tree            +8.4 / +7.4        16,274 cells
+global route    +20.7 / +2.1       no overflow
+detailed route  -2.4 / -1.8        18 passes; 4 faults
+ECO             +5.9 / +5.3        6 faults left after two rounds, all at
+                                   bank 3's result SRAM pins
+==============  =================  ==========================================
 
 Run ``way_r9_signoff`` (``runs/excerpts/way_r9_signoff.txt`` and
 ``_items.txt``)::
