@@ -93,3 +93,5 @@ top_r12_final,2026-12-25,ste,final,-25.0,-360.4,-3.3,0,0,7046,,top_r11's inputs 
 top_r12_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,SIGNOFF OPEN: 28 passed; open ir (2.38%/2.22%) and slack (u_way0 scan inputs; hash rows into the ingress head), both in signoff/pending
 top_r12_scan_false_path,2026-12-25,ste,signoff_timing,-19.8,-114.2,1.2,,,,,scan inputs false in func and mbist with a proof in flat timing; only the hash rows into the ingress head miss (11 endpoints); exceptions pass
 top_r12_flat,2026-12-25,ste,flat_timing,-19.8,,1.2,,,,,hold passes everywhere; shift passes; scan-input proof passes; func and mbist miss setup on the hash rows into the ingress head; clock balance 6.5 to 22.3 ps
+top_ir_spread_study,2026-12-25,ste,placement_study,,,,,,,,drop study on top_r12's ECO database with buffers moved and no routing: 29 clock buffers off crowded rail crossings gave 1.64% VDD and 1.66% VSS (from 2.45% and 2.05%)
+top_r13_spread,2026-12-25,ste,eco,,,,,669,,,spread step of the ECO stage: 29 clock buffers moved; first detailed route stopped with DRT-1231; the second rerouted the whole top and left 669 router faults after 20 passes; not taken
