@@ -59,7 +59,11 @@ scan inputs are timed in shift mode alone, at its 10 ns period. The proof is
 part of flat timing (``checks/flat_timing.tcl``) in those two modes: on the
 final netlists of both levels, each of the 40 scan inputs reaches at least one
 timing endpoint, and every endpoint they reach is the SI pin of a scan flop
-whose SE pin the mode's case analysis holds at 0. The way's files keep their
+whose SE pin the mode's case analysis holds at 0. With the false path,
+sign-off's crossing search takes the scan inputs as asynchronous inputs in
+those modes, so ``signoff/ste.toml`` lists the ways' scan inputs as one
+crossing of scheme ``other`` for func and mbist, with this proof as its
+reason. The way's files keep their
 scan inputs timed in every mode, against the way's 600 ps budget below, which
 its sign-off meets.
 

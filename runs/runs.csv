@@ -95,3 +95,8 @@ top_r12_scan_false_path,2026-12-25,ste,signoff_timing,-19.8,-114.2,1.2,,,,,scan 
 top_r12_flat,2026-12-25,ste,flat_timing,-19.8,,1.2,,,,,hold passes everywhere; shift passes; scan-input proof passes; func and mbist miss setup on the hash rows into the ingress head; clock balance 6.5 to 22.3 ps
 top_ir_spread_study,2026-12-25,ste,placement_study,,,,,,,,drop study on top_r12's ECO database with buffers moved and no routing: 29 clock buffers off crowded rail crossings gave 1.64% VDD and 1.66% VSS (from 2.45% and 2.05%)
 top_r13_spread,2026-12-25,ste,eco,,,,,669,,,spread step of the ECO stage: 29 clock buffers moved; first detailed route stopped with DRT-1231; the second rerouted the whole top and left 669 router faults after 20 passes; not taken
+clean_fc7ef51_way,2026-12-25,ste_way,signoff,5.7,,5.3,0,0,2973,53,clean checkout of fc7ef51: way byte-identical to way_r11 (netlist views SPEF body); SIGNOFF PASS 26 passed (lock and record N/A)
+clean_fc7ef51_top,2026-12-25,ste,final,-52.8,-293.0,1.3,0,0,7040,,clean checkout of fc7ef51: placement differs from top_r12 (DPL-0020 mirrored 17167 against 17166); GR -45.3; route clean in 70 min; 826 Vt swaps
+clean_fc7ef51_signoff,2026-12-25,ste,signoff,-8.7,-39.9,-2.8,0,0,7040,,SIGNOFF FAIL 24 passed: crossings (32 scan inputs made asynchronous by the false path) and electrical (one slew pin 0.326 ns) failed; ir 2.39/2.20% and slack open
+clean_fc7ef51_flat,2026-12-25,ste,flat_timing,-8.8,,-0.0,,,,,setup evt_ready into u_event.head_data[7] func and mbist slow; hold shift slow by under 0.1 ps on test_scan_in[5]; balance -0.6 to 18.5 ps; scan-input proof passes
+clean_a867d00,2026-12-25,ste,signoff,-8.7,-39.9,-2.8,0,0,7040,,clean build's top at a867d00: SIGNOFF OPEN 26 passed; open ir slack electrical under their pending rows; crossings pass

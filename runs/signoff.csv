@@ -1,18 +1,18 @@
 name,figure,value
 ste,bench_lookup_latency,12
 ste,bench_sustained_permille,790
-ste,cell_area_um2,6995.13
+ste,cell_area_um2,7039.68
 ste,core_area_um2,142851
 ste,die_area_um2,146215
-ste,excepted_endpoints,0
-ste,exceptions,6
-ste,hold_slack_ns,0.00191
+ste,excepted_endpoints,80
+ste,exceptions,8
+ste,hold_slack_ns,-0.002827
 ste,period_ns,0.889
-ste,power_mw,271.549
-ste,setup_slack_ns,-0.033593
-ste,synth_cells,41989
-ste,timed_endpoints,39934
-ste,wire_length_um,539936
+ste,power_mw,273.714
+ste,setup_slack_ns,-0.00874
+ste,synth_cells,42182
+ste,timed_endpoints,39869
+ste,wire_length_um,530756
 ste_way,bench_lookup_latency,12
 ste_way,bench_sustained_permille,790
 ste_way,cell_area_um2,2972.93
@@ -20,10 +20,10 @@ ste_way,core_area_um2,28791.4
 ste_way,die_area_um2,28904.3
 ste_way,excepted_endpoints,0
 ste_way,exceptions,6
-ste_way,hold_slack_ns,0.005326
+ste_way,hold_slack_ns,0.005322
 ste_way,period_ns,0.889
-ste_way,power_mw,60.7896
-ste_way,setup_slack_ns,0.005857
+ste_way,power_mw,60.79
+ste_way,setup_slack_ns,0.005692
 ste_way,synth_cells,13171
 ste_way,timed_endpoints,25863
-ste_way,wire_length_um,348489
+ste_way,wire_length_um,348499

@@ -82,9 +82,11 @@ Outcome
 -------
 
 The step was not taken. ``flow/flow.mk`` is as before, the script is kept
-as ``runs/top_ir_spread.tcl``, and the build's top is again ``top_r12``'s,
-restored from a copy of its ECO database (``make final-ste`` then had
-nothing to do). The placement study stands: the drop falls under its limit
+as ``runs/top_ir_spread.tcl``, and the working build's top was restored to
+``top_r12``'s from a copy of its ECO database (``make final-ste`` then had
+nothing to do), before the clean-checkout build replaced the working build
+(runs/clean_fc7ef51.rst). The clean build's drop sits at the same buffers
+(2.39% VDD, 2.20% VSS). The placement study stands: the drop falls under its limit
 when the clock buffers at the crowded crossings move 1 to 13 um. What is
 left is a way to route them: a router that keeps every other wire (the
 route stage's guides are not kept once a detailed route stops), or the same

@@ -64,3 +64,14 @@ The remaining path runs from the hash rows through the row compare and the
 ingress stall decision (about 0.8 ns of logic with its repeaters), and its
 launch register is clocked 73 ps after its capture register. It stays open
 under ``ste:slack``.
+
+Later finding
+-------------
+
+The timing checks above were run without sign-off's crossing check. In the
+clean-checkout run at this commit (runs/clean_fc7ef51.rst) the crossing
+check failed: the false path makes the scan inputs asynchronous inputs in
+func and mbist, and the ways' 32 scan inputs had no ``[[crossing]]`` entry.
+Commit ``a867d00`` lists them as one crossing of scheme ``other`` for those
+modes, with the proof above as its reason.
+

@@ -17,7 +17,7 @@ The first picture is the routed way of run `way_r11` (`ste_way`, 209.1 x
 138.2 um, six bank columns with the pins on the east edge, M6 in tan between
 the chip bus bands), drawn before fill by the commands of
 `make routed-image-ste_way`; the second is the
-top of run `top_r11` after its ECO (470.7 x 310.7 um), with the four
+top of the clean-checkout run `clean_fc7ef51` after its ECO (470.7 x 310.7 um), with the four
 ways drawn as their abstracts (red, the supply pins in 10.8 um pieces) around
 the 48 um spine and the top's routing in tan, by the commands of
 `make routed-image-ste`.
@@ -42,29 +42,40 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
   (runs/way_r7.rst for r7 to r10). The ECO stage's own count of router
   faults still reads one short that the written database does not hold
   (signoff/pending, `way_eco_script`).
-- Top: run `top_r11` (runs/top_r11.rst) is the first top with each way's
-  clock on a chain of its own and the register tree delayed to the ways'
-  registers (runs/top_clock_delay.rst). It was placed and routed on
-  `way_r9`'s views and streamed with `way_r11`'s GDS and views, which
-  differ from `way_r9`'s by about 0.003 ps on the clock arcs; `make`
-  rebuilds the top on `way_r11`; that rebuild, `top_r12`, gave the same
-  figures, and its sign-off run is SIGNOFF OPEN with 28 checks passing
-  (open: ir, slack, both listed in signoff/pending). `top_r11`'s run was
-  FAIL with 25 checks passing. The clocks (port skew and clock slew), slew and the levels
-  check now pass, and failed only on their pending rows of the last run.
-  What is left: the static drop at 2.38% VDD and 2.22% VSS against 2.0%,
-  at a cluster of the register tree's buffers in one spine row, and setup
-  on the hash rows into the ingress head (-19.8 ps, 11 endpoints), in func
-  and mbist. The scan inputs are false paths in func and mbist, where
-  `test_scan_en` is held at 0, with a proof in flat timing
-  (runs/top_scan_false_path.rst); they had missed setup by 34.5 ps there.
-  Flat timing on `top_r12` passes the clock balance (ways 6.5 to 22.3 ps
-  after the spine registers, from 105 to 113 ps), hold everywhere, shift
-  mode and the scan-input proof, and misses setup by the same 19.8 ps on
-  the hash rows. Every other own check passes on `top_r11`'s final
-  netlists.
-- `make ci` passes locally on commit `8558366` (6 passed, 0 failed); CI
-  last passed on an earlier commit.
+- Clean checkout: `make -j2 signoff` ran from a fresh clone of commit
+  `fc7ef51` with an empty build (run `clean_fc7ef51`, runs/clean_fc7ef51.rst,
+  4 h 06 min): both levels to GDS, both sign-off runs and every own check.
+  The way came out byte-identical to `way_r11` and is SIGNOFF PASS again
+  (26 checks; lock and record read N/A in the clone). The top is not
+  rebuilt bit for bit: from the same inputs its detailed placement mirrored
+  one cell more than the working build's `top_r12` did, and every later
+  stage differs. The working build has been replaced by the clean build.
+- Top: the clean build's top (each way's clock on a chain of its own and the
+  register tree delayed to the ways' registers, runs/top_clock_delay.rst)
+  routed clean. Its sign-off at `fc7ef51` was FAIL with 24 checks passing:
+  crossings failed on the ways' scan inputs, which that commit's false path
+  made asynchronous in func and mbist, and electrical on one pin. Commit
+  `a867d00` lists those crossings with their proof; the top's sign-off at
+  that commit on the same layout (`clean_a867d00`) is SIGNOFF OPEN with 26
+  checks passing (open: ir, slack, electrical, each under its row in
+  signoff/pending; lock N/A in the clone).
+  What is left: setup -8.7 ps at the slow corner in func and mbist
+  (`evt_ready` into the event FIFO's head, 10 endpoints), hold -2.8 ps in
+  shift at the slow corner on one test-pin path, one pin at 0.326 ns
+  against the 0.32 ns slew limit, and the static drop at 2.39% VDD and
+  2.20% VSS against 2.0%, at clock buffers crowded round one M5 strap in the
+  spine. Moving 29 clock buffers off crowded rail crossings brought the drop
+  to 1.64% in a placement study, but routing them again on the routed top
+  left 669 router faults, and the step was not taken
+  (runs/top_ir_spread.rst). The scan inputs are false paths in func and
+  mbist, where `test_scan_en` is held at 0, with a proof in flat timing
+  (runs/top_scan_false_path.rst). Flat timing on the clean build passes the
+  clock balance (ways -0.6 to 18.5 ps against the spine registers), the
+  scan-input proof, and hold but for the same shift path (by less than
+  0.1 ps), and misses setup by the same 8.8 ps. Every other own check
+  passes on the clean build's final netlists.
+- `make ci` passes locally on commit `ec8495d` (6 passed, 0 failed, in
+  13 minutes, with a new empty HOME).
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
 four changes since, each recorded there with its reason: the lock table's
@@ -76,43 +87,45 @@ SCAN return while the victim's READ still waits for a grant
 (runs/walk_scan_race.rst), which fixes a session that could survive a bulk
 delete.
 
-The figures in the table below come from `top_r11` for the top and
-`way_r11` for the way, and otherwise from the runs named. Every miss is also listed in `signoff/pending`.
+The figures in the table below come from the runs named in it: `clean_fc7ef51`
+is the clean-checkout `make signoff` at commit `fc7ef51` (runs/clean_fc7ef51.rst),
+and `clean_a867d00` the top's sign-off on the same layout at commit `a867d00`.
+Every miss is also listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
 | Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 (seed 1) on the RTL of `82c0966`; 790 to 792 (seeds 1 to 5) on the frozen RTL | bench `test=workload` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 100% of all and 85% of control (17 of 20), way 93.3% (28 of 30) and 100% of control; the five survivors are listed with reasons in doc/checks.rst | `top_r11_signoff`, `way_r11_signoff2` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `top_r11_signoff`, `way_r11_signoff2` | yes |
-| Setup and hold, way, routed | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps (54 of 54 items) | `way_r11_signoff2` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% of all and 85% of control (17 of 20), way 93.3% (28 of 30) and 100% of control; the five survivors are listed with reasons in doc/checks.rst | `clean_fc7ef51` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_fc7ef51` | yes |
+| Setup and hold, way, routed | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps (54 of 54 items), from a clean checkout | `clean_fc7ef51` (`way_r11_signoff2` the same) | yes |
 | Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
-| Setup, top, clock tree built | 0 ps | -13.4 ps (flow, placement parasitics), the ways within 16.1 ps of the registers' mean | `top_r11` | no |
-| Top global route | no overflow | 0 overflow, -33.2 ps and +9.5 ps | `top_r11` | yes |
-| Top detailed route | no router faults | none after 8 passes (70 min); -25.0 ps and -3.3 ps in the flow after 599 Vt swaps, outputs with 40 ps of flow margin | `top_r11` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -19.8 ps (hash rows into the ingress head) at the slow corner in func and mbist, 11 endpoints, 114.2 ps in all; hold +1.2 ps | `top_r12_scan_false_path` | no |
-| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `top_r11_signoff` | yes |
-| Static IR drop, top | 2.0% | 2.38% VDD, 2.22% VSS, at four register-tree buffers in one spine row (1.56% and 1.57% in `top_grid_ways_signoff2`) | `top_r11_signoff` | no |
-| Slew, top | 0.32 ns, and 80 ps at the way pins | 0 pins over; the worst way pin 68.8 ps (slow) | `top_r11_signoff` | yes |
-| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | port skew 39.7 ps, clock slew 37.3 ps (52.3 ps and 64.3 ps in `top_grid_ways_signoff2`) | `top_r11_signoff` | yes |
-| Flat timing, both levels, every mode and corner | 0 ps | hold passes everywhere (+1.2 ps); shift passes; func and mbist miss setup by 19.8 ps at the slow corner on the hash rows into the ingress head; every path through the ways' edges passes; the scan-input false path's proof passes | `top_r12` | no |
-| Clock balance, ways against spine | within 100 ps | 6.5 to 22.3 ps later (105.3 to 113.3 ps in `top_grid_ways`) | `top_r11` | yes |
-| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` on `top_r11` | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` on `top_r11` | yes |
-| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists, and an injected fault in each of two engines reported at its macro and address; sign-off's gate-level runs pass | `check-mbist-macros` and `check-mbist-fault` on `top_r11`, `top_r11_signoff` gatesim | yes |
+| Setup, top, clock tree built | 0 ps | -13.4 ps (flow, placement parasitics) | `clean_fc7ef51` | no |
+| Top global route | no overflow | 0 overflow, -45.3 ps and +9.2 ps (-33.2 ps in `top_r12`) | `clean_fc7ef51` | yes |
+| Top detailed route | no router faults | none (70 min); -52.8 ps and +1.3 ps in the flow after 826 Vt swaps, outputs with 40 ps of flow margin | `clean_fc7ef51` | yes |
+| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -8.7 ps (`evt_ready` into the event FIFO's head) at the slow corner in func and mbist, 10 endpoints, 39.9 ps in all; hold -2.8 ps in shift at the slow corner (`test_scan_in[5]` into an SI pin); `top_r12` missed setup by 19.8 ps and passed hold | `clean_a867d00` | no |
+| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `clean_a867d00` | yes |
+| Static IR drop, top | 2.0% | 2.39% VDD, 2.20% VSS, at clock buffers round one M5 strap in the spine; 1.64% and 1.66% with 29 buffers moved in a placement study whose route failed | `clean_a867d00`, `top_ir_spread_study` | no |
+| Slew, top | 0.32 ns, and 80 ps at the way pins | one pin over at the slow corner, `_42108_/B` at 0.326 ns (none in `top_r12`); the worst way pin 60.3 ps (typical) | `clean_a867d00` | no |
+| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | port skew 37.5 ps, clock slew 36.9 ps | `clean_a867d00` | yes |
+| Flat timing, both levels, every mode and corner | 0 ps | func and mbist miss setup by 8.8 ps at the slow corner (`evt_ready`); shift misses hold by less than 0.1 ps at the slow corner on one test-pin path; hold passes elsewhere (+1.9 ps); the scan-input false path's proof passes | `clean_fc7ef51` | no |
+| Clock balance, ways against spine | within 100 ps | -0.6 to 18.5 ps (105.3 to 113.3 ps in `top_grid_ways`) | `clean_fc7ef51` | yes |
+| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` in `clean_fc7ef51` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` in `clean_fc7ef51` | yes |
+| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists, and an injected fault in each of two engines reported at its macro and address; sign-off's gate-level runs pass | `check-mbist-macros` and `check-mbist-fault` in `clean_fc7ef51`, and its gatesim | yes |
 | Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
 | Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
 | Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
-| SLVT share | at most 25% of cells | way 6.3%, top 14.8% | `clean_way_eco`, `top_r11` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on `top_r11` | yes |
+| SLVT share | at most 25% of cells | way 6.3%, top 15.4% | `clean_way_eco`, `clean_fc7ef51` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_fc7ef51` | yes |
 | Static IR drop, way | 0.5% (its share of 2.5%) | 0.437% VDD, 0.411% VSS (0.932% and 0.900% in `clean_way_signoff`) | `way_r11_signoff2` | yes |
 | Slew, way, slow corner | 0.32 ns | 0 pins over, 0.273 ns worst (70 pins over in `clean_way_signoff`) | `way_r11_signoff2` | yes |
 | Clock slew, way, typical corner | 60 ps | 22.9 ps worst (172 ps on 60 pins in `way_r8_signoff`) | `way_r11_signoff2` | yes |
 | Router faults, way | none | none in sign-off's routing check (`way_r9` had one M4 short to bank 3's result SRAM supply row) | `way_r11_signoff2` | yes |
 | DRC and LVS, way | kit deck | both pass | `way_r11_signoff2` | yes |
-| Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` on `way_r11` | yes |
-| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` on `top_r11` | yes |
-| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` and `check-macro-power-ste` on `way_r11` and `top_r11` | yes |
+| Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` in `clean_fc7ef51` | yes |
+| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` in `clean_fc7ef51` | yes |
+| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` and `check-macro-power-ste` in `clean_fc7ef51` | yes |
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
 planned 101,000 cells (doc/plan.rst, Choice of BANKS). The engine therefore
@@ -121,27 +134,34 @@ of the planned four banks.
 
 Open items, in the order we expect to work them:
 
-- A whole `make signoff` from a clean checkout at this commit. `top_r11`
-  was routed on `way_r9`'s views; its rebuild on `way_r11`'s views
-  (`top_r12`, runs/top_r11.rst) gave the same flow figures and the same
-  sign-off result (SIGNOFF OPEN, 28 passed; open: ir, slack), but its own
-  checks have not run.
-- The top's static drop (2.38% VDD, 2.22% VSS against 2.0%) at four buffers
-  of the register tree in one spine row (runs/top_r11.rst): padding around
-  the large clock buffers at the tree stage, or more M2 rail connections
-  there. Any change to `flow/cts.tcl` also reruns the way's tree stage.
-- Setup from the hash rows into the ingress head (-19.8 ps, func and mbist,
-  11 endpoints), through the row compare and the ingress stall decision,
-  with the launch register clocked 73 ps after the capture register
-  (runs/top_scan_false_path.rst).
+- The top's static drop (2.39% VDD, 2.20% VSS against 2.0%) at clock
+  buffers crowded round one M5 strap's via stack in the spine. The rule of
+  runs/top_ir_spread.rst (at most 15 uW of clock power at any rail
+  crossing) brought it to 1.64% in a placement study, but routing the moved
+  buffers on the routed top left 669 faults. The same rule at the tree
+  stage, before routing, is the next candidate; `flow/cts.tcl` is shared
+  with the way, whose tree output must stay byte-identical.
+- The top does not rebuild bit for bit: its detailed placement mirrored one
+  cell more in the clean checkout than in the working build from the same
+  inputs (runs/clean_fc7ef51.rst), and the misses moved by a few picoseconds
+  and between paths.
+- Setup at the slow corner in func and mbist: -8.7 ps on `evt_ready` into
+  the event FIFO's head in the clean build, -19.8 ps on the hash rows into
+  the ingress head in `top_r12`; hold -2.8 ps in shift on one test-pin path
+  and one slew pin at 0.326 ns in the clean build. The top's ECO makes Vt
+  swaps only: its runs with new wires have not come through clean
+  (runs/top_eco.rst, runs/top_ir_spread.rst).
+- The way's ECO stage looks up the pin of a DRT-1231 stop with the log's
+  escapes taken out, which finds no pin on an escaped name such as a bus
+  register's; `runs/top_ir_spread.tcl` tries the name as logged first.
 - The ECO stage's fault rounds count a router marker that the written
   database does not hold (signoff/pending, `way_eco_script`); sign-off's
   routing and LVS checks are the measure.
 - The ECO stage has no slew repair: `repair_design` stopped there with
   RSZ-0074 (runs/way_r7.rst), so slew is repaired at global route only.
 - `make signoff` runs sign-off with `--record`, under which the record check
-  reads N/A. The runs of this pass were plain runs, and their record checks
-  passed against `runs/signoff.csv`.
+  reads N/A, and the lock check reads N/A in a clone that has no limits
+  folder beside it.
 - The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
