@@ -74,7 +74,7 @@ timing constraints in [doc/constraints.rst](doc/constraints.rst).
   scan-input proof, and hold but for the same shift path (by less than
   0.1 ps), and misses setup by the same 8.8 ps. Every other own check
   passes on the clean build's final netlists.
-- `make ci` passes locally on commit `ec8495d` (6 passed, 0 failed, in
+- `make ci` passes locally on commit `c5d1d86` (6 passed, 0 failed, in
   13 minutes, with a new empty HOME).
 
 **The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
