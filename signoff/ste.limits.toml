@@ -83,8 +83,21 @@ load_ff = 4.0
 figure = "bench_sustained_permille"
 min = 750
 
+# Peak rate: requests accepted per 1,000 cycles over a burst of lookups
+# without contention, one offered every cycle with rsp_ready and evt_ready high
+# (line 'FIGURE peak_permille N').
+[[goal]]
+figure = "bench_peak_permille"
+min = 1000
+
 # Lookup latency without contention, in clock edges from acceptance to the
 # response transfer (line 'FIGURE lookup_latency N').
 [[goal]]
 figure = "bench_lookup_latency"
 max = 13
+
+# Outline fixed at RTL freeze: 470.7 x 310.7 um, the four partitions in two
+# mirrored pairs around the spine.
+[[goal]]
+figure = "die_area_um2"
+max = 146500

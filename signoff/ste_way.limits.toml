@@ -33,3 +33,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 209.1 x 138.2 um, which holds the six banks'
+# macros and the partition's cells at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 29000
