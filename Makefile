@@ -6,7 +6,7 @@ SHELL := /bin/bash
 RTL_FILES := rtl/ste_pkg.sv $(filter-out rtl/ste_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 help:
-	@echo "targets: bench model test-model unit lint ci-flow signoff-early signoff-function signoff"
+	@echo "targets: bench model test-model unit lint ci-flow signoff-early signoff-function signoff handoff"
 
 # Lint of the whole RTL. Package constants that only the bench reads are
 # left unused by the RTL, and the simulation-only checking flags start at 0
@@ -25,6 +25,7 @@ test-model:
 -include model/model.mk
 -include tests/unit/unit.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include $(sort $(wildcard checks/*.mk))
 include signoff/signoff.mk
 

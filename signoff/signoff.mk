@@ -18,7 +18,8 @@ early-ste: synth-ste
 	signoff run signoff/ste.toml -j $(SIGNOFF_CORES) --early build/flow/ste/1_synth.v
 
 # Whole sign-off, partition first, then the project's own checks on the
-# final netlists. The way's run starts as soon as its GDS is written, beside
+# final netlists, and last the hand-off views, which ship the parasitics of
+# both sign-off runs. The way's run starts as soon as its GDS is written, beside
 # the top's layout (make -j2), with fewer cores so that the two together stay
 # within the machine. Each run's outcome is kept, so that every step runs and
 # the tally fails on any run whose verdict is not SIGNOFF PASS (an OPEN run
@@ -53,6 +54,7 @@ signoff: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "$$check FAILED"; }; \
 	done; \
+	$(MAKE) --no-print-directory handoff || { failed=$$((failed + 1)); echo "handoff FAILED"; }; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 

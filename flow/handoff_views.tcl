@@ -1,0 +1,105 @@
+# Hand-off views of a level from its final database: abstract, netlist with
+# supplies, or the timing model of one corner
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+set stage_dir $::env(STAGE_DIR)
+set handoff_dir $::env(HANDOFF_DIR)
+set work_dir $::env(WORK_DIR)
+set parasitics_dir $::env(PARASITICS_DIR)
+set block_names $::env(BLOCKS)
+set view $::env(VIEW)
+suppress_message STA 1212
+
+proc read_corner_libs {corner} {
+  global block_names
+  foreach lib [kit_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  foreach block $block_names {
+    read_liberty -corner $corner build/flow/$block/views/${block}_$corner.lib
+  }
+}
+
+# Abstract with the level's own supply pins (M9 straps at the top)
+if {$view eq "lef"} {
+  read_db $stage_dir/6_final.odb
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef
+  exit
+}
+
+# Netlist with supplies, every cell of the layout kept for LVS. Sign-off's
+# parasitics are read here too, so that a SPEF of another netlist shows up
+# as STA-16xx warnings in this log, which the make rule fails on.
+if {$view eq "netlist"} {
+  define_corners slow
+  read_corner_libs slow
+  read_db $stage_dir/6_final.odb
+  write_verilog -include_pwr_gnd $handoff_dir/${level}_pg.v
+  foreach code {SS FF TT} {
+    puts "handoff: reading $parasitics_dir/$code.spef"
+    read_spef $parasitics_dir/$code.spef
+  }
+  exit
+}
+
+# One corner a session: with several loaded, every model would get the slow
+# corner's clock-to-output
+array set spef_code {slow SS fast FF typical TT}
+define_corners $view
+read_corner_libs $view
+read_db $stage_dir/6_final.odb
+set ::clock_tree_built 1
+
+# Models carry no port drivers, because write_timing_model adds the clock
+# port's driver delay to every arc. ste_way.sdc leaves its drivers out under
+# timing_model_view; ste.sdc has no such guard, so its driver lines are taken
+# out of a copy here and the flow and sign-off keep reading it unchanged.
+set timing_model_view 1
+set handle [open constraints/$level.sdc]
+set lines [split [read $handle] "\n"]
+close $handle
+set kept [lsearch -all -inline -not -regexp $lines {^set_driving_cell }]
+set model_sdc $work_dir/${level}_model.sdc
+set handle [open $model_sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+puts "handoff: [expr {[llength $lines] - [llength $kept]}] driver lines of constraints/$level.sdc left out of $model_sdc"
+read_sdc $model_sdc
+
+set written_sdc $work_dir/${level}_${view}_written.sdc
+write_sdc $written_sdc
+set handle [open $written_sdc]
+set drivers [regexp -all -line {^set_driving_cell} [read $handle]]
+close $handle
+if {$drivers} {
+  error "handoff: $drivers ports of the $view model still have a driving cell"
+}
+
+read_spef $parasitics_dir/$spef_code($view).spef
+
+# The slew at the data inputs as in flow/views.tcl: scalar arcs at 80 ps, and
+# the same figure as each input's max_transition
+set pin_slew_ps 80
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
+set_input_transition -max $pin_slew_ps [get_ports $data_inputs]
+set_input_transition -min 0 [get_ports $data_inputs]
+write_timing_model -library_name ${level}_$view -cell_name $level $work_dir/${level}_$view.lib
+
+set handle [open $work_dir/${level}_$view.lib]
+set lines [split [read $handle] "\n"]
+close $handle
+set model $handoff_dir/${level}_$view.lib
+set handle [open $model w]
+set group ""
+set limits 0
+foreach line $lines {
+  regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> group
+  puts $handle $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $group ne "clk"} {
+    puts $handle "${indent}max_transition : $pin_slew_ps;"
+    incr limits
+  }
+}
+close $handle
+puts "handoff: $model with max_transition $pin_slew_ps on $limits input pins and buses"

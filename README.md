@@ -28,6 +28,9 @@ ordering, floorplan, clocking) and its ports and registers in
 that covers each finding are in [doc/design_review.rst](doc/design_review.rst),
 the ordering models in [doc/ordering_model.rst](doc/ordering_model.rst) and the
 timing constraints in [doc/constraints.rst](doc/constraints.rst).
+The notes for placing the engine on the chip (pins, port budgets, clock,
+reset, power, the M6 bands, test and open items) are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -200,3 +203,18 @@ checks at both levels (with mutants and coverage), the way's flow through global
 constraint, macro and supply checks, the floorplan and scan check on the placed
 way, and `signoff run --early` at both levels. It ends with a line
 `N passed, N failed`.
+
+### Hand-off
+
+`make handoff` writes the views for chip integration into
+`build/handoff/ste` and `build/handoff/ste_way`: the GDS (the top's with the
+ways merged), the LEF abstract, Liberty at the slow, fast and typical
+corners, the final netlist with and without supplies, sign-off's SPEF at each
+corner, one standalone SDC per mode, and a `MANIFEST.txt` with each file's
+sha256, size, run (`HANDOFF_RUN`, the commit by default) and commit. It reads
+the final databases and the parasitics of a sign-off run, so `make signoff`
+runs it last and counts it in its tally, and it fails with the name of any
+view it cannot write. The SRAMs are empty cells in the GDS, since the kit has
+no layout for them. The views are described in
+[doc/handoff.rst](doc/handoff.rst) and were last read back from the
+`clean_fc7ef51` layouts (runs/handoff_readback.rst).
