@@ -7,6 +7,20 @@ source constraints/ste.sdc
 set_multicycle_path -setup 11 -from [get_ports test_scan_en]
 set_multicycle_path -hold 10 -from [get_ports test_scan_en]
 
+# The scan inputs reach only SI pins: sign-off's func and mbist modes hold
+# test_scan_en at 0 and set them false (checks/scan_input_proof.tcl proves it
+# on the final netlists), and shift runs at 10 ns. The flow gives their
+# setup the shift period, as for test_scan_en, and keeps their hold.
+set_multicycle_path -setup 11 -from [get_ports test_scan_in*]
+set_multicycle_path -hold 10 -from [get_ports test_scan_in*]
+
+# Hold from the test inputs is repaired against 20 ps less delay than the
+# budget gives. The flow's mean clock arrival, which the budgets count from,
+# reads later than sign-off's (13 ps on final parasitics), and in run
+# clean_fc7ef51 a scan input that the flow held with slack missed hold in
+# sign-off's shift mode by 2.8 ps.
+set_input_delay {*}$outside -min -20 [get_ports {test_scan_in* test_scan_en}]
+
 # test_mbist_mode changes only in reset, and every mode holds it constant
 set_false_path -from [get_ports test_mbist_mode]
 

@@ -474,14 +474,15 @@ report_clock_skew
 # would take several for each pin.
 repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) \
   -sequence "vt_swap,sizeup,swap,buffer,clone,split"
+if {[info exists ::env(SKEW_BELOW_PS)]} {
+  source flow/cts_skew.tcl
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) \
+    -sequence "vt_swap,sizeup,swap,buffer,clone,split"
+}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use $::env(SYNTH_DONT_USE)
 detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
 
-estimate_parasitics -placement
-stage_reports cts
-write_db $stage_dir/4_cts.odb
+# Mirroring in a session of its own, as at placement
+write_db $stage_dir/4_cts_legal.odb

@@ -201,8 +201,11 @@ proc route_touched {} {
     if {$attempt > 4 || $message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
       error "eco: detailed route failed: $message"
     }
-    set pin [string map {\\ {}} $pin]
+    # The log names the pin as the database does, escapes and all
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL"} {
       error "eco: detailed route failed on unknown pin $pin: $message"
     }

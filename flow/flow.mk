@@ -126,11 +126,12 @@ $(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(FLOW_BUILD)/$(1)/keys/global_place.ke
 
 $(FLOW_BUILD)/$(1)/keys/place.key: $(FLOW_BUILD)/$(1)/3_1_global_place.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call PLACE_SETTINGS,$(1)) \
-	  flow/place.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/3_1_global_place.odb \
+	  flow/place.tcl flow/place_finish.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/3_1_global_place.odb \
 	  $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/keys/place.key
 	$(call run_tool,$(1),3_place,$(OPENROAD_RUN) flow/place.tcl)
+	$(call run_tool,$(1),3_place_finish,$(OPENROAD_RUN) flow/place_finish.tcl)
 
 synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(FLOW_BUILD)/$(1)/2_1_floorplan.odb
@@ -216,17 +217,30 @@ ROUTE_TOP_LAYER_ste := M7
 # route stage's two faults.
 ECO_REROUTE_ste_way := 1
 ECO_REROUTE_ste := 0
-STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1))
+# Settings that only the top's stages read. After the tree's setup repair,
+# registers under SKEW_BELOW_PS of setup slack whose launches keep
+# SKEW_LAUNCH_PS and whose D pins keep SKEW_HOLD_PS of hold get one buffer of
+# clock delay (flow/cts_skew.tcl). Clock buffers leave any rail crossing that
+# carries more than CLOCK_SPREAD_UW of clock power, within CLOCK_SPREAD_REACH
+# um (flow/clock_spread.tcl, runs/top_ir_spread.rst). The ECO stage swaps the
+# drivers of pins routed over ECO_SLEW_PS, 20 ps inside the slew limit, to
+# their fastest Vt (flow/eco_slew.tcl).
+LEVEL_SETTINGS_ste_way :=
+LEVEL_SETTINGS_ste := SKEW_BELOW_PS=5 SKEW_LAUNCH_PS=60 SKEW_HOLD_PS=20 \
+  CLOCK_SPREAD_UW=15 CLOCK_SPREAD_REACH=20 ECO_SLEW_PS=300
+STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1)) \
+  $(LEVEL_SETTINGS_$(1))
 ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1))
 
 define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
-	  flow/cts.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  flow/cts.tcl flow/cts_finish.tcl $(if $(LEVEL_SETTINGS_$(1)),flow/cts_skew.tcl flow/clock_spread.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/3_place.odb $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
 	$(call run_tool,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl,$(call STAGE_ENV,$(1)))
+	$(call run_tool,$(1),4_cts_finish,$(OPENROAD_RUN) flow/cts_finish.tcl,$(call STAGE_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/global_route.key: $(FLOW_BUILD)/$(1)/4_cts.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) $(call STAGE_ENV,$(1)) \
@@ -246,11 +260,13 @@ $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
-	  flow/eco.tcl flow/eco_swaps.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  flow/eco.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
 	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call ECO_ENV,$(1)))
+	$(if $(filter 1,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_faults,$(OPENROAD_RUN) flow/eco_faults.tcl))
+	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_slew,$(OPENROAD_RUN) flow/eco_slew.tcl,$(call ECO_ENV,$(1))))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_swaps,$(OPENROAD_RUN) flow/eco_swaps.tcl))
 
 # The stream merges the blocks' GDS, so a block's new layout streams the level again
