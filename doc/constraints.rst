@@ -51,6 +51,17 @@ they are routed, and the register it counts the budgets from came out 37 ps
 later than sign-off's at global route and 13 ps later on the final wires
 (runs/top_port_reference.rst), which made each output look that much easier. The
 inputs read harder in the flow for the same reason and keep their budgets.
+For hold the later reference works the other way: an input reaches its
+register later in the flow than in sign-off, so the top's flow repairs hold
+from ``test_scan_in*`` and ``test_scan_en`` against a minimum delay of
+-20 ps. In run ``clean_fc7ef51`` a scan input that the flow held with slack
+missed hold by 2.8 ps in sign-off's shift mode at the slow corner.
+
+The top's flow gives the scan inputs the shift period for setup, as it does
+``test_scan_en`` (a multicycle of eleven, hold kept at the launch edge).
+Sign-off times them only in shift mode, at 10 ns, for the reason below; at
+889 ps in the flow they were the flow's worst paths (-52.8 ps in
+``clean_fc7ef51``) and took repair away from the real ones.
 
 In func and mbist, ``test_scan_en`` is held at 0, so every scan flop takes
 its D input and the scan inputs carry nothing into the state. The top's func

@@ -10,7 +10,7 @@ stable until the transfer. The engine never makes ``rsp_valid`` or
 ``evt_valid`` depend combinationally on ``rsp_ready`` or ``evt_ready``, and
 ``req_ready`` never depends combinationally on ``req_valid``.
 
-Field sizes below are for the planned ``BANKS`` = 4. ``BANKS`` only changes the
+Field sizes below are for the built ``BANKS`` = 6. ``BANKS`` only changes the
 number of sessions (256 x 4 x ``BANKS``) and the range of the bank field.
 
 Top-level ports
@@ -430,6 +430,71 @@ that read. A start clears done, fail, macro and address, and a passing
 engine's macro and address read 0. A write of 1 to ``MBIST_CONTROL`` while
 an engine is running is ignored by that engine. A reset must follow before table use, since the test
 overwrites every word.
+
+Request rate
+------------
+
+The engine sends one command per cycle to its ways, and every request and
+every piece of internal work takes one such issue slot. A request is issued
+two cycles after its acceptance if its slot is free. It also needs one of
+the 11 response places, which it holds from its issue until its response is
+transferred. With ``rsp_ready`` high a place comes back 11 cycles after it was
+taken, so the places never hold back a request stream of one per cycle.
+
+``req_ready`` is registered and backed by two buffer places. When a slot is
+lost, the request accepted in that cycle waits in the buffer and ``req_ready``
+is low at the next edge only. No request is dropped or reordered.
+
+Conditions for one request per cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream of lookups offered on every cycle is accepted at one per cycle, for
+as long as it lasts, under all of these conditions:
+
+* ``rsp_ready`` is high, so every place comes back 11 cycles after it was
+  taken (each cycle with ``rsp_ready`` low while a response waits costs one
+  request)
+* every request is a ``LOOKUP``, and no insert, delete or displacement walk
+  is in flight
+* no scan step is due, that is aging scans are stopped (``SCAN_INTERVAL`` 0
+  or ``CONTROL`` bit 0 clear) and no sweep runs
+* every hit finds its stamp equal to ``NOW``
+
+Internal commands take slots ahead of requests:
+
+=========================================  ==================================================
+Internal command                           Slots and timing
+=========================================  ==================================================
+Refresh of a hit whose stamp differs       1 slot. ``req_ready`` is low 12 edges after the
+from ``NOW`` (``TOUCH``)                   lookup was accepted, or later if the lookup waited
+                                           in the buffer
+Aging scan step                            1 slot every ``SCAN_INTERVAL`` cycles
+``BULK_DELETE`` that starts a sweep        1 slot besides its own, to load the match value
+                                           and the mask. The first sweep step takes the next
+                                           slot, so ``req_ready`` is low 3 and 5 edges after
+                                           the ``BULK_DELETE`` was accepted
+Sweep step                                 1 slot every ``SWEEP_INTERVAL`` cycles
+Scan step that finds sessions              1 more slot per bank it removes or rewrites, 1 per
+                                           rewritten bank to write the new generation, and 1
+                                           to clear the removed banks
+Insert that stores, delete that hits       1 slot to write or clear the slot
+Displacement walk                          1 slot per command of the walk, and 1 per
+                                           repeated probe of an insert that waits for it
+=========================================  ==================================================
+
+Each internal command therefore costs exactly one request, as the bench run
+``basic`` (seed 1) shows for bursts of 1,024 cycles:
+
+=========================================  ========  ==========  ========  ======
+Burst                                      Accepted  Per 1,000   Internal  Place
+                                                     cycles      slots     stalls
+=========================================  ========  ==========  ========  ======
+Lookups only                               1024      1000        0         0
+Aging steps, ``SCAN_INTERVAL`` 32          992       968         32        0
+``BULK_DELETE`` and sweep steps,           959       936         65        0
+``SWEEP_INTERVAL`` 16
+16 refreshes                               1008      984         16        0
+=========================================  ========  ==========  ========  ======
 
 Reset
 -----

@@ -387,7 +387,7 @@ on seed 1).
 Response places
 ~~~~~~~~~~~~~~~
 
-The response FIFO has 10 places (``RESPONSE_PLACES``), and the issue stage
+The response FIFO has 11 places (``RESPONSE_PLACES``), and the issue stage
 counts them. A request takes a place in the cycle it leaves E1 and gives it
 back when its response is transferred, so every response pushed at E11 finds
 room and the decision stage never waits. Requests that wait at the ingress
@@ -397,13 +397,14 @@ A place is used again 11 edges after it was taken. A request that leaves E1
 at edge t is pushed at t+9 (E11) and transferred at t+10 with ``rsp_ready``
 high. The count is updated at t+10, and the next request can leave E1 at
 t+11. The stall decision reads the count and a registered copy of the last
-pop, so the late pop never reaches the counter. Ten places therefore carry
-10 requests in 11 cycles (0.91 a cycle), above the 0.79 of the throughput
-budget, while bursts of one request per cycle run for ten cycles. Counting
-places at acceptance instead would make the loop 13 edges, since the request
-also sits in the ingress register and E1, and would need 12 places for the
-same rate. With ``rsp_ready`` low the engine accepts up to 13 requests: 10
-with places, one in E1 and two in the skid buffer.
+pop, so the late pop never reaches the counter. Eleven places therefore
+carry one request per cycle with ``rsp_ready`` high, the peak rate. Ten
+places, as first built, carried 10 requests in 11 cycles (0.91 a cycle), and
+the bench's burst measured 910 per 1,000 cycles. Counting places at
+acceptance instead would make the loop 13 edges, since the request also sits
+in the ingress register and E1, and would need 13 places. With ``rsp_ready``
+low the engine accepts up to 14 requests: 11 with places, one in E1 and two
+in the skid buffer.
 
 NAT allocator
 ~~~~~~~~~~~~~
@@ -651,4 +652,10 @@ return while its READ is    when refresh writes hold the READ back. The walk the
 still waiting for a grant   missed the sweep check and moved a matching session into a
                             row the sweep had passed, so it stayed in the table with no
                             BULK event (``runs/walk_scan_race.rst``).
+``ste_pkg``: 11 response    The bench's lookup burst (run ``basic``) measured 910
+places, up from 10          requests per 1,000 cycles against the one per cycle of
+                            the statement of work: a place comes back 11 edges after
+                            it is taken, so 10 places carried 10 requests in 11
+                            cycles. With 11 the burst reads 1000 and the workload
+                            814, from 790 (``runs/peak_rate.rst``).
 ==========================  ===========================================================

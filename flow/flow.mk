@@ -170,6 +170,14 @@ $(VIEWS_ste_way) &: $(FLOW_BUILD)/ste_way/keys/views.key
 
 views-ste_way: $(VIEWS_ste_way)
 
+# Each sign-off mode on a level's final database, as the flow reads it
+mode-timing-%: $(FLOW_BUILD)/%/6_final.odb
+	@for mode in func shift mbist; do \
+	  LEVEL=$* STAGE_DIR=$(FLOW_BUILD)/$* BLOCKS="$(BLOCKS_$*)" MODE=$$mode \
+	    $(OPENROAD_RUN) flow/mode_timing.tcl > $(FLOW_BUILD)/$*/logs/mode_timing_$$mode.log 2>&1 \
+	    || { tail $(FLOW_BUILD)/$*/logs/mode_timing_$$mode.log; echo "mode-timing-$*: $$mode failed"; exit 1; }; \
+	done
+
 # CI: the way through global placement, held to its constraints, macros and supplies
 ci-flow: $(FLOW_BUILD)/ste_way/3_1_global_place.odb
 	$(call run_tool,ste_way,ci_checks,$(OPENROAD_RUN) flow/ci_checks.tcl,CHECK_DB=$(FLOW_BUILD)/ste_way/3_1_global_place.odb)

@@ -179,9 +179,9 @@ package ste_pkg;
   localparam logic [23:0] EPOCH_MIN = 24'd16;
 
   // Storage sized in the plan: response places for the 11-cycle loop from
-  // issue to transfer, one scan step and a delete of event places, and port
+  // issue to transfer (one request per cycle), one scan step and a delete of event places, and port
   // returns
-  localparam int RESPONSE_PLACES = 10;
+  localparam int RESPONSE_PLACES = 11;
   localparam int EVENT_PLACES = 7;
   localparam int NAT_RETURN_PLACES = 15;
   localparam int SCAN_STEPS_IN_FLIGHT = 3;

@@ -90,6 +90,17 @@ module ste_tb;
   int  evt_stretch = 0;
   bit  workload_on = 1'b0;
 
+  // Request bursts, counted in edges from the first offer of the burst's first request
+  bit        burst_armed = 1'b0;
+  bit        burst_on = 1'b0;
+  bit [15:0] burst_first_tag = '0;
+  int        burst_length = 0;
+  int        burst_edges = 0;
+  int        burst_accepted = 0;
+  int        burst_idle = 0;
+  longint    burst_start = 0;
+  longint    burst_low [$];
+
   // Checks and transfers at each rising edge
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -130,6 +141,22 @@ module ste_tb;
         sb.on_response(rsp_data);
       if (evt_valid && evt_ready)
         sb.on_event(evt_data);
+      if (burst_armed && req_valid && offered.tag == burst_first_tag) begin
+        burst_armed = 1'b0;
+        burst_on = 1'b1;
+        burst_start = cycle;
+      end
+      if (burst_on) begin
+        if (!req_valid)
+          burst_idle++;
+        else if (!req_ready)
+          burst_low.push_back(cycle);
+        else
+          burst_accepted++;
+        burst_edges++;
+        if (burst_edges == burst_length)
+          burst_on = 1'b0;
+      end
       if (req_valid && req_ready) begin
         taken = 1'b1;
         if (rst_n) begin
@@ -573,6 +600,7 @@ module ste_tb;
     cfg_write(CFG_SCAN_INTERVAL, DEFAULT_SCAN_INTERVAL);
     settle();
     check_state();
+    peak_bursts();
   endtask
 
   function automatic bit key_apart(key_t key, ref key_t others [$]);
@@ -589,6 +617,236 @@ module ste_tb;
     while (!key_apart(key, others));
     return key;
   endfunction
+
+  // Request bursts
+
+  localparam int BURST_EDGES = 1024;
+  localparam int BURST_SESSIONS = 64;
+  localparam int AGING_INTERVAL = 32;
+  localparam int SWEEP_INTERVAL = 16;
+  localparam int STALE_SESSIONS = 16;
+
+  function automatic request_t kept_request(bit [3:0] opcode, key_t key);
+    request_t req = make_request(opcode, key, junk());
+    req.keep = 1'b1;
+    return req;
+  endfunction
+
+  // Offers the requests back to back with rsp_ready and evt_ready high, records the first
+  // length edges from the first offer, and checks every answer. A lookup must hit with its
+  // stored word.
+  task automatic run_burst(ref request_t requests [$], input int length);
+    bit [63:0] words [int];
+
+    settle();
+    burst_low.delete();
+    burst_edges = 0;
+    burst_accepted = 0;
+    burst_idle = 0;
+    burst_length = length;
+    burst_first_tag = requests[0].tag;
+    foreach (requests[i])
+      if (requests[i].opcode == OP_LOOKUP && sb.table_.exists(requests[i].key))
+        words[requests[i].tag] = sb.table_[requests[i].key].result;
+    burst_armed = 1'b1;
+    foreach (requests[i])
+      queue.push_back(requests[i]);
+    wait_idle();
+    if (burst_armed || burst_on || burst_edges != length || burst_idle != 0)
+      sb.fail($sformatf("burst of %0d requests offered on %0d of %0d edges", requests.size(), burst_edges - burst_idle, length));
+
+    foreach (requests[i]) begin
+      int tag = requests[i].tag;
+      string text = $sformatf("burst request %0d (%s tag %h key %h)", i, op_name(requests[i].opcode), tag, requests[i].key);
+      answer_t answer;
+      if (!sb.answers.exists(tag)) begin
+        sb.fail($sformatf("%s has no answer", text));
+        continue;
+      end
+      answer = sb.answers[tag];
+      sb.answers.delete(tag);
+      if (answer.status != ST_OK)
+        sb.fail($sformatf("%s answered %s", text, status_name(answer.status)));
+      else if (requests[i].opcode == OP_LOOKUP && (!words.exists(tag) || answer.data[47:0] != words[tag][47:0]))
+        sb.fail($sformatf("%s answered word %h, stored %h", text, answer.data, words.exists(tag) ? words[tag] : 64'b0));
+    end
+  endtask
+
+  function automatic string edge_list(longint edges [$]);
+    string text = "";
+    foreach (edges[i])
+      if (i < 12)
+        text = {text, $sformatf(" %0d", edges[i] - burst_start)};
+    if (edges.size() > 12)
+      text = {text, $sformatf(" and %0d more", edges.size() - 12)};
+    return edges.size() == 0 ? " none" : text;
+  endfunction
+
+  // Issue slots of the last burst, and the edges at which req_ready must then be low.
+  // The burst's requests leave E1 in order from its third edge, one in every slot that no
+  // internal command takes. Each needs one of the RESPONSE_PLACES places, and with rsp_ready
+  // high a place comes back 11 slots after it was taken, so a request waits while those
+  // issued in the 10 slots before it hold every place. A slot lost at edge t stores the
+  // request accepted then in the skid buffer, and req_ready is low at edge t + 1 only.
+  //
+  // Internal commands: aging scan steps every aging_interval slots (phase taken from the
+  // first lost slot that no place explains), the first LOAD_MASK of a BULK_DELETE that starts
+  // a sweep, whose steps follow from the slot after its own and then every sweep_interval
+  // slots, and a refresh 9 slots after the issue of each lookup marked stale.
+  task automatic expect_slots(string name, ref request_t requests [$], input int aging_interval, input int sweep_interval,
+                              ref bit stale [int]);
+    longint first = burst_start + 2;
+    longint last = burst_start + burst_length - 1;
+    bit observed [longint];
+    bit issued [longint];
+    bit refresh [longint];
+    longint expected [$];
+    longint phase = -1;
+    longint step = -1;
+    int next = 0;
+    int internal_count = 0;
+    bit mask_loaded = 0;
+    bit same;
+
+    foreach (burst_low[i])
+      observed[burst_low[i] - 1] = 1;
+    for (longint t = first; t < last; t++) begin
+      int recent = 0;
+      bit places_used;
+      bit internal = refresh.exists(t) || t == step;
+      for (longint u = t - 10; u < t; u++)
+        if (issued.exists(u))
+          recent++;
+      places_used = recent >= RESPONSE_PLACES;
+      if (aging_interval > 0 && phase < 0 && observed.exists(t) && !places_used && !internal)
+        phase = t;
+      if (phase >= 0 && (t - phase) % aging_interval == 0)
+        internal = 1;
+      if (t == step)
+        step += sweep_interval;
+
+      if (internal || places_used) begin
+        expected.push_back(t + 1);
+        if (internal)
+          internal_count++;
+      end else if (requests[next].opcode == OP_BULK_DELETE && !mask_loaded) begin
+        expected.push_back(t + 1);
+        internal_count++;
+        mask_loaded = 1;
+      end else begin
+        issued[t] = 1;
+        if (requests[next].opcode == OP_BULK_DELETE)
+          step = t + 1;
+        if (stale.exists(next))
+          refresh[t + 9] = 1;
+        next++;
+      end
+    end
+
+    same = expected.size() == burst_low.size();
+    foreach (expected[i])
+      if (same && expected[i] != burst_low[i])
+        same = 0;
+    $display("# %s: %0d of %0d accepted, req_ready low at %0d edges (%0d internal commands, %0d response-place stalls)",
+             name, burst_accepted, burst_length, burst_low.size(), internal_count, expected.size() - internal_count);
+    if (aging_interval > 0 && (phase < 0 || phase >= first + 2 * aging_interval))
+      sb.fail($sformatf("%s: no scan step in the first %0d slots of the burst", name, 2 * aging_interval));
+    if (!same)
+      sb.fail($sformatf("%s: req_ready low at burst edges%s, expected at%s", name, edge_list(burst_low), edge_list(expected)));
+  endtask
+
+  function automatic int burst_permille();
+    return burst_accepted * 1000 / burst_length;
+  endfunction
+
+  // Lookups offered on every cycle, first with nothing else to issue, then beside aging scan
+  // steps, a sweep and refreshes. Each session has a row of its own in every way, so that
+  // nothing in a burst waits for a lock.
+  task automatic peak_bursts();
+    key_t keys [$];
+    request_t requests [$];
+    bit stale [int];
+    bit [63:0] now_before;
+    bit [63:0] now_after;
+    key_t value;
+
+    restart_engine();
+    cluster_secrets();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    for (int i = 0; i < BURST_SESSIONS; i++) begin
+      keys.push_back(key_at(128 + i, 128 + i, 128 + i, 128 + i, 8'd1));
+      insert(keys[$], $urandom_range(1));
+    end
+    settle();
+
+    // Nothing else to issue: no scan step, no write, every stamp at NOW
+    for (int i = 0; i < BURST_EDGES + 32; i++)
+      requests.push_back(kept_request(OP_LOOKUP, keys[i % BURST_SESSIONS]));
+    run_burst(requests, BURST_EDGES);
+    expect_slots("uncontended burst", requests, 0, 0, stale);
+    $display("FIGURE peak_permille %0d", burst_permille());
+    if (burst_permille() < 1000)
+      sb.fail($sformatf("peak rate %0d per 1000 cycles, below 1000: req_ready low at burst edges%s",
+                        burst_permille(), edge_list(burst_low)));
+
+    // Aging scan steps that find nothing to remove
+    cfg_write(CFG_SCAN_INTERVAL, AGING_INTERVAL);
+    cycles(4 * AGING_INTERVAL);
+    requests.delete();
+    for (int i = 0; i < BURST_EDGES + 32; i++)
+      requests.push_back(kept_request(OP_LOOKUP, keys[i % BURST_SESSIONS]));
+    run_burst(requests, BURST_EDGES);
+    expect_slots($sformatf("aging scan at SCAN_INTERVAL %0d", AGING_INTERVAL), requests, AGING_INTERVAL, 0, stale);
+    $display("FIGURE peak_aging_permille %0d", burst_permille());
+
+    // A sweep that matches nothing, started from within the burst. The scanner stands near
+    // row 10 after the aging burst and the burst's 64 steps cover 16 rows, so no step meets
+    // a session to rewrite (rows 128 to 191) before the burst ends.
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    cfg_write(CFG_SWEEP_INTERVAL, SWEEP_INTERVAL);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    value = random_key();
+    value[111:104] = 8'hEE;
+    requests.delete();
+    for (int i = 0; i < BURST_EDGES + 32; i++)
+      requests.push_back(i == 8 ? kept_request(OP_BULK_DELETE, value) : kept_request(OP_LOOKUP, keys[i % BURST_SESSIONS]));
+    run_burst(requests, BURST_EDGES);
+    expect_slots($sformatf("sweep at SWEEP_INTERVAL %0d", SWEEP_INTERVAL), requests, 0, SWEEP_INTERVAL, stale);
+    $display("FIGURE peak_sweep_permille %0d", burst_permille());
+    wait_sweep();
+    settle();
+
+    // Refreshes of sessions stamped before the last epoch change, one every 48 lookups among
+    // sessions already refreshed in the current epoch
+    cfg_write(CFG_EPOCH, 8192);
+    do begin
+      cycles(64);
+      cfg_value(CFG_NOW, now_before);
+    end while (now_before == 0);
+    for (int i = STALE_SESSIONS; i < BURST_SESSIONS; i++)
+      lookup(keys[i]);
+    wait_idle();
+    requests.delete();
+    for (int i = 0; i < BURST_EDGES + 32; i++) begin
+      int fresh = BURST_SESSIONS - STALE_SESSIONS;
+      if (i % fresh == 0 && i / fresh < STALE_SESSIONS) begin
+        stale[i] = 1;
+        requests.push_back(kept_request(OP_LOOKUP, keys[i / fresh]));
+      end else
+        requests.push_back(kept_request(OP_LOOKUP, keys[STALE_SESSIONS + i % fresh]));
+    end
+    run_burst(requests, BURST_EDGES);
+    cfg_value(CFG_NOW, now_after);
+    if (now_after != now_before)
+      sb.fail($sformatf("NOW moved from %0d to %0d during the refresh burst", now_before, now_after));
+    expect_slots("refreshes", requests, 0, 0, stale);
+    $display("FIGURE peak_touch_permille %0d", burst_permille());
+
+    cfg_write(CFG_EPOCH, DEFAULT_EPOCH);
+    settle();
+    check_state();
+  endtask
 
   // Full target rows whose sessions have free slots in their other rows, from low to high,
   // then an insert into them
