@@ -16,22 +16,9 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The setup ECO's swaps first
-set swaps [dict create]
-set handle [open $stage_dir/eco_swaps.txt]
-foreach line [split [read $handle] "\n"] {
-  if {$line eq ""} {
-    continue
-  }
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
-    error "eco_slew: cannot make the swap '$line'"
-  }
-  dict set swaps $name $master_name
-}
-close $handle
+# The swaps chosen so far
+source flow/eco_list.tcl
+set swaps [read_swaps $stage_dir/eco_swaps.txt]
 
 proc slew_violations {file} {
   report_check_types -max_slew -violators > $file
@@ -89,8 +76,4 @@ foreach pin $pins {
 
 set left [slew_violations $report]
 puts "eco_slew: $swapped drivers swapped; [llength $left] pins still over $::env(ECO_SLEW_PS) ps"
-set handle [open $stage_dir/eco_swaps.txt w]
-dict for {name master_name} $swaps {
-  puts $handle "$name $master_name"
-}
-close $handle
+write_swaps $stage_dir/eco_swaps.txt $swaps

@@ -170,8 +170,10 @@ $(VIEWS_ste_way) &: $(FLOW_BUILD)/ste_way/keys/views.key
 
 views-ste_way: $(VIEWS_ste_way)
 
-# Each sign-off mode on a level's final database, as the flow reads it
-mode-timing-%: $(FLOW_BUILD)/%/6_final.odb
+# Each sign-off mode on a level's final database, as the flow reads it. It
+# reads the database as it stands and builds nothing.
+mode-timing-%:
+	@test -f $(FLOW_BUILD)/$*/6_final.odb || { echo "mode-timing-$*: no $(FLOW_BUILD)/$*/6_final.odb"; exit 1; }
 	@for mode in func shift mbist; do \
 	  LEVEL=$* STAGE_DIR=$(FLOW_BUILD)/$* BLOCKS="$(BLOCKS_$*)" MODE=$$mode \
 	    $(OPENROAD_RUN) flow/mode_timing.tcl > $(FLOW_BUILD)/$*/logs/mode_timing_$$mode.log 2>&1 \
@@ -238,7 +240,12 @@ LEVEL_SETTINGS_ste := SKEW_BELOW_PS=5 SKEW_LAUNCH_PS=60 SKEW_HOLD_PS=20 \
   CLOCK_SPREAD_UW=15 CLOCK_SPREAD_REACH=20 ECO_SLEW_PS=300
 STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1)) \
   $(LEVEL_SETTINGS_$(1))
-ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1))
+# The top's ECO also swaps cells on paths under ECO_HOLD_PS of hold to a
+# slower Vt, where the setup slack at the cell stays above ECO_HOLD_SETUP_PS
+# (flow/eco_hold.tcl)
+ECO_SETTINGS_ste_way :=
+ECO_SETTINGS_ste := ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20
+ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1)) $(ECO_SETTINGS_$(1))
 
 define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
@@ -268,13 +275,14 @@ $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
-	  flow/eco.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  flow/eco.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_list.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
 	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call ECO_ENV,$(1)))
 	$(if $(filter 1,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_faults,$(OPENROAD_RUN) flow/eco_faults.tcl))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_slew,$(OPENROAD_RUN) flow/eco_slew.tcl,$(call ECO_ENV,$(1))))
+	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_hold,$(OPENROAD_RUN) flow/eco_hold.tcl,$(call ECO_ENV,$(1))))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_swaps,$(OPENROAD_RUN) flow/eco_swaps.tcl))
 
 # The stream merges the blocks' GDS, so a block's new layout streams the level again
