@@ -57,6 +57,35 @@ check-flat-timing           both levels' routed netlists with each      the rout
                             (``checks/scan_input_proof.tcl``)           reached are not an SI pin with SE at 0``
 ==========================  ==========================================  ===========================================
 
+Some checks run inside the flow, the bench or the hand-off, and stop them
+when they fail:
+
+==========================  ==========================================  ===========================================
+Step                        What it checks                              Bad input and the line it printed
+==========================  ==========================================  ===========================================
+bench run ``basic``,        a burst of 1,024 lookups offered at every   ``rsp_ready`` held low for four edges in
+peak bursts                 edge is accepted in full, and aging steps,  the burst: ``peak rate 996 per 1000
+                            a sweep and refreshes take exactly the      cycles, below 1000: req_ready low at burst
+                            slots that the model of the issue slots     edges 502 503 504 505``, BENCH FAIL; the
+                            gives                                       RTL with 10 response places: ``FIGURE
+                                                                        peak_permille 910`` and BENCH FAIL
+                                                                        (runs/peak_rate.rst)
+``flow/eco_faults.tcl``     each fault in the way's ECO router report   a wire of a new net laid across an M2 VSS
+(way's ECO stage)           is checked again on the written database,   rail of the way's ECO database, with its
+                            in a box 4 um around it, and the stage      box in the report: ``eco_faults: 1
+                            fails on any that the check confirms        distinct faults in the router's report, 1
+                                                                        confirmed on the written database`` and
+                                                                        the stage's error
+ECO pin lookup after        the pin that a DRT-1231 stop names is       a register pin with escaped brackets
+DRT-1231                    found as the log writes it, escapes         (``e3_bank\[0\]_reg/SE``):
+(``flow/eco.tcl``)          included                                    ``old lookup not found, stage lookup
+                                                                        found`` (``runs/eco_pin_names.tcl``)
+``make handoff``            every view is written and read back: the    sign-off's SPEF folder given without
+                            GDS's blocks against their own GDS, the     ``TT.spef``: ``handoff: ste SPEF typical
+                            SPEF against the final database, the SDC    missing``, and more in
+                            with all its sources                        runs/handoff_readback.rst
+==========================  ==========================================  ===========================================
+
 The static drop limits of each level (0.5% in the way, 2.0% at the top) are
 judged by the sign-off runs themselves; ``check-macro-power-LEVEL`` only
 confirms that the power those runs fed to the drop analysis is not below the

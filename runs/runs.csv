@@ -100,3 +100,6 @@ clean_fc7ef51_top,2026-12-25,ste,final,-52.8,-293.0,1.3,0,0,7040,,clean checkout
 clean_fc7ef51_signoff,2026-12-25,ste,signoff,-8.7,-39.9,-2.8,0,0,7040,,SIGNOFF FAIL 24 passed: crossings (32 scan inputs made asynchronous by the false path) and electrical (one slew pin 0.326 ns) failed; ir 2.39/2.20% and slack open
 clean_fc7ef51_flat,2026-12-25,ste,flat_timing,-8.8,,-0.0,,,,,setup evt_ready into u_event.head_data[7] func and mbist slow; hold shift slow by under 0.1 ps on test_scan_in[5]; balance -0.6 to 18.5 ps; scan-input proof passes
 clean_a867d00,2026-12-25,ste,signoff,-8.7,-39.9,-2.8,0,0,7040,,clean build's top at a867d00: SIGNOFF OPEN 26 passed; open ir slack electrical under their pending rows; crossings pass
+top_repeat_place,2026-12-25,ste,place,,,,,,,,three placements of one commit at 8 threads byte-identical once mirroring runs in its own session (DPL-0020 17159 each); in-session mirroring had given 17166/17166/17167
+top_r14,2026-12-26,ste,final,-4.2,-4.2,-12.2,0,0,7014,,flow of 9dd7d17 on the RTL before 11 response places: capture skew 140 registers; 25 clock buffers spread; GR -10.0/+10.0; route clean 65 min; 407 Vt swaps; no slew pin over 300 ps
+top_r14_preview,2026-12-26,ste,signoff,4.4,,-8.8,,,7014,,signoff --only slack electrical clocks ir on top_r14: setup +4.4 ps; hold -8.8 ps fast every mode (26 endpoints; scan paths out of the skewed event head); no slew pin over; clocks pass; drop 2.05/2.14%

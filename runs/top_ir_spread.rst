@@ -93,3 +93,37 @@ route stage's guides are not kept once a detailed route stops), or the same
 rule applied before routing, at the tree stage, where the placement is
 still free. The tree stage is shared with the way, whose tree output would
 have to stay byte-identical.
+
+The rule at the tree stage (run top_r14)
+----------------------------------------
+
+The tree stage now applies the rule before routing (``flow/clock_spread.tcl``
+from ``flow/cts_finish.tcl``, top only, 15 uW, 20 um), where the placement
+is still free, and the route came through clean. It moved 25 buffers in run
+``top_r14`` and 30 in ``top_r15``. A preview of sign-off on ``top_r14``'s
+final layout (``--only slack,electrical,clocks,ir``) read::
+
+  fail drop/VDD: 2.0466 % (at most 2), 14.3 mV at clkbuf_4_10_0_clk_input_regs (236.466, 206.01)
+  fail drop/VSS: 2.1407 % (at most 2), 15 mV at clkbuf_2_2_0_clk_input (237.708, 205.74)
+
+down from 2.39% and 2.20%, but still over. The peak sits where it was, in
+the middle of the spine beside the NAT SRAM, where the two trees' upper
+buffers meet (within 12 um of the peak, sign-off's power gives
+``clkbuf_2_3_0_clk_input`` 17.4 uW, ``clkbuf_leaf_10_clk_input`` 15.1,
+``clkbuf_2_2_0_clk_input`` 14.9, ``clkbuf_2_3_0_clk_input_regs`` 13.6 and
+``clkbuf_4_10_0_clk_input_regs`` 12.4, and eight leaf buffers 8 to 9 uW
+each). The tree stage sees less power than sign-off does: it estimates the
+clock wires at placement and reads the slow corner, while sign-off reads
+routed wires at its power corner.
+
+The study harness (sign-off's own power and feed points, OpenROAD's drop
+analysis outside sign-off) was run on ``top_r14``'s ECO database, before
+fill, where the drop reads 1.94% VDD and 1.90% VSS against the final
+layout's 2.05% and 2.14% (the final peak falls on filler cells between the
+buffers). With the rule at 10 uW on that database, 90 buffers moved and
+the drop fell to 1.56% and 1.69%; a buffer that alone draws more than the
+limit cannot move anywhere under it and stays. On the final layout that
+would read about 1.66% and 1.93%, which leaves VSS too little headroom. The
+next run takes the rule to 10 uW at the tree stage and adds M5 straps in
+the middle of the spine, between the NAT SRAM and the ways, and is judged
+by this harness at global route before it is routed.
