@@ -130,7 +130,7 @@ if {!$reroute} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict get $before_masters [$inst getName]] ne $master} {
-      puts $swaps "[$inst getName] $master"
+      puts $swaps [list [$inst getName] $master]
       incr count
     }
   }

@@ -22,10 +22,12 @@ proc read_swaps {path} {
   return $swaps
 }
 
+# Each line is a Tcl list, so that a name's escaped brackets come back as
+# they are in the database
 proc write_swaps {path swaps} {
   set handle [open $path w]
   dict for {name master_name} $swaps {
-    puts $handle "$name $master_name"
+    puts $handle [list $name $master_name]
   }
   close $handle
 }
