@@ -119,6 +119,17 @@ ste_way  21     BIST start accepted while the engine drains        Config writes
                                                                    later, within the interface's allowance.
 =======  =====  =================================================  ==================================================
 
+Sign-off of run ``top_r15`` on commit ``709b7ba``, after the eleventh
+response place, drew one more survivor in the top, within the bars:
+
+=======  =====  =================================================  ==================================================
+Level    Draw   Mutant                                             Status
+=======  =====  =================================================  ==================================================
+ste      104    the case match for ``WALK_WAIT_READ`` in the       Not yet read against the ports, and no test
+                logic of ``u_displace.free_way`` stuck at 1        catches it yet; it is owed a test or a reason
+                (``rtl/ste_displace.sv``, line 443)
+=======  =====  =================================================  ==================================================
+
 The bench tests added for the earlier survivors catch mutants 13, 23, 30 and
 31 of the top's previous draw and 12 of the way's. One of them found the walk
 bug of runs/walk_scan_race.rst.

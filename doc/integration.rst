@@ -17,7 +17,9 @@ byte-identical to ``way_r11``. The top's sign-off figures are from
 way's from the way's sign-off in ``clean_fc7ef51``. Pin positions, the bands
 and the grid were read from the final DEF of ``clean_fc7ef51`` and the way's
 abstract, and the clock figures from the final netlist with the SPEF of
-sign-off run ``clean_a867d00``. These will change with the next runs.
+sign-off run ``clean_a867d00``. The section on margins is from the later
+run ``top_r15`` on the current RTL, whose floorplan and pins are the same.
+These will change with the next runs.
 
 Pins
 ----
@@ -425,93 +427,80 @@ six bank columns), more macro power, ``OCCUPANCY`` up to 6,144, bank numbers
 Margins and open items
 ----------------------
 
-Slack by mode and corner, in ps, from the sign-off reports (``timing``
-folders of each level's sign-off run):
+Slack by mode and corner, in ps, from the sign-off runs ``top_r15_signoff``
+(the top on commit ``709b7ba``) and ``r15_way_signoff`` (the way, whose
+layout is that of ``way_r11``):
 
 =====  ======  ===================  ====================
 Mode   Corner  Top, setup / hold    Way, setup / hold
 =====  ======  ===================  ====================
-func   slow    -8.7 / +16.1         +5.7 / +19.1
-func   typ.    +90.2 / +8.2         +115.0 / +11.7
-func   fast    +139.4 / +1.9        +157.1 / +5.3
-shift  slow    +9040.3 / -2.8       +9116.7 / +19.1
-shift  typ.    +9140.3 / +1.2       +9226.0 / +11.7
-shift  fast    +9199.7 / +1.9       +9268.1 / +5.3
-mbist  slow    -8.7 / +16.1         +5.7 / +19.1
-mbist  typ.    +90.2 / +8.2         +115.0 / +11.7
-mbist  fast    +139.4 / +1.9        +157.1 / +5.3
+func   slow    -24.4 / -7.6         +5.7 / +19.1        
+func   typ.    +111.9 / -1.9        +115.0 / +11.7      
+func   fast    +153.6 / -5.4        +157.1 / +5.3       
+shift  slow    +9024.5 / -7.6       +9116.7 / +19.1     
+shift  typ.    +9146.4 / -1.9       +9226.0 / +11.7     
+shift  fast    +9217.1 / -5.4       +9268.1 / +5.3      
+mbist  slow    -24.4 / -7.6         +5.7 / +19.1        
+mbist  typ.    +111.9 / -1.9        +115.0 / +11.7      
+mbist  fast    +153.6 / -5.4        +157.1 / +5.3       
 =====  ======  ===================  ====================
 
-The top's column is run ``clean_a867d00`` and the way's is the way's sign-off
-in ``clean_fc7ef51``. Flat timing across both levels in ``clean_fc7ef51``
-misses setup by 8.8 ps at the slow corner in func and mbist on the same
-path, and hold by less than 0.1 ps in shift at the slow corner.
+Flat timing across both levels on ``top_r15``'s final netlists misses the
+same setup and hold paths in func and mbist and passes shift (hold +17.5 ps
+slow, +4.2 ps fast).
 
 The other targets:
 
 =============================  ====================  ==========================  =================  ====================================
 Target                         Limit                 Measured                    Margin             Run or source
 =============================  ====================  ==========================  =================  ====================================
-Static drop, VDD, way + top    2.5%                  0.437% + 2.389% = 2.826%    -0.326%            ``clean_fc7ef51``, ``clean_a867d00``
-Static drop, VSS, way + top    2.5%                  0.411% + 2.197% = 2.608%    -0.108%            ``clean_fc7ef51``, ``clean_a867d00``
-Slew, top, slow corner         320 ps                326.1 ps (``_42108_/B``)    -6.1 ps            ``clean_a867d00``
-Slew at the way pins           80 ps                 60.3 ps (typical)           +19.7 ps           ``clean_a867d00``
-Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``clean_fc7ef51``
-Clock slew, top / way          60 ps                 36.9 / 22.9 ps              +23.1 / +37.1 ps   ``clean_a867d00``, ``clean_fc7ef51``
-Port register skew, top        44.45 ps              37.5 ps                     +6.9 ps            ``clean_a867d00``
-Way utilization, placed        53%, within 3 points  53.1%                       2.9 points         ``check-floorplan-ste_way`` in
-                                                                                                    ``clean_fc7ef51``
-Channel between ways           10 um                 5.76 um                     4.24 um            final DEF of ``clean_fc7ef51``
-Scan chain length, top / way   800 flops             750 / 448                   50 / 352           ``check-scan-ste`` in ``clean_fc7ef51``
-SLVT share, top / way          25% of cells          15.4% / 6.4%                9.6 / 18.6 points  final stage reports of
-                                                                                                    ``clean_fc7ef51``
-Sustained rate                 750 per 1,000 cycles  790                         +40                bench ``test=workload`` in
-                                                                                                    ``clean_a867d00``
-Peak rate                      1,000 per 1,000       **NOT YET MEASURED**        --                 measured by the bench's peak burst
-                               cycles                (placeholder ``----``)                         (``FIGURE peak_permille``)
-Lookup latency                 13 edges              12 edges                    1 edge             bench ``test=workload`` in
-                                                                                                    ``clean_a867d00``
+Static drop, VDD, way + top    2.5%                  0.437% + 1.48% = 1.92%      +0.58%             ``r15_way_signoff``,
+                                                                                                    ``top_r15_signoff``
+Static drop, VSS, way + top    2.5%                  0.411% + 1.59% = 2.00%      +0.50%             ``r15_way_signoff``,
+                                                                                                    ``top_r15_signoff``
+Static drop, top alone         2.0%                  1.59% (VSS)                 +0.41%             ``top_r15_signoff``
+Slew, top, slow corner         320 ps                311 ps (``place11926``'s    +9 ps              ECO report of ``top_r15``
+                                                     net)
+Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``r15_way_signoff``
+Clock slew, top / way          60 ps                 37.6 / 22.9 ps              +22.4 / +37.1 ps   ``top_r15_signoff``,
+                                                                                                    ``r15_way_signoff``
+Port register skew, top        44.45 ps              50.9 ps                     -6.5 ps            ``top_r15_signoff``
+Way utilization, placed        53%, within 3 points  53.1%                       2.9 points         ``check-floorplan-ste_way``
+Channel between ways           10 um                 5.76 um                     4.24 um            ``check-floorplan-ste``
+Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` on ``top_r15``
+SLVT share, top / way          25% of cells          15.5% / 6.4%                9.5 / 18.6 points  final stage reports of ``top_r15``
+Sustained rate                 750 per 1,000 cycles  814                         +64                bench ``test=workload``
+Peak rate                      1,000 per 1,000       1000                        0                  bench ``test=basic``
+                               cycles                                                               (``FIGURE peak_permille``)
+Lookup latency                 13 edges              12 edges                    1 edge             bench ``test=workload``
+Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``top_r15_signoff``,
+                                                                                                    ``r15_way_signoff``
 =============================  ====================  ==========================  =================  ====================================
 
-No way pin exceeded 80 ps at the slow corner either, since the only pin over
-its limit there was ``_42108_/B``. The way's sign-off counts the routed way
-at 54.9% of its core. The flop budget is 6,400 per level (8 chains of 800),
-against 5,997 flops at the top and 3,582 in each way.
+The peak rate has no margin by its nature: one request is accepted on every
+cycle while the conditions of doc/interface.rst (Request rate) hold.
 
-Open items, each a row of ``signoff/pending`` unless noted. The causes of
-the two timing misses were read from the paths in sign-off's ``setup.rpt``
-and ``hold.rpt`` of ``clean_a867d00``:
+Open items, each a row of ``signoff/pending`` unless noted, with causes read
+from the paths in sign-off's reports of ``top_r15_signoff``
+(runs/top_r15.rst):
 
 ===============================  ============================================  ============================================
 Item                             Figure                                        Cause
 ===============================  ============================================  ============================================
-``ste:slack``, setup             -8.7 ps at the slow corner in func and        ``evt_ready`` fans out through 12 cells to
-                                 mbist, ``evt_ready`` into                     the event FIFO's head registers (305 ps from
-                                 ``u_event.head_data[7]``, 10 endpoints,       the pin), and their clock comes 67 ps before
-                                 39.9 ps in all                                the reference register's late arrival, with
-                                                                               no common-path credit for an input delay
-``ste:slack``, hold              -2.8 ps at the slow corner in shift,          the scan input reaches chain 5's first flop
-                                 ``test_scan_in[5]`` into                      through its port buffer alone (71 ps), while
-                                 ``u_mbist_ctrl.fail_addr[2]``'s SI pin        that flop's late clock is 62 ps after the
-                                                                               reference's early one
-``ste:ir``                       2.39% VDD and 2.20% VSS against 2.0%, at      clock buffers of both trees draw most of the
-                                 (235.3, 206.0) um in the spine                current into one M5 strap's via stack; moving
-                                                                               29 buffers gave 1.64% and 1.66% in a
-                                                                               placement study whose route left 669 faults
-                                                                               (runs/top_ir_spread.rst)
-``ste:electrical``               one pin over at the slow corner in every      the ECO stage makes Vt swaps only and has no
-                                 mode, ``_42108_/B`` (OR5x1) at 326.1 ps,      slew repair
-                                 on a net from the INVx2 ``_42101_``
-``flat_timing``                  setup -8.8 ps and hold under 0.1 ps, the      as for ``ste:slack``
-                                 same paths as ``ste:slack``
-``way_eco_script``               the way's ECO stage counts one short that     the stage reads the router's report; sign-off's
-                                 the written database does not hold            routing and LVS checks pass on the way
-Rebuild (README)                 the top does not rebuild bit for bit          detailed placement mirrored one cell more in
-                                                                               the clean checkout than in ``top_r12``, and
-                                                                               the misses moved by a few picoseconds
-Peak rate (README)               not measured                                  the bench's peak burst is being added
+``ste:slack``, setup             -24.5 ps at the slow corner in func and       the hash rows into the ingress head's
+                                 mbist, ``u_hash.rows[20]`` into               advance through the lock compare; met by
+                                 ``u_ingress.head_entry[71]``, 63 endpoints    4.4 ps in ``top_r14``, so placement moves
+                                                                               it by about 30 ps
+``ste:slack``, hold              -7.6 ps (slow) and -5.4 ps (fast) in every    scan paths into the response FIFO's
+                                 mode                                          entries, which detailed routing took below
+                                                                               the global-route repair's margin
+``ste:clocks``                   port skew 50.9 ps against 44.45 ps on two     the tree stage's later clock for registers
+                                 port registers                                that miss setup reached a port register
+``ste:routing``, ``ste:lvs``     two M6 shorts at the east edge of ``u_way0``  a way output's wire runs into the next
+                                 and ``u_way1``                                input pin of the way's abstract; the top's
+                                                                               ECO reroutes nothing
+``flat_timing``                  the same setup and hold paths                 as for ``ste:slack``
 ===============================  ============================================  ============================================
 
-Because the top's drop is over its 2.0%, both rails are over the engine's
-2.5% (VDD by 0.326 points, VSS by 0.108 points), with the way inside its
-0.5% on both.
+With the drop inside its limit at both levels, both rails are inside the
+engine's 2.5%: VDD by 0.58 points and VSS by 0.50 points.

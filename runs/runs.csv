@@ -103,3 +103,7 @@ clean_a867d00,2026-12-25,ste,signoff,-8.7,-39.9,-2.8,0,0,7040,,clean build's top
 top_repeat_place,2026-12-25,ste,place,,,,,,,,three placements of one commit at 8 threads byte-identical once mirroring runs in its own session (DPL-0020 17159 each); in-session mirroring had given 17166/17166/17167
 top_r14,2026-12-26,ste,final,-4.2,-4.2,-12.2,0,0,7014,,flow of 9dd7d17 on the RTL before 11 response places: capture skew 140 registers; 25 clock buffers spread; GR -10.0/+10.0; route clean 65 min; 407 Vt swaps; no slew pin over 300 ps
 top_r14_preview,2026-12-26,ste,signoff,4.4,,-8.8,,,7014,,signoff --only slack electrical clocks ir on top_r14: setup +4.4 ps; hold -8.8 ps fast every mode (26 endpoints; scan paths out of the skewed event head); no slew pin over; clocks pass; drop 2.05/2.14%
+top_r15,2026-12-26,ste,final,-24.5,-471.6,-15.0,0,4,7136,,RTL with 11 response places (b97fc6c) and ECO of 709b7ba: capture skew 124 registers; 30 clock buffers spread; GR -26.4/+9.6; route 84 min ending with 4 markers (two M6 shorts at the ways' east edge); 386 setup 1 slew 67 hold Vt swaps
+r15_way_signoff,2026-12-26,ste_way,signoff,5.7,,5.3,0,0,2973,53,SIGNOFF PASS 28 passed with the lock check run beside the limits (b97fc6c); layout of way_r11
+top_r15_signoff,2026-12-26,ste,signoff,-24.5,-471.0,-7.6,0,4,7136,,SIGNOFF FAIL 24 passed: slack (setup -24.5 hold -7.6/-5.4) clocks (port skew 50.9 ps) routing and lvs (2 M6 shorts) failed; ir row stale (drop 1.48/1.59% passes); DRC passes; peak 1000 sustained 814
+r15_flat,2026-12-26,ste,flat_timing,-24.5,,-7.6,,,,,func and mbist miss the sign-off paths; shift passes (hold +17.5/+4.2); scan-input proof passes; balance -1.7 to 38.5 ps

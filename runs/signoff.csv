@@ -1,20 +1,28 @@
 name,figure,value
 ste,bench_lookup_latency,12
-ste,bench_sustained_permille,790
-ste,cell_area_um2,7039.68
+ste,bench_peak_aging_permille,968
+ste,bench_peak_permille,1000
+ste,bench_peak_sweep_permille,936
+ste,bench_peak_touch_permille,984
+ste,bench_sustained_permille,814
+ste,cell_area_um2,7135.7
 ste,core_area_um2,142851
 ste,die_area_um2,146215
 ste,excepted_endpoints,80
 ste,exceptions,8
-ste,hold_slack_ns,-0.002827
+ste,hold_slack_ns,-0.007564
 ste,period_ns,0.889
-ste,power_mw,273.714
-ste,setup_slack_ns,-0.00874
-ste,synth_cells,42182
-ste,timed_endpoints,39869
-ste,wire_length_um,530756
+ste,power_mw,274.333
+ste,setup_slack_ns,-0.02445
+ste,synth_cells,42147
+ste,timed_endpoints,40457
+ste,wire_length_um,539672
 ste_way,bench_lookup_latency,12
-ste_way,bench_sustained_permille,790
+ste_way,bench_peak_aging_permille,968
+ste_way,bench_peak_permille,1000
+ste_way,bench_peak_sweep_permille,936
+ste_way,bench_peak_touch_permille,984
+ste_way,bench_sustained_permille,814
 ste_way,cell_area_um2,2972.93
 ste_way,core_area_um2,28791.4
 ste_way,die_area_um2,28904.3
@@ -22,7 +30,7 @@ ste_way,excepted_endpoints,0
 ste_way,exceptions,6
 ste_way,hold_slack_ns,0.005322
 ste_way,period_ns,0.889
-ste_way,power_mw,60.79
+ste_way,power_mw,60.836
 ste_way,setup_slack_ns,0.005692
 ste_way,synth_cells,13171
 ste_way,timed_endpoints,25863

@@ -1,7 +1,7 @@
 # Neepawa-STE
 
 Neepawa-STE is the session table engine of a stateful router chip. One engine
-holds 6,144 IPv4 sessions in a four-way cuckoo hash table and answers one
+holds 6,144 IPv4 sessions in a four-way cuckoo hash table and accepts one
 lookup, insert or delete per cycle at 1.125 GHz in ASAP7. It is built as a
 top level `ste` (ingress, keyed hash, lock table, displacement walk, aging and
 bulk-delete scanner, NAT port allocator with its bitmap SRAM) around four
@@ -9,163 +9,128 @@ copies of one hardened partition `ste_way`, one per cuckoo way, each with six
 banks of a 256 x 128 key SRAM and a 256 x 64 result SRAM. The engine has 49
 SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
-![ste_way routed](doc/images/ste_way_routed.png)
-
 ![ste routed](doc/images/ste_routed.png)
 
-The first picture is the routed way of run `way_r11` (`ste_way`, 209.1 x
-138.2 um, six bank columns with the pins on the east edge, M6 in tan between
-the chip bus bands), drawn before fill by the commands of
-`make routed-image-ste_way`; the second is the
-top of the clean-checkout run `clean_fc7ef51` after its ECO (470.7 x 310.7 um), with the four
-ways drawn as their abstracts (red, the supply pins in 10.8 um pieces) around
-the 48 um spine and the top's routing in tan, by the commands of
-`make routed-image-ste`.
-
-The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
-ordering, floorplan, clocking) and its ports and registers in
-[doc/interface.rst](doc/interface.rst). The design review and the test or run
-that covers each finding are in [doc/design_review.rst](doc/design_review.rst),
-the ordering models in [doc/ordering_model.rst](doc/ordering_model.rst) and the
-timing constraints in [doc/constraints.rst](doc/constraints.rst).
-The notes for placing the engine on the chip (pins, port budgets, clock,
-reset, power, the M6 bands, test and open items) are in
-[doc/integration.rst](doc/integration.rst).
+The picture is the routed top of run `top_r15` (470.7 x 310.7 um) after its
+ECO, drawn by `make routed-image-ste`: the four ways as their abstracts (red,
+with their supply pins) around the 48 um spine, and the top's routing in tan.
 
 ## Status
 
-**The way is signed off; the top is not.**
+**The way is signed off. The top is not, and so the engine is not.** The
+figures below come from commit `709b7ba` (flow and RTL) and the runs named in
+the table; each run has a record in `runs/`.
 
-- Way: run `way_r11` is SIGNOFF PASS with 28 checks (`way_r11_signoff2`,
-  runs/way_r11.rst): setup +5.7 ps, hold +5.3 ps, DRC, LVS, routing, the
-  static drop (0.437% VDD, 0.411% VSS against 0.5%), clock slew, gatesim
-  and mutants. It is `way_r9` with the ECO stage run again: each of its
-  fault rounds now frees every signal net whose pins span a fault, which
-  cleared the short at bank 3's result SRAM that `way_r9` kept
-  (runs/way_r7.rst for r7 to r10). The ECO stage's own count of router
-  faults still reads one short that the written database does not hold
-  (signoff/pending, `way_eco_script`).
-- Clean checkout: `make -j2 signoff` ran from a fresh clone of commit
-  `fc7ef51` with an empty build (run `clean_fc7ef51`, runs/clean_fc7ef51.rst,
-  4 h 06 min): both levels to GDS, both sign-off runs and every own check.
-  The way came out byte-identical to `way_r11` and is SIGNOFF PASS again
-  (26 checks; lock and record read N/A in the clone). The top is not
-  rebuilt bit for bit: from the same inputs its detailed placement mirrored
-  one cell more than the working build's `top_r12` did, and every later
-  stage differs. The working build has been replaced by the clean build.
-- Top: the clean build's top (each way's clock on a chain of its own and the
-  register tree delayed to the ways' registers, runs/top_clock_delay.rst)
-  routed clean. Its sign-off at `fc7ef51` was FAIL with 24 checks passing:
-  crossings failed on the ways' scan inputs, which that commit's false path
-  made asynchronous in func and mbist, and electrical on one pin. Commit
-  `a867d00` lists those crossings with their proof; the top's sign-off at
-  that commit on the same layout (`clean_a867d00`) is SIGNOFF OPEN with 26
-  checks passing (open: ir, slack, electrical, each under its row in
-  signoff/pending; lock N/A in the clone).
-  What is left: setup -8.7 ps at the slow corner in func and mbist
-  (`evt_ready` into the event FIFO's head, 10 endpoints), hold -2.8 ps in
-  shift at the slow corner on one test-pin path, one pin at 0.326 ns
-  against the 0.32 ns slew limit, and the static drop at 2.39% VDD and
-  2.20% VSS against 2.0%, at clock buffers crowded round one M5 strap in the
-  spine. Moving 29 clock buffers off crowded rail crossings brought the drop
-  to 1.64% in a placement study, but routing them again on the routed top
-  left 669 router faults, and the step was not taken
-  (runs/top_ir_spread.rst). The scan inputs are false paths in func and
-  mbist, where `test_scan_en` is held at 0, with a proof in flat timing
-  (runs/top_scan_false_path.rst). Flat timing on the clean build passes the
-  clock balance (ways -0.6 to 18.5 ps against the spine registers), the
-  scan-input proof, and hold but for the same shift path (by less than
-  0.1 ps), and misses setup by the same 8.8 ps. Every other own check
-  passes on the clean build's final netlists.
-- `make ci` passes locally on commit `c5d1d86` (6 passed, 0 failed, in
-  13 minutes, with a new empty HOME).
-
-**The RTL is frozen at commit `f50b8c8`** (doc/plan.rst, RTL freeze), with
-four changes since, each recorded there with its reason: the lock table's
-rows load off the late allocation strobe, the config clock gates and the
-config registers take the write status reduced for their addresses (both
-proven equivalent, runs/config_gate_enables.rst and
-runs/config_load_enables.rst), and a displacement walk takes its victim's
-SCAN return while the victim's READ still waits for a grant
-(runs/walk_scan_race.rst), which fixes a session that could survive a bulk
-delete.
-
-The figures in the table below come from the runs named in it: `clean_fc7ef51`
-is the clean-checkout `make signoff` at commit `fc7ef51` (runs/clean_fc7ef51.rst),
-and `clean_a867d00` the top's sign-off on the same layout at commit `a867d00`.
-Every miss is also listed in `signoff/pending`.
+- `ste_way` is SIGNOFF PASS with 28 checks (run `r15_way_signoff`, beside the
+  limits, so the lock check ran). Its layout is that of `way_r11`, rebuilt
+  byte-identical from a clean checkout in `clean_fc7ef51`.
+- `ste` in run `top_r15` (runs/top_r15.rst) is SIGNOFF FAIL: setup misses by
+  24.5 ps and hold by 7.6 ps, two port registers are 6.5 ps over the port-skew
+  limit, and detailed routing left two M6 shorts at the ways' east edge
+  (routing and LVS); 24 checks passed, among them the static drop (1.59%),
+  slew, DRC, the bench with the peak rate, mutants, coverage and the goals.
+  The run failed rather than stood open because `signoff/pending` did not
+  yet list these misses, and still listed the drop, which now passes; the
+  rows now match the run.
+- The previous run `top_r14` (the same flow on the RTL before the eleventh
+  response place) met setup by 4.4 ps with no slew pin over in a sign-off
+  preview, with hold -8.8 ps and a drop of 2.05%; between the two runs the
+  setup verdict moved by about 30 ps with the placement.
+- The RTL was changed once since the freeze, for the peak rate: the response
+  FIFO has 11 places (doc/plan.rst, RTL freeze; runs/peak_rate.rst).
+- No clean-checkout `make signoff` has been run on this commit; the last one
+  was `clean_fc7ef51` (runs/clean_fc7ef51.rst). Release 1.0 has not been
+  made.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
+| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `top_r15_signoff` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `top_r15_signoff` | yes |
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 790 (seed 1) on the RTL of `82c0966`; 790 to 792 (seeds 1 to 5) on the frozen RTL | bench `test=workload` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 100% of all and 85% of control (17 of 20), way 93.3% (28 of 30) and 100% of control; the five survivors are listed with reasons in doc/checks.rst | `clean_fc7ef51` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_fc7ef51` | yes |
-| Setup and hold, way, routed | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps (54 of 54 items), from a clean checkout | `clean_fc7ef51` (`way_r11_signoff2` the same) | yes |
-| Setup, top, placed | -45 ps goal at placement | +1.9 ps | `top_gate_enables_step2` | yes |
-| Setup, top, clock tree built | 0 ps | -13.4 ps (flow, placement parasitics) | `clean_fc7ef51` | no |
-| Top global route | no overflow | 0 overflow, -45.3 ps and +9.2 ps (-33.2 ps in `top_r12`) | `clean_fc7ef51` | yes |
-| Top detailed route | no router faults | none (70 min); -52.8 ps and +1.3 ps in the flow after 826 Vt swaps, outputs with 40 ps of flow margin | `clean_fc7ef51` | yes |
-| Setup and hold, top, routed | 0 ps in every mode at both corners | setup -8.7 ps (`evt_ready` into the event FIFO's head) at the slow corner in func and mbist, 10 endpoints, 39.9 ps in all; hold -2.8 ps in shift at the slow corner (`test_scan_in[5]` into an SI pin); `top_r12` missed setup by 19.8 ps and passed hold | `clean_a867d00` | no |
-| Top layout, sign-off | no fault beyond a stock block's | DRC, routing and LVS pass | `clean_a867d00` | yes |
-| Static IR drop, top | 2.0% | 2.39% VDD, 2.20% VSS, at clock buffers round one M5 strap in the spine; 1.64% and 1.66% with 29 buffers moved in a placement study whose route failed | `clean_a867d00`, `top_ir_spread_study` | no |
-| Slew, top | 0.32 ns, and 80 ps at the way pins | one pin over at the slow corner, `_42108_/B` at 0.326 ns (none in `top_r12`); the worst way pin 60.3 ps (typical) | `clean_a867d00` | no |
-| Clock tree, top | port skew within 44.45 ps, clock slew 60 ps | port skew 37.5 ps, clock slew 36.9 ps | `clean_a867d00` | yes |
-| Flat timing, both levels, every mode and corner | 0 ps | func and mbist miss setup by 8.8 ps at the slow corner (`evt_ready`); shift misses hold by less than 0.1 ps at the slow corner on one test-pin path; hold passes elsewhere (+1.9 ps); the scan-input false path's proof passes | `clean_fc7ef51` | no |
-| Clock balance, ways against spine | within 100 ps | -0.6 to 18.5 ps (105.3 to 113.3 ps in `top_grid_ways`) | `clean_fc7ef51` | yes |
-| Scan flush, whole engine | 40 chains of at most 800 | 40 chains of 447 to 750, flushed | `check-scan-ste` in `clean_fc7ef51` | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-fourstate-ste` in `clean_fc7ef51` | yes |
-| MBIST at speed, every macro, netlist | failing macro and address by config read | 49 of 49 macros found at their macro and address on the final netlists, and an injected fault in each of two engines reported at its macro and address; sign-off's gate-level runs pass | `check-mbist-macros` and `check-mbist-fault` in `clean_fc7ef51`, and its gatesim | yes |
-| Scan flops per level | 8 chains of at most 800 | way 8 chains of 447 to 448 (flushed), top 5,994 flops | `check-scan-ste_way`, `top_rtl_timing` | yes; see the scan row of the top |
-| Way utilization, placed | 53% | 53% | `way_r4_route` | yes |
-| Channels between ways | at most 10 um | 5.76 um | floorplan | yes |
-| SLVT share | at most 25% of cells | way 6.3%, top 15.4% | `clean_way_eco`, `clean_fc7ef51` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_fc7ef51` | yes |
-| Static IR drop, way | 0.5% (its share of 2.5%) | 0.437% VDD, 0.411% VSS (0.932% and 0.900% in `clean_way_signoff`) | `way_r11_signoff2` | yes |
-| Slew, way, slow corner | 0.32 ns | 0 pins over, 0.273 ns worst (70 pins over in `clean_way_signoff`) | `way_r11_signoff2` | yes |
-| Clock slew, way, typical corner | 60 ps | 22.9 ps worst (172 ps on 60 pins in `way_r8_signoff`) | `way_r11_signoff2` | yes |
-| Router faults, way | none | none in sign-off's routing check (`way_r9` had one M4 short to bank 3's result SRAM supply row) | `way_r11_signoff2` | yes |
-| DRC and LVS, way | kit deck | both pass | `way_r11_signoff2` | yes |
-| Memory-path rules, way | no gate after read data, one 2:1 mux ahead of inputs | pass on the routed netlist | `check-memory-paths-ste_way` in `clean_fc7ef51` | yes |
-| Memory-path rules, top | the same | pass on the final netlist | `check-memory-paths-ste` in `clean_fc7ef51` | yes |
-| SRAM power against the full-load estimate | at least 3.0 and 2.0 mW | way: 12 macros, lowest 1.06 times; top: the NAT SRAM at 1.59 times | `check-macro-power-ste_way` and `check-macro-power-ste` in `clean_fc7ef51` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | both levels within the bars; top survivors 90, 92, 102 and 104, way 17 and 21 (doc/checks.rst) | `top_r15_signoff`, `r15_way_signoff` | yes |
+| Coverage, lines and branches | 90% | passed at both levels | `top_r15_signoff`, `r15_way_signoff` | yes |
+| Setup and hold, way | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps | `r15_way_signoff` | yes |
+| Static drop, way | 0.5% | 0.436% | `r15_way_signoff` | yes |
+| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `r15_way_signoff` | yes |
+| Setup, top | 0 ps in every mode at both corners | -24.5 ps at the slow corner in func and mbist, 63 endpoints (`u_hash.rows` into `u_ingress.head_entry`); +4.4 ps in `top_r14` | `top_r15_signoff` | no |
+| Hold, top | 0 ps | -7.6 ps (slow) and -5.4 ps (fast) in every mode, scan paths into the response FIFO's entries | `top_r15_signoff` | no |
+| Port skew, top | 44.45 ps | 50.9 ps on two port registers that the tree stage clocks later | `top_r15_signoff` | no |
+| Slew, top | 0.32 ns | none over (worst net 311 ps) | `top_r15_signoff` | yes |
+| Static drop, top | 2.0% | 1.48% VDD, 1.59% VSS (2.39% and 2.20% in `clean_a867d00`) | `top_r15_signoff` | yes |
+| Static drop, engine (way + top) | 2.5% per rail | VDD 0.437% + 1.48% = 1.92%, VSS 0.411% + 1.59% = 2.00% | `r15_way_signoff`, `top_r15_signoff` | yes |
+| Routing and LVS, top | no fault | two M6 shorts at the east edge of `u_way0` and `u_way1` | `top_r15_signoff` | no |
+| DRC, top | kit deck | passes | `top_r15_signoff` | yes |
+| Flat timing, both levels | 0 ps in every mode and corner | shift passes (+17.5 and +4.2 ps hold); func and mbist miss on the paths above | `check-flat-timing` on `top_r15` | no |
+| Clock balance, ways against spine | within 100 ps | -1.7 to 38.5 ps | `check-flat-timing` on `top_r15` | yes |
+| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` on `top_r15` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` on `top_r15` | yes |
+| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` on `top_r15` | yes |
+| Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` on `top_r15` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on `top_r15` | yes |
+| Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `r15_way_signoff`, `top_r15_signoff` | yes |
+| Way utilization, placed | 53% | 53% | `check-floorplan-ste_way` | yes |
+| Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` | yes |
+| SLVT share | at most 25% of cells | way 6.4%, top 15.5% | final stage reports of `top_r15` | yes |
+| Top placement, rebuilt | identical from one commit | three placements byte-identical | `top_repeat_place` (runs/top_repeatability.rst) | yes |
+
+## Open items
+
+Each is a row of `signoff/pending` unless said otherwise; run records give
+the paths and causes.
+
+- Setup at the top, -24.5 ps in func and mbist at the slow corner, on the
+  hash rows into the ingress head's advance through the lock compare. The
+  same path missed by 19.8 ps in `top_r12` and met in `top_r14`, so
+  placement moves it by about 30 ps and the flow needs that much margin on
+  it, or a logged RTL change that cuts the compare from the advance
+  (runs/top_r15.rst).
+- Port skew at the top, 50.9 ps against 44.45 ps: the tree stage's later
+  clock for registers that miss setup (`flow/cts_skew.tcl`) took an ingress
+  head register 51 ps past the mean arrival. It must hold port registers to
+  the port-skew limit.
+- Hold at the top, -7.6 ps (slow) and -5.4 ps (fast), on scan paths into the
+  response FIFO's entries. Detailed routing took up to 33 ps from hold paths
+  that global route had left 10 ps clear, and the ECO's Vt swaps for hold
+  (runs/top_eco_hold.rst) left 35 endpoints; the global-route margin on scan
+  paths has to grow.
+- Two M6 shorts at the ways' east edge in `top_r15` (routing and LVS). The
+  top's ECO keeps every wire, and rerouting four nets in the routed top
+  started a pass over the whole block (465 markers) and was stopped. The
+  route stage must clear its own markers before the ECO.
+- Flat timing fails on the same setup and hold paths (own check, row
+  `flat_timing`); shift, the scan-input proof and the clock balance pass.
+- Mutant 104 of the top survives in `top_r15_signoff`, within the bars, and
+  has no test yet (doc/checks.rst).
+- The way's ECO stage still strips the escapes from net names that a fault
+  names before looking them up; the nets near a fault are routed again by
+  their position, so no fault has been missed for it, but the lookup itself
+  is wrong (not a `signoff/pending` row).
+- The closing run, one `make signoff` from a fresh clone with an empty build,
+  has not been made on this commit, and neither has release 1.0
+  (`signoff run --release`).
+- `make signoff` runs sign-off with `--record`, under which the record check
+  reads N/A.
+
+## Documents
+
+The design is described in [doc/plan.rst](doc/plan.rst) (units, pipeline,
+ordering, floorplan, clocking, RTL freeze) and its ports, registers and
+request rate in [doc/interface.rst](doc/interface.rst). The design review and
+the test or run that covers each finding are in
+[doc/design_review.rst](doc/design_review.rst), the ordering models in
+[doc/ordering_model.rst](doc/ordering_model.rst), the timing constraints in
+[doc/constraints.rst](doc/constraints.rst), the project's own checks in
+[doc/checks.rst](doc/checks.rst), the views for chip integration in
+[doc/handoff.rst](doc/handoff.rst), and the notes for the engineer who places
+the engine on the chip, with each target's margin, in
+[doc/integration.rst](doc/integration.rst). Every run that decided something
+has a record in `runs/`, with the table of runs in `runs/runs.csv` and
+sign-off's figures in `runs/signoff.csv`.
 
 `BANKS` is 6, chosen at the first synthesis to bring the engine nearest the
 planned 101,000 cells (doc/plan.rst, Choice of BANKS). The engine therefore
 holds 6,144 sessions in 49 macros rather than the 4,096 sessions and 33 macros
 of the planned four banks.
-
-Open items, in the order we expect to work them:
-
-- The top's static drop (2.39% VDD, 2.20% VSS against 2.0%) at clock
-  buffers crowded round one M5 strap's via stack in the spine. The rule of
-  runs/top_ir_spread.rst (at most 15 uW of clock power at any rail
-  crossing) brought it to 1.64% in a placement study, but routing the moved
-  buffers on the routed top left 669 faults. The same rule at the tree
-  stage, before routing, is the next candidate; `flow/cts.tcl` is shared
-  with the way, whose tree output must stay byte-identical.
-- The top does not rebuild bit for bit: its detailed placement mirrored one
-  cell more in the clean checkout than in the working build from the same
-  inputs (runs/clean_fc7ef51.rst), and the misses moved by a few picoseconds
-  and between paths.
-- Setup at the slow corner in func and mbist: -8.7 ps on `evt_ready` into
-  the event FIFO's head in the clean build, -19.8 ps on the hash rows into
-  the ingress head in `top_r12`; hold -2.8 ps in shift on one test-pin path
-  and one slew pin at 0.326 ns in the clean build. The top's ECO makes Vt
-  swaps only: its runs with new wires have not come through clean
-  (runs/top_eco.rst, runs/top_ir_spread.rst).
-- The way's ECO stage looks up the pin of a DRT-1231 stop with the log's
-  escapes taken out, which finds no pin on an escaped name such as a bus
-  register's; `runs/top_ir_spread.tcl` tries the name as logged first.
-- The ECO stage's fault rounds count a router marker that the written
-  database does not hold (signoff/pending, `way_eco_script`); sign-off's
-  routing and LVS checks are the measure.
-- The ECO stage has no slew repair: `repair_design` stopped there with
-  RSZ-0074 (runs/way_r7.rst), so slew is repaired at global route only.
-- `make signoff` runs sign-off with `--record`, under which the record check
-  reads N/A, and the lock check reads N/A in a clone that has no limits
-  folder beside it.
-- The peak rate of one request per cycle is not measured by the bench.
 
 ## Tools
 
@@ -196,7 +161,9 @@ balance between them (`make -j6 check-flat-timing`, with OpenSTA's `sta`).
     make final-ste_way      # the way to GDS, then views-ste_way for its views
     make final-ste          # the top to GDS, on the way's views
     make signoff-function   # signoff on the sources: lock, design, bench, mutants, coverage
-    make signoff            # every level to GDS, both sign-off runs and the own checks
+    make signoff            # every level to GDS, both sign-off runs, the own checks and the hand-off
+    make mode-timing-ste    # each sign-off mode on the top's final database, as the flow reads it
+    make handoff            # the views for chip integration (after a sign-off run)
 
 `make ci` runs the reference-model tests, the unit tests, signoff's function
 checks at both levels (with mutants and coverage), the way's flow through global placement with its
@@ -216,5 +183,5 @@ the final databases and the parasitics of a sign-off run, so `make signoff`
 runs it last and counts it in its tally, and it fails with the name of any
 view it cannot write. The SRAMs are empty cells in the GDS, since the kit has
 no layout for them. The views are described in
-[doc/handoff.rst](doc/handoff.rst) and were last read back from the
+[doc/handoff.rst](doc/handoff.rst) and were read back from the
 `clean_fc7ef51` layouts (runs/handoff_readback.rst).
