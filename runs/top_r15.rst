@@ -88,7 +88,9 @@ macros pass; flat timing fails on the paths above in func and mbist,
 passes shift at both corners, the scan-input proof and the clock balance
 (ways -1.7 to 38.5 ps against the spine registers). The macro-power check
 passes at both levels (lowest way macro 1.05 times its estimate, the NAT
-SRAM 1.59 times).
+SRAM 1.59 times). ``make handoff HANDOFF_RUN=top_r15`` then wrote the 13 views
+of each level with their manifests, from this build and its sign-off's
+parasitics.
 
 What comes next
 ---------------

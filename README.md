@@ -184,4 +184,5 @@ runs it last and counts it in its tally, and it fails with the name of any
 view it cannot write. The SRAMs are empty cells in the GDS, since the kit has
 no layout for them. The views are described in
 [doc/handoff.rst](doc/handoff.rst) and were read back from the
-`clean_fc7ef51` layouts (runs/handoff_readback.rst).
+`clean_fc7ef51` layouts (runs/handoff_readback.rst). They were last built
+from `top_r15` and its sign-off run (runs/top_r15.rst).
