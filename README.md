@@ -21,8 +21,9 @@ with their supply pins) around the 48 um spine, and the top's routing in tan.
 figures below come from commit `709b7ba` (flow and RTL) and the runs named in
 the table; each run has a record in `runs/`.
 
-- `ste_way` is SIGNOFF PASS with 28 checks (run `r15_way_signoff`, beside the
-  limits, so the lock check ran). Its layout is that of `way_r11`, rebuilt
+- `ste_way` is SIGNOFF PASS with 28 checks (run `r15_way_signoff` on commit
+  `b97fc6c`, beside the limits, so the lock check ran; the later commits
+  change only the top's ECO steps and the documents). Its layout is that of `way_r11`, rebuilt
   byte-identical from a clean checkout in `clean_fc7ef51`.
 - `ste` in run `top_r15` (runs/top_r15.rst) is SIGNOFF FAIL: setup misses by
   24.5 ps and hold by 7.6 ps, two port registers are 6.5 ps over the port-skew
@@ -36,8 +37,9 @@ the table; each run has a record in `runs/`.
   response place) met setup by 4.4 ps with no slew pin over in a sign-off
   preview, with hold -8.8 ps and a drop of 2.05%; between the two runs the
   setup verdict moved by about 30 ps with the placement.
-- The RTL was changed once since the freeze, for the peak rate: the response
-  FIFO has 11 places (doc/plan.rst, RTL freeze; runs/peak_rate.rst).
+- The RTL has had five changes since its freeze at commit `f50b8c8`, each
+  logged with its reason in doc/plan.rst (RTL freeze); the latest gives the
+  response FIFO 11 places for the peak rate (runs/peak_rate.rst).
 - No clean-checkout `make signoff` has been run on this commit; the last one
   was `clean_fc7ef51` (runs/clean_fc7ef51.rst). Release 1.0 has not been
   made.
