@@ -40,6 +40,8 @@ the table; each run has a record in `runs/`.
 - The RTL has had five changes since its freeze at commit `f50b8c8`, each
   logged with its reason in doc/plan.rst (RTL freeze); the latest gives the
   response FIFO 11 places for the peak rate (runs/peak_rate.rst).
+- `make ci` passes on commit `1ca9047` in a fresh clone with an empty HOME
+  (6 passed, 0 failed, 12.5 minutes).
 - No clean-checkout `make signoff` has been run on this commit; the last one
   was `clean_fc7ef51` (runs/clean_fc7ef51.rst). Release 1.0 has not been
   made.
