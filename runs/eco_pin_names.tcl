@@ -5,8 +5,10 @@
 # name, escapes included, so a bus register's pin reads like
 # u_config.g_secret\[2\].low\[51\]_reg/SE. The old lookup took the escapes
 # out first and found no such pin; the stage's lookup tries the name as
-# logged, then without escapes. The fault rounds look up the nets that the
-# router's report names in the same way.
+# logged, then without escapes. The fault rounds of the way's ECO still look
+# up the nets that the router's report names without their escapes: the
+# same fix there changed the way's routed database (a run of the stage on
+# way_r11's route gave another database), so it waits for the next way run.
 
 read_db $::env(ECO_PIN_DB)
 set block [ord::get_db_block]

@@ -108,7 +108,10 @@ the paths and causes.
 - The way's ECO stage still strips the escapes from net names that a fault
   names before looking them up; the nets near a fault are routed again by
   their position, so no fault has been missed for it, but the lookup itself
-  is wrong (not a `signoff/pending` row).
+  is wrong (not a `signoff/pending` row). Looking the name up as written
+  first changed the way's routed database in a trial run of the stage on
+  `way_r11`'s route, so the fix waits for the next way run
+  (runs/eco_pin_names.tcl).
 - The closing run, one `make signoff` from a fresh clone with an empty build,
   has not been made on this commit, and neither has release 1.0
   (`signoff run --release`).
