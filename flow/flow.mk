@@ -63,6 +63,14 @@ SCAN_SETTINGS := SCAN_CHAINS=$(SCAN_CHAINS) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) S
 export PLACE_DENSITY_ste_way := 0.62
 export PLACE_DENSITY_ste := 0.62
 PLACE_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY_$(1))
+# Words whose registers stay within PLACE_GROUP_REACH um of their median after
+# global placement (flow/place_groups.tcl): the ingress head, which loads on
+# the late head advance, lost two registers to the hash network in run
+# top_r15 (runs/top_r15.rst)
+PLACE_GROUPS_ste_way :=
+PLACE_GROUPS_ste := u_ingress.head_entry u_ingress.skid_entry
+PLACE_GROUP_REACH_ste := 50
+GROUP_SETTINGS = $(if $(PLACE_GROUPS_$(1)),'PLACE_GROUPS=$(PLACE_GROUPS_$(1))' PLACE_GROUP_REACH=$(PLACE_GROUP_REACH_$(1)) flow/place_groups.tcl)
 
 # Levels: the top reads the way's views
 BLOCKS_ste_way :=
@@ -117,12 +125,12 @@ $(FLOW_BUILD)/$(1)/2_2_pdn.odb: $(FLOW_BUILD)/$(1)/keys/pdn.key
 	$(call run_tool,$(1),2_2_pdn,$(OPENROAD_RUN) flow/pdn_$(1).tcl)
 
 $(FLOW_BUILD)/$(1)/keys/global_place.key: $(FLOW_BUILD)/$(1)/2_2_pdn.odb flow-force
-	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(SCAN_SETTINGS) $(call PLACE_SETTINGS,$(1)) \
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(SCAN_SETTINGS) $(call PLACE_SETTINGS,$(1)) $(call GROUP_SETTINGS,$(1)) \
 	  flow/global_place.tcl flow/scan_stitch.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/2_2_pdn.odb $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(FLOW_BUILD)/$(1)/keys/global_place.key
-	$(call run_tool,$(1),3_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl)
+	$(call run_tool,$(1),3_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl,PLACE_GROUPS="$(PLACE_GROUPS_$(1))" PLACE_GROUP_REACH=$(PLACE_GROUP_REACH_$(1)))
 
 $(FLOW_BUILD)/$(1)/keys/place.key: $(FLOW_BUILD)/$(1)/3_1_global_place.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call PLACE_SETTINGS,$(1)) \
@@ -234,9 +242,17 @@ ECO_REROUTE_ste := 0
 # carries more than CLOCK_SPREAD_UW of clock power, within CLOCK_SPREAD_REACH
 # um (flow/clock_spread.tcl, runs/top_ir_spread.rst). The ECO stage swaps the
 # drivers of pins routed over ECO_SLEW_PS, 20 ps inside the slew limit, to
-# their fastest Vt (flow/eco_slew.tcl).
+# their fastest Vt (flow/eco_slew.tcl). Registers on port paths get the later
+# clock only while their latency stays within SKEW_PORT_PS of the mean,
+# counting the buffer as SKEW_BUFFER_PS: 0, so no later than the mean, since
+# the tree stage read u_ingress.head_entry[71] 14 ps past the mean where the
+# final parasitics read it 51 ps past. SKEW_BELOW_PS is 25 because the
+# tree stage read the ingress head's advance 18 ps better than global route
+# did in run top_r15. Global route gives SI pins SCAN_HOLD_PS of hold margin
+# (flow/scan_hold.tcl).
 LEVEL_SETTINGS_ste_way :=
-LEVEL_SETTINGS_ste := SKEW_BELOW_PS=5 SKEW_LAUNCH_PS=60 SKEW_HOLD_PS=20 \
+LEVEL_SETTINGS_ste := SKEW_BELOW_PS=25 SKEW_LAUNCH_PS=60 SKEW_HOLD_PS=20 \
+  SKEW_PORT_PS=0 SKEW_BUFFER_PS=25 SCAN_HOLD_PS=20 \
   CLOCK_SPREAD_UW=15 CLOCK_SPREAD_REACH=20 ECO_SLEW_PS=300
 STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_$(1)) REPAIR_TNS=$(REPAIR_TNS_$(1)) ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER_$(1)) \
   $(LEVEL_SETTINGS_$(1))
@@ -259,7 +275,7 @@ $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
 
 $(FLOW_BUILD)/$(1)/keys/global_route.key: $(FLOW_BUILD)/$(1)/4_cts.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) $(call STAGE_ENV,$(1)) \
-	  flow/global_route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  flow/global_route.tcl $(if $(LEVEL_SETTINGS_$(1)),flow/scan_hold.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/4_cts.odb $(VIEW_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.key

@@ -82,6 +82,9 @@ repair_timing -setup -setup_margin 20 -repair_tns $::env(REPAIR_TNS) \
 repair_design -slew_margin 30 -cap_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+if {[info exists ::env(SCAN_HOLD_PS)]} {
+  source flow/scan_hold.tcl
+}
 set_dont_use $::env(SYNTH_DONT_USE)
 global_route -start_incremental
 detailed_placement
