@@ -57,6 +57,29 @@ foreach inst [$block getInsts] {
 }
 puts "global_route: $keepout_count keep-outs at the SRAM pin edges"
 
+# M7 is closed in a 0.5 um strip inside the west and east edges of each
+# hardened block. In run top_r15 the router ran a top net down M7 0.116 um
+# inside u_way0's east edge and dropped a via onto M6 on the track of the
+# way's pin cmd_key[71], a short that 20 passes did not clear; u_way1 got a
+# second one (runs/top_r15.rst). The blocks' pins on those edges are on M6,
+# so their wires come in from outside on M6 and lose nothing.
+set edge_strip [expr {round(0.5 * $dbu)}]
+set m7 [$tech findLayer M7]
+set edge_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [lsearch -exact $macro_names [[$inst getMaster] getName]] >= 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area [list [list [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_strip}] [$box yMax]] \
+                     [list [expr {[$box xMax] - $edge_strip}] [$box yMin] [$box xMax] [$box yMax]]] {
+    set obstruction [odb::dbObstruction_create $block $m7 {*}$area]
+    $obstruction setEffectiveWidth [$m7 getWidth]
+    incr edge_count
+  }
+}
+puts "global_route: $edge_count M7 keep-outs at the hardened blocks' edges"
+
 pin_access
 global_route -congestion_report_file $stage_dir/reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
