@@ -8,7 +8,10 @@
 # farthest missed setup by 24.5 and 22.1 ps at sign-off, where the head's
 # other registers met it or missed by 13.5 ps at most (runs/top_r15.rst).
 # A register further than PLACE_GROUP_REACH um (x plus y) from its word's
-# median goes to the median; detailed placement then finds it a site.
+# median goes to the median, and global placement runs again from there with
+# it held, so that the cells around it follow. Moved alone, the two registers
+# kept their input mux at the old spot and missed setup by 128 ps at
+# placement.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,6 +22,7 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+set held {}
 foreach word $::env(PLACE_GROUPS) {
   set members {}
   foreach inst [$block getInsts] {
@@ -44,11 +48,20 @@ foreach word $::env(PLACE_GROUPS) {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $mx) + abs($y - $my)}]
     if {$distance > $reach} {
-      $inst setLocation $mx $my
+      $inst setLocation [expr {$mx + [llength $held] * round(0.5 * $dbu)}] $my
+      $inst setPlacementStatus FIRM
+      lappend held $inst
       lappend moved [format "%s (%.1f um)" [$inst getName] [expr {$distance / double($dbu)}]]
     }
   }
   puts [format "place_groups: %s: %d registers, median at %.1f %.1f um, %d moved there: %s" \
           $word [llength $members] [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] \
           [llength $moved] [join $moved {, }]]
+}
+
+if {[llength $held]} {
+  global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
