@@ -8,21 +8,49 @@
 # farthest missed setup by 24.5 and 22.1 ps at sign-off, where the head's
 # other registers met it or missed by 13.5 ps at most (runs/top_r15.rst).
 # A register further than PLACE_GROUP_REACH um (x plus y) from its word's
-# median goes to the median, and global placement runs again from there with
-# it held, so that the cells around it follow. Moved alone, the two registers
-# kept their input mux at the old spot and missed setup by 128 ps at
-# placement.
+# median goes to the median, and so does every cell that drives its D pin
+# alone, up to four levels back. Moved alone, the two registers kept their
+# input mux at the old spot and missed setup by 128 ps at placement; an
+# incremental global placement does nothing once every cell is placed.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(PLACE_GROUP_REACH) * $dbu)}]
+
+# Cells whose output reaches only the given input pin, and theirs in turn
+proc sole_drivers {iterm depth} {
+  set net [$iterm getNet]
+  if {$depth == 0 || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set driver ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock]
+      || [string match SDFH* [[$driver getMaster] getName]]} {
+    return {}
+  }
+  set found [list $driver]
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[sole_drivers $input [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
 
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-set held {}
+set cone_cells 0
 foreach word $::env(PLACE_GROUPS) {
   set members {}
   foreach inst [$block getInsts] {
@@ -48,9 +76,11 @@ foreach word $::env(PLACE_GROUPS) {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $mx) + abs($y - $my)}]
     if {$distance > $reach} {
-      $inst setLocation [expr {$mx + [llength $held] * round(0.5 * $dbu)}] $my
-      $inst setPlacementStatus FIRM
-      lappend held $inst
+      set cone [sole_drivers [$inst findITerm D] 4]
+      foreach cell [concat [list $inst] $cone] {
+        $cell setLocation $mx $my
+      }
+      incr cone_cells [llength $cone]
       lappend moved [format "%s (%.1f um)" [$inst getName] [expr {$distance / double($dbu)}]]
     }
   }
@@ -59,9 +89,4 @@ foreach word $::env(PLACE_GROUPS) {
           [llength $moved] [join $moved {, }]]
 }
 
-if {[llength $held]} {
-  global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
+puts "place_groups: $cone_cells cells that drive only a moved register's D pin moved with it"
