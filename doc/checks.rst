@@ -123,12 +123,26 @@ Sign-off of run ``top_r15`` on commit ``709b7ba``, after the eleventh
 response place, drew one more survivor in the top, within the bars:
 
 =======  =====  =================================================  ==================================================
-Level    Draw   Mutant                                             Status
+Level    Draw   Mutant                                             Why the ports cannot see it
 =======  =====  =================================================  ==================================================
-ste      104    the case match for ``WALK_WAIT_READ`` in the       Not yet read against the ports, and no test
-                logic of ``u_displace.free_way`` stuck at 1        catches it yet; it is owed a test or a reason
-                (``rtl/ste_displace.sv``, line 443)
+ste      104    the case match for ``WALK_WAIT_READ`` in the       ``free_way`` also loads ``path_way[step]`` when a
+                logic of ``u_displace.free_way`` stuck at 1        walk READ comes back with ``victim_bulk`` set in
+                (``rtl/ste_displace.sv``, line 443)                another state. That cannot happen: the walk waits
+                                                                   in ``WALK_WAIT_READ`` for its only READ in flight,
+                                                                   the collect pipeline shifts every cycle, and
+                                                                   reset clears both.
 =======  =====  =================================================  ==================================================
+
+The mutant was read from sign-off's mutated netlist, in which the
+``WALK_WAIT_PROBE`` arm keeps priority, so ``free_way <= probe_way`` is not
+lost. Sign-off's own mutant binary (``+signoff_mutant=104``) passed all 12
+bench tests at seeds 1 and 2. A temporary monitor on the unchanged RTL
+counted the walk READ returns over the whole bench at seeds 1 and 2
+(``displace`` 5,045 and 5,174, ``bulk`` 1,196 and 1,234, ``aging`` 355 and
+356), and none came back outside ``WALK_WAIT_READ``. A stronger change, in
+which that arm takes over ``WALK_WAIT_PROBE`` too, moves the last victim into
+a stale way, and the existing ``test=displace`` and ``test=bulk`` fail on it
+(a lookup of the moved session misses).
 
 The bench tests added for the earlier survivors catch mutants 13, 23, 30 and
 31 of the top's previous draw and 12 of the way's. One of them found the walk
