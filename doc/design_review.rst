@@ -90,9 +90,8 @@ Findings of the first review
      - serious
      - No macro power is added. Bumps on a 40 um pitch per rail, each given as
        feed points under its pad.
-     - ``signoff`` ir at both levels: the way 0.93% against its 0.5% share
-       (run ``way_r4_signoff``), the top 2.01% against 2.0% (run
-       ``top_signoff``); both still open
+     - ``signoff`` ir at both levels in run ``clean_d79d5ab``: the way
+       0.436% against its 0.5% share, the top 1.62% against 2.0%
    * - 11
      - Touches were missing from the throughput budget, and with an epoch of
        one sweep the rate fell to 0.64 requests per cycle.
@@ -168,5 +167,6 @@ Cases of the second review
      - At most four inserts between issue and final write; a fifth stalls at
        E2 before it locks. The walk holds one insert, and waiting inserts
        probe their own locked rows again instead of being stored.
-     - ``flow/check_floorplan.tcl`` (chain lengths, still over at the top for
-       other storage); bench ``test=displace``
+     - ``flow/check_floorplan.tcl`` and the scan flush of ``check-sim``
+       (40 chains of 447 to 762 flops against 800 in run
+       ``clean_d79d5ab``); bench ``test=displace``

@@ -18,8 +18,8 @@ way's from the way's sign-off in ``clean_fc7ef51``. Pin positions, the bands
 and the grid were read from the final DEF of ``clean_fc7ef51`` and the way's
 abstract, and the clock figures from the final netlist with the SPEF of
 sign-off run ``clean_a867d00``. The section on margins is from the later
-run ``top_r15`` on the current RTL, whose floorplan and pins are the same.
-These will change with the next runs.
+clean-checkout run ``clean_d79d5ab`` on the current RTL, whose floorplan and
+pins are the same. These will change with the next runs.
 
 Pins
 ----
@@ -160,12 +160,11 @@ The flow's own SDC (``constraints/ste_flow.sdc``) repairs the outputs against
 budgets 40 ps tighter. That is margin for the flow's estimate of the tree,
 not a budget for the chip.
 
-Two port paths miss at the slow corner in ``clean_a867d00`` (see Margins and
-open items). ``evt_ready`` is met at 471.3 ps, not 480 ps, in func and
-mbist. ``test_scan_in[5]`` misses hold in shift by 2.8 ps, so it needs at
-least 2.8 ps of delay on the chip's side until it is repaired. The outputs
-meet their budgets with 31.2 ps to spare at worst (``test_scan_out[24]``,
-slow corner, func).
+Every port path meets its budget in ``clean_d79d5ab``. The tightest are
+``evt_ready`` into the event head (+18.4 ps, slow corner, func), the
+request inputs' hold at the fast corner (+1.4 ps, ``req_data[3]`` into the
+skid word), the scan inputs' hold in shift (+36.6 ps, fast corner) and the
+outputs' setup (+35.0 ps, ``test_scan_out[24]``, slow corner, func).
 
 Clock
 -----
@@ -276,10 +275,9 @@ points. The drop figures below hold for this feed pattern only, and the
 chip's own drop above M9 is not part of them. M8 and M9 over the block
 are the engine's, so no chip wiring may cross it on those layers.
 
-The engine draws 273.7 mW at the typical corner on the bench's workload in
-``clean_a867d00``, about 391 mA per rail at 0.7 V. Each way counts there
-with the 60.79 mW of its own run, and 246.3 mW of the total is in the ways
-and the NAT SRAM.
+The engine draws 274.5 mW at the typical corner on the bench's workload in
+``clean_d79d5ab``, about 392 mA per rail at 0.7 V. Each way counts there
+with the 60.84 mW of its own run, so 243.3 mW of the total is in the ways.
 
 The static drop limit is 2.5% per rail, shared as 0.5% inside a way (from
 its M6 straps) and 2.0% at the top (from the feed points to the ways'
@@ -288,13 +286,11 @@ pins). The drops of the two levels add:
 ======  ======================  ===================  ==========  =======  ==========
 Rail    Way (0.5%)              Top (2.0%)           Sum         Limit    Margin
 ======  ======================  ===================  ==========  =======  ==========
-VDD     0.437% (3.06 mV)        2.389% (16.7 mV)     2.826%      2.5%     -0.326%
-VSS     0.411% (2.88 mV)        2.197% (15.4 mV)     2.608%      2.5%     -0.108%
+VDD     0.436% (3.05 mV)        1.529% (10.7 mV)     1.965%      2.5%     +0.535%
+VSS     0.411% (2.88 mV)        1.620% (11.3 mV)     2.031%      2.5%     +0.469%
 ======  ======================  ===================  ==========  =======  ==========
 
-The way's figures are from its sign-off in ``clean_fc7ef51`` and the top's
-from ``clean_a867d00``. Both rails are over 2.5% today because the top is
-over its share (see Margins and open items).
+Both levels' figures are from their sign-off runs in ``clean_d79d5ab``.
 
 Reserved M6 bands
 -----------------
@@ -427,80 +423,76 @@ six bank columns), more macro power, ``OCCUPANCY`` up to 6,144, bank numbers
 Margins and open items
 ----------------------
 
-Slack by mode and corner, in ps, from the sign-off runs ``top_r15_signoff``
-(the top on commit ``709b7ba``) and ``r15_way_signoff`` (the way, whose
-layout is that of ``way_r11``):
+Slack by mode and corner, in ps, from the clean-checkout run
+``clean_d79d5ab`` (both levels built and signed off from a fresh clone of
+commit ``d79d5ab``, runs/clean_d79d5ab.rst):
 
 =====  ======  ===================  ====================
 Mode   Corner  Top, setup / hold    Way, setup / hold
 =====  ======  ===================  ====================
-func   slow    -24.4 / -7.6         +5.7 / +19.1        
-func   typ.    +111.9 / -1.9        +115.0 / +11.7      
-func   fast    +153.6 / -5.4        +157.1 / +5.3       
-shift  slow    +9024.5 / -7.6       +9116.7 / +19.1     
-shift  typ.    +9146.4 / -1.9       +9226.0 / +11.7     
-shift  fast    +9217.1 / -5.4       +9268.1 / +5.3      
-mbist  slow    -24.4 / -7.6         +5.7 / +19.1        
-mbist  typ.    +111.9 / -1.9        +115.0 / +11.7      
-mbist  fast    +153.6 / -5.4        +157.1 / +5.3       
+func   slow    -2.7 / +29.4         +5.7 / +19.1
+func   typ.    +116.6 / +19.1       +115.0 / +11.7
+func   fast    +161.2 / +1.4        +157.1 / +5.3
+shift  slow    +9045.5 / +29.4      +9116.7 / +19.1
+shift  typ.    +9165.0 / +19.1      +9226.0 / +11.7
+shift  fast    +9237.0 / +1.4       +9268.1 / +5.3
+mbist  slow    -2.7 / +29.4         +5.7 / +19.1
+mbist  typ.    +116.6 / +19.1       +115.0 / +11.7
+mbist  fast    +161.2 / +1.4        +157.1 / +5.3
 =====  ======  ===================  ====================
 
-Flat timing across both levels on ``top_r15``'s final netlists misses the
-same setup and hold paths in func and mbist and passes shift (hold +17.5 ps
-slow, +4.2 ps fast).
+The top's fast-corner hold of +1.4 ps is on ``req_data[3]`` into the skid
+word, a port path whose budget counts from the mean clock arrival.
+
+Flat timing across both levels on the final netlists of ``clean_d79d5ab``
+passes shift and the fast corner (hold +1.1 ps) and misses setup at the
+slow corner in func and mbist by 6.7 ps, from ``u_way3/ret_valid`` into
+``u_collect.col_bank[0]``, a path that sign-off reads at +4.5 ps against the
+way's timing model.
 
 The other targets:
 
 =============================  ====================  ==========================  =================  ====================================
 Target                         Limit                 Measured                    Margin             Run or source
 =============================  ====================  ==========================  =================  ====================================
-Static drop, VDD, way + top    2.5%                  0.437% + 1.48% = 1.92%      +0.58%             ``r15_way_signoff``,
-                                                                                                    ``top_r15_signoff``
-Static drop, VSS, way + top    2.5%                  0.411% + 1.59% = 2.00%      +0.50%             ``r15_way_signoff``,
-                                                                                                    ``top_r15_signoff``
-Static drop, top alone         2.0%                  1.59% (VSS)                 +0.41%             ``top_r15_signoff``
-Slew, top, slow corner         320 ps                311 ps (``place11926``'s    +9 ps              ECO report of ``top_r15``
-                                                     net)
-Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``r15_way_signoff``
-Clock slew, top / way          60 ps                 37.6 / 22.9 ps              +22.4 / +37.1 ps   ``top_r15_signoff``,
-                                                                                                    ``r15_way_signoff``
-Port register skew, top        44.45 ps              50.9 ps                     -6.5 ps            ``top_r15_signoff``
+Static drop, VDD, way + top    2.5%                  0.436% + 1.53% = 1.97%      +0.53%             ``clean_d79d5ab``
+Static drop, VSS, way + top    2.5%                  0.411% + 1.62% = 2.03%      +0.47%             ``clean_d79d5ab``
+Static drop, top alone         2.0%                  1.62% (VSS)                 +0.38%             ``clean_d79d5ab``
+Slew, top                      320 ps                306 ps (``_50230_/A2``,     +14 ps             ``clean_d79d5ab``
+                                                     fast corner)
+Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``clean_d79d5ab``
+Clock slew, top / way          60 ps                 40.8 / 22.9 ps              +19.2 / +37.1 ps   ``clean_d79d5ab``
+Port register skew, top        44.45 ps              25.0 ps                     +19.5 ps           ``clean_d79d5ab``
 Way utilization, placed        53%, within 3 points  53.1%                       2.9 points         ``check-floorplan-ste_way``
 Channel between ways           10 um                 5.76 um                     4.24 um            ``check-floorplan-ste``
-Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` on ``top_r15``
-SLVT share, top / way          25% of cells          15.5% / 6.4%                9.5 / 18.6 points  final stage reports of ``top_r15``
+Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` in ``clean_d79d5ab``
+SLVT share, top / way          25% of cells          13.3% / 6.4%                11.7 / 18.6        final stage reports of
+                                                                                 points             ``clean_d79d5ab``
 Sustained rate                 750 per 1,000 cycles  814                         +64                bench ``test=workload``
 Peak rate                      1,000 per 1,000       1000                        0                  bench ``test=basic``
                                cycles                                                               (``FIGURE peak_permille``)
 Lookup latency                 13 edges              12 edges                    1 edge             bench ``test=workload``
-Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``top_r15_signoff``,
-                                                                                                    ``r15_way_signoff``
+Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``clean_d79d5ab``
 =============================  ====================  ==========================  =================  ====================================
 
 The peak rate has no margin by its nature: one request is accepted on every
 cycle while the conditions of doc/interface.rst (Request rate) hold.
 
 Open items, each a row of ``signoff/pending`` unless noted, with causes read
-from the paths in sign-off's reports of ``top_r15_signoff``
-(runs/top_r15.rst):
+from the paths in sign-off's reports of ``clean_d79d5ab``:
 
 ===============================  ============================================  ============================================
 Item                             Figure                                        Cause
 ===============================  ============================================  ============================================
-``ste:slack``, setup             -24.5 ps at the slow corner in func and       the hash rows into the ingress head's
-                                 mbist, ``u_hash.rows[20]`` into               advance through the lock compare; met by
-                                 ``u_ingress.head_entry[71]``, 63 endpoints    4.4 ps in ``top_r14``, so placement moves
-                                                                               it by about 30 ps
-``ste:slack``, hold              -7.6 ps (slow) and -5.4 ps (fast) in every    scan paths into the response FIFO's
-                                 mode                                          entries, which detailed routing took below
-                                                                               the global-route repair's margin
-``ste:clocks``                   port skew 50.9 ps against 44.45 ps on two     the tree stage's later clock for registers
-                                 port registers                                that miss setup reached a port register
-``ste:routing``, ``ste:lvs``     two M6 shorts at the east edge of ``u_way0``  a way output's wire runs into the next
-                                 and ``u_way1``                                input pin of the way's abstract; the top's
-                                                                               ECO reroutes nothing
-``flat_timing``                  the same setup and hold paths                 as for ``ste:slack``
+``ste:slack``, setup             -2.66 ps at the slow corner in func and       the hash rows into the ingress head's
+                                 mbist, ``u_hash.rows[11]`` into               advance through the lock compare; the 22
+                                 ``u_ingress.head_entry[89]``, 5 endpoints     data cells are all SLVT and the launching
+                                                                               register is LVT, which the ECO's Vt swaps
+                                                                               do not reach
+``flat_timing``                  -6.7 ps at the slow corner in func and        the way's timing model reads the way's
+                                 mbist, ``u_way3/ret_valid`` into              output about 11 ps earlier than flat
+                                 ``u_collect.col_bank[0]``                     timing does
 ===============================  ============================================  ============================================
 
-With the drop inside its limit at both levels, both rails are inside the
-engine's 2.5%: VDD by 0.58 points and VSS by 0.50 points.
+Both rails are inside the engine's 2.5%: VDD by 0.53 points and VSS by
+0.47 points.

@@ -107,3 +107,12 @@ top_r15,2026-12-26,ste,final,-24.5,-471.6,-15.0,0,4,7136,,RTL with 11 response p
 r15_way_signoff,2026-12-26,ste_way,signoff,5.7,,5.3,0,0,2973,53,SIGNOFF PASS 28 passed with the lock check run beside the limits (b97fc6c); layout of way_r11
 top_r15_signoff,2026-12-26,ste,signoff,-24.5,-471.0,-7.6,0,4,7136,,SIGNOFF FAIL 24 passed: slack (setup -24.5 hold -7.6/-5.4) clocks (port skew 50.9 ps) routing and lvs (2 M6 shorts) failed; ir row stale (drop 1.48/1.59% passes); DRC passes; peak 1000 sustained 814
 r15_flat,2026-12-26,ste,flat_timing,-24.5,,-7.6,,,,,func and mbist miss the sign-off paths; shift passes (hold +17.5/+4.2); scan-input proof passes; balance -1.7 to 38.5 ps
+top_place_alone,2026-12-26,ste,place,-127.6,,,,,,,ingress head registers over 50 um from their word's median moved alone after global placement (aad87ef): their input mux stayed behind; stopped
+top_place_incremental,2026-12-26,ste,place,-125.0,,,,,,,moved registers held and incremental global placement (6bfe974): skipped by the tool as every cell was placed; stopped
+top_r16,2026-12-26,ste,global_route,1.5,0.0,6.4,0,,7306,,d79d5ab from global placement: head kept together with its sole drivers; 652 registers clocked later (110 port registers refused); 3182 scan delay cells; M7 closed at the ways' edges; stopped in detailed route for the clean run
+clean_d79d5ab_way,2026-12-26,ste_way,signoff,5.7,,5.3,0,0,2973,55,fresh clone of d79d5ab: SIGNOFF PASS 28 passed with the lock check; layout byte-identical to way_r11 (DEF netlist LEF Liberty)
+clean_d79d5ab,2026-12-26,ste,final,-2.9,-12.1,3.7,0,0,7306,,fresh clone of d79d5ab: placement tree and global route identical to top_r16; detailed route clean after 7 passes (83 min); 566 setup 1 slew 1 hold Vt swaps
+clean_d79d5ab_top,2026-12-26,ste,signoff,-2.7,-9.2,1.4,0,0,7306,,SIGNOFF FAIL 28 passed: slack only (setup -2.66 ps on 5 ingress head registers from u_hash.rows[11]); hold port skew 25.0 ps drop 1.53/1.62% routing LVS DRC pass
+clean_d79d5ab_flat,2026-12-26,ste,flat_timing,-6.7,,1.1,,,,,func and mbist slow miss 6.7 ps on u_way3/ret_valid into u_collect.col_bank[0] (sign-off against the way's model +4.5 ps); shift passes; balance -7.1 to 24.9 ps
+release_d79d5ab_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on the clean build: SIGNOFF PASS 29 passed
+release_d79d5ab_top,2026-12-26,ste,release,-2.7,-9.2,1.4,0,0,7306,,signoff run --release on the clean build: SIGNOFF FAIL 29 passed; failed slack (the same 5 endpoints)

@@ -5,18 +5,18 @@ ste,bench_peak_permille,1000
 ste,bench_peak_sweep_permille,936
 ste,bench_peak_touch_permille,984
 ste,bench_sustained_permille,814
-ste,cell_area_um2,7135.7
+ste,cell_area_um2,7306.49
 ste,core_area_um2,142851
 ste,die_area_um2,146215
 ste,excepted_endpoints,80
 ste,exceptions,8
-ste,hold_slack_ns,-0.007564
+ste,hold_slack_ns,0.001371
 ste,period_ns,0.889
-ste,power_mw,274.333
-ste,setup_slack_ns,-0.02445
+ste,power_mw,274.465
+ste,setup_slack_ns,-0.002661
 ste,synth_cells,42147
 ste,timed_endpoints,40457
-ste,wire_length_um,539672
+ste,wire_length_um,546965
 ste_way,bench_lookup_latency,12
 ste_way,bench_peak_aging_permille,968
 ste_way,bench_peak_permille,1000

@@ -61,3 +61,25 @@ three wrote the same databases::
 
 The tree stage's mirroring was moved the same way; its repeatability from
 one placement was not run twice on the top.
+
+Two builds of one commit, through global route
+----------------------------------------------
+
+Run ``top_r16`` and the clean-checkout run at commit ``d79d5ab``
+(runs/clean_d79d5ab.rst) built the top's stages from synthesis and from
+global placement respectively, at 8 threads, in separate build folders, on
+the same way views (byte-identical LEF and Liberty). Their databases::
+
+  3_1_global_place.odb  identical
+  3_place.odb           identical
+  4_cts_legal.odb       6dd8a86e...  6dd8a86e...
+  4_cts.odb             5de95a87...  5de95a87...
+  5_1_global_route.odb  9718422a...  c4de61dc...
+
+The two global-route databases differ in their bytes, but the DEF and the
+route guides written from them are identical, and so are the stage logs
+(every slack, repair count and the congestion table). So the tree stage
+repeats exactly from one placement, and global route repeats in every wire
+it plans. ``top_r16`` was stopped in detailed routing, so the later stages
+were not compared.
+

@@ -11,100 +11,90 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 ![ste routed](doc/images/ste_routed.png)
 
-The picture is the routed top of run `top_r15` (470.7 x 310.7 um) after its
-ECO, drawn by `make routed-image-ste`: the four ways as their abstracts (red,
+The picture is the routed top of run `clean_d79d5ab` (470.7 x 310.7 um),
+drawn by `make routed-image-ste`: the four ways as their abstracts (red,
 with their supply pins) around the 48 um spine, and the top's routing in tan.
 
 ## Status
 
-**The way is signed off. The top is not, and so the engine is not.** The
-figures below come from commit `709b7ba` (flow and RTL) and the runs named in
-the table; each run has a record in `runs/`.
+**The way is signed off. The top misses setup by 2.7 ps, so the engine is
+not signed off, and release 1.0 has not been made.** The figures below come
+from the clean-checkout run `clean_d79d5ab`: one `make -j2 signoff` from a
+fresh clone of commit `d79d5ab` with an empty build folder
+(runs/clean_d79d5ab.rst). Later commits change only documents and records.
 
-- `ste_way` is SIGNOFF PASS with 28 checks (run `r15_way_signoff` on commit
-  `b97fc6c`, beside the limits, so the lock check ran; the later commits
-  change only the top's ECO steps and the documents). Its layout is that of `way_r11`, rebuilt
-  byte-identical from a clean checkout in `clean_fc7ef51`.
-- `ste` in run `top_r15` (runs/top_r15.rst) is SIGNOFF FAIL: setup misses by
-  24.5 ps and hold by 7.6 ps, two port registers are 6.5 ps over the port-skew
-  limit, and detailed routing left two M6 shorts at the ways' east edge
-  (routing and LVS); 24 checks passed, among them the static drop (1.59%),
-  slew, DRC, the bench with the peak rate, mutants, coverage and the goals.
-  The run failed rather than stood open because `signoff/pending` did not
-  yet list these misses, and still listed the drop, which now passes; the
-  rows now match the run.
-- The previous run `top_r14` (the same flow on the RTL before the eleventh
-  response place) met setup by 4.4 ps with no slew pin over in a sign-off
-  preview, with hold -8.8 ps and a drop of 2.05%; between the two runs the
-  setup verdict moved by about 30 ps with the placement.
-- The RTL has had five changes since its freeze at commit `f50b8c8`, each
-  logged with its reason in doc/plan.rst (RTL freeze); the latest gives the
-  response FIFO 11 places for the peak rate (runs/peak_rate.rst).
-- `make ci` passes on commit `1ca9047` in a fresh clone with an empty HOME
-  (6 passed, 0 failed, 12.5 minutes).
-- No clean-checkout `make signoff` has been run on this commit; the last one
-  was `clean_fc7ef51` (runs/clean_fc7ef51.rst). Release 1.0 has not been
-  made.
+- `ste_way` is SIGNOFF PASS with 28 checks in that run, the lock check
+  included, and SIGNOFF PASS with 29 under `signoff run --release`. Its layout
+  is byte-identical to `way_r11`'s.
+- `ste` is SIGNOFF FAIL in that run with 28 checks passed. The one
+  miss is setup at the slow corner in func and mbist: -2.66 ps on five
+  ingress-head registers, all launched by `u_hash.rows[11]`, whose data path
+  is SLVT throughout. Hold, port skew, routing, LVS, DRC, drop and slew,
+  which `top_r15` missed or had to recover, now pass.
+- The own checks pass in that run, all but flat timing, which misses setup
+  by 6.7 ps at the slow corner on a path from `u_way3` into the collect
+  register that sign-off, timing the ways by their model, reads at +4.5 ps.
+- `signoff run --release` on the same build: the way SIGNOFF PASS with 29
+  checks, the top SIGNOFF FAIL with 29 passed and the same setup miss, and
+  nothing else open at either level.
+- The top's placement, tree stage and global route repeat exactly between
+  two builds of one commit (runs/top_repeatability.rst).
+- `make ci` passes on commit `5e6e73b` in a fresh clone with an empty HOME
+  (6 passed, 0 failed, 12 minutes).
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `top_r15_signoff` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `top_r15_signoff` | yes |
-| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | both levels within the bars; top survivors 90, 92, 102 and 104, way 17 and 21 (doc/checks.rst) | `top_r15_signoff`, `r15_way_signoff` | yes |
-| Coverage, lines and branches | 90% | passed at both levels | `top_r15_signoff`, `r15_way_signoff` | yes |
-| Setup and hold, way | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps | `r15_way_signoff` | yes |
-| Static drop, way | 0.5% | 0.436% | `r15_way_signoff` | yes |
-| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `r15_way_signoff` | yes |
-| Setup, top | 0 ps in every mode at both corners | -24.5 ps at the slow corner in func and mbist, 63 endpoints (`u_hash.rows` into `u_ingress.head_entry`); +4.4 ps in `top_r14` | `top_r15_signoff` | no |
-| Hold, top | 0 ps | -7.6 ps (slow) and -5.4 ps (fast) in every mode, scan paths into the response FIFO's entries | `top_r15_signoff` | no |
-| Port skew, top | 44.45 ps | 50.9 ps on two port registers that the tree stage clocks later | `top_r15_signoff` | no |
-| Slew, top | 0.32 ns | none over (worst net 311 ps) | `top_r15_signoff` | yes |
-| Static drop, top | 2.0% | 1.48% VDD, 1.59% VSS (2.39% and 2.20% in `clean_a867d00`) | `top_r15_signoff` | yes |
-| Static drop, engine (way + top) | 2.5% per rail | VDD 0.437% + 1.48% = 1.92%, VSS 0.411% + 1.59% = 2.00% | `r15_way_signoff`, `top_r15_signoff` | yes |
-| Routing and LVS, top | no fault | two M6 shorts at the east edge of `u_way0` and `u_way1` | `top_r15_signoff` | no |
-| DRC, top | kit deck | passes | `top_r15_signoff` | yes |
-| Flat timing, both levels | 0 ps in every mode and corner | shift passes (+17.5 and +4.2 ps hold); func and mbist miss on the paths above | `check-flat-timing` on `top_r15` | no |
-| Clock balance, ways against spine | within 100 ps | -1.7 to 38.5 ps | `check-flat-timing` on `top_r15` | yes |
-| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` on `top_r15` | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` on `top_r15` | yes |
-| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` on `top_r15` | yes |
-| Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` on `top_r15` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` on `top_r15` | yes |
-| Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `r15_way_signoff`, `top_r15_signoff` | yes |
-| Way utilization, placed | 53% | 53% | `check-floorplan-ste_way` | yes |
+| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `clean_d79d5ab` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `clean_d79d5ab` | yes |
+| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `clean_d79d5ab` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 104, way 17 and 21, each with its reason (doc/checks.rst) | `clean_d79d5ab` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_d79d5ab` | yes |
+| Setup and hold, way | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps | `clean_d79d5ab` | yes |
+| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `clean_d79d5ab` | yes |
+| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `clean_d79d5ab` | yes |
+| Setup, top | 0 ps in every mode at both corners | -2.66 ps at the slow corner in func and mbist, 5 endpoints (`u_hash.rows[11]` into `u_ingress.head_entry[89]`); +116.6 ps typical, +161.2 ps fast | `clean_d79d5ab` | no |
+| Hold, top | 0 ps | +1.4 ps (fast, `req_data[3]` into the skid word), +29.4 ps (slow) | `clean_d79d5ab` | yes |
+| Port skew, top | 44.45 ps | 24.4 to 25.0 ps | `clean_d79d5ab` | yes |
+| Slew and clock slew, top | 0.32 ns, 60 ps | 306 ps (fast), 40.8 ps | `clean_d79d5ab` | yes |
+| Static drop, top | 2.0% | 1.53% VDD, 1.62% VSS | `clean_d79d5ab` | yes |
+| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.53% = 1.97%, VSS 0.411% + 1.62% = 2.03% | `clean_d79d5ab` | yes |
+| Routing and LVS, top | no fault | clean after 7 router passes; LVS passes | `clean_d79d5ab` | yes |
+| DRC, top | kit deck | passes | `clean_d79d5ab` | yes |
+| Flat timing, both levels | 0 ps in every mode and corner | shift and the fast corner pass (hold +1.1 ps); func and mbist miss setup by 6.7 ps at the slow corner (`u_way3/ret_valid` into `u_collect.col_bank[0]`) | `check-flat-timing` in `clean_d79d5ab` | no |
+| Clock balance, ways against spine | within 100 ps | -7.1 to 24.9 ps | `check-flat-timing` in `clean_d79d5ab` | yes |
+| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` in `clean_d79d5ab` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_d79d5ab` | yes |
+| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_d79d5ab` | yes |
+| Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_d79d5ab` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_d79d5ab` | yes |
+| Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_d79d5ab` | yes |
 | Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` | yes |
-| SLVT share | at most 25% of cells | way 6.4%, top 15.5% | final stage reports of `top_r15` | yes |
-| Top placement, rebuilt | identical from one commit | three placements byte-identical | `top_repeat_place` (runs/top_repeatability.rst) | yes |
+| SLVT share | at most 25% of cells | way 6.4%, top 13.3% | final stage reports of `clean_d79d5ab` | yes |
+| Rebuilt top | identical from one commit | placement, tree and global route identical in two builds | `top_r16` and `clean_d79d5ab` (runs/top_repeatability.rst) | yes |
 
 ## Open items
 
-Each is a row of `signoff/pending` unless said otherwise; run records give
-the paths and causes.
+Each is a row of `signoff/pending` unless said otherwise; the run records
+give the paths and causes.
 
-- Setup at the top, -24.5 ps in func and mbist at the slow corner, on the
-  hash rows into the ingress head's advance through the lock compare. The
-  same path missed by 19.8 ps in `top_r12` and met in `top_r14`, so
-  placement moves it by about 30 ps and the flow needs that much margin on
-  it, or a logged RTL change that cuts the compare from the advance
-  (runs/top_r15.rst).
-- Port skew at the top, 50.9 ps against 44.45 ps: the tree stage's later
-  clock for registers that miss setup (`flow/cts_skew.tcl`) took an ingress
-  head register 51 ps past the mean arrival. It must hold port registers to
-  the port-skew limit.
-- Hold at the top, -7.6 ps (slow) and -5.4 ps (fast), on scan paths into the
-  response FIFO's entries. Detailed routing took up to 33 ps from hold paths
-  that global route had left 10 ps clear, and the ECO's Vt swaps for hold
-  (runs/top_eco_hold.rst) left 35 endpoints; the global-route margin on scan
-  paths has to grow.
-- Two M6 shorts at the ways' east edge in `top_r15` (routing and LVS). The
-  top's ECO keeps every wire, and rerouting four nets in the routed top
-  started a pass over the whole block (465 markers) and was stopped. The
-  route stage must clear its own markers before the ECO.
-- Flat timing fails on the same setup and hold paths (own check, row
-  `flat_timing`); shift, the scan-input proof and the clock balance pass.
-- Mutant 104 of the top survives in `top_r15_signoff`, within the bars, and
-  has no test yet (doc/checks.rst).
+- Setup at the top, -2.66 ps in func and mbist at the slow corner, five
+  endpoints, 9.2 ps in all (`ste:slack`). The path runs from the hash-row
+  register through the lock compare into the ingress head's advance, 22
+  cells, all SLVT. The launching register is LVT, and the ECO stage cannot
+  swap scan flops because they are on the flow's do-not-use list. Swapping
+  `u_hash.rows[11]` to SLVT on the final database reads +0.49 ps in the
+  flow's own timing, so the next step is an ECO Vt swap of the hash-row
+  registers, then a new clean-checkout run and release 1.0
+  (runs/clean_d79d5ab.rst). Three attempts on this class are on record:
+  `top_r14` (+4.4 ps, preview), `top_r15` (-24.5 ps) and `clean_d79d5ab`
+  (-2.66 ps).
+- Flat timing misses setup by 6.7 ps at the slow corner in func and mbist,
+  from `u_way3/ret_valid` into `u_collect.col_bank[0]` across the way's
+  edge (own check, row `flat_timing`). Sign-off reads the same path at
+  +4.5 ps against the way's timing model, so the model reads about 11 ps
+  better than flat timing there. Which part of the way's output path makes
+  the difference was not read; the top's repair needs that margin on the
+  paths out of the ways until it is.
 - The way's ECO stage still strips the escapes from net names that a fault
   names before looking them up; the nets near a fault are routed again by
   their position, so no fault has been missed for it, but the lookup itself
@@ -112,9 +102,8 @@ the paths and causes.
   first changed the way's routed database in a trial run of the stage on
   `way_r11`'s route, so the fix waits for the next way run
   (runs/eco_pin_names.tcl).
-- The closing run, one `make signoff` from a fresh clone with an empty build,
-  has not been made on this commit, and neither has release 1.0
-  (`signoff run --release`).
+- Release 1.0 has not been made: the top is not signed off, so the release
+  waits for a clean-checkout run with both levels at SIGNOFF PASS.
 - `make signoff` runs sign-off with `--record`, under which the record check
   reads N/A.
 
@@ -192,4 +181,4 @@ view it cannot write. The SRAMs are empty cells in the GDS, since the kit has
 no layout for them. The views are described in
 [doc/handoff.rst](doc/handoff.rst) and were read back from the
 `clean_fc7ef51` layouts (runs/handoff_readback.rst). They were last built
-from `top_r15` and its sign-off run (runs/top_r15.rst).
+by `make signoff` in `clean_d79d5ab` (runs/clean_d79d5ab.rst).
