@@ -129,4 +129,7 @@ So a Vt swap of the hash-row registers, which a footprint-keeping ECO can
 make without new wires, closes the class with little margin; the remaining
 paths then start at the other hash rows. That swap is the next step for the
 ECO stage, with the flops' hold rechecked at both corners. It was not made
-in this run, and the reading above is the flow's own, not sign-off's.
+in this run, and the reading above is the flow's own, not sign-off's. A
+later trial on a copy of this build swapped all 32 hash-row registers and
+passed sign-off's slack, clocks and electrical checks
+(runs/top_eco_flop_vt.rst).

@@ -82,10 +82,11 @@ give the paths and causes.
   register through the lock compare into the ingress head's advance, 22
   cells, all SLVT. The launching register is LVT, and the ECO stage cannot
   swap scan flops because they are on the flow's do-not-use list. Swapping
-  `u_hash.rows[11]` to SLVT on the final database reads +0.49 ps in the
-  flow's own timing, so the next step is an ECO Vt swap of the hash-row
-  registers, then a new clean-checkout run and release 1.0
-  (runs/clean_d79d5ab.rst). Three attempts on this class are on record:
+  all 32 hash-row registers to SLVT on a copy of the run's routed database
+  (a footprint-keeping swap, no new wires) gave sign-off's slack, clocks and
+  electrical checks a pass, with setup +4.5 ps and hold +1.4 ps at worst
+  (runs/top_eco_flop_vt.rst). So the next step is that swap in the ECO
+  stage, then a new clean-checkout run and release 1.0. Three attempts on this class are on record:
   `top_r14` (+4.4 ps, preview), `top_r15` (-24.5 ps) and `clean_d79d5ab`
   (-2.66 ps).
 - Flat timing misses setup by 6.7 ps at the slow corner in func and mbist,
