@@ -62,8 +62,13 @@ if {$reroute} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   set_dont_use $::env(SYNTH_DONT_USE)
 } else {
+  # Scan flops may change Vt here, though synthesis must not use them: in
+  # run clean_d79d5ab the only sign-off miss started at an LVT hash-row flop
+  # ahead of an all-SLVT path (runs/top_eco_flop_vt.rst)
+  unset_dont_use [get_lib_cells */SDFHx1_ASAP7_75t_*]
   repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS) -sequence "vt_swap" -skip_pin_swap \
     -skip_last_gasp -match_cell_footprint
+  set_dont_use $::env(SYNTH_DONT_USE)
   report_worst_slack -min
 }
 

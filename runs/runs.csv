@@ -117,3 +117,4 @@ clean_d79d5ab_flat,2026-12-26,ste,flat_timing,-6.7,,1.1,,,,,func and mbist slow 
 release_d79d5ab_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on the clean build: SIGNOFF PASS 29 passed
 release_d79d5ab_top,2026-12-26,ste,release,-2.7,-9.2,1.4,0,0,7306,,signoff run --release on the clean build: SIGNOFF FAIL 29 passed; failed slack (the same 5 endpoints)
 top_eco_flop_vt,2026-12-26,ste,signoff,4.5,,1.4,0,0,7306,,trial on a copy of clean_d79d5ab: 32 u_hash.rows registers swapped to SLVT by the ECO swap list; signoff --only slack clocks electrical: every timing item passes (only the stale pending row fails); port skew 24.4 ps
+top_eco_flop_stage,2026-12-26,ste,signoff,4.5,,1.5,0,0,7306,,flow/eco.tcl with scan flops freed for the setup Vt swap run by hand on a copy of clean_d79d5ab: 249 swaps (87 flops); signoff --only slack clocks electrical: every timing item passes (only the stale pending row fails); port skew 24.4 ps

@@ -38,3 +38,31 @@ committed flow makes. The swap belongs in the ECO stage (scan flops freed
 for the setup Vt swap, with hold read at both corners), followed by a
 clean-checkout run. It also leaves the flat-timing miss on the way's output
 path, which sign-off does not see.
+
+In the ECO stage
+----------------
+
+``flow/eco.tcl`` now frees the scan flops for the top's setup Vt swap
+(``ECO_REROUTE`` = 0) and restores the do-not-use list after it. The
+changed stage ran by hand on another copy of the same build, with the ECO's
+slew, hold and swap steps and the final stage after it (the GDS was not
+streamed again). Repair then chose 249 swaps instead of 566, 87 of them
+scan flops to SLVT, and read +4.5 ps at worst inside the top (the outputs
+under the flow's 40 ps margin at -2.9 ps as before), hold +3.7 ps, SLVT
+share 12.8%. Sign-off with ``--only slack,clocks,electrical`` on that
+database:
+
+=====  ======  ==========================
+Mode   Corner  setup / hold
+=====  ======  ==========================
+func   slow    +4.5 / +29.5 ps
+func   typ.    +116.1 / +18.9 ps
+func   fast    +161.3 / +1.5 ps
+shift  slow    +9045.4 / +29.5 ps
+mbist  slow    +4.5 / +29.5 ps
+=====  ======  ==========================
+
+Every timing item passed and electrical passed; the only failure was the
+stale pending row again. Clocks passed too (port skew 24.4 ps). This is the change that the next
+clean-checkout run carries. Neither run here is a sign-off, and the
+flat-timing miss on ``u_way3/ret_valid`` (-6.7 ps) is untouched by it.

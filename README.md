@@ -21,7 +21,9 @@ with their supply pins) around the 48 um spine, and the top's routing in tan.
 not signed off, and release 1.0 has not been made.** The figures below come
 from the clean-checkout run `clean_d79d5ab`: one `make -j2 signoff` from a
 fresh clone of commit `d79d5ab` with an empty build folder
-(runs/clean_d79d5ab.rst). Later commits change only documents and records.
+(runs/clean_d79d5ab.rst). Later commits change the documents and records,
+and the top's ECO stage, which now swaps scan flops too and which no
+clean-checkout run has used yet (runs/top_eco_flop_vt.rst).
 
 - `ste_way` is SIGNOFF PASS with 28 checks in that run, the lock check
   included, and SIGNOFF PASS with 29 under `signoff run --release`. Its layout
@@ -85,8 +87,11 @@ give the paths and causes.
   all 32 hash-row registers to SLVT on a copy of the run's routed database
   (a footprint-keeping swap, no new wires) gave sign-off's slack, clocks and
   electrical checks a pass, with setup +4.5 ps and hold +1.4 ps at worst
-  (runs/top_eco_flop_vt.rst). So the next step is that swap in the ECO
-  stage, then a new clean-checkout run and release 1.0. Three attempts on this class are on record:
+  (runs/top_eco_flop_vt.rst). The ECO stage now frees the scan flops for
+  its setup Vt swap; run by hand on another copy of the build it chose 87
+  flops among 249 swaps, and sign-off's slack, clocks and electrical checks
+  passed on the result. The next step is a clean-checkout run with it, then
+  release 1.0. Three attempts on this class are on record:
   `top_r14` (+4.4 ps, preview), `top_r15` (-24.5 ps) and `clean_d79d5ab`
   (-2.66 ps).
 - Flat timing misses setup by 6.7 ps at the slow corner in func and mbist,
