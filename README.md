@@ -91,7 +91,9 @@ give the paths and causes.
   its setup Vt swap; run by hand on another copy of the build it chose 87
   flops among 249 swaps, and sign-off's slack, clocks and electrical checks
   passed on the result. The next step is a clean-checkout run with it, then
-  release 1.0. Three attempts on this class are on record:
+  release 1.0. The `ste:slack` row is taken out of `signoff/pending` for
+  that run, so that a pass is not read as a stale row; it goes back if the
+  run misses. Three attempts on this class are on record:
   `top_r14` (+4.4 ps, preview), `top_r15` (-24.5 ps) and `clean_d79d5ab`
   (-2.66 ps).
 - Flat timing misses setup by 6.7 ps at the slow corner in func and mbist,
