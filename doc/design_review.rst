@@ -48,7 +48,13 @@ Findings of the first review
      - The return latency was given as both nine edges and E2 to E10.
      - minor
      - Eight edges, issued at E2 and collected at E10.
-     - ``ste_pipeline.m``; bench ``test=workload`` (lookup latency)
+     - bench ``test=basic`` (passed in run ``clean_d79d5ab``): its refresh
+       burst checks the edge of every refresh's issue slot, nine slots after
+       its lookup's issue, so a return at any other edge than E10 fails it.
+       ``test=workload`` reads a lookup latency of 12 edges in run
+       ``clean_d79d5ab`` but checks it only against the limit of 13, and
+       ``ste_pipeline.m`` models the round trip as a three-cycle pipe, so
+       neither checks the eight edges.
    * - 5
      - A walk step blocked at E2 by another insert's lock held up that
        insert's ``WRITE`` queued behind it.

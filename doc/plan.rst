@@ -3,7 +3,7 @@ Neepawa-STE design plan
 
 Neepawa-STE is the session table engine of a stateful router chip. Each of
 the chip's two forwarding pipelines has one engine, and each engine holds
-4,096 IPv4 sessions in a four-way cuckoo hash table. The parser sends
+6,144 IPv4 sessions in a four-way cuckoo hash table. The parser sends
 lookups, inserts, deletes, bulk deletes and configuration packets, and the
 engine answers one request per cycle at 1.125 GHz. Misses go to an off-chip
 table that is not part of this block. Ports, registers and the visible
@@ -22,15 +22,20 @@ Choice of BANKS
 ``BANKS`` was planned at 4 and may be 3 to 6. It is chosen so that the
 engine comes nearest 101,000 cells in all, with cells counted at the first
 synthesis and nothing padded or cut. The first synthesis at ``BANKS`` = 4
-(the project's own flow, 23 December) gave 8,811 cells per way and 52,824 at
-the top, about 88,000 in all. A bank adds about 1,300 cells to a way, so
-``BANKS`` = 6 gives the count nearest 101,000. At ``BANKS`` = 6 the way
-synthesizes to 11,396 cells. The estimates of the plan were 21,000 per way
-and 17,000 at the top, so the way's estimate is corrected to about 11,400 and
-the top's stands at 17,000, which the top's own RTL must still be brought to
-(its first synthesis holds two keyed hashes and deep FIFOs that are over the
-top's flop budget). The probe key copies of each bank (see Pipeline) later
-raised the way to 13,597 cells at synthesis.
+came out below that total, and ``BANKS`` = 6 was taken as the count nearest
+101,000. No run record holds the cell counts of that synthesis, so they are
+not given here. At ``BANKS`` = 6 the way synthesized to 11,396 cells in run
+``way_six_banks``. The estimates of the plan were 21,000 per way and 17,000
+at the top, so the way's estimate is corrected to about 11,400. The top's
+estimate stays at 17,000 (``signoff/ste.limits.toml`` plans 34,000 cells,
+twice that), and the top's own RTL is not down to it: its first synthesis
+held two keyed hashes and deep FIFOs that were over the top's flop budget,
+and in run ``clean_d79d5ab`` the top's sign-off size check reads 38,330
+cells, partitions, buffers and ties aside, against the 34,000 planned. The
+check passes, since its limit is 51,000. The probe key copies of each bank
+(see Pipeline) raised the way to 13,597 cells at synthesis in run
+``way_global_route``. In run ``clean_d79d5ab`` the way synthesizes to 13,171
+cells.
 
 Memories
 --------
@@ -116,8 +121,9 @@ E12           Response transferred with ``rsp_ready`` high
 Each bank compares its captured key word with a probe key register of its
 own, loaded at E5 only when that bank's key SRAM was read. A single register
 driving the key across all six columns used most of the compare stage in
-wire (``runs/way_global_route.rst``), so the copies cost 560 flops per way
-and give the broadcast the whole E4 to E5 cycle.
+wire (``runs/way_global_route.rst``), so the copies cost 672 flops per way
+(six registers of 112 bits; the way's flops went from 2,897 to 3,569 in run
+``way_global_route``) and give the broadcast the whole E4 to E5 cycle.
 
 Lookup latency is 12 edges from acceptance to the response transfer, one
 under the limit of 13. The spine is crossed once each way, flop to flop
@@ -473,16 +479,20 @@ Item                                                            Slots
 7.5 deletes (probe and clear)                                   15
 Aging scan, one way-row per 32 cycles                           4
 Evictions (read and clear) and displacement                     4
-Touches, 4,096 x 124 / 2^20                                     1
+Touches, 6,144 x 124 / 2^20                                     1
 Write-class stalls (15% of requests x 1.9% x 5 cycles)          2
 Total                                                           126
 ==============================================================  =======
 
 So the engine sustains 100 / 126 = 0.79 requests per cycle against the
 required 0.75. The touch line assumes the default epoch of 2^20 cycles. With
-an epoch as short as one scan pass (16,384 cycles) about 3,800 sessions would
-be refreshed per epoch and the rate would fall to 0.64, which is why the epoch
-is long by default. The bench's ``test=workload`` run measures the rate.
+an epoch as short as one scan pass (``SWEEP_STEPS`` = 1,024 way-rows in
+``ste_pkg``, one every 32 cycles at the reset ``SCAN_INTERVAL``: 32,768
+cycles) about 5,970 of the 6,144 sessions would be refreshed per epoch and,
+counted as in the table, the rate would fall to 0.67, which is why the epoch
+is long by default. The bench's ``test=workload`` run
+measures the rate (``runs/bench_workload.rst``): 814 requests per 1,000
+cycles in run ``clean_d79d5ab``.
 
 Floorplan
 ---------
@@ -490,9 +500,14 @@ Floorplan
 The way is drawn with its spine edge to the east. Each bank is a column, key
 SRAM over result SRAM with 1.08 um between them, 127.1 um tall, mirrored (MY)
 so that the macro pins face
-east, with a strip for that bank's logic on its pin side. The columns repeat
-every 30.3 um from the west edge (a 13.6 um logic strip at six banks), and a 22 um control strip with the port
-registers and the MBIST engine lies along the east edge. Every pin is on the
+east, with a strip for that bank's logic on its pin side. The column pitch
+is the outline's width less the control strip, over the banks, and each
+column is snapped to a 0.432 um grid from the west edge
+(``flow/floorplan_ste_way.tcl``). In run ``clean_d79d5ab`` the floorplan
+reads a column pitch of 31.18 um, the columns stand 31.10 or 31.54 um apart
+(the floorplan check reads "columns repeat every 31.10 um"), and each
+16.72 um macro leaves a logic strip of 14.4 to 14.8 um. A 22 um control
+strip with the port registers and the MBIST engine lies along the east edge. Every pin is on the
 east edge, on M4, and on M6 outside the reserved bands. Commands travel west
 over the columns and returns come back east. The gap between the two SRAMs
 keeps the key SRAM's lowest read-data pin, 48 nm above its foot, clear of the
@@ -524,7 +539,8 @@ The top places ``u_way0`` (south-west) and ``u_way1`` (north-west) in R0,
 and ``u_way2`` (south-east) and ``u_way3`` (north-east) in MY, so that every
 way's pin edge faces the central spine. Mirrored ways share one abstract, so
 the way's port budgets are derived for both orientations. The north and south
-ways are 6 um apart, and that channel and the die margins hold no rows. A
+ways are 5.76 um apart (``WAY_CHANNEL`` in ``flow/flow.mk``), and that
+channel and the die margins hold no rows. A
 12 um strip along the south edge holds the request and response pins and
 registers, and one along the north edge holds the event and test pins and
 ``rst_n``. The spine holds ingress and hash at its south end, hazard, issue
@@ -572,8 +588,13 @@ edge (``runs/top_way_clock_chains.rst``).
 Power grid
 ----------
 
-The way's grid has M1 and M2 rails, M5 straps every 2.7 um (every 5.4 um
-left 0.93% of drop in the M2 rails between them) and M6 straps. Its supply pins are
+The way's grid has M1 and M2 rails, M5 straps laid column by column, and M6
+straps (``flow/pdn_ste_way.tcl``). Over each SRAM column the M5 VDD and VSS
+pairs are 0.12 um wide and at most 5.4 um apart, the pitch that joins the
+SRAM supply pins. Over each logic strip they are 0.216 um wide, at most
+5.4 um apart and spread from halo edge to halo edge, so that no M2 rail is
+left unfed beside a halo. In run ``clean_d79d5ab`` the way's static drop
+reads 0.436% on VDD and 0.411% on VSS. Its supply pins are
 the whole M6 straps, so that the top's M7 straps join them at every crossing
 and the way's own drop is judged with the straps fed along their length. The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
 pitch per rail, each bump given as three feed points 6 um apart along the M9
@@ -581,9 +602,12 @@ strap under its pad (``flow/bumps.tcl``, the ``[power]`` section of
 ``signoff/ste.toml``). The static drop budget is 0.5% inside a way and 2.0% at the top, 2.5% per
 rail in all. The fakeram Liberty gives every macro 2.69 pJ a cycle and
 0.13 mW of leakage, 3.16 mW at 1.125 GHz, which covers the full-load estimates
-of 3.0 mW (256 x 128) and 2.0 mW (256 x 64), so no macro power is added. With
-about 20 mW of logic per way and 25 mW at the top, the engine draws about
-210 mW.
+of 3.0 mW (256 x 128) and 2.0 mW (256 x 64), so no macro power is added. In
+run ``clean_d79d5ab`` the power check reads 60.84 mW for a way, 38.10 mW of
+it in its twelve macros, and 274.5 mW for the engine with each way counted at
+that figure, on the bench run ``test=workload`` in mode func at the typical
+(TT) corner. Its activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Scan
 ----
@@ -627,12 +651,13 @@ Changes after the freeze:
 Change                      Reason
 ==========================  ===========================================================
 ``ste_hazard``: the lowest  The top's sign-off run ``top_signoff`` missed setup by
-free request entry loads    36.4 ps at the slow corner on 427 of the 640 lock-table row
-the offered rows in every   registers, through the compare of the hash rows against
-cycle; the allocation       every entry, the issue decision and the allocation strobe
-strobe sets only the held   in the rows' load enable (``runs/top_signoff.rst``). A free
-bits                        entry's rows are never compared or read, since every
-                            compare is qualified by the held bits.
+free request entry loads    36.4 ps at the slow corner in func and mbist over 565
+the offered rows in every   endpoints, the worst a lock-table row register, through
+cycle; the allocation       the compare of the hash rows against every entry, the
+strobe sets only the held   issue decision and the allocation strobe in the rows'
+bits                        load enable (``runs/top_signoff.rst``). A free entry's
+                            rows are never compared or read, since every compare is
+                            qualified by the held bits.
 ``ste_config``: the clock   The clean build's top sign-off run missed setup by 52.5 ps
 gates of the hash secrets   at the slow corner on these gates' enables, through the NAT
 and the key mask take the   range compare on the write data and the write status
