@@ -5,7 +5,8 @@ The engine is one hard block, ``ste``, of 470.664 x 310.656 um with its
 origin at the lower left corner. It has one clock (``clk``), one synchronous
 active-low reset (``rst_n``), three valid/ready channels and the test pins,
 all on the north and south edges, and its supply pins are M9 straps over
-the whole block. It routes signals on M1 to M7 and carries its own supply
+the whole block. It routes signals on M2 to M7 (M1 holds the cells' pins and
+rails) and carries its own supply
 mesh on M8 and M9, so the chip routes no signal across it except its buses
 in the reserved M6 bands over the four ways. The final GDS of the top holds
 the four ways (``u_way0`` to ``u_way3``, copies of ``ste_way``) merged in.

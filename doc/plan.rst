@@ -546,7 +546,8 @@ registers, and one along the north edge holds the event and test pins and
 ``rst_n``. The spine holds ingress and hash at its south end, hazard, issue
 and collect in its middle level with the way pins, and the walk, scanner,
 config, NAT allocator with its SRAM, event FIFO and MBIST control towards the
-north. Top signals use M1 to M7 and the ways M1 to M6.
+north. Top signals route on M2 to M7 and the ways' on M2 to M6, clock nets on
+M4 to M6 at both levels (``flow/route.tcl``); M1 holds the cells' pins and rails.
 
 Clocking
 --------

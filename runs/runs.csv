@@ -120,3 +120,4 @@ top_eco_flop_vt,2026-12-26,ste,signoff,4.5,,1.4,0,0,7306,,trial on a copy of cle
 top_eco_flop_stage,2026-12-26,ste,signoff,4.5,,1.5,0,0,7306,,flow/eco.tcl with scan flops freed for the setup Vt swap run by hand on a copy of clean_d79d5ab: 249 swaps (87 flops); signoff --only slack clocks electrical: every timing item passes (only the stale pending row fails); port skew 24.4 ps
 way_model_clock_slew_read,2026-12-26,ste,final,-7.6,-28.5,1.1,,,,,clean_d79d5ab's final top netlist read against the way's model written at a 50 ps clk edge (func slow/fast): 12 setup endpoints below 0 where the ideal-edge model gives 5 at -2.7 ps
 way_model_clock_slew_eco,2026-12-26,ste,eco,5.0,,1.5,,,,,trial: ECO stage of 07c28aa by hand at 4 threads on a copy of clean_d79d5ab's route with the 50 ps-edge way model; 290 setup swaps; sign-off constraints read by own STA; flat check func slow/fast and mbist slow pass (u_way3/ret_valid +20.7 ps)
+ci_5e6e73b,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 5e6e73b with an empty HOME: 6 passed 0 failed in 12 minutes
