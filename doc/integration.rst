@@ -12,15 +12,13 @@ in the reserved M6 bands over the four ways. The final GDS of the top holds
 the four ways (``u_way0`` to ``u_way3``, copies of ``ste_way``) merged in.
 
 Every figure names the run it comes from. The layouts are those of the
-clean-checkout run ``clean_fc7ef51`` (runs/clean_fc7ef51.rst), whose way is
-byte-identical to ``way_r11``. The top's sign-off figures are from
-``clean_a867d00``, sign-off at commit ``a867d00`` on the same layout, and the
-way's from the way's sign-off in ``clean_fc7ef51``. Pin positions, the bands
-and the grid were read from the final DEF of ``clean_fc7ef51`` and the way's
-abstract, and the clock figures from the final netlist with the SPEF of
-sign-off run ``clean_a867d00``. The section on margins is from the later
-clean-checkout run ``clean_d79d5ab`` on the current RTL, whose floorplan and
-pins are the same. These will change with the next runs.
+clean-checkout run ``clean_07c28aa`` (runs/clean_07c28aa.rst), whose way is
+byte-identical to ``way_r11``'s. Pin positions, the bands and the grid were
+read from the final DEF of ``clean_fc7ef51`` and the way's abstract; the
+floorplan, the pins, the ways' and the NAT SRAM's places and the die of
+``clean_07c28aa`` are the same as there. The clock figures are from the
+final netlist of ``clean_07c28aa`` with its sign-off's SPEF, and the section
+on margins from that run's sign-off.
 
 Pins
 ----
@@ -161,53 +159,62 @@ The flow's own SDC (``constraints/ste_flow.sdc``) repairs the outputs against
 budgets 40 ps tighter. That is margin for the flow's estimate of the tree,
 not a budget for the chip.
 
-Every port path meets its budget in ``clean_d79d5ab``. The tightest are
-``evt_ready`` into the event head (+18.4 ps, slow corner, func), the
-request inputs' hold at the fast corner (+1.4 ps, ``req_data[3]`` into the
-skid word), the scan inputs' hold in shift (+36.6 ps, fast corner) and the
-outputs' setup (+35.0 ps, ``test_scan_out[24]``, slow corner, func).
+Every port path meets its budget in sign-off of ``clean_07c28aa``. The
+tightest are the request inputs' hold at the fast corner (+1.5 ps,
+``req_data[3]`` into the skid word) and the outputs' setup (+35.1 ps,
+``test_scan_out[24]``, slow corner, func), both from sign-off's report, and
+``evt_ready`` into the event head (+18.3 ps, slow corner, func) and the scan
+inputs' hold in shift (+39.7 ps, fast corner), read in the project's own
+timing session on the same netlist and sign-off's SPEF.
 
 Clock
 -----
 
 ``clk`` enters on the south edge at x = 235.344 um and drives one BUFx16f at
 the pin. The pin loads the chip's driver with 2.6 to 3.3 fF (typical corner,
-read with ``report_net`` on the same SPEF). The tree feeds the 5,997
-registers of the top, the NAT SRAM, and each way's ``clk`` pin through a
+read with ``report_net`` on the SPEF of ``clean_a867d00``). The tree feeds the 6,093
+registers of the top (``clean_07c28aa``), the NAT SRAM, and each way's ``clk`` pin through a
 chain of its own, delayed so that the ways' registers line up with the top's
 (doc/plan.rst, Clocking). All registers take the rising edge.
 
 Insertion delay from the ``clk`` pin, measured on the final top of
-``clean_fc7ef51`` with sign-off's SPEF of each corner from ``clean_a867d00``
-(OpenSTA, the ways as their timing models, the func constraints). Early and
-late arrivals carry the 5% derates, and the mean is taken midway between
-them for each register:
+``clean_07c28aa`` with that run's sign-off SPEF of each corner (OpenSTA, the
+ways as their timing models, the func constraints;
+``runs/clean_07c28aa/clock_insertion.tcl``, output in
+``runs/excerpts/clean_07c28aa_clock.txt``). Early and late arrivals carry
+the 5% derates, and each register's figure, and each way pin's, is taken
+midway between them; the NAT SRAM's is given early to late:
 
 ========  =====================  ========  ==================  ==================  ================
-Corner    Top's registers        Mean      Ways' ``clk`` pins  NAT SRAM ``clk``    Way's own mean
+Corner    Top's 6,093 registers  Mean      Ways' ``clk`` pins  NAT SRAM ``clk``    Way's own mean
 ========  =====================  ========  ==================  ==================  ================
-slow      347.1 to 481.2 ps      418.3 ps  165.5 to 199.8 ps   400.2 to 464.2 ps   253.5 ps
-typical   263.2 to 366.8 ps      318.9 ps  124.3 to 156.1 ps   306.2 to 353.6 ps   194.8 ps
-fast      214.0 to 304.7 ps      263.0 ps  100.9 to 133.0 ps   253.3 to 291.2 ps   161.8 ps
+slow      373.3 to 455.7 ps      406.5 ps  158.4 to 185.1 ps   390.7 to 453.7 ps   253.5 ps
+typical   283.2 to 349.5 ps      311.7 ps  119.0 to 147.7 ps   301.2 to 348.5 ps   194.8 ps
+fast      231.4 to 289.2 ps      258.5 ps  96.6 to 126.2 ps    251.2 to 289.3 ps   161.8 ps
 ========  =====================  ========  ==================  ==================  ================
 
 The last column is the way's own mean latency from its ``clk`` pin to its
-registers (the way's sign-off in ``clean_fc7ef51``), which adds to the
-arrival at the pin. The means agree with the clock arrival that sign-off
-reports in ``clean_a867d00`` (418.3, 318.9 and 263.0 ps).
+registers (the way's sign-off in ``clean_fc7ef51``, on the layout that
+``clean_07c28aa`` rebuilt byte for byte), which adds to the arrival at the
+pin. The means agree with the clock arrival that sign-off reports in
+``clean_07c28aa`` (406.5, 311.7 and 258.5 ps). The way's timing model is
+written at an ideal edge on its ``clk`` pin, so it leaves out about 10 ps of
+the way's own latency at the edges the top brings there (34 to 46 ps at the
+slow corner); flat timing counts it (runs/way_model_clock_slew.rst).
 
 The port budgets assume exactly this latency. Sign-off counted them from
-``u_displace.insert_key[42]_reg/CLK`` at the slow corner (386.6 to 450.0 ps),
-``u_scan.slot_row[18]_reg/CLK`` at the typical corner (295.5 to 342.3 ps) and
-``u_config.counter[95]_reg/CLK`` at the fast corner (244.5 to 281.6 ps), each
-midway at the mean. The chip's clock tree should therefore treat ``clk`` as a
-sink with an insertion delay of 418.3 ps (slow), 318.9 ps (typical) and
-263.0 ps (fast), so that the registers on the chip's side of each channel
-see the same edge as the engine's. Skew between those registers and the
-engine's mean comes out of the chip's share of the budget. Inside the
-engine, the port registers lie within 37.5 ps of the mean at the slow corner
-(limit 44.45 ps) and the clock slew is at most 36.9 ps (typical, limit
-60 ps).
+``u_event.head_data[80]_reg/CLK`` at the slow corner (375.5 to 437.4 ps),
+``u_config.g_secret[3].high[7]_reg/CLK`` at the typical corner (287.3 to
+336.0 ps) and ``u_nat.free_low_reg/CLK`` at the fast corner (240.0 to
+276.9 ps), each midway at the mean. The chip's clock tree should therefore
+treat ``clk`` as a sink with an insertion delay of 406.5 ps (slow),
+311.7 ps (typical) and 258.5 ps (fast), so that the registers on the chip's
+side of each channel see the same edge as the engine's. Skew between those
+registers and the engine's mean comes out of the chip's share of the
+budget. Inside the engine, the port registers lie within 24.4 ps of the
+mean at the slow corner and 25.0 ps at the fast corner (limit 44.45 ps), and
+the clock slew is at most 40.8 ps (typical, limit 60 ps), in
+``clean_07c28aa``.
 
 Reset
 -----
@@ -276,8 +283,8 @@ points. The drop figures below hold for this feed pattern only, and the
 chip's own drop above M9 is not part of them. M8 and M9 over the block
 are the engine's, so no chip wiring may cross it on those layers.
 
-The engine draws 274.5 mW at the typical corner on the bench's workload in
-``clean_d79d5ab``, about 392 mA per rail at 0.7 V. Each way counts there
+The engine draws 274.4 mW at the typical corner on the bench's workload in
+``clean_07c28aa``, about 392 mA per rail at 0.7 V. Each way counts there
 with the 60.84 mW of its own run, so 243.3 mW of the total is in the ways.
 
 The static drop limit is 2.5% per rail, shared as 0.5% inside a way (from
@@ -287,11 +294,11 @@ pins). The drops of the two levels add:
 ======  ======================  ===================  ==========  =======  ==========
 Rail    Way (0.5%)              Top (2.0%)           Sum         Limit    Margin
 ======  ======================  ===================  ==========  =======  ==========
-VDD     0.436% (3.05 mV)        1.529% (10.7 mV)     1.965%      2.5%     +0.535%
+VDD     0.436% (3.05 mV)        1.528% (10.7 mV)     1.964%      2.5%     +0.536%
 VSS     0.411% (2.88 mV)        1.620% (11.3 mV)     2.031%      2.5%     +0.469%
 ======  ======================  ===================  ==========  =======  ==========
 
-Both levels' figures are from their sign-off runs in ``clean_d79d5ab``.
+Both levels' figures are from their sign-off runs in ``clean_07c28aa``.
 
 Reserved M6 bands
 -----------------
@@ -334,20 +341,20 @@ Scan
 
 The engine has 40 scan chains, chain n from ``test_scan_in[n]`` to
 ``test_scan_out[n]``. Lengths are from the flush run ``check-scan-ste`` on
-the final netlists of ``clean_fc7ef51``:
+the final netlists of ``clean_07c28aa``:
 
 ===================  ==============  ==============  ==========
 Chains (port bits)   Level           Flops           Headroom
 ===================  ==============  ==============  ==========
-0 to 7               top             749 to 750      50
+0 to 7               top             761 to 762      38
 8 + 8k to 15 + 8k    way k           447 to 448      352
 ===================  ==============  ==============  ==========
 
 Shift needs ``test_scan_en`` = 1, ``test_mbist_mode`` = 0 and ``clk`` at
 100 MHz or less (the shift mode's 10 ns period). The scan ports keep their
-445 ps budgets in shift. A load of the longest chain takes 750 shifts,
-7.5 us at 100 MHz. The ASAP7 scan flop has only an inverting output, so a
-chain inverts at every flop and a chain of odd length (749 or 447 flops)
+445 ps budgets in shift. A load of the longest chain takes 762 shifts,
+7.62 us at 100 MHz. The ASAP7 scan flop has only an inverting output, so a
+chain inverts at every flop and a chain of odd length (761 or 447 flops)
 inverts overall. The chain order and polarity are written by the layout
 flow (``build/flow/ste/reports/scan_chains.txt`` and the way's copy).
 
@@ -425,75 +432,80 @@ Margins and open items
 ----------------------
 
 Slack by mode and corner, in ps, from the clean-checkout run
-``clean_d79d5ab`` (both levels built and signed off from a fresh clone of
-commit ``d79d5ab``, runs/clean_d79d5ab.rst):
+``clean_07c28aa`` (both levels built and signed off from a fresh clone of
+commit ``07c28aa``, runs/clean_07c28aa.rst; both SIGNOFF PASS):
 
 =====  ======  ===================  ====================
 Mode   Corner  Top, setup / hold    Way, setup / hold
 =====  ======  ===================  ====================
-func   slow    -2.7 / +29.4         +5.7 / +19.1
-func   typ.    +116.6 / +19.1       +115.0 / +11.7
-func   fast    +161.2 / +1.4        +157.1 / +5.3
-shift  slow    +9045.5 / +29.4      +9116.7 / +19.1
-shift  typ.    +9165.0 / +19.1      +9226.0 / +11.7
-shift  fast    +9237.0 / +1.4       +9268.1 / +5.3
-mbist  slow    -2.7 / +29.4         +5.7 / +19.1
-mbist  typ.    +116.6 / +19.1       +115.0 / +11.7
-mbist  fast    +161.2 / +1.4        +157.1 / +5.3
+func   slow    +4.5 / +29.4         +5.7 / +19.1
+func   typ.    +116.1 / +18.9       +115.0 / +11.7
+func   fast    +161.3 / +1.5        +157.1 / +5.3
+shift  slow    +9045.4 / +29.4      +9116.7 / +19.1
+shift  typ.    +9163.8 / +18.9      +9226.0 / +11.7
+shift  fast    +9237.1 / +1.5       +9268.1 / +5.3
+mbist  slow    +4.5 / +29.4         +5.7 / +19.1
+mbist  typ.    +116.1 / +18.9       +115.0 / +11.7
+mbist  fast    +161.3 / +1.5        +157.1 / +5.3
 =====  ======  ===================  ====================
 
-The top's fast-corner hold of +1.4 ps is on ``req_data[3]`` into the skid
-word, a port path whose budget counts from the mean clock arrival.
+The top's fast-corner hold of +1.5 ps is on ``req_data[3]`` into the skid
+word, a port path whose budget counts from the mean clock arrival. The
+top's worst setup path at the slow corner, +4.5 ps, is ``u_way3/ret_valid``
+into ``u_collect.col_bank[0]``.
 
-Flat timing across both levels on the final netlists of ``clean_d79d5ab``
+Flat timing across both levels on the final netlists of ``clean_07c28aa``
 passes shift and the fast corner (hold +1.1 ps) and misses setup at the
-slow corner in func and mbist by 6.7 ps, from ``u_way3/ret_valid`` into
-``u_collect.col_bank[0]``, a path that sign-off reads at +4.5 ps against the
-way's timing model.
+slow corner in func and mbist by 6.7 ps on that same path, which sign-off
+reads at +4.5 ps against the way's timing model. The model leaves out the
+part of the way's clock latency that the top's 34 to 46 ps clock edges add
+at the way's ``clk`` pin (runs/way_model_clock_slew.rst). Until a run with
+the corrected model, the paths out of the ways have about 10 ps less margin
+than sign-off's figures show.
 
 The other targets:
 
 =============================  ====================  ==========================  =================  ====================================
 Target                         Limit                 Measured                    Margin             Run or source
 =============================  ====================  ==========================  =================  ====================================
-Static drop, VDD, way + top    2.5%                  0.436% + 1.53% = 1.97%      +0.53%             ``clean_d79d5ab``
-Static drop, VSS, way + top    2.5%                  0.411% + 1.62% = 2.03%      +0.47%             ``clean_d79d5ab``
-Static drop, top alone         2.0%                  1.62% (VSS)                 +0.38%             ``clean_d79d5ab``
-Slew, top                      320 ps                306 ps (``_50230_/A2``,     +14 ps             ``clean_d79d5ab``
+Static drop, VDD, way + top    2.5%                  0.436% + 1.53% = 1.97%      +0.53%             ``clean_07c28aa``
+Static drop, VSS, way + top    2.5%                  0.411% + 1.62% = 2.03%      +0.47%             ``clean_07c28aa``
+Static drop, top alone         2.0%                  1.62% (VSS)                 +0.38%             ``clean_07c28aa``
+Slew, top                      320 ps                306 ps (``_50230_/A2``,     +14 ps             ``clean_07c28aa``
                                                      fast corner)
-Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``clean_d79d5ab``
-Clock slew, top / way          60 ps                 40.8 / 22.9 ps              +19.2 / +37.1 ps   ``clean_d79d5ab``
-Port register skew, top        44.45 ps              25.0 ps                     +19.5 ps           ``clean_d79d5ab``
-Way utilization, placed        53%, within 3 points  53.1%                       2.9 points         ``check-floorplan-ste_way``
-Channel between ways           10 um                 5.76 um                     4.24 um            ``check-floorplan-ste``
-Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` in ``clean_d79d5ab``
-SLVT share, top / way          25% of cells          13.3% / 6.4%                11.7 / 18.6        final stage reports of
-                                                                                 points             ``clean_d79d5ab``
+Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``clean_07c28aa``
+Clock slew, top / way          60 ps                 40.8 / 22.9 ps              +19.2 / +37.1 ps   ``clean_07c28aa``
+Port register skew, top        44.45 ps              25.0 ps                     +19.5 ps           ``clean_07c28aa``
+Way utilization, placed        53%, within 3 points  53.1%                       2.9 points         ``check-floorplan-ste_way``,
+                                                                                                    ``clean_07c28aa``
+Channel between ways           10 um                 5.76 um                     4.24 um            ``check-floorplan-ste``,
+                                                                                                    ``clean_07c28aa``
+Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` in ``clean_07c28aa``
+SLVT share, top / way          25% of cells          12.8% / 6.4%                12.2 / 18.6        final stage reports of
+                                                                                 points             ``clean_07c28aa``
 Sustained rate                 750 per 1,000 cycles  814                         +64                bench ``test=workload``
 Peak rate                      1,000 per 1,000       1000                        0                  bench ``test=basic``
                                cycles                                                               (``FIGURE peak_permille``)
 Lookup latency                 13 edges              12 edges                    1 edge             bench ``test=workload``
-Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``clean_d79d5ab``
+Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``clean_07c28aa``
 =============================  ====================  ==========================  =================  ====================================
 
 The peak rate has no margin by its nature: one request is accepted on every
 cycle while the conditions of doc/interface.rst (Request rate) hold.
 
 Open items, each a row of ``signoff/pending`` unless noted, with causes read
-from the paths in sign-off's reports of ``clean_d79d5ab``:
+from the paths of ``clean_07c28aa``:
 
 ===============================  ============================================  ============================================
 Item                             Figure                                        Cause
 ===============================  ============================================  ============================================
-``ste:slack``, setup             -2.66 ps at the slow corner in func and       the hash rows into the ingress head's
-                                 mbist, ``u_hash.rows[11]`` into               advance through the lock compare; the 22
-                                 ``u_ingress.head_entry[89]``, 5 endpoints     data cells are all SLVT and the launching
-                                                                               register is LVT, which the ECO's Vt swaps
-                                                                               do not reach
-``flat_timing``                  -6.7 ps at the slow corner in func and        the way's timing model reads the way's
-                                 mbist, ``u_way3/ret_valid`` into              output about 11 ps earlier than flat
-                                 ``u_collect.col_bank[0]``                     timing does
+``flat_timing``                  -6.7 ps at the slow corner in func and        the way's timing model is written at an
+                                 mbist, ``u_way3/ret_valid`` into              ideal edge on ``clk`` and leaves out about
+                                 ``u_collect.col_bank[0]``                     10.6 ps of the way's clock input buffer at
+                                                                               the edges the top brings; a model at a
+                                                                               50 ps edge passed in a trial
+                                                                               (runs/way_model_clock_slew.rst)
 ===============================  ============================================  ============================================
 
-Both rails are inside the engine's 2.5%: VDD by 0.53 points and VSS by
-0.47 points.
+Both rails are inside the engine's 2.5%: VDD by 0.536 points and VSS by
+0.469 points.

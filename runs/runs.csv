@@ -121,3 +121,10 @@ top_eco_flop_stage,2026-12-26,ste,signoff,4.5,,1.5,0,0,7306,,flow/eco.tcl with s
 way_model_clock_slew_read,2026-12-26,ste,final,-7.6,-28.5,1.1,,,,,clean_d79d5ab's final top netlist read against the way's model written at a 50 ps clk edge (func slow/fast): 12 setup endpoints below 0 where the ideal-edge model gives 5 at -2.7 ps
 way_model_clock_slew_eco,2026-12-26,ste,eco,5.0,,1.5,,,,,trial: ECO stage of 07c28aa by hand at 4 threads on a copy of clean_d79d5ab's route with the 50 ps-edge way model; 290 setup swaps; sign-off constraints read by own STA; flat check func slow/fast and mbist slow pass (u_way3/ret_valid +20.7 ps)
 ci_5e6e73b,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 5e6e73b with an empty HOME: 6 passed 0 failed in 12 minutes
+clean_07c28aa_way,2026-12-26,ste_way,signoff,5.7,,5.3,0,0,2973,55,fresh clone of 07c28aa: SIGNOFF PASS 28 passed with the lock check; layout and views byte-identical to clean_d79d5ab
+clean_07c28aa,2026-12-26,ste,final,-2.9,-2.9,3.7,0,0,7306,,fresh clone of 07c28aa: placement and tree byte-identical to clean_d79d5ab and detailed route log identical but for times (84 min); ECO 249 setup Vt swaps (scan flops among them) 1 slew; SLVT 12.8%
+clean_07c28aa_top,2026-12-26,ste,signoff,4.5,,1.5,0,0,7306,,SIGNOFF PASS 29 passed: setup +4.52 ps (u_way3/ret_valid into u_collect.col_bank[0]) hold +1.53 ps fast port skew 25.0 ps clock slew 40.8 ps drop 1.62%
+clean_07c28aa_flat,2026-12-26,ste,flat_timing,-6.7,,1.1,,,,,func and mbist slow miss 6.7 ps on u_way3/ret_valid into u_collect.col_bank[0]; the way's model is written at an ideal clk edge (runs/way_model_clock_slew.rst); shift passes; balance -7.1 to 24.9 ps
+release_07c28aa_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on clean_07c28aa's build: SIGNOFF PASS 29 passed
+release_07c28aa_top,2026-12-26,ste,release,4.5,,1.5,0,0,7306,,signoff run --release on clean_07c28aa's build (started while the record run was going): SIGNOFF PASS 30 passed
+ci_3dfa5a4,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 3dfa5a4 with an empty HOME and SIGNOFF_CORES=4 beside the running clean_07c28aa build: 6 passed 0 failed in 18 minutes

@@ -11,98 +11,94 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 ![ste routed](doc/images/ste_routed.png)
 
-The picture is the routed top of run `clean_d79d5ab` (470.7 x 310.7 um),
+The picture is the routed top of run `clean_07c28aa` (470.7 x 310.7 um),
 drawn by `make routed-image-ste`: the four ways as their abstracts (red,
 with their supply pins) around the 48 um spine, and the top's routing in tan.
 
 ## Status
 
-**The way is signed off. The top misses setup by 2.7 ps, so the engine is
-not signed off, and release 1.0 has not been made.** The figures below come
-from the clean-checkout run `clean_d79d5ab`: one `make -j2 signoff` from a
-fresh clone of commit `d79d5ab` with an empty build folder
-(runs/clean_d79d5ab.rst). Later commits change the documents and records,
-and the top's ECO stage, which now swaps scan flops too and which no
-clean-checkout run has used yet (runs/top_eco_flop_vt.rst).
+**Both levels are SIGNOFF PASS from a clean checkout, and again under
+`signoff run --release`. The project's flat-timing check misses setup by
+6.7 ps on one path out of a way, so `make signoff` does not pass as a whole
+and release 1.0 has not been made; commit `07c28aa` is the release
+candidate.** The figures below come from the clean-checkout run
+`clean_07c28aa`: one `make -j2 signoff` from a fresh clone of commit
+`07c28aa` with an empty build folder (runs/clean_07c28aa.rst). Later commits
+change the documents and records only, unless said below.
 
 - `ste_way` is SIGNOFF PASS with 28 checks in that run, the lock check
   included, and SIGNOFF PASS with 29 under `signoff run --release`. Its layout
-  is byte-identical to `way_r11`'s.
-- `ste` is SIGNOFF FAIL in that run with 28 checks passed. The one
-  miss is setup at the slow corner in func and mbist: -2.66 ps on five
-  ingress-head registers, all launched by `u_hash.rows[11]`, whose data path
-  is SLVT throughout. Hold, port skew, routing, LVS, DRC, drop and slew,
-  which `top_r15` missed or had to recover, now pass.
+  and views are byte-identical to `clean_d79d5ab`'s.
+- `ste` is SIGNOFF PASS with 29 checks in that run, and SIGNOFF PASS with 30
+  under `signoff run --release`: setup +4.52 ps at the slow corner in func
+  and mbist, hold +1.53 ps at the fast corner, port skew 25.0 ps. The ECO
+  stage, which now lets the launching scan flops change Vt, closed the
+  -2.66 ps of `clean_d79d5ab` with 249 swaps.
 - The own checks pass in that run, all but flat timing, which misses setup
-  by 6.7 ps at the slow corner on a path from `u_way3` into the collect
-  register that sign-off, timing the ways by their model, reads at +4.5 ps.
-- `signoff run --release` on the same build: the way SIGNOFF PASS with 29
-  checks, the top SIGNOFF FAIL with 29 passed and the same setup miss, and
-  nothing else open at either level.
-- The top's placement, tree stage and global route repeat exactly between
-  two builds of one commit (runs/top_repeatability.rst).
-- `make ci` passes on commit `5e6e73b` in a fresh clone with an empty HOME
-  (6 passed, 0 failed, 12 minutes).
+  by 6.7 ps at the slow corner on `u_way3/ret_valid` into the collect
+  register, a path that sign-off, timing the ways by their model, reads at
+  +4.52 ps. The cause is in the way's model, written at an ideal clock edge
+  (runs/way_model_clock_slew.rst); a model written at the edge the top
+  brings passed the flat check in a trial on a copy of the routed top, but
+  no clean-checkout run has used it.
+- The hand-off views are built at both levels (13 views each).
+- `make ci` passes on commit `3dfa5a4` in a fresh clone with an empty HOME
+  (6 passed, 0 failed, 18 minutes beside the clean run).
+- The top's placement and tree stage repeat exactly between builds of one
+  commit, and between `clean_d79d5ab` and `clean_07c28aa`, whose flows differ
+  only after routing (runs/top_repeatability.rst, runs/clean_07c28aa.rst).
+- `make signoff` runs sign-off with `--record`, under which the record check
+  reads N/A; under `--release` it ran and passed.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `clean_d79d5ab` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `clean_d79d5ab` | yes |
-| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `clean_d79d5ab` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 104, way 17 and 21, each with its reason (doc/checks.rst) | `clean_d79d5ab` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_d79d5ab` | yes |
-| Setup and hold, way | 0 ps in every mode at both corners | +5.7 ps and +5.3 ps | `clean_d79d5ab` | yes |
-| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `clean_d79d5ab` | yes |
-| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `clean_d79d5ab` | yes |
-| Setup, top | 0 ps in every mode at both corners | -2.66 ps at the slow corner in func and mbist, 5 endpoints (`u_hash.rows[11]` into `u_ingress.head_entry[89]`); +116.6 ps typical, +161.2 ps fast | `clean_d79d5ab` | no |
-| Hold, top | 0 ps | +1.4 ps (fast, `req_data[3]` into the skid word), +29.4 ps (slow) | `clean_d79d5ab` | yes |
-| Port skew, top | 44.45 ps | 24.4 to 25.0 ps | `clean_d79d5ab` | yes |
-| Slew and clock slew, top | 0.32 ns, 60 ps | 306 ps (fast), 40.8 ps | `clean_d79d5ab` | yes |
-| Static drop, top | 2.0% | 1.53% VDD, 1.62% VSS | `clean_d79d5ab` | yes |
-| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.53% = 1.97%, VSS 0.411% + 1.62% = 2.03% | `clean_d79d5ab` | yes |
-| Routing and LVS, top | no fault | clean after 7 router passes; LVS passes | `clean_d79d5ab` | yes |
-| DRC, top | kit deck | passes | `clean_d79d5ab` | yes |
-| Flat timing, both levels | 0 ps in every mode and corner | shift and the fast corner pass (hold +1.1 ps); func and mbist miss setup by 6.7 ps at the slow corner (`u_way3/ret_valid` into `u_collect.col_bank[0]`) | `check-flat-timing` in `clean_d79d5ab` | no |
-| Clock balance, ways against spine | within 100 ps | -7.1 to 24.9 ps | `check-flat-timing` in `clean_d79d5ab` | yes |
-| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` in `clean_d79d5ab` | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_d79d5ab` | yes |
-| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_d79d5ab` | yes |
-| Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_d79d5ab` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_d79d5ab` | yes |
-| Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_d79d5ab` | yes |
-| Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` | yes |
-| SLVT share | at most 25% of cells | way 6.4%, top 13.3% | final stage reports of `clean_d79d5ab` | yes |
-| Rebuilt top | identical from one commit | placement, tree and global route identical in two builds | `top_r16` and `clean_d79d5ab` (runs/top_repeatability.rst) | yes |
+| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `clean_07c28aa` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `clean_07c28aa` | yes |
+| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `clean_07c28aa` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 104, way 17 and 21, each with its reason (doc/checks.rst) | `clean_07c28aa` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_07c28aa` | yes |
+| Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `clean_07c28aa` | yes |
+| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `clean_07c28aa` | yes |
+| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `clean_07c28aa` | yes |
+| Setup, top | 0 ps in every mode at all three corners | +4.52 ps at the slow corner in func and mbist (`u_way3/ret_valid` into `u_collect.col_bank[0]`); +116.1 ps typical, +161.3 ps fast | `clean_07c28aa` | yes |
+| Hold, top | 0 ps | +1.53 ps (fast, `req_data[3]` into the skid word), +29.4 ps (slow) | `clean_07c28aa` | yes |
+| Port skew, top | 44.45 ps | 24.4 to 25.0 ps | `clean_07c28aa` | yes |
+| Slew and clock slew, top | 0.32 ns, 60 ps | 306 ps (fast), 40.8 ps | `clean_07c28aa` | yes |
+| Static drop, top | 2.0% | 1.53% VDD, 1.62% VSS | `clean_07c28aa` | yes |
+| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.53% = 1.97%, VSS 0.411% + 1.62% = 2.03% | `clean_07c28aa` | yes |
+| Routing and LVS, top | no fault | clean after 7 router passes; LVS passes | `clean_07c28aa` | yes |
+| DRC, top | kit deck | passes | `clean_07c28aa` | yes |
+| Flat timing, both levels | 0 ps in every mode and corner | shift and the fast corner pass (hold +1.1 ps); func and mbist miss setup by 6.7 ps at the slow corner (`u_way3/ret_valid` into `u_collect.col_bank[0]`) | `check-flat-timing` in `clean_07c28aa` | no |
+| Clock balance, ways against spine | within 100 ps | -7.1 to 24.9 ps | `check-flat-timing` in `clean_07c28aa` | yes |
+| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` in `clean_07c28aa` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_07c28aa` | yes |
+| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_07c28aa` | yes |
+| Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_07c28aa` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_07c28aa` | yes |
+| Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_07c28aa` | yes |
+| Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_07c28aa` | yes |
+| SLVT share | at most 25% of cells | way 6.4%, top 12.8% | final stage reports of `clean_07c28aa` | yes |
+| Rebuilt top | identical from one commit | placement, tree and global route identical in two builds | `top_r16` and `clean_d79d5ab` (runs/top_repeatability.rst); placement and tree again in `clean_07c28aa` | yes |
 
 ## Open items
 
 Each is a row of `signoff/pending` unless said otherwise; the run records
 give the paths and causes.
 
-- Setup at the top, -2.66 ps in func and mbist at the slow corner, five
-  endpoints, 9.2 ps in all (`ste:slack`). The path runs from the hash-row
-  register through the lock compare into the ingress head's advance, 22
-  cells, all SLVT. The launching register is LVT, and the ECO stage cannot
-  swap scan flops because they are on the flow's do-not-use list. Swapping
-  all 32 hash-row registers to SLVT on a copy of the run's routed database
-  (a footprint-keeping swap, no new wires) gave sign-off's slack, clocks and
-  electrical checks a pass, with setup +4.5 ps and hold +1.4 ps at worst
-  (runs/top_eco_flop_vt.rst). The ECO stage now frees the scan flops for
-  its setup Vt swap; run by hand on another copy of the build it chose 87
-  flops among 249 swaps, and sign-off's slack, clocks and electrical checks
-  passed on the result. The next step is a clean-checkout run with it, then
-  release 1.0. The `ste:slack` row is taken out of `signoff/pending` for
-  that run, so that a pass is not read as a stale row; it goes back if the
-  run misses. Three attempts on this class are on record:
-  `top_r14` (+4.4 ps, preview), `top_r15` (-24.5 ps) and `clean_d79d5ab`
-  (-2.66 ps).
 - Flat timing misses setup by 6.7 ps at the slow corner in func and mbist,
   from `u_way3/ret_valid` into `u_collect.col_bank[0]` across the way's
   edge (own check, row `flat_timing`). Sign-off reads the same path at
-  +4.5 ps against the way's timing model, so the model reads about 11 ps
-  better than flat timing there. Which part of the way's output path makes
-  the difference was not read; the top's repair needs that margin on the
-  paths out of the ways until it is.
+  +4.52 ps against the way's timing model. The model is written with an
+  ideal edge at the way's `clk` pin, where the top brings edges of 34 to
+  46 ps at the slow corner; the way's clock input buffer then takes 10.6 ps
+  longer than the model counts, on every clock-to-output arc
+  (runs/way_model_clock_slew.rst). A model written at a 50 ps edge, with
+  the top's ECO stage run on a copy of the routed top against it, passed
+  the flat check (func at both corners, mbist at the slow corner) and
+  sign-off's constraints read in the project's own timing session (setup
+  +5.0 ps, hold +1.5 ps); that is a trial, not a sign-off. The change to the
+  views is the next step, followed by a clean-checkout run that rebuilds the
+  top against it, and then release 1.0.
 - The way's ECO stage still strips the escapes from net names that a fault
   names before looking them up; the nets near a fault are routed again by
   their position, so no fault has been missed for it, but the lookup itself
@@ -110,10 +106,9 @@ give the paths and causes.
   first changed the way's routed database in a trial run of the stage on
   `way_r11`'s route, so the fix waits for the next way run
   (runs/eco_pin_names.tcl).
-- Release 1.0 has not been made: the top is not signed off, so the release
-  waits for a clean-checkout run with both levels at SIGNOFF PASS.
-- `make signoff` runs sign-off with `--record`, under which the record check
-  reads N/A.
+- Release 1.0 has not been made: `make signoff` at `07c28aa` passes both
+  sign-off runs and builds the hand-off views but fails the flat-timing
+  check, so the release waits for a clean-checkout run that passes it too.
 
 ## Documents
 
@@ -189,4 +184,4 @@ view it cannot write. The SRAMs are empty cells in the GDS, since the kit has
 no layout for them. The views are described in
 [doc/handoff.rst](doc/handoff.rst) and were read back from the
 `clean_fc7ef51` layouts (runs/handoff_readback.rst). They were last built
-by `make signoff` in `clean_d79d5ab` (runs/clean_d79d5ab.rst).
+by `make signoff` in `clean_07c28aa` (runs/clean_07c28aa.rst).
