@@ -96,7 +96,7 @@ Surviving mutants
 
 Sign-off's mutant check runs the bench against single-point mutants of each
 level's RTL. Five survive the current draws (the top's and the way's runs on
-the sources at commit ``5eeac36``). Reading the RTL, we found no behaviour at
+the sources at commit ``5eeac36``). A reading of the RTL found no behaviour at
 the engine's ports that any of them changes, so none has a test. Mutants 92,
 102, 17 and 21, applied by hand, passed every bench test; 90 was not run.
 

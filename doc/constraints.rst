@@ -30,7 +30,7 @@ flow   889 ps  free              free
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Cell and
 net delays get 5% derates, early and late. The fakeram macros have only a
-typical Liberty view, which we read into every corner, so their arcs get 10%
+typical Liberty view, which is read into every corner, so their arcs get 10%
 instead.
 
 In the flow, ``test_scan_en`` stays free so that the scan paths get hold
@@ -123,8 +123,8 @@ The command and return paths cross the spine flop to flop (E2 to E3 and E9 to
 E10). The spine registers sit at the middle of the spine's height, level with
 the gap between the north and south ways. The farthest way pin is at the far
 end of a way's pin edge, about 141 um along the spine and 20 um across it, so
-the longest spine wire is about 160 um. We count the top's share of a crossing
-at the slow corner like this:
+the longest spine wire is about 160 um. The top's share of a crossing
+at the slow corner counts like this:
 
 ===========================================================  ======
 Item                                                         Delay
@@ -137,14 +137,14 @@ Clock skew between the levels                                100 ps
 
 A command needs about 400 ps of the top (register, wire and skew) and a return
 about 350 ps (wire, setup and skew). The clock-to-output figure is that of the
-placed way's own scan flops. We give both directions 450 ps, which keeps some
+placed way's own scan flops. Both directions get 450 ps, which keeps some
 room for the top. This leaves the way 889 - 27 - 450 = 412 ps to bring a pin to
 its port register in the control strip, which takes about 110 ps with one
 buffer.
 
 The way's test pins are wired through the top from its north edge, where the
 top's own budget is 445 ps. The longest route, to a south way's scan pins, is
-about 300 um on M7, which we count at 150 ps with repeaters. The way's test
+about 300 um on M7, counted at 150 ps with repeaters. The way's test
 budget is therefore 445 + 150 = 600 ps, and the way keeps 262 ps for a chain's
 last flop to reach ``test_scan_out``.
 

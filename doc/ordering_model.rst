@@ -92,7 +92,7 @@ Model               States        Rules       Time
 
 The pipeline model takes two requests per run besides the scanner and the
 epoch change. With three requests it passed 11.7 million states without an
-error but did not finish in five minutes, so we cut it to two. Every review
+error but did not finish in five minutes, so it is cut to two. Every review
 case needs at most two requests on a table that starts full, so they are all
 inside the model.
 
@@ -191,6 +191,6 @@ then moves the matching, old-generation victim into a row the sweep has
 already passed, and it survives the sweep. The models do not reach this,
 because with two requests the walk's ``PROBE`` issues within a cycle or two.
 In the RTL a full completion queue can hold it back for longer than a scan
-step. We propose that a bulk delete stalls at E2, holding no lock, while a
+step. One remedy is that a bulk delete stalls at E2, holding no lock, while a
 walk is in progress. The walk never waits for a bulk delete, so this cannot
 deadlock. The directed test is ``tests/cases/bulk_delete_during_walk.txt``.

@@ -171,7 +171,7 @@ at E6, from the hit vector or ``cmd_bank``. Because a ``PROBE`` return echoes
 the probed key and result word, the top keeps no copy of an insert's data
 while its probe is in flight.
 
-We use the same echo for the slot details. Every way registers ``cmd_result``
+The slot details use the same echo. Every way registers ``cmd_result``
 at each stage whether or not it got a command, and returns it unchanged on
 ``ret_result`` unless it returns a stored word (the hit bank of a ``PROBE``, or
 the bank of a ``READ``). So the result word of a command carries the details
