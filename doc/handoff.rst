@@ -88,8 +88,8 @@ signed off on them.
 
 The top's models are written by ``flow/handoff_views.tcl`` in the same way:
 one corner a session, the ways read as their own Liberty views, and the
-clock tree propagated. The parasitics are sign-off's SPEF of that corner. We
-write them from a copy of ``constraints/ste.sdc`` without its
+clock tree propagated. The parasitics are sign-off's SPEF of that corner.
+They are written from a copy of ``constraints/ste.sdc`` without its
 ``set_driving_cell`` line (``build/handoff/work/ste/ste_model.sdc``), because
 ``write_timing_model`` adds the clock port's driver delay to every arc. The
 session checks with ``write_sdc`` that no port has a driving cell left. The
@@ -102,7 +102,12 @@ clock arrival at the level's registers. The top's model therefore shows
 (runs/handoff_readback.rst). As for the way, the arcs are scalars at an
 80 ps edge on each data input, and each data input carries
 ``max_transition : 80``, so the chip must bring edges of 80 ps or less to
-the engine's inputs. The models list ``VDD`` and ``VSS`` as plain inputs
+the engine's inputs. The clock-to-output and check arcs are written at a
+50 ps edge on ``clk``, which carries ``max_transition : 50``: with an ideal
+edge there they left out the clock input buffer's share of a real edge,
+about 10 ps on the way's arcs at the edges the top brings
+(runs/way_model_clock_slew.rst). The views of run ``clean_07c28aa`` were
+written before this change, at an ideal edge. The models list ``VDD`` and ``VSS`` as plain inputs
 without arcs.
 
 Netlists

@@ -84,6 +84,11 @@ set pin_slew_ps 80
 set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
 set_input_transition -max $pin_slew_ps [get_ports $data_inputs]
 set_input_transition -min 0 [get_ports $data_inputs]
+# and at clk the 50 ps edge of flow/views.tcl, given to clk as its
+# max_transition: an ideal edge there leaves the input buffer's share of a
+# real edge out of every clock-to-output arc (runs/way_model_clock_slew.rst)
+set clk_slew_ps 50
+set_input_transition $clk_slew_ps [get_ports clk]
 write_timing_model -library_name ${level}_$view -cell_name $level $work_dir/${level}_$view.lib
 
 set handle [open $work_dir/${level}_$view.lib]
@@ -96,10 +101,10 @@ set limits 0
 foreach line $lines {
   regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> group
   puts $handle $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent] && $group ne "clk"} {
-    puts $handle "${indent}max_transition : $pin_slew_ps;"
+  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    puts $handle "${indent}max_transition : [expr {$group eq "clk" ? $clk_slew_ps : $pin_slew_ps}];"
     incr limits
   }
 }
 close $handle
-puts "handoff: $model with max_transition $pin_slew_ps on $limits input pins and buses"
+puts "handoff: $model with max_transition $pin_slew_ps on data inputs and $clk_slew_ps on clk, $limits pins and buses"

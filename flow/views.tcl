@@ -58,6 +58,15 @@ set pin_slew_ps 80
 set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
 set_input_transition -max $pin_slew_ps [get_ports $data_inputs]
 set_input_transition -min 0 [get_ports $data_inputs]
+
+# The clock pin likewise. The arcs count the way's clock tree from the edge
+# at clk, and an ideal edge there made every clock-to-output arc about 10 ps
+# shorter than the same path read flat, where the top's clock chains bring
+# 34 to 46 ps edges to the four clk pins at the slow corner
+# (runs/way_model_clock_slew.rst). The model is written at the slowest edge
+# the top may bring, and gives clk that slew as its max_transition.
+set clk_slew_ps 50
+set_input_transition $clk_slew_ps [get_ports clk]
 write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib.tmp
 
 set handle [open $views_dir/${level}_$view.lib.tmp]
@@ -69,11 +78,11 @@ set limits 0
 foreach line $lines {
   regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> group
   puts $handle $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent] && $group ne "clk"} {
-    puts $handle "${indent}max_transition : $pin_slew_ps;"
+  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    puts $handle "${indent}max_transition : [expr {$group eq "clk" ? $clk_slew_ps : $pin_slew_ps}];"
     incr limits
   }
 }
 close $handle
 file delete $views_dir/${level}_$view.lib.tmp
-puts "views: max_transition $pin_slew_ps on $limits input pins and buses"
+puts "views: max_transition $pin_slew_ps on data inputs and $clk_slew_ps on clk, $limits pins and buses"

@@ -24,7 +24,12 @@ and release 1.0 has not been made; commit `07c28aa` is the release
 candidate.** The figures below come from the clean-checkout run
 `clean_07c28aa`: one `make -j2 signoff` from a fresh clone of commit
 `07c28aa` with an empty build folder (runs/clean_07c28aa.rst). Later commits
-change the documents and records only, unless said below.
+change the documents and records, and the way's timing views: `flow/views.tcl`
+and `flow/handoff_views.tcl` now write the models at a 50 ps edge on `clk`,
+with that figure as its `max_transition` (runs/way_model_clock_slew.rst).
+That change makes the top rebuild from global placement on, and no
+clean-checkout run has used it yet, so the figures here are from `07c28aa`'s
+flow, and a checkout of a later commit builds a different top.
 
 - `ste_way` is SIGNOFF PASS with 28 checks in that run, the lock check
   included, and SIGNOFF PASS with 29 under `signoff run --release`. Its layout
