@@ -128,3 +128,4 @@ clean_07c28aa_flat,2026-12-26,ste,flat_timing,-6.7,,1.1,,,,,func and mbist slow 
 release_07c28aa_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on clean_07c28aa's build: SIGNOFF PASS 29 passed
 release_07c28aa_top,2026-12-26,ste,release,4.5,,1.5,0,0,7306,,signoff run --release on clean_07c28aa's build (started while the record run was going): SIGNOFF PASS 30 passed
 ci_3dfa5a4,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 3dfa5a4 with an empty HOME and SIGNOFF_CORES=4 beside the running clean_07c28aa build: 6 passed 0 failed in 18 minutes
+way_model_clock_slew_gr,2026-12-26,ste,global_route,-33.1,-150.5,,,,,,the top from global placement against the 50 ps-edge way model at 8 threads: placement +0.5 ps; tree -35.4 ps; global route repair ends at -33.1 ps on evt_ready into u_event.body_count[1] (544 endpoints); stopped before its reports

@@ -70,8 +70,43 @@ judgement of the fix, not a result.
 Decision
 --------
 
-The clean-checkout run that was going when the cause was found keeps the
-ideal-edge model, so that it completes within the session; its flat-timing
-miss stays open with this cause. The change to ``flow/views.tcl`` (and the
-same edge in the hand-off models) goes to the next clean-checkout run,
-which rebuilds the top from placement on against it.
+The clean-checkout run that was going when the cause was found
+(``clean_07c28aa``) kept the ideal-edge model, so that it completed within
+the session; its flat-timing miss stays open with this cause. The change to
+``flow/views.tcl``, and the same edge in the hand-off models
+(``flow/handoff_views.tcl``), was committed after that run.
+
+The top from placement with the new model
+-----------------------------------------
+
+With the change in place, the top was built again from global placement
+through global route (run ``way_model_clock_slew_gr``), at the flow's 8
+threads, in a build folder of its own that held ``clean_07c28aa``'s way and
+the top's synthesis and floorplan (the floorplan came out byte-identical).
+The placement and tree stages then differ from ``clean_07c28aa``'s, since
+they time the ways' outputs 12 ps later. Flow figures, slow corner for
+setup, outputs under the flow's 40 ps margin:
+
+==============  ==========================  ==========================
+Stage           clean_07c28aa               new model
+==============  ==========================  ==========================
+placement       -3.5 ps, SLVT 11.1%         +0.5 ps, SLVT 9.5%
+tree            -15.0 ps (TNS -30.3)        -35.4 ps (TNS -1371)
+global route    +1.7 ps after repair        -33.1 ps after repair
+                                            (544 endpoints left)
+==============  ==========================  ==========================
+
+The worst path after the tree and after global route is no longer a way's
+output: it is ``evt_ready`` into ``u_event.body_count[1]``, a port path
+whose budget counts from the register nearest the mean clock arrival, and
+at the tree stage that register (``u_response.g_entry[0].entry[57]``) took
+its clock at 471 ps through a gated branch. The run was stopped in global
+route, after its repair and before its reports were written, since it had
+shown that the new model sends the top's placement and tree a different
+way and that global route ends far from closure; the log lines are in
+``runs/excerpts/way_model_clock_slew.txt``.
+
+So the fix itself stands (the trial on the routed top closes the flat check
+and sign-off's constraints), but a top rebuilt against it from placement
+needs the event port path and the tree's port reference read first, before
+a clean-checkout run.

@@ -102,8 +102,11 @@ give the paths and causes.
   the flat check (func at both corners, mbist at the slow corner) and
   sign-off's constraints read in the project's own timing session (setup
   +5.0 ps, hold +1.5 ps); that is a trial, not a sign-off. The change to the
-  views is the next step, followed by a clean-checkout run that rebuilds the
-  top against it, and then release 1.0.
+  views is committed. A top rebuilt against it from placement, though, took
+  a different placement and tree and ended global route at -33.1 ps under
+  the flow's constraints, on `evt_ready` into the event unit, a port path
+  (run `way_model_clock_slew_gr`). That path and the tree's port reference
+  are the next step, before a clean-checkout run and release 1.0.
 - The way's ECO stage still strips the escapes from net names that a fault
   names before looking them up; the nets near a fault are routed again by
   their position, so no fault has been missed for it, but the lookup itself
