@@ -48,7 +48,10 @@ flow, and a checkout of a later commit builds a different top.
   no clean-checkout run has used it.
 - The hand-off views are built at both levels (13 views each).
 - `make ci` passes on commit `3dfa5a4` in a fresh clone with an empty HOME
-  (6 passed, 0 failed, 18 minutes beside the clean run).
+  (6 passed, 0 failed, 18 minutes with `SIGNOFF_CORES=4` beside the clean
+  run). Later commits change documents, records, the text of the pending
+  row and the views scripts, which CI's steps do not run; CI has not run
+  again on them.
 - The top's placement and tree stage repeat exactly between builds of one
   commit, and between `clean_d79d5ab` and `clean_07c28aa`, whose flows differ
   only after routing (runs/top_repeatability.rst, runs/clean_07c28aa.rst).
