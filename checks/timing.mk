@@ -18,7 +18,7 @@ $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
 	@run=$*; mode=$${run%-*}; corner=$${run#*-}; \
 	MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  WAY_VIEW=$(FLAT_WAY_VIEW_DIR)/ste_way_$$corner.lib timeout 900 sta -no_init -no_splash -exit checks/port_reference.tcl \
+	  WAY_VIEW=$(FLAT_WAY_VIEW_DIR)/ste_way_$${corner}_clk50.lib timeout 900 sta -no_init -no_splash -exit checks/port_reference.tcl \
 	  > $(FLAT_DIR)/$*.reference.log 2>&1; \
 	reference=$$(sed -n 's/^PORT_REFERENCE //p' $(FLAT_DIR)/$*.reference.log); \
 	if [ -z "$$reference" ]; then \

@@ -80,6 +80,14 @@ BLACKBOXES_ste := ste_way
 VIEWS_ste_way := $(addprefix $(FLOW_BUILD)/ste_way/views/ste_way,.lef _slow.lib _fast.lib _typical.lib)
 VIEW_INPUTS_ste_way :=
 VIEW_INPUTS_ste := $(VIEWS_ste_way)
+# The way's models at the 50 ps clock edge (flow/views.tcl), which the top's
+# ECO and final stages read, as sign-off and the hand-off do; the stages up
+# to routing read the models at an ideal edge above
+MODELS_ste_way := $(addprefix $(FLOW_BUILD)/ste_way/views/ste_way,_slow_clk50.lib _fast_clk50.lib _typical_clk50.lib)
+CLOSE_INPUTS_ste_way :=
+CLOSE_INPUTS_ste := $(FLOW_BUILD)/ste_way/views/ste_way.lef $(MODELS_ste_way)
+CLOSE_MODEL_ste_way :=
+CLOSE_MODEL_ste := _clk50
 BLOCK_GDS_ste_way :=
 BLOCK_GDS_ste := $(FLOW_BUILD)/ste_way/6_final.gds
 
@@ -166,24 +174,24 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # Views of the routed way for the top: abstract LEF and one timing model per
 # corner on its extracted parasitics
 $(FLOW_BUILD)/ste_way/keys/views.key: $(FLOW_BUILD)/ste_way/6_final.odb flow-force
-	@$(FLOW_STAMP) $@ $(KIT_SETTINGS) flow/views.tcl flow/load.tcl flow/kit.tcl \
+	@$(FLOW_STAMP) $@ $(KIT_SETTINGS) flow/views.tcl flow/model_limits.tcl flow/load.tcl flow/kit.tcl \
 	  constraints/ste_way.sdc constraints/ste_way_flow.sdc $(FLOW_BUILD)/ste_way/6_final.odb \
 	  $(FLOW_BUILD)/ste_way/6_final.spef
 
-$(VIEWS_ste_way) &: $(FLOW_BUILD)/ste_way/keys/views.key
+$(VIEWS_ste_way) $(MODELS_ste_way) &: $(FLOW_BUILD)/ste_way/keys/views.key
 	$(call run_tool,ste_way,views_lef,$(OPENROAD_RUN) flow/views.tcl,VIEW=lef)
 	$(call run_tool,ste_way,views_slow,$(OPENROAD_RUN) flow/views.tcl,VIEW=slow)
 	$(call run_tool,ste_way,views_fast,$(OPENROAD_RUN) flow/views.tcl,VIEW=fast)
 	$(call run_tool,ste_way,views_typical,$(OPENROAD_RUN) flow/views.tcl,VIEW=typical)
 
-views-ste_way: $(VIEWS_ste_way)
+views-ste_way: $(VIEWS_ste_way) $(MODELS_ste_way)
 
 # Each sign-off mode on a level's final database, as the flow reads it. It
 # reads the database as it stands and builds nothing.
 mode-timing-%:
 	@test -f $(FLOW_BUILD)/$*/6_final.odb || { echo "mode-timing-$*: no $(FLOW_BUILD)/$*/6_final.odb"; exit 1; }
 	@for mode in func shift mbist; do \
-	  LEVEL=$* STAGE_DIR=$(FLOW_BUILD)/$* BLOCKS="$(BLOCKS_$*)" MODE=$$mode \
+	  LEVEL=$* STAGE_DIR=$(FLOW_BUILD)/$* BLOCKS="$(BLOCKS_$*)" BLOCK_MODEL=$(CLOSE_MODEL_$*) MODE=$$mode \
 	    $(OPENROAD_RUN) flow/mode_timing.tcl > $(FLOW_BUILD)/$*/logs/mode_timing_$$mode.log 2>&1 \
 	    || { tail $(FLOW_BUILD)/$*/logs/mode_timing_$$mode.log; echo "mode-timing-$*: $$mode failed"; exit 1; }; \
 	done
@@ -261,7 +269,7 @@ STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_
 # (flow/eco_hold.tcl)
 ECO_SETTINGS_ste_way :=
 ECO_SETTINGS_ste := ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20
-ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1)) $(ECO_SETTINGS_$(1))
+ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1)) $(ECO_SETTINGS_$(1)) BLOCK_MODEL=$(CLOSE_MODEL_$(1))
 
 define route_rules
 $(FLOW_BUILD)/$(1)/keys/cts.key: $(FLOW_BUILD)/$(1)/3_place.odb flow-force
@@ -292,24 +300,24 @@ $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
 	  flow/eco.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_list.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef $(VIEW_INPUTS_$(1))
+	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef $(CLOSE_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
 	$(call run_tool,$(1),5_2_eco,$(OPENROAD_RUN) flow/eco.tcl,$(call ECO_ENV,$(1)))
 	$(if $(filter 1,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_faults,$(OPENROAD_RUN) flow/eco_faults.tcl))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_slew,$(OPENROAD_RUN) flow/eco_slew.tcl,$(call ECO_ENV,$(1))))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_hold,$(OPENROAD_RUN) flow/eco_hold.tcl,$(call ECO_ENV,$(1))))
-	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_swaps,$(OPENROAD_RUN) flow/eco_swaps.tcl))
+	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_swaps,$(OPENROAD_RUN) flow/eco_swaps.tcl,BLOCK_MODEL=$(CLOSE_MODEL_$(1))))
 
 # The stream merges the blocks' GDS, so a block's new layout streams the level again
 $(FLOW_BUILD)/$(1)/keys/final.key: $(FLOW_BUILD)/$(1)/5_2_eco.odb $(BLOCK_GDS_$(1)) flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) \
 	  flow/finish.tcl flow/stream.py flow/stage_report.tcl flow/load.tcl flow/kit.tcl \
 	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(FLOW_BUILD)/$(1)/5_2_eco.odb $(KLAYOUT_TECH) \
-	  $(VIEW_INPUTS_$(1)) $(BLOCK_GDS_$(1))
+	  $(CLOSE_INPUTS_$(1)) $(BLOCK_GDS_$(1))
 
 $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds &: $(FLOW_BUILD)/$(1)/keys/final.key
-	$(call run_tool,$(1),6_final,$(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_tool,$(1),6_final,$(OPENROAD_RUN) flow/finish.tcl,BLOCK_MODEL=$(CLOSE_MODEL_$(1)))
 	$(call run_tool,$(1),6_stream,klayout -zz -r flow/stream.py -rd tech=$(KLAYOUT_TECH) \
 	  -rd layout=$(FLOW_BUILD)/$(1)/6_final.def -rd top=$(1) \
 	  -rd lefs="$(IMAGE_LEFS) $(addsuffix .lef,$(foreach block,$(BLOCKS_$(1)),$(CURDIR)/$(FLOW_BUILD)/$(block)/views/$(block)))" \

@@ -14,12 +14,13 @@ SPEF_CODE_fast := FF
 SPEF_CODE_typical := TT
 
 # Views written here; a level with views of its own in the flow (the way)
-# ships those, which the top was built and signed off on
+# ships those: its abstract, which the top was built on, and its models at the
+# 50 ps clock edge, which the top's ECO stage and sign-off read (flow/views.tcl)
 HANDOFF_WRITE_ste_way := netlist
 HANDOFF_WRITE_ste := lef netlist $(HANDOFF_CORNERS)
 
 # Each view of level $(1) and the file it came from
-handoff_model_from = $(if $(VIEWS_$(1)),$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib,$(FLOW_BUILD)/$(1)/6_final.odb+$(SIGNOFF_PARASITICS_$(1))/$(SPEF_CODE_$(2)).spef)
+handoff_model_from = $(if $(VIEWS_$(1)),$(FLOW_BUILD)/$(1)/views/$(1)_$(2)_clk50.lib,$(FLOW_BUILD)/$(1)/6_final.odb+$(SIGNOFF_PARASITICS_$(1))/$(SPEF_CODE_$(2)).spef)
 handoff_entries = $(1).gds=$(FLOW_BUILD)/$(1)/6_final.gds \
   $(1).lef=$(if $(VIEWS_$(1)),$(FLOW_BUILD)/$(1)/views/$(1).lef,$(FLOW_BUILD)/$(1)/6_final.odb) \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(call handoff_model_from,$(1),$(corner))) \
@@ -30,7 +31,7 @@ handoff_entries = $(1).gds=$(FLOW_BUILD)/$(1)/6_final.gds \
 
 # The folder is emptied first, so that a failed run leaves no MANIFEST.txt
 # beside views of an older one
-$(addprefix handoff-,$(FLOW_LEVELS)): handoff-%: $(FLOW_BUILD)/%/6_final.gds $(VIEWS_ste_way)
+$(addprefix handoff-,$(FLOW_LEVELS)): handoff-%: $(FLOW_BUILD)/%/6_final.gds $(VIEWS_ste_way) $(MODELS_ste_way)
 	@$(foreach corner,$(HANDOFF_CORNERS),test -s $(SIGNOFF_PARASITICS_$*)/$(SPEF_CODE_$(corner)).spef \
 	  || { echo "handoff: $* SPEF $(corner) missing: no $(SIGNOFF_PARASITICS_$*)/$(SPEF_CODE_$(corner)).spef, which the sign-off run writes (make signoff)"; exit 1; };)
 	@rm -rf $(HANDOFF)/$* $(HANDOFF)/work/$*
@@ -44,7 +45,8 @@ $(addprefix handoff-,$(FLOW_LEVELS)): handoff-%: $(FLOW_BUILD)/%/6_final.gds $(V
 	  || { cat $(HANDOFF)/work/$*/gds.log; echo "handoff: $* GDS failed its check, log in $(HANDOFF)/work/$*/gds.log"; exit 1; }
 	@tail -n 1 $(HANDOFF)/work/$*/gds.log
 
-	$(if $(VIEWS_$*),@cp $(VIEWS_$*) $(HANDOFF)/$*/)
+	$(if $(VIEWS_$*),@cp $(FLOW_BUILD)/$*/views/$*.lef $(HANDOFF)/$*/)
+	$(if $(VIEWS_$*),@$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_model_from,$*,$(corner)) $(HANDOFF)/$*/$*_$(corner).lib &&) true)
 	@for view in $(HANDOFF_WRITE_$*); do \
 	  echo "handoff: $* $$view"; \
 	  LEVEL=$* STAGE_DIR=$(FLOW_BUILD)/$* HANDOFF_DIR=$(HANDOFF)/$* WORK_DIR=$(HANDOFF)/work/$* \

@@ -17,7 +17,7 @@ proc read_corner_libs {corner} {
     read_liberty -corner $corner $lib
   }
   foreach block $block_names {
-    read_liberty -corner $corner build/flow/$block/views/${block}_$corner.lib
+    read_liberty -corner $corner build/flow/$block/views/${block}_${corner}_clk50.lib
   }
 }
 
@@ -91,20 +91,7 @@ set clk_slew_ps 50
 set_input_transition $clk_slew_ps [get_ports clk]
 write_timing_model -library_name ${level}_$view -cell_name $level $work_dir/${level}_$view.lib
 
-set handle [open $work_dir/${level}_$view.lib]
-set lines [split [read $handle] "\n"]
-close $handle
+source flow/model_limits.tcl
 set model $handoff_dir/${level}_$view.lib
-set handle [open $model w]
-set group ""
-set limits 0
-foreach line $lines {
-  regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> group
-  puts $handle $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
-    puts $handle "${indent}max_transition : [expr {$group eq "clk" ? $clk_slew_ps : $pin_slew_ps}];"
-    incr limits
-  }
-}
-close $handle
+set limits [write_model_limits $work_dir/${level}_$view.lib $model $pin_slew_ps $clk_slew_ps]
 puts "handoff: $model with max_transition $pin_slew_ps on data inputs and $clk_slew_ps on clk, $limits pins and buses"

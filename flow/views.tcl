@@ -59,30 +59,31 @@ set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_f
 set_input_transition -max $pin_slew_ps [get_ports $data_inputs]
 set_input_transition -min 0 [get_ports $data_inputs]
 
-# The clock pin likewise. The arcs count the way's clock tree from the edge
-# at clk, and an ideal edge there made every clock-to-output arc about 10 ps
-# shorter than the same path read flat, where the top's clock chains bring
-# 34 to 46 ps edges to the four clk pins at the slow corner
-# (runs/way_model_clock_slew.rst). The model is written at the slowest edge
-# the top may bring, and gives clk that slew as its max_transition.
+# Two models a corner, differing only at clk. The arcs count the way's
+# clock tree from the edge at clk, and an ideal edge there makes every
+# clock-to-output arc about 10 ps shorter than the same path read flat,
+# where the top's clock chains bring 34 to 46 ps edges to the four clk pins
+# at the slow corner (runs/way_model_clock_slew.rst).
+#  - ${level}_$view.lib, at an ideal edge on clk, is what the top's
+#    placement, tree and routing stages read.
+#  - ${level}_${view}_clk50.lib, at a 50 ps edge on clk, the slowest edge the
+#    top may bring, which it gives clk as its max_transition, is what the
+#    top's ECO and final stages, sign-off and the hand-off read.
+# A top rebuilt from placement on the 50 ps model came out 33 ps short on a
+# port path at global route (runs/way_model_clock_slew.rst), so the layout
+# is built on the first, and the ECO stage repairs it against the second.
+source flow/model_limits.tcl
+proc write_model {path clk_slew_ps library} {
+  global level pin_slew_ps
+  write_timing_model -library_name $library -cell_name $level $path.tmp
+  set limits [write_model_limits $path.tmp $path $pin_slew_ps $clk_slew_ps]
+  file delete $path.tmp
+  return $limits
+}
+
+set limits [write_model $views_dir/${level}_$view.lib 0 ${level}_$view]
+puts "views: ${level}_$view.lib at an ideal clk edge, max_transition $pin_slew_ps on $limits input pins and buses"
 set clk_slew_ps 50
 set_input_transition $clk_slew_ps [get_ports clk]
-write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib.tmp
-
-set handle [open $views_dir/${level}_$view.lib.tmp]
-set lines [split [read $handle] "\n"]
-close $handle
-set handle [open $views_dir/${level}_$view.lib w]
-set group ""
-set limits 0
-foreach line $lines {
-  regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> group
-  puts $handle $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
-    puts $handle "${indent}max_transition : [expr {$group eq "clk" ? $clk_slew_ps : $pin_slew_ps}];"
-    incr limits
-  }
-}
-close $handle
-file delete $views_dir/${level}_$view.lib.tmp
-puts "views: max_transition $pin_slew_ps on data inputs and $clk_slew_ps on clk, $limits pins and buses"
+set limits [write_model $views_dir/${level}_${view}_clk50.lib $clk_slew_ps ${level}_${view}_clk50]
+puts "views: ${level}_${view}_clk50.lib at a $clk_slew_ps ps clk edge, max_transition $pin_slew_ps on data inputs and $clk_slew_ps on clk, $limits pins and buses"
