@@ -83,8 +83,31 @@ Timing models
 -------------
 
 The way's models are the flow's own, written by ``flow/views.tcl`` on the
-flow's extraction. They are shipped unchanged because the top was built and
-signed off on them.
+flow's extraction, one corner a session. Each session writes two models
+that differ only at ``clk``:
+
+- ``ste_way_CORNER.lib``, at an ideal edge on ``clk``, which the top's
+  placement, clock tree and routing stages read;
+- ``ste_way_CORNER_clk50.lib``, at a 50 ps edge on ``clk``, with
+  ``max_transition : 50`` on ``clk``, which the top's ECO and final stages,
+  its mode timing, sign-off and the flat check's port reference read.
+
+The hand-off ships the second as ``ste_way_CORNER.lib``, unchanged but for
+its name, because the top was signed off on it (the manifest names the file
+it came from). The 50 ps edge is there because with an ideal edge the arcs
+left out the way's clock input buffer's share of a real edge, about 10 ps
+on every clock-to-output arc at the 34 to 46 ps edges that the top brings
+to the four ``clk`` pins at the slow corner (runs/way_model_clock_slew.rst).
+It makes the clock-to-output arcs, and the hold checks at the way's inputs,
+conservative for any edge up to 50 ps. The setup checks at the way's inputs
+move the other way: a slower edge clocks the way's registers later, so the
+model's setup figure at an input is smaller than at a faster real edge.
+Flat timing (``make check-flat-timing``), which reads the way's routed
+netlist rather than its model, is the check that covers that direction.
+The top's layout up to routing is built on the ideal-edge model because a
+top rebuilt from placement on the 50 ps model missed setup by 33 ps at global
+route, on a port path (run ``way_model_clock_slew_gr``); the routed top is
+repaired against the 50 ps model by the ECO stage's Vt swaps instead.
 
 The top's models are written by ``flow/handoff_views.tcl`` in the same way:
 one corner a session, the ways read as their own Liberty views, and the
@@ -103,12 +126,9 @@ clock arrival at the level's registers. The top's model therefore shows
 80 ps edge on each data input, and each data input carries
 ``max_transition : 80``, so the chip must bring edges of 80 ps or less to
 the engine's inputs. The clock-to-output and check arcs are written at a
-50 ps edge on ``clk``, which carries ``max_transition : 50``: with an ideal
-edge there they left out the clock input buffer's share of a real edge,
-about 10 ps on the way's arcs at the edges the top brings
-(runs/way_model_clock_slew.rst). The views of run ``clean_07c28aa`` were
-written before this change, at an ideal edge. The models list ``VDD`` and ``VSS`` as plain inputs
-without arcs.
+50 ps edge on ``clk``, which carries ``max_transition : 50``, as for the
+way's second model, and the ways are read as that model. The models list
+``VDD`` and ``VSS`` as plain inputs without arcs.
 
 Netlists
 --------

@@ -129,3 +129,4 @@ release_07c28aa_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run 
 release_07c28aa_top,2026-12-26,ste,release,4.5,,1.5,0,0,7306,,signoff run --release on clean_07c28aa's build (started while the record run was going): SIGNOFF PASS 30 passed
 ci_3dfa5a4,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 3dfa5a4 with an empty HOME and SIGNOFF_CORES=4 beside the running clean_07c28aa build: 6 passed 0 failed in 18 minutes
 way_model_clock_slew_gr,2026-12-26,ste,global_route,-33.1,-150.5,,,,,,the top from global placement against the 50 ps-edge way model at 8 threads: placement +0.5 ps; tree -35.4 ps; global route repair ends at -33.1 ps on evt_ready into u_event.body_count[1] (544 endpoints); stopped before its reports
+clk50_eco_preview,2026-12-26,ste,signoff,5.0,,1.5,0,0,,,copies of clean_07c28aa's way and routed top; way views written again by d7a4217's flow/views.tcl; ECO/final/stream by hand at 8 threads on the 50 ps-edge model (290 setup swaps); signoff run without --record: SIGNOFF PASS 30 passed; check-flat-timing 6 runs PASS (setup +5.0 ps; ret_valid +20.7 ps; hold +1.1 ps)

@@ -110,3 +110,41 @@ So the fix itself stands (the trial on the routed top closes the flat check
 and sign-off's constraints), but a top rebuilt against it from placement
 needs the event port path and the tree's port reference read first, before
 a clean-checkout run.
+
+Two models: the layout on the ideal edge, the ECO on the 50 ps edge
+-------------------------------------------------------------------
+
+Since the top rebuilt from placement on the 50 ps model missed by 33 ps at
+global route, while the ECO trial on the routed top closed, the flow now
+writes both models (commit ``d7a4217``): ``ste_way_CORNER.lib`` at an ideal
+edge, which the top's stages up to detailed routing read, and
+``ste_way_CORNER_clk50.lib`` at the 50 ps edge, which the top's ECO and
+final stages, mode timing, sign-off, the flat check's port reference and
+the hand-off read. The ideal-edge models came out byte-identical to
+``clean_07c28aa``'s, so a top built from them places, clocks and routes as
+that run did.
+
+Run ``clk50_eco_preview`` checked the change ahead of the clean-checkout
+run: a copy of ``clean_07c28aa``'s way and routed top, the way's views
+written again by the new ``flow/views.tcl`` (three corners, each compared
+with the run's model), the top's ECO, final and stream stages run by hand
+with the commands that ``make -n final-ste`` prints (8 threads, the flow's
+count), then ``signoff run signoff/ste.toml -j 6`` (no ``--record``) and
+``make check-flat-timing``, in a worktree of ``d7a4217``:
+
+- ECO: 290 Vt swaps for setup, 1 slew swap, 4 hold swaps; the flow's
+  merged-mode figures after it are -15.9 ps setup (``test_scan_out[24]``,
+  an output counted against the flow SDC's func budget) and -3.9 ps hold
+  (``u_way1/test_scan_in[7]``, the 50 ps model's hold check at that input).
+- Sign-off: ``SIGNOFF PASS ste: 30 passed``; setup +5.04 ps at SS in func
+  and mbist (``u_ingress.head_entry[142]`` into ``u_hash.rows[28]``), hold
+  +1.53 ps at FF, shift setup +9,058 ps and hold +1.53 ps; port skew
+  25.0 ps, clock slew 40.8 ps, drop 1.62%.
+- Flat check: all six runs pass. Setup +5.0 ps (SS func and mbist), the
+  ``u_way3/ret_valid`` path +20.7 ps, hold +1.1 ps at FF
+  (``req_data[3]`` into ``u_ingress.skid_entry[3]``), shift hold +7.4 ps at
+  FF; clock balance -7.1 to +24.9 ps.
+
+This is a preview on copied databases, not a sign-off; the clean-checkout
+run of ``d7a4217`` is the one that counts. Excerpts:
+``runs/excerpts/clk50_eco_preview.txt``.
