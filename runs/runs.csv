@@ -37,20 +37,20 @@ top_cts_way_chains,2026-12-24,ste,cts,-2.4,-12.5,8.2,,,6793,,way clock pins on c
 top_eco_held,2026-12-24,ste,eco,-44.7,-573.7,,0,0,,,Vt swap 825 + 19 sized up + 31 pin swaps + 12 hold buffers with routed cells held; 68 nets rerouted clean in 9 passes (50 min); test_scan_out[29] left without a wire; fill then failed on 5 overlaps of held resized cells
 top_eco_vt,2026-12-24,ste,final,-44.8,-1604.6,-11.3,0,2,6882,,ECO_REROUTE=0: 793 Vt swaps under an incremental global route; 2066 nets lost their wires (found by flat timing's annotation check); its sign-off run stopped
 top_eco_swaps,2026-12-24,ste,final,-44.7,-6278.0,1.0,0,2,6882,,793 Vt swaps chosen in one session and made in another without the global router; no wire lost; route stage's 2 M6 shorts stay; the top's first GDS
-top_checks_final,2026-12-24,engine,final,-89.6,,-6.7,,,,,own checks on the final netlists pass (scan 40 chains, four-state, memory paths, MBIST 49/49, M6 bands, floorplan); flat timing fails as on the route stage; ways 20.3 to 98.8 ps after the spine (slow)
+top_checks_final,2026-12-24,engine,final,-89.6,,-6.7,,,,,"own checks on the final netlists pass (scan 40 chains, four-state, memory paths, MBIST 49/49, M6 bands, floorplan); flat timing fails as on the route stage; ways 20.3 to 98.8 ps after the spine (slow)"
 way_r6,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,2,2925,53,way rebuilt from its tree stage by make at the scripts of 7bfff14 (keys had changed); route 36 min ending at 4 faults; ECO 3 Vt swaps + 4 hold buffers; M4 spacing and a new M3 short to VDD left
-top_signoff,2026-12-24,ste,signoff,-36.4,-6425,,0,2,6882,,whole sign-off run of the top on top_eco_swaps: FAIL on slack (hash to hazard compare; way scan out to port), routing and lvs (1 M6 short), ir 2.0149%, slew, levels; drc passes; 40 min
-way_r6_signoff,2026-12-24,ste_way,signoff,6.0,,5.9,0,2,2925,53,whole sign-off run of the rebuilt way: FAIL on lvs (M3 short to VDD); open: routing, ir 0.93%, clock slew, slew
+top_signoff,2026-12-24,ste,signoff,-36.4,-6425,,0,2,6882,,"whole sign-off run of the top on top_eco_swaps: FAIL on slack (hash to hazard compare; way scan out to port), routing and lvs (1 M6 short), ir 2.0149%, slew, levels; drc passes; 40 min"
+way_r6_signoff,2026-12-24,ste_way,signoff,6.0,,5.9,0,2,2925,53,"whole sign-off run of the rebuilt way: FAIL on lvs (M3 short to VDD); open: routing, ir 0.93%, clock slew, slew"
 way_eco_script,2026-12-24,ste_way,eco,6.0,0.0,5.9,0,2,2925,53,ECO stage at b2ebb73 on r6's routed way: same as r6's ECO (3 Vt swaps + 4 hold buffers; 2 faults by bank 3's key SRAM)
 way_eco_fault_round,2026-12-24,ste_way,eco,,,,0,0,,,fault round alone on way_eco_script's database at 4 threads: 254 nets near the 2 faults routed again; clean after 13 passes (46 min); timing not read
 flat_timing_reference,2026-12-24,engine,final,-47.0,,-6.7,,,,,flat timing in func mode with port budgets from the top's own reference register (checks/port_reference.tcl); test_scan_in[9] into u_way0 -89.6 -> -41.7 ps
 way_ir_grid,2026-12-24,ste_way,signoff,,,,,,,,grid variants by analyze_power_grid on copies of way_r6_signoff's layout (reproduces 0.932/0.902%); wider M5 and a pair at each halo edge 0.439/0.383%; not routed
 clean_way_eco,2026-12-24,ste_way,eco,8.2,0.0,5.9,0,3,2925,53,clean-checkout make signoff: ECO with two fault rounds at 8 threads left 3 router markers (2 M4 spacing at bank 3's key SRAM and the M3 marker to VDD)
-clean_way_signoff,2026-12-24,ste_way,signoff,8.2,,5.9,0,1,2925,53,SIGNOFF OPEN: routing (1 M4 spacing), ir 0.932/0.900%, clock slew 194 ps, slew 0.381 ns; LVS and DRC pass; setup and hold 54/54
+clean_way_signoff,2026-12-24,ste_way,signoff,8.2,,5.9,0,1,2925,53,"SIGNOFF OPEN: routing (1 M4 spacing), ir 0.932/0.900%, clock slew 194 ps, slew 0.381 ns; LVS and DRC pass; setup and hold 54/54"
 clean_top_global_route,2026-12-24,ste,global_route,-23.6,-1260.6,10.0,0,,7052,,clean-checkout make signoff at the lock-table change: no overflow; worst are config secret clock-gate enables from the ingress head
 clean_top_route,2026-12-24,ste,route,-56.7,-5761.9,3.3,0,0,7052,,clean-checkout make signoff: detailed route clean after 7 passes (64 min); worst are config secret clock-gate enables
 clean_top_final,2026-12-24,ste,final,-52.5,-1112.2,3.3,0,0,7052,,531 Vt swaps in place; GDS; SLVT 16.7%
-clean_top_signoff,2026-12-24,ste,signoff,-52.5,-1112.2,3.3,0,0,7052,,SIGNOFF FAIL: gatesim (mbist_fault seed1 on synth netlists), record (stale figures), routing and lvs (stale pending rows only); open ir 5.91% with the ways' power, slack, electrical 1 pin, levels; DRC passes
+clean_top_signoff,2026-12-24,ste,signoff,-52.5,-1112.2,3.3,0,0,7052,,"SIGNOFF FAIL: gatesim (mbist_fault seed1 on synth netlists), record (stale figures), routing and lvs (stale pending rows only); open ir 5.91% with the ways' power, slack, electrical 1 pin, levels; DRC passes"
 top_ir_grid,2026-12-25,ste,analysis,,,,,,,,drop study on the clean build's layout: way pins split 5.91% -> 2.67% VDD; chosen grid (M5 0.216 um; M8 2.0 um every 10 um; M9 2.0 um) 1.67% VDD 1.33% VSS
 config_gate_enables,2026-12-25,ste,rtl,,,,,,,,secret and mask gate enables reduced per address; sequential equivalence proven with Yosys; bench and unit pass
 top_grid_ways_place,2026-12-25,ste,place,0.3,0.0,-2.6,,,,,top from synthesis on the clean build's way with split pins
@@ -59,7 +59,7 @@ top_grid_ways_global_route,2026-12-25,ste,global_route,-45.1,-3360.8,10.0,0,,699
 top_grid_ways_route,2026-12-25,ste,route,-66.1,-10084.3,4.3,0,0,6995,,detailed route clean in 7 passes (95 min)
 top_grid_ways_final,2026-12-25,ste,final,-66.1,-850.8,4.3,0,0,6995,,1101 Vt swaps; SLVT 15.3%; worst u_way2 scan outputs with the 40 ps output margin
 clean_way_signoff2,2026-12-25,ste_way,signoff,8.2,,5.9,0,1,,,SIGNOFF OPEN on the unchanged way: routing ir clocks electrical
-top_grid_ways_signoff,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,SIGNOFF FAIL: ir passes at 1.56%/1.57% but its stale pending row fails; clocks (port skew 52.3 ps and clock slew 64.3 ps on secret registers); open slack -33.6 ps, electrical 3 pins, levels; gatesim 24/24; DRC and LVS pass
+top_grid_ways_signoff,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,"SIGNOFF FAIL: ir passes at 1.56%/1.57% but its stale pending row fails; clocks (port skew 52.3 ps and clock slew 64.3 ps on secret registers); open slack -33.6 ps, electrical 3 pins, levels; gatesim 24/24; DRC and LVS pass"
 top_grid_ways_signoff2,2026-12-25,ste,signoff,-33.6,,1.9,0,0,6995,,SIGNOFF OPEN with the corrected pending rows: 25 passed; open slack clocks electrical levels; ir 1.57% passes; record N/A (figures written by --record)
 config_load_enables,2026-12-25,ste,rtl,,,,,,,,config load enables reduced per address; sequential equivalence proven with Yosys; bench and unit pass
 way_input_slew,2026-12-25,ste,analysis,,,,,,,,way model arcs scalar at an ideal edge: 33.7 ps kinder than flat on a scan input; 628 of 884 way pins over 80 ps (490 ps worst) in top_grid_ways
@@ -73,7 +73,7 @@ way_r8_eco,2026-12-25,ste_way,eco,-2.5,-3.6,5.3,0,2,2908,,14 resized 3 hold buff
 way_r8_signoff,2026-12-25,ste_way,signoff,-2.5,,5.3,0,0,2908,,SIGNOFF FAIL on stale pending rows (routing ir electrical pass: drop 0.438%/0.409% slew 0.311 ns); setup -2.5 ps on 2 endpoints; clock slew 172 ps on 60 pins of the mask and value gates
 way_r9_global_route,2026-12-25,ste_way,global_route,20.7,0.0,2.1,0,,,,gates split at the gaps between bank strips (5 copies)
 way_r9_route,2026-12-25,ste_way,route,-2.4,-3.6,-1.8,0,4,,,18 passes; one pin-edge short at bank 3's result SRAM (M4 0.39 um inside) and one M6 short at a band edge
-way_r9_eco,2026-12-25,ste_way,eco,5.9,0.0,5.3,0,6,2973,,two rounds for faults: 3 then 6 left, all at bank 3's result SRAM pins
+way_r9_eco,2026-12-25,ste_way,eco,5.9,0.0,5.3,0,6,2973,,"two rounds for faults: 3 then 6 left, all at bank 3's result SRAM pins"
 way_r9_signoff,2026-12-25,ste_way,signoff,5.9,,5.3,0,1,2973,,SIGNOFF FAIL: one M4 short to bank 3's result SRAM VDD row (routing and lvs) and the stale clocks row; clock slew 22.9 ps; drop 0.437%/0.411%; 24 passed
 way_r10_eco,2026-12-25,ste_way,eco,,,,,3,,,ECO again with M5 closed around the pin-edge fault: round 1 left 3 faults at the same place; stopped in round 2
 way_v4_keepout_route,2026-12-25,ste_way,route,-38.5,-191.2,5.2,0,6,,,study from way_r9's tree: V4 closed over each SRAM and its strip in place of the M5 strip; 21 passes; 6 faults at the same pin edges (4 V4 cut shorts against the keep-out); not taken
@@ -90,7 +90,7 @@ top_r11_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,SIGNOFF FAIL: 
 top_r11_flat,2026-12-25,ste,flat_timing,-21.9,,-1.9,,,,,clock balance passes (ways 6.5 to 22.3 ps after the spine); shift passes; func and mbist miss on test-pin paths into the ways' scan inputs
 top_gr_critical_nets,2026-12-25,ste,global_route,-67.4,,9.8,0,,,,study on top_r11's tree: global_route -critical_nets_percentage 5; worst path test_scan_in[9] to u_way0 worse (-67.4 from -33.2); not taken
 top_r12_final,2026-12-25,ste,final,-25.0,-360.4,-3.3,0,0,7046,,top_r11's inputs on way_r11's views at every stage; floorplan to placement byte-identical; flow figures equal top_r11's; sign-off not run
-top_r12_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,SIGNOFF OPEN: 28 passed; open ir (2.38%/2.22%) and slack (u_way0 scan inputs; hash rows into the ingress head), both in signoff/pending
+top_r12_signoff,2026-12-25,ste,signoff,-34.5,-175.7,1.2,0,0,7046,,"SIGNOFF OPEN: 28 passed; open ir (2.38%/2.22%) and slack (u_way0 scan inputs; hash rows into the ingress head), both in signoff/pending"
 top_r12_scan_false_path,2026-12-25,ste,signoff_timing,-19.8,-114.2,1.2,,,,,scan inputs false in func and mbist with a proof in flat timing; only the hash rows into the ingress head miss (11 endpoints); exceptions pass
 top_r12_flat,2026-12-25,ste,flat_timing,-19.8,,1.2,,,,,hold passes everywhere; shift passes; scan-input proof passes; func and mbist miss setup on the hash rows into the ingress head; clock balance 6.5 to 22.3 ps
 top_ir_spread_study,2026-12-25,ste,placement_study,,,,,,,,drop study on top_r12's ECO database with buffers moved and no routing: 29 clock buffers off crowded rail crossings gave 1.64% VDD and 1.66% VSS (from 2.45% and 2.05%)
