@@ -48,11 +48,11 @@ Findings of the first review
      - The return latency was given as both nine edges and E2 to E10.
      - minor
      - Eight edges, issued at E2 and collected at E10.
-     - bench ``test=basic`` (passed in run ``clean_07c28aa``): its refresh
+     - bench ``test=basic`` (passed in run ``clean_d7a4217``): its refresh
        burst checks the edge of every refresh's issue slot, nine slots after
        its lookup's issue, so a return at any other edge than E10 fails it.
        ``test=workload`` reads a lookup latency of 12 edges in run
-       ``clean_07c28aa`` but checks it only against the limit of 13, and
+       ``clean_d7a4217`` but checks it only against the limit of 13, and
        ``ste_pipeline.m`` models the round trip as a three-cycle pipe, so
        neither checks the eight edges.
    * - 5
@@ -96,7 +96,7 @@ Findings of the first review
      - serious
      - No macro power is added. Bumps on a 40 um pitch per rail, each given as
        feed points under its pad.
-     - ``signoff`` ir at both levels in run ``clean_07c28aa``: the way
+     - ``signoff`` ir at both levels in run ``clean_d7a4217``: the way
        0.436% against its 0.5% share, the top 1.62% against 2.0%
    * - 11
      - Touches were missing from the throughput budget, and with an epoch of
@@ -175,4 +175,4 @@ Cases of the second review
        probe their own locked rows again instead of being stored.
      - ``flow/check_floorplan.tcl`` and the scan flush of ``check-sim``
        (40 chains of 447 to 762 flops against 800 in run
-       ``clean_07c28aa``); bench ``test=displace``
+       ``clean_d7a4217``); bench ``test=displace``

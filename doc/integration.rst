@@ -12,12 +12,12 @@ in the reserved M6 bands over the four ways. The final GDS of the top holds
 the four ways (``u_way0`` to ``u_way3``, copies of ``ste_way``) merged in.
 
 Every figure names the run it comes from. The layouts are those of the
-clean-checkout run ``clean_07c28aa`` (runs/clean_07c28aa.rst), whose way is
+clean-checkout run ``clean_d7a4217`` (runs/clean_d7a4217.rst), whose way is
 byte-identical to ``way_r11``'s. Pin positions, the bands and the grid were
 read from the final DEF of ``clean_fc7ef51`` and the way's abstract; the
 floorplan, the pins, the ways' and the NAT SRAM's places and the die of
-``clean_07c28aa`` are the same as there. The clock figures are from the
-final netlist of ``clean_07c28aa`` with its sign-off's SPEF, and the section
+``clean_d7a4217`` are the same as there. The clock figures are from the
+final netlist of ``clean_d7a4217`` with its sign-off's SPEF, and the section
 on margins from that run's sign-off.
 
 Pins
@@ -159,13 +159,17 @@ The flow's own SDC (``constraints/ste_flow.sdc``) repairs the outputs against
 budgets 40 ps tighter. That is margin for the flow's estimate of the tree,
 not a budget for the chip.
 
-Every port path meets its budget in sign-off of ``clean_07c28aa``. The
+Every port path meets its budget in sign-off of ``clean_d7a4217``. The
 tightest are the request inputs' hold at the fast corner (+1.5 ps,
-``req_data[3]`` into the skid word) and the outputs' setup (+35.1 ps,
-``test_scan_out[24]``, slow corner, func), both from sign-off's report, and
-``evt_ready`` into the event head (+18.3 ps, slow corner, func) and the scan
-inputs' hold in shift (+39.7 ps, fast corner), read in the project's own
-timing session on the same netlist and sign-off's SPEF.
+``req_data[3]`` into the skid word) and the outputs' setup (+22.1 ps,
+``test_scan_out[24]`` out of ``u_way2``, slow corner, func), both from
+sign-off's report. In ``clean_07c28aa``, whose layout up to routing is the
+same, the project's own timing session read ``evt_ready`` into the event
+head at +18.3 ps (slow corner, func) and the scan inputs' hold in shift at
++39.7 ps (fast corner); those two were not read again on
+``clean_d7a4217``'s netlist. The outputs out of the ways lost 13 ps
+against ``clean_07c28aa``'s +35.1 ps, since the way's model now counts its
+clock input buffer at a 50 ps edge.
 
 Clock
 -----
@@ -173,15 +177,16 @@ Clock
 ``clk`` enters on the south edge at x = 235.344 um and drives one BUFx16f at
 the pin. The pin loads the chip's driver with 2.6 to 3.3 fF (typical corner,
 read with ``report_net`` on the SPEF of ``clean_a867d00``). The tree feeds the 6,093
-registers of the top (``clean_07c28aa``), the NAT SRAM, and each way's ``clk`` pin through a
+registers of the top (``clean_d7a4217``), the NAT SRAM, and each way's ``clk`` pin through a
 chain of its own, delayed so that the ways' registers line up with the top's
 (doc/plan.rst, Clocking). All registers take the rising edge.
 
 Insertion delay from the ``clk`` pin, measured on the final top of
-``clean_07c28aa`` with that run's sign-off SPEF of each corner (OpenSTA, the
-ways as their timing models, the func constraints;
-``runs/clean_07c28aa/clock_insertion.tcl``, output in
-``runs/excerpts/clean_07c28aa_clock.txt``). Early and late arrivals carry
+``clean_d7a4217`` with that run's sign-off SPEF of each corner (OpenSTA, the
+ways as their timing models at the 50 ps edge, the func constraints;
+``runs/clean_07c28aa/clock_insertion.tcl`` with ``WAY_MODEL=_clk50``, output
+in ``runs/excerpts/clean_d7a4217_clock.txt``; the figures are the same as
+``clean_07c28aa``'s to 0.1 ps). Early and late arrivals carry
 the 5% derates, and each register's figure, and each way pin's, is taken
 midway between them; the NAT SRAM's is given early to late:
 
@@ -195,12 +200,13 @@ fast      231.4 to 289.2 ps      258.5 ps  96.6 to 126.2 ps    251.2 to 289.3 ps
 
 The last column is the way's own mean latency from its ``clk`` pin to its
 registers (the way's sign-off in ``clean_fc7ef51``, on the layout that
-``clean_07c28aa`` rebuilt byte for byte), which adds to the arrival at the
-pin. The means agree with the clock arrival that sign-off reports in
-``clean_07c28aa`` (406.5, 311.7 and 258.5 ps). The way's timing model is
-written at an ideal edge on its ``clk`` pin, so it leaves out about 10 ps of
-the way's own latency at the edges the top brings there (34 to 46 ps at the
-slow corner); flat timing counts it (runs/way_model_clock_slew.rst).
+``clean_07c28aa`` and ``clean_d7a4217`` rebuilt byte for byte), which adds
+to the arrival at the pin. The means agree with the clock arrival that
+sign-off reports in ``clean_d7a4217`` (406.5, 311.7 and 258.5 ps). The way's timing model
+that sign-off and the hand-off use is written at a 50 ps edge on its ``clk``
+pin, the slowest edge the top brings there being 46 ps at the slow corner;
+at an ideal edge it would leave out about 10 ps of the way's own latency,
+which flat timing counts (runs/way_model_clock_slew.rst, doc/handoff.rst).
 
 The port budgets assume exactly this latency. Sign-off counted them from
 ``u_event.head_data[80]_reg/CLK`` at the slow corner (375.5 to 437.4 ps),
@@ -214,7 +220,9 @@ registers and the engine's mean comes out of the chip's share of the
 budget. Inside the engine, the port registers lie within 24.4 ps of the
 mean at the slow corner and 25.0 ps at the fast corner (limit 44.45 ps), and
 the clock slew is at most 40.8 ps (typical, limit 60 ps), in
-``clean_07c28aa``.
+``clean_d7a4217``. The ways' ``clk`` pins see edges of at most 46.2 ps at the
+slow corner, against the 50 ps that their timing model allows
+(``max_transition`` on ``clk``, doc/handoff.rst).
 
 Reset
 -----
@@ -284,7 +292,7 @@ chip's own drop above M9 is not part of them. M8 and M9 over the block
 are the engine's, so no chip wiring may cross it on those layers.
 
 The engine draws 274.4 mW at the typical corner on the bench's workload in
-``clean_07c28aa``, about 392 mA per rail at 0.7 V. Each way counts there
+``clean_d7a4217``, about 392 mA per rail at 0.7 V. Each way counts there
 with the 60.84 mW of its own run, so 243.3 mW of the total is in the ways.
 
 The static drop limit is 2.5% per rail, shared as 0.5% inside a way (from
@@ -298,7 +306,7 @@ VDD     0.436% (3.05 mV)        1.528% (10.7 mV)     1.964%      2.5%     +0.536
 VSS     0.411% (2.88 mV)        1.620% (11.3 mV)     2.031%      2.5%     +0.469%
 ======  ======================  ===================  ==========  =======  ==========
 
-Both levels' figures are from their sign-off runs in ``clean_07c28aa``.
+Both levels' figures are from their sign-off runs in ``clean_d7a4217``.
 
 Reserved M6 bands
 -----------------
@@ -341,7 +349,7 @@ Scan
 
 The engine has 40 scan chains, chain n from ``test_scan_in[n]`` to
 ``test_scan_out[n]``. Lengths are from the flush run ``check-scan-ste`` on
-the final netlists of ``clean_07c28aa``:
+the final netlists of ``clean_d7a4217``:
 
 ===================  ==============  ==============  ==========
 Chains (port bits)   Level           Flops           Headroom
@@ -432,80 +440,81 @@ Margins and open items
 ----------------------
 
 Slack by mode and corner, in ps, from the clean-checkout run
-``clean_07c28aa`` (both levels built and signed off from a fresh clone of
-commit ``07c28aa``, runs/clean_07c28aa.rst; both SIGNOFF PASS):
+``clean_d7a4217`` (both levels built and signed off from a fresh clone of
+commit ``d7a4217``, runs/clean_d7a4217.rst; both SIGNOFF PASS):
 
 =====  ======  ===================  ====================
 Mode   Corner  Top, setup / hold    Way, setup / hold
 =====  ======  ===================  ====================
-func   slow    +4.5 / +29.4         +5.7 / +19.1
-func   typ.    +116.1 / +18.9       +115.0 / +11.7
-func   fast    +161.3 / +1.5        +157.1 / +5.3
-shift  slow    +9045.4 / +29.4      +9116.7 / +19.1
-shift  typ.    +9163.8 / +18.9      +9226.0 / +11.7
-shift  fast    +9237.1 / +1.5       +9268.1 / +5.3
-mbist  slow    +4.5 / +29.4         +5.7 / +19.1
-mbist  typ.    +116.1 / +18.9       +115.0 / +11.7
-mbist  fast    +161.3 / +1.5        +157.1 / +5.3
+func   slow    +5.0 / +29.5         +5.7 / +19.1
+func   typ.    +107.5 / +18.9       +115.0 / +11.7
+func   fast    +156.1 / +1.5        +157.1 / +5.3
+shift  slow    +9057.8 / +29.5      +9116.7 / +19.1
+shift  typ.    +9173.6 / +18.9      +9226.0 / +11.7
+shift  fast    +9244.8 / +1.5       +9268.1 / +5.3
+mbist  slow    +5.0 / +29.5         +5.7 / +19.1
+mbist  typ.    +107.5 / +18.9       +115.0 / +11.7
+mbist  fast    +156.1 / +1.5        +157.1 / +5.3
 =====  ======  ===================  ====================
 
 The top's fast-corner hold of +1.5 ps is on ``req_data[3]`` into the skid
 word, a port path whose budget counts from the mean clock arrival. The
-top's worst setup path at the slow corner, +4.5 ps, is ``u_way3/ret_valid``
-into ``u_collect.col_bank[0]``.
+top's worst setup path at the slow corner, +5.0 ps, is
+``u_ingress.head_entry[142]`` into ``u_hash.rows[28]``; the ECO stage's 290
+Vt swaps brought the paths out of the ways, which the 50 ps model reads
+about 10 ps later than the ideal-edge model that placement and routing
+read, up to that level.
 
-Flat timing across both levels on the final netlists of ``clean_07c28aa``
-passes shift and the fast corner (hold +1.1 ps) and misses setup at the
-slow corner in func and mbist by 6.7 ps on that same path, which sign-off
-reads at +4.5 ps against the way's timing model. The model leaves out the
-part of the way's clock latency that the top's 34 to 46 ps clock edges add
-at the way's ``clk`` pin (runs/way_model_clock_slew.rst). Until a run with
-the corrected model, the paths out of the ways have about 10 ps less margin
-than sign-off's figures show.
+Flat timing across both levels on the final netlists of ``clean_d7a4217``
+passes all six runs: setup +5.0 ps at the slow corner in func and mbist (the
+same path), ``u_way3/ret_valid`` into ``u_collect.col_bank[0]`` at +20.7 ps,
+hold +1.1 ps at the fast corner (``req_data[3]`` into the skid word) and
++7.4 ps in shift, and the clock balance between the ways and the spine
+-7.1 to 24.9 ps (at most 100).
 
 The other targets:
 
 =============================  ====================  ==========================  =================  ====================================
 Target                         Limit                 Measured                    Margin             Run or source
 =============================  ====================  ==========================  =================  ====================================
-Static drop, VDD, way + top    2.5%                  0.436% + 1.53% = 1.97%      +0.53%             ``clean_07c28aa``
-Static drop, VSS, way + top    2.5%                  0.411% + 1.62% = 2.03%      +0.47%             ``clean_07c28aa``
-Static drop, top alone         2.0%                  1.62% (VSS)                 +0.38%             ``clean_07c28aa``
-Slew, top                      320 ps                306 ps (``_50230_/A2``,     +14 ps             ``clean_07c28aa``
+Static drop, VDD, way + top    2.5%                  0.436% + 1.53% = 1.97%      +0.53%             ``clean_d7a4217``
+Static drop, VSS, way + top    2.5%                  0.411% + 1.62% = 2.03%      +0.47%             ``clean_d7a4217``
+Static drop, top alone         2.0%                  1.62% (VSS)                 +0.38%             ``clean_d7a4217``
+Slew, top                      320 ps                312.8 ps (``_50230_/A2``,   +7.2 ps            ``clean_d7a4217``
                                                      fast corner)
-Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``clean_07c28aa``
-Clock slew, top / way          60 ps                 40.8 / 22.9 ps              +19.2 / +37.1 ps   ``clean_07c28aa``
-Port register skew, top        44.45 ps              25.0 ps                     +19.5 ps           ``clean_07c28aa``
+Slew, way                      320 ps                273.4 ps                    +46.6 ps           ``clean_d7a4217``
+Slew at ways' ``clk`` pins     50 ps                 46.2 ps (slow corner)       +3.8 ps            ``clean_d7a4217``
+Clock slew, top / way          60 ps                 40.8 / 22.9 ps              +19.2 / +37.1 ps   ``clean_d7a4217``
+Port register skew, top        44.45 ps              25.0 ps                     +19.5 ps           ``clean_d7a4217``
 Way utilization, placed        53%, within 3 points  53.1%                       2.9 points         ``check-floorplan-ste_way``,
-                                                                                                    ``clean_07c28aa``
+                                                                                                    ``clean_d7a4217``
 Channel between ways           10 um                 5.76 um                     4.24 um            ``check-floorplan-ste``,
-                                                                                                    ``clean_07c28aa``
-Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` in ``clean_07c28aa``
-SLVT share, top / way          25% of cells          12.8% / 6.4%                12.2 / 18.6        final stage reports of
-                                                                                 points             ``clean_07c28aa``
+                                                                                                    ``clean_d7a4217``
+Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` in ``clean_d7a4217``
+SLVT share, top / way          25% of cells          12.9% / 6.4%                12.1 / 18.6        final stage reports of
+                                                                                 points             ``clean_d7a4217``
 Sustained rate                 750 per 1,000 cycles  814                         +64                bench ``test=workload``
 Peak rate                      1,000 per 1,000       1000                        0                  bench ``test=basic``
                                cycles                                                               (``FIGURE peak_permille``)
 Lookup latency                 13 edges              12 edges                    1 edge             bench ``test=workload``
-Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``clean_07c28aa``
+Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``clean_d7a4217``
 =============================  ====================  ==========================  =================  ====================================
 
 The peak rate has no margin by its nature: one request is accepted on every
 cycle while the conditions of doc/interface.rst (Request rate) hold.
 
-Open items, each a row of ``signoff/pending`` unless noted, with causes read
-from the paths of ``clean_07c28aa``:
+No item is open in ``signoff/pending``. What rests on the way's timing
+model, found by reading the runs rather than by a failing check:
 
-===============================  ============================================  ============================================
-Item                             Figure                                        Cause
-===============================  ============================================  ============================================
-``flat_timing``                  -6.7 ps at the slow corner in func and        the way's timing model is written at an
-                                 mbist, ``u_way3/ret_valid`` into              ideal edge on ``clk`` and leaves out about
-                                 ``u_collect.col_bank[0]``                     10.6 ps of the way's clock input buffer at
-                                                                               the edges the top brings; a model at a
-                                                                               50 ps edge passed in a trial
-                                                                               (runs/way_model_clock_slew.rst)
-===============================  ============================================  ============================================
+- The model holds at one clock edge, 50 ps. At any edge up to that it is
+  conservative for the way's clock-to-output arcs and for hold at its
+  inputs, but the setup checks at its inputs read a few ps better than at
+  the faster edges the top brings (34 to 46 ps at the slow corner). Flat
+  timing, which reads the way's netlist, covers that direction and passes.
+- The top's placement, tree and routing read the ideal-edge model, about
+  10 ps short on each clock-to-output arc of a way, and the ECO stage's Vt
+  swaps make up the difference; the paths out of the ways are therefore
+  among the tightest (outputs +22.1 ps, flat ``ret_valid`` +20.7 ps).
 
 Both rails are inside the engine's 2.5%: VDD by 0.536 points and VSS by
 0.469 points.

@@ -130,3 +130,10 @@ release_07c28aa_top,2026-12-26,ste,release,4.5,,1.5,0,0,7306,,signoff run --rele
 ci_3dfa5a4,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 3dfa5a4 with an empty HOME and SIGNOFF_CORES=4 beside the running clean_07c28aa build: 6 passed 0 failed in 18 minutes
 way_model_clock_slew_gr,2026-12-26,ste,global_route,-33.1,-150.5,,,,,,the top from global placement against the 50 ps-edge way model at 8 threads: placement +0.5 ps; tree -35.4 ps; global route repair ends at -33.1 ps on evt_ready into u_event.body_count[1] (544 endpoints); stopped before its reports
 clk50_eco_preview,2026-12-26,ste,signoff,5.0,,1.5,0,0,,,copies of clean_07c28aa's way and routed top; way views written again by d7a4217's flow/views.tcl; ECO/final/stream by hand at 8 threads on the 50 ps-edge model (290 setup swaps); signoff run without --record: SIGNOFF PASS 30 passed; check-flat-timing 6 runs PASS (setup +5.0 ps; ret_valid +20.7 ps; hold +1.1 ps)
+clean_d7a4217_way,2026-12-26,ste_way,signoff,5.7,,5.3,0,0,2973,55,"fresh clone of d7a4217: SIGNOFF PASS 28 passed with the lock check; final DEF, netlist and ideal-edge views byte-identical to clean_07c28aa"
+clean_d7a4217,2026-12-26,ste,final,-15.9,-20.9,-3.9,0,0,7306,,"fresh clone of d7a4217: placement and tree byte-identical to clean_07c28aa; detailed route log identical but for times (81 min); ECO on the 50 ps way model: 290 setup Vt swaps, 1 slew, 4 hold; flow figures are the merged flow constraints; SLVT 12.9%"
+clean_d7a4217_top,2026-12-26,ste,signoff,5.0,,1.5,0,0,7306,,"SIGNOFF PASS 29 passed: setup +5.04 ps (u_ingress.head_entry[142] into u_hash.rows[28]), hold +1.53 ps fast, outputs +22.1 ps, way clk pin slew 46.2 ps (limit 50), port skew 25.0 ps, drop 1.62%"
+clean_d7a4217_flat,2026-12-26,ste,flat_timing,5.0,,1.1,,,,,"all six runs pass: ret_valid +20.7 ps (was -6.7 ps), shift hold +7.4 ps, balance -7.1 to 24.9 ps; make signoff: 0 steps failed"
+release_d7a4217_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on clean_d7a4217's build: SIGNOFF PASS 29 passed
+release_d7a4217_top,2026-12-26,ste,release,5.0,,1.5,0,0,7306,,signoff run --release on clean_d7a4217's build (started while the record run was going): SIGNOFF PASS 30 passed
+ci_395704c,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 395704c (flow and sources of d7a4217) with an empty HOME and SIGNOFF_CORES=4 beside the running clean_d7a4217 build: 6 passed 0 failed in 18 minutes

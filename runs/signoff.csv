@@ -12,8 +12,8 @@ ste,excepted_endpoints,80
 ste,exceptions,8
 ste,hold_slack_ns,0.00153
 ste,period_ns,0.889
-ste,power_mw,274.438
-ste,setup_slack_ns,0.004522
+ste,power_mw,274.441
+ste,setup_slack_ns,0.005035
 ste,synth_cells,42147
 ste,timed_endpoints,40457
 ste,wire_length_um,546965

@@ -148,3 +148,8 @@ count), then ``signoff run signoff/ste.toml -j 6`` (no ``--record``) and
 This is a preview on copied databases, not a sign-off; the clean-checkout
 run of ``d7a4217`` is the one that counts. Excerpts:
 ``runs/excerpts/clk50_eco_preview.txt``.
+
+The clean-checkout run of ``d7a4217`` (runs/clean_d7a4217.rst) built the
+same final netlist, DEF and SPEF as ``clk50_eco_preview``, with the same
+sign-off figures, and ``make signoff`` passed as a whole: SIGNOFF PASS at
+both levels and every own check, flat timing included.

@@ -5,11 +5,14 @@
 # early and late arrival, which carry the 5% derates.
 # Run from a checkout with PLATFORM_DIR and VT_TAGS set as flow/flow.mk sets
 # them: C=slow|fast|typical SPEF=... REF=<register CLK pin> sta -exit this file
+# WAY_MODEL=_clk50 reads the way's models at the 50 ps clock edge, which
+# sign-off reads from commit d7a4217 on (run clean_d7a4217); unset, the
+# ideal-edge models that run clean_07c28aa's sign-off read.
 set corner $::env(C)
 source flow/kit.tcl
 define_corners $corner
 foreach lib [kit_libs $corner] { read_liberty -corner $corner $lib }
-read_liberty -corner $corner build/flow/ste_way/views/ste_way_$corner.lib
+read_liberty -corner $corner build/flow/ste_way/views/ste_way_$corner[expr {[info exists ::env(WAY_MODEL)] ? $::env(WAY_MODEL) : {}}].lib
 read_verilog build/flow/ste/6_final.v
 link_design ste
 read_spef $::env(SPEF)

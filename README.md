@@ -11,115 +11,106 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
 ![ste routed](doc/images/ste_routed.png)
 
-The picture is the routed top of run `clean_07c28aa` (470.7 x 310.7 um),
+The picture is the routed top of run `clean_d7a4217` (470.7 x 310.7 um),
 drawn by `make routed-image-ste`: the four ways as their abstracts (red,
 with their supply pins) around the 48 um spine, and the top's routing in tan.
 
 ## Status
 
-**Both levels are SIGNOFF PASS from a clean checkout, and again under
-`signoff run --release`. The project's flat-timing check misses setup by
-6.7 ps on one path out of a way, so `make signoff` does not pass as a whole
-and release 1.0 has not been made; commit `07c28aa` is the release
-candidate.** The figures below come from the clean-checkout run
-`clean_07c28aa`: one `make -j2 signoff` from a fresh clone of commit
-`07c28aa` with an empty build folder (runs/clean_07c28aa.rst). Later commits
-change the documents and records, and the way's timing views: `flow/views.tcl`
-and `flow/handoff_views.tcl` now write the models at a 50 ps edge on `clk`,
-with that figure as its `max_transition` (runs/way_model_clock_slew.rst).
-That change makes the top rebuild from global placement on, and no
-clean-checkout run has used it yet, so the figures here are from `07c28aa`'s
-flow, and a checkout of a later commit builds a different top.
+**This is release 1.0 (git tag `v1.0`). Both levels are SIGNOFF PASS from
+a clean checkout and again under `signoff run --release`, every own check
+passes, and the hand-off views are built.** The figures below come from the
+clean-checkout run `clean_d7a4217`: one `make -j2 signoff` from a fresh
+clone of commit `d7a4217` with an empty build folder, which ended with
+`signoff: 0 steps failed` (runs/clean_d7a4217.rst). The release commit
+differs from `d7a4217` only in this README, `doc/`, `runs/` and the text of
+`signoff/pending`; of these the build and sign-off read only
+`runs/signoff.csv`, whose figures the record check compares, and that file
+holds the run's own figures.
 
 - `ste_way` is SIGNOFF PASS with 28 checks in that run, the lock check
-  included, and SIGNOFF PASS with 29 under `signoff run --release`. Its layout
-  and views are byte-identical to `clean_d79d5ab`'s.
+  included, and SIGNOFF PASS with 29 under `signoff run --release`. Its final
+  DEF, netlist and timing views are byte-identical to `clean_07c28aa`'s.
 - `ste` is SIGNOFF PASS with 29 checks in that run, and SIGNOFF PASS with 30
-  under `signoff run --release`: setup +4.52 ps at the slow corner in func
-  and mbist, hold +1.53 ps at the fast corner, port skew 25.0 ps. The ECO
-  stage, which now lets the launching scan flops change Vt, closed the
-  -2.66 ps of `clean_d79d5ab` with 249 swaps.
-- The own checks pass in that run, all but flat timing, which misses setup
-  by 6.7 ps at the slow corner on `u_way3/ret_valid` into the collect
-  register, a path that sign-off, timing the ways by their model, reads at
-  +4.52 ps. The cause is in the way's model, written at an ideal clock edge
-  (runs/way_model_clock_slew.rst); a model written at the edge the top
-  brings passed the flat check in a trial on a copy of the routed top, but
-  no clean-checkout run has used it.
+  under `signoff run --release`: setup +5.04 ps at the slow corner in func
+  and mbist, hold +1.53 ps at the fast corner, port skew 25.0 ps.
+- Flat timing across both levels passes all six runs (setup +5.0 ps, hold
+  +1.1 ps). It missed by 6.7 ps in `clean_07c28aa`, whose way model was
+  written at an ideal clock edge; sign-off now reads the way as a model
+  written at a 50 ps edge, and the top's ECO stage closes against that
+  model with 290 Vt swaps (runs/way_model_clock_slew.rst). The top's
+  placement, tree and routing still read the ideal-edge model, which keeps
+  their layout that of `clean_07c28aa` (placement and tree databases
+  byte-identical, the router's log the same but for its times); a top
+  rebuilt from placement on the 50 ps model missed by 33 ps at global
+  route.
 - The hand-off views are built at both levels (13 views each).
-- `make ci` passes on commit `3dfa5a4` in a fresh clone with an empty HOME
-  (6 passed, 0 failed, 18 minutes with `SIGNOFF_CORES=4` beside the clean
-  run). Later commits change documents, records, the text of the pending
-  row and the views scripts, which CI's steps do not run; CI has not run
-  again on them.
+- `make ci` passes on commit `395704c`, whose flow and sources are
+  `d7a4217`'s, in a fresh clone with an empty HOME (6 passed, 0 failed,
+  18 minutes with `SIGNOFF_CORES=4` beside the clean run).
 - The top's placement and tree stage repeat exactly between builds of one
-  commit, and between `clean_d79d5ab` and `clean_07c28aa`, whose flows differ
-  only after routing (runs/top_repeatability.rst, runs/clean_07c28aa.rst).
+  commit, and between `clean_07c28aa` and `clean_d7a4217`, whose flows
+  differ only after routing (runs/top_repeatability.rst,
+  runs/clean_d7a4217.rst).
 - `make signoff` runs sign-off with `--record`, under which the record check
   reads N/A; under `--release` it ran and passed.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `clean_07c28aa` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `clean_07c28aa` | yes |
-| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `clean_07c28aa` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 104, way 17 and 21, each with its reason (doc/checks.rst) | `clean_07c28aa` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_07c28aa` | yes |
-| Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `clean_07c28aa` | yes |
-| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `clean_07c28aa` | yes |
-| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `clean_07c28aa` | yes |
-| Setup, top | 0 ps in every mode at all three corners | +4.52 ps at the slow corner in func and mbist (`u_way3/ret_valid` into `u_collect.col_bank[0]`); +116.1 ps typical, +161.3 ps fast | `clean_07c28aa` | yes |
-| Hold, top | 0 ps | +1.53 ps (fast, `req_data[3]` into the skid word), +29.4 ps (slow) | `clean_07c28aa` | yes |
-| Port skew, top | 44.45 ps | 24.4 to 25.0 ps | `clean_07c28aa` | yes |
-| Slew and clock slew, top | 0.32 ns, 60 ps | 306 ps (fast), 40.8 ps | `clean_07c28aa` | yes |
-| Static drop, top | 2.0% | 1.53% VDD, 1.62% VSS | `clean_07c28aa` | yes |
-| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.53% = 1.97%, VSS 0.411% + 1.62% = 2.03% | `clean_07c28aa` | yes |
-| Routing and LVS, top | no fault | clean after 7 router passes; LVS passes | `clean_07c28aa` | yes |
-| DRC, top | kit deck | passes | `clean_07c28aa` | yes |
-| Flat timing, both levels | 0 ps in every mode and corner | shift and the fast corner pass (hold +1.1 ps); func and mbist miss setup by 6.7 ps at the slow corner (`u_way3/ret_valid` into `u_collect.col_bank[0]`) | `check-flat-timing` in `clean_07c28aa` | no |
-| Clock balance, ways against spine | within 100 ps | -7.1 to 24.9 ps | `check-flat-timing` in `clean_07c28aa` | yes |
-| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` in `clean_07c28aa` | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_07c28aa` | yes |
-| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_07c28aa` | yes |
-| Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_07c28aa` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_07c28aa` | yes |
-| Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_07c28aa` | yes |
-| Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_07c28aa` | yes |
-| SLVT share | at most 25% of cells | way 6.4%, top 12.8% | final stage reports of `clean_07c28aa` | yes |
-| Rebuilt top | identical from one commit | placement, tree and global route identical in two builds | `top_r16` and `clean_d79d5ab` (runs/top_repeatability.rst); placement and tree again in `clean_07c28aa` | yes |
+| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `clean_d7a4217` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `clean_d7a4217` | yes |
+| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `clean_d7a4217` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 104, way 17 and 21, each with its reason (doc/checks.rst) | `clean_d7a4217` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_d7a4217` | yes |
+| Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `clean_d7a4217` | yes |
+| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `clean_d7a4217` | yes |
+| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `clean_d7a4217` | yes |
+| Setup, top | 0 ps in every mode at all three corners | +5.04 ps at the slow corner in func and mbist (`u_ingress.head_entry[142]` into `u_hash.rows[28]`); +107.5 ps typical, +156.1 ps fast; outputs +22.1 ps (`test_scan_out[24]`) | `clean_d7a4217` | yes |
+| Hold, top | 0 ps | +1.53 ps (fast, `req_data[3]` into the skid word), +29.5 ps (slow) | `clean_d7a4217` | yes |
+| Port skew, top | 44.45 ps | 25.0 ps | `clean_d7a4217` | yes |
+| Slew and clock slew, top | 0.32 ns, 60 ps; 50 ps at the ways' `clk` pins | 312.8 ps (fast), 40.8 ps; 46.2 ps at the ways' `clk` pins (slow) | `clean_d7a4217` | yes |
+| Static drop, top | 2.0% | 1.53% VDD, 1.62% VSS | `clean_d7a4217` | yes |
+| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.53% = 1.97%, VSS 0.411% + 1.62% = 2.03% | `clean_d7a4217` | yes |
+| Routing and LVS, top | no fault | clean after 7 router passes; LVS passes | `clean_d7a4217` | yes |
+| DRC, top | kit deck | passes | `clean_d7a4217` | yes |
+| Flat timing, both levels | 0 ps in every mode and corner | all six runs pass: setup +5.0 ps (slow, func and mbist), `u_way3/ret_valid` into `u_collect.col_bank[0]` +20.7 ps, hold +1.1 ps (fast), shift hold +7.4 ps | `check-flat-timing` in `clean_d7a4217` | yes |
+| Clock balance, ways against spine | within 100 ps | -7.1 to 24.9 ps | `check-flat-timing` in `clean_d7a4217` | yes |
+| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` in `clean_d7a4217` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_d7a4217` | yes |
+| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_d7a4217` | yes |
+| Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_d7a4217` | yes |
+| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_d7a4217` | yes |
+| Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_d7a4217` | yes |
+| Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_d7a4217` | yes |
+| SLVT share | at most 25% of cells | way 6.4%, top 12.9% | final stage reports of `clean_d7a4217` | yes |
+| Rebuilt top | identical from one commit | placement, tree and global route identical in two builds | `top_r16` and `clean_d79d5ab` (runs/top_repeatability.rst); placement and tree again in `clean_07c28aa` and `clean_d7a4217` | yes |
 
 ## Open items
 
-Each is a row of `signoff/pending` unless said otherwise; the run records
-give the paths and causes.
+Nothing is in `signoff/pending`. Weaknesses found by reading the design and
+its runs, which no check fails:
 
-- Flat timing misses setup by 6.7 ps at the slow corner in func and mbist,
-  from `u_way3/ret_valid` into `u_collect.col_bank[0]` across the way's
-  edge (own check, row `flat_timing`). Sign-off reads the same path at
-  +4.52 ps against the way's timing model. The model is written with an
-  ideal edge at the way's `clk` pin, where the top brings edges of 34 to
-  46 ps at the slow corner; the way's clock input buffer then takes 10.6 ps
-  longer than the model counts, on every clock-to-output arc
-  (runs/way_model_clock_slew.rst). A model written at a 50 ps edge, with
-  the top's ECO stage run on a copy of the routed top against it, passed
-  the flat check (func at both corners, mbist at the slow corner) and
-  sign-off's constraints read in the project's own timing session (setup
-  +5.0 ps, hold +1.5 ps); that is a trial, not a sign-off. The change to the
-  views is committed. A top rebuilt against it from placement, though, took
-  a different placement and tree and ended global route at -33.1 ps under
-  the flow's constraints, on `evt_ready` into the event unit, a port path
-  (run `way_model_clock_slew_gr`). That path and the tree's port reference
-  are the next step, before a clean-checkout run and release 1.0.
+- The way's timing model holds at one clock edge, 50 ps. It is conservative
+  for the clock-to-output arcs and the hold checks at the way's inputs at any
+  edge up to 50 ps, but by reasoning the setup checks at the way's inputs
+  read better than at the faster edges the top really brings (34 to 46 ps at
+  the slow corner), by an amount not measured; flat timing, which reads the
+  way's netlist, covers that direction and passes (doc/handoff.rst).
+- The top's placement, tree and routing read the way's model at an ideal
+  edge, about 10 ps short on each of the way's clock-to-output arcs, and the
+  ECO stage makes up the difference with Vt swaps (290 in this run). A top
+  built from placement on the 50 ps model missed by 33 ps at global route
+  on a port path (run `way_model_clock_slew_gr`); that path was not worked
+  further.
 - The way's ECO stage still strips the escapes from net names that a fault
   names before looking them up; the nets near a fault are routed again by
   their position, so no fault has been missed for it, but the lookup itself
-  is wrong (not a `signoff/pending` row). Looking the name up as written
-  first changed the way's routed database in a trial run of the stage on
-  `way_r11`'s route, so the fix waits for the next way run
-  (runs/eco_pin_names.tcl).
-- Release 1.0 has not been made: `make signoff` at `07c28aa` passes both
-  sign-off runs and builds the hand-off views but fails the flat-timing
-  check, so the release waits for a clean-checkout run that passes it too.
+  is wrong. Looking the name up as written first changed the way's routed
+  database in a trial run of the stage on `way_r11`'s route, so the fix
+  waits for a way run that can be signed off again (runs/eco_pin_names.tcl).
+- The margins are thin: setup +5.0 ps and hold +1.5 ps at the top, hold
+  +1.1 ps in flat timing, and 3.8 ps of slew at the ways' `clk` pins
+  (doc/integration.rst, Margins and open items).
 
 ## Documents
 
@@ -195,4 +186,6 @@ view it cannot write. The SRAMs are empty cells in the GDS, since the kit has
 no layout for them. The views are described in
 [doc/handoff.rst](doc/handoff.rst) and were read back from the
 `clean_fc7ef51` layouts (runs/handoff_readback.rst). They were last built
-by `make signoff` in `clean_07c28aa` (runs/clean_07c28aa.rst).
+by `make signoff` in `clean_d7a4217` (runs/clean_d7a4217.rst). The way's
+Liberty views in the hand-off are its models at a 50 ps clock edge, which
+the top was signed off on (doc/handoff.rst).
