@@ -137,3 +137,4 @@ clean_d7a4217_flat,2026-12-26,ste,flat_timing,5.0,,1.1,,,,,"all six runs pass: r
 release_d7a4217_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on clean_d7a4217's build: SIGNOFF PASS 29 passed
 release_d7a4217_top,2026-12-26,ste,release,5.0,,1.5,0,0,7306,,signoff run --release on clean_d7a4217's build (started while the record run was going): SIGNOFF PASS 30 passed
 ci_395704c,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 395704c (flow and sources of d7a4217) with an empty HOME and SIGNOFF_CORES=4 beside the running clean_d7a4217 build: 6 passed 0 failed in 18 minutes
+ci_6beb2f0,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 6beb2f0 (the records of clean_d7a4217 on d7a4217's flow and sources; signoff/pending empty) with an empty HOME and SIGNOFF_CORES=4: 6 passed 0 failed in 17 minutes

@@ -45,9 +45,11 @@ holds the run's own figures.
   rebuilt from placement on the 50 ps model missed by 33 ps at global
   route.
 - The hand-off views are built at both levels (13 views each).
-- `make ci` passes on commit `395704c`, whose flow and sources are
-  `d7a4217`'s, in a fresh clone with an empty HOME (6 passed, 0 failed,
-  18 minutes with `SIGNOFF_CORES=4` beside the clean run).
+- `make ci` passes on commit `6beb2f0`, which differs from the release
+  commit only in this README and `runs/runs.csv`, in a fresh clone with an
+  empty HOME (6 passed, 0 failed, 17 minutes with `SIGNOFF_CORES=4`); it
+  passed on `395704c`, whose flow and sources are `d7a4217`'s, beside the
+  clean run too.
 - The top's placement and tree stage repeat exactly between builds of one
   commit, and between `clean_07c28aa` and `clean_d7a4217`, whose flows
   differ only after routing (runs/top_repeatability.rst,
