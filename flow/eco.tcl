@@ -3,6 +3,7 @@
 
 source flow/load.tcl
 source flow/stage_report.tcl
+source flow/eco_names.tcl
 set ::clock_tree_built 1
 load_stage $stage_dir/5_route.odb
 set_dont_use $::env(SYNTH_DONT_USE)
@@ -148,10 +149,7 @@ if {!$reroute} {
 set drc_report [open $stage_dir/reports/route_drc.rpt]
 foreach line [split [read $drc_report] "\n"] {
   foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
+    set net [eco_find_net $block $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
@@ -207,10 +205,7 @@ proc route_touched {} {
       error "eco: detailed route failed: $message"
     }
     # The log names the pin as the database does, escapes and all
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
+    set iterm [eco_find_iterm $block $pin]
     if {$iterm eq "NULL"} {
       error "eco: detailed route failed on unknown pin $pin: $message"
     }
@@ -238,8 +233,9 @@ proc read_faults {path} {
     if {[string match "violation type:*" $line]} {
       set nets {}
     }
+    # Kept as written: the report escapes a name as the database does
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend nets [string map {\\ {}} $name]
+      lappend nets $name
     }
     if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line - x0 y0 x1 y1]} {
       lappend faults [list $nets [list $x0 $y0 $x1 $y1]]
@@ -259,7 +255,7 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach fault $faults {
     lassign $fault names box
     foreach name $names {
-      set net [$block findNet $name]
+      set net [eco_find_net $block $name]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }

@@ -299,7 +299,7 @@ $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
-	  flow/eco.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_list.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  flow/eco.tcl flow/eco_names.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_list.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef $(CLOSE_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
