@@ -76,10 +76,15 @@ peak bursts                 edge is accepted in full, and aging steps,  the burs
                             fails on any that the check confirms        distinct faults in the router's report, 1
                                                                         confirmed on the written database`` and
                                                                         the stage's error
-ECO pin lookup after        the pin that a DRT-1231 stop names is       a register pin with escaped brackets
-DRT-1231                    found as the log writes it, escapes         (``e3_bank\[0\]_reg/SE``):
-(``flow/eco.tcl``)          included                                    ``old lookup not found, stage lookup
-                                                                        found`` (``runs/eco_pin_names.tcl``)
+ECO name lookups            the pin that a DRT-1231 stop names, and     a register pin with escaped brackets
+(``flow/eco_names.tcl``,    each net that a router fault report         (``e3_bank\[0\]_reg/SE``) and the net of
+runs/eco_pin_names.tcl)     names, is found as the router writes it,    the way's one ECO fault
+                            escapes included; the script fails when a   (``...u_result_sram.macro_wdata\[47\]``
+                            stage lookup misses                         of bank 0): ``old lookup not found, stage
+                                                                        lookup found``; a report naming a net
+                                                                        that is not in the database: ``stage
+                                                                        lookup not found`` and the script's
+                                                                        error (runs/eco_net_names.txt)
 ``make handoff``            every view is written and read back: the    sign-off's SPEF folder given without
                             GDS's blocks against their own GDS, the     ``TT.spef``: ``handoff: ste SPEF typical
                             SPEF against the final database, the SDC    missing``, and more in

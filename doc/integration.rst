@@ -18,7 +18,12 @@ read from the final DEF of ``clean_fc7ef51`` and the way's abstract; the
 floorplan, the pins, the ways' and the NAT SRAM's places and the die of
 ``clean_d7a4217`` are the same as there. The clock figures are from the
 final netlist of ``clean_d7a4217`` with its sign-off's SPEF, and the section
-on margins from that run's sign-off.
+on margins from that run's sign-off. The release run ``clean_41ab63f``
+(runs/clean_41ab63f.rst), whose commit changes only how the way's ECO stage
+looks up the nets of a router fault, rebuilt both levels' final DEF,
+netlists and timing views byte for byte, and every figure of its two
+sign-off runs and own checks equals ``clean_d7a4217``'s, so the figures
+below hold for it as well.
 
 Pins
 ----

@@ -138,3 +138,8 @@ release_d7a4217_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run 
 release_d7a4217_top,2026-12-26,ste,release,5.0,,1.5,0,0,7306,,signoff run --release on clean_d7a4217's build (started while the record run was going): SIGNOFF PASS 30 passed
 ci_395704c,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 395704c (flow and sources of d7a4217) with an empty HOME and SIGNOFF_CORES=4 beside the running clean_d7a4217 build: 6 passed 0 failed in 18 minutes
 ci_6beb2f0,2026-12-26,both,ci,,,,,,,,.ci/run (make ci) in a fresh clone of 6beb2f0 (the records of clean_d7a4217 on d7a4217's flow and sources; signoff/pending empty) with an empty HOME and SIGNOFF_CORES=4: 6 passed 0 failed in 17 minutes
+ci_41ab63f,2026-12-26,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of 41ab63f (the way ECO's escaped-name lookup) with an empty HOME and SIGNOFF_CORES=4, beside the running clean_41ab63f build: 6 passed, 0 failed in 17 minutes"
+clean_41ab63f_way,2026-12-26,ste_way,signoff,5.7,,5.3,0,0,2973,55,"fresh clone of 41ab63f: ECO fault nets looked up with escapes; the same 265 nets routed again in each fault round, ECO log the same but for times; final DEF, netlist, LEF and all six models byte-identical to clean_d7a4217; SIGNOFF PASS 28 passed with the lock check"
+clean_41ab63f_top,2026-12-26,ste,signoff,5.0,,1.5,0,0,7306,,"placement and tree byte-identical to clean_d7a4217, router logs the same but for times, same 290 Vt swaps, final DEF and netlist byte-identical; SIGNOFF PASS 29 passed, every report figure equal to clean_d7a4217's; own checks and flat timing (6 runs) pass; make signoff: 0 steps failed in 4 h 22 min"
+release_41ab63f_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on clean_41ab63f's build: SIGNOFF PASS 29 passed (record 20 of 20)
+release_41ab63f_top,2026-12-26,ste,release,5.0,,1.5,0,0,7306,,signoff run --release on clean_41ab63f's build (started while the record run was going): SIGNOFF PASS 30 passed (record 20 of 20)
