@@ -143,3 +143,4 @@ clean_41ab63f_way,2026-12-26,ste_way,signoff,5.7,,5.3,0,0,2973,55,"fresh clone o
 clean_41ab63f_top,2026-12-26,ste,signoff,5.0,,1.5,0,0,7306,,"placement and tree byte-identical to clean_d7a4217, router logs the same but for times, same 290 Vt swaps, final DEF and netlist byte-identical; SIGNOFF PASS 29 passed, every report figure equal to clean_d7a4217's; own checks and flat timing (6 runs) pass; make signoff: 0 steps failed in 4 h 22 min"
 release_41ab63f_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on clean_41ab63f's build: SIGNOFF PASS 29 passed (record 20 of 20)
 release_41ab63f_top,2026-12-26,ste,release,5.0,,1.5,0,0,7306,,signoff run --release on clean_41ab63f's build (started while the record run was going): SIGNOFF PASS 30 passed (record 20 of 20)
+ci_c6288b0,2026-12-27,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of c6288b0 (the records of clean_41ab63f on 41ab63f's flow and sources) with an empty HOME and SIGNOFF_CORES=4: 6 passed, 0 failed in 19 minutes"

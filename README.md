@@ -49,8 +49,10 @@ sign-off figure the same.
   routing read the model written at an ideal edge; a top rebuilt from
   placement on the 50 ps model missed by 33 ps at global route.
 - The hand-off views are built at both levels (13 views each).
-- `make ci` passes on commit `41ab63f` in a fresh clone with an empty HOME
-  (6 passed, 0 failed, 17 minutes with `SIGNOFF_CORES=4`).
+- `make ci` passes on commit `c6288b0`, which differs from the release
+  commit only in this README and `runs/runs.csv`, in a fresh clone with an
+  empty HOME (6 passed, 0 failed, 19 minutes with `SIGNOFF_CORES=4`); it
+  passed on `41ab63f` beside the clean run too.
 - The top's placement and tree stage repeat exactly between builds of one
   commit, and across `clean_07c28aa`, `clean_d7a4217` and `clean_41ab63f`,
   whose flows differ only after routing (runs/top_repeatability.rst,
