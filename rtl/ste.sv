@@ -119,6 +119,7 @@ module ste
   logic slots_in_flight;
   logic walk_busy;
   logic scan_step_busy;
+  logic scan_step_due;
   logic engine_idle;
 
   logic scan_pause;
@@ -398,6 +399,7 @@ module ste
     .entry_free          (entry_free),
     .free_entry          (free_entry),
     .scan_held           (scan_held),
+    .step_due            (scan_step_due),
     .alloc_valid         (alloc_valid),
     .alloc_rows          (alloc_rows),
     .alloc_held          (alloc_held),
@@ -817,6 +819,7 @@ module ste
     .bulk_start       (bulk_start),
     .init_busy        (init_busy),
     .step_busy        (scan_step_busy),
+    .step_due         (scan_step_due),
     .sweep_running    (sweep_running),
     .generation       (generation),
     .step_row         (step_row),

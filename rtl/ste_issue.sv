@@ -71,6 +71,7 @@ module ste_issue
   input  logic                                entry_free,
   input  logic [ENTRY_BITS-1:0]               free_entry,
   input  logic                                scan_held,
+  input  logic                                step_due,
   output logic                                alloc_valid,
   output logic [WAYS-1:0][ROW_BITS-1:0]       alloc_rows,
   output logic [WAYS-1:0]                     alloc_held,
@@ -174,6 +175,7 @@ module ste_issue
 
   // Request readiness
   logic request_ready;
+  logic [4:0] delete_hold;
 
   always_comb begin
     request_ready = 1'b0;
@@ -189,7 +191,7 @@ module ste_issue
                          && (!wants_port || (!nat_busy && nat_alloc_valid)));
       end else if (is_delete) begin
         request_ready = !write_stall && entry_free && !nat_low
-                     && event_space >= decision_reserve + 5'd1;
+                     && event_space >= decision_reserve + 5'd1 + delete_hold;
       end else if (is_bulk) begin
         request_ready = sweep_running || insert_count == '0;
       end else begin
@@ -198,14 +200,18 @@ module ste_issue
     end
   end
 
-  // Scan step readiness. A step leaves one event place to a waiting delete,
-  // or steps at a short interval would take every place as it comes free.
+  // Event places shared by steps and deletes. While a step is due, deletes
+  // must leave it BANKS places, but the first delete after each step may take
+  // the place the step left it, so that neither a stream of deletes nor steps
+  // at a short interval can keep the other waiting.
   logic scan_step_ready;
   logic delete_waiting;
+  logic delete_since_step;
 
   assign delete_waiting = stage_valid && is_delete;
+  assign delete_hold = (step_due && delete_since_step) ? 5'(BANKS) : '0;
   assign scan_step_ready = !scan_held && entry_free && !nat_low
-                        && event_space >= decision_reserve + 5'(BANKS) + 5'(delete_waiting);
+                        && event_space >= decision_reserve + 5'(BANKS) + 5'(delete_waiting && !delete_since_step);
 
   // Arbitration
   logic take_walk;
@@ -264,6 +270,17 @@ module ste_issue
   logic scan_step_grant;
 
   assign scan_step_grant = take_scan && scan_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delete_since_step <= 1'b1;
+    end else if (scan_step_grant) begin
+      delete_since_step <= 1'b0;
+    end else if (take_request && is_delete) begin
+      delete_since_step <= 1'b1;
+    end
+  end
+
   assign alloc_valid = (take_request && (is_delete || (is_insert && !no_port))) || scan_step_grant;
 
   // The entry's rows are picked by whether a scan step could start, not by the

@@ -50,6 +50,7 @@ module ste_scan
 
   output logic                        init_busy,
   output logic                        step_busy,
+  output logic                        step_due,
   output logic                        sweep_running,
   output logic                        generation,
   output logic [ROW_BITS-1:0]         step_row,
@@ -98,10 +99,11 @@ module ste_scan
   logic [BANK_BITS:0]    reads_pending;
 
   // Step start
-  logic step_due;
+  logic steps_enabled;
+  logic step_owed;
 
-  assign step_due = !init_busy && !mbist_mode && !pause && countdown == '0 && count != (SLOT_BITS + 1)'(SLOTS)
-                 && (sweep_running || (aging_enable && scan_interval != '0));
+  assign steps_enabled = !init_busy && !mbist_mode && !pause && (sweep_running || (aging_enable && scan_interval != '0));
+  assign step_due = steps_enabled && (step_owed || countdown == '0) && count != (SLOT_BITS + 1)'(SLOTS);
 
   // Return of a SCAN
   logic              scan_return;
@@ -313,21 +315,26 @@ module ste_scan
     end
   end
 
-  // Step interval. The reload and the count-down are worked out ahead of the
-  // late grant, which then only picks between them.
+  // Step schedule. Steps come due every interval whether or not the last one
+  // has started, so that a step held back by a stream of deletes does not
+  // push every later step back. One due step is kept until it starts.
   logic [15:0] countdown_reload;
-  logic [15:0] countdown_next;
+  logic        step_tick;
 
   assign countdown_reload = (sweep_running ? sweep_interval : scan_interval) - 16'd1;
-  assign countdown_next = countdown == '0 ? '0 : countdown - 16'd1;
+  assign step_tick = steps_enabled && countdown == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bulk_start) begin
       countdown <= '0;
-    end else if (step_granted) begin
-      countdown <= countdown_reload;
+      step_owed <= 1'b0;
     end else begin
-      countdown <= countdown_next;
+      if (step_tick) begin
+        countdown <= countdown_reload;
+      end else if (countdown != '0) begin
+        countdown <= countdown - 16'd1;
+      end
+      step_owed <= (step_owed || step_tick) && !step_granted;
     end
   end
 

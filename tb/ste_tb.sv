@@ -1405,6 +1405,215 @@ module ste_tb;
       settle();
     end
     check_state();
+    aging_beside_deletes();
+    deletes_beside_steps();
+  endtask
+
+  // Delete streams beside the scanner
+
+  // The allowance covers the first and the last step, the events or the STATUS read that
+  // show the end, and a few steps held while deletes accepted earlier still take event places
+  localparam int SCANNER_MARGIN = 16;
+  localparam int PASS_ALLOWANCE = 256;
+  localparam int AGING_SESSIONS = 5000;
+  localparam int EARLY_WINDOW = 10000;
+
+  // No row of the key lies within SCANNER_MARGIN rows of the one visited now by a scanner that
+  // left way 0 row 0 at cycle start and steps every interval cycles
+  function automatic bit clear_of_scanner(key_t key, longint start, int interval);
+    int row = int'((cycle - start) / interval / WAYS % ROWS);
+    for (int w = 0; w < WAYS; w++) begin
+      int distance = (int'(sb.row_of(key, w)) - row + ROWS) % ROWS;
+      if (distance <= SCANNER_MARGIN || distance >= ROWS - SCANNER_MARGIN)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Key for the next delete
+  function automatic key_t delete_candidate(ref key_t pool [$], input longint start, input int interval);
+    key_t key;
+    for (int tries = 0; tries < 8 && pool.size() > 0; tries++) begin
+      key = pool.pop_front();
+      if (!sb.table_.exists(key))
+        continue;
+      if (clear_of_scanner(key, start, interval))
+        return key;
+      pool.push_back(key);
+    end
+    do
+      key = random_key();
+    while (!clear_of_scanner(key, start, interval));
+    return key;
+  endfunction
+
+  // Next pair of the stream
+  task automatic offer_pair(ref key_t pool [$], input longint start, input int interval, input bit poll, input int pair);
+    delete_key(delete_candidate(pool, start, interval));
+    if (poll && pair % 4 == 3)
+      cfg_read(CFG_STATUS);
+    else
+      lookup(random_key());
+  endtask
+
+  // The deletes keep off the rows near the scanner, so that no step meets write traffic on
+  // its rows. The deadline holds one more interval for the first step after the restart.
+  task automatic aging_beside_deletes();
+    key_t stored [$];
+    key_t pool [$];
+    longint start;
+    longint stream_start;
+    longint deadline;
+    int aged_start;
+    int aged_early = -1;
+    int deleted_start;
+    int left = 0;
+    int pair = 0;
+    longint last = 0;
+
+    restart_engine();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    repeat (AGING_SESSIONS)
+      insert(random_key(), $urandom_range(3) == 0);
+    settle();
+    foreach (sb.table_[k]) begin
+      stored.push_back(k);
+      if ($urandom_range(1))
+        pool.push_back(k);
+    end
+
+    // Every session aged at once
+    cfg_write(CFG_TIMEOUT, 0);
+    cfg_write(CFG_SCAN_INTERVAL, AGING_INTERVAL);
+    wait_idle();
+    start = cycle;
+    deadline = start + longint'(AGING_INTERVAL) * (SWEEP_STEPS + 1) + PASS_ALLOWANCE;
+    cycles(300);
+
+    // Half of them deleted meanwhile
+    stream_start = cycle;
+    aged_start = sb.reason_count[EVT_AGED];
+    deleted_start = sb.count_delete;
+    while (cycle < deadline) begin
+      while (queue.size() < 2) begin
+        offer_pair(pool, start, AGING_INTERVAL, 1'b0, pair);
+        pair++;
+      end
+      @(negedge clk);
+      if (aged_early < 0 && cycle - stream_start >= EARLY_WINDOW)
+        aged_early = sb.reason_count[EVT_AGED] - aged_start;
+    end
+    wait_idle();
+
+    // Events that came after the deadline count as late
+    foreach (stored[i]) begin
+      if (sb.table_.exists(stored[i]))
+        left++;
+      else if (sb.removed_at.exists(stored[i])) begin
+        if (sb.removed_at[stored[i]] > deadline)
+          left++;
+        if (sb.removed_at[stored[i]] > last)
+          last = sb.removed_at[stored[i]];
+      end
+    end
+    $display("# aging beside deletes: %0d AGED events in the first %0d cycles of the stream (%0d steps due), %0d AGED and %0d deletes answered OK in %0d cycles",
+             aged_early, EARLY_WINDOW, EARLY_WINDOW / AGING_INTERVAL, sb.reason_count[EVT_AGED] - aged_start,
+             sb.count_delete - deleted_start, deadline - stream_start);
+    $display("# aging beside deletes: %0d of %0d sessions aged at TIMEOUT 0 still stored %0d cycles after SCAN_INTERVAL %0d was written, last AGED event at %0d",
+             left, stored.size(), deadline - start, AGING_INTERVAL, last - start);
+    $display("FIGURE aging_delete_left %0d", left);
+    if (left > 0)
+      sb.fail($sformatf("aging beside deletes: %0d of %0d aged sessions still stored %0d cycles after SCAN_INTERVAL %0d was written, one pass of %0d steps and %0d cycles of allowance",
+                        left, stored.size(), deadline - start, AGING_INTERVAL, SWEEP_STEPS, AGING_INTERVAL + PASS_ALLOWANCE));
+
+    // Sessions left by a late scanner
+    foreach (sb.table_[k])
+      delete_key(k);
+    settle();
+    check_state();
+  endtask
+
+  localparam int PACE_WINDOW = 3000;
+  localparam int PACE_SPAN = 300;
+  localparam int PACE_SPACING = 30;
+
+  // Deletes on every cycle, from the pool and then of absent keys
+  task automatic delete_pace(string name, string figure, ref key_t pool [$]);
+    bit [15:0] tags [$];
+    int answered [PACE_WINDOW / PACE_SPAN];
+    int fewest;
+    int total = 0;
+    longint start = cycle;
+
+    foreach (answered[i])
+      answered[i] = 0;
+    while (cycle - start < PACE_WINDOW) begin
+      while (queue.size() < 2) begin
+        request_t req = kept_request(OP_DELETE, pool.size() > 0 ? pool.pop_front() : random_key());
+        queue.push_back(req);
+        tags.push_back(req.tag);
+      end
+      @(negedge clk);
+      for (int i = tags.size() - 1; i >= 0; i--)
+        if (sb.answers.exists(tags[i])) begin
+          if (cycle - start < PACE_WINDOW) begin
+            answered[(cycle - start) / PACE_SPAN]++;
+            total++;
+          end
+          sb.answers.delete(tags[i]);
+          tags.delete(i);
+        end
+    end
+    wait_idle();
+    foreach (tags[i])
+      if (sb.answers.exists(tags[i]))
+        sb.answers.delete(tags[i]);
+
+    fewest = answered[0];
+    foreach (answered[i])
+      if (answered[i] < fewest)
+        fewest = answered[i];
+    $display("# deletes beside %s: %0d answered in %0d cycles, at least %0d in every %0d", name, total, PACE_WINDOW, fewest, PACE_SPAN);
+    $display("FIGURE %s %0d", figure, fewest);
+    if (fewest < PACE_SPAN / PACE_SPACING)
+      sb.fail($sformatf("deletes beside %s: only %0d answered in a span of %0d cycles, below one per %0d cycles",
+                        name, fewest, PACE_SPAN, PACE_SPACING));
+  endtask
+
+  // The steps at SCAN_INTERVAL 1 find sessions but none to remove
+  task automatic deletes_beside_steps();
+    key_t kept [$];
+    key_t zone5 = random_key();
+
+    cfg_write(CFG_TIMEOUT, DEFAULT_TIMEOUT);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    repeat (4000) begin
+      key_t key = random_key();
+      key[111:104] = kept.size() < 3000 ? 8'd1 : 8'd5;
+      if (key[111:104] == 8'd1)
+        kept.push_back(key);
+      insert(key, $urandom_range(3) == 0);
+    end
+    settle();
+
+    // Steps at the shortest interval
+    cfg_write(CFG_SCAN_INTERVAL, 1);
+    wait_idle();
+    delete_pace("aging steps at SCAN_INTERVAL 1", "scan_delete_fewest", kept);
+    cfg_write(CFG_SCAN_INTERVAL, AGING_INTERVAL);
+    settle();
+
+    // Sweep at the reset interval
+    zone5[111:104] = 8'd5;
+    cfg_write(CFG_SWEEP_INTERVAL, DEFAULT_SWEEP_INTERVAL);
+    wait_idle();
+    bulk_delete(zone5);
+    delete_pace($sformatf("a sweep at SWEEP_INTERVAL %0d", DEFAULT_SWEEP_INTERVAL), "sweep_delete_fewest", kept);
+    wait_sweep();
+    settle();
+    verify_all();
+    check_state();
   endtask
 
   function automatic bit rows_full(key_t key);
@@ -1689,6 +1898,7 @@ module ste_tb;
     check_state();
     walks_behind_refreshes();
     walks_into_swept_rows();
+    sweep_beside_deletes();
   endtask
 
   // Next session of the pool, last looked up long enough ago to need a refresh
@@ -1828,6 +2038,64 @@ module ste_tb;
       wait_idle();
       cycles(16);
     end
+    wait_sweep();
+    settle();
+    verify_all();
+    check_state();
+  endtask
+
+  // The deletes keep off the rows near the sweep, and STATUS reads in the stream see it end
+  task automatic sweep_beside_deletes();
+    key_t pool [$];
+    key_t zone5 = random_key();
+    longint limit = longint'(SWEEP_INTERVAL) * SWEEP_STEPS + PASS_ALLOWANCE;
+    longint start;
+    longint length;
+    string outcome = "seen done";
+    int deleted_start;
+    int bulk_start;
+    int pair = 0;
+
+    restart_engine();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    cfg_write(CFG_SWEEP_INTERVAL, SWEEP_INTERVAL);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'hFF << 40);
+    repeat (SWEEP_STEPS) begin
+      key_t key = random_key();
+      key[111:104] = $urandom_range(3) == 0 ? 8'd5 : 8'd1;
+      if (key[111:104] == 8'd1)
+        pool.push_back(key);
+      insert(key, $urandom_range(3) == 0);
+    end
+    settle();
+
+    // Sweep of zone 5 beside the stream
+    zone5[111:104] = 8'd5;
+    deleted_start = sb.count_delete;
+    bulk_start = sb.reason_count[EVT_BULK];
+    bulk_delete(zone5);
+    start = cycle;
+    while (cycle - start < 2 * limit && (sb.bulk_accepted < start || sb.sweep_may_run)) begin
+      while (queue.size() < 2) begin
+        offer_pair(pool, start, SWEEP_INTERVAL, 1'b1, pair);
+        pair++;
+      end
+      @(negedge clk);
+    end
+    wait_idle();
+
+    length = sb.sweep_done_seen - sb.bulk_accepted;
+    if (sb.sweep_may_run) begin
+      outcome = "still running";
+      length = cycle - sb.bulk_accepted;
+    end
+    $display("# sweep beside deletes: %0d deletes answered OK and %0d BULK events, sweep %s %0d cycles after the BULK_DELETE (limit %0d)",
+             sb.count_delete - deleted_start, sb.reason_count[EVT_BULK] - bulk_start, outcome, length, limit);
+    $display("FIGURE sweep_delete_cycles %0d", length);
+    if (sb.sweep_may_run || length > limit)
+      sb.fail($sformatf("sweep beside deletes: SWEEP_INTERVAL %0d sweep %s %0d cycles after its BULK_DELETE, above %0d steps and %0d cycles of allowance",
+                        SWEEP_INTERVAL, outcome, length, SWEEP_STEPS, PASS_ALLOWANCE));
     wait_sweep();
     settle();
     verify_all();

@@ -157,6 +157,8 @@ package ste_tb_pkg;
     bit [31:0] count_event;
     bit [31:0] count_full;
     longint    last_event_cycle;
+    int        reason_count [4];
+    longint    sweep_done_seen;
 
     function new();
       errors = 0;
@@ -229,6 +231,9 @@ package ste_tb_pkg;
       count_event = 0;
       count_full = 0;
       last_event_cycle = -1000;
+      foreach (reason_count[i])
+        reason_count[i] = 0;
+      sweep_done_seen = 0;
     endfunction
 
     // Epoch counter
@@ -992,6 +997,7 @@ package ste_tb_pkg;
           if (sweep_may_run && !data[1] && req.accepted > bulk_accepted + 4) begin
             if (req.accepted - bulk_accepted < min_sweep())
               fail($sformatf("%s: sweep accepted at cycle %0d reported done too early", describe(req), bulk_accepted));
+            sweep_done_seen = req.accepted;
             end_sweep();
           end
         end
@@ -1055,6 +1061,7 @@ package ste_tb_pkg;
     function void on_event(bit [EVT_BITS-1:0] word);
       count_event++;
       last_event_cycle = cycle;
+      reason_count[word[127:126]]++;
       if (word[124:120] != 0)
         fail($sformatf("event %h has bits 124:120 set", word));
       held_events.push_back(word);
