@@ -43,12 +43,12 @@ if {[dict size $boxes] == 4} {
   }
   check [expr {$strays == 0}] "no rows in the channels or the die margins ($strays found)"
 
-  # Bands over every way
+  # Bands across the die at the ways' heights, over the spine as well
   set missing 0
   foreach box [list $way0 $way1 $way2 $way3] {
-    incr missing [band_obstructions [um [$box xMin]] [um [$box yMin]] [um [$box getDX]] [um [$box getDY]]]
+    incr missing [band_obstructions [um [$die xMin]] [um [$box yMin]] [um [$die getDX]] [um [$box getDY]]]
   }
-  check [expr {$missing == 0}] "every M6 band over the ways has its routing blockage ($missing missing)"
+  check [expr {$missing == 0}] "every M6 band of the ways has its routing blockage across the die ($missing missing)"
 }
 
 # NAT SRAM inside the spine

@@ -109,14 +109,15 @@ foreach row [$block getRows] {
   }
 }
 
-# Chip bus bands over every way, kept free on M6
+# Chip bus bands at the ways' band heights, kept free on M6 across the whole
+# die so that a bus can cross the spine as well as the ways. The power grid
+# leaves its M6 straps out of these blockages too.
 set m6 [[$db getTech] findLayer M6]
-dict for {name place} $way_places {
-  lassign $place x y
+foreach y [list $south $north] {
   for {set band $::env(M6_BAND_OFFSET)} {$band < $way_height} {set band [expr {$band + $::env(M6_BAND_PITCH)}]} {
     set top [expr {min($band + $::env(M6_BAND_HEIGHT), $way_height)}]
-    odb::dbObstruction_create $block $m6 [expr {round($x * $dbu)}] [expr {round(($y + $band) * $dbu)}] \
-      [expr {round(($x + $way_width) * $dbu)}] [expr {round(($y + $top) * $dbu)}]
+    odb::dbObstruction_create $block $m6 0 [expr {round(($y + $band) * $dbu)}] \
+      [expr {round($width * $dbu)}] [expr {round(($y + $top) * $dbu)}]
   }
 }
 

@@ -21,10 +21,52 @@ proc read_corner_libs {corner} {
   }
 }
 
-# Abstract with the level's own supply pins (M9 straps at the top)
+# Abstract with the level's own supply pins (M9 straps at the top). The
+# bloated M6 obstruction is cut open over the chip bus bands, which the
+# floorplan blocks with M6 routing blockages across the whole die, so that
+# the chip can route its buses there.
 if {$view eq "lef"} {
   read_db $stage_dir/6_final.odb
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+      lappend bands [list [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $bands] > 0} {
+    set dbu [$block getDefUnits]
+    set x_min [format %.3f [expr {[$die xMin] / double($dbu)}]]
+    set x_max [format %.3f [expr {[$die xMax] / double($dbu)}]]
+    set rects {}
+    set low [$die yMin]
+    foreach band [lsort -integer -index 0 $bands] {
+      lassign $band band_low band_high
+      if {$band_low > $low} {
+        lappend rects [format "     RECT  %s %.3f %s %.3f ;" $x_min [expr {$low / double($dbu)}] $x_max [expr {$band_low / double($dbu)}]]
+      }
+      set low [expr {max($low, $band_high)}]
+    }
+    if {$low < [$die yMax]} {
+      lappend rects [format "     RECT  %s %.3f %s %.3f ;" $x_min [expr {$low / double($dbu)}] $x_max [expr {[$die yMax] / double($dbu)}]]
+    }
+    set handle [open $handoff_dir/$level.lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set index [lsearch -exact $lines "    LAYER M6 ;"]
+    set outline [format "     RECT  0 0 %s %s ;" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    if {$index < 0 || [lindex $lines [expr {$index + 1}]] ne $outline || [string match "*RECT*" [lindex $lines [expr {$index + 2}]]]} {
+      error "handoff: the abstract's M6 obstruction is not the one outline rectangle expected"
+    }
+    set lines [lreplace $lines [expr {$index + 1}] [expr {$index + 1}] {*}$rects]
+    set handle [open $handoff_dir/$level.lef w]
+    puts -nonewline $handle [join $lines "\n"]
+    close $handle
+    puts "handoff: M6 obstruction of the abstract cut open over [llength $bands] bands, [llength $rects] rectangles left"
+  }
   exit
 }
 
