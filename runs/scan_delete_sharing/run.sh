@@ -18,7 +18,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 run() {
   "$out/ste_tb" "$@" +period_ns=0.889 > "$out/$(echo "$@" | tr ' +=' '_').log" 2>&1
   grep -h '^LEAD\|^LOAD\|^ERROR' "$out/$(echo "$@" | tr ' +=' '_').log"
-  tail -n 1 "$out/$(echo "$@" | tr ' +=' '_').log"
+  grep -v '^- ' "$out/$(echo "$@" | tr ' +=' '_').log" | tail -n 1
 }
 for mode in 0 1 2; do
   run +test=lead +mode=$mode +seed=1
