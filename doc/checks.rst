@@ -39,12 +39,13 @@ check-macro-power-LEVEL     each SRAM macro's power in the level's      bank 2's
                             estimate (3.0 mW for 256 x 128, 2.0 mW      ``FAIL check-macro-power-ste_way:
                             for 256 x 64)                               g_bank[2].u_bank.u_key_sram.u_macro draws
                                                                         2.500 mW, under its 3.0 mW``
-check-m6-bands-ste          none of the top's signal wires, patches     an M6 wire from (100.000, 20.000) to
-                            or vias to M6 inside the reserved M6        (110.000, 20.000) um added to a copy of the
-                            bands over the ways (the DEF's M6 routing   top's ``6_final.def`` (run ``top_eco_vt``):
-                            blockages)                                  ``_00280_: M6 wire (100000 20000) to
-                                                                        (110000 20000)``, ``check-m6-bands-ste:
-                                                                        FAIL, 1 shapes ...``
+check-m6-bands-ste          no M6 shape of the top, signal or supply    release 1.1's power grid (``2_2_pdn`` of
+                            (wires, patches, vias to M6), inside the    tag ``v1.1``, DEF written from it):
+                            ways' bands across the whole die, the       ``VDD: M6 wire (213132 283857) to (256548
+                            bands computed from the placed ways and     283857)``, ``FAIL, ... 560 supply shapes
+                            the way's abstract; an M6 routing           inside them, 30 stretches without
+                            blockage over every band from die edge to   blockage``
+                            die edge
 check-flat-timing           both levels' routed netlists with each      the routed top itself: ``flat_timing_route``
                             way's SPEF on its instance, every mode at   failed on setup and hold
                             both corners, every instance and its        (runs/flat_timing_route.rst); no way
@@ -101,7 +102,7 @@ Surviving mutants
 
 Sign-off's mutant check runs the bench against single-point mutants of each
 level's RTL. Five survive the current draws (the top's and the way's runs on
-the sources at commit ``5eeac36``). A reading of the RTL found no behaviour at
+the sources of run ``rebuild_0456cd9``, whose RTL is that of ``e161499``). A reading of the RTL found no behaviour at
 the engine's ports that any of them changes, so none has a test. Mutants 92,
 102, 17 and 21, applied by hand, passed every bench test; 90 was not run.
 
@@ -125,7 +126,9 @@ ste_way  21     BIST start accepted while the engine drains        Config writes
 =======  =====  =================================================  ==================================================
 
 Sign-off of run ``top_r15`` on commit ``709b7ba``, after the eleventh
-response place, drew one more survivor in the top, within the bars:
+response place, drew one more survivor in the top, within the bars. In run
+``rebuild_0456cd9`` sign-off set it aside by its own rule, as a change of RAM pins or
+unused reads only, and drew another mutant in its place, which was caught:
 
 =======  =====  =================================================  ==================================================
 Level    Draw   Mutant                                             Why the ports cannot see it

@@ -176,3 +176,69 @@ Cases of the second review
      - ``flow/check_floorplan.tcl`` and the scan flush of ``check-sim``
        (40 chains of 447 to 762 flops against 800 in run
        ``clean_d7a4217``); bench ``test=displace``
+
+Review of the timing-margin plan
+--------------------------------
+
+A third review read the plan for a release that raises the timing margins on
+one way model. That release is deferred, so its fixes are not built and the
+runs that would cover findings 14 to 17 have not been made. Finding 18 is
+about how a release is recorded, and the release procedure follows it in
+part, as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The flow times both corners in one session, so its port-budget
+       reference read 37 ps later than sign-off's at global route and 13 ps
+       later on final wires, and ``flow/mode_timing.tcl`` reads the SDC
+       before parasitics, with the flow's own SPEF and no typical corner.
+     - serious
+     - The flow's timing reports time one corner a session, read the SDC
+       after the parasitics and, at the end, read sign-off's SPEF at every
+       corner.
+     - not covered: deferred with the timing-margin release
+   * - 15
+     - A Vt-only ECO cannot bring slew 20 ps under the limit. The ECO left
+       25 pins over 300 ps whose drivers were at the fastest Vt or were
+       ports, and a net read under 320 ps at global route came out at 326 ps
+       routed.
+     - serious
+     - Slew target 10 ps under 320 ps, repaired at global route to a tighter
+       target and read on the routed database before the ECO.
+     - not covered: deferred with the timing-margin release
+   * - 16
+     - Margins of +15 ps setup and +5 ps flat hold need a new way layout and
+       every top stage from placement again, so top results from before the
+       way closes are void.
+     - serious
+     - The way closes first at its own targets, its views are frozen, and
+       the top starts from them.
+     - not covered: deferred with the timing-margin release
+   * - 17
+     - Sign-off picks the port-budget reference itself, per corner, so moving
+       that register's clock branch moves the reference too.
+     - serious
+     - Port paths are worked on the capture registers' clock latency, within
+       the port-skew limit read on routed wires with 10 ps in hand.
+     - not covered: deferred with the timing-margin release
+   * - 18
+     - ``make signoff`` records with ``--record``, which rewrites
+       ``runs/signoff.csv`` once figures move, so the hand-off manifest reads
+       a dirty tree and the release commit differs from the built commit in
+       a file sign-off reads.
+     - serious
+     - The recorded figures are committed first, and ``signoff run
+       --release`` and the hand-off then run from a fresh clone of that
+       commit on the same build.
+     - followed for the way in run ``rebuild_0456cd9``: its figures were
+       committed in ``3dfa76b``, and ``signoff run --release`` ran from a
+       fresh clone of that commit on the same build (SIGNOFF PASS, record
+       24 of 24); not yet for the top, which is not signed off on that run

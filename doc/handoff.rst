@@ -77,7 +77,10 @@ that nothing had been checked against, so none is written.
 The top's abstract is written by ``flow/handoff_views.tcl`` with
 ``write_abstract_lef -bloat_occupied_layers``. Its signal pins are on M5 and
 its supplies are the 24 M9 straps of each rail, whole. Its obstructions cover
-the full outline on M1 to M9, so the chip routes nothing over the engine.
+the full outline on M1 to M9, except that the M6 obstruction is cut open over
+the ten chip bus bands, which run across the whole block (doc/integration.rst,
+Reserved M6 bands). The chip thus routes nothing over the engine but its
+buses in the bands.
 
 Timing models
 -------------

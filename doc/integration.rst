@@ -8,22 +8,22 @@ all on the north and south edges, and its supply pins are M9 straps over
 the whole block. It routes signals on M2 to M7 (M1 holds the cells' pins and
 rails) and carries its own supply
 mesh on M8 and M9, so the chip routes no signal across it except its buses
-in the reserved M6 bands over the four ways. The final GDS of the top holds
+in the reserved M6 bands, which cross the whole block. The final GDS of the top holds
 the four ways (``u_way0`` to ``u_way3``, copies of ``ste_way``) merged in.
 
-Every figure names the run it comes from. The layouts are those of the
-clean-checkout run ``clean_d7a4217`` (runs/clean_d7a4217.rst), whose way is
-byte-identical to ``way_r11``'s. Pin positions, the bands and the grid were
-read from the final DEF of ``clean_fc7ef51`` and the way's abstract; the
-floorplan, the pins, the ways' and the NAT SRAM's places and the die of
-``clean_d7a4217`` are the same as there. The clock figures are from the
-final netlist of ``clean_d7a4217`` with its sign-off's SPEF, and the section
-on margins from that run's sign-off. The release run ``clean_41ab63f``
-(runs/clean_41ab63f.rst), whose commit changes only how the way's ECO stage
-looks up the nets of a router fault, rebuilt both levels' final DEF,
-netlists and timing views byte for byte, and every figure of its two
-sign-off runs and own checks equals ``clean_d7a4217``'s, so the figures
-below hold for it as well.
+Every figure names the run it comes from. The layout figures are those of
+release 1.1's clean-checkout run ``clean_41ab63f`` (runs/clean_41ab63f.rst),
+which rebuilt release 1.0's run ``clean_d7a4217`` byte for byte, so many are
+named by that run. Pin positions and the way's outline were read from the
+final DEF of ``clean_fc7ef51`` and the way's abstract. Run
+``rebuild_0456cd9`` (runs/rebuild_0456cd9.rst) rebuilds both levels on the
+RTL and floorplan of commit ``0456cd9``, which carry the M6 bands across the
+spine and change the issue stage and the scanner. Its way signs off with the
+same figures as release 1.1's. Its top keeps the floorplan, the pins, the
+ways' and the NAT SRAM's places and the die, but its layout is not signed
+off yet, so the sections on the bands and the power grid describe its
+floorplan and grid while the timing, clock and margin figures are still
+release 1.1's.
 
 Pins
 ----
@@ -277,7 +277,7 @@ Layer  Direction   Width (um)    Pitch per net (um)    Extent
 M9     vertical    2.0           20.0                  whole block, the supply pins
 M8     horizontal  2.0           10.0                  whole block
 M7     vertical    0.544         10.8                  whole block, joins the ways' M6 pins
-M6     horizontal  0.288         5.4                   spine and edge strips only
+M6     horizontal  0.288         5.4                   spine and edge strips, outside the bands
 M5     vertical    0.216         5.4                   spine and edge strips, SRAM pins
 M1-M2  rails       0.018         0.54                  standard-cell rows
 =====  ==========  ============  ====================  ==========================================
@@ -316,16 +316,18 @@ Both levels' figures are from their sign-off runs in ``clean_d7a4217``.
 Reserved M6 bands
 -----------------
 
-A third of M6 over each way is kept for the chip's buses: horizontal bands
-9.6 um high on a 28.8 um pitch, the first 4.8 um above the way's south edge
+A third of M6 is kept for the chip's buses: horizontal bands 9.6 um high on
+a 28.8 um pitch, the first 4.8 um above each way's south edge
 (``M6_BAND_PITCH``, ``M6_BAND_HEIGHT`` and ``M6_BAND_OFFSET`` in
-``flow/flow.mk``). Neither the way nor the top puts any M6 shape in them,
-signal or supply (``checks/m6_bands.py`` read on both final DEFs, and the
-supply straps read from them). The bands below were computed from the placed
-ways in the final DEF of ``clean_fc7ef51``, and they equal the DEF's 20 M6
-routing blockages. Each band runs over the whole width of its way, from x =
-2.052 to 211.140 um over ``u_way0`` and ``u_way1`` and from x = 259.524 to
-468.612 um over ``u_way2`` and ``u_way3``:
+``flow/flow.mk``). Because the north ways stand a whole number of band
+pitches above the south ways, the bands of all four ways lie on one grid,
+and each band runs across the whole die, over the west ways, the spine, the
+east ways and the die margins, from x = 0 to 470.664 um. Neither the way nor
+the top puts any M6 shape in them, signal or supply. The top's floorplan
+blocks M6 over each band across the die, and its power grid leaves its M6
+straps out of the blockages. ``check-m6-bands-ste`` computes the bands from
+the placed ways and the way's abstract and reads every signal and supply
+shape of the top's final DEF on M6 against them:
 
 =====  =========================  =========================
 Band   South ways, y (um)         North ways, y (um)
@@ -337,17 +339,16 @@ Band   South ways, y (um)         North ways, y (um)
 4      134.208 to 143.808         278.208 to 287.808
 =====  =========================  =========================
 
-Between the ways the bands are not reserved. Across the spine the top's M6
-supply straps (every 5.4 um) and signal wires use the same heights, so a
-chip bus that crosses the whole engine must leave M6 over the spine.
-``check-m6-bands-ste`` found no shape of the top's signal routing in the
-bands in ``clean_fc7ef51``, and the way's own DEF keeps the same five bands
-free.
+A chip bus can therefore cross the engine from edge to edge on these tracks.
+The way's own DEF keeps the same five bands free inside each way. On the
+power grid of run ``rebuild_0456cd9`` the check's reading finds none of the
+5,292 supply M6 shapes in a band and every band blocked across the die; the
+routed top of that run has not been read yet.
 
 Note that the way's abstract (``build/flow/ste_way/views/ste_way.lef``) is
 written with its occupied layers bloated, so its M6 obstruction covers the
-whole way. An abstract written the same way for the top would cover the
-bands too, so the abstract that the chip reads must leave them open.
+whole way. The top's hand-off abstract, which the chip reads, has its M6
+obstruction cut open over the ten bands (doc/handoff.rst).
 
 Scan
 ----
@@ -498,14 +499,16 @@ Channel between ways           10 um                 5.76 um                    
 Scan chain length, top / way   800 flops             762 / 448                   38 / 352           ``check-sim`` in ``clean_d7a4217``
 SLVT share, top / way          25% of cells          12.9% / 6.4%                12.1 / 18.6        final stage reports of
                                                                                  points             ``clean_d7a4217``
-Sustained rate                 750 per 1,000 cycles  814                         +64                bench ``test=workload``
+Sustained rate                 750 per 1,000 cycles  805                         +55                bench ``test=workload``
 Peak rate                      1,000 per 1,000       1000                        0                  bench ``test=basic``
                                cycles                                                               (``FIGURE peak_permille``)
 Lookup latency                 13 edges              12 edges                    1 edge             bench ``test=workload``
 Outline, top / way             146,500 / 29,000 um2  146,215 / 28,904 um2        285 / 96 um2       ``clean_d7a4217``
 =============================  ====================  ==========================  =================  ====================================
 
-The peak rate has no margin by its nature: one request is accepted on every
+The rates and the latency are the bench's on the RTL of ``e161499`` (its
+runs in the sign-off of run ``rebuild_0456cd9``). The peak rate has no
+margin by its nature: one request is accepted on every
 cycle while the conditions of doc/interface.rst (Request rate) hold.
 
 No item is open in ``signoff/pending``. What rests on the way's timing

@@ -74,8 +74,9 @@ Code    Name                 Operand
                              NAT port
 2       ``DELETE``           unused
 3       ``BULK_DELETE``      unused; the key field is the match value
-4       ``CONFIG_READ``      address[7:0]
-5       ``CONFIG_WRITE``     address[7:0]; data in key[63:0]
+4       ``CONFIG_READ``      address[7:0], bits 59:8 ignored
+5       ``CONFIG_WRITE``     address[7:0], bits 59:8 ignored; data in
+                             key[63:0]
 6-15    reserved             answered with ``ERROR``, no other effect
 ======  ===================  ==================================================
 
@@ -181,17 +182,20 @@ Addr    Name                    Acc   Reset value       Fields
 ======  ======================  ====  ================  =====================================
 0x00    ``ID``                  RO    see fields        [15:0] 0x5354, [23:16] version 1,
                                                         [31:24] ``BANKS``
-0x01    ``STATUS``              RO    0                 [0] clear sweep running, [1] bulk
-                                                        sweep running, [2] displacement walk
-                                                        busy, [3] MBIST mode
+0x01    ``STATUS``              RO    0                 [0] 0 (clear sweep, during which no
+                                                        request is accepted), [1] bulk sweep
+                                                        running, [2] displacement walk busy,
+                                                        [3] MBIST mode
 0x02    ``CONTROL``             RW    0x1               [0] aging enable
 0x03    ``EPOCH``               RW    0x100000          [23:0] epoch length in cycles; values
                                                         below 16 are written as 16
 0x04    ``TIMEOUT``             RW    1024              [15:0] session timeout in epochs
 0x05    ``SCAN_INTERVAL``       RW    32                [15:0] cycles between aging scan
-                                                        steps; 0 stops aging scans
+                                                        steps; 0 stops aging scans, values
+                                                        below 10 act as 10
 0x06    ``SWEEP_INTERVAL``      RW    4                 [15:0] cycles between scan steps while
-                                                        a bulk sweep runs, at least 1
+                                                        a bulk sweep runs; 0 is written as 1,
+                                                        values below 10 act as 10
 0x07    ``NOW``                 RO    0                 [15:0] current epoch
 0x08    ``MASK_LO``             RW    0                 [63:0] bulk-delete mask, key bits 63:0
 0x09    ``MASK_HI``             RW    0                 [47:0] bulk-delete mask, key bits
@@ -203,7 +207,8 @@ Addr    Name                    Acc   Reset value       Fields
 0x20    ``NAT_BASE``            RW    0xC000            [15:0] port number of pool index 0
 0x21    ``NAT_RANGE``           RW    0x3FFF_0000       [13:0] first index, [29:16] last index
 0x22    ``NAT_FREE``            RO    16384             [14:0] free ports in the range
-0x30    ``COUNT_LOOKUP``        RO    0                 [31:0] lookups answered
+0x30    ``COUNT_LOOKUP``        RO    0                 [31:0] lookups answered ``OK`` or
+                                                        ``MISS``
 0x31    ``COUNT_HIT``           RO    0                 [31:0] lookups answered ``OK``
 0x32    ``COUNT_INSERT``        RO    0                 [31:0] inserts answered ``OK``
 0x33    ``COUNT_DELETE``        RO    0                 [31:0] deletes answered ``OK``
@@ -220,7 +225,8 @@ Addr    Name                    Acc   Reset value       Fields
 
 Counters wrap at 2^32 and count a response or event one cycle after its
 transfer, so a config read reflects every transfer that ended at least two
-cycles before the read was accepted. Reads of ``MBIST_CONTROL`` return 0.
+cycles before the read was accepted. Reads of ``MBIST_CONTROL``, and the
+answer to a write of it, return 0.
 
 Writes that are refused
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +241,8 @@ write whose first index is above its last index is also ``REFUSED``. A write
 to ``NAT_BASE`` or ``NAT_RANGE`` restarts the port allocator (see below).
 
 In MBIST mode every config register can be read, ``MBIST_CONTROL`` can be
-written, and every other write answers ``REFUSED``.
+written, and every other write to an address in the table answers
+``REFUSED``.
 
 Default hash secrets
 ~~~~~~~~~~~~~~~~~~~~
@@ -302,16 +309,40 @@ Aging
 ~~~~~
 
 An epoch counter ``NOW`` advances once every ``EPOCH`` cycles and wraps at
-2^16. A session is aged when aging is enabled and (``NOW`` - stamp) mod 2^16
-is at least ``TIMEOUT``. The scanner visits one way-row per step, in the order
-way 0 row 0, way 1 row 0, way 2 row 0, way 3 row 0, way 0 row 1 and so on, and
-removes every aged session it finds, with an ``AGED`` event. A step starts
-``SCAN_INTERVAL`` cycles after the previous one, or later while the event
-places it needs are taken or its way-row is locked. With ``SCAN_INTERVAL`` of
-32 or more (the reset value), ``evt_ready`` high and no write traffic on its
-rows, every step starts on time. A shorter interval is allowed, and steps then
-start on time while they find few sessions to remove. A session is therefore removed between ``TIMEOUT`` epochs
-after its last refresh and one full scan pass (1,024 steps) later.
+2^16. A new ``EPOCH`` applies to the epoch under way, which ends once it has
+lasted the new length, but not before the second edge after the write is
+accepted. A session is aged when aging is enabled and (``NOW`` - stamp) mod
+2^16 is at least ``TIMEOUT``.
+
+The scanner visits one way-row per step, in the order way 0 row 0, way 1
+row 0, way 2 row 0, way 3 row 0, way 0 row 1 and so on, and removes every aged
+session it finds, with an ``AGED`` event. Steps come due every
+``SCAN_INTERVAL`` cycles, counted from when the previous step came due, not
+from when it started. A due step starts once the event places it needs are
+free and its way-row is unlocked, and a step that is still waiting when the
+next one comes due stands for both. While a step is due, a ``DELETE`` waits
+at issue rather than take a place the step needs, except the first
+``DELETE`` after each step, which takes the one place that the step leaves
+it.
+
+With ``SCAN_INTERVAL`` of 32 or more (the reset value), ``evt_ready`` high
+and no write traffic on its rows, every step starts at most 16 cycles after
+it comes due, and on time when no ``DELETE`` is waiting, whatever the request
+stream. A full pass of 1,024 steps then takes 1,024 x ``SCAN_INTERVAL``
+cycles, and a session is removed between ``TIMEOUT`` epochs after its last
+refresh and one full pass plus 16 cycles later. A displacement walk can move
+a timed-out session behind the scan, and the session is then removed within
+one pass of its last such move, so within two passes of its timeout if it is
+moved once.
+
+Steps are at least 10 cycles apart, so an interval below 10 acts as 10. With
+``evt_ready`` high and no ``DELETE`` waiting, a step at an interval below 32
+starts on time after a step that removed at most one session, and at the
+earliest 21 + r cycles after one that removed r sessions.
+
+The wait to the next step is loaded when a step comes due, so a new
+``SCAN_INTERVAL`` or ``SWEEP_INTERVAL`` leaves the wait under way unchanged
+and first applies to the step after it.
 
 NAT ports
 ~~~~~~~~~
@@ -329,6 +360,14 @@ Which free port is given is not specified. A write of ``NAT_BASE`` or
 ``NAT_RANGE`` (allowed only on an empty table) clears the pool; inserts asking
 for a port wait until the allocator has restarted, which takes at most 300
 cycles.
+
+A returned port is counted in ``NAT_FREE`` once the allocator has cleared its
+bit. Returns wait in a 15-place FIFO, which the allocator drains one per
+five-cycle bitmap access, and an allocation access goes first whenever its
+queue of free ports is empty. The count therefore follows the transfer of the
+response or event that returned the port by at most 100 cycles, plus five
+cycles for each allocation access in that time that finds no free port in the
+row it reads.
 
 Ordering
 ~~~~~~~~
@@ -422,9 +461,11 @@ March C- on all five memory BIST engines (one per way, covering its 2 x
 ``MBIST_CONTROL``. When an engine is done, its ``MBIST_RESULT`` gives pass or
 fail, the first failing macro and its first failing address. Macros of a way
 are numbered key SRAM of bank b as b, result SRAM of bank b as ``BANKS`` + b;
-the NAT engine's only macro is 0. A run takes 10 x 256 cycles plus a few, and
-all engines run at once. Engine e is way e for e = 0 to 3, and engine 4 is the
-NAT SRAM. An engine reports the first read of its March C- sequence that
+the NAT engine's only macro is 0. All engines run at once, and a
+``MBIST_STATUS`` read accepted 2,558 cycles or more after the start's
+acceptance shows every engine done, provided no other request was in flight
+when the start was accepted. Engine e is way e for e = 0 to 3, and engine 4
+is the NAT SRAM. An engine reports the first read of its March C- sequence that
 returns a wrong word, and the lowest macro number when several macros fail on
 that read. A start clears done, fail, macro and address, and a passing
 engine's macro and address read 0. A write of 1 to ``MBIST_CONTROL`` while
@@ -468,12 +509,14 @@ Internal command                           Slots and timing
 Refresh of a hit whose stamp differs       1 slot. ``req_ready`` is low 12 edges after the
 from ``NOW`` (``TOUCH``)                   lookup was accepted, or later if the lookup waited
                                            in the buffer
-Aging scan step                            1 slot every ``SCAN_INTERVAL`` cycles
+Aging scan step                            1 slot every ``SCAN_INTERVAL`` cycles, at least
+                                           10 apart
 ``BULK_DELETE`` that starts a sweep        1 slot besides its own, to load the match value
                                            and the mask. The first sweep step takes the next
                                            slot, so ``req_ready`` is low 3 and 5 edges after
                                            the ``BULK_DELETE`` was accepted
-Sweep step                                 1 slot every ``SWEEP_INTERVAL`` cycles
+Sweep step                                 1 slot every ``SWEEP_INTERVAL`` cycles, at least
+                                           10 apart
 Scan step that finds sessions              1 more slot per bank it removes or rewrites, 1 per
                                            rewritten bank to write the new generation, and 1
                                            to clear the removed banks
@@ -481,6 +524,14 @@ Insert that stores, delete that hits       1 slot to write or clear the slot
 Displacement walk                          1 slot per command of the walk, and 1 per
                                            repeated probe of an insert that waits for it
 =========================================  ==================================================
+
+A ``DELETE`` also waits at issue while a scan step is due and its places are
+taken, except the first ``DELETE`` after each step (see Aging). With
+``evt_ready`` high and no write traffic on the step's rows, that wait ends
+within 16 cycles, when the step starts. A request stream with many deletes
+is slowed that much so that the scan keeps to its interval, and while steps
+are due back to back (short intervals, or a sweep) deletes go at one per
+step.
 
 Each internal command therefore costs exactly one request, as the bench run
 ``basic`` (seed 1) shows for bursts of 1,024 cycles:
@@ -501,9 +552,9 @@ Reset
 
 ``rst_n`` must be held low for at least 16 cycles. While it is low, and for
 256 cycles after it rises while the engine clears every key SRAM row and the
-NAT bitmap, ``req_ready``, ``rsp_valid`` and ``evt_valid`` are low, and
-``STATUS`` bit 0 is high once readable. A request is first accepted on the
-cycle after the clear ends; the first edge at which ``req_ready`` is high can
+NAT bitmap, ``req_ready``, ``rsp_valid`` and ``evt_valid`` are low. A request
+is first accepted on the cycle after the clear ends; the first edge at which
+``req_ready`` is high can
 be at most 260 cycles after ``rst_n`` is sampled high. A transfer offered at
 the edge where ``rst_n`` is first sampled low is dropped without an answer,
 and every response and event not yet transferred is dropped. Reset returns

@@ -236,7 +236,9 @@ Further stalls at E2, each holding no lock while it waits:
 * An insert stalls while four inserts are between issue and their final
   write (``INSERT_LIMIT``). This bounds the inserts that can wait for the walk
   to three.
-* A delete stalls until it can reserve one event FIFO place. The place is
+* A delete stalls until it can reserve one event FIFO place, and while a
+  scan step is due, until the step keeps its ``BANKS`` places besides, unless
+  it is the first delete since the last step (see Event FIFO). The place is
   released if the delete misses.
 * An insert that asks for a NAT port stalls while the free-port queue is empty
   and the allocator has not found the range exhausted. It takes its port at
@@ -327,11 +329,14 @@ Scanner
 ~~~~~~~
 
 ``ste_scan`` visits one way-row per step, in the order way 0 row 0, way 1
-row 0, way 2 row 0, way 3 row 0, way 0 row 1 and so on. A step starts every
-``SCAN_INTERVAL`` cycles, or every ``SWEEP_INTERVAL`` cycles while a bulk sweep
-runs. Before a step it reserves ``BANKS`` event places and then takes the lock
-of its (way, row). While either is not available it waits, holding neither,
-so a stalled event consumer only pauses the scan. Then it issues ``SCAN``.
+row 0, way 2 row 0, way 3 row 0, way 0 row 1 and so on. A step comes due
+every ``SCAN_INTERVAL`` cycles, or every ``SWEEP_INTERVAL`` cycles while a bulk
+sweep runs. The interval counts from when the previous step came due, so a
+step that starts late does not delay the next, and a step still waiting when
+the next comes due stands for both. Before a step it reserves ``BANKS`` event
+places and then takes the lock of its (way, row). While either is not
+available it waits, holding neither, so a stalled event consumer only pauses
+the scan. Then it issues ``SCAN``.
 
 At the return, each bank that is valid and either aged or a sweep match gets
 ``READ`` and ``CLEAR`` and one event (``BULK`` if it matches the sweep, else
@@ -381,7 +386,26 @@ back, which is the case from T+26, so steps start on time for any
 ``SCAN_INTERVAL`` of 27 or more. The interface promises it from 32, the reset
 value, which leaves five cycles for completion commands (a lookup's ``TOUCH``, say) that issue ahead of
 the step's reads. A step that removes nothing gives its places back at T+9.
-While a delete waits at E2, a step also leaves it one place, so it needs all 7.
+
+Steps and deletes share the places so that neither can keep the other
+waiting. A delete holds its place for about 12 cycles, from its issue until
+its event has left with ``evt_ready`` high, so deletes at one every other
+cycle would keep most places taken and a step, which needs six at once, would
+never see them free. While a step is due, a delete therefore issues only if it
+leaves the step its ``BANKS`` places, and the step waits at most until the
+places taken before it came due are back. The other way round, a step that
+issues while a delete waits and no delete has issued since the previous step
+leaves that delete one place, so it needs all 7, and the delete takes that
+place next whatever the interval. Steps at a short interval thus let one
+delete through each, and a stream of deletes holds a step back by at most 16
+cycles. The walk's place for a bulk victim never waits: it is taken in the
+cycle the victim's ``SCAN`` returns, ahead of steps and deletes, and with no
+place free the insert answers ``FULL``.
+
+In run ``scan_delete_sharing`` (``runs/scan_delete_sharing.rst``), with a
+``DELETE`` in every second request and every session aged at
+``SCAN_INTERVAL`` 32, 312 steps started in 10,000 cycles, each at most 10
+cycles after it came due, and 1,439 deletes issued.
 
 Twelve places would keep steps on time down to an interval of 16 for any
 number of removals, but they cost 615 flops, a tenth of the top's scan budget,
@@ -490,9 +514,14 @@ an epoch as short as one scan pass (``SWEEP_STEPS`` = 1,024 way-rows in
 ``ste_pkg``, one every 32 cycles at the reset ``SCAN_INTERVAL``: 32,768
 cycles) about 5,970 of the 6,144 sessions would be refreshed per epoch and,
 counted as in the table, the rate would fall to 0.67, which is why the epoch
-is long by default. The bench's ``test=workload`` run
-measures the rate (``runs/bench_workload.rst``): 814 requests per 1,000
-cycles in run ``clean_d79d5ab``.
+is long by default. The bench's ``test=workload`` run measures the rate with
+about 1,500 sessions stored (``runs/bench_workload.rst``): 805 requests per
+1,000 cycles in run ``rebuild_0456cd9``. With 4,096 sessions stored, the capacity
+the rate is specified at, the same shares of lookups of stored
+keys, inserts of new keys and deletes at reset settings give 807 to 811 per
+1,000 cycles over three seeds (run ``scan_delete_sharing``). The rate falls
+below 750 from about 5,400 stored sessions (742 to 766 there, 651 to 678 at
+5,600 and 270 to 340 at 6,000), because most inserts must then walk.
 
 Floorplan
 ---------
@@ -513,9 +542,14 @@ over the columns and returns come back east. The gap between the two SRAMs
 keeps the key SRAM's lowest read-data pin, 48 nm above its foot, clear of the
 result SRAM's obstruction (``runs/way_first_route.rst``).
 
-A third of the M6 tracks over each way is reserved for chip buses that cross
-the engine. The reservation is a set of horizontal bands 9.6 um high on a
-28.8 um pitch, kept free of routing by the way and by the top.
+A third of the M6 tracks is reserved for chip buses that cross the engine.
+The reservation is a set of horizontal bands 9.6 um high on a 28.8 um pitch,
+counted from each way's south edge. The north ways stand five pitches above
+the south ways, so the bands of all four ways lie on one grid, and the top
+carries each band across the spine and the die margins. Neither level puts an
+M6 shape in a band, signal or supply: the way keeps its own bands free, and
+the top blocks M6 over each band from die edge to die edge, which its power
+grid and router both respect. A bus can thus cross the whole engine on M6.
 
 =============================  ==============  ============================================
 Item                           Value           Derivation
@@ -597,7 +631,10 @@ SRAM supply pins. Over each logic strip they are 0.216 um wide, at most
 left unfed beside a halo. In run ``clean_d79d5ab`` the way's static drop
 reads 0.436% on VDD and 0.411% on VSS. Its supply pins are
 the whole M6 straps, so that the top's M7 straps join them at every crossing
-and the way's own drop is judged with the straps fed along their length. The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
+and the way's own drop is judged with the straps fed along their length. In the
+spine and the I/O strips the top has M5 and M6 straps on a 5.4 um pitch,
+none of them M6 in a chip bus band (``flow/pdn_ste.tcl``, which leaves the
+floorplan's band blockages free). The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
 pitch per rail, each bump given as three feed points 6 um apart along the M9
 strap under its pad (``flow/bumps.tcl``, the ``[power]`` section of
 ``signoff/ste.toml``). The static drop budget is 0.5% inside a way and 2.0% at the top, 2.5% per

@@ -144,3 +144,9 @@ clean_41ab63f_top,2026-12-26,ste,signoff,5.0,,1.5,0,0,7306,,"placement and tree 
 release_41ab63f_way,2026-12-26,ste_way,release,5.7,,5.3,0,0,2973,55,signoff run --release on clean_41ab63f's build: SIGNOFF PASS 29 passed (record 20 of 20)
 release_41ab63f_top,2026-12-26,ste,release,5.0,,1.5,0,0,7306,,signoff run --release on clean_41ab63f's build (started while the record run was going): SIGNOFF PASS 30 passed (record 20 of 20)
 ci_c6288b0,2026-12-27,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of c6288b0 (the records of clean_41ab63f on 41ab63f's flow and sources) with an empty HOME and SIGNOFF_CORES=4: 6 passed, 0 failed in 19 minutes"
+scan_delete_sharing,2026-12-27,ste,bench,,,,,,,,"RTL of e161499: scan steps due on a fixed schedule, deletes held while a step is due but for the first after each step; bench aging and bulk runs gain delete-stream checks (fail on v1.1: 2035 of 5000 aged sessions left after a pass, sweep over 33299 cycles); probe: 312 steps in 10000 cycles at most 10 late; sustained 805 (814); 807 to 811 at 4096 sessions, below 750 from about 5400"
+m6_bands_v11,2026-12-27,ste,pdn,,,,,,,,"check-m6-bands-ste on the power grid of tag v1.1 rebuilt on this session's way: FAIL, 560 supply shapes in the 10 bands and 30 stretches without blockage; on 0456cd9's grid 0 and 0 of 5292 supply M6 shapes"
+rebuild_0456cd9_way,2026-12-27,ste_way,signoff,5.7,,5.3,0,0,2973,55,"way rebuilt from an empty build folder at 3a85a0f's way inputs (same as 0456cd9's); SIGNOFF PASS 28 passed with --record; every layout figure equal to release 1.1's; bench figures of the new checks recorded, power 60.80 mW"
+release_3dfa76b_way,2026-12-27,ste_way,release,5.7,,5.3,0,0,2973,55,"signoff run --release from a fresh clone of 3dfa76b (the way's recorded figures) on rebuild_0456cd9's build: SIGNOFF PASS 29 passed (record 24 of 24)"
+rebuild_0456cd9_top_gr,2026-12-27,ste,global_route,-1.9,-2.2,10.0,0,,7404,,"top at 0456cd9 (sharing RTL, M6 bands across the die): first global route without overflow, 1079 endpoints under the 20 ps margin at -71.7 ps before repair; after repair -1.9 / +10.0 ps (top_r16: +1.5 / +6.4)"
+ci_3dfa76b,2026-12-27,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of 3dfa76b with an empty HOME and SIGNOFF_CORES=4: 6 passed, 0 failed in 18 minutes"

@@ -12,64 +12,56 @@ SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 ![ste routed](doc/images/ste_routed.png)
 
 The picture is the routed top of run `clean_d7a4217` (470.7 x 310.7 um),
-whose final DEF `clean_41ab63f` rebuilt byte for byte,
+whose final DEF release 1.1's run `clean_41ab63f` rebuilt byte for byte,
 drawn by `make routed-image-ste`: the four ways as their abstracts (red,
 with their supply pins) around the 48 um spine, and the top's routing in tan.
+In that layout the M6 chip bus bands stop at the spine.
 
 ## Status
 
-**This is release 1.1 (git tag `v1.1`). Both levels are SIGNOFF PASS from
-a clean checkout and again under `signoff run --release`, every own check
-passes, and the hand-off views are built.** The figures below come from the
-clean-checkout run `clean_41ab63f`: one `make -j2 signoff` from a fresh
-clone of commit `41ab63f` with an empty build folder, which ended with
-`signoff: 0 steps failed` (runs/clean_41ab63f.rst). The release commit
-differs from `41ab63f` only in this README, `doc/` and `runs/`; of these the
-build and sign-off read only `runs/signoff.csv`, whose figures the record
-check compares, and which that run left as it was.
+**The repairs of the scan-step starvation and of the M6 bands are built and
+the way is signed off on them, but the top is not yet signed off on them.**
+Release 1.1 (git tag `v1.1`, run `clean_41ab63f`) is the last release signed
+off at both levels. Since then:
 
-Release 1.1 differs from release 1.0 (tag `v1.0`, run `clean_d7a4217`) in
-the way's ECO stage alone: the nets that a router fault report names are
-now looked up as the report writes them, escapes included
-(`flow/eco_names.tcl`, runs/eco_net_names.txt). In `clean_41ab63f` that
-changed no layout: the one faulted net was already among the nets that the
-stage routes again round each fault, and both levels' final DEF, netlists
-and timing views are byte-identical to `clean_d7a4217`'s, with every
-sign-off figure the same.
+- Scan steps and deletes share the event places fairly (commit `e161499`).
+  Steps come due on a fixed schedule, a due step holds back deletes that
+  would take its places, and the first delete after each step takes the
+  place the step leaves it. In release 1.1 a `DELETE` in every second
+  request let 3 `AGED` events through in 10,000 cycles where 312 steps were
+  due; now 312 steps start, each at most 10 cycles late, and every aged
+  session leaves within one pass (runs/scan_delete_sharing.rst). The bench's
+  `aging` and `bulk` runs check this and fail on release 1.1's RTL; the
+  whole bench passes (12 runs in 10 s).
+- The M6 chip bus bands cross the whole engine (commit `0456cd9`). The top
+  blocks M6 over each band from die edge to die edge, its power grid leaves
+  the bands free, and its hand-off abstract leaves them open.
+  `check-m6-bands-ste` reads signal and supply shapes across the whole die
+  and fails on release 1.1's grid with 560 supply shapes in the bands.
+- Run `rebuild_0456cd9` rebuilt both levels from an empty build folder at
+  these files (runs/rebuild_0456cd9.rst). `ste_way` is SIGNOFF PASS with 28
+  checks, and with 29 under `signoff run --release` from a fresh clone of
+  `3dfa76b`; every layout figure equals release 1.1's. The top's layout of this run reached detailed routing without overflow
+  (global route -1.9 ps setup, +10.0 ps hold in the flow's own report) and
+  has not been signed off.
+- `make ci` passes in a fresh clone of `3dfa76b`, whose RTL, bench and flow
+  are those of `0456cd9`, with an empty HOME (6 passed, 0 failed,
+  18 minutes with `SIGNOFF_CORES=4`).
 
-- `ste_way` is SIGNOFF PASS with 28 checks in that run, the lock check
-  included, and SIGNOFF PASS with 29 under `signoff run --release`.
-- `ste` is SIGNOFF PASS with 29 checks in that run, and SIGNOFF PASS with 30
-  under `signoff run --release`: setup +5.04 ps at the slow corner in func
-  and mbist, hold +1.53 ps at the fast corner, port skew 25.0 ps.
-- Flat timing across both levels passes all six runs (setup +5.0 ps, hold
-  +1.1 ps). Sign-off reads the way as a model written at a 50 ps clock
-  edge, and the top's ECO stage closes against that model with 290 Vt
-  swaps (runs/way_model_clock_slew.rst). The top's placement, tree and
-  routing read the model written at an ideal edge; a top rebuilt from
-  placement on the 50 ps model missed by 33 ps at global route.
-- The hand-off views are built at both levels (13 views each).
-- `make ci` passes on commit `c6288b0`, which differs from the release
-  commit only in this README and `runs/runs.csv`, in a fresh clone with an
-  empty HOME (6 passed, 0 failed, 19 minutes with `SIGNOFF_CORES=4`); it
-  passed on `41ab63f` beside the clean run too.
-- The top's placement and tree stage repeat exactly between builds of one
-  commit, and across `clean_07c28aa`, `clean_d7a4217` and `clean_41ab63f`,
-  whose flows differ only after routing (runs/top_repeatability.rst,
-  runs/clean_41ab63f.rst).
-- `make signoff` runs sign-off with `--record`, under which the record check
-  reads N/A; under `--release` it ran and passed.
+The table gives the figures of release 1.1 for the top, and the figures of
+`rebuild_0456cd9` where its runs have made them.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `clean_41ab63f` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 814 | bench `test=workload` in `clean_41ab63f` | yes |
-| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `clean_41ab63f` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 104, way 17 and 21, each with its reason (doc/checks.rst) | `clean_41ab63f` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `clean_41ab63f` | yes |
-| Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `clean_41ab63f` | yes |
-| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `clean_41ab63f` | yes |
-| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `clean_41ab63f` | yes |
+| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `rebuild_0456cd9` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 805 with about 1,500 sessions stored; 807 to 811 with 4,096 stored (three seeds), below 750 from about 5,400 stored | bench `test=workload` in `rebuild_0456cd9`; `test=load` of run `scan_delete_sharing` | yes |
+| Aging beside a delete stream | every aged session removed within one scan pass; no request kind starves the scan or the deletes | 0 of 5,000 left after the pass, 312 steps in 10,000 cycles each at most 10 cycles late; sweep at `SWEEP_INTERVAL` 16 done in 16,416 cycles; at least 13 deletes in every 300 cycles beside back-to-back steps | bench `test=aging` and `test=bulk` in `rebuild_0456cd9`; run `scan_delete_sharing` | yes |
+| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `rebuild_0456cd9` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% and 85%, way 93% and 100%; survivors top 90, 92 and 102, way 17 and 21, each with its reason (doc/checks.rst) | `rebuild_0456cd9` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `rebuild_0456cd9` | yes |
+| Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `rebuild_0456cd9` | yes |
+| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `rebuild_0456cd9` | yes |
+| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `rebuild_0456cd9` | yes |
 | Setup, top | 0 ps in every mode at all three corners | +5.04 ps at the slow corner in func and mbist (`u_ingress.head_entry[142]` into `u_hash.rows[28]`); +107.5 ps typical, +156.1 ps fast; outputs +22.1 ps (`test_scan_out[24]`) | `clean_41ab63f` | yes |
 | Hold, top | 0 ps | +1.53 ps (fast, `req_data[3]` into the skid word), +29.5 ps (slow) | `clean_41ab63f` | yes |
 | Port skew, top | 44.45 ps | 25.0 ps | `clean_41ab63f` | yes |
@@ -84,7 +76,7 @@ sign-off figure the same.
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_41ab63f` | yes |
 | MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_41ab63f` | yes |
 | Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_41ab63f` | yes |
-| Reserved M6 bands over the ways | none of the top's signal routing | 0 shapes in 20 bands | `check-m6-bands-ste` in `clean_41ab63f` | yes |
+| Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | on the power grid of `0456cd9`: 0 of 5,292 supply M6 shapes in the 10 bands, every band blocked across the die; the routed top not yet read | run `m6_bands_v11` | not yet |
 | Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_41ab63f` | yes |
 | Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_41ab63f` | yes |
 | SLVT share | at most 25% of cells | way 6.4%, top 12.9% | final stage reports of `clean_41ab63f` | yes |
@@ -92,24 +84,36 @@ sign-off figure the same.
 
 ## Open items
 
-Nothing is in `signoff/pending`. Weaknesses found by reading the design and
-its runs, which no check fails:
+The top is not signed off on the RTL and floorplan of `0456cd9` (above).
+Nothing is in `signoff/pending`. Weaknesses found by reading the design and its runs, which no
+check fails:
 
+- While scan steps are due back to back (an interval below about 25, or a
+  bulk sweep at its reset `SWEEP_INTERVAL`), deletes go at one per step: 13
+  to 15 in every 300 cycles beside a sweep, against about 119 in release 1.1,
+  and the bench's floor is 10. The sustained rate of `test=workload` fell
+  from 814 to 805 per 1,000 cycles with the sharing rule
+  (runs/scan_delete_sharing.rst).
+- The interface's bound of 16 cycles on a step's start beside a delete
+  stream is reasoned from the 12 cycles a delete holds its place; the probe
+  of run `scan_delete_sharing` saw at most 10, and the bench reads it only
+  through the aging pass's deadline, since it cannot see when a step starts.
 - The way's timing model holds at one clock edge, 50 ps. It is conservative
   for the clock-to-output arcs and the hold checks at the way's inputs at any
   edge up to 50 ps, but by reasoning the setup checks at the way's inputs
-  read better than at the faster edges the top really brings (34 to 46 ps at
-  the slow corner), by an amount not measured; flat timing, which reads the
-  way's netlist, covers that direction and passes (doc/handoff.rst).
+  read better than at the faster edges the top really brings, by an amount
+  not measured; flat timing, which reads the way's netlist, covers that
+  direction and passes (doc/handoff.rst).
 - The top's placement, tree and routing read the way's model at an ideal
   edge, about 10 ps short on each of the way's clock-to-output arcs, and the
-  ECO stage makes up the difference with Vt swaps (290 in this run). A top
-  built from placement on the 50 ps model missed by 33 ps at global route
-  on a port path (run `way_model_clock_slew_gr`); that path was not worked
-  further.
-- The margins are thin: setup +5.0 ps and hold +1.5 ps at the top, hold
-  +1.1 ps in flat timing, and 3.8 ps of slew at the ways' `clk` pins
-  (doc/integration.rst, Margins and open items).
+  ECO stage makes up the difference with Vt swaps (290 in release 1.1). A
+  top built from placement on the 50 ps model missed by 33 ps at global
+  route on a port path (run `way_model_clock_slew_gr`); that path was not
+  worked further.
+- The margins of release 1.1 are thin: setup +5.0 ps and hold +1.5 ps at
+  the top, hold +1.1 ps in flat timing, and 3.8 ps of slew at the ways'
+  `clk` pins (doc/integration.rst, Margins and open items). The release that raises them is deferred, and the review findings
+  for it (14 to 17 in doc/design_review.rst) are not covered.
 
 ## Documents
 
@@ -146,8 +150,8 @@ netlists and layouts (`checks/`, `flow/check_floorplan*.tcl`, listed in
 on): the memory-path rules, MBIST at speed on every macro with injected
 faults read back by config packet, a four-state Icarus run in which no
 control output is unknown after reset, a scan flush through every chain,
-the floorplan and scan targets, the reserved M6 bands over the ways on the
-top's routed DEF, each SRAM's power in the sign-off run against
+the floorplan and scan targets, the reserved M6 bands across the engine on the
+top's routed DEF, signal and supply shapes, each SRAM's power in the sign-off run against
 its full-load estimate, and flat timing across both levels with the clock
 balance between them (`make -j6 check-flat-timing`, with OpenSTA's `sta`).
 `make signoff` runs them after both sign-off runs.
