@@ -70,8 +70,61 @@ two.
 The top's detailed route
 ------------------------
 
-The router's passes left 18,746, 14,405, 2,656 and then 282, 197, 169, 130,
-121, 104 and 60 faults, most of them M6 shorts (98 of 130 after the seventh
-pass), against a limit of 20 passes. When this record was written the
-eleventh pass was running with 31 faults left, and the top had not reached
-its ECO stage, so it has no sign-off on this run yet.
+The router ran all of its 20 passes in 2 h 0 min (17:32 to 19:32, against
+81 min in release 1.1's runs) and ended with 5 faults. The passes left
+18,746, 14,405, 2,656, 282, 197, 169, 130, 121, 104, 60, 13, 13, 6, 6, 6 and
+then 5 faults; after the seventh, 98 of the 130 were M6 shorts. The five
+left (``reports/route_drc.rpt``, in ``runs/excerpts/rebuild_0456cd9_top_route.txt``):
+
+=============  ===========================================  ==========================
+Layer          Where (um)                                   Fault
+=============  ===========================================  ==========================
+M6             (225.21, 222.59), spine, north band 2        net ``_07189_`` shorts the
+                                                            band's blockage
+M6             (253.48, 138.82), spine, south band 4        net ``net11352`` shorts
+                                                            the band's blockage
+M3             (224.14, 166.03) and (224.14, 166.57)        ``net8504`` shorts ``VDD``
+M3             (223.74, 166.34)                             ``net1784`` too close to
+                                                            ``VSS``
+=============  ===========================================  ==========================
+
+Two wires therefore reach into a band, which ``check-m6-bands-ste`` must
+fail on, and the three M3 faults, against the supply, lie in the spine at
+the height of north band 0 (163.0 to 172.6 um). On the routed wires the flow's own report reads::
+
+  wns_ps -41.4
+  tns_ps -2237.1
+  hold_ps -2.0
+
+against -1.9 / +10.0 ps at global route. The worst path is
+``u_collect.col_echo[41]`` into ``u_response.head_data[24]``, the decision
+logic from the collect register in the middle of the spine to the response
+register in the south strip, with 70 to 104 ps on single wires of fanout 1
+(``_46293_``, ``_46320_``, ``_65758_``) where the global route had
+estimated far less. The routed wires therefore detour much more than the
+global route planned, and the longer router run points the same way; with a
+third of M6 closed over the spine, the spine's horizontal wiring has only M2,
+M4 and two thirds of M6 left. That is a reading of the reports, not yet
+a measured cause: no layer-by-layer congestion comparison with release
+1.1's route was made (its build no longer exists), and the faults' nets were
+not traced.
+
+The ECO stage (Vt swaps on the routed wires, without routing again, read
+against the way's 50 ps model) made 186 setup and 5 hold swaps and left::
+
+  wns_ps -36.5
+  tns_ps -36.5
+  hold_ps -5.6
+
+so one setup endpoint and one hold endpoint remain. The setup miss is the
+output ``test_scan_out[9]``, out of ``u_way0`` (south-west) to the north
+edge, with 64.6 and 127.0 ps on its first two repeater stages; in release
+1.1 the outputs' worst was +22.1 ps. The hold miss is the scan input
+``u_way3/test_scan_in[3]`` at -5.6 ps. The next paths read +2.9, +4.5 and
++5.0 ps. The ECO cannot clear the five route faults.
+
+The layout is therefore not signed off on this run. The next steps are a
+scripted ECO on the routed database for the five faults and the two ports'
+paths, and room for the spine's horizontal wiring: either a wider spine,
+whose floorplan keeps the bands, or a global route that counts the bands'
+loss in its layer adjustment so that it agrees with the detailed route.

@@ -41,9 +41,14 @@ off at both levels. Since then:
 - Run `rebuild_0456cd9` rebuilt both levels from an empty build folder at
   these files (runs/rebuild_0456cd9.rst). `ste_way` is SIGNOFF PASS with 28
   checks, and with 29 under `signoff run --release` from a fresh clone of
-  `3dfa76b`; every layout figure equals release 1.1's. The top's layout of this run reached detailed routing without overflow
-  (global route -1.9 ps setup, +10.0 ps hold in the flow's own report) and
-  has not been signed off.
+  `3dfa76b`; every layout figure equals release 1.1's. The top's global route had no overflow and
+  ended at -1.9 ps setup and +10.0 ps hold in the flow's own report, but its
+  detailed route took all 20 passes (2 hours) and left 5 faults, two of them
+  top M6 wires touching the band blockages over the spine, and its routed
+  setup read -41.4 ps. After the ECO stage's 191 Vt swaps one setup endpoint
+  is left, the output `test_scan_out[9]` at -36.5 ps, and one hold endpoint,
+  `u_way3/test_scan_in[3]` at -5.6 ps. The top is therefore not signed off on
+  this run.
 - `make ci` passes in a fresh clone of `3dfa76b`, whose RTL, bench and flow
   are those of `0456cd9`, with an empty HOME (6 passed, 0 failed,
   18 minutes with `SIGNOFF_CORES=4`).
@@ -84,7 +89,13 @@ The table gives the figures of release 1.1 for the top, and the figures of
 
 ## Open items
 
-The top is not signed off on the RTL and floorplan of `0456cd9` (above).
+The top is not signed off on the RTL and floorplan of `0456cd9`: its
+detailed route leaves 5 faults, and after the ECO stage an output misses
+setup by 36.5 ps and a scan input hold by 5.6 ps (runs/rebuild_0456cd9.rst).
+What it needs next is a scripted ECO on the routed database and more
+room for the spine's horizontal wiring, which has lost a third of M6 to the
+bands (a wider spine, or a global route that counts the loss so that it
+agrees with the detailed route). Release 1.1 stays the signed-off release.
 Nothing is in `signoff/pending`. Weaknesses found by reading the design and its runs, which no
 check fails:
 
