@@ -32,8 +32,10 @@ check-mbist-macros          simulation, failing macro and address read  of way 2
                                                                         macro 9 address 7``, ``FAIL``
 check-floorplan-LEVEL       utilization, channels, pin edges, macro     seen failing on a broken layout when it
                             orientation, routing layers, the reserved   was written (commit of the six-bank way's
-                            M6 bands, chain count and length, SLVT      placement)
-                            share
+                            M6 bands (at the top, blocked across the    placement); release 1.1's top grid
+                            whole die), chain count and length, SLVT    (``2_2_pdn`` of tag ``v1.1``): ``FAIL
+                            share                                       every M6 band of the ways has its routing
+                                                                        blockage across the die (20 missing)``
 check-macro-power-LEVEL     each SRAM macro's power in the level's      bank 2's key SRAM set to 2.5 mW in a copy
                             sign-off run at least its full-load         of the run's ``ir/VDD.tcl``:
                             estimate (3.0 mW for 256 x 128, 2.0 mW      ``FAIL check-macro-power-ste_way:
@@ -44,8 +46,9 @@ check-m6-bands-ste          no M6 shape of the top, signal or supply    release 
                             ways' bands across the whole die, the       ``VDD: M6 wire (213132 283857) to (256548
                             bands computed from the placed ways and     283857)``, ``FAIL, ... 560 supply shapes
                             the way's abstract; an M6 routing           inside them, 30 stretches without
-                            blockage over every band from die edge to   blockage``
-                            die edge
+                            blockage over every band from die edge to   blockage``; the routed top of run
+                            die edge                                    ``rebuild_0456cd9``: ``FAIL, ... 7 signal
+                                                                        and 0 supply shapes inside them``
 check-flat-timing           both levels' routed netlists with each      the routed top itself: ``flat_timing_route``
                             way's SPEF on its instance, every mode at   failed on setup and hold
                             both corners, every instance and its        (runs/flat_timing_route.rst); no way

@@ -342,8 +342,10 @@ Band   South ways, y (um)         North ways, y (um)
 A chip bus can therefore cross the engine from edge to edge on these tracks.
 The way's own DEF keeps the same five bands free inside each way. On the
 power grid of run ``rebuild_0456cd9`` the check's reading finds none of the
-5,292 supply M6 shapes in a band and every band blocked across the die; the
-routed top of that run has not been read yet.
+5,292 supply M6 shapes in a band and every band blocked across the die. On
+that run's routed top, which is not signed off, it fails on 7 signal shapes
+of 2 nets, the M6 pads of two via stacks from M5 to M7 that the router left
+as faults inside bands over the spine (runs/rebuild_0456cd9.rst).
 
 Note that the way's abstract (``build/flow/ste_way/views/ste_way.lef``) is
 written with its occupied layers bloated, so its M6 obstruction covers the

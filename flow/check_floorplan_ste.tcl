@@ -46,7 +46,7 @@ if {[dict size $boxes] == 4} {
   # Bands across the die at the ways' heights, over the spine as well
   set missing 0
   foreach box [list $way0 $way1 $way2 $way3] {
-    incr missing [band_obstructions [um [$die xMin]] [um [$box yMin]] [um [$die getDX]] [um [$box getDY]]]
+    incr missing [band_obstructions [um [$die xMin]] [um [$box yMin]] [um [$die dx]] [um [$box getDY]]]
   }
   check [expr {$missing == 0}] "every M6 band of the ways has its routing blockage across the die ($missing missing)"
 }

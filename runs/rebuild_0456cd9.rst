@@ -121,7 +121,54 @@ output ``test_scan_out[9]``, out of ``u_way0`` (south-west) to the north
 edge, with 64.6 and 127.0 ps on its first two repeater stages; in release
 1.1 the outputs' worst was +22.1 ps. The hold miss is the scan input
 ``u_way3/test_scan_in[3]`` at -5.6 ps. The next paths read +2.9, +4.5 and
-+5.0 ps. The ECO cannot clear the five route faults.
++5.0 ps. The ECO cannot clear the five route faults. The flow's output budgets are
+40 ps tighter than sign-off's (see below).
+
+``check-m6-bands-ste`` on the final DEF finds no supply shape in a band and
+every band blocked across the die, but it fails on the two M6 faults::
+
+  _07189_: via VIA56 at (225228 222608)
+  net11352: M6 wire (253500 138832) to (253520 138832)
+  check-m6-bands-ste: FAIL, 10 bands of 4 ways across the die (x 0.000 to 470.664 um): 7 signal and 0 supply shapes inside them, 0 stretches without blockage; 16713 signal and 5292 supply M6 wires, patches and vias of 57626 nets and 2 special nets read
+
+Both are via stacks from M5 to M7 that the router dropped inside a band, 2.0
+and 4.6 um from its edge. Over the spine no net can change between M5 and
+M7 at the height of a band, since that takes an M6 pad, so every vertical
+net that needs the change must make it in the two thirds of the spine's
+height between the bands.
+
+The routed top after the ECO stage, drawn by ``make routed-image-ste`` and
+kept as ``doc/images/ste_routed_rebuild_0456cd9.png``, shows the band
+blockages (grey) crossing the spine between the ways, with the top's wiring
+(tan) between them.
+
+Checks on the final layout
+--------------------------
+
+The flow's ECO report times the outputs against the flow's own budgets,
+40 ps tighter than sign-off's (``constraints/ste_flow.sdc``), so its
+-36.5 ps on ``test_scan_out[9]`` is a miss against the flow's budget only.
+Sign-off's run on this layout (``signoff run signoff/ste.toml --record``,
+started at 19:40 beside the checks below) passed its slack check with 54
+of 54 items, and its electrical, parasitics and corners checks, in the part
+that had run when this record was written; its routing, DRC and LVS checks,
+which the five route faults must fail, had not yet run. Flat timing across
+both levels passes all six runs (``runs/excerpts/rebuild_0456cd9_checks.txt``):
+setup +5.0 ps at the slow corner in func and mbist
+(``u_ingress.head_entry[128]`` into ``u_hazard.g_rows[16].rows[30]``), hold
++5.3 ps at the fast corner and +7.4 ps in shift, where release 1.1 read
++5.0, +1.1 and +7.4 ps.
+
+The own checks, run one after another on the final netlists: memory paths
+at both levels, ``check-sim`` (40 chains of 447 to 762 flops flushed, no
+control output unknown), ``check-mbist``, ``check-mbist-fault``,
+``check-mbist-macros`` (49 of 49 macros), ``check-floorplan-ste_way`` and
+``check-macro-power-ste_way`` pass. ``check-floorplan-ste`` first failed on a
+fault of its own new line (``$die getDX`` on an ``odb::Rect``, which has
+``dx``), fixed in the commit that adds this record, and then passed,
+with every band blocked across the die. ``check-m6-bands-ste`` fails as
+above. ``check-macro-power-ste`` and the hand-off need the top's sign-off
+run and were not run.
 
 The layout is therefore not signed off on this run. The next steps are a
 scripted ECO on the routed database for the five faults and the two ports'

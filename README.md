@@ -45,10 +45,12 @@ off at both levels. Since then:
   ended at -1.9 ps setup and +10.0 ps hold in the flow's own report, but its
   detailed route took all 20 passes (2 hours) and left 5 faults, two of them
   top M6 wires touching the band blockages over the spine, and its routed
-  setup read -41.4 ps. After the ECO stage's 191 Vt swaps one setup endpoint
-  is left, the output `test_scan_out[9]` at -36.5 ps, and one hold endpoint,
-  `u_way3/test_scan_in[3]` at -5.6 ps. The top is therefore not signed off on
-  this run.
+  setup read -41.4 ps. After the ECO stage's 191 Vt swaps the flow reads
+  one output 36.5 ps short of its own budget, which is 40 ps tighter than
+  sign-off's. Sign-off's slack check then passed 54 of 54 items on this
+  layout and flat timing passes all six runs (setup +5.0 ps, hold +5.3 ps),
+  but the five route faults remain and two of them put top wires inside
+  bands, so the top is not signed off on this run.
 - `make ci` passes in a fresh clone of `3dfa76b`, whose RTL, bench and flow
   are those of `0456cd9`, with an empty HOME (6 passed, 0 failed,
   18 minutes with `SIGNOFF_CORES=4`).
@@ -81,7 +83,7 @@ The table gives the figures of release 1.1 for the top, and the figures of
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_41ab63f` | yes |
 | MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_41ab63f` | yes |
 | Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_41ab63f` | yes |
-| Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | on the power grid of `0456cd9`: 0 of 5,292 supply M6 shapes in the 10 bands, every band blocked across the die; the routed top not yet read | run `m6_bands_v11` | not yet |
+| Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | 0 of 5,292 supply M6 shapes in the 10 bands and every band blocked across the die, but 7 signal shapes of 2 nets inside bands over the spine (the M6 pads of two M5 to M7 via stacks, at two of the route's faults) | `check-m6-bands-ste` on the final DEF of `rebuild_0456cd9` (not signed off) | no |
 | Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_41ab63f` | yes |
 | Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_41ab63f` | yes |
 | SLVT share | at most 25% of cells | way 6.4%, top 12.9% | final stage reports of `clean_41ab63f` | yes |
@@ -90,9 +92,10 @@ The table gives the figures of release 1.1 for the top, and the figures of
 ## Open items
 
 The top is not signed off on the RTL and floorplan of `0456cd9`: its
-detailed route leaves 5 faults, and after the ECO stage an output misses
-setup by 36.5 ps and a scan input hold by 5.6 ps (runs/rebuild_0456cd9.rst).
-What it needs next is a scripted ECO on the routed database and more
+detailed route leaves 5 faults, two of them M5 to M7 via stacks inside
+bands over the spine (runs/rebuild_0456cd9.rst); its timing passes in
+sign-off's slack check and in flat timing. What it needs next is a
+scripted fault ECO on the routed database and more
 room for the spine's horizontal wiring, which has lost a third of M6 to the
 bands (a wider spine, or a global route that counts the loss so that it
 agrees with the detailed route). Release 1.1 stays the signed-off release.
