@@ -150,3 +150,5 @@ rebuild_0456cd9_way,2026-12-27,ste_way,signoff,5.7,,5.3,0,0,2973,55,"way rebuilt
 release_3dfa76b_way,2026-12-27,ste_way,release,5.7,,5.3,0,0,2973,55,"signoff run --release from a fresh clone of 3dfa76b (the way's recorded figures) on rebuild_0456cd9's build: SIGNOFF PASS 29 passed (record 24 of 24)"
 rebuild_0456cd9_top_gr,2026-12-27,ste,global_route,-1.9,-2.2,10.0,0,,7404,,"top at 0456cd9 (sharing RTL, M6 bands across the die): first global route without overflow, 1079 endpoints under the 20 ps margin at -71.7 ps before repair; after repair -1.9 / +10.0 ps (top_r16: +1.5 / +6.4)"
 ci_3dfa76b,2026-12-27,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of 3dfa76b with an empty HOME and SIGNOFF_CORES=4: 6 passed, 0 failed in 18 minutes"
+rebuild_0456cd9_top_route,2026-12-27,ste,route,-41.4,-2237.1,-2.0,0,5,7404,,"detailed route took all 20 passes (2 h 0 min) and left 5 faults: two M6 shorts of M5-M7 via stacks with the band blockages over the spine, three M3 faults against the supply at the height of north band 0; routed wires detour far beyond the global route's estimate (worst u_collect.col_echo into u_response.head_data)"
+rebuild_0456cd9_top,2026-12-27,ste,final,-36.5,-36.5,-5.6,0,5,7404,,"ECO: 186 setup and 5 hold Vt swaps; flow reads test_scan_out[9] -36.5 ps against its 40 ps tighter budget; sign-off's slack check 54 of 54 passed (run not finished); flat timing 6 runs pass (setup +5.0, hold +5.3); check-m6-bands-ste FAIL 7 signal shapes of 2 nets in bands; not signed off"
