@@ -327,8 +327,8 @@ it.
 
 With ``SCAN_INTERVAL`` of 32 or more (the reset value), ``evt_ready`` high
 and no write traffic on its rows, every step starts at most 16 cycles after
-it comes due, and on time when no ``DELETE`` is waiting, whatever the request
-stream. A full pass of 1,024 steps then takes 1,024 x ``SCAN_INTERVAL``
+it comes due, whatever the request stream, and on time when no delete has
+issued in the 12 cycles before. A full pass of 1,024 steps then takes 1,024 x ``SCAN_INTERVAL``
 cycles, and a session is removed between ``TIMEOUT`` epochs after its last
 refresh and one full pass plus 16 cycles later. A displacement walk can move
 a timed-out session behind the scan, and the session is then removed within
