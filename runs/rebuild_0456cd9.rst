@@ -149,10 +149,22 @@ The flow's ECO report times the outputs against the flow's own budgets,
 40 ps tighter than sign-off's (``constraints/ste_flow.sdc``), so its
 -36.5 ps on ``test_scan_out[9]`` is a miss against the flow's budget only.
 Sign-off's run on this layout (``signoff run signoff/ste.toml --record``,
-started at 19:40 beside the checks below) passed its slack check with 54
-of 54 items, and its electrical, parasitics and corners checks, in the part
-that had run when this record was written; its routing, DRC and LVS checks,
-which the five route faults must fail, had not yet run. Flat timing across
+started at 19:40 beside the checks below) had not finished when this record
+was written. Of the checks it had run, slack (54 of 54 items), electrical,
+parasitics, corners, clocks, power, macros, gatesim and the others passed,
+and two failed:
+
+- ``lvs``: ``fail shorts: 1 shorts: VDD to net8504``, the route's M3 fault.
+- ``ir``: ``fail drop/VSS: 2.44 % (at most 2), 17.1 mV at delaybuf_5_clk
+  (234.036, 205.74)``, with VDD at 1.93%. Release 1.1's top read 1.53% and
+  1.62%, 0.4 and 0.8 points less. The worst point is in the spine, 4.3 um
+  above north band 1. The grid is the same but for the top's M6 straps
+  over the spine, which the bands took out over a third of its height, and
+  with them the horizontal spread between its M5 and M7 straps there, so
+  that is the likely cause; no run without the RTL change separates it.
+  With the way's 0.411%, VSS comes to 2.85% of the engine's 2.5%.
+
+Its routing and DRC checks had not yet run. Flat timing across
 both levels passes all six runs (``runs/excerpts/rebuild_0456cd9_checks.txt``):
 setup +5.0 ps at the slow corner in func and mbist
 (``u_ingress.head_entry[128]`` into ``u_hazard.g_rows[16].rows[30]``), hold
@@ -170,8 +182,11 @@ with every band blocked across the die. ``check-m6-bands-ste`` fails as
 above. ``check-macro-power-ste`` and the hand-off need the top's sign-off
 run and were not run.
 
-The layout is therefore not signed off on this run. The next steps are a
-scripted ECO on the routed database for the five faults and the two ports'
-paths, and room for the spine's horizontal wiring: either a wider spine,
-whose floorplan keeps the bands, or a global route that counts the bands'
-loss in its layer adjustment so that it agrees with the detailed route.
+The layout is therefore not signed off on this run, and the bands across the
+spine miss two other targets in it: the route faults, and the top's static
+drop. The next steps are a scripted fault ECO on the routed database, room
+for the spine's horizontal wiring (a wider spine, whose floorplan keeps the
+bands, or a global route that counts the bands' loss so that it agrees with
+the detailed route), and a spine grid that feeds the rails without M6 at
+the bands' heights (wider or denser M5 and M7 straps over the spine, or M6
+straps packed between the bands as the way does).

@@ -49,8 +49,11 @@ off at both levels. Since then:
   one output 36.5 ps short of its own budget, which is 40 ps tighter than
   sign-off's. Sign-off's slack check then passed 54 of 54 items on this
   layout and flat timing passes all six runs (setup +5.0 ps, hold +5.3 ps),
-  but the five route faults remain and two of them put top wires inside
-  bands, so the top is not signed off on this run.
+  but the five route faults remain, two of them put top wires inside bands,
+  LVS finds one of them as a short, and the top's static drop on VSS reads
+  2.44% against its 2.0% (1.62% in release 1.1), since the bands took the
+  top's M6 straps out of a third of the spine. The top is not signed off on
+  this run; its sign-off run had not finished at the stop.
 - `make ci` passes in a fresh clone of `3dfa76b`, whose RTL, bench and flow
   are those of `0456cd9`, with an empty HOME (6 passed, 0 failed,
   18 minutes with `SIGNOFF_CORES=4`).
@@ -93,9 +96,11 @@ The table gives the figures of release 1.1 for the top, and the figures of
 
 The top is not signed off on the RTL and floorplan of `0456cd9`: its
 detailed route leaves 5 faults, two of them M5 to M7 via stacks inside
-bands over the spine (runs/rebuild_0456cd9.rst); its timing passes in
-sign-off's slack check and in flat timing. What it needs next is a
-scripted fault ECO on the routed database and more
+bands over the spine, and its static drop on VSS is 2.44% against 2.0%
+(runs/rebuild_0456cd9.rst); its timing passes in sign-off's slack check and
+in flat timing. What it needs next is a scripted fault ECO on the routed
+database, a spine grid that feeds the rails without M6 at the bands'
+heights, and more
 room for the spine's horizontal wiring, which has lost a third of M6 to the
 bands (a wider spine, or a global route that counts the loss so that it
 agrees with the detailed route). Release 1.1 stays the signed-off release.
