@@ -311,7 +311,11 @@ VDD     0.436% (3.05 mV)        1.528% (10.7 mV)     1.964%      2.5%     +0.536
 VSS     0.411% (2.88 mV)        1.620% (11.3 mV)     2.031%      2.5%     +0.469%
 ======  ======================  ===================  ==========  =======  ==========
 
-Both levels' figures are from their sign-off runs in ``clean_d7a4217``.
+Both levels' figures are from their sign-off runs in ``clean_d7a4217``. On
+the top of run ``rebuild_0456cd9``, whose grid has no M6 straps at the
+bands' heights over the spine, sign-off read 1.93% on VDD and 2.44% on VSS,
+over the top's 2.0% on VSS, so that grid needs more metal over the spine
+before the bands across it can be signed off (runs/rebuild_0456cd9.rst).
 
 Reserved M6 bands
 -----------------
