@@ -152,7 +152,7 @@ Sign-off's run on this layout (``signoff run signoff/ste.toml --record``,
 started at 19:40 beside the checks below) had not finished when this record
 was written. Of the checks it had run, slack (54 of 54 items), electrical,
 parasitics, corners, clocks, power, macros, gatesim and the others passed,
-and two failed:
+and three failed:
 
 - ``lvs``: ``fail shorts: 1 shorts: VDD to net8504``, the route's M3 fault.
 - ``ir``: ``fail drop/VSS: 2.44 % (at most 2), 17.1 mV at delaybuf_5_clk
@@ -164,7 +164,10 @@ and two failed:
   that is the likely cause; no run without the RTL change separates it.
   With the way's 0.411%, VSS comes to 2.85% of the engine's 2.5%.
 
-Its routing and DRC checks had not yet run. Flat timing across
+- ``routing``: the five faults of the route, each named (4 of 8 items
+  passed).
+
+Its DRC and mutant checks had not finished. Flat timing across
 both levels passes all six runs (``runs/excerpts/rebuild_0456cd9_checks.txt``):
 setup +5.0 ps at the slow corner in func and mbist
 (``u_ingress.head_entry[128]`` into ``u_hazard.g_rows[16].rows[30]``), hold

@@ -50,7 +50,7 @@ off at both levels. Since then:
   sign-off's. Sign-off's slack check then passed 54 of 54 items on this
   layout and flat timing passes all six runs (setup +5.0 ps, hold +5.3 ps),
   but the five route faults remain, two of them put top wires inside bands,
-  LVS finds one of them as a short, and the top's static drop on VSS reads
+  LVS and sign-off's routing check find them, and the top's static drop on VSS reads
   2.44% against its 2.0% (1.62% in release 1.1), since the bands took the
   top's M6 straps out of a third of the spine. The top is not signed off on
   this run; its sign-off run had not finished at the stop.
