@@ -167,7 +167,8 @@ and three failed:
 - ``routing``: the five faults of the route, each named (4 of 8 items
   passed).
 
-Its DRC and mutant checks had not finished. Flat timing across
+Its mutant check passed too, and its DRC check had not finished at the
+stop. Flat timing across
 both levels passes all six runs (``runs/excerpts/rebuild_0456cd9_checks.txt``):
 setup +5.0 ps at the slow corner in func and mbist
 (``u_ingress.head_entry[128]`` into ``u_hazard.g_rows[16].rows[30]``), hold
