@@ -33,8 +33,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name ways -voltage_domains CORE -macro -cells ste_way -halo {0 0 0 0}
 add_pdn_connect -grid ways -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# NAT SRAM: M4 supply pins joined by the M5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
+# NAT SRAM: M4 supply pins joined by the M5 straps. The core grid leaves out
+# its vias within the halo, and the floorplan keeps rows up to 1 um from the
+# SRAM (cut_rows), so the halo stays inside that: with 2 um the rails of the
+# four rows beside each edge met no M5 strap along the SRAM's width and fed
+# their cells from straps up to 11 um away, the top's worst static drop (run
+# rebuild_0456cd9, runs/rebuild_0456cd9.rst)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
