@@ -243,6 +243,16 @@ ROUTE_TOP_LAYER_ste := M7
 # route stage's two faults.
 ECO_REROUTE_ste_way := 1
 ECO_REROUTE_ste := 0
+# Since the top's ECO keeps the routed wires, its route stage itself routes
+# again the nets around any fault that the detailed route leaves: each
+# fault's nets, the nets of cells within 1 um and the nets with wires within
+# 1 um (2 um in the second round, 3 um in the third), with every other wire
+# held and those within 10 um of the chosen nets' pins seen as fixed shapes
+# (flow/route_faults.tcl). The way's ECO stage routes again around its faults
+# in its own rounds.
+ROUTE_FAULT_ROUNDS_ste_way := 0
+ROUTE_FAULT_ROUNDS_ste := 3
+FAULT_ENV = FAULT_ROUNDS=$(ROUTE_FAULT_ROUNDS_$(1)) FAULT_CELL_REACH=1 FAULT_NET_REACH=1 FAULT_WINDOW=10 $(ROUTE_SETTINGS)
 # Settings that only the top's stages read. After the tree's setup repair,
 # registers under SKEW_BELOW_PS of setup slack whose launches keep
 # SKEW_LAUNCH_PS and whose D pins keep SKEW_HOLD_PS of hold get one buffer of
@@ -292,10 +302,12 @@ $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.ke
 $(FLOW_BUILD)/$(1)/keys/route.key: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb $(VIEW_INPUTS_$(1))
+	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb $(VIEW_INPUTS_$(1)) \
+	  $(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(1))),flow/route_faults.tcl flow/eco_names.tcl $(call FAULT_ENV,$(1)))
 
 $(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
 	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl,$(call STAGE_ENV,$(1)))
+	$(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(1))),$(call run_tool,$(1),5_route_faults,$(OPENROAD_RUN) flow/route_faults.tcl,$(call STAGE_ENV,$(1)) $(call FAULT_ENV,$(1))))
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
