@@ -194,3 +194,26 @@ bands, or a global route that counts the bands' loss so that it agrees with
 the detailed route), and a spine grid that feeds the rails without M6 at
 the bands' heights (wider or denser M5 and M7 straps over the spine, or M6
 straps packed between the bands as the way does).
+
+The static drop read again
+--------------------------
+
+The cause of the ``ir`` miss given above was a guess, and a reading of
+sign-off's voltage map (``build/signoff/ste/ir/VSS.voltage.csv`` and
+``VDD.voltage.csv`` of this run) disproves it. The drop is not spread over
+the bands' heights: binned by 4.8 um of height over the spine, every bin but
+the one that holds the hot spot stays under 7.1 mV (1.0%) on VSS, and the
+worst point on VDD away from the SRAM's south edge reads 7.6 mV (1.09%). The one hot spot, 17.1 mV on VSS and 13.5 mV on
+VDD, is the rows at y = 205.74 and 206.01 um between x = 233 and 238 um,
+along the south edge of the NAT bitmap SRAM (226.8 to 243.5 um by 207.36
+to 249.36 um), and the same rows along its north edge read up to 7.6 mV.
+The floorplan's ``cut_rows`` keeps rows up to 1 um from the SRAM, while the
+SRAM's power grid halo (``-halo {2 2 2 2}`` in ``flow/pdn_ste.tcl``) kept
+the core grid's vias out of 2 um around it; in the final DEF the M2 rails at
+y = 205.47 to 206.28 um have their V2 vias only at the M5 straps at x =
+224.04 and 245.64 um, outside the halo, so the cells in the middle of those
+four rows were fed from up to 11 um away along a rail 18 nm wide. The bands
+did not cause the miss. Commit ``4feada5`` sets the SRAM grid's halo to
+0.5 um, inside the row cut, and its rebuilt grid has V2 vias at all five M5
+straps on every rail up to 206.28 um below the SRAM and from 250.56 um above
+it. The figures of the run above stand as they were read.
