@@ -152,3 +152,7 @@ rebuild_0456cd9_top_gr,2026-12-27,ste,global_route,-1.9,-2.2,10.0,0,,7404,,"top 
 ci_3dfa76b,2026-12-27,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of 3dfa76b with an empty HOME and SIGNOFF_CORES=4: 6 passed, 0 failed in 18 minutes"
 rebuild_0456cd9_top_route,2026-12-27,ste,route,-41.4,-2237.1,-2.0,0,5,7404,,"detailed route took all 20 passes (2 h 0 min) and left 5 faults: two M6 shorts of M5-M7 via stacks with the band blockages over the spine, three M3 faults against the supply at the height of north band 0; routed wires detour far beyond the global route's estimate (worst u_collect.col_echo into u_response.head_data)"
 rebuild_0456cd9_top,2026-12-27,ste,final,-36.5,-36.5,-5.6,0,5,7404,,"ECO: 186 setup and 5 hold Vt swaps; flow reads test_scan_out[9] -36.5 ps against its 40 ps tighter budget; sign-off's slack check 54 of 54 passed (run not finished); flat timing 6 runs pass (setup +5.0, hold +5.3); check-m6-bands-ste FAIL 7 signal shapes of 2 nets in bands; not signed off"
+route_faults_ripup,2026-12-27,ste,route_faults,,,,,,,,"on rebuild_0456cd9's routed top: the nets around the 5 faults rerouted with every other wire left in place; the router's first pass swept every net again (6,501 faults at 80% after 31 min at 4 threads), stopped (runs/route_faults.rst)"
+route_faults_held,2026-12-27,ste,route_faults,,,,,0,,,"408 nets around the 5 faults rerouted with 57,203 nets held (41,434 as shapes): 0 faults after 8 passes in 26 min at 4 threads, then SIGSEGV in the router's writer (dbITerm::setAccessPoint)"
+route_faults_mini,2026-12-27,ste,route_faults,,,,,0,,,"21 nets rerouted with the pins' access points cleared first: 0 faults after 6 passes, result written without a crash; its check stopped for memory beside the top's route"
+route_faults_way,2026-12-27,ste_way,route_faults,,,,,0,,,"flow/route_faults.tcl of b5f9871 on the way's routed database with one fault planted: 68 nets rerouted, 0 faults, 19,739 wired nets as before"
