@@ -80,6 +80,17 @@ peak bursts                 edge is accepted in full, and aging steps,  the burs
                             fails on any that the check confirms        distinct faults in the router's report, 1
                                                                         confirmed on the written database`` and
                                                                         the stage's error
+``flow/route_faults.tcl``   every line of the top's router report is    a report with a line it does not know
+(top's route stage)         read, and every net it names is found in    (``comment: an extra line``):
+                            the database; the nets around each fault    ``route_faults: cannot read the line
+                            are routed again with the other wires       ...``; a fault naming ``no_such_net``:
+                            held, and the checker's markers on a        ``route_faults: the report names the net
+                            rerouted net count as the next round's      no_such_net, which the database lacks``;
+                            faults, but for those on an edge of its     both on the way's routed database
+                            own tiles                                   (runs/route_faults.rst). The tiles' edges:
+                                                                        188 of 193 markers in a box of
+                                                                        ``rebuild_0456cd9``'s spine, none of
+                                                                        which sign-off's routing check found
 ECO name lookups            the pin that a DRT-1231 stop names, and     a register pin with escaped brackets
 (``flow/eco_names.tcl``,    each net that a router fault report         (``e3_bank\[0\]_reg/SE``) and the net of
 runs/eco_pin_names.tcl)     names, is found as the router writes it,    the way's one ECO fault

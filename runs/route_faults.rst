@@ -76,3 +76,15 @@ edges, and the stage wrote its database and parasitics::
 
 The database has 19,739 wired nets, as before the round, and 4.2 um more
 wire (2,266,892 against 2,262,671 database units of length).
+
+The stage's own failures
+------------------------
+
+On the way's routed database, with one thread, the stage stopped before
+loading anything on a report with a line it does not know::
+
+  route_faults: cannot read the line '	comment: an extra line' of .../reports/route_drc.rpt
+
+and on a fault that names a net the database lacks::
+
+  route_faults: the report names the net no_such_net, which the database lacks
