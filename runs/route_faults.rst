@@ -81,7 +81,7 @@ The stage's own failures
 ------------------------
 
 On the way's routed database, with one thread, the stage stopped before
-loading anything on a report with a line it does not know::
+reading the database on a report with a line it does not know::
 
   route_faults: cannot read the line '	comment: an extra line' of .../reports/route_drc.rpt
 
