@@ -634,7 +634,10 @@ the whole M6 straps, so that the top's M7 straps join them at every crossing
 and the way's own drop is judged with the straps fed along their length. In the
 spine and the I/O strips the top has M5 and M6 straps on a 5.4 um pitch,
 none of them M6 in a chip bus band (``flow/pdn_ste.tcl``, which leaves the
-floorplan's band blockages free). The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
+floorplan's band blockages free). Around the NAT SRAM the core grid's vias
+stop 0.5 um from the macro, inside the 1 um to which the floorplan keeps its
+rows, so that every rail beside the SRAM meets each M5 strap that crosses it
+(runs/rebuild_0456cd9.rst, The static drop read again). The top adds M7 straps and an M8 and M9 mesh, fed at bumps on a 40 um
 pitch per rail, each bump given as three feed points 6 um apart along the M9
 strap under its pad (``flow/bumps.tcl``, the ``[power]`` section of
 ``signoff/ste.toml``). The static drop budget is 0.5% inside a way and 2.0% at the top, 2.5% per
