@@ -345,11 +345,12 @@ Band   South ways, y (um)         North ways, y (um)
 
 A chip bus can therefore cross the engine from edge to edge on these tracks.
 The way's own DEF keeps the same five bands free inside each way. On the
-power grid of run ``rebuild_0456cd9`` the check's reading finds none of the
-5,292 supply M6 shapes in a band and every band blocked across the die. On
-that run's routed top, which is not signed off, it fails on 7 signal shapes
-of 2 nets, the M6 pads of two via stacks from M5 to M7 that the router left
-as faults inside bands over the spine (runs/rebuild_0456cd9.rst).
+final DEF of run ``top_r17`` the check reads 15,776 signal and 5,292 supply
+M6 shapes of the top and finds none of them in a band, and every band
+blocked across the die. Over the spine a top net cannot change between M5
+and M7 at a band's height, since that takes an M6 pad; the detailed route
+of ``top_r17`` left two such via stacks inside bands, and the route stage's
+fault round routed their nets again outside them (runs/top_r17.rst).
 
 Note that the way's abstract (``build/flow/ste_way/views/ste_way.lef``) is
 written with its occupied layers bloated, so its M6 obstruction covers the

@@ -102,3 +102,26 @@ sign-off's, on three outputs of ``u_way2``: ``test_scan_out[25]``
 -6.2 ps. The worst register path reads +5.1 ps
 (``u_collect.walk_read_return`` into ``u_hash.rows[23]``), and hold
 +6.5 ps.
+
+Checks on the final layout
+--------------------------
+
+``check-m6-bands-ste`` on the final DEF::
+
+  check-m6-bands-ste: PASS, 10 bands of 4 ways across the die (x 0.000 to 470.664 um): 0 signal and 0 supply shapes inside them, 0 stretches without blockage; 15776 signal and 5292 supply M6 wires, patches and vias of 57537 nets and 2 special nets read
+
+The other own checks, run one after another beside the sign-off run, pass:
+``check-floorplan-ste``, ``check-memory-paths-ste``, ``check-sim`` (40
+chains of 447 to 762 flops flushed; no control output unknown at 318 of 318
+edges), ``check-mbist``, ``check-mbist-fault`` and ``check-mbist-macros``
+(49 of 49 macros). Flat timing across both levels passes all six runs
+(``runs/excerpts/top_r17_checks.txt``): setup +5.1 ps at the slow corner in
+func and mbist (``u_collect.walk_read_return`` into ``u_hash.rows[23]``),
+hold +5.3 ps at the fast corner (inside ``u_way1``, as in
+``rebuild_0456cd9``) and +6.5 ps in shift; the worst path across a way's
+edge is ``u_way2/ret_valid`` into ``u_collect.col_echo[40]`` at +9.0 ps,
+and the ways' registers stand -8.5 to +13.3 ps from the spine's (at most
+100 ps).
+
+The routed top after the ECO stage, drawn by ``make routed-image-ste``, is
+kept as ``doc/images/ste_routed_top_r17.png``.
