@@ -106,6 +106,14 @@ runs/eco_pin_names.tcl)     names, is found as the router writes it,    the way'
                             with all its sources                        runs/handoff_readback.rst
 ==========================  ==========================================  ===========================================
 
+The check that ``flow/route_faults.tcl`` makes after a round runs in the
+session that routed the round, and there it reads the router's own state:
+in run ``top_r17`` it found no fault on a rerouted net, where sign-off's
+routing check finds 144 spacing faults between the rerouted and the held
+wires, and the router's checker run on the written database in a fresh
+session finds them too (runs/top_r17.rst). Its count of faults left is
+therefore not to be trusted until the check runs in a session of its own.
+
 The static drop limits of each level (0.5% in the way, 2.0% at the top) are
 judged by the sign-off runs themselves; ``check-macro-power-LEVEL`` only
 confirms that the power those runs fed to the drop analysis is not below the

@@ -19,11 +19,14 @@ final DEF of ``clean_fc7ef51`` and the way's abstract. Run
 ``rebuild_0456cd9`` (runs/rebuild_0456cd9.rst) rebuilds both levels on the
 RTL and floorplan of commit ``0456cd9``, which carry the M6 bands across the
 spine and change the issue stage and the scanner. Its way signs off with the
-same figures as release 1.1's. Its top keeps the floorplan, the pins, the
-ways' and the NAT SRAM's places and the die, but its layout is not signed
-off yet, so the sections on the bands and the power grid describe its
-floorplan and grid while the timing, clock and margin figures are still
-release 1.1's.
+same figures as release 1.1's. Run ``top_r17`` (runs/top_r17.rst) builds
+the top again on that way, with the NAT SRAM's grid mended and a fault round
+after the detailed route. It keeps the floorplan, the pins, the ways' and
+the NAT SRAM's places and the die, but its layout is not signed off yet
+(its routing check fails on 144 spacing faults of the fault round), so the
+sections on the bands and the power grid describe its floorplan, grid and
+sign-off readings while the clock and margin figures are still release
+1.1's.
 
 Pins
 ----
@@ -312,10 +315,12 @@ VSS     0.411% (2.88 mV)        1.620% (11.3 mV)     2.031%      2.5%     +0.469
 ======  ======================  ===================  ==========  =======  ==========
 
 Both levels' figures are from their sign-off runs in ``clean_d7a4217``. On
-the top of run ``rebuild_0456cd9``, whose grid has no M6 straps at the
-bands' heights over the spine, sign-off read 1.93% on VDD and 2.44% on VSS,
-over the top's 2.0% on VSS, so that grid needs more metal over the spine
-before the bands across it can be signed off (runs/rebuild_0456cd9.rst).
+the top of run ``rebuild_0456cd9`` sign-off read 1.93% on VDD and 2.44% on
+VSS, from the rows beside the NAT SRAM, whose rails the SRAM grid's 2 um
+halo had left without vias along its width. With the halo inside the row
+cut, the top of run ``top_r17`` reads 1.08% on VDD (7.55 mV) and 1.00% on
+VSS (7.01 mV), which with the way's figures come to 1.52% and 1.41% of the
+2.5%; that layout is not signed off (runs/top_r17.rst).
 
 Reserved M6 bands
 -----------------

@@ -125,3 +125,48 @@ and the ways' registers stand -8.5 to +13.3 ps from the spine's (at most
 
 The routed top after the ECO stage, drawn by ``make routed-image-ste``, is
 kept as ``doc/images/ste_routed_top_r17.png``.
+
+Sign-off
+--------
+
+Sign-off's run on this layout (``signoff run signoff/ste.toml -j 10
+--record``, started at 01:32 beside the own checks) passed every check it
+had run by 02:05 but one: slack (54 of 54 items; setup +5.1 ps at the slow
+corner in func and mbist, +100.8 ps typical, +149.0 ps fast; hold +6.5 ps
+at the fast corner, ``u_displace.insert_word[44]`` into
+``u_issue.cmd_result[44]``), LVS, the static drop (``ir``: VDD 1.08%,
+7.55 mV; VSS 1.00%, 7.01 mV, against 2.0%), electrical, parasitics,
+corners, clocks, power, gatesim, macros and the mutant check. It failed::
+
+  FAIL  routing      5 of 13 items passed, 1871 s
+
+on 144 faults, every one of them inside the box that the fault round
+rerouted (x = 210.1 to 260.5 um, y = 61.5 to 300.3 um): 89 corner spacings
+on M3, 19 on M2 and 3 on M4, 21 end-of-line keep-outs on M5 and 6 on M4,
+3 end-of-line spacings on M5 and 2 on M4, and one M5 spacing
+(``runs/excerpts/top_r17_signoff.txt``). The route stage's own faults, the
+two band shorts, are gone. Its DRC check had not finished when this record was written (02:15).
+
+Why the fault round left them
+-----------------------------
+
+The router's checker, run in a fresh session on the written
+``5_route.odb`` over x = 216 to 258 um and y = 160 to 250 um, gives 195
+markers, of which 39 are off its tiles' edges: 29 corner spacings, 9
+end-of-line keep-outs and one end-of-line spacing, against the 40 of
+sign-off's 144 in that box. The check that the fault round ran in its own
+session, after it had given the held nets their wires back, found none of
+them, and the router ended the round at none. So neither the router nor
+that check flagged these rules between a rerouted wire and a held one,
+while sign-off and a fresh session, which read the held wires as ordinary
+wires again, do. The reading is that the router keeps the corner-spacing
+and end-of-line rules only partly against a special net's shapes, which is
+what the held wires were during the round, and that the check of the same
+session reused the router's view of the round; neither was tested on its
+own.
+
+So the round traded the route's two band faults for 144 spacing faults of
+its own, and the layout is not signed off. The fault round needs its held
+wires seen with every rule (or its rerouted nets checked and routed again
+from a fresh session until none is left), and its closing check in a
+session of its own.

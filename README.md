@@ -9,13 +9,14 @@ copies of one hardened partition `ste_way`, one per cuckoo way, each with six
 banks of a 256 x 128 key SRAM and a 256 x 64 result SRAM. The engine has 49
 SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
-![ste routed](doc/images/ste_routed.png)
+![ste routed](doc/images/ste_routed_top_r17.png)
 
-The picture is the routed top of run `clean_d7a4217` (470.7 x 310.7 um),
-whose final DEF release 1.1's run `clean_41ab63f` rebuilt byte for byte,
-drawn by `make routed-image-ste`: the four ways as their abstracts (red,
-with their supply pins) around the 48 um spine, and the top's routing in tan.
-In that layout the M6 chip bus bands stop at the spine.
+The picture is the routed top of run `top_r17` (470.7 x 310.7 um, not
+signed off, see Status), drawn by `make routed-image-ste`: the four ways as their abstracts (red, with their
+supply pins) around the 48 um spine, the top's routing in tan, and the ten
+M6 chip bus band blockages (grey) crossing the spine between the ways.
+Release 1.1's routed top, in which the bands stopped at the spine, is
+`doc/images/ste_routed.png` (run `clean_d7a4217`).
 
 ## Status
 
@@ -37,29 +38,51 @@ off at both levels. Since then:
   blocks M6 over each band from die edge to die edge, its power grid leaves
   the bands free, and its hand-off abstract leaves them open.
   `check-m6-bands-ste` reads signal and supply shapes across the whole die
-  and fails on release 1.1's grid with 560 supply shapes in the bands.
-- Run `rebuild_0456cd9` rebuilt both levels from an empty build folder at
-  these files (runs/rebuild_0456cd9.rst). `ste_way` is SIGNOFF PASS with 28
-  checks, and with 29 under `signoff run --release` from a fresh clone of
-  `3dfa76b`; every layout figure equals release 1.1's. The top's global route had no overflow and
-  ended at -1.9 ps setup and +10.0 ps hold in the flow's own report, but its
-  detailed route took all 20 passes (2 hours) and left 5 faults, two of them
-  top M6 wires touching the band blockages over the spine, and its routed
-  setup read -41.4 ps. After the ECO stage's 191 Vt swaps the flow reads
-  one output 36.5 ps short of its own budget, which is 40 ps tighter than
-  sign-off's. Sign-off's slack check then passed 54 of 54 items on this
-  layout and flat timing passes all six runs (setup +5.0 ps, hold +5.3 ps),
-  but the five route faults remain, two of them put top wires inside bands,
-  LVS and sign-off's routing check find them, and the top's static drop on VSS reads
-  2.44% against its 2.0% (1.62% in release 1.1), since the bands took the
-  top's M6 straps out of a third of the spine. The top is not signed off on
-  this run; its sign-off run had not finished at the stop.
-- `make ci` passes in a fresh clone of `3dfa76b`, whose RTL, bench and flow
-  are those of `0456cd9`, with an empty HOME (6 passed, 0 failed,
-  18 minutes with `SIGNOFF_CORES=4`).
+  and fails on release 1.1's grid with 560 supply shapes in the bands. On
+  the final DEF of run `top_r17` it passes: no top M6 shape, signal or
+  supply, in any of the ten bands, and every band blocked from die edge to
+  die edge.
+- Around the NAT SRAM the top's grid now places its vias up to 0.5 um from
+  the macro, inside the 1 um row cut (commit `4feada5`). With the old 2 um
+  halo the rails of the four rows beside each of the SRAM's long edges met
+  no M5 strap along its width, and in run `rebuild_0456cd9` that was the
+  top's worst static drop, 2.44% on VSS against 2.0% (runs/rebuild_0456cd9.rst,
+  The static drop read again). In `top_r17` sign-off reads 1.08% on VDD and
+  1.00% on VSS.
+- The top's route stage routes its faults again (commit `b5f9871`,
+  `flow/route_faults.tcl`): the nets around each fault lose their wires and
+  are routed again while every other wire is held as fixed shapes
+  (runs/route_faults.rst). Over the spine a net cannot change between M5
+  and M7 at a band's height, and the detailed route of `top_r17` left two
+  such via stacks inside bands after its 20 passes; one round of 217 nets
+  cleared both. But the round broke spacing rules between its new wires and
+  the held ones, which the router did not keep against the held shapes:
+  sign-off's routing check finds 144 faults, all inside the round's area
+  over the spine (108 corner spacings on M2 to M4, 27 end-of-line keep-outs
+  on M4 and M5, 5 end-of-line spacings and one M5 spacing). The stage's own
+  check after the round ran in the same session and found none of them; the
+  router's checker in a fresh session on the written database finds them
+  (39 of the 40 in the one box read so).
+- Run `top_r17` (runs/top_r17.rst) built the top again from its grid on, on
+  the way of `rebuild_0456cd9`. Sign-off's run on it (`signoff run
+  signoff/ste.toml --record`) passed slack (54 of 54 items: setup +5.1 ps,
+  hold +6.5 ps), LVS, the static drop, the electrical, clock, power and
+  simulation checks and the mutant check, and failed its routing check on
+  the 144 faults above; its DRC check had not finished when this was written (02:15). The project's own checks
+  pass on its final netlists and DEF, flat timing across both levels
+  included (setup +5.1 ps, hold +5.3 ps, shift hold +6.5 ps). The top is
+  therefore not signed off.
+- `ste_way` is SIGNOFF PASS with 28 checks in `rebuild_0456cd9`, and with
+  29 under `signoff run --release` from a fresh clone of `3dfa76b`; every
+  layout figure equals release 1.1's. No input of the way has changed since.
+- `make ci` passed in a fresh clone of `3dfa76b` with an empty HOME (6
+  passed, 0 failed, 18 minutes with `SIGNOFF_CORES=4`). The commits since
+  change the top's grid, its route stage and the documents, none of which
+  CI runs, and CI was not run again on them.
 
-The table gives the figures of release 1.1 for the top, and the figures of
-`rebuild_0456cd9` where its runs have made them.
+The table gives the figures of release 1.1 for the top where run `top_r17`
+has not read them again, the figures of `top_r17` where it has (its layout is
+not signed off), and those of `rebuild_0456cd9` for the bench and the way.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -72,40 +95,53 @@ The table gives the figures of release 1.1 for the top, and the figures of
 | Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `rebuild_0456cd9` | yes |
 | Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `rebuild_0456cd9` | yes |
 | Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `rebuild_0456cd9` | yes |
-| Setup, top | 0 ps in every mode at all three corners | +5.04 ps at the slow corner in func and mbist (`u_ingress.head_entry[142]` into `u_hash.rows[28]`); +107.5 ps typical, +156.1 ps fast; outputs +22.1 ps (`test_scan_out[24]`) | `clean_41ab63f` | yes |
-| Hold, top | 0 ps | +1.53 ps (fast, `req_data[3]` into the skid word), +29.5 ps (slow) | `clean_41ab63f` | yes |
+| Setup, top | 0 ps in every mode at all three corners | +5.1 ps at the slow corner in func and mbist (`u_collect.walk_read_return` into `u_hash.rows[23]`); +100.8 ps typical, +149.0 ps fast | sign-off of `top_r17` (not signed off) | yes |
+| Hold, top | 0 ps | +6.5 ps (fast, `u_displace.insert_word[44]` into `u_issue.cmd_result[44]`), +27.1 ps (slow) | sign-off of `top_r17` (not signed off) | yes |
 | Port skew, top | 44.45 ps | 25.0 ps | `clean_41ab63f` | yes |
 | Slew and clock slew, top | 0.32 ns, 60 ps; 50 ps at the ways' `clk` pins | 312.8 ps (fast), 40.8 ps; 46.2 ps at the ways' `clk` pins (slow) | `clean_41ab63f` | yes |
-| Static drop, top | 2.0% | 1.53% VDD, 1.62% VSS | `clean_41ab63f` | yes |
-| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.53% = 1.97%, VSS 0.411% + 1.62% = 2.03% | `clean_41ab63f` | yes |
-| Routing and LVS, top | no fault | clean after 7 router passes; LVS passes | `clean_41ab63f` | yes |
+| Static drop, top | 2.0% | 1.08% VDD, 1.00% VSS | sign-off of `top_r17` (not signed off) | yes |
+| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.08% = 1.52%, VSS 0.411% + 1.00% = 1.41% | `rebuild_0456cd9` (way), `top_r17` (top) | yes |
+| Routing and LVS, top | no fault | LVS passes; the routing check finds 144 spacing faults (corner spacing and end-of-line rules on M2 to M5) between the wires of the route stage's fault round and the held wires, over the spine | sign-off of `top_r17` | no |
 | DRC, top | kit deck | passes | `clean_41ab63f` | yes |
-| Flat timing, both levels | 0 ps in every mode and corner | all six runs pass: setup +5.0 ps (slow, func and mbist), `u_way3/ret_valid` into `u_collect.col_bank[0]` +20.7 ps, hold +1.1 ps (fast), shift hold +7.4 ps | `check-flat-timing` in `clean_41ab63f` | yes |
-| Clock balance, ways against spine | within 100 ps | -7.1 to 24.9 ps | `check-flat-timing` in `clean_41ab63f` | yes |
-| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` in `clean_41ab63f` | yes |
-| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` in `clean_41ab63f` | yes |
-| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` in `clean_41ab63f` | yes |
+| Flat timing, both levels | 0 ps in every mode and corner | all six runs pass: setup +5.1 ps (slow, func and mbist), `u_way2/ret_valid` into `u_collect.col_echo[40]` +9.0 ps, hold +5.3 ps (fast), shift hold +6.5 ps | `check-flat-timing` on `top_r17` | yes |
+| Clock balance, ways against spine | within 100 ps | -8.5 to 13.3 ps | `check-flat-timing` on `top_r17` | yes |
+| Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` on `top_r17` | yes |
+| Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` on `top_r17` | yes |
+| MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` on `top_r17` | yes |
 | Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_41ab63f` | yes |
-| Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | 0 of 5,292 supply M6 shapes in the 10 bands and every band blocked across the die, but 7 signal shapes of 2 nets inside bands over the spine (the M6 pads of two M5 to M7 via stacks, at two of the route's faults) | `check-m6-bands-ste` on the final DEF of `rebuild_0456cd9` (not signed off) | no |
+| Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | 0 of 15,776 signal and 0 of 5,292 supply M6 shapes in the 10 bands, and every band blocked across the die | `check-m6-bands-ste` on the final DEF of `top_r17` (not signed off) | yes |
 | Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_41ab63f` | yes |
 | Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_41ab63f` | yes |
-| SLVT share | at most 25% of cells | way 6.4%, top 12.9% | final stage reports of `clean_41ab63f` | yes |
+| SLVT share | at most 25% of cells | way 6.4%, top 13.3% | final stage reports of `rebuild_0456cd9` (way) and `top_r17` (top) | yes |
 | Rebuilt top | identical from one commit | placement, tree and global route identical in two builds | `top_r16` and `clean_d79d5ab` (runs/top_repeatability.rst); placement and tree again in `clean_07c28aa`, `clean_d7a4217` and `clean_41ab63f` | yes |
 
 ## Open items
 
-The top is not signed off on the RTL and floorplan of `0456cd9`: its
-detailed route leaves 5 faults, two of them M5 to M7 via stacks inside
-bands over the spine, and its static drop on VSS is 2.44% against 2.0%
-(runs/rebuild_0456cd9.rst); its timing passes in sign-off's slack check and
-in flat timing. What it needs next is a scripted fault ECO on the routed
-database, a spine grid that feeds the rails without M6 at the bands'
-heights, and more
-room for the spine's horizontal wiring, which has lost a third of M6 to the
-bands (a wider spine, or a global route that counts the loss so that it
-agrees with the detailed route). Release 1.1 stays the signed-off release.
+The top is not signed off on the RTL and floorplan of `0456cd9`. Two
+layouts of it have carried the bands across the spine. In the first
+(`rebuild_0456cd9`) the detailed route left 5 faults, two of them M5 to M7
+via stacks inside bands, and a power grid fault beside the NAT SRAM missed
+the static drop; the grid is mended (`4feada5`). In the second (`top_r17`)
+the route stage's fault round cleared the route's two faults in the bands
+but left 144 spacing faults of its own, so its routing check fails while
+slack, LVS and the drop pass. What the fault round needs next: wires held
+so that the router keeps every spacing rule against them, and its closing
+check in a session of its own on the written database (the check in the
+same session found none of the 144), or a
+detailed route that makes its layer changes between M5 and M7 outside the
+bands in the first place. That is the third attempt that the band target
+allows before it is listed as missed; until then the target is not listed
+as missed and the band check passes on `top_r17`. Release 1.1 stays the
+signed-off release.
+
 Nothing is in `signoff/pending`. Weaknesses found by reading the design and its runs, which no
 check fails:
+
+- `flow/route_faults.tcl` sets aside every checker marker within 0.06 um of
+  an edge of the checker's own tiles, since the bare checker marks those
+  edges (188 of 193 markers in a box of `rebuild_0456cd9`'s spine); a real
+  fault there would be set aside too, and only sign-off's routing check
+  would find it.
 
 - While scan steps are due back to back (an interval below about 25, or a
   bulk sweep at its reset `SWEEP_INTERVAL`), deletes go at one per step: 13
