@@ -159,4 +159,4 @@ route_faults_way,2026-12-27,ste_way,route_faults,,,,,0,,,"flow/route_faults.tcl 
 top_r17_gr,2026-12-27,ste,global_route,-21.3,-161.1,7.5,0,,7389,,"top from its grid on at 4feada5 (NAT SRAM grid halo 0.5 um, inside the row cut): no overflow, 984 endpoints under the 20 ps margin at -71.8 ps before repair; worst u_displace.step[0] into path_bank[4] (rebuild_0456cd9: -1.9 / +10.0)"
 top_r17_route,2026-12-28,ste,route,-60.8,-4850.8,6.5,0,0,7389,,"detailed route: 20 passes in 3 h 6 min, 2 faults (M6 pads of M5-M7 via stacks in south band 4 and north band 3 over the spine); flow/route_faults.tcl round 1 rerouted 217 nets with the rest held: 0 faults; the round cost 9.4 ps on the worst path (-51.4 before it)"
 top_r17,2026-12-28,ste,final,-27.5,-56.6,6.5,0,0,7389,,"ECO: 267 Vt swaps; flow reads three outputs of u_way2 short of its 40 ps tighter budget (test_scan_out[25] -27.5 ps), register paths +5.1 ps; check-m6-bands-ste PASS (0 signal, 0 supply shapes in the 10 bands); flat timing 6 runs pass (+5.1 / +5.3 ps)"
-top_r17_signoff,2026-12-28,ste,signoff,5.1,,6.5,,144,7389,,"signoff run --record on top_r17: slack 54 of 54, LVS, ir (VDD 1.08%, VSS 1.00%), electrical, clocks, power, gatesim, mutants pass; routing FAIL on 144 spacing faults (corner spacing M2-M4, end-of-line M4-M5) between the fault round's rerouted wires and the held ones; not signed off"
+top_r17_signoff,2026-12-28,ste,signoff,5.1,,6.5,,144,7389,,"signoff run --record on top_r17: SIGNOFF FAIL, 27 passed (slack 54 of 54, LVS, ir VDD 1.08% / VSS 1.00%, electrical, clocks, power, gatesim, mutants); routing fails on 144 spacing faults and drc on 111 (corner spacing M2-M4, end-of-line and spacing M4-M5), all where the fault round rerouted; not signed off"

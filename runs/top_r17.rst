@@ -130,22 +130,36 @@ Sign-off
 --------
 
 Sign-off's run on this layout (``signoff run signoff/ste.toml -j 10
---record``, started at 01:32 beside the own checks) passed every check it
-had run by 02:05 but one: slack (54 of 54 items; setup +5.1 ps at the slow
+--record``, started at 01:32 beside the own checks) passed every check but
+two: slack (54 of 54 items; setup +5.1 ps at the slow
 corner in func and mbist, +100.8 ps typical, +149.0 ps fast; hold +6.5 ps
 at the fast corner, ``u_displace.insert_word[44]`` into
 ``u_issue.cmd_result[44]``), LVS, the static drop (``ir``: VDD 1.08%,
 7.55 mV; VSS 1.00%, 7.01 mV, against 2.0%), electrical, parasitics,
-corners, clocks, power, gatesim, macros and the mutant check. It failed::
+corners, clocks, power, gatesim, macros and the mutant check. It failed
+routing and DRC::
 
   FAIL  routing      5 of 13 items passed, 1871 s
 
-on 144 faults, every one of them inside the box that the fault round
+The routing check fails on 144 faults, every one of them inside the box that the fault round
 rerouted (x = 210.1 to 260.5 um, y = 61.5 to 300.3 um): 89 corner spacings
 on M3, 19 on M2 and 3 on M4, 21 end-of-line keep-outs on M5 and 6 on M4,
 3 end-of-line spacings on M5 and 2 on M4, and one M5 spacing
 (``runs/excerpts/top_r17_signoff.txt``). The route stage's own faults, the
-two band shorts, are gone. Its DRC check had not finished when this record was written (02:15).
+two band shorts, are gone. The run ended at 02:16::
+
+  FAIL  drc          3 of 7 items passed, 2606 s
+  SIGNOFF FAIL ste (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC check fails on the same faults in the kit's deck: 87 corner-to-corner
+spacings on M3 (M3.S.6) and 14 on M2 (M2.S.6), 4 M4 spacings (M4.S.2) and 6
+M5 spacings (M5.S.2), all 111 between x = 219.6 and 257.5 um and y = 87.1
+and 294.1 um, inside the box that the fault round rerouted (the deck ran on
+308 of the die's 1,536 windows). ``check-macro-power-ste`` then passed on the run's power (the NAT
+SRAM at 3.192 mW, 1.60 times its estimate). The figures that the run wrote to
+``runs/signoff.csv`` (setup 5.05 ps, hold 6.545 ps, 274.934 mW, 554,169 um
+of wire) were not kept there, since the run did not sign off; the record
+keeps release 1.1's top figures.
 
 Why the fault round left them
 -----------------------------

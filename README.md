@@ -68,7 +68,10 @@ off at both levels. Since then:
   signoff/ste.toml --record`) passed slack (54 of 54 items: setup +5.1 ps,
   hold +6.5 ps), LVS, the static drop, the electrical, clock, power and
   simulation checks and the mutant check, and failed its routing check on
-  the 144 faults above; its DRC check had not finished when this was written (02:15). The project's own checks
+  the 144 faults above, and its DRC check on the same kind of faults in the
+  kit's deck (87 M3 and 14 M2 corner-to-corner spacings, 4 M4 and 6 M5
+  spacings, all inside the round's area): `SIGNOFF FAIL ste (not signed off): 27
+  passed; failed: routing, drc`. The project's own checks
   pass on its final netlists and DEF, flat timing across both levels
   included (setup +5.1 ps, hold +5.3 ps, shift hold +6.5 ps). The top is
   therefore not signed off.
@@ -102,7 +105,7 @@ not signed off), and those of `rebuild_0456cd9` for the bench and the way.
 | Static drop, top | 2.0% | 1.08% VDD, 1.00% VSS | sign-off of `top_r17` (not signed off) | yes |
 | Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.08% = 1.52%, VSS 0.411% + 1.00% = 1.41% | `rebuild_0456cd9` (way), `top_r17` (top) | yes |
 | Routing and LVS, top | no fault | LVS passes; the routing check finds 144 spacing faults (corner spacing and end-of-line rules on M2 to M5) between the wires of the route stage's fault round and the held wires, over the spine | sign-off of `top_r17` | no |
-| DRC, top | kit deck | passes | `clean_41ab63f` | yes |
+| DRC, top | kit deck | 87 M3 and 14 M2 corner-to-corner spacings, 4 M4 and 6 M5 spacings, all inside the area that the route stage's fault round rerouted | sign-off of `top_r17` | no |
 | Flat timing, both levels | 0 ps in every mode and corner | all six runs pass: setup +5.1 ps (slow, func and mbist), `u_way2/ret_valid` into `u_collect.col_echo[40]` +9.0 ps, hold +5.3 ps (fast), shift hold +6.5 ps | `check-flat-timing` on `top_r17` | yes |
 | Clock balance, ways against spine | within 100 ps | -8.5 to 13.3 ps | `check-flat-timing` on `top_r17` | yes |
 | Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` on `top_r17` | yes |
@@ -123,8 +126,8 @@ layouts of it have carried the bands across the spine. In the first
 via stacks inside bands, and a power grid fault beside the NAT SRAM missed
 the static drop; the grid is mended (`4feada5`). In the second (`top_r17`)
 the route stage's fault round cleared the route's two faults in the bands
-but left 144 spacing faults of its own, so its routing check fails while
-slack, LVS and the drop pass. What the fault round needs next: wires held
+but left 144 spacing faults of its own, so its routing and DRC checks fail
+while slack, LVS and the drop pass. What the fault round needs next: wires held
 so that the router keeps every spacing rule against them, and its closing
 check in a session of its own on the written database (the check in the
 same session found none of the 144), or a
