@@ -71,10 +71,10 @@ off at both levels. Since then:
   the 144 faults above, and its DRC check on the same kind of faults in the
   kit's deck (87 M3 and 14 M2 corner-to-corner spacings, 4 M4 and 6 M5
   spacings, all inside the round's area): `SIGNOFF FAIL ste (not signed off): 27
-  passed; failed: routing, drc`. The project's own checks
-  pass on its final netlists and DEF, flat timing across both levels
-  included (setup +5.1 ps, hold +5.3 ps, shift hold +6.5 ps). The top is
-  therefore not signed off.
+  passed; failed: routing, drc`, so the top is not signed off on this
+  run. The project's own checks pass on its final netlists and DEF, flat
+  timing across both levels included (setup +5.1 ps, hold +5.3 ps, shift
+  hold +6.5 ps); `make handoff` was not run on it.
 - `ste_way` is SIGNOFF PASS with 28 checks in `rebuild_0456cd9`, and with
   29 under `signoff run --release` from a fresh clone of `3dfa76b`; every
   layout figure equals release 1.1's. No input of the way has changed since.
