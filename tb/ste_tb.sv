@@ -63,6 +63,7 @@ module ste_tb;
 
   // Bench state shared by the checkers, the driver and the tests
   longint   cycle = 0;
+  longint   run_limit = RUN_LIMIT;
   bit       judging = 1'b0;
   bit       rst_q = 1'b0;
   longint   high_edge = 0;
@@ -187,7 +188,7 @@ module ste_tb;
 
     if (sb.errors >= 40)
       abort("too many errors");
-    if (cycle > RUN_LIMIT)
+    if (cycle > run_limit)
       abort("watchdog: run limit reached");
     if (sb.order.size() > 0)
       if (cycle - sb.outstanding[sb.order[0]].accepted > ANSWER_LIMIT)
@@ -1899,6 +1900,7 @@ module ste_tb;
     walks_behind_refreshes();
     walks_into_swept_rows();
     sweep_beside_deletes();
+    walks_meet_sweep_victims();
   endtask
 
   // Next session of the pool, last looked up long enough ago to need a refresh
@@ -2156,6 +2158,259 @@ module ste_tb;
     evt_mode = 0;
     wait_sweep();
     settle();
+    verify_all();
+    check_state();
+  endtask
+
+  localparam int HASH_WORD_BITS = ROW_BITS * WAYS;
+  localparam int WALK_ROUNDS = 6;
+  localparam int WALK_SESSIONS = 3000;
+  localparam int WALK_INSERTS = 4;
+  localparam int WALK_SPACING = 100;
+  localparam int WALK_STEP_CYCLES = 10;
+  localparam longint WALK_ROUND_CYCLES = 60000;
+
+  // The sweep starts near way 0 row 0 and its steps are at least WALK_STEP_CYCLES apart, so
+  // rows from here up are still full while a stream shorter than the time to reach them runs
+  localparam int WALK_FIRST_ROW = 128;
+
+  function automatic bit [HASH_WORD_BITS-1:0] hash_word(key_t key);
+    bit [HASH_WORD_BITS-1:0] word;
+    for (int w = 0; w < WAYS; w++)
+      word[ROW_BITS * w +: ROW_BITS] = sb.row_of(key, w);
+    return word;
+  endfunction
+
+  // Random key with the given row in every way and the given key bit 111. The rows are
+  // linear in the key, so we reduce the rows of the single-bit keys below bit 111 to a basis
+  // and add to a random key the basis keys that turn its rows into the wanted ones.
+  function automatic key_t key_with_rows(int rows [WAYS], bit top);
+    bit [HASH_WORD_BITS-1:0] pivot [HASH_WORD_BITS];
+    key_t                    source [HASH_WORD_BITS];
+    bit                      have [HASH_WORD_BITS];
+    bit [HASH_WORD_BITS-1:0] wanted;
+    bit [HASH_WORD_BITS-1:0] wrong;
+    key_t                    key = random_key();
+
+    foreach (have[p])
+      have[p] = 1'b0;
+    for (int w = 0; w < WAYS; w++)
+      wanted[ROW_BITS * w +: ROW_BITS] = ROW_BITS'(rows[w]);
+
+    // Basis
+    for (int j = 0; j < KEY_BITS - 1; j++) begin
+      key_t sum = key_t'(1) << j;
+      bit [HASH_WORD_BITS-1:0] word = hash_word(sum);
+      for (int p = HASH_WORD_BITS - 1; p >= 0 && word != 0; p--)
+        if (word[p]) begin
+          if (have[p]) begin
+            word ^= pivot[p];
+            sum ^= source[p];
+          end else begin
+            have[p] = 1'b1;
+            pivot[p] = word;
+            source[p] = sum;
+            word = '0;
+          end
+        end
+    end
+
+    // Rows fixed
+    key[KEY_BITS - 1] = top;
+    wrong = hash_word(key) ^ wanted;
+    for (int p = HASH_WORD_BITS - 1; p >= 0; p--)
+      if (wrong[p] && have[p]) begin
+        wrong ^= pivot[p];
+        key ^= source[p];
+      end
+    if (wrong != 0)
+      sb.fail($sformatf("no key has rows %0d %0d %0d %0d under the secrets", rows[0], rows[1], rows[2], rows[3]));
+    return key;
+  endfunction
+
+  function automatic request_t kept_insert(key_t key, bit nat);
+    request_t req = make_request(OP_INSERT, key, insert_operand({$urandom, $urandom}, 8'($urandom), nat));
+    req.keep = 1'b1;
+    return req;
+  endfunction
+
+  function automatic bit take_answer(bit [15:0] tag, output answer_t answer);
+    if (!sb.answers.exists(tag))
+      return 0;
+    answer = sb.answers[tag];
+    sb.answers.delete(tag);
+    return 1;
+  endfunction
+
+  function automatic bit clear_of_rows(key_t key, int rows [WAYS]);
+    for (int w = 0; w < WAYS; w++)
+      if (sb.row_of(key, w) == rows[w])
+        return 0;
+    return 1;
+  endfunction
+
+  // One round: rows r of the four ways full of sessions that the sweep matches, and inserts
+  // into them that do not match, in a stream right behind the BULK_DELETE. At most
+  // WALK_INSERTS - 1 of the 24 sessions there do not match and a walk's victims are distinct,
+  // so every walk meets a victim to remove. With deletes, every second request deletes a
+  // session clear of rows r.
+  task automatic sweep_walk_round(int interval, bit with_deletes, output int ok, output int full, output int other);
+    int        rows [WAYS];
+    key_t      far [$];
+    request_t  fills [$];
+    request_t  walkers [$];
+    request_t  deletes [$];
+    request_t  bulk;
+    key_t      value = random_key();
+    answer_t   answer;
+    int        matching = 0;
+    int        deleted_matching = 0;
+    int        bulk_start;
+    int        bulk_seen;
+    longint    stream_start;
+    string     latencies = "";
+
+    ok = 0;
+    full = 0;
+    other = 0;
+
+    // Table topped up and every location relearnt
+    repeat (WALK_SESSIONS - sb.table_.size())
+      insert(random_key(), $urandom_range(3) == 0);
+    verify_all();
+    check_state();
+
+    // Rows r emptied and refilled
+    foreach (rows[w])
+      rows[w] = $urandom_range(WALK_FIRST_ROW, ROWS - 1);
+    for (int w = 0; w < WAYS; w++)
+      for (int b = 0; b < BANKS; b++)
+        if (sb.at_slot(slot_of(w, rows[w], b)) != null)
+          delete_key(sb.at_slot(slot_of(w, rows[w], b)).key);
+    wait_idle();
+    repeat (WAYS * BANKS) begin
+      fills.push_back(kept_insert(key_with_rows(rows, 1'b1), $urandom_range(3) == 0));
+      queue.push_back(fills[$]);
+    end
+    wait_idle();
+    foreach (fills[i]) begin
+      bit answered = take_answer(fills[i].tag, answer);
+      if (!answered || answer.status != ST_OK)
+        sb.fail($sformatf("rows %0d %0d %0d %0d not filled: insert %0d of %0d into them answered %s", rows[0], rows[1], rows[2],
+                          rows[3], i, fills.size(), answered ? status_name(answer.status) : "nothing"));
+    end
+
+    foreach (sb.table_[k]) begin
+      if (k[KEY_BITS - 1])
+        matching++;
+      if (clear_of_rows(k, rows))
+        far.push_back(k);
+    end
+
+    // Sweep and stream
+    cfg_write(CFG_SWEEP_INTERVAL, 64'(interval));
+    wait_idle();
+    value[KEY_BITS - 1] = 1'b1;
+    bulk = kept_request(OP_BULK_DELETE, value);
+    bulk_start = sb.reason_count[EVT_BULK];
+    queue.push_back(bulk);
+    for (int i = 1; i <= WALK_INSERTS * WALK_SPACING; i++) begin
+      if (i % WALK_SPACING == 0) begin
+        walkers.push_back(kept_insert(key_with_rows(rows, 1'b0), 1'b0));
+        queue.push_back(walkers[$]);
+      end else if (with_deletes && i % 2 == 0 && far.size() > 0) begin
+        int index = $urandom_range(far.size() - 1);
+        deletes.push_back(kept_request(OP_DELETE, far[index]));
+        queue.push_back(deletes[$]);
+        far[index] = far[far.size() - 1];
+        void'(far.pop_back());
+      end else
+        lookup(random_key());
+    end
+    stream_start = cycle;
+    wait_idle();
+    if (cycle - stream_start >= longint'(WAYS * WALK_FIRST_ROW * WALK_STEP_CYCLES))
+      sb.fail($sformatf("stream beside the sweep took %0d cycles, time enough for the sweep to reach rows %0d %0d %0d %0d",
+                        cycle - stream_start, rows[0], rows[1], rows[2], rows[3]));
+
+    // Answers
+    if (!take_answer(bulk.tag, answer))
+      sb.fail($sformatf("BULK_DELETE %h has no answer", value));
+    else if (answer.status != ST_OK)
+      sb.fail($sformatf("BULK_DELETE %h answered %s, expected OK", value, status_name(answer.status)));
+    foreach (walkers[i]) begin
+      if (!take_answer(walkers[i].tag, answer)) begin
+        other++;
+        continue;
+      end
+      latencies = {latencies, $sformatf(" %s/%0d", status_name(answer.status), answer.latency)};
+      if (answer.status == ST_OK)
+        ok++;
+      else if (answer.status == ST_FULL)
+        full++;
+      else
+        other++;
+    end
+    foreach (deletes[i])
+      if (take_answer(deletes[i].tag, answer))
+        if (answer.status == ST_OK && deletes[i].key[KEY_BITS - 1])
+          deleted_matching++;
+    $display("sweep walks at SWEEP_INTERVAL %0d, %0d deletes: rows %0d %0d %0d %0d, inserts (answer/latency)%s, stream answered in %0d cycles",
+             interval, deletes.size(), rows[0], rows[1], rows[2], rows[3], latencies, cycle - stream_start);
+    foreach (walkers[i])
+      lookup(walkers[i].key);
+
+    // Every matching session present at acceptance leaves by one BULK event or its delete
+    wait_sweep(3 * SWEEP_STEPS * SWEEP_INTERVAL);
+    settle();
+    bulk_seen = sb.reason_count[EVT_BULK] - bulk_start;
+    if (bulk_seen != matching - deleted_matching)
+      sb.fail($sformatf("sweep at SWEEP_INTERVAL %0d: %0d BULK events, expected %0d (%0d matching sessions, %0d of them deleted)",
+                        interval, bulk_seen, matching - deleted_matching, matching, deleted_matching));
+  endtask
+
+  // Walks meeting victims of a running sweep, six rounds at SWEEP_INTERVAL 16 and six at 4,
+  // every second round with deletes in the stream. A victim that the sweep must remove is
+  // removed by the walk with a BULK event and its slot used, so every insert answers OK.
+  task automatic walks_meet_sweep_victims();
+    int intervals [2] = '{SWEEP_INTERVAL, int'(DEFAULT_SWEEP_INTERVAL)};
+    int ok = 0;
+    int full = 0;
+    int other = 0;
+
+    // A dozen sweeps run here, so the watchdog gets their time on top
+    run_limit += 2 * WALK_ROUNDS * WALK_ROUND_CYCLES;
+    restart_engine();
+    cfg_write(CFG_SCAN_INTERVAL, 0);
+    cfg_write(CFG_MASK_LO, 0);
+    cfg_write(CFG_MASK_HI, 48'h8000_0000_0000);
+    foreach (intervals[g]) begin
+      int group_ok = 0;
+      int group_full = 0;
+      int group_other = 0;
+      int full_with_deletes = 0;
+      for (int round = 0; round < WALK_ROUNDS; round++) begin
+        int round_ok;
+        int round_full;
+        int round_other;
+        sweep_walk_round(intervals[g], round % 2 == 1, round_ok, round_full, round_other);
+        group_ok += round_ok;
+        group_full += round_full;
+        group_other += round_other;
+        if (round % 2 == 1)
+          full_with_deletes += round_full;
+      end
+      $display("# walks meeting sweep victims at SWEEP_INTERVAL %0d: %0d of %0d inserts answered OK, %0d FULL (%0d of them beside deletes), %0d other",
+               intervals[g], group_ok, WALK_ROUNDS * WALK_INSERTS, group_full, full_with_deletes, group_other);
+      ok += group_ok;
+      full += group_full;
+      other += group_other;
+    end
+    $display("FIGURE sweep_walk_ok %0d", ok);
+    $display("FIGURE sweep_walk_full %0d", full);
+    if (ok != 2 * WALK_ROUNDS * WALK_INSERTS)
+      sb.fail($sformatf("walks meeting sweep victims: %0d of %0d inserts answered FULL and %0d otherwise, expected every one OK",
+                        full, 2 * WALK_ROUNDS * WALK_INSERTS, other));
     verify_all();
     check_state();
   endtask
