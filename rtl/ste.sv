@@ -275,7 +275,8 @@ module ste
   // Event and NAT state seen by the issue stage
   logic [4:0]   event_space;
   logic [4:0]   issue_reserve;
-  logic [4:0]   walk_reserve;
+  logic         walk_place_free;
+  logic         evt_push_walk;
   logic [4:0]   scan_release;
   logic         collect_release;
   logic         nat_busy;
@@ -405,7 +406,6 @@ module ste
     .alloc_held          (alloc_held),
     .walk_alloc_valid    (walk_alloc_valid),
     .event_space         (event_space),
-    .decision_reserve    (walk_reserve),
     .issue_reserve       (issue_reserve),
     .nat_busy            (nat_busy),
     .nat_alloc_valid     (nat_alloc_valid),
@@ -679,6 +679,7 @@ module ste
     .rsp_push_data            (rsp_push_data),
     .evt_push                 (evt_push),
     .evt_push_data            (evt_push_data),
+    .evt_push_walk            (evt_push_walk),
     .evt_release              (collect_release),
     .nat_free_valid           (nat_free_valid),
     .nat_free_index           (nat_free_index),
@@ -756,8 +757,7 @@ module ste
     .held_other          (walk_held_other),
     .release_mask        (walk_release_mask),
     .insert_done         (walk_insert_done),
-    .event_space         (event_space),
-    .event_reserve       (walk_reserve),
+    .place_free          (walk_place_free),
     .col_kind            (col_kind),
     .walk_read_return    (walk_read_return),
     .col_aux             (col_aux),
@@ -873,10 +873,12 @@ module ste
     .clk           (clk),
     .rst_n         (reset_n),
     .space         (event_space),
-    .reserve_count (issue_reserve + walk_reserve),
+    .reserve_count (issue_reserve),
     .release_count (scan_release + 5'(collect_release)),
     .push_valid    (evt_push),
+    .push_walk     (evt_push_walk),
     .push_data     (evt_push_data),
+    .walk_free     (walk_place_free),
     .evt_valid     (event_valid),
     .evt_ready     (evt_ready & reset_n),
     .evt_data      (evt_data),

@@ -78,6 +78,7 @@ module ste_collect
   output logic [RSP_BITS-1:0]                     rsp_push_data,
   output logic                                    evt_push,
   output logic [EVT_BITS-1:0]                     evt_push_data,
+  output logic                                    evt_push_walk,
   output logic                                    evt_release,
   output logic                                    nat_free_valid,
   output logic [13:0]                             nat_free_index,
@@ -591,5 +592,6 @@ module ste_collect
   assign walk_enqueue_word = col_echo[47:0];
   assign walk_enqueue_port = insert_aux[INSERT_AUX_PORT];
   assign walk_enqueue_generation = pipe_generation[E10];
+  assign evt_push_walk = evt_push && col_kind == SLOT_WALK_READ;
 
 endmodule

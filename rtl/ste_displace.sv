@@ -6,6 +6,8 @@
 // and probed for a free slot in a row nobody else holds, then move the path from
 // its far end and write the insert into the first victim's slot. A victim that
 // matches a running bulk delete is removed with an event instead of being moved.
+// The walk has an event place of its own for that, and while a sweep runs it
+// takes the next insert only once its last such event has left the FIFO.
 module ste_displace
   import ste_pkg::*;
 (
@@ -53,9 +55,8 @@ module ste_displace
   output logic [ALL_ENTRIES-1:0]              release_mask,
   output logic                                insert_done,
 
-  // Event places
-  input  logic [4:0]                          event_space,
-  output logic [4:0]                          event_reserve,
+  // The walk's own event place
+  input  logic                                place_free,
 
   // Returns
   input  logic [3:0]                          col_kind,
@@ -145,14 +146,13 @@ module ste_displace
   logic [BANK_BITS-1:0]                 free_bank;
   logic [WAYS-1:0]                      current_usable;
   logic [WAYS-1:0]                      victim_usable;
-  logic                                 victim_blocked;
   logic [1:0]                           rotate_way;
   logic [BANK_BITS-1:0]                 rotate_bank;
 
   assign owner_entry = insert_entry;
   assign current_entry = step == '0 ? insert_entry : ENTRY_BITS'(LOCK_ENTRIES) + ENTRY_BITS'(step - 2'd1);
-  assign ready = state == WALK_IDLE && !insert_valid;
-  assign busy = !ready;
+  assign busy = state != WALK_IDLE || insert_valid;
+  assign ready = !busy && (place_free || !sweep_running);
   assign lock_slot = step;
 
   // The victim's key is hashed in the cycle its READ comes back. Only the walk
@@ -228,7 +228,6 @@ module ste_displace
 
   assign victim_bank = path_bank[step][BANK_INDEX_BITS-1:0];
   assign victim_bank_match = sweep_running && col_target_valid[victim_bank] && col_match[victim_bank];
-  assign event_reserve = 5'(scan_return && victim_bank_match && event_space != '0);
 
   // Commands
   logic [RESULT_BITS-1:0] scan_operand;
@@ -365,9 +364,7 @@ module ste_displace
         end
         WALK_WAIT_READ: begin
           if (col_kind == SLOT_WALK_READ) begin
-            if (victim_blocked) begin
-              state <= WALK_FULL;
-            end else if (victim_bulk) begin
+            if (victim_bulk) begin
               state <= step == '0 ? WALK_FINAL : WALK_MOVE;
             end else begin
               state <= WALK_PROBE_VICTIM;
@@ -423,7 +420,6 @@ module ste_displace
         step <= '0;
         current_usable <= '1;
         victim_bulk <= 1'b0;
-        victim_blocked <= 1'b0;
       end
       WALK_PICK: begin
         path_way[step] <= pick_way;
@@ -435,15 +431,13 @@ module ste_displace
       end
       WALK_READ_VICTIM: begin
         if (scan_return) begin
-          victim_bulk <= victim_bank_match && event_space != '0;
-          victim_blocked <= victim_bank_match && event_space == '0;
+          victim_bulk <= victim_bank_match;
           path_new_generation[step] <= sweep_running && col_old[victim_bank] && !col_match[victim_bank];
         end
       end
       WALK_WAIT_READ: begin
         if (scan_return) begin
-          victim_bulk <= victim_bank_match && event_space != '0;
-          victim_blocked <= victim_bank_match && event_space == '0;
+          victim_bulk <= victim_bank_match;
           path_new_generation[step] <= sweep_running && col_old[victim_bank] && !col_match[victim_bank];
         end
         if (col_kind == SLOT_WALK_READ) begin

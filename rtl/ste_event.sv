@@ -1,4 +1,5 @@
-// Event FIFO with place reservation and a registered head
+// Event FIFO with place reservation and a registered head. Scan steps and
+// deletes share EVENT_PLACES places, and one more is the walk's own.
 module ste_event
   import ste_pkg::*;
 (
@@ -10,9 +11,11 @@ module ste_event
   input  logic [4:0]           reserve_count,
   input  logic [4:0]           release_count,
 
-  // Event push, consumes one reservation
+  // Event push, consumes one reservation or the walk's place
   input  logic                 push_valid,
+  input  logic                 push_walk,
   input  logic [EVT_BITS-1:0]  push_data,
+  output logic                 walk_free,
 
   // Event channel
   output logic                 evt_valid,
@@ -26,10 +29,11 @@ module ste_event
 );
 
 
-  // Bits 124:120 of an event word are always zero and are not stored.
-  localparam int BODY = EVENT_PLACES - 1;
+  // Bits 124:120 of an event word are always zero and are not stored. The top
+  // stored bit marks the walk's event.
+  localparam int BODY = EVENT_PLACES;
   localparam int POINTER_BITS = $clog2(BODY);
-  localparam int STORED_BITS = EVT_BITS - 5;
+  localparam int STORED_BITS = EVT_BITS - 4;
 
   logic                     head_valid;
   logic [STORED_BITS-1:0]   head_data;
@@ -44,11 +48,11 @@ module ste_event
   logic                     push_to_body;
   logic                     body_to_head;
 
-  assign push_word = {push_data[EVT_BITS-1:EVT_BITS-3], push_data[EVT_BITS-9:0]};
+  assign push_word = {push_walk, push_data[EVT_BITS-1:EVT_BITS-3], push_data[EVT_BITS-9:0]};
 
   // Handshake, gated by the registered reset
   assign evt_valid = head_valid & rst_n;
-  assign evt_data = {head_data[STORED_BITS-1:STORED_BITS-3], 5'b0, head_data[STORED_BITS-4:0]};
+  assign evt_data = {head_data[STORED_BITS-2:STORED_BITS-4], 5'b0, head_data[STORED_BITS-5:0]};
   assign evt_done = evt_valid & evt_ready;
 
   assign head_free = ~head_valid | evt_done;
@@ -59,23 +63,44 @@ module ste_event
 
   // Free places: a push turns a reservation into a stored event, and a transfer
   // frees a place. The transfer is counted a cycle late, because evt_ready
-  // arrives late in the cycle and the count only errs on the safe side.
+  // arrives late in the cycle and the count only errs on the safe side. The
+  // walk's place is taken by its push and freed by that event's transfer.
   localparam int SPACE_BITS = $clog2(EVENT_PLACES + 1);
 
   logic                   done_q;
+  logic                   done_walk_q;
+  logic                   walk_busy;
   logic [SPACE_BITS-1:0]  free_places;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_places <= SPACE_BITS'(EVENT_PLACES);
       done_q <= 1'b0;
+      done_walk_q <= 1'b0;
+      walk_busy <= 1'b0;
     end else begin
-      free_places <= free_places - SPACE_BITS'(reserve_count) + SPACE_BITS'(release_count) + SPACE_BITS'(done_q);
+      free_places <= free_places - SPACE_BITS'(reserve_count) + SPACE_BITS'(release_count)
+                   + SPACE_BITS'(done_q && !done_walk_q);
       done_q <= evt_done;
+      done_walk_q <= evt_done && head_data[STORED_BITS-1];
+      if (push_valid && push_walk) begin
+        walk_busy <= 1'b1;
+      end else if (done_q && done_walk_q) begin
+        walk_busy <= 1'b0;
+      end
     end
   end
 
   assign space = 5'(free_places);
+  assign walk_free = !walk_busy;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push_valid && push_walk) || !walk_busy);
+    end
+  end
+`endif
 
   // Occupancy and pointers
   always_ff @(posedge clk) begin

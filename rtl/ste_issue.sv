@@ -79,7 +79,6 @@ module ste_issue
 
   // Event places
   input  logic [4:0]                          event_space,
-  input  logic [4:0]                          decision_reserve,
   output logic [4:0]                          issue_reserve,
 
   // NAT ports
@@ -191,7 +190,7 @@ module ste_issue
                          && (!wants_port || (!nat_busy && nat_alloc_valid)));
       end else if (is_delete) begin
         request_ready = !write_stall && entry_free && !nat_low
-                     && event_space >= decision_reserve + 5'd1 + delete_hold;
+                     && event_space >= 5'd1 + delete_hold;
       end else if (is_bulk) begin
         request_ready = sweep_running || insert_count == '0;
       end else begin
@@ -211,7 +210,7 @@ module ste_issue
   assign delete_waiting = stage_valid && is_delete;
   assign delete_hold = (step_due && delete_since_step) ? 5'(BANKS) : '0;
   assign scan_step_ready = !scan_held && entry_free && !nat_low
-                        && event_space >= decision_reserve + 5'(BANKS) + 5'(delete_waiting && !delete_since_step);
+                        && event_space >= 5'(BANKS) + 5'(delete_waiting && !delete_since_step);
 
   // Arbitration
   logic take_walk;
@@ -317,7 +316,7 @@ module ste_issue
       assert (!(take_request && (is_insert || is_delete) && alloc_valid) || !write_stall);
       assert (!(take_request && is_lookup) || !lookup_stall);
       assert (!scan_step_grant || !scan_held);
-      assert (issue_reserve + decision_reserve <= event_space);
+      assert (issue_reserve <= event_space);
       assert (insert_count <= 3'(INSERT_LIMIT));
       assert (response_places <= CREDIT_BITS'(RESPONSE_PLACES));
     end
