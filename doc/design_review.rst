@@ -149,9 +149,12 @@ Cases of the second review
      - A walk that removes a bulk victim had no event place, so it either
        lost the event or waited with locks held.
      - serious
-     - The walk reserves a place before removing a victim, and without one
-       answers ``FULL`` with the table unchanged.
-     - ``ste_pipeline.m``; bench ``test=bulk``
+     - The walk has an event place of its own in the FIFO. While a sweep
+       runs it takes an insert only once that place is free, so it never
+       waits with locks held, and it always removes a matching victim and
+       uses its slot.
+     - ``ste_pipeline.m`` (fault 6); bench ``test=bulk`` (walks meeting sweep
+       victims); unit ``ste_fifo_tb``
    * - R4
      - A lookup's refresh was lost when the session was moved, because the
        walk copied the stamp read before the ``TOUCH``.

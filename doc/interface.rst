@@ -449,7 +449,10 @@ still stored and the new key stored or absent as answered.
 
 A walk that meets a victim that matches a running bulk delete and was present
 at its acceptance removes it with a ``BULK`` event instead of moving it, and
-uses the slot.
+uses the slot. The walk has an event place of its own for this, and while a
+sweep runs it starts only once the ``BULK`` event of its previous removal has
+been transferred. With ``evt_ready`` held low, an insert that needs a walk can
+therefore wait for the consumer, and the requests behind it wait with it.
 
 MBIST mode
 ~~~~~~~~~~

@@ -87,7 +87,7 @@ The figures are from ``make model`` with four threads.
 Model               States        Rules       Time
 ==================  ============  ==========  ========
 ``ste_messages``    4,900,066     14,226,588  29 s
-``ste_pipeline``    1,631,103     4,235,329   34 s
+``ste_pipeline``    3,197,776     11,878,834  91 s
 ==================  ============  ==========  ========
 
 The pipeline model takes two requests per run besides the scanner and the
@@ -135,6 +135,12 @@ The plan did not settle these, and the models take them as stated here:
 * A sweep ends when its last step has issued all its commands.
 * A walk entry marks its rows held from the other entries at the moment its
   ``PROBE`` issues.
+* The walk has an event place of its own, taken by its ``BULK`` event and
+  freed when the consumer takes that event. While a sweep runs, a walk starts
+  only with that place free. A start state may have the place still taken by
+  an earlier sweep's event, which the consumer takes in some later cycle.
+* A bulk delete issues only while no insert is between issue and its final
+  write, so a sweep never starts while a walk runs.
 * The completion queue needs a stated depth. Starting commands issue only
   while it is empty, and each command in the round trip adds at most one
   entry, except a ``SCAN`` return (2 x ``BANKS``) and the walk's last
@@ -175,22 +181,24 @@ pipe 4  Walk moves the word  Refresh lost. The insert of key 1 picks key 2 at (0
                              and key 1 overwrites (0, 0), so key 2 keeps stamp 0.
 pipe 5  Delete emits no      Removed session without an event
         event
-pipe 6  Walk removes a bulk  Event FIFO overflow. A scan step holds the only event
-        victim without a     place when the walk meets a matching victim.
-        place
+pipe 6  Walk starts while     Event FIFO overflow. The walk's place still holds the
+        its event place is   ``BULK`` event of an earlier sweep when an insert walks
+        taken                into a victim that the new sweep matches.
 ======  ===================  ========================================================
 
-Open point
-----------
+Bulk delete during a walk
+-------------------------
 
-The plan has the walk check a victim against a running sweep when the
-victim's ``READ`` returns, and take the victim's lock with the ``PROBE`` that
-follows. A bulk delete accepted between the two can start a sweep that
-passes the victim's free destination row before the walk locks it. The walk
-then moves the matching, old-generation victim into a row the sweep has
-already passed, and it survives the sweep. The models do not reach this,
-because with two requests the walk's ``PROBE`` issues within a cycle or two.
-In the RTL a full completion queue can hold it back for longer than a scan
-step. One remedy is that a bulk delete stalls at E2, holding no lock, while a
-walk is in progress. The walk never waits for a bulk delete, so this cannot
-deadlock. The directed test is ``tests/cases/bulk_delete_during_walk.txt``.
+The walk checks a victim against a running sweep when the victim's ``READ``
+returns, and takes the victim's lock with the ``PROBE`` that follows. A bulk
+delete accepted between the two could start a sweep that passes the victim's
+free destination row before the walk locks it. The walk would then move the
+matching, old-generation victim into a row the sweep has already passed, and
+it would survive the sweep. The models did not reach this while the bulk
+delete could issue at any time, because with two requests the walk's
+``PROBE`` issues within a cycle or two, whereas in the RTL a full completion
+queue can hold it back for longer than a scan step. A bulk delete therefore
+stalls at E2, holding no lock, while any insert is in flight, which covers
+every walk. The walk never waits for a bulk delete, so this cannot deadlock.
+The pipeline model has the same stall, and the directed test is
+``tests/cases/bulk_delete_during_walk.txt``.

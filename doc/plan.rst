@@ -300,9 +300,11 @@ Search, step k with current item C (X first):
 3. If a bulk sweep is running and V\ :sub:`k` matches it with the old
    generation (the walk learns this from a ``SCAN`` of the victim's row just
    before its ``READ``, so the top keeps no copy of the mask), the walk
-   reserves one event place. With a place, it removes V\ :sub:`k` with a
-   ``BULK`` event (returning its port) and S\ :sub:`k` becomes the path's free
-   slot. Without a place the insert answers ``FULL`` with the table unchanged.
+   removes V\ :sub:`k` with a ``BULK`` event in its own event place
+   (returning its port), and S\ :sub:`k` becomes the path's free slot. The
+   place is always free here, because while a sweep runs the walk takes an
+   insert only once its previous ``BULK`` event has left the FIFO (see Event
+   FIFO).
 4. Hash V\ :sub:`k` into reserved entry k, take the entry, and issue a
    ``PROBE`` of V\ :sub:`k`'s rows (a starting command, which never waits).
    The walk uses only the valid vectors of that probe, so the probe carries
@@ -365,13 +367,24 @@ After reset the scanner first clears every row of every key SRAM with
 Event FIFO
 ~~~~~~~~~~
 
-``ste_event`` has 7 places (``EVENT_PLACES``), one scan step's worth at
-``BANKS`` = 6 and one more for a delete. A place is reserved before the command
-that produces its event issues, and the reservation is consumed when the event
-enters the FIFO. Reservations are made by scan steps (``BANKS`` each), deletes
-(one each, at issue) and the walk (one per bulk victim). Because every
-producer holds a place before it starts, no event is ever dropped and no
-producer waits while holding a lock.
+``ste_event`` has 8 places. Scan steps and deletes share 7 of them
+(``EVENT_PLACES``), one scan step's worth at ``BANKS`` = 6 and one more for a
+delete, and the eighth belongs to the walk. A shared place is reserved before
+the command that produces its event issues, by a scan step (``BANKS`` at once)
+or a delete (one, at issue), and the reservation is consumed when the event
+enters the FIFO. Because every producer holds a place before it starts, no
+event is ever dropped and no producer waits while holding a lock.
+
+The walk removes at most one bulk victim, since the victim's slot ends the
+search, so one place is enough for it. Its event carries a tag bit through
+the FIFO, and its transfer frees the walk's place instead of a shared one.
+While a sweep runs, the walk takes its next insert only when that place is
+free. It waits, if at all, while it is idle and holds no lock, and an insert
+that needs it meanwhile waits in the same way as for a walk still under way.
+With ``evt_ready`` high the place is free again a few cycles after the
+removal, long before the walk has finished its moves, so in practice the wait
+only appears with a stalled event consumer. A sweep can never start while a
+walk runs, because a bulk delete waits for every insert in flight to finish.
 
 The size follows from the slowest step, one that removes all six banks. Say
 its ``SCAN`` is in the spine command register at edge T. The return is in the
@@ -398,9 +411,7 @@ issues while a delete waits and no delete has issued since the previous step
 leaves that delete one place, so it needs all 7, and the delete takes that
 place next whatever the interval. Steps at a short interval thus let one
 delete through each, and a stream of deletes holds a step back by at most 16
-cycles. The walk's place for a bulk victim never waits: it is taken in the
-cycle the victim's ``SCAN`` returns, ahead of steps and deletes, and with no
-place free the insert answers ``FULL``.
+cycles.
 
 In run ``scan_delete_sharing`` (``runs/scan_delete_sharing.rst``), with a
 ``DELETE`` in every second request and every session aged at
@@ -447,10 +458,11 @@ and a returned port that is still queued never exists, since a queued port
 belongs to no session. Returned ports wait in a 15-place FIFO
 (``NAT_RETURN_PLACES``), and starting commands stall while fewer than 11 places
 are free (``NAT_FREE_RESERVE``). The reserve covers every return that work
-already in flight can still make: one for each of the 7 event places (a delete
-or removal returns at most one port and holds an event place until then) and
-one for each of the 4 inserts between issue and their final write (an
-``EXISTS`` or ``FULL`` answer returns the insert's own port). The other 4
+already in flight can still make: one for each of the 7 shared event places
+(a delete or scan removal returns at most one port and holds an event place
+until then) and one for each of the 4 inserts between issue and their final
+write (an ``EXISTS`` or ``FULL`` answer returns the insert's own port, and a
+walk that removes a bulk victim returns the victim's port instead). The other 4
 places buffer returns while the allocator drains them, one per five-cycle
 read-modify-write. The workload returns about 0.03 ports a cycle, against a
 drain rate of 0.2. When a whole pass of the range

@@ -24,7 +24,7 @@ const
   -- Deliberate faults for model-faults, 0 in normal runs:
   -- 1 TOUCH checks locks, 2 walk uses rows held by others, 3 no generation
   -- rewrite of sweep survivors, 4 walk moves the word of its search read,
-  -- 5 delete emits no event, 6 walk removes a bulk victim without a place
+  -- 5 delete emits no event, 6 walk starts while its event place is taken
   FAULT: 0;
 
 type
@@ -121,7 +121,6 @@ var
   walk_dest: PathStep;
   walk_cleared: boolean;
   walk_moves: 0..WALK_STEPS;
-  walk_skip: array [WayT] of array [BankT] of boolean;
 
   scan_phase: ScanPhase;
   scan_pos: PosT;
@@ -138,6 +137,7 @@ var
 
   evt_count: 0..EVT_PLACES;
   evt_reserved: 0..EVT_PLACES;
+  walk_evt: 0..1;
 
   -- check-only state
   refresh: array [1..KEYS] of StampT;
@@ -284,7 +284,7 @@ begin
   case DELETE:
     return !AnyRowHeld(req[h].key) & FreeLock() & EventRoom(1);
   case BULK:
-    return true;
+    return bulk_active | InsertsInFlight() = 0;
   endswitch;
 end;
 
@@ -315,7 +315,7 @@ end;
 function Quiescent(): boolean;
 begin
   return cq_count = 0 & walk_phase = W_IDLE & scan_phase = S_IDLE & !bulk_active
-       & evt_count = 0 & evt_reserved = 0
+       & evt_count = 0 & evt_reserved = 0 & walk_evt = 0
        & (forall i: 0..DEPTH-1 do !pipe_valid[i] end)
        & (forall c: CtxT do req[c].phase = R_IDLE | req[c].phase = R_DONE end);
 end;
@@ -384,7 +384,6 @@ begin
   undefine walk_dest;
   undefine walk_cleared;
   undefine walk_moves;
-  undefine walk_skip;
   walk_phase := W_IDLE;
 end;
 
@@ -695,19 +694,14 @@ begin
     v := c.data.key;
     assert v != 0 "walk victim slot empty";
     if bulk_active & v = bulk_key & c.data.gen != gen then
-      if FAULT = 6 | EventRoom(1) then
-        evt_reserved := evt_reserved + 1;
-        Emit(v);
-        SlotCmd(n, CMD_CLEAR, BY_WALK, c.way, c.row, c.bank);
-        n.key := v;
-        n.mark := M_BULK;
-        CqPush(n);
-        walk_cleared := true;
-        StartExecution(walk_k - 1);
-      else
-        walk_skip[c.way][c.bank] := true;
-        walk_phase := W_CHOOSE;
-      endif;
+      walk_evt := walk_evt + 1;
+      balance[v] := balance[v] - 1;
+      SlotCmd(n, CMD_CLEAR, BY_WALK, c.way, c.row, c.bank);
+      n.key := v;
+      n.mark := M_BULK;
+      CqPush(n);
+      walk_cleared := true;
+      StartExecution(walk_k - 1);
     else
       walk_path[walk_k].key := v;
       if FAULT = 4 then walk_path[walk_k].data := c.data; endif;
@@ -764,7 +758,6 @@ begin
     StartExecution(walk_k);
   elsif walk_k < WALK_STEPS then
     walk_k := walk_k + 1;
-    for w: WayT do for b: BankT do walk_skip[w][b] := false; end; end;
     walk_phase := W_CHOOSE;
   else
     WalkFull();
@@ -935,11 +928,12 @@ begin
   return FAULT = 1 & cq_count > 0 & cq[0].op = CMD_TOUCH & AnyRowHeld(cq[0].key);
 end;
 
-ruleset arrive: 0..4*KEYS; pick: 0..2; take: boolean; tick: boolean; wake: boolean do
+ruleset arrive: 0..4*KEYS; pick: 0..2; take: 0..2; tick: boolean; wake: boolean do
 rule "cycle"
   walk_phase != W_CHOOSE
   & (arrive = 0 | (accepted < MAX_REQ & Waiting() < INQ_SIZE))
-  & (!take | evt_count > 0)
+  & (take != 1 | evt_count > 0)
+  & (take != 2 | walk_evt > 0)
   & (!tick | now < MAX_NOW)
   & (!wake | (scan_phase = S_IDLE & (bulk_active | AnyAged())))
   & !Finished()
@@ -981,21 +975,21 @@ begin
   -- collect
   if has_ret then Collect(ret); endif;
 
-  -- walk start
-  if walk_phase = W_IDLE then
+  -- walk start, during a sweep only with the walk's own event place free
+  if walk_phase = W_IDLE & (walk_evt = 0 | !bulk_active | FAULT = 6) then
     for c: CtxT do
       if walk_phase = W_IDLE & req[c].phase = R_WAIT_WALK then
         walk_phase := W_CHOOSE;
         walk_x := c;
         walk_k := 1;
-        for w: WayT do for b: BankT do walk_skip[w][b] := false; end; end;
         req[c].phase := R_WALK;
       endif;
     end;
   endif;
 
   -- environment
-  if take then evt_count := evt_count - 1; endif;
+  if take = 1 then evt_count := evt_count - 1; endif;
+  if take = 2 then walk_evt := walk_evt - 1; endif;
   if tick then now := now + 1; endif;
   if wake then scan_phase := S_READY; endif;
   if arrive != 0 then
@@ -1024,7 +1018,6 @@ end;
 ruleset w: WayT; b: BankT do
 rule "walk picks a victim"
   walk_phase = W_CHOOSE
-  & !walk_skip[w][b]
   & (walk_k = 1 | w != walk_path[walk_k - 1].way)
   & WalkUsable(w, HashRow(CurrentItem(), w))
   & !OnPath(w, HashRow(CurrentItem(), w), b)
@@ -1044,8 +1037,7 @@ end;
 rule "walk finds no victim"
   walk_phase = W_CHOOSE
   & !(exists w: WayT do exists b: BankT do
-        !walk_skip[w][b]
-        & (walk_k = 1 | w != walk_path[walk_k - 1].way)
+        (walk_k = 1 | w != walk_path[walk_k - 1].way)
         & WalkUsable(w, HashRow(CurrentItem(), w))
         & !OnPath(w, HashRow(CurrentItem(), w), b)
       end end)
@@ -1054,7 +1046,8 @@ begin
   WalkFull();
 end;
 
-ruleset p1: 0..WAYS; p2: 0..WAYS; p3: 0..WAYS; start: PosT do
+-- pending: the walk's place still holds a BULK event of an earlier sweep
+ruleset p1: 0..WAYS; p2: 0..WAYS; p3: 0..WAYS; start: PosT; pending: boolean do
 startstate "table contents"
 var place: array [1..KEYS] of 0..WAYS; clash: boolean; r: RowT;
 begin
@@ -1098,7 +1091,6 @@ begin
   undefine walk_dest;
   undefine walk_cleared;
   undefine walk_moves;
-  undefine walk_skip;
   scan_phase := S_IDLE;
   scan_pos := start;
   undefine scan_lock;
@@ -1112,6 +1104,7 @@ begin
   undefine bulk_ctx;
   evt_count := 0;
   evt_reserved := 0;
+  walk_evt := (pending ? 1 : 0);
   rest := false;
   for k: 1..KEYS do
     refresh[k] := 0;

@@ -17,7 +17,9 @@ module ste_fifo_tb;
   logic [4:0]           reserve_count = '0;
   logic [4:0]           release_count = '0;
   logic                 evt_push = 1'b0;
+  logic                 evt_push_walk = 1'b0;
   logic [EVT_BITS-1:0]  evt_push_data = '0;
+  logic                 walk_free;
   logic                 evt_valid;
   logic                 evt_ready = 1'b0;
   logic [EVT_BITS-1:0]  evt_data;
@@ -42,7 +44,9 @@ module ste_fifo_tb;
     .reserve_count (reserve_count),
     .release_count (release_count),
     .push_valid    (evt_push),
+    .push_walk     (evt_push_walk),
     .push_data     (evt_push_data),
+    .walk_free     (walk_free),
     .evt_valid     (evt_valid),
     .evt_ready     (evt_ready),
     .evt_data      (evt_data),
@@ -55,8 +59,12 @@ module ste_fifo_tb;
   bit                   break_check = 1'b0;
   logic [RSP_BITS-1:0]  rsp_queue [$];
   logic [EVT_BITS-1:0]  evt_queue [$];
+  bit                   walk_queue [$];
   int                   reserved = 0;
   int                   late_free = 0;
+  int                   late_walk_free = 0;
+  int                   walk_count = 0;
+  int                   walk_full_seen = 0;
   int                   errors = 0;
   int                   rsp_count = 0;
   int                   evt_count = 0;
@@ -75,7 +83,10 @@ module ste_fifo_tb;
     automatic logic [RSP_BITS-1:0] rsp_word;
     automatic logic [EVT_BITS-1:0] evt_word;
     automatic int push_next;
+    automatic int walk_next;
     automatic int free_now;
+    automatic int shared_stored;
+    automatic int walk_stored;
 
     if (!rst_n) begin
       if (rsp_valid !== 1'b0 || evt_valid !== 1'b0 || rsp_done !== 1'b0 || evt_done !== 1'b0) begin
@@ -83,8 +94,10 @@ module ste_fifo_tb;
       end
       rsp_queue.delete();
       evt_queue.delete();
+      walk_queue.delete();
       reserved = 0;
       late_free = 0;
+      late_walk_free = 0;
     end else begin
       // Response FIFO: head shows the oldest entry from the cycle after its push
       if (rsp_valid !== (rsp_queue.size() > 0)) begin
@@ -110,13 +123,23 @@ module ste_fifo_tb;
         rsp_full_seen++;
       end
 
-      // Event FIFO: space counts stored events and reservations, and a
-      // transfer frees its place one edge later
-      if (space !== 5'(EVENT_PLACES - evt_queue.size() - reserved - late_free)) begin
+      // Event FIFO: space counts stored events and reservations but the walk's,
+      // and a transfer frees its place one edge later
+      walk_stored = 0;
+      foreach (walk_queue[i]) begin
+        walk_stored += walk_queue[i];
+      end
+      shared_stored = evt_queue.size() - walk_stored;
+      if (space !== 5'(EVENT_PLACES - shared_stored - reserved - late_free)) begin
         error($sformatf("space %0d with %0d stored, %0d reserved and %0d just sent",
-                        space, evt_queue.size(), reserved, late_free));
+                        space, shared_stored, reserved, late_free));
+      end
+      if (walk_free !== (walk_stored == 0 && late_walk_free == 0)) begin
+        error($sformatf("walk_free %b with %0d walk events stored and %0d just sent",
+                        walk_free, walk_stored, late_walk_free));
       end
       late_free = 0;
+      late_walk_free = 0;
       if (evt_valid !== (evt_queue.size() > 0)) begin
         error($sformatf("evt_valid %b with %0d stored", evt_valid, evt_queue.size()));
       end
@@ -129,15 +152,26 @@ module ste_fifo_tb;
           error($sformatf("evt_data %h, expected %h", evt_data, evt_word));
         end
         evt_count++;
-        late_free = 1;
+        if (walk_queue.pop_front()) begin
+          late_walk_free = 1;
+          walk_count++;
+        end else begin
+          late_free = 1;
+        end
       end
       if (evt_push) begin
         evt_queue.push_back(evt_push_data);
-        reserved--;
+        walk_queue.push_back(evt_push_walk);
+        if (!evt_push_walk) begin
+          reserved--;
+        end
       end
       reserved += reserve_count - release_count;
-      if (evt_queue.size() == EVENT_PLACES) begin
+      if (evt_queue.size() - walk_stored == EVENT_PLACES) begin
         evt_full_seen++;
+      end
+      if (evt_queue.size() == EVENT_PLACES + 1) begin
+        walk_full_seen++;
       end
     end
 
@@ -146,9 +180,16 @@ module ste_fifo_tb;
     rsp_push <= rst_n && rsp_queue.size() < RESPONSE_PLACES && $urandom_range(0, 99) < push_percent;
     rsp_push_data <= {$urandom, $urandom, $urandom};
     evt_ready <= $urandom_range(0, 99) < ready_percent;
-    push_next = (rst_n && reserved > 0 && $urandom_range(0, 99) < push_percent) ? 1 : 0;
-    free_now = EVENT_PLACES - evt_queue.size() - reserved - late_free;
-    evt_push <= push_next != 0;
+    // The walk pushes only into its own free place, one cycle in four
+    walk_stored = 0;
+    foreach (walk_queue[i]) begin
+      walk_stored += walk_queue[i];
+    end
+    walk_next = (rst_n && walk_stored == 0 && late_walk_free == 0 && $urandom_range(0, 3) == 0) ? 1 : 0;
+    push_next = (rst_n && reserved > 0 && !walk_next && $urandom_range(0, 99) < push_percent) ? 1 : 0;
+    free_now = EVENT_PLACES - (evt_queue.size() - walk_stored) - reserved - late_free;
+    evt_push <= push_next != 0 || walk_next != 0;
+    evt_push_walk <= walk_next != 0;
     evt_push_data <= {$urandom, $urandom, $urandom, $urandom} & ~(128'h1f << 120);
     reserve_count <= rst_n ? 5'($urandom_range(0, free_now < 4 ? free_now : 4)) : '0;
     release_count <= (rst_n && $urandom_range(0, 7) == 0) ? 5'($urandom_range(0, reserved - push_next)) : '0;
@@ -203,8 +244,10 @@ module ste_fifo_tb;
     push_percent = 60;
     repeat (3000) @(posedge clk);
 
-    $display("responses %0d events %0d, cycles full %0d and %0d", rsp_count, evt_count, rsp_full_seen, evt_full_seen);
-    if (errors == 0 && rsp_count > 3000 && evt_count > 2000 && rsp_full_seen > 0 && evt_full_seen > 0) begin
+    $display("responses %0d events %0d (%0d of the walk), cycles full %0d, %0d and %0d with the walk's",
+             rsp_count, evt_count, walk_count, rsp_full_seen, evt_full_seen, walk_full_seen);
+    if (errors == 0 && rsp_count > 3000 && evt_count > 2000 && walk_count > 100 && rsp_full_seen > 0
+        && evt_full_seen > 0 && walk_full_seen > 0) begin
       $display("PASS ste_fifo_tb");
     end else begin
       $display("FAIL ste_fifo_tb (%0d errors)", errors);
