@@ -1633,6 +1633,61 @@ module ste_tb;
     return count;
   endfunction
 
+  // Keys of inserts not answered yet, queued or in flight
+  function automatic void pending_inserts(ref key_t keys [$]);
+    foreach (sb.outstanding[t])
+      if (sb.outstanding[t].opcode == OP_INSERT)
+        keys.push_back(sb.outstanding[t].key);
+    foreach (queue[i])
+      if (queue[i].opcode == OP_INSERT)
+        keys.push_back(queue[i].key);
+    if (offering && offered.opcode == OP_INSERT)
+      keys.push_back(offered.key);
+  endfunction
+
+  // A session only ever lies in its own rows. So if every stored session sharing a row with
+  // the key is one the running sweep removes, and no pending insert shares one, every victim
+  // that a walk for the key can meet matches the sweep.
+  function automatic bit only_matching_victims(key_t key, ref key_t pending [$]);
+    foreach (sb.table_[k])
+      if (!sb.table_[k].doomed && !rows_apart(k, key))
+        return 0;
+    foreach (pending[i])
+      if (!rows_apart(pending[i], key))
+        return 0;
+    return 1;
+  endfunction
+
+  // Zone 1 key in rows 2 and 3 of the cluster, bit w of the code choosing row 3 in way w
+  function automatic key_t upper_rows_key(int code);
+    return key_at(2 + code[0], 2 + code[1], 2 + code[2], 2 + code[3], 8'd1);
+  endfunction
+
+  // Code of two keys on complementary rows 2 and 3 that both have only matching victims,
+  // or -1. Rows full when last seen (bit 2w + r of full_rows for row 2 + r of way w) come
+  // first, so that the inserts must walk.
+  function automatic int upper_rows_pair(bit [2*WAYS-1:0] full_rows, ref key_t pending [$]);
+    int best = -1;
+    int best_full = -1;
+    for (int code = 0; code < (1 << WAYS); code++) begin
+      int filled = 0;
+      for (int side = 0; side < 2; side++) begin
+        bit all_full = 1;
+        for (int w = 0; w < WAYS; w++)
+          if (!full_rows[2 * w + (code[w] ^ side)])
+            all_full = 0;
+        filled += all_full;
+      end
+      if (only_matching_victims(upper_rows_key(code), pending)
+          && only_matching_victims(upper_rows_key(code ^ ((1 << WAYS) - 1)), pending)
+          && (filled > best_full || (filled == best_full && $urandom_range(1)))) begin
+        best = code;
+        best_full = filled;
+      end
+    end
+    return best;
+  endfunction
+
   // With a limit, a sweep still running after that many cycles is an error
   task automatic wait_sweep(longint limit = 0);
     bit [63:0] status;
@@ -1653,6 +1708,12 @@ module ste_tb;
     key_t survivors [$];
     key_t others [$];
     longint start;
+    int hold_inserts = 0;
+    int hold_clear = 0;
+    int hold_answered = 0;
+    int hold_full = 0;
+    int hold_full_all = 0;
+    int hold_late_full = 0;
 
     // Aging scans are stopped, so the scanner only moves during sweeps and every sweep
     // starts where the first one did
@@ -1776,14 +1837,22 @@ module ste_tb;
     cfg_write(CFG_EPOCH, 16);
     cfg_write(CFG_MASK_HI, 48'hFF << 40);
     repeat (48) begin
-      others.push_back(random_key());
-      others[$][111:104] = 8'd1;
+      others.push_back(key_at($urandom_range(4, ROWS - 1), $urandom_range(4, ROWS - 1), $urandom_range(4, ROWS - 1),
+                              $urandom_range(4, ROWS - 1), 8'd1));
       insert(others[$]);
     end
     for (int offset = 0; offset < 12; offset++) begin
       key_t walker;
+      bit [2*WAYS-1:0] full_rows;
       int tries = 0;
-      // Rows 0 to 3 nearly full, refilled in zone 5 after each sweep to keep victims to match
+
+      // Rows 0 to 3 nearly full, refilled in zone 5 after each sweep to keep victims to match.
+      // The sweeps leave the other sessions there, which would soon fill the rows, so we
+      // delete them first.
+      foreach (sb.table_[k])
+        if (in_cluster(k, 0, 4) && k[111:104] != 8'd5)
+          delete_key(k);
+      wait_idle();
       while (cluster_count() < 4 * WAYS * BANKS - 4 && tries < 8 * WAYS * BANKS) begin
         key_t key = cluster_key(4);
         key[111:104] = offset > 0 || $urandom_range(2) == 0 ? 8'd5 : 8'd1;
@@ -1792,9 +1861,15 @@ module ste_tb;
         tries++;
       end
       verify_all();
+      for (int w = 0; w < WAYS; w++)
+        for (int r = 0; r < 2; r++)
+          full_rows[2 * w + r] = slots_used(w, 2 + r) == BANKS;
+
+      // The walker and the sessions after the bulk delete keep to rows 0 and 1, so that no
+      // survivor of the sweep can lie in rows 2 and 3
       tries = 0;
       do begin
-        walker = cluster_key(4);
+        walker = cluster_key(2);
         tries++;
       end while (!rows_full(walker) && tries < 100);
       walker[111:104] = 8'd1;
@@ -1807,37 +1882,58 @@ module ste_tb;
 
       // Matching sessions inserted after the bulk delete must stay, even when a walk reads them
       repeat (4) begin
-        key_t key = cluster_key(4);
+        key_t key = cluster_key(2);
         key[111:104] = 8'd5;
         insert(key);
       end
       repeat (4) begin
-        key_t key = cluster_key(4);
+        key_t key = cluster_key(2);
         key[111:104] = 8'd1;
         insert(key);
       end
 
       // Only the cluster rows hold matching sessions, so events are held from the sweep's
-      // first removal there. The sweep then stops in rows 0 and 1 (entered from row 0), and
-      // deletes take the last event places. Walks from rows 2 and 3 meet matching victims
-      // that they can neither remove nor move, since a victim moved to a swept row would
-      // survive the sweep.
+      // first removal there. The sweep then stops within a step or two, and deletes take the
+      // last shared event places. Walks from rows 2 and 3 meet matching victims, which they
+      // must remove with BULK events, since a victim moved to a swept row would survive the
+      // sweep. The walk has one event place of its own, so an insert that needs a walk may
+      // wait for the release, and while events are held we wait fixed times, not for answers.
+      // An insert whose walk can meet only matching victims must never answer FULL.
       if (offset % 2 == 1) begin
-        int events_before = sb.count_event;
-        longint wait_start = cycle;
+        request_t held [$];
+        bit       clear [$];
+        bit       answered [$];
+        key_t     pending [$];
+        answer_t  answer;
+        int       pair;
+        int       events_before = sb.count_event;
+        int       full_before;
+        int       clear_count = 0;
+        int       answered_held = 0;
+        int       full_held = 0;
+        int       clear_full = 0;
+        int       clear_late = 0;
+        longint   wait_start = cycle;
         while (sb.count_event == events_before && cycle - wait_start < 8000)
           @(negedge clk);
         evt_mode = 3;
-        wait_idle();
-        repeat (4) begin
-          key_t key;
-          int tries = 0;
-          do begin
-            key = cluster_key(2, 2);
-            tries++;
-          end while (!rows_full(key) && tries < 50);
+        full_before = sb.count_full;
+        cycles(300);
+
+        // Two walks on complementary rows, so that at most one of them meets the way-row where
+        // the sweep stopped, then two on random rows
+        pending_inserts(pending);
+        pair = upper_rows_pair(full_rows, pending);
+        for (int i = 0; i < 4; i++) begin
+          key_t key = cluster_key(2, 2);
           key[111:104] = 8'd1;
-          insert(key);
+          if (pair >= 0 && i < 2)
+            key = upper_rows_key(i == 0 ? pair : pair ^ ((1 << WAYS) - 1));
+          clear.push_back(only_matching_victims(key, pending));
+          clear_count += clear[i];
+          held.push_back(kept_insert(key, 1'b0));
+          queue.push_back(held[$]);
+          pending.push_back(key);
         end
         repeat (8) begin
           if (others.size() > 0) begin
@@ -1846,11 +1942,49 @@ module ste_tb;
           end
         end
         cycles(500);
+
+        // Answers while events are held
+        foreach (held[i]) begin
+          answered.push_back(take_answer(held[i].tag, answer));
+          if (answered[i]) begin
+            answered_held++;
+            if (answer.status == ST_FULL) begin
+              full_held++;
+              if (clear[i])
+                clear_full++;
+            end
+          end
+        end
+        $display("walks while events are held at offset %0d: %0d of %0d inserts from rows 2 and 3 answered, %0d FULL (%0d of the %0d with only matching victims), %0d FULL answers in all",
+                 offset, answered_held, held.size(), full_held, clear_full, clear_count, sb.count_full - full_before);
+        if (clear_full > 0)
+          sb.fail($sformatf("offset %0d: %0d of %0d inserts whose walks can meet only matching victims answered FULL while events were held",
+                            offset, clear_full, clear_count));
+        hold_inserts += held.size();
+        hold_clear += clear_count;
+        hold_answered += answered_held;
+        hold_full += full_held;
+        hold_full_all += sb.count_full - full_before;
+
+        // Answers after the release
         evt_mode = 0;
+        wait_idle();
+        foreach (held[i])
+          if (!answered[i] && take_answer(held[i].tag, answer)) begin
+            if (answer.status == ST_FULL)
+              hold_late_full++;
+            if (clear[i] && answer.status != ST_OK)
+              clear_late++;
+          end
+        if (clear_late > 0)
+          sb.fail($sformatf("offset %0d: %0d of %0d inserts whose walks can meet only matching victims answered other than OK after the release",
+                            offset, clear_late, clear_count));
       end
       wait_sweep();
       settle();
     end
+    $display("# walks while events are held: %0d inserts from rows 2 and 3, %0d with only matching victims; %0d answered while held, %0d of them FULL (%0d FULL answers in all); %0d FULL after the release",
+             hold_inserts, hold_clear, hold_answered, hold_full, hold_full_all, hold_late_full);
     verify_all();
     check_state();
 
@@ -2104,14 +2238,26 @@ module ste_tb;
     check_state();
   endtask
 
-  // A walk whose victims match a running sweep but find no event place must answer FULL,
-  // since the only free slots lie in rows that the sweep has passed. Row 100 is full of
-  // fillers but for one slot per way, and rows 101 of ways 0 to 2 of matching stoppers,
-  // whose removal takes every event place while events are held. Row 150 is full of
-  // matching sessions whose other rows are 100.
+  // Walks whose victims all match a running sweep, while events are held and the only free
+  // slots lie in rows that the sweep has passed. Row 100 is full of fillers but for one slot
+  // per way, and rows 101 of ways 0 to 2 of matching stoppers, whose removal takes the shared
+  // event places while events are held. Row 150 is full of matching sessions whose other rows
+  // are 100. Each walk must remove its victim with a BULK event and use the slot, so every
+  // insert answers OK. The walk has one event place of its own, so the walks after the first
+  // may wait for the release, and while events are held we wait a fixed time, not for answers.
   task automatic walk_behind_sweep(key_t zone5);
-    key_t fillers [$];
-    bit   freed [WAYS];
+    key_t     fillers [$];
+    request_t walkers [$];
+    bit       answered [$];
+    bit       freed [WAYS];
+    answer_t  answer;
+    int       matching = 0;
+    int       bulk_start;
+    int       bulk_seen;
+    int       ok_held = 0;
+    int       full_held = 0;
+    int       ok = 0;
+    int       full = 0;
 
     foreach (sb.table_[k])
       delete_key(k);
@@ -2140,24 +2286,63 @@ module ste_tb;
       end
     settle();
     check_state();
+    foreach (sb.table_[k])
+      if (k[111:104] == 8'd5)
+        matching++;
 
     // Lookups of stale fillers queue refreshes, which go ahead of the walk's commands, so
-    // that the walk's READ of a victim comes some cycles after its SCAN
+    // that the walk's READ of a victim comes some cycles after its SCAN. At 10 cycles a step
+    // the sweep takes about 4,050 cycles from row 0 to the stoppers, where it stops.
     evt_mode = 3;
+    bulk_start = sb.reason_count[EVT_BULK];
     bulk_delete(zone5);
-    cycles(4000);
+    cycles(4500);
     repeat (6) begin
-      insert(key_at(150, 150, 150, 150, 8'd1));
+      walkers.push_back(kept_insert(key_at(150, 150, 150, 150, 8'd1), 1'b0));
+      queue.push_back(walkers[$]);
       repeat (40) begin
         lookup(fillers[$urandom_range(fillers.size() - 1)]);
         cycles($urandom_range(2));
       end
-      wait_idle();
     end
-    cycles(200);
+    cycles(400);
+
+    // Answers while events are held
+    foreach (walkers[i]) begin
+      answered.push_back(take_answer(walkers[i].tag, answer));
+      if (answered[i] && answer.status == ST_OK)
+        ok_held++;
+      if (answered[i] && answer.status == ST_FULL)
+        full_held++;
+    end
+    if (full_held > 0)
+      sb.fail($sformatf("walks behind a sweep: %0d of %0d inserts into rows 150 answered FULL while events were held, though every victim matches",
+                        full_held, walkers.size()));
+
+    // Answers after the release
     evt_mode = 0;
+    wait_idle();
+    ok = ok_held;
+    full = full_held;
+    foreach (walkers[i])
+      if (!answered[i] && take_answer(walkers[i].tag, answer)) begin
+        if (answer.status == ST_OK)
+          ok++;
+        else if (answer.status == ST_FULL)
+          full++;
+      end
+    $display("# walks behind a sweep: %0d of %0d inserts into rows 150 answered OK, %0d FULL; %0d OK and %0d FULL while events were held",
+             ok, walkers.size(), full, ok_held, full_held);
+    if (ok != walkers.size())
+      sb.fail($sformatf("walks behind a sweep: %0d of %0d inserts into rows 150 answered OK and %0d FULL, expected every one OK",
+                        ok, walkers.size(), full));
+
+    // Every matching session leaves by one BULK event, from the sweep or from a walk
     wait_sweep();
     settle();
+    bulk_seen = sb.reason_count[EVT_BULK] - bulk_start;
+    if (bulk_seen != matching)
+      sb.fail($sformatf("walks behind a sweep: %0d BULK events, expected %0d for the matching sessions", bulk_seen, matching));
     verify_all();
     check_state();
   endtask
