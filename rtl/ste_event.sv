@@ -123,12 +123,17 @@ module ste_event
     end
   end
 
-  // Head register
+  // Head register. The next word is chosen without evt_ready, which only
+  // enables the load, so that the late transfer meets one mux per bit.
+  logic [STORED_BITS-1:0] head_next;
+  logic                   head_load;
+
+  assign head_next = body_empty ? push_word : body[read_pointer];
+  assign head_load = head_free & (push_valid | ~body_empty);
+
   always_ff @(posedge clk) begin
-    if (body_to_head) begin
-      head_data <= body[read_pointer];
-    end else if (push_to_head) begin
-      head_data <= push_word;
+    if (head_load) begin
+      head_data <= head_next;
     end
   end
 
