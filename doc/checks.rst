@@ -123,10 +123,11 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check runs the bench against single-point mutants of each
-level's RTL. Five survive the current draws (the top's and the way's runs on
-the sources of run ``rebuild_0456cd9``, whose RTL is that of ``e161499``). A reading of the RTL found no behaviour at
-the engine's ports that any of them changes, so none has a test. Mutants 92,
-102, 17 and 21, applied by hand, passed every bench test; 90 was not run.
+level's RTL. Six survive the current draws: the top's run on the sources of
+run ``walk_event_place`` (RTL of ``3dc2729``) and the way's on those of run
+``rebuild_0456cd9``. A reading of the RTL found no behaviour at the engine's
+ports that any of them changes, so none has a test. Mutants 92, 102, 105, 17
+and 21, applied by hand, passed every bench test; 90 was not run.
 
 =======  =====  =================================================  ==================================================
 Level    Draw   Mutant                                             Why the ports cannot see it
@@ -140,6 +141,10 @@ ste      102    ``u_scan.slot_remove`` loads on every cycle        Each scan ste
                                                                    places, so a third step can never come back while
                                                                    the oldest one still has reads to issue, which is
                                                                    the only time the overwritten slot is live.
+ste      105    the ``WALK_WAIT_READ`` arm taken in every state,   Only the walk's victim ``READ`` returns as
+                in ``u_displace.free_way``'s logic                 ``SLOT_WALK_READ``, and it returns while the walk
+                                                                   waits for it in ``WALK_WAIT_READ``, which it
+                                                                   leaves only on that return.
 ste_way  17     bank 1's key SRAM enable stuck on at E3            It adds SRAM reads whose data no command uses,
                                                                    which costs power only.
 ste_way  21     BIST start accepted while the engine drains        Config writes are at least 10 cycles apart and the

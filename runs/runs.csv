@@ -160,3 +160,5 @@ top_r17_gr,2026-12-27,ste,global_route,-21.3,-161.1,7.5,0,,7389,,"top from its g
 top_r17_route,2026-12-28,ste,route,-60.8,-4850.8,6.5,0,0,7389,,"detailed route: 20 passes in 3 h 6 min, 2 faults (M6 pads of M5-M7 via stacks in south band 4 and north band 3 over the spine); flow/route_faults.tcl round 1 rerouted 217 nets with the rest held: 0 faults; the round cost 9.4 ps on the worst path (-51.4 before it)"
 top_r17,2026-12-28,ste,final,-27.5,-56.6,6.5,0,0,7389,,"ECO: 267 Vt swaps; flow reads three outputs of u_way2 short of its 40 ps tighter budget (test_scan_out[25] -27.5 ps), register paths +5.1 ps; check-m6-bands-ste PASS (0 signal, 0 supply shapes in the 10 bands); flat timing 6 runs pass (+5.1 / +5.3 ps)"
 top_r17_signoff,2026-12-28,ste,signoff,5.1,,6.5,,144,7389,,"signoff run --record on top_r17: SIGNOFF FAIL, 27 passed (slack 54 of 54, LVS, ir VDD 1.08% / VSS 1.00%, electrical, clocks, power, gatesim, mutants); routing fails on 144 spacing faults and drc on 111 (corner spacing M2-M4, end-of-line and spacing M4-M5), all where the fault round rerouted; not signed off"
+walk_event_place,2026-12-28,ste,bench,,,,,,,,"RTL of 3dc2729: the walk's own event place; bench walks meeting sweep victims 0 of 48 FULL (c28323b: 8 of 48), walks while events are held 0 of 6 rounds failing (3 of 6), walks behind a sweep 0 of 6 FULL (5 of 6); sustained 805, latency 12 edges, deletes at least 24 / 13 in 300 cycles; debug build, all 12 runs pass"
+top_r18_gr,2026-12-28,ste,global_route,-30.3,-2139.7,7.9,0,,7261,,"top at 6e711ca (the walk's own event place) from synthesis: no overflow; every failing endpoint on evt_ready into u_event.head_data through three gates after the select tree, all SLVT already; head register restructured in 3dc2729 and the top laid out again as top_r19"

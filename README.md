@@ -93,7 +93,7 @@ not signed off), and those of `rebuild_0456cd9` for the bench and the way.
 | Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 805 with about 1,500 sessions stored; 807 to 811 with 4,096 stored (three seeds), below 750 from about 5,400 stored | bench `test=workload` in `rebuild_0456cd9`; `test=load` of run `scan_delete_sharing` | yes |
 | Aging beside a delete stream | every aged session removed within one scan pass; no request kind starves the scan or the deletes | 0 of 5,000 left after the pass, 312 steps in 10,000 cycles each at most 10 cycles late; sweep at `SWEEP_INTERVAL` 16 done in 16,416 cycles; in every 300 cycles at least 24 deletes beside aging steps at `SCAN_INTERVAL` 1 and at least 13 beside a sweep at `SWEEP_INTERVAL` 4 that removes half the sessions (seed 1; the bench's floor is 10) | bench `test=aging` and `test=bulk` in `rebuild_0456cd9`; run `scan_delete_sharing` | yes |
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `rebuild_0456cd9` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 100% and 85%, way 93% and 100%; survivors top 90, 92 and 102, way 17 and 21, each with its reason (doc/checks.rst) | `rebuild_0456cd9` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 105, way 17 and 21, each with its reason (doc/checks.rst) | top: `walk_event_place`; way: `rebuild_0456cd9` | yes |
 | Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `rebuild_0456cd9` | yes |
 | Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `rebuild_0456cd9` | yes |
 | Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `rebuild_0456cd9` | yes |
