@@ -80,17 +80,19 @@ peak bursts                 edge is accepted in full, and aging steps,  the burs
                             fails on any that the check confirms        distinct faults in the router's report, 1
                                                                         confirmed on the written database`` and
                                                                         the stage's error
-``flow/route_faults.tcl``   every line of the top's router report is    a report with a line it does not know
-(top's route stage)         read, and every net it names is found in    (``comment: an extra line``):
-                            the database; the nets around each fault    ``route_faults: cannot read the line
-                            are routed again with the other wires       ...``; a fault naming ``no_such_net``:
-                            held, and the checker's markers on a        ``route_faults: the report names the net
-                            rerouted net count as the next round's      no_such_net, which the database lacks``;
-                            faults, but for those on an edge of its     both on the way's routed database
-                            own tiles                                   (runs/route_faults.rst). The tiles' edges:
-                                                                        188 of 193 markers in a box of
-                                                                        ``rebuild_0456cd9``'s spine, none of
-                                                                        which sign-off's routing check found
+``flow/route_faults*.tcl``  every line of a router report is read,      a report with a line it does not know
+(fault rounds, off for the  and every net it names is found in the      (``comment: an extra line``):
+top)                        database; after each round the checker      ``route_faults: cannot read the line
+                            reads the written database in a process     ...``; a fault naming ``no_such_net``:
+                            of its own, in squares around the           ``route_faults: the report names the net
+                            rerouted wires and again with its tiles     no_such_net, which the database lacks``;
+                            moved, and its markers on a rerouted net    a check stopped by the kernel:
+                            off the tiles' edges are the next round's   ``route_faults: the check of round 1
+                            faults                                      failed (child killed: kill signal)``
+                                                                        (runs/route_faults.rst). The two checks
+                                                                        found 143 of the 144 faults that
+                                                                        sign-off's routing check found on
+                                                                        ``top_r17``
 ECO name lookups            the pin that a DRT-1231 stop names, and     a register pin with escaped brackets
 (``flow/eco_names.tcl``,    each net that a router fault report         (``e3_bank\[0\]_reg/SE``) and the net of
 runs/eco_pin_names.tcl)     names, is found as the router writes it,    the way's one ECO fault
@@ -106,13 +108,12 @@ runs/eco_pin_names.tcl)     names, is found as the router writes it,    the way'
                             with all its sources                        runs/handoff_readback.rst
 ==========================  ==========================================  ===========================================
 
-The check that ``flow/route_faults.tcl`` makes after a round runs in the
-session that routed the round, and there it reads the router's own state:
-in run ``top_r17`` it found no fault on a rerouted net, where sign-off's
-routing check finds 144 spacing faults between the rerouted and the held
-wires, and the router's checker run on the written database in a fresh
-session finds them too (runs/top_r17.rst). Its count of faults left is
-therefore not to be trusted until the check runs in a session of its own.
+The fault rounds are off for the top. The router does not keep the
+corner-spacing and end-of-line rules against the held wires, and a round on
+the 143 faults of ``top_r17``'s routed top left 418 by the check in its own
+process (runs/route_faults.rst). The top's detailed route instead starts from
+guides that leave its layer changes room outside the M6 bands
+(``flow/band_guides.tcl``).
 
 The static drop limits of each level (0.5% in the way, 2.0% at the top) are
 judged by the sign-off runs themselves; ``check-macro-power-LEVEL`` only

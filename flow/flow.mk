@@ -243,15 +243,21 @@ ROUTE_TOP_LAYER_ste := M7
 # route stage's two faults.
 ECO_REROUTE_ste_way := 1
 ECO_REROUTE_ste := 0
-# Since the top's ECO keeps the routed wires, its route stage itself routes
-# again the nets around any fault that the detailed route leaves: each
-# fault's nets, the nets of cells within 1 um and the nets with wires within
-# 1 um (2 um in the second round, 3 um in the third), with every other wire
-# held and those within 10 um of the chosen nets' pins seen as fixed shapes
-# (flow/route_faults.tcl). The way's ECO stage routes again around its faults
-# in its own rounds.
+# Fault rounds after a level's detailed route route again the nets of each
+# fault that the route leaves, with every other wire held and those within
+# 10 um of the chosen nets' pins seen as fixed shapes, and check each round in
+# a process of its own (flow/route_faults_rounds.tcl). The first round takes
+# only the faults' nets, and each later one also the nets of cells and wires
+# within 1 um more of a fault. They are off: the router does not keep the
+# corner-spacing and end-of-line rules against held shapes, and one round on
+# the 143 faults of run top_r17's routed top left 418 (runs/route_faults.rst).
+# The way's ECO stage routes again around its faults in its own rounds.
 ROUTE_FAULT_ROUNDS_ste_way := 0
-ROUTE_FAULT_ROUNDS_ste := 3
+ROUTE_FAULT_ROUNDS_ste := 0
+# The top's M6 guides inside the chip bus bands give way to guides that let
+# the detailed route change layers outside them (flow/band_guides.tcl)
+BAND_GUIDES_ste_way := 0
+BAND_GUIDES_ste := 1
 FAULT_ENV = FAULT_ROUNDS=$(ROUTE_FAULT_ROUNDS_$(1)) FAULT_CELL_REACH=1 FAULT_NET_REACH=1 FAULT_WINDOW=10 $(ROUTE_SETTINGS)
 # Settings that only the top's stages read. After the tree's setup repair,
 # registers under SKEW_BELOW_PS of setup slack whose launches keep
@@ -294,20 +300,23 @@ $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/keys/cts.key
 $(FLOW_BUILD)/$(1)/keys/global_route.key: $(FLOW_BUILD)/$(1)/4_cts.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(ROUTE_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/global_route.tcl $(if $(LEVEL_SETTINGS_$(1)),flow/scan_hold.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/4_cts.odb $(VIEW_INPUTS_$(1))
+	  $(FLOW_BUILD)/$(1)/4_cts.odb $(VIEW_INPUTS_$(1)) $(if $(filter 1,$(BAND_GUIDES_$(1))),flow/band_guides.tcl)
 
 $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/keys/global_route.key
 	$(call run_tool,$(1),5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl,$(call STAGE_ENV,$(1)))
+	$(if $(filter 1,$(BAND_GUIDES_$(1))),$(call run_tool,$(1),5_1_band_guides,$(OPENROAD_RUN) flow/band_guides.tcl))
 
 $(FLOW_BUILD)/$(1)/keys/route.key: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) \
 	  flow/route.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
-	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb $(VIEW_INPUTS_$(1)) \
-	  $(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(1))),flow/route_faults.tcl flow/eco_names.tcl $(call FAULT_ENV,$(1)))
+	  $(FLOW_BUILD)/$(1)/5_1_global_route.odb $(VIEW_INPUTS_$(1))
 
-$(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route.key
+# With fault rounds the detailed route is kept as 5_route_detail.odb, so that
+# the rounds can start again from it without a new detailed route
+$(FLOW_BUILD)/$(1)/$(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(1))),5_route_detail.odb,5_route.odb): $(FLOW_BUILD)/$(1)/keys/route.key
 	$(call run_tool,$(1),5_route,$(OPENROAD_RUN) flow/route.tcl,$(call STAGE_ENV,$(1)))
-	$(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(1))),$(call run_tool,$(1),5_route_faults,$(OPENROAD_RUN) flow/route_faults.tcl,$(call STAGE_ENV,$(1)) $(call FAULT_ENV,$(1))))
+	$(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(1))),cd $(FLOW_BUILD)/$(1) && cp 5_route.odb 5_route_detail.odb && cp 5_route.spef 5_route_detail.spef \
+	  && cp reports/route_drc.rpt reports/route_detail_drc.rpt)
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
@@ -353,3 +362,19 @@ routed-image-$(1): $(FLOW_BUILD)/$(1)/5_2_eco.odb
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
+
+define fault_rules
+$(FLOW_BUILD)/$(1)/keys/route_faults.key: $(FLOW_BUILD)/$(1)/5_route_detail.odb flow-force
+	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call STAGE_ENV,$(1)) $(call FAULT_ENV,$(1)) \
+	  flow/route_faults_rounds.tcl flow/route_faults.tcl flow/route_faults_check.tcl flow/route_faults_lib.tcl \
+	  flow/eco_names.tcl flow/stage_report.tcl flow/load.tcl flow/kit.tcl \
+	  constraints/$(1).sdc constraints/$(1)_flow.sdc $(VIEW_INPUTS_$(1)) \
+	  $(FLOW_BUILD)/$(1)/5_route_detail.odb $(FLOW_BUILD)/$(1)/5_route_detail.spef $(FLOW_BUILD)/$(1)/reports/route_detail_drc.rpt
+
+$(FLOW_BUILD)/$(1)/5_route.odb: $(FLOW_BUILD)/$(1)/keys/route_faults.key
+	cd $(FLOW_BUILD)/$(1) && cp 5_route_detail.odb 5_route.odb && cp 5_route_detail.spef 5_route.spef \
+	  && cp reports/route_detail_drc.rpt reports/route_drc.rpt
+	$(call run_tool,$(1),5_route_faults,tclsh flow/route_faults_rounds.tcl,$(KIT_SETTINGS) $(call STAGE_ENV,$(1)) $(call FAULT_ENV,$(1)))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(level))),$(eval $(call fault_rules,$(level)))))

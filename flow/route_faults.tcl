@@ -1,73 +1,45 @@
-# Faults left by the top's detailed route, routed again with every other wire
-# held
+# One round of routing again the faults that the top's detailed route left,
+# with every other wire held
 #
 # The top's ECO stage keeps the routed wires (ECO_REROUTE = 0 in
 # flow/flow.mk), so a fault that the route stage leaves would reach sign-off.
-# Each round chooses the nets to route again: each fault's nets, the nets of
+# A round chooses the nets to route again: each fault's nets, the nets of
 # every cell within FAULT_CELL_REACH um of it, and every signal net with a
-# wire within FAULT_NET_REACH um of it, both reaches times the round's number,
-# clock nets only where a fault names them. Every other net keeps its wire:
-# the wire is detached from the net, which is made special for the round so
-# that neither router touches it, and a net whose wire comes within
-# FAULT_WINDOW um of a chosen net's pins gets its segments and vias as special
-# shapes, which the routers see as fixed. The chosen nets lose their wires, are
-# routed globally and in detail among the held shapes, and every held net gets
-# its own wire back. The router's checker then reads the whole layout in a box
-# around each rerouted wire; what it finds there is the next round's faults,
-# for at most FAULT_ROUNDS rounds.
+# wire within FAULT_NET_REACH um of it, both reaches times the rounds before
+# it, so that the first round routes only the faults' own nets; clock nets
+# only where a fault names them. Every other net keeps its wire: the wire is
+# detached from the net, which is made special for the round so that neither
+# router touches it, and a net whose wire comes within FAULT_WINDOW um of a
+# chosen net's pins gets its segments and vias as special shapes, which the
+# routers see as fixed. The chosen nets lose their wires, are routed globally
+# and in detail among the held shapes, and every held net gets its own wire
+# back. The round writes the database, the chosen nets and the box of their
+# wires, and flow/route_faults_check.tcl reads them in a process of its own.
+#
+# The router does not keep the corner-spacing and end-of-line rules against
+# special shapes, and a checker in the round's own session reads the layout
+# as the router had it: the one round of run top_r17 rerouted 217 nets and
+# left 144 such faults, which its own check missed and sign-off's routing
+# check found. Rounds that route only the faulting nets again stay small, and
+# a fault between a rerouted and a held net puts both into the next round.
 #
 # A detailed route of the whole top with a few nets changed ripped up and
 # routed every net again in its first pass (run rebuild_0456cd9: 6,501
 # faults at 80% of that pass, after 30 minutes at 4 threads), which is why
 # the other wires are held. Over the spine the chip bus bands leave no M6 pad
-# for a net that changes between M5 and M7 at a band's height, and the
-# supply's via stacks take M3 and M4 beside every M5 strap: in that run the
-# router kept two via stacks in the bands and three M3 faults beside the
-# stacks through its 20 passes (runs/rebuild_0456cd9.rst).
+# for a net that changes between M5 and M7 at a band's height: in runs
+# rebuild_0456cd9 and top_r17 the router kept two such via stacks in the
+# bands through its 20 passes.
 #
 # The held shapes leave out the wires' patches (RECT entries, which the
-# database's path iterator does not give); the check after each round reads
-# them, since by then every net has its own wire back.
+# database's path iterator does not give); the check reads them, since by
+# then every net has its own wire back.
 
 source flow/load.tcl
-source flow/stage_report.tcl
 source flow/eco_names.tcl
+source flow/route_faults_lib.tcl
 set ::clock_tree_built 1
-set rounds $::env(FAULT_ROUNDS)
-set summary [open $stage_dir/reports/route_faults.txt w]
-
-# A router report as a list of faults: {nets {x0 y0 x1 y1} layer type}, the
-# box in microns
-proc router_faults {path} {
-  if {![file exists $path]} {
-    error "route_faults: no router report $path"
-  }
-  set handle [open $path]
-  set faults {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^violation type: (.*)$} $line - type]} {
-      lappend faults [list {} {} {} $type]
-    } elseif {[regexp {^\s*srcs: (.*)$} $line - sources]} {
-      set names {}
-      foreach {- name} [regexp -all -inline {(?:^|\s)net:(\S+)} $sources] {
-        lappend names $name
-      }
-      lset faults end 0 $names
-    } elseif {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$} $line - x0 y0 x1 y1 layer]} {
-      lset faults end 1 [list $x0 $y0 $x1 $y1]
-      lset faults end 2 $layer
-    } elseif {[string trim $line] ne ""} {
-      error "route_faults: cannot read the line '$line' of $path"
-    }
-  }
-  close $handle
-  foreach fault $faults {
-    if {[llength [lindex $fault 1]] != 4} {
-      error "route_faults: a fault without a box in $path"
-    }
-  }
-  return $faults
-}
+set round $::env(FAULT_ROUND)
 
 proc overlaps {a b} {
   expr {[lindex $a 2] >= [lindex $b 0] && [lindex $a 0] <= [lindex $b 2]
@@ -77,10 +49,7 @@ proc grown {box reach} {
   lassign $box x0 y0 x1 y1
   list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
 }
-proc dbu_box {box} {
-  global dbu
-  lmap value $box {expr {round($value * $dbu)}}
-}
+
 # The box that a net's pins span, in dbu, or {} for a net of fewer than two
 proc pin_span {net} {
   set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
@@ -94,38 +63,13 @@ proc routable {net} {
   expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
 
-# The segments and vias of a wire: {layer-or-via x0 y0 x1 y1} in dbu
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-proc wire_shapes {wire} {
-  global path_itr path path_shape
-  set shapes {}
-  $path_itr begin $wire
-  while {[$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-      } else {
-        set via ""
-      }
-      lappend shapes [list [$path_shape cget -layer] $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $shapes
-}
-
 # Signal nets to route again around the faults: the faults' own nets, the
 # nets of every cell within the cell reach of a fault, and every net with a
 # wire shape within the net reach, both reaches growing with each round
 proc nets_around {faults round} {
   global block dbu
-  set cell_reach [expr {round($::env(FAULT_CELL_REACH) * $round * $dbu)}]
-  set net_reach [expr {round($::env(FAULT_NET_REACH) * $round * $dbu)}]
+  set cell_reach [expr {round($::env(FAULT_CELL_REACH) * ($round - 1) * $dbu)}]
+  set net_reach [expr {round($::env(FAULT_NET_REACH) * ($round - 1) * $dbu)}]
   set chosen [dict create]
   foreach fault $faults {
     foreach name [lindex $fault 0] {
@@ -172,27 +116,6 @@ proc nets_around {faults round} {
     }
   }
   return [dict values $chosen]
-}
-
-# Whether a marker's box (um) lies within 0.06 um of an edge of the checker's
-# tiles, every 7 global-route cells from the die's origin. On the top at
-# rebuild_0456cd9, a check of the spine from x = 220 to 256 um and y = 130 to
-# 230 um gave 193 markers, 188 of them within 0.06 um of such an edge and none
-# of those a short; sign-off's routing check of that layout found the other
-# five alone, the route stage's faults.
-proc on_tile_edge {box} {
-  global block
-  set grid [$block getGCellGrid]
-  set tile [expr {7 * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
-  set margin [expr {round(0.06 * [$block getDefUnits])}]
-  lassign [dbu_box $box] x0 y0 x1 y1
-  foreach {low high} [list $x0 $x1 $y0 $y1] {
-    set edge [expr {round(double($low) / $tile) * $tile}]
-    if {$edge >= $low - $margin && $edge <= $high + $margin} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # One round: hold every other net, route the chosen ones, give the wires back
@@ -300,11 +223,7 @@ proc route_round {round nets} {
     }
   }
 
-  # The rerouted wires read against the whole layout, every net with its own
-  # wire again: the checker's markers that touch a rerouted net count. The
-  # bare checker also marks its own tiles' edges (flow/eco_faults.tcl), and a
-  # marker between two held nets was there before the round.
-  set faults [router_faults $report]
+  # The box of the rerouted wires, for the check
   set boxes {}
   foreach net $nets {
     set wire [$net getWire]
@@ -318,74 +237,24 @@ proc route_round {round nets} {
   set check_box [grown [list \
     [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
     [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]] $dbu]
-  set check $stage_dir/reports/route_faults_${round}_check.rpt
-  drt::check_drc -box $check_box -output_file $check
-  set found 0
-  set tile_markers 0
-  foreach fault [router_faults $check] {
-    if {[on_tile_edge [lindex $fault 1]]} {
-      incr tile_markers
-      continue
-    }
-    foreach name [lindex $fault 0] {
-      set net [eco_find_net $block $name]
-      if {$net ne "NULL" && [dict exists $chosen [$net getName]]} {
-        lappend faults $fault
-        incr found
-        break
-      }
-    }
-  }
-  puts "route_faults: round $round, the checker finds $found faults on rerouted nets in ([join [lmap value $check_box {expr {$value / double($dbu)}}] {, }]), and $tile_markers markers on its tiles' edges"
-  return [lsort -unique $faults]
+  return [lmap value $check_box {expr {$value / double($dbu)}}]
 }
 
-set faults [router_faults $stage_dir/reports/route_drc.rpt]
-puts $summary "route stage: [llength $faults] faults"
-set ran 0
-for {set round 1} {$round <= $rounds && [llength $faults] > 0} {incr round} {
-  if {!$ran} {
-    load_stage $stage_dir/5_route.odb
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
-    set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
-    set_global_routing_layer_adjustment M6 $::env(ROUTE_ADJUSTMENT_M6)
-    set ran 1
-  }
-  set nets [nets_around $faults $round]
-  set faults [route_round $round $nets]
-  puts $summary "round $round: [llength $nets] nets routed again, [llength $faults] faults left"
-  foreach fault $faults {
-    puts $summary "  [lindex $fault 1] [lindex $fault 0]"
-  }
-  puts "route_faults: round $round routed [llength $nets] nets again, [llength $faults] faults left"
-}
-close $summary
+load_stage $stage_dir/5_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-M6
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M6 $::env(ROUTE_ADJUSTMENT_M6)
 
-if {$ran} {
-  check_antennas -report_file $stage_dir/reports/route_antennas.txt
-  if {![design_is_routed -verbose]} {
-    error "route_faults: nets left unrouted"
-  }
-  # The route stage's fault report gives way to what the last round left,
-  # which the later stages read
-  set handle [open $stage_dir/reports/route_drc.rpt w]
-  foreach fault $faults {
-    lassign $fault names box layer type
-    puts $handle "violation type: $type"
-    puts $handle "\tsrcs: [join [lmap name $names {string cat net: $name}]]"
-    lassign $box x0 y0 x1 y1
-    puts $handle "\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer"
-  }
-  close $handle
-  write_db $stage_dir/5_route.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $stage_dir/5_route.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/5_route.spef
-  }
-  stage_reports route
+set nets [nets_around [router_faults $stage_dir/reports/route_drc.rpt] $round]
+set check_box [route_round $round $nets]
+
+set handle [open $stage_dir/reports/route_faults_${round}_nets.txt w]
+puts $handle "box $check_box"
+foreach net $nets {
+  puts $handle [$net getName]
 }
-puts "route_faults: [llength $faults] faults left"
+close $handle
+write_db $stage_dir/5_route.odb
+puts "route_faults: round $round routed [llength $nets] nets again"

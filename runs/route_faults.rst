@@ -88,3 +88,63 @@ reading the database on a report with a line it does not know::
 and on a fault that names a net the database lacks::
 
   route_faults: the report names the net no_such_net, which the database lacks
+
+Checks of their own and rounds of the faulting nets alone (on top_r17)
+----------------------------------------------------------------------
+
+Run ``top_r17`` showed that the round's check in its own session misses what
+sign-off finds (runs/top_r17.rst). These trials ran on a copy of that run's
+routed database after its fault round (144 faults at sign-off), in a scratch
+stage folder beside the top's other runs.
+
+The router's checker in a fresh process, over the round's box (x = 210.1 to
+260.5 um, y = 61.5 to 300.3 um, 4 threads, 3 min 17 s), gave 619 markers, 139
+of them off its tiles' edges. Checked again with the cell grid moved by two
+cells, which moves every tile edge 1.14 um, it gave 1,151 markers, 119 off
+that check's tile edges. Together the two give 143 faults (110 corner
+spacings, 27 end-of-line keep-outs, 5 end-of-line spacings, 1 metal
+spacing), against sign-off's 144: a fault on a tile edge of one check is
+found by the other.
+
+The fault stage was then split so that the detailed route is kept
+(``5_route_detail.odb``) and each round runs in an OpenROAD process of its
+own, followed by the check in another (``flow/route_faults_rounds.tcl``), and
+its first round routes only the faults' own nets. One round on the 143
+faults routed 521 nets with 57,001 held (43,073 as shapes). The router's own
+passes ended at 1 fault, but the check found 417 faults on rerouted nets
+(294 corner spacings, 96 end-of-line keep-outs, 22 end-of-line spacings, 4
+metal spacings, 2 shorts), 418 in all, against the held wires:
+
+==============================  =======  ==================================
+Input                           Faults   After one round
+==============================  =======  ==================================
+``top_r17`` after its route     2        144 (217 nets rerouted, sign-off)
+``top_r17`` after its round     143      418 (521 nets rerouted, own check)
+==============================  =======  ==================================
+
+The router keeps the corner-spacing and end-of-line rules against held
+special shapes no better when the round is small, so rounds do not converge,
+and they are switched off for the top (``ROUTE_FAULT_ROUNDS_ste = 0``). The
+scripts stay in the tree for a level that sets a number of rounds.
+
+The check's memory grows with the area it reads: over that box it went past
+45 GB and was stopped by the kernel twice, where a 10 um square took 2 GB and
+5 s. It therefore reads squares of five checker tiles (19.95 um) that a
+rerouted wire comes within 1 um of: 50 and 46 squares in the two checks, 14
+minutes and 5.3 GB in all. The driver's error on the first, killed check::
+
+  route_faults: the check of round 1 failed (child killed: kill signal), log in .../route_faults_1_check.log
+
+Guides around the bands
+-----------------------
+
+The two band faults of ``top_r17`` (and of ``rebuild_0456cd9``) are M6 pads of
+via stacks that the global router placed inside a band: its guides for
+``net7874`` hold an M6 box at (231.99, 253.08) to (232.56, 253.65) um, inside
+the band from 249.408 to 259.008 um, for the change from M4 to M7. Global
+route gave 424 such M6 guides on 355 nets, and the detailed route moved all
+but two of them out within its guides. ``flow/band_guides.tcl`` now follows the
+top's global route: each M6 guide wholly inside a band gives way to M5 and M7
+guides over the band's height in its column and M6 guides in the cell rows
+just below and above the band. On ``top_r17``'s global route it replaced all
+424 (20 s), and none is left inside a band.
