@@ -26,7 +26,9 @@ the NAT SRAM's places and the die, but its layout is not signed off yet
 (its routing check fails on 144 spacing faults of the fault round), so the
 sections on the bands and the power grid describe its floorplan, grid and
 sign-off readings while the clock and margin figures are still release
-1.1's.
+1.1's. The RTL has changed since in top units only: the event FIFO has an
+eighth place, the walk's own (doc/interface.rst, Displacement). The top on
+that RTL has not yet been laid out beyond global route.
 
 Pins
 ----
@@ -355,7 +357,9 @@ M6 shapes of the top and finds none of them in a band, and every band
 blocked across the die. Over the spine a top net cannot change between M5
 and M7 at a band's height, since that takes an M6 pad; the detailed route
 of ``top_r17`` left two such via stacks inside bands, and the route stage's
-fault round routed their nets again outside them (runs/top_r17.rst).
+fault round routed their nets again outside them (runs/top_r17.rst). The
+top's route now starts from guides that give each such change of layers room
+outside the bands (``flow/band_guides.tcl``), and its fault rounds are off.
 
 Note that the way's abstract (``build/flow/ste_way/views/ste_way.lef``) is
 written with its occupied layers bloated, so its M6 obstruction covers the

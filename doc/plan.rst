@@ -385,6 +385,8 @@ With ``evt_ready`` high the place is free again a few cycles after the
 removal, long before the walk has finished its moves, so in practice the wait
 only appears with a stalled event consumer. A sweep can never start while a
 walk runs, because a bulk delete waits for every insert in flight to finish.
+The eighth place and the tag bit cost 134 flops (``ste_event`` has 1,008
+after synthesis in run ``top_r18``).
 
 The size follows from the slowest step, one that removes all six banks. Say
 its ``SCAN`` is in the spine command register at edge T. The return is in the

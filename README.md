@@ -20,81 +20,91 @@ Release 1.1's routed top, in which the bands stopped at the spine, is
 
 ## Status
 
-**The repairs of the scan-step starvation and of the M6 bands are built and
-the way is signed off on them, but the top is not yet signed off on them.**
-Release 1.1 (git tag `v1.1`, run `clean_41ab63f`) is the last release signed
-off at both levels. Since then:
+**The RTL now gives the displacement walk an event place of its own, and the
+way is signed off on it, but the top is not signed off on it.** Release 1.1
+(git tag `v1.1`, run `clean_41ab63f`) is the last release signed off at both
+levels. The top's last layout, `top_r17`, fails sign-off's routing and DRC
+checks (both in `signoff/pending`), and the top on today's RTL and flow
+(run `top_r19`) has been built through global route only. Since release 1.1:
 
+- The walk has its own event place (commits `6e711ca`, `3dc2729`). A walk
+  that met a victim of a running sweep answered `FULL` whenever none of the 7
+  shared event places was free in the one cycle the victim's `SCAN` came
+  back, which the interface does not allow: 8 of 48 such inserts in the
+  bench's new rounds at seed 1. The event FIFO now has 8 places, 7 shared by
+  scan steps and deletes as before and one for the walk, whose event frees
+  it on transfer. While a sweep runs the walk takes an insert only once that
+  place is free, so it never waits for a place with locks held, and every
+  matching victim is removed with a `BULK` event: 0 of 48 answer `FULL`. With
+  `evt_ready` held low, an insert that needs a walk now waits for the
+  consumer (doc/interface.rst, Displacement). The sustained rate (805 per
+  1,000 cycles), the lookup latency (12 edges) and the delete-stream figures
+  are unchanged, and sign-off's function checks pass on the sources
+  (runs/walk_event_place.rst). Two older parts of the bench's `bulk` run,
+  written for the `FULL` answer, now release the held events and require
+  `OK`. The whole bench passes (12 runs in 17 s).
 - Scan steps and deletes share the event places fairly (commit `e161499`).
   Steps come due on a fixed schedule, a due step holds back deletes that
   would take its places, and the first delete after each step takes the
   place the step leaves it. In release 1.1 a `DELETE` in every second
   request let 3 `AGED` events through in 10,000 cycles where 312 steps were
   due; now 312 steps start, each at most 10 cycles late, and every aged
-  session leaves within one pass (runs/scan_delete_sharing.rst). The bench's
-  `aging` and `bulk` runs check this and fail on release 1.1's RTL; the
-  whole bench passes (12 runs in 10 s).
+  session leaves within one pass (runs/scan_delete_sharing.rst).
 - The M6 chip bus bands cross the whole engine (commit `0456cd9`). The top
   blocks M6 over each band from die edge to die edge, its power grid leaves
   the bands free, and its hand-off abstract leaves them open.
   `check-m6-bands-ste` reads signal and supply shapes across the whole die
   and fails on release 1.1's grid with 560 supply shapes in the bands. On
-  the final DEF of run `top_r17` it passes: no top M6 shape, signal or
-  supply, in any of the ten bands, and every band blocked from die edge to
-  die edge.
-- Around the NAT SRAM the top's grid now places its vias up to 0.5 um from
-  the macro, inside the 1 um row cut (commit `4feada5`). With the old 2 um
-  halo the rails of the four rows beside each of the SRAM's long edges met
-  no M5 strap along its width, and in run `rebuild_0456cd9` that was the
-  top's worst static drop, 2.44% on VSS against 2.0% (runs/rebuild_0456cd9.rst,
-  The static drop read again). In `top_r17` sign-off reads 1.08% on VDD and
-  1.00% on VSS.
-- The top's route stage routes its faults again (commit `b5f9871`,
-  `flow/route_faults.tcl`): the nets around each fault lose their wires and
-  are routed again while every other wire is held as fixed shapes
-  (runs/route_faults.rst). Over the spine a net cannot change between M5
-  and M7 at a band's height, and the detailed route of `top_r17` left two
-  such via stacks inside bands after its 20 passes; one round of 217 nets
-  cleared both. But the round broke spacing rules between its new wires and
-  the held ones, which the router did not keep against the held shapes:
-  sign-off's routing check finds 144 faults, all inside the round's area
-  over the spine (108 corner spacings on M2 to M4, 27 end-of-line keep-outs
-  on M4 and M5, 5 end-of-line spacings and one M5 spacing). The stage's own
-  check after the round ran in the same session and found none of them; the
-  router's checker in a fresh session on the written database finds them
-  (39 of the 40 in the one box read so).
-- Run `top_r17` (runs/top_r17.rst) built the top again from its grid on, on
-  the way of `rebuild_0456cd9`. Sign-off's run on it (`signoff run
-  signoff/ste.toml --record`) passed slack (54 of 54 items: setup +5.1 ps,
-  hold +6.5 ps), LVS, the static drop, the electrical, clock, power and
-  simulation checks and the mutant check, and failed its routing check on
-  the 144 faults above, and its DRC check on the same kind of faults in the
-  kit's deck (87 M3 and 14 M2 corner-to-corner spacings, 4 M4 and 6 M5
-  spacings, all inside the round's area): `SIGNOFF FAIL ste (not signed off): 27
-  passed; failed: routing, drc`, so the top is not signed off on this
-  run. The project's own checks pass on its final netlists and DEF, flat
-  timing across both levels included (setup +5.1 ps, hold +5.3 ps, shift
-  hold +6.5 ps); `make handoff` was not run on it.
+  the final DEF of run `top_r17` it passes.
+- Around the NAT SRAM the top's grid places its vias up to 0.5 um from the
+  macro (commit `4feada5`), which took the top's static drop from 2.44% on
+  VSS (run `rebuild_0456cd9`) to 1.08% on VDD and 1.00% on VSS (`top_r17`).
+- Run `top_r17` (runs/top_r17.rst) passed sign-off's slack (setup +5.1 ps,
+  hold +6.5 ps), LVS, drop, electrical, clock, power, simulation and mutant
+  checks and failed routing (144 spacing faults) and DRC (111). Its detailed
+  route had left two M6 pads of via stacks inside bands over the spine, and
+  the route stage's fault round, which routed the nets around them again
+  with the other wires held, traded them for those spacing faults.
+- Third attempt at the bands (commit `69fe0d6`). The two band faults come
+  from the global router's guides: 424 of its M6 guides lie wholly inside
+  bands, each a change of layers from M5 or M4 to M7, and the detailed route
+  moved all but two of those out within its guides. `flow/band_guides.tcl`
+  now gives each such guide way to M5 and M7 guides over the band and M6
+  guides just outside it, so that the change of layers has room outside
+  the band. The fault rounds, now run and checked in processes of their
+  own, are switched off: on `top_r17`'s routed top their check found 143
+  of sign-off's 144 faults, but a round of only the faulting nets left 418,
+  since the router does not keep corner-spacing and end-of-line rules
+  against held wires (runs/route_faults.rst).
+- Run `top_r18`, the top's first global route on the new RTL, read -30.3 ps
+  (total -2,139.7 ps) on `evt_ready` into the event FIFO's head, all SLVT
+  already; the head now loads one word chosen without `evt_ready`
+  (`3dc2729`), and the top is being laid out again as run `top_r19`.
 - `ste_way` is SIGNOFF PASS with 28 checks in `rebuild_0456cd9`, and with
-  29 under `signoff run --release` from a fresh clone of `3dfa76b`; every
-  layout figure equals release 1.1's. No input of the way has changed since.
-- `make ci` passed in a fresh clone of `3dfa76b` with an empty HOME (6
-  passed, 0 failed, 18 minutes with `SIGNOFF_CORES=4`). The commits since
-  change the top's grid, its route stage and the documents, none of which
-  CI runs, and CI was not run again on them.
+  29 under `signoff run --release` from a fresh clone of `3dfa76b`. No input
+  of the way has changed since: the new RTL is in top units only, and the
+  way's stage keys are unchanged.
+- `make ci` passed in a fresh clone of `d26d32c` (the new RTL and bench) with
+  an empty HOME: 6 passed, 0 failed, in 24 minutes with `SIGNOFF_CORES=4`
+  beside the top's global route.
+  The commits since change the top's route stage and the documents, which
+  CI does not run.
 
-The table gives the figures of release 1.1 for the top where run `top_r17`
-has not read them again, the figures of `top_r17` where it has (its layout is
-not signed off), and those of `rebuild_0456cd9` for the bench and the way.
+The table gives the figures of release 1.1 for the top's layout where run
+`top_r17` has not read them again, the figures of `top_r17` where it has (its
+layout is not signed off, and its RTL is that of `e161499`), those of run
+`walk_event_place` for the bench and the top's sources (RTL of `3dc2729`),
+and those of `rebuild_0456cd9` for the way.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `rebuild_0456cd9` | yes |
-| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 805 with about 1,500 sessions stored; 807 to 811 with 4,096 stored (three seeds), below 750 from about 5,400 stored | bench `test=workload` in `rebuild_0456cd9`; `test=load` of run `scan_delete_sharing` | yes |
-| Aging beside a delete stream | every aged session removed within one scan pass; no request kind starves the scan or the deletes | 0 of 5,000 left after the pass, 312 steps in 10,000 cycles each at most 10 cycles late; sweep at `SWEEP_INTERVAL` 16 done in 16,416 cycles; in every 300 cycles at least 24 deletes beside aging steps at `SCAN_INTERVAL` 1 and at least 13 beside a sweep at `SWEEP_INTERVAL` 4 that removes half the sessions (seed 1; the bench's floor is 10) | bench `test=aging` and `test=bulk` in `rebuild_0456cd9`; run `scan_delete_sharing` | yes |
-| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `rebuild_0456cd9` | yes |
+| Peak rate, lookup burst | 1000 per 1,000 cycles | 1000 | bench `test=basic` in `walk_event_place` | yes |
+| Sustained rate, 85% lookups, aging on | at least 750 per 1,000 cycles | 805 with about 1,500 sessions stored; 807 to 811 with 4,096 stored (three seeds), below 750 from about 5,400 stored | bench `test=workload` in `walk_event_place`; `test=load` of run `scan_delete_sharing` | yes |
+| Aging beside a delete stream | every aged session removed within one scan pass; no request kind starves the scan or the deletes | 0 of 5,000 left after the pass, 312 steps in 10,000 cycles each at most 10 cycles late; sweep at `SWEEP_INTERVAL` 16 done in 16,406 cycles; in every 300 cycles at least 24 deletes beside aging steps at `SCAN_INTERVAL` 1 and at least 13 beside a sweep at `SWEEP_INTERVAL` 4 that removes half the sessions (seed 1; the bench's floor is 10) | bench `test=aging` and `test=bulk` in `walk_event_place`; run `scan_delete_sharing` | yes |
+| A walk meeting a sweep's victim | victim removed with a `BULK` event and its slot used, never `FULL` | 0 of 48 inserts `FULL` with `evt_ready` high (8 of 48 on `c28323b`); with events held, 0 of 6 rounds failing and 6 of 6 inserts `OK` after the release | bench `test=bulk` in `walk_event_place` | yes |
+| Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `walk_event_place` | yes |
 | Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 105, way 17 and 21, each with its reason (doc/checks.rst) | top: `walk_event_place`; way: `rebuild_0456cd9` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | `rebuild_0456cd9` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | top: `walk_event_place`; way: `rebuild_0456cd9` | yes |
 | Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `rebuild_0456cd9` | yes |
 | Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `rebuild_0456cd9` | yes |
 | Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `rebuild_0456cd9` | yes |
@@ -120,31 +130,40 @@ not signed off), and those of `rebuild_0456cd9` for the bench and the way.
 
 ## Open items
 
-The top is not signed off on the RTL and floorplan of `0456cd9`. Two
-layouts of it have carried the bands across the spine. In the first
-(`rebuild_0456cd9`) the detailed route left 5 faults, two of them M5 to M7
-via stacks inside bands, and a power grid fault beside the NAT SRAM missed
-the static drop; the grid is mended (`4feada5`). In the second (`top_r17`)
-the route stage's fault round cleared the route's two faults in the bands
-but left 144 spacing faults of its own, so its routing and DRC checks fail
-while slack, LVS and the drop pass. What the fault round needs next: wires held
-so that the router keeps every spacing rule against them, and its closing
-check in a session of its own on the written database (the check in the
-same session found none of the 144), or a
-detailed route that makes its layer changes between M5 and M7 outside the
-bands in the first place. That is the third attempt that the band target
-allows before it is listed as missed; until then the target is not listed
-as missed and the band check passes on `top_r17`. Release 1.1 stays the
-signed-off release.
+The top is not signed off on today's RTL (`3dc2729`) and flow (`69fe0d6`).
+Two layouts of it have carried the bands across the spine, both on the RTL
+of `e161499`. In the first (`rebuild_0456cd9`) the detailed route left 5
+faults, two of them M5 to M7 via stacks inside bands, and a power grid fault
+beside the NAT SRAM missed the static drop; the grid is mended (`4feada5`).
+In the second (`top_r17`) the route stage's fault round cleared the route's
+two faults in the bands but left 144 spacing faults of its own, so its
+routing and DRC checks fail while slack, LVS and the drop pass. The third
+attempt is run `top_r19`: the new RTL, with route guides that keep the
+detailed route's layer changes out of the bands and no fault round. It has
+reached global route only; its detailed route (about three hours), ECO,
+final stage and sign-off at both levels come next, then the own checks,
+the hand-off and a release. Until a top signs off, its routing and DRC
+checks stand in `signoff/pending` with `top_r17`'s figures, and the band
+target is not listed as missed. Release 1.1 stays the signed-off release.
 
-Nothing is in `signoff/pending`. Weaknesses found by reading the design and its runs, which no
-check fails:
+The scripts of the fault rounds (`flow/route_faults_rounds.tcl`,
+`flow/route_faults.tcl`, `flow/route_faults_check.tcl`) stay in the tree but
+no level runs them (`ROUTE_FAULT_ROUNDS_ste = 0` since `69fe0d6`); run
+`top_r17` ran the one-session version of commit `b5f9871`.
 
-- `flow/route_faults.tcl` sets aside every checker marker within 0.06 um of
-  an edge of the checker's own tiles, since the bare checker marks those
-  edges (188 of 193 markers in a box of `rebuild_0456cd9`'s spine); a real
-  fault there would be set aside too, and only sign-off's routing check
-  would find it.
+`signoff/pending` holds the top's routing and DRC rows above. Weaknesses found by
+reading the design and its runs, which no check fails:
+
+- With `evt_ready` held low during a sweep, an insert that needs a walk
+  waits until the consumer takes the walk's last `BULK` event, even when its
+  own walk would meet no matching victim. Meanwhile it probes its rows again
+  every nine cycles (about a tenth of the issue slots), and once four
+  inserts are in flight every request behind them waits too. At most one
+  walk per sweep can remove a victim while events stay held.
+- The fault rounds' check sets aside checker markers within 0.06 um of an
+  edge of the checker's own tiles, in each of its two checks with the tiles
+  moved between them; on `top_r17` the two together found 143 of the 144
+  faults that sign-off's routing check found.
 
 - While scan steps are due back to back (an interval below about 25, or a
   bulk sweep at its reset `SWEEP_INTERVAL`), deletes go at one per step: at
