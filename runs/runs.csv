@@ -163,3 +163,4 @@ top_r17_signoff,2026-12-28,ste,signoff,5.1,,6.5,,144,7389,,"signoff run --record
 walk_event_place,2026-12-28,ste,bench,,,,,,,,"RTL of 3dc2729: the walk's own event place; bench walks meeting sweep victims 0 of 48 FULL (c28323b: 8 of 48), walks while events are held 0 of 6 rounds failing (3 of 6), walks behind a sweep 0 of 6 FULL (5 of 6); sustained 805, latency 12 edges, deletes at least 24 / 13 in 300 cycles; debug build, all 12 runs pass"
 top_r18_gr,2026-12-28,ste,global_route,-30.3,-2139.7,7.9,0,,7261,,"top at 6e711ca (the walk's own event place) from synthesis: no overflow; every failing endpoint on evt_ready into u_event.head_data through three gates after the select tree, all SLVT already; head register restructured in 3dc2729 and the top laid out again as top_r19"
 ci_d26d32c,2026-12-28,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of d26d32c (the walk's event place, its bench and records) with an empty HOME and SIGNOFF_CORES=4, beside the top's global route: 6 passed, 0 failed in 24 minutes"
+top_r19_gr,2026-12-28,ste,global_route,1.7,0.0,7.5,0,,7260,,"top at 3dc2729 (the walk's own event place, the FIFO head loaded without evt_ready) from synthesis: no overflow, 859 endpoints under the 20 ps margin at -64.7 ps before repair; band guides replaced 313 M6 guides inside the bands on 275 nets (top_r17: -21.3 / -161.1)"
