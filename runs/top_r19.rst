@@ -20,7 +20,7 @@ Stage ends::
 
   synthesis to tree   05:38 to 06:13
   global route        06:46 (band guides 20 s after it)
-  detailed route      started 06:49
+  detailed route      started 06:49, still running at 08:50
 
 Global route
 ------------
@@ -42,3 +42,23 @@ worst path of ``top_r18``, is no longer among the five worst.
 The band guides then replaced 313 M6 guides inside the bands, on 275 nets::
 
   band_guides: 10 bands, 313 M6 guides inside them on 275 nets given room outside
+
+Detailed route
+--------------
+
+The router's passes so far, against those of ``top_r17``:
+
+=====  ==========  ==========
+Pass   ``top_r19``  ``top_r17``
+=====  ==========  ==========
+0      18,417      18,363
+1      3,180       3,485
+2      2,055       2,703
+3      130         284
+4      23          182
+=====  ==========  ==========
+
+Pass 4 ended at 08:32, and at 08:50 pass 5 had stood at 80% with 8 faults
+for 17 minutes, one worker alone, as ``top_r17``'s tenth pass did. The route
+was still running when this record was written, so it has no result yet:
+no fault list, no routed timing and no picture.

@@ -25,7 +25,8 @@ way is signed off on it, but the top is not signed off on it.** Release 1.1
 (git tag `v1.1`, run `clean_41ab63f`) is the last release signed off at both
 levels. The top's last layout, `top_r17`, fails sign-off's routing and DRC
 checks (both in `signoff/pending`), and the top on today's RTL and flow
-(run `top_r19`) has been built through global route only. Since release 1.1:
+(run `top_r19`) has been built through global route, with its detailed
+route under way. Since release 1.1:
 
 - The walk has its own event place (commits `6e711ca`, `3dc2729`). A walk
   that met a victim of a running sweep answered `FULL` whenever none of the 7
@@ -79,7 +80,12 @@ checks (both in `signoff/pending`), and the top on today's RTL and flow
 - Run `top_r18`, the top's first global route on the new RTL, read -30.3 ps
   (total -2,139.7 ps) on `evt_ready` into the event FIFO's head, all SLVT
   already; the head now loads one word chosen without `evt_ready`
-  (`3dc2729`), and the top is being laid out again as run `top_r19`.
+  (`3dc2729`). Run `top_r19` laid the top out again: its global route has
+  no overflow and no failing endpoint (+1.7 ps setup, +7.5 ps hold, against
+  -21.3 ps in `top_r17`), and the band guides replaced 313 M6 guides inside
+  the bands. Its detailed route came down to 23 faults in five passes, where
+  `top_r17`'s had 182, and was still running when this was written
+  (runs/top_r19.rst).
 - `ste_way` is SIGNOFF PASS with 28 checks in `rebuild_0456cd9`, and with
   29 under `signoff run --release` from a fresh clone of `3dfa76b`. No input
   of the way has changed since: the new RTL is in top units only, and the
@@ -139,10 +145,10 @@ In the second (`top_r17`) the route stage's fault round cleared the route's
 two faults in the bands but left 144 spacing faults of its own, so its
 routing and DRC checks fail while slack, LVS and the drop pass. The third
 attempt is run `top_r19`: the new RTL, with route guides that keep the
-detailed route's layer changes out of the bands and no fault round. It has
-reached global route only; its detailed route (about three hours), ECO,
-final stage and sign-off at both levels come next, then the own checks,
-the hand-off and a release. Until a top signs off, its routing and DRC
+detailed route's layer changes out of the bands and no fault round. Its
+global route passes with no failing endpoint; its detailed route (about
+three hours), ECO, final stage and sign-off at both levels come next, then
+the own checks, the hand-off and a release. Until a top signs off, its routing and DRC
 checks stand in `signoff/pending` with `top_r17`'s figures, and the band
 target is not listed as missed. Release 1.1 stays the signed-off release.
 
