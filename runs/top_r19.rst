@@ -48,15 +48,15 @@ Detailed route
 
 The router's passes so far, against those of ``top_r17``:
 
-=====  ==========  ==========
+=====  ===========  ===========
 Pass   ``top_r19``  ``top_r17``
-=====  ==========  ==========
-0      18,417      18,363
-1      3,180       3,485
-2      2,055       2,703
-3      130         284
-4      23          182
-=====  ==========  ==========
+=====  ===========  ===========
+0      18,417       18,363
+1      3,180        3,485
+2      2,055        2,703
+3      130          284
+4      23           182
+=====  ===========  ===========
 
 Pass 4 ended at 08:32, and at 08:50 pass 5 had stood at 80% with 8 faults
 for 17 minutes, one worker alone, as ``top_r17``'s tenth pass did. The route
