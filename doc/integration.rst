@@ -28,7 +28,9 @@ sections on the bands and the power grid describe its floorplan, grid and
 sign-off readings while the clock and margin figures are still release
 1.1's. The RTL has changed since in top units only: the event FIFO has an
 eighth place, the walk's own (doc/interface.rst, Displacement). The top on
-that RTL has not yet been laid out beyond global route.
+that RTL, run ``top_r19`` (runs/top_r19.rst), routes with no fault and
+passes the band check, but is not signed off (setup 2.1 ps short at the
+slow corner on ``rsp_ready``).
 
 Pins
 ----
@@ -360,6 +362,8 @@ of ``top_r17`` left two such via stacks inside bands, and the route stage's
 fault round routed their nets again outside them (runs/top_r17.rst). The
 top's route now starts from guides that give each such change of layers room
 outside the bands (``flow/band_guides.tcl``), and its fault rounds are off.
+On the final DEF of run ``top_r19``, routed so with no fault, the check reads
+15,487 signal and 5,292 supply M6 shapes and finds none of them in a band.
 
 Note that the way's abstract (``build/flow/ste_way/views/ste_way.lef``) is
 written with its occupied layers bloated, so its M6 obstruction covers the

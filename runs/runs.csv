@@ -164,3 +164,6 @@ walk_event_place,2026-12-28,ste,bench,,,,,,,,"RTL of 3dc2729: the walk's own eve
 top_r18_gr,2026-12-28,ste,global_route,-30.3,-2139.7,7.9,0,,7261,,"top at 6e711ca (the walk's own event place) from synthesis: no overflow; every failing endpoint on evt_ready into u_event.head_data through three gates after the select tree, all SLVT already; head register restructured in 3dc2729 and the top laid out again as top_r19"
 ci_d26d32c,2026-12-28,both,ci,,,,,,,,".ci/run (make ci) in a fresh clone of d26d32c (the walk's event place, its bench and records) with an empty HOME and SIGNOFF_CORES=4, beside the top's global route: 6 passed, 0 failed in 24 minutes"
 top_r19_gr,2026-12-28,ste,global_route,1.7,0.0,7.5,0,,7260,,"top at 3dc2729 (the walk's own event place, the FIFO head loaded without evt_ready) from synthesis: no overflow, 859 endpoints under the 20 ps margin at -64.7 ps before repair; band guides replaced 313 M6 guides inside the bands on 275 nets (top_r17: -21.3 / -161.1)"
+top_r19_route,2026-12-28,ste,route,-46.9,-5253.9,-11.3,0,0,7260,,"detailed route from the band guides: 0 faults after 9 passes (18417 3180 2055 130 23 3 3 10 0) in 2 h 10 min, peak 25.2 GB; no fault round (top_r17: 2 band faults after 20 passes)"
+top_r19,2026-12-28,ste,final,-35.5,-75.4,-16.3,0,0,7260,,"ECO: 398 Vt swaps; flow reads test_scan_out[25] -35.5 ps against its 40 ps tighter output budget and hold -16.3 ps on test_scan_in[39] into u_way3; check-m6-bands-ste PASS (0 signal, 0 supply shapes in the 10 bands)"
+top_r19_signoff,2026-12-28,ste,signoff,-2.1,,3.4,,0,7260,,"signoff run without --record: SIGNOFF FAIL, 25 passed; routing and DRC find no fault (fail only on top_r17's pending rows), LVS, ir 1.12%, clocks, port skew 40.1 ps pass; slack fails by 2.1 ps on rsp_ready into u_response.read_pointer[1] (SS, func and mbist); levels (way's release report older than the top's RTL) and record (no --record) fail"

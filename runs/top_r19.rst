@@ -20,7 +20,8 @@ Stage ends::
 
   synthesis to tree   05:38 to 06:13
   global route        06:46 (band guides 20 s after it)
-  detailed route      started 06:49, still running at 08:50
+  detailed route      06:49 to 09:04
+  ECO and final       09:16
 
 Global route
 ------------
@@ -46,7 +47,9 @@ The band guides then replaced 313 M6 guides inside the bands, on 275 nets::
 Detailed route
 --------------
 
-The router's passes so far, against those of ``top_r17``:
+The router came down to no fault in nine passes (2 h 10 min of its own time,
+a peak of 25.2 GB), where ``top_r17``'s ran all 20 and kept its two band
+faults:
 
 =====  ===========  ===========
 Pass   ``top_r19``  ``top_r17``
@@ -56,9 +59,63 @@ Pass   ``top_r19``  ``top_r17``
 2      2,055        2,703
 3      130          284
 4      23           182
+5      3            145
+6      3            121
+7      10           113
+8      0            94
 =====  ===========  ===========
 
-Pass 4 ended at 08:32, and at 08:50 pass 5 had stood at 80% with 8 faults
-for 17 minutes, one worker alone, as ``top_r17``'s tenth pass did. The route
-was still running when this record was written, so it has no result yet:
-no fault list, no routed timing and no picture.
+``reports/route_drc.rpt`` is empty, so no fault round was needed (they are
+off anyway). Pass 5 stood at 80% with 8 faults for about 20 minutes, one
+worker alone. The routed report read -46.9 ps setup
+(``u_ingress.head_entry[99]`` into ``u_hash.rows[16]``) and -11.3 ps hold
+(``test_scan_in[38]`` into ``u_way3``).
+
+ECO and final stage
+-------------------
+
+The ECO stage made 398 Vt swaps and left, against the flow's own budgets,
+-35.5 ps on ``test_scan_out[25]`` (the flow's output budgets are 40 ps
+tighter than sign-off's, as in ``top_r17``) and -16.3 ps hold on
+``test_scan_in[39]`` into ``u_way3`` (``-82.9`` ps in all, on scan inputs of
+``u_way1`` and ``u_way3``). The final stage wrote the GDS at 09:16.
+
+``check-m6-bands-ste`` on the final DEF::
+
+  check-m6-bands-ste: PASS, 10 bands of 4 ways across the die (x 0.000 to 470.664 um): 0 signal and 0 supply shapes inside them, 0 stretches without blockage; 15487 signal and 5292 supply M6 wires, patches and vias of 56941 nets and 2 special nets read
+
+The routed top after the ECO stage is ``doc/images/ste_routed_top_r19.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/ste.toml -j 12`` ran from 09:22 to 10:06 without
+``--record`` (``runs/excerpts/top_r19_signoff.txt``)::
+
+  SIGNOFF FAIL ste (not signed off): 25 passed; failed: routing, drc, slack, levels, record
+
+The routing check finds no fault and the kit's DRC deck none
+(``drc_violations`` 0, on 308 of the die's 1,536 windows as sign-off draws
+them); both fail only on their rows in ``signoff/pending``, which still held
+``top_r17``'s faults and under which nothing fails now. LVS, the static drop
+(1.12%, 7.9 mV, against 2.0%), clocks (skew 81 ps, slew 37.2 ps), port skew
+(40.1 ps against 44.45), electrical, power (274.0 mW), gatesim, equivalence
+and the mutant check pass. ``levels`` fails because the way's ``--release``
+report predates the top's new RTL, though no input of the way changed, and
+``record`` because the run was made without ``--record``.
+
+The slack check fails on 2 of 54 items, setup at the slow
+corner in func and mbist, by 2.1 ps on one input path, and every other
+timing item passes (setup +91.8 ps typical and +136.8 ps fast; hold +3.4 ps
+fast, +27.3 ps slow, +15.6 ps typical; shift +9.0 ns)::
+
+  0.9072 ^ rsp_ready (in)                          input external delay 445 ps
+  ...      AOI21x1_SL, BUFx2_R (a hold buffer, 48 ps), BUFx4f_SL,
+           OR3x1_R (72.6 ps), BUFx2_L, XNOR2x2_R, OR3x1_R, INVx1_R
+  1.2349 ^ u_response.read_pointer[1]_reg/D
+  -0.0021  slack (VIOLATED)
+
+The path still holds RVT and LVT cells (the 72.6 ps OR3x1 among them), so
+a Vt swap on the routed database, a scripted ECO stage, is the next step.
+The ECO stage's report lists only its five worst paths, all on scan outputs,
+so how the flow's constraints read this path was not looked at.

@@ -9,9 +9,9 @@ copies of one hardened partition `ste_way`, one per cuckoo way, each with six
 banks of a 256 x 128 key SRAM and a 256 x 64 result SRAM. The engine has 49
 SRAM macros, memory BIST at speed on every macro, and 40 scan chains.
 
-![ste routed](doc/images/ste_routed_top_r17.png)
+![ste routed](doc/images/ste_routed_top_r19.png)
 
-The picture is the routed top of run `top_r17` (470.7 x 310.7 um, not
+The picture is the routed top of run `top_r19` (470.7 x 310.7 um, not
 signed off, see Status), drawn by `make routed-image-ste`: the four ways as their abstracts (red, with their
 supply pins) around the 48 um spine, the top's routing in tan, and the ten
 M6 chip bus band blockages (grey) crossing the spine between the ways.
@@ -23,10 +23,10 @@ Release 1.1's routed top, in which the bands stopped at the spine, is
 **The RTL now gives the displacement walk an event place of its own, and the
 way is signed off on it, but the top is not signed off on it.** Release 1.1
 (git tag `v1.1`, run `clean_41ab63f`) is the last release signed off at both
-levels. The top's last layout, `top_r17`, fails sign-off's routing and DRC
-checks (both in `signoff/pending`), and the top on today's RTL and flow
-(run `top_r19`) has been built through global route, with its detailed
-route under way. Since release 1.1:
+levels. The top on today's RTL and flow (run `top_r19`) carries the bands across
+the spine with no routing or DRC fault, but its sign-off misses setup by
+2.1 ps on one input path and has two record items open, all three in
+`signoff/pending`. Since release 1.1:
 
 - The walk has its own event place (commits `6e711ca`, `3dc2729`). A walk
   that met a victim of a running sweep answered `FULL` whenever none of the 7
@@ -83,8 +83,14 @@ route under way. Since release 1.1:
   (`3dc2729`). Run `top_r19` laid the top out again: its global route has
   no overflow and no failing endpoint (+1.7 ps setup, +7.5 ps hold, against
   -21.3 ps in `top_r17`), and the band guides replaced 313 M6 guides inside
-  the bands. Its detailed route came down to 23 faults in five passes, where
-  `top_r17`'s had 182, and was still running when this was written
+  the bands. Its detailed route ended with no fault after nine passes,
+  where `top_r17`'s kept two band faults through 20, and `check-m6-bands-ste`
+  passes on its final DEF. Sign-off (`SIGNOFF FAIL`, 25 passed) finds no
+  routing or DRC fault and passes LVS, the static drop (1.12%), clocks and
+  port skew (40.1 ps); it fails slack by 2.1 ps at the slow corner
+  (`rsp_ready` into `u_response.read_pointer[1]`, a path with RVT cells
+  left), `levels`, since the way's release report predates the top's new
+  RTL, and `record`, since the run was made without `--record`
   (runs/top_r19.rst).
 - `ste_way` is SIGNOFF PASS with 28 checks in `rebuild_0456cd9`, and with
   29 under `signoff run --release` from a fresh clone of `3dfa76b`. No input
@@ -96,9 +102,9 @@ route under way. Since release 1.1:
   The commits since change the top's route stage and the documents, which
   CI does not run.
 
-The table gives the figures of release 1.1 for the top's layout where run
-`top_r17` has not read them again, the figures of `top_r17` where it has (its
-layout is not signed off, and its RTL is that of `e161499`), those of run
+The table gives the figures of release 1.1 or of run `top_r17` for the top's
+layout where run `top_r19` has not read them again, the figures of `top_r19`
+where it has (its layout is not signed off), those of run
 `walk_event_place` for the bench and the top's sources (RTL of `3dc2729`),
 and those of `rebuild_0456cd9` for the way.
 
@@ -114,21 +120,21 @@ and those of `rebuild_0456cd9` for the way.
 | Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `rebuild_0456cd9` | yes |
 | Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `rebuild_0456cd9` | yes |
 | Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `rebuild_0456cd9` | yes |
-| Setup, top | 0 ps in every mode at all three corners | +5.1 ps at the slow corner in func and mbist (`u_collect.walk_read_return` into `u_hash.rows[23]`); +100.8 ps typical, +149.0 ps fast | sign-off of `top_r17` (not signed off) | yes |
-| Hold, top | 0 ps | +6.5 ps (fast, `u_displace.insert_word[44]` into `u_issue.cmd_result[44]`), +27.1 ps (slow) | sign-off of `top_r17` (not signed off) | yes |
-| Port skew, top | 44.45 ps | 25.0 ps | `clean_41ab63f` | yes |
+| Setup, top | 0 ps in every mode at all three corners | -2.1 ps at the slow corner in func and mbist (`rsp_ready` into `u_response.read_pointer[1]`); +91.8 ps typical, +136.8 ps fast, +9.0 ns in shift | sign-off of `top_r19` (not signed off) | no |
+| Hold, top | 0 ps | +3.4 ps (fast), +27.3 ps (slow), +15.6 ps (typical) | sign-off of `top_r19` (not signed off) | yes |
+| Port skew, top | 44.45 ps | 40.1 ps | sign-off of `top_r19` (not signed off) | yes |
 | Slew and clock slew, top | 0.32 ns, 60 ps; 50 ps at the ways' `clk` pins | 312.8 ps (fast), 40.8 ps; 46.2 ps at the ways' `clk` pins (slow) | `clean_41ab63f` | yes |
-| Static drop, top | 2.0% | 1.08% VDD, 1.00% VSS | sign-off of `top_r17` (not signed off) | yes |
-| Static drop, engine (way + top) | 2.5% per rail | VDD 0.436% + 1.08% = 1.52%, VSS 0.411% + 1.00% = 1.41% | `rebuild_0456cd9` (way), `top_r17` (top) | yes |
-| Routing and LVS, top | no fault | LVS passes; the routing check finds 144 spacing faults (corner spacing and end-of-line rules on M2 to M5) between the wires of the route stage's fault round and the held wires, over the spine | sign-off of `top_r17` | no |
-| DRC, top | kit deck | 87 M3 and 14 M2 corner-to-corner spacings, 4 M4 and 6 M5 spacings, all inside the area that the route stage's fault round rerouted | sign-off of `top_r17` | no |
+| Static drop, top | 2.0% | 1.12% (7.9 mV) | sign-off of `top_r19` (not signed off) | yes |
+| Static drop, engine (way + top) | 2.5% per rail | at most 0.436% + 1.12% = 1.56% | `rebuild_0456cd9` (way), `top_r19` (top) | yes |
+| Routing and LVS, top | no fault | no routing fault and LVS passes; the check fails only on its stale row of `top_r17` in `signoff/pending`, now removed | sign-off of `top_r19` | yes |
+| DRC, top | kit deck | no fault on the 308 windows that sign-off drew; fails only on its stale pending row, now removed | sign-off of `top_r19` | yes |
 | Flat timing, both levels | 0 ps in every mode and corner | all six runs pass: setup +5.1 ps (slow, func and mbist), `u_way2/ret_valid` into `u_collect.col_echo[40]` +9.0 ps, hold +5.3 ps (fast), shift hold +6.5 ps | `check-flat-timing` on `top_r17` | yes |
 | Clock balance, ways against spine | within 100 ps | -8.5 to 13.3 ps | `check-flat-timing` on `top_r17` | yes |
 | Scan chains | 40 chains of at most 800 | 40 chains of 447 to 762, flushed | `check-sim` on `top_r17` | yes |
 | Four-state reset, top | no control output unknown | known at 318 of 318 edges | `check-sim` on `top_r17` | yes |
 | MBIST at speed, every macro | failing macro and address by config read | 49 of 49 macros, and an injected fault in each of two engines found | `check-mbist-macros`, `check-mbist-fault` on `top_r17` | yes |
 | Memory-path rules | no gate after read data, one 2:1 mux ahead of inputs | pass at both levels | `check-memory-paths-*` in `clean_41ab63f` | yes |
-| Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | 0 of 15,776 signal and 0 of 5,292 supply M6 shapes in the 10 bands, and every band blocked across the die | `check-m6-bands-ste` on the final DEF of `top_r17` (not signed off) | yes |
+| Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | 0 of 15,487 signal and 0 of 5,292 supply M6 shapes in the 10 bands, and every band blocked across the die; routed with no fault | `check-m6-bands-ste` on the final DEF of `top_r19` (not signed off) | yes |
 | Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_41ab63f` | yes |
 | Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_41ab63f` | yes |
 | SLVT share | at most 25% of cells | way 6.4%, top 13.3% | final stage reports of `rebuild_0456cd9` (way) and `top_r17` (top) | yes |
@@ -136,7 +142,8 @@ and those of `rebuild_0456cd9` for the way.
 
 ## Open items
 
-The top is not signed off on today's RTL (`3dc2729`) and flow (`69fe0d6`).
+The top is not signed off on today's RTL (`3dc2729`) and flow (`69fe0d6`),
+though its third layout routes clean.
 Two layouts of it have carried the bands across the spine, both on the RTL
 of `e161499`. In the first (`rebuild_0456cd9`) the detailed route left 5
 faults, two of them M5 to M7 via stacks inside bands, and a power grid fault
@@ -145,19 +152,20 @@ In the second (`top_r17`) the route stage's fault round cleared the route's
 two faults in the bands but left 144 spacing faults of its own, so its
 routing and DRC checks fail while slack, LVS and the drop pass. The third
 attempt is run `top_r19`: the new RTL, with route guides that keep the
-detailed route's layer changes out of the bands and no fault round. Its
-global route passes with no failing endpoint; its detailed route (about
-three hours), ECO, final stage and sign-off at both levels come next, then
-the own checks, the hand-off and a release. Until a top signs off, its routing and DRC
-checks stand in `signoff/pending` with `top_r17`'s figures, and the band
-target is not listed as missed. Release 1.1 stays the signed-off release.
+detailed route's layer changes out of the bands and no fault round. It
+routes with no fault and the band check passes, so the band target is met
+by that layout. What is left: a scripted Vt-swap ECO for the 2.1 ps setup
+miss, the way's `--release` run on today's sources, a `--record` sign-off
+at both levels, the own checks (flat timing among them, not yet run on
+`top_r19`), the hand-off and a release. `signoff/pending` holds those three
+items with their figures. Release 1.1 stays the signed-off release.
 
 The scripts of the fault rounds (`flow/route_faults_rounds.tcl`,
 `flow/route_faults.tcl`, `flow/route_faults_check.tcl`) stay in the tree but
 no level runs them (`ROUTE_FAULT_ROUNDS_ste = 0` since `69fe0d6`); run
 `top_r17` ran the one-session version of commit `b5f9871`.
 
-`signoff/pending` holds the top's routing and DRC rows above. Weaknesses found by
+`signoff/pending` holds the top's slack, levels and record rows above. Weaknesses found by
 reading the design and its runs, which no check fails:
 
 - With `evt_ready` held low during a sweep, an insert that needs a walk
