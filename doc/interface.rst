@@ -452,7 +452,12 @@ at its acceptance removes it with a ``BULK`` event instead of moving it, and
 uses the slot. The walk has an event place of its own for this, and while a
 sweep runs it starts only once the ``BULK`` event of its previous removal has
 been transferred. With ``evt_ready`` held low, an insert that needs a walk can
-therefore wait for the consumer, and the requests behind it wait with it.
+therefore wait for the consumer, and so can the requests that stall at issue
+while it is in flight: a lookup of its key, an insert or delete that shares
+one of its rows, an insert that finds four inserts in flight, and a secret,
+``NAT_BASE`` or ``NAT_RANGE`` write. Requests issue in acceptance order, so
+every request behind one of those waits as well; other requests accepted
+after the insert may answer first, as Ordering allows.
 
 MBIST mode
 ~~~~~~~~~~
