@@ -8,17 +8,10 @@
 # (runs/top_eco_slew.rst).
 
 source flow/load.tcl
-set ::clock_tree_built 1
-load_stage $stage_dir/5_route.odb
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_route.spef
-}
+source flow/eco_list.tcl
+set swaps [load_routed $stage_dir]
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# The swaps chosen so far
-source flow/eco_list.tcl
-set swaps [read_swaps $stage_dir/eco_swaps.txt]
 
 proc slew_violations {file} {
   report_check_types -max_slew -violators > $file

@@ -282,9 +282,13 @@ STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_
   $(LEVEL_SETTINGS_$(1))
 # The top's ECO also swaps cells on paths under ECO_HOLD_PS of hold to a
 # slower Vt, where the setup slack at the cell stays above ECO_HOLD_SETUP_PS
-# (flow/eco_hold.tcl)
+# (flow/eco_hold.tcl), and then the cells of each path under ECO_SETUP_PS of
+# setup to the fastest Vt, where the hold slack at the cell stays above
+# ECO_HOLD_PS (flow/eco_setup.tcl). ECO_SETUP_PS is 10, 5 ps above the
+# margin of the stage's repair_timing, since in run top_r19 sign-off read an
+# input path 2.1 ps short that the stage had left as it was.
 ECO_SETTINGS_ste_way :=
-ECO_SETTINGS_ste := ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20
+ECO_SETTINGS_ste := ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20 ECO_SETUP_PS=10
 ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1)) $(ECO_SETTINGS_$(1)) BLOCK_MODEL=$(CLOSE_MODEL_$(1))
 
 define route_rules
@@ -320,7 +324,7 @@ $(FLOW_BUILD)/$(1)/$(if $(filter-out 0,$(ROUTE_FAULT_ROUNDS_$(1))),5_route_detai
 
 $(FLOW_BUILD)/$(1)/keys/eco.key: $(FLOW_BUILD)/$(1)/5_route.odb flow-force
 	@$(FLOW_STAMP) $$@ $(KIT_SETTINGS) $(call ECO_ENV,$(1)) \
-	  flow/eco.tcl flow/eco_names.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_list.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
+	  flow/eco.tcl flow/eco_names.tcl flow/eco_swaps.tcl $(if $(filter 0,$(ECO_REROUTE_$(1))),flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_setup.tcl flow/eco_list.tcl,flow/eco_faults.tcl) flow/stage_report.tcl flow/load.tcl flow/kit.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc \
 	  $(FLOW_BUILD)/$(1)/5_route.odb $(FLOW_BUILD)/$(1)/5_route.spef $(CLOSE_INPUTS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
@@ -328,6 +332,7 @@ $(FLOW_BUILD)/$(1)/5_2_eco.odb: $(FLOW_BUILD)/$(1)/keys/eco.key
 	$(if $(filter 1,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_faults,$(OPENROAD_RUN) flow/eco_faults.tcl))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_slew,$(OPENROAD_RUN) flow/eco_slew.tcl,$(call ECO_ENV,$(1))))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_hold,$(OPENROAD_RUN) flow/eco_hold.tcl,$(call ECO_ENV,$(1))))
+	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_setup,$(OPENROAD_RUN) flow/eco_setup.tcl,$(call ECO_ENV,$(1))))
 	$(if $(filter 0,$(ECO_REROUTE_$(1))),$(call run_tool,$(1),5_2_eco_swaps,$(OPENROAD_RUN) flow/eco_swaps.tcl,BLOCK_MODEL=$(CLOSE_MODEL_$(1))))
 
 # The stream merges the blocks' GDS, so a block's new layout streams the level again
