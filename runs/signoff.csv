@@ -25,8 +25,10 @@ ste_way,bench_peak_sweep_permille,936
 ste_way,bench_peak_touch_permille,984
 ste_way,bench_scan_delete_fewest,24
 ste_way,bench_sustained_permille,805
-ste_way,bench_sweep_delete_cycles,16416
+ste_way,bench_sweep_delete_cycles,16406
 ste_way,bench_sweep_delete_fewest,13
+ste_way,bench_sweep_walk_full,0
+ste_way,bench_sweep_walk_ok,48
 ste_way,cell_area_um2,2972.93
 ste_way,core_area_um2,28791.4
 ste_way,die_area_um2,28904.3
