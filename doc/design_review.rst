@@ -241,7 +241,8 @@ part, as the last column says.
      - The recorded figures are committed first, and ``signoff run
        --release`` and the hand-off then run from a fresh clone of that
        commit on the same build.
-     - followed for the way in run ``rebuild_0456cd9``: its figures were
-       committed in ``3dfa76b``, and ``signoff run --release`` ran from a
-       fresh clone of that commit on the same build (SIGNOFF PASS, record
-       24 of 24); not yet for the top, which is not signed off on that run
+     - followed for the way in runs ``rebuild_0456cd9`` and ``top_r20``:
+       the figures were committed in ``3dfa76b`` and ``15a7018``, and
+       ``signoff run --release`` ran from a fresh clone of each on the same
+       build (SIGNOFF PASS, record 24 of 24 and 26 of 26); not yet for the
+       top, which is not signed off on today's RTL

@@ -30,7 +30,9 @@ sign-off readings while the clock and margin figures are still release
 eighth place, the walk's own (doc/interface.rst, Displacement). The top on
 that RTL, run ``top_r19`` (runs/top_r19.rst), routes with no fault and
 passes the band check, but is not signed off (setup 2.1 ps short at the
-slow corner on ``rsp_ready``).
+slow corner on ``rsp_ready``). Run ``top_r20`` (runs/top_r20.rst) lays both
+levels out again with a setup step in the top's ECO; its way signs off with
+release 1.1's layout figures, and its top is not finished.
 
 Pins
 ----

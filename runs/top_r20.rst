@@ -1,0 +1,89 @@
+Both levels again from an empty build folder, with the setup Vt swaps in the top's ECO (run top_r20)
+======================================================================================================
+
+The build folder of run ``top_r19`` was gone, so this run lays out both
+levels again from synthesis, at 8 threads as before: the way on the sources
+of ``682ddcb`` and the top on the same RTL (``3dc2729``) with the ECO stage
+of ``b924a93``. That commit adds a step to the top's ECO stage,
+``flow/eco_setup.tcl``: every endpoint under 10 ps of setup in the flow's
+timing gets the cells of its worst path moved to SLVT, launch end first,
+until it clears, and a swap that takes the hold slack at the cell under
+5 ps is undone. Sign-off of ``top_r19`` read ``rsp_ready`` into
+``u_response.read_pointer[1]`` 2.1 ps short at the slow corner through RVT
+and LVT cells, which the stage's ``repair_timing`` had left. The same commit
+keeps the hold and setup swaps off the launch clock's tree (see below).
+
+The stages before the ECO read no file that changed since ``top_r19``, so
+they are expected to give its databases again; the figures below compare
+them.
+
+Stage ends (2027-01-01)::
+
+  ste_way  synthesis            06:26
+           tree stage           06:31
+           global route         06:48
+           detailed route       07:44
+           ECO                  09:39
+           final, views         09:42
+  ste      synthesis            06:27
+           tree stage           10:40
+           global route         running at 10:55
+
+The way
+-------
+
+Every figure equals run ``rebuild_0456cd9``'s: 13,171 cells after
+synthesis, global route +20.7 ps setup and +2.1 ps hold with no overflow,
+4 faults after the detailed route (53 min), 3 faults after the ECO's first
+route and 6 after each of its two rounds (43, 34 and 31 min),
+``eco_faults: 2 distinct faults in the router's report, 0 confirmed on the
+written database``, and a final stage of +5.7 ps setup, +5.3 ps hold,
+2,973 um2 of cells and 6.4% SLVT.
+
+``make signoff-run-ste_way`` (``--record``, 6 cores) ran beside the top's
+placement and tree::
+
+  SIGNOFF PASS ste_way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout's figures in ``runs/signoff.csv`` stayed as they were; the
+bench's moved with the top's RTL of ``3dc2729``, which the way is tested
+inside: a sweep beside deletes ends in 16,406 cycles (16,416 before), and
+two new figures count 48 walks that meet a sweep's victim answering ``OK``
+and 0 ``FULL``. Those figures were committed in ``15a7018``, and ``signoff
+run signoff/ste_way.toml --release`` then ran from a fresh clone of that
+commit on the same build folder::
+
+  SIGNOFF PASS ste_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed 26 of 26 items, and the clone's tree stayed clean.
+Both runs' verdict lines are in ``runs/excerpts/top_r20_way_signoff.txt``.
+
+The ECO's path reading
+----------------------
+
+The hold and setup steps now read their paths through one procedure in
+``flow/eco_list.tcl``. Tried on this run's routed way in a scratch folder,
+OpenSTA listed each path's pins from the endpoint back through the launch
+flop to the clock port: for the way's worst hold path, ``key_word[59]``'s
+scan input, the pins ran on through nine clock buffers to ``clk``. The hold
+step, which walked that list reversed, so tried the clock tree's buffers
+first, from the root; a slower leaf buffer delays the capture of every
+register on the leaf, which the step did not read (it checked only setup at
+the buffer). On that path it slowed the leaf buffer
+``clkbuf_leaf_23_clk_input_regs`` to RVT before the launch flop. Whether it
+did so in ``top_r19``'s ECO was not read, since that run's swap list is
+gone. The procedure now stops at the first pin that carries a clock, and
+the hold step walks the data path from the capture end, as its comment
+says. Reading the pins' clocks while the path ends were still held crashed
+openroad in ``Path::vertex``; the path ends are now read out first.
+
+On the routed way in the scratch folder (hold 5 ps, setup 10 ps), the hold
+step made 1 swap (the launch flop) and the setup step took 7 endpoints from
+-2.4 to 9.4 ps up to 10.2 to 34.2 ps with 12 swaps, none undone for hold.
+The way's own ECO stage reroutes instead and does not run these steps.
+
+The top
+-------
+
+Global route began its repair with 859 endpoints under the 20 ps margin,
+the worst at -64.7 ps, as in ``top_r19``.

@@ -23,10 +23,14 @@ Release 1.1's routed top, in which the bands stopped at the spine, is
 **The RTL now gives the displacement walk an event place of its own, and the
 way is signed off on it, but the top is not signed off on it.** Release 1.1
 (git tag `v1.1`, run `clean_41ab63f`) is the last release signed off at both
-levels. The top on today's RTL and flow (run `top_r19`) carries the bands across
-the spine with no routing or DRC fault, but its sign-off misses setup by
-2.1 ps on one input path and has two record items open, all three in
-`signoff/pending`. Since release 1.1:
+levels. The last finished top layout on today's RTL is run `top_r19`
+(recorded in commit `17ee588`): it carries the bands across the spine with
+no routing or DRC fault, but its sign-off misses setup by 2.1 ps on one
+input path and has two record items open, all three in `signoff/pending`.
+The top's ECO stage now swaps the cells of every path under 10 ps of setup
+to SLVT, and run `top_r20` lays both levels out again with it; the way is
+signed off in that run, and the top had not reached sign-off when this was
+written (runs/top_r20.rst). Since release 1.1:
 
 - The walk has its own event place (commits `6e711ca`, `3dc2729`). A walk
   that met a victim of a running sweep answered `FULL` whenever none of the 7
@@ -92,21 +96,31 @@ the spine with no routing or DRC fault, but its sign-off misses setup by
   left), `levels`, since the way's release report predates the top's new
   RTL, and `record`, since the run was made without `--record`
   (runs/top_r19.rst).
-- `ste_way` is SIGNOFF PASS with 28 checks in `rebuild_0456cd9`, and with
-  29 under `signoff run --release` from a fresh clone of `3dfa76b`. No input
-  of the way has changed since: the new RTL is in top units only, and the
-  way's stage keys are unchanged.
-- `make ci` passed in a fresh clone of `d26d32c` (the new RTL and bench) with
-  an empty HOME: 6 passed, 0 failed, in 24 minutes with `SIGNOFF_CORES=4`
-  beside the top's global route.
-  The commits since change the top's route stage and the documents, which
-  CI does not run.
+- The top's ECO stage gains a setup step (commit `b924a93`,
+  `flow/eco_setup.tcl`): each endpoint under 10 ps of setup in the flow's
+  timing gets the cells of its worst path moved to SLVT until it clears, and
+  a swap that takes the cell's hold slack under 5 ps is undone. The hold and
+  setup steps now leave the launch clock's tree alone: the hold step had
+  walked each path's pins from the clock port, so it could slow a leaf clock
+  buffer, which moves the capture of every register on the leaf, checked
+  only for setup at the buffer (runs/top_r20.rst).
+- `ste_way` was laid out again from synthesis in run `top_r20`, with every
+  layout figure of `rebuild_0456cd9`, and is SIGNOFF PASS with 28 checks
+  under `--record` and with 29 under `signoff run --release` from a fresh
+  clone of `15a7018` on the same build (record 26 of 26). The bench's figures
+  in `runs/signoff.csv` moved with the top's RTL, which the way is tested
+  inside.
+- `make ci` passed in a fresh clone of `b924a93` with an empty HOME: 6
+  passed, 0 failed, in 44 minutes with `SIGNOFF_CORES=4` beside the way's ECO
+  stage (24 minutes beside the top's global route on `d26d32c`), over the
+  20 minutes it aims at. The commits since record runs and change
+  documents, which CI does not read.
 
 The table gives the figures of release 1.1 or of run `top_r17` for the top's
 layout where run `top_r19` has not read them again, the figures of `top_r19`
 where it has (its layout is not signed off), those of run
 `walk_event_place` for the bench and the top's sources (RTL of `3dc2729`),
-and those of `rebuild_0456cd9` for the way.
+and those of the way's sign-off in run `top_r20` for the way.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -115,17 +129,17 @@ and those of `rebuild_0456cd9` for the way.
 | Aging beside a delete stream | every aged session removed within one scan pass; no request kind starves the scan or the deletes | 0 of 5,000 left after the pass, 312 steps in 10,000 cycles each at most 10 cycles late; sweep at `SWEEP_INTERVAL` 16 done in 16,406 cycles; in every 300 cycles at least 24 deletes beside aging steps at `SCAN_INTERVAL` 1 and at least 13 beside a sweep at `SWEEP_INTERVAL` 4 that removes half the sessions (seed 1; the bench's floor is 10) | bench `test=aging` and `test=bulk` in `walk_event_place`; run `scan_delete_sharing` | yes |
 | A walk meeting a sweep's victim | victim removed with a `BULK` event and its slot used, never `FULL` | 0 of 48 inserts `FULL` with `evt_ready` high (8 of 48 on `c28323b`); with events held, 0 of 6 rounds failing and 6 of 6 inserts `OK` after the release | bench `test=bulk` in `walk_event_place` | yes |
 | Lookup latency | at most 13 edges | 12 edges | bench `test=workload` in `walk_event_place` | yes |
-| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 105, way 17 and 21, each with its reason (doc/checks.rst) | top: `walk_event_place`; way: `rebuild_0456cd9` | yes |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | top: `walk_event_place`; way: `rebuild_0456cd9` | yes |
-| Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `rebuild_0456cd9` | yes |
-| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `rebuild_0456cd9` | yes |
-| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `rebuild_0456cd9` | yes |
+| Mutants caught | 85% of 30, 70% of 20 | top 100% and 80%, way 93% and 100%; survivors top 90, 92, 102 and 105, way 17 and 21, each with its reason (doc/checks.rst) | top: `walk_event_place`; way: `top_r20` | yes |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, way 100% | top: `walk_event_place`; way: `top_r20` | yes |
+| Setup and hold, way | 0 ps in every mode at all three corners | +5.7 ps and +5.3 ps | `top_r20` (way) | yes |
+| Static drop, way | 0.5% | 0.436% VDD, 0.411% VSS | `top_r20` (way) | yes |
+| Slew, clock slew, routing, DRC and LVS, way | kit and Liberty limits, 60 ps clock slew | all pass | `top_r20` (way) | yes |
 | Setup, top | 0 ps in every mode at all three corners | -2.1 ps at the slow corner in func and mbist (`rsp_ready` into `u_response.read_pointer[1]`); +91.8 ps typical, +136.8 ps fast, +9.0 ns in shift | sign-off of `top_r19` (not signed off) | no |
 | Hold, top | 0 ps | +3.4 ps (fast), +27.3 ps (slow), +15.6 ps (typical) | sign-off of `top_r19` (not signed off) | yes |
 | Port skew, top | 44.45 ps | 40.1 ps | sign-off of `top_r19` (not signed off) | yes |
 | Slew and clock slew, top | 0.32 ns, 60 ps; 50 ps at the ways' `clk` pins | 312.8 ps (fast), 40.8 ps; 46.2 ps at the ways' `clk` pins (slow) | `clean_41ab63f` | yes |
 | Static drop, top | 2.0% | 1.12% (7.9 mV) | sign-off of `top_r19` (not signed off) | yes |
-| Static drop, engine (way + top) | 2.5% per rail | at most 0.436% + 1.12% = 1.56% | `rebuild_0456cd9` (way), `top_r19` (top) | yes |
+| Static drop, engine (way + top) | 2.5% per rail | at most 0.436% + 1.12% = 1.56% | `top_r20` (way), `top_r19` (top) | yes |
 | Routing and LVS, top | no fault | no routing fault and LVS passes; the check fails only on its stale row of `top_r17` in `signoff/pending`, now removed | sign-off of `top_r19` | yes |
 | DRC, top | kit deck | no fault on the 308 windows that sign-off drew; fails only on its stale pending row, now removed | sign-off of `top_r19` | yes |
 | Flat timing, both levels | 0 ps in every mode and corner | all six runs pass: setup +5.1 ps (slow, func and mbist), `u_way2/ret_valid` into `u_collect.col_echo[40]` +9.0 ps, hold +5.3 ps (fast), shift hold +6.5 ps | `check-flat-timing` on `top_r17` | yes |
@@ -137,12 +151,12 @@ and those of `rebuild_0456cd9` for the way.
 | Reserved M6 bands, a third of M6 across the engine | no M6 shape of the top, signal or supply, in the ways' bands from die edge to die edge | 0 of 15,487 signal and 0 of 5,292 supply M6 shapes in the 10 bands, and every band blocked across the die; routed with no fault | `check-m6-bands-ste` on the final DEF of `top_r19` (not signed off) | yes |
 | Outline | way at most 29,000 um2, top at most 146,500 um2 | 28,904 and 146,215 um2 | `clean_41ab63f` | yes |
 | Channels between ways | at most 10 um | 5.76 um | `check-floorplan-ste` in `clean_41ab63f` | yes |
-| SLVT share | at most 25% of cells | way 6.4%, top 13.3% | final stage reports of `rebuild_0456cd9` (way) and `top_r17` (top) | yes |
+| SLVT share | at most 25% of cells | way 6.4%, top 13.3% | final stage reports of `top_r20` (way) and `top_r17` (top) | yes |
 | Rebuilt top | identical from one commit | placement, tree and global route identical in two builds | `top_r16` and `clean_d79d5ab` (runs/top_repeatability.rst); placement and tree again in `clean_07c28aa`, `clean_d7a4217` and `clean_41ab63f` | yes |
 
 ## Open items
 
-The top is not signed off on today's RTL (`3dc2729`) and flow (`69fe0d6`),
+The top is not signed off on today's RTL (`3dc2729`) and flow (`b924a93`),
 though its third layout routes clean.
 Two layouts of it have carried the bands across the spine, both on the RTL
 of `e161499`. In the first (`rebuild_0456cd9`) the detailed route left 5
@@ -154,11 +168,16 @@ routing and DRC checks fail while slack, LVS and the drop pass. The third
 attempt is run `top_r19`: the new RTL, with route guides that keep the
 detailed route's layer changes out of the bands and no fault round. It
 routes with no fault and the band check passes, so the band target is met
-by that layout. What is left: a scripted Vt-swap ECO for the 2.1 ps setup
-miss, the way's `--release` run on today's sources, a `--record` sign-off
-at both levels, the own checks (flat timing among them, not yet run on
-`top_r19`), the hand-off and a release. `signoff/pending` holds those three
-items with their figures. Release 1.1 stays the signed-off release.
+by that layout. Its sign-off missed setup by 2.1 ps on one input path,
+which the ECO stage's new setup step is for; run `top_r20` lays the top out
+again with that step, from the same RTL, and had not reached sign-off when
+this was written, so `top_r19` (commit `17ee588`) is the last finished top
+layout. What is left: the rest of `top_r20`, a `--record` sign-off of the
+top, the own checks on its layout (flat timing, scan chains, four-state
+reset and MBIST, which the table still gives from `top_r17`), the
+hand-off and a release. The way's `--record` and `--release` runs on
+today's sources have passed (`top_r20`). `signoff/pending` holds the top's
+three items with their figures. Release 1.1 stays the signed-off release.
 
 The scripts of the fault rounds (`flow/route_faults_rounds.tcl`,
 `flow/route_faults.tcl`, `flow/route_faults_check.tcl`) stay in the tree but
@@ -174,6 +193,12 @@ reading the design and its runs, which no check fails:
   every nine cycles (about a tenth of the issue slots), and once four
   inserts are in flight every request behind them waits too. At most one
   walk per sweep can remove a victim while events stay held.
+- The ECO's setup step reads the flow's own timing: the route stage's
+  parasitics and the flow's port budgets, 40 ps tighter than sign-off's on
+  outputs. It therefore also swaps cells on output paths that only the
+  flow's budget fails, and a path that the flow reads 10 ps clear can still
+  read short in sign-off. How far the two readings of `top_r19`'s failing
+  path were apart was not measured, since that run's database is gone.
 - The fault rounds' check sets aside checker markers within 0.06 um of an
   edge of the checker's own tiles, in each of its two checks with the tiles
   moved between them; on `top_r17` the two together found 143 of the 144
