@@ -32,7 +32,7 @@ set left 0
 foreach entry $paths {
   lassign $entry endpoint drivers
   # from the capture end back to the launch
-  lassign [swap_along $endpoint slack_min $margin $drivers slower slack_max $setup_floor eco_hold] made back
+  lassign [swap_along [list get_property $endpoint slack_min] $margin $drivers slower slack_max $setup_floor eco_hold] made back
   incr swapped $made
   incr undone $back
   if {[get_property $endpoint slack_min] < 0} {

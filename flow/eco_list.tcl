@@ -46,44 +46,47 @@ proc load_routed {stage_dir} {
 
 # Endpoints under margin ps of slack (path_delay max for setup, min for
 # hold), each with the output pins of the cells on the data part of its worst
-# path, from the endpoint back to the launch. The pins of a path run on
-# through the launch clock's tree, which is left out: a clock buffer moves
-# the capture of other paths too, which no check here reads. The path ends
-# go stale at the next timing query, so everything is read first.
-proc path_drivers {path_delay margin count} {
+# path, from the endpoint back to the launch, and the path's start point.
+# With from, only paths from those pins or ports count. The pins of a path
+# run on through the launch clock's tree, which is left out: a clock buffer
+# moves the capture of other paths too, which no check here reads. The path
+# ends go stale at the next timing query, so everything is read first.
+proc path_drivers {path_delay margin count {from {}}} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count $count -endpoint_path_count 1 \
-                      -unique_paths_to_endpoint -slack_max $margin] {
+                      -unique_paths_to_endpoint -slack_max $margin {*}[expr {$from eq "" ? {} : [list -from $from]}]] {
     lappend ends [list [[$path_end vertex] pin] [[$path_end path] pins]]
   }
   return [lmap entry $ends {
     lassign $entry endpoint pins
     set drivers {}
+    set start ""
     foreach pin $pins {
       if {[get_property $pin clocks] ne ""} {
         break
       }
+      set start $pin
       if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
         lappend drivers $pin
       }
     }
-    list $endpoint $drivers
+    list $endpoint $drivers $start
   }]
 }
 
 # Swaps the cells behind pins, in the order given, each to the Vt that the
-# procedure pick names for its master, until the endpoint's slack (property
-# kind, slack_min or slack_max) reaches margin. A cell whose other slack
-# (property guard) at its output is under floor is left, and a swap that
-# takes it under floor is undone. Adds the swaps to the global list swaps
-# and returns the number made and the number undone.
-proc swap_along {endpoint kind margin pins pick guard floor step} {
+# procedure pick names for its master, until the slack that the command
+# slack returns reaches margin. A cell whose other slack (property guard,
+# slack_min or slack_max) at its output is under floor is left, and a swap
+# that takes it under floor is undone. Adds the swaps to the global list
+# swaps and returns the number made and the number undone.
+proc swap_along {slack margin pins pick guard floor step} {
   global swaps
   set db [ord::get_db]
   set swapped 0
   set undone 0
   foreach pin $pins {
-    if {[get_property $endpoint $kind] >= $margin} {
+    if {[{*}$slack] >= $margin} {
       break
     }
     set inst [sta::sta_to_db_inst [$pin instance]]

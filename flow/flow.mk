@@ -283,12 +283,14 @@ STAGE_ENV = CTS_GATE_FANOUT=$(CTS_GATE_FANOUT_$(1)) CTS_GATE_GAP=$(CTS_GATE_GAP_
 # The top's ECO also swaps cells on paths under ECO_HOLD_PS of hold to a
 # slower Vt, where the setup slack at the cell stays above ECO_HOLD_SETUP_PS
 # (flow/eco_hold.tcl), and then the cells of each path under ECO_SETUP_PS of
-# setup to the fastest Vt, where the hold slack at the cell stays above
-# ECO_HOLD_PS (flow/eco_setup.tcl). ECO_SETUP_PS is 10, 5 ps above the
-# margin of the stage's repair_timing, since in run top_r19 sign-off read an
-# input path 2.1 ps short that the stage had left as it was.
+# setup, or ECO_SETUP_INPUT_PS from an input port, to the fastest Vt, where
+# the hold slack at the cell stays above ECO_HOLD_PS (flow/eco_setup.tcl).
+# ECO_SETUP_PS is 10, 5 ps above the margin of the stage's repair_timing,
+# since in run top_r19 sign-off read an input path 2.1 ps short that the
+# stage had left as it was; the flow read that path 12.6 ps easier than
+# sign-off, so paths from inputs get 20 ps more.
 ECO_SETTINGS_ste_way :=
-ECO_SETTINGS_ste := ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20 ECO_SETUP_PS=10
+ECO_SETTINGS_ste := ECO_HOLD_PS=5 ECO_HOLD_SETUP_PS=20 ECO_SETUP_PS=10 ECO_SETUP_INPUT_PS=30
 ECO_ENV = $(STAGE_ENV) ECO_REROUTE=$(ECO_REROUTE_$(1)) $(ECO_SETTINGS_$(1)) BLOCK_MODEL=$(CLOSE_MODEL_$(1))
 
 define route_rules

@@ -27,7 +27,8 @@ Stage ends (2027-01-01)::
            final, views         09:42
   ste      synthesis            06:27
            tree stage           10:40
-           global route         running at 10:55
+           global route         11:44 (band guides after it)
+           detailed route       started 11:44
 
 The way
 -------
@@ -86,4 +87,44 @@ The top
 -------
 
 Global route began its repair with 859 endpoints under the 20 ps margin,
-the worst at -64.7 ps, as in ``top_r19``.
+the worst at -64.7 ps, and ended as ``top_r19``'s did: no overflow, and::
+
+  wns_ps 1.7
+  tns_ps 0.0
+  hold_ps 7.5
+
+  band_guides: 10 bands, 313 M6 guides inside them on 275 nets given room outside
+
+The detailed route started at 11:44, at 8 threads; ``top_r19``'s took
+2 h 10 min.
+
+How the flow reads the failing input path
+-----------------------------------------
+
+``rsp_ready`` into ``u_response.read_pointer[1]`` read in openroad on the
+flow's constraints, at the slow corner with placement parasitics, against
+the same path in sign-off of ``top_r19``'s final layout
+(runs/top_r19.rst)::
+
+                                   tree stage   global route   sign-off, top_r19
+  rsp_ready at the port            943.6        947.5          907.2
+  data at the D pin                1235.0       1274.6         1234.9
+  data path from the port          291.4        327.1          327.7
+  required time at the D pin       1283.3       1285.7         1232.8
+  slack                            +48.2        +11.1          -2.1
+
+(ps; the input delay, 445 ps, counts from a reference register's clock,
+which the flow read at 494.5 and 498.4 ps.) Global route's hold repair put a
+48.8 ps hold buffer (``hold19233``, BUFx2 RVT) on the path, the one sign-off
+names. At global route the data path took what it took in sign-off (327.1
+against 327.7 ps), but the flow put the port 40.3 ps later and the required
+time, which follows the capture register's clock, 52.9 ps later, so it read
+the path 12.6 ps easier. The flow's reading of the
+reference on final parasitics was 13 ps later than sign-off's in an earlier
+run (runs/top_port_reference.rst); its reading of the capture clock there
+was not measured. A setup margin of 10 ps in the ECO would therefore leave
+this path as it is if the flow reads it on the routed database as it did at
+global route, so ``flow/eco_setup.tcl`` takes paths from input ports to
+30 ps (``ECO_SETUP_INPUT_PS``) and the rest to 10 ps. On the way's routed
+database with that margin raised to 150 ps to reach its input paths, the
+step took 209 paths with 277 swaps and undid 6 for hold.

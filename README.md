@@ -28,7 +28,8 @@ levels. The last finished top layout on today's RTL is run `top_r19`
 no routing or DRC fault, but its sign-off misses setup by 2.1 ps on one
 input path and has two record items open, all three in `signoff/pending`.
 The top's ECO stage now swaps the cells of every path under 10 ps of setup
-to SLVT, and run `top_r20` lays both levels out again with it; the way is
+(30 ps from input ports) to SLVT, and run `top_r20` lays both levels out
+again with it; the way is
 signed off in that run, and the top had not reached sign-off when this was
 written (runs/top_r20.rst). Since release 1.1:
 
@@ -97,9 +98,12 @@ written (runs/top_r20.rst). Since release 1.1:
   RTL, and `record`, since the run was made without `--record`
   (runs/top_r19.rst).
 - The top's ECO stage gains a setup step (commit `b924a93`,
-  `flow/eco_setup.tcl`): each endpoint under 10 ps of setup in the flow's
-  timing gets the cells of its worst path moved to SLVT until it clears, and
-  a swap that takes the cell's hold slack under 5 ps is undone. The hold and
+  `flow/eco_setup.tcl`): each path from an input port under 30 ps of setup
+  in the flow's timing, and each endpoint under 10 ps, gets the cells of its
+  worst path moved to SLVT until it clears, and a swap that takes the cell's
+  hold slack under 5 ps is undone. Input paths get more, since at global
+  route the flow read the failing `rsp_ready` path 12.6 ps easier than
+  sign-off did. The hold and
   setup steps now leave the launch clock's tree alone: the hold step had
   walked each path's pins from the clock port, so it could slow a leaf clock
   buffer, which moves the capture of every register on the leaf, checked
@@ -196,9 +200,11 @@ reading the design and its runs, which no check fails:
 - The ECO's setup step reads the flow's own timing: the route stage's
   parasitics and the flow's port budgets, 40 ps tighter than sign-off's on
   outputs. It therefore also swaps cells on output paths that only the
-  flow's budget fails, and a path that the flow reads 10 ps clear can still
-  read short in sign-off. How far the two readings of `top_r19`'s failing
-  path were apart was not measured, since that run's database is gone.
+  flow's budget fails, and a path that the flow reads clear by its margin
+  can still read short in sign-off. The 30 ps for input paths rests on one
+  path read at global route (12.6 ps easier than sign-off on the final
+  layout); the flow's reading of it on routed parasitics was not measured,
+  since `top_r19`'s database is gone.
 - The fault rounds' check sets aside checker markers within 0.06 um of an
   edge of the checker's own tiles, in each of its two checks with the tiles
   moved between them; on `top_r17` the two together found 143 of the 144
