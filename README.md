@@ -29,9 +29,8 @@ no routing or DRC fault, but its sign-off misses setup by 2.1 ps on one
 input path and has two record items open, all three in `signoff/pending`.
 The top's ECO stage now swaps the cells of every path under 10 ps of setup
 (30 ps from input ports) to SLVT, and run `top_r20` lays both levels out
-again with it; the way is
-signed off in that run, and the top had not reached sign-off when this was
-written (runs/top_r20.rst). Since release 1.1:
+again with it; the way is signed off in that run, and the top had not
+reached sign-off when this was written (runs/top_r20.rst). Since release 1.1:
 
 - The walk has its own event place (commits `6e711ca`, `3dc2729`). A walk
   that met a victim of a running sweep answered `FULL` whenever none of the 7
@@ -97,14 +96,14 @@ written (runs/top_r20.rst). Since release 1.1:
   left), `levels`, since the way's release report predates the top's new
   RTL, and `record`, since the run was made without `--record`
   (runs/top_r19.rst).
-- The top's ECO stage gains a setup step (commit `b924a93`,
+- The top's ECO stage gains a setup step (commits `b924a93`, `28d055a`,
   `flow/eco_setup.tcl`): each path from an input port under 30 ps of setup
   in the flow's timing, and each endpoint under 10 ps, gets the cells of its
   worst path moved to SLVT until it clears, and a swap that takes the cell's
   hold slack under 5 ps is undone. Input paths get more, since at global
   route the flow read the failing `rsp_ready` path 12.6 ps easier than
-  sign-off did. The hold and
-  setup steps now leave the launch clock's tree alone: the hold step had
+  sign-off did. The hold and setup steps now leave the launch clock's tree
+  alone: the hold step had
   walked each path's pins from the clock port, so it could slow a leaf clock
   buffer, which moves the capture of every register on the leaf, checked
   only for setup at the buffer (runs/top_r20.rst).
@@ -117,8 +116,8 @@ written (runs/top_r20.rst). Since release 1.1:
 - `make ci` passed in a fresh clone of `b924a93` with an empty HOME: 6
   passed, 0 failed, in 44 minutes with `SIGNOFF_CORES=4` beside the way's ECO
   stage (24 minutes beside the top's global route on `d26d32c`), over the
-  20 minutes it aims at. The commits since record runs and change
-  documents, which CI does not read.
+  20 minutes it aims at. The commits since change the top's ECO stage, the
+  run records and the documents, none of which CI runs.
 
 The table gives the figures of release 1.1 or of run `top_r17` for the top's
 layout where run `top_r19` has not read them again, the figures of `top_r19`
