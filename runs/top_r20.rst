@@ -125,6 +125,18 @@ run (runs/top_port_reference.rst); its reading of the capture clock there
 was not measured. A setup margin of 10 ps in the ECO would therefore leave
 this path as it is if the flow reads it on the routed database as it did at
 global route, so ``flow/eco_setup.tcl`` takes paths from input ports to
-30 ps (``ECO_SETUP_INPUT_PS``) and the rest to 10 ps. On the way's routed
+30 ps (``ECO_SETUP_INPUT_PS``) and the rest to 10 ps.
+
+The reference register is the one nearest the mean clock arrival
+(``at_mean_arrival``), so it follows the corners that a session loads. The
+flow loads the slow and the fast corner together; read on the same global
+route database in a session with the slow corner alone, the SDC chose
+``u_response.g_entry[0].entry[70]``, clocked at 573.6 ps, and the path read
+-64.1 ps. Sign-off, one corner at a time, counted from a clock at about
+458 ps (907.2 ps at the port less the 445 ps budget and the port's 4.1 ps).
+Neither of the flow's readings is sign-off's, and the 30 ps margin rests on
+this one path.
+
+On the way's routed
 database with that margin raised to 150 ps to reach its input paths, the
 step took 209 paths with 277 swaps and undid 6 for hold.

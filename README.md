@@ -203,7 +203,10 @@ reading the design and its runs, which no check fails:
   can still read short in sign-off. The 30 ps for input paths rests on one
   path read at global route (12.6 ps easier than sign-off on the final
   layout); the flow's reading of it on routed parasitics was not measured,
-  since `top_r19`'s database is gone.
+  since `top_r19`'s database is gone. The register that the port budgets
+  count from is the one nearest the mean clock arrival, so it follows the
+  corners a session loads: the flow, with both corners, and sign-off, with
+  one, count from different registers (runs/top_r20.rst).
 - The fault rounds' check sets aside checker markers within 0.06 um of an
   edge of the checker's own tiles, in each of its two checks with the tiles
   moved between them; on `top_r17` the two together found 143 of the 144
