@@ -168,3 +168,4 @@ top_r19_route,2026-12-28,ste,route,-46.9,-5253.9,-11.3,0,0,7260,,"detailed route
 top_r19,2026-12-28,ste,final,-35.5,-75.4,-16.3,0,0,7260,,"ECO: 398 Vt swaps; flow reads test_scan_out[25] -35.5 ps against its 40 ps tighter output budget and hold -16.3 ps on test_scan_in[39] into u_way3; check-m6-bands-ste PASS (0 signal, 0 supply shapes in the 10 bands)"
 top_r19_signoff,2026-12-28,ste,signoff,-2.1,,3.4,,0,7260,,"signoff run without --record: SIGNOFF FAIL, 25 passed; routing and DRC find no fault (fail only on top_r17's pending rows), LVS, ir 1.12%, clocks, port skew 40.1 ps pass; slack fails by 2.1 ps on rsp_ready into u_response.read_pointer[1] (SS, func and mbist); levels (way's release report older than the top's RTL) and record (no --record) fail"
 top_r20_way,2027-01-01,ste_way,signoff,5.7,0.0,5.3,0,0,2973,,"way rebuilt from synthesis on an empty build folder at 682ddcb: 13171 cells after synthesis, global route +20.7 / +2.1 ps, 4 faults after the route, 3 then 6 then 6 in the ECO's two rounds with 0 confirmed on the database, final +5.7 / +5.3 ps, SLVT 6.4%, as in rebuild_0456cd9; signoff --record SIGNOFF PASS, 28 passed, layout figures unchanged and the bench's moved (sweep beside deletes 16406 cycles, 48 walks OK and 0 FULL)"
+top_r20_gr,2027-01-01,ste,global_route,1.7,0.0,7.5,0,,7260,,"top rebuilt from synthesis on the way of top_r20 (RTL of 3dc2729, flow as top_r19 up to the route): 859 endpoints under the 20 ps margin at -64.7 ps before repair and the same end figures and 313 band guides on 275 nets as top_r19_gr; first detailed-route pass 18417 faults as in top_r19"

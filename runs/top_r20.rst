@@ -96,7 +96,9 @@ the worst at -64.7 ps, and ended as ``top_r19``'s did: no overflow, and::
   band_guides: 10 bands, 313 M6 guides inside them on 275 nets given room outside
 
 The detailed route started at 11:44, at 8 threads; ``top_r19``'s took
-2 h 10 min.
+2 h 10 min. Its first pass ended with 18,417 faults, as ``top_r19``'s did,
+after about an hour, and its second stood at 80% with 6,299 at 13:21, when
+this record was last written.
 
 How the flow reads the failing input path
 -----------------------------------------
